@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second reading of the
+plan added cases C1 to C5. Each finding below has its failing case, its
+severity, what the design does about it, and the test or run that covers it.
+"Open" marks a covering test or run that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - mu reloaded every cycle, so Horner steps 2 and 3 used the mu of later
+       symbols (42.6 instead of 0 for samples -100, -50, 50, 100 at mu 0.5);
+       each mu bit drove 12 or more loads.
+     - serious
+     - mu, C1 and C0 travel down the Horner pipeline with their symbol; each
+       mu register is kept in two copies, so no bit drives more than 8 loads.
+     - interpolator unit test, bit-exact, mu changing every cycle in the
+       W = 1.099 pattern; top-level workload with bit_errors = 0; sign-off
+       electrical check on the mu nets (open until routing).
+   * - R2
+     - At W = 1.099, p = 0.004 and a correction of -0.006 made p negative,
+       dropping a symbol; a correction below -(W - 1) needed a third
+       instant.
+     - serious
+     - The correction goes into the step after the first instant of the pair
+       (or into the stored position when no instant falls in the pair, C2),
+       and the step is clamped to at least 1.0.
+     - NCO unit test with negative corrections while p < 0.01; workload run
+       comparing delivered with sent bits.
+   * - R3
+     - Rewinding 512 samples left pass 2 up to 0.45 UI off the pass-1 grid.
+     - serious
+     - Pass 2 starts with the phase and period of a line fitted through two
+       points of pass 1 (C1).
+     - replay run with 30-word blanks at W = 1.099, 1.0995, 1.1 and 1.2,
+       bit-exact against the reference model.
+   * - R4
+     - Fifteen short drops took D from 32 to about 1,950 words and replay
+       stopped for good.
+     - serious
+     - D_max (default D_min + A/2); a defect is replayed only if
+       D + A/2 <= D_max at its end, otherwise reacquired in place and counted.
+     - replay-pointer model (D_min <= D <= D_max); drops run with twenty
+       single-pair drops and a 20- and a 200-word defect; ring unit test.
+   * - R5
+     - (a) a fifth defect beyond the queue was tracked through; (b) a defect
+       40 words after E1 lost the good words between them.
+     - serious
+     - A full queue merges into its youngest entry; a defect met in pass 1 is
+       read held and kept for pass 2.
+     - replay-pointer model; queue run; ring unit test.
+   * - R6
+     - adc_rst_n alone left the read pointer at 700 with the write pointer at
+       0, so stale words came out.
+     - serious
+     - The adc reset state flushes the read side through an asynchronously
+       set flop and a synchronizer; the flush ends after the write side has
+       left reset.
+     - adc_rst_n run with the FIFO half full at a non-zero pointer and
+       dec_ready high in the first cycle after release; FIFO unit test.
+   * - R7
+     - A write accepted just before adc_rst_n was applied after the reset
+       over the default.
+     - serious
+     - Unit-in-reset flag per station; the unit side takes a request only
+       after seeing it low since its own reset.
+     - adc_rst_n run with a write outstanding and another in the first ring
+       cycle of the reset; station-handshake model; ring unit test.
+   * - R8
+     - ring_rst_n released between the beats of a write made every later
+       header look like data.
+     - serious
+     - Framing by idle cycles; a station leaving reset waits for valid low;
+       one ring reset synchronizer.
+     - ring_rst_n run released between the beats; ring unit test.
+   * - R9
+     - A read of register C took A's data with a good status.
+     - serious
+     - The station answers done only to the packet with the outstanding
+       header.
+     - station-handshake model; ring busy run with interleaved reads; ring
+       unit test.
+   * - R10
+     - Servo output registers 1,730 um from the AFE registers broke the
+       300 ps port window.
+     - serious
+     - Servo pins at the west end of the north edge, their registers beside
+       the AFE registers.
+     - floorplan check of pin sides; sign-off clocks check after the clock
+       tree (open).
+   * - R11
+     - The tap count was set from synthesis against a ceiling, not from the
+       placed cell count.
+     - minor
+     - TAPS is set from placed_cells after the first placement; the
+       synthesized logic-cell count is reported beside it.
+     - trial run record.
+   * - C1
+     - The pass-2 phase (p + 2A) mod W multiplied a 0.1% error of the final
+       W by about 466 into half a symbol.
+     - serious
+     - The phase and period at E come from a line through (N1, t1) and
+       (N2, t2) recorded at two marks of pass 1, not from the final W.
+     - replay run at four speeds against the reference model; model check of
+       the start phase.
+   * - C2
+     - At DVD 1x no correction met a placed instant, so the proportional path
+       was dead.
+     - serious
+     - With no instant in the pair the correction is added to the stored
+       position before the window test.
+     - slow run at DVD 1x; NCO unit test at W = 8.79.
+   * - C3
+     - adc_rst_n cleared the FIFO output buffer and the station flags
+       asynchronously while dec_clk and ring_clk ran.
+     - serious
+     - The adc reset state reaches those domains only through an
+       asynchronously set flop and a synchronizer; the read side's copy of
+       the write pointer has two more stages so the flush arrives first.
+     - adc_rst_n run; FIFO unit test; sign-off crossings check (open).
+   * - C4
+     - A ring reset cleared the station buffer while the unit was loading it.
+     - serious
+     - Buffers have no reset; the station loads its buffer only while its
+       synchronized acknowledge is low.
+     - ring unit test resetting the ring mid-handover; station-handshake
+       model.
+   * - C5
+     - A second write to the same register was answered done but never
+       performed.
+     - moderate
+     - The interface specification allows one unfinished packet per station;
+       the master retries it until done or in reset.
+     - station-handshake model, with the rule broken by a switch, shows the
+       case.

@@ -1,0 +1,253 @@
+Butterwort-TR interface specification
+=====================================
+
+This is what the block shows at its ports and registers. The datapath and
+its numbers are in the design specification (Butterwort-TR design
+specification).
+
+
+Ports
+-----
+
+=================  ===  =====  ==========  ==========================================================
+port               dir  width  clock       meaning
+=================  ===  =====  ==========  ==========================================================
+adc_clk            in   1      -           AFE sample clock, 115 MHz
+adc_rst_n          in   1      async       adc_clk domain reset, active low
+afe_data0          in   8      adc_clk     earlier sample of the pair, two's complement
+afe_data1          in   8      adc_clk     later sample of the pair
+afe_valid          in   1      adc_clk     pair valid; low gives two zero samples (a blank)
+dec_clk            in   1      -           decoder clock, 100 MHz
+dec_rst_n          in   1      async       dec_clk domain reset, active low
+dec_word           out  32     dec_clk     channel bits, earliest in bit 31
+dec_valid          out  1      dec_clk     dec_word holds a word
+dec_ready          in   1      dec_clk     decoder takes the word at this edge if dec_valid is 1
+ring_clk           in   1      -           register ring clock, 25 MHz
+ring_rst_n         in   1      async       ring station reset, active low
+ring_in_valid      in   1      ring_clk    beat valid
+ring_in_data       in   16     ring_clk    beat
+ring_out_valid     out  1      ring_clk    beat valid, one ring_clk per station behind ring_in
+ring_out_data      out  16     ring_clk    beat
+servo_lock         out  1      adc_clk     timing loop locked
+servo_defect       out  1      adc_clk     the live stream is in a defect
+scan_clk           in   1      -           scan shift clock, 25 MHz
+scan_mode          in   1      static      1 selects scan_clk on every clock mux and bypasses the reset synchronizers
+scan_en            in   1      scan_clk    shift enable; also the clock gates' test enable
+scan_in            in   8      scan_clk    chain inputs
+scan_out           out  8      scan_clk    chain outputs (0 until the chains are stitched)
+=================  ===  =====  ==========  ==========================================================
+
+AFE
+~~~
+
+afe_data0, afe_data1 and afe_valid are captured at every rising edge of
+adc_clk. The stream starts at the first edge that captures afe_valid = 1
+after adc_rst_n is released (the design specification, Cycle numbering and
+start). Before it, samples are ignored.
+
+Decoder
+~~~~~~~
+
+A word moves when dec_valid and dec_ready are both 1 at a rising edge of
+dec_clk. dec_word and dec_valid come straight from registers. dec_ready may
+be held low for any time; the FIFO then fills, and once full, new words are
+dropped and counted (station 5). Words come out in the order the bits were
+recovered, with no gap or repeat, except where words were dropped for a full
+FIFO or during a flush.
+
+Servo
+~~~~~
+
+servo_lock is the lock flag of the timing loop (design specification, Lock
+detector). servo_defect is 1 from the write of the first defective word of a
+defect to the write of its first good word. Both come from registers.
+
+
+Register ring
+-------------
+
+Beats and packets
+~~~~~~~~~~~~~~~~~
+
+A packet is two beats on consecutive ring_clk cycles: a header and a data
+beat. Packets are separated by at least one cycle with ring_in_valid low, so
+the first valid beat after an idle cycle is always a header. A third valid
+beat in a row is not a packet: stations forward it unchanged and act on
+nothing until valid has been low.
+
+Header beat:
+
+=======  =======  ==========================================================
+bits     field    meaning
+=======  =======  ==========================================================
+15       write    1 write, 0 read
+14:12    status   0 request (set by the master), 1 done, 2 busy,
+                  3 in reset, 4 no target; 5 to 7 are never produced
+11:8     station  0 to 5; other values reach no station
+7:0      reg      register address within the station
+=======  =======  ==========================================================
+
+Data beat: for a write request, the value; for a read request, anything (0
+by convention). In a done reply to a read the station replaces it with the
+register's value; in every other reply it is forwarded unchanged.
+
+Every station forwards every beat, one ring_clk later. A station acts only
+on a header with status 0 whose station field is its own. Station 5, the
+last before ring_out, turns status 0 into 4 (no target) when the station
+field is not 5.
+
+Station behaviour
+~~~~~~~~~~~~~~~~~
+
+Each station holds at most one outstanding transaction: the header
+(write, reg) and, for a write, the data. For a request addressed to it:
+
+=================================================  ===========  ============================================
+station condition                                  reply        action
+=================================================  ===========  ============================================
+unit in reset                                      3 in reset   nothing taken; outstanding one withdrawn
+free, and its acknowledge synchronizer low         2 busy       header (and data beat) buffered; handshake
+                                                                starts
+outstanding, handshake finished, same write        1 done       result given; station free again
+flag and reg
+any other                                          2 busy       none
+=================================================  ===========  ============================================
+
+"Busy" on the first request means "taken, not finished"; the master retries
+the same packet until it gets done or in reset. The handshake takes about
+five ring_clk cycles, so the first retry after that gets done.
+
+Rules for the master:
+
+- At most one unfinished packet per station. A second packet to the same
+  station, before the first is answered done or in reset, gets busy, and
+  if it has the same write flag and register it is taken as the retry of the
+  first (so a second write of another value would be answered done but not
+  performed).
+- After "in reset" the packet was not performed.
+- After ring_rst_n every unfinished packet is unknown: it was performed once
+  or not at all. A write may be sent again.
+- A request to a station id above 5 returns "no target".
+
+Unit side
+~~~~~~~~~
+
+On adc_clk the unit performs a handed-over request in one cycle: a write
+loads the register, a read samples it into the station's result. The
+request is taken at the first adc_clk edge at which the synchronized request
+is high, the unit has seen it low since its own reset, and its acknowledge is
+low.
+
+Where a ring write and the datapath update one register at the same adc_clk
+edge (a counter cleared while it counts), the write wins: the register takes
+the written value and that edge's increment is lost. A read returns the
+value before the edge at which it is taken.
+
+Register map
+~~~~~~~~~~~~
+
+All registers are 16 bits on the ring; unused high bits read 0. Addresses
+not listed read 0 and ignore writes (both answered done). Read-only
+registers ignore writes. Counters saturate at 0xFFFF and are cleared by
+writing 0. Every register resets with adc_rst_n.
+
+Station 0, equalizer
+
+=========  =====  =======  ==========================================================
+address    bits   reset    meaning
+=========  =====  =======  ==========================================================
+0x00+k     10     see      h[k], k = 0 .. c, S10 (read sign-extended); h[c] = 320,
+                           h[c-1] = -32, others 0
+0x10       4      TAPS     tap count, read-only
+=========  =====  =======  ==========================================================
+
+Station 1, sample ring
+
+=======  =====  =====  ==============================================================
+address  bits   reset  meaning
+=======  =====  =====  ==============================================================
+0x00     11     32     D_min, words (values below 4 act as 4)
+0x01     11     160    D_max, words (values above 1,984 act as 1,984)
+0x02     4      2      pass_len = A_pass / 128 (values outside 2 .. 8 act as 2 or 8)
+0x03     8      16     defect_level
+0x04     16     0      defect counter
+0x05     16     0      replay counter
+0x06     16     0      not-replayed counter
+0x07     11     -      current D, read-only
+0x08     3      -      controller state, read-only (0 IDLE, 1 ACQ, 2 TRACK, 3 HOLD, 4 PASS1)
+=======  =====  =====  ==============================================================
+
+Station 2, timing loop
+
+=======  =====  ======  ==============================================================
+address  bits   reset   meaning
+=======  =====  ======  ==============================================================
+0x00     4      7       kp_acq
+0x01     4      4       ki_acq
+0x02     4      5       kp_trk
+0x03     4      2       ki_trk
+0x04     4      8       fd_shift
+0x05     5      14      run_max
+0x06     16     4502    W_init, U4.12 (taken at the start pair)
+0x07     16     -       W >> 12, U4.12, read-only
+0x08     8      2       lock_on
+0x09     8      12      lock_off
+0x0A     1      -       lock flag, read-only
+0x0B     16     0       lock-loss counter
+=======  =====  ======  ==============================================================
+
+Station 3, asymmetry compensator
+
+=======  =====  =====  ==============================================================
+address  bits   reset  meaning
+=======  =====  =====  ==============================================================
+0x00     1      1      enable (0 freezes the offset)
+0x01     8      8      threshold
+0x02     4      1      step
+0x03     11     0      offset, S11 in y6 units (a write loads it)
+=======  =====  =====  ==============================================================
+
+Station 4, slicer
+
+=======  =====  =====  ==============================================================
+address  bits   reset  meaning
+=======  =====  =====  ==============================================================
+0x00     1      1      run correction enable
+0x01     16     0      words packed
+0x02     16     0      corrected symbols
+=======  =====  =====  ==============================================================
+
+Station 5, bit FIFO
+
+=======  =====  =====  ==============================================================
+address  bits   reset  meaning
+=======  =====  =====  ==============================================================
+0x00     1      0      sticky overflow flag (writing 0 clears it)
+0x01     16     0      overflow counter (words dropped while full)
+0x02     16     0      flush counter (words dropped during a dec_rst_n flush)
+0x03     11     -      words in the FIFO as seen by the write side, read-only
+=======  =====  =====  ==============================================================
+
+
+Where requests meet
+-------------------
+
+==========================================  ==================================================
+case                                        outcome
+==========================================  ==================================================
+ring write and counter increment, one edge  the write wins, the increment is lost
+ring read and counter increment, one edge   the read returns the value before the edge
+two packets for one station                 the second gets busy (master rule above)
+packet while the unit is in reset           in reset, nothing taken
+FIFO full and a new word                    word dropped, flag set, counter advanced
+FIFO empty and dec_ready high               nothing moves, dec_valid stays 0
+word written and read in one cycle          never: a word is read only after its write
+                                            pointer has crossed
+new defect while the queue is full          merged into the youngest entry
+defect met during pass 1                    read held, kept for pass 2
+lock loss and defect start at one read      the defect wins, the lock loss is dropped
+adc_rst_n with traffic on dec and ring      read side flushed; stations answer in reset
+dec_rst_n with traffic on adc and ring      read side reset, words dropped and counted
+ring_rst_n with traffic on adc and dec      datapath unchanged; handed-over transaction
+                                            completes once
+==========================================  ==================================================

@@ -1,0 +1,572 @@
+Butterwort-TR design specification
+==================================
+
+Butterwort-TR is the timing recovery block of the DVD/CD read channel. The
+analog front end (AFE) hands us two 8-bit samples per adc_clk cycle at a fixed
+230 MS/s, asynchronous to the disc. We equalize them, keep the last 2,048
+words (8,192 samples) in a sample ring, interpolate the stream at the symbol
+instants that a Mueller-Muller timing loop finds, slice the interpolated
+samples into channel bits and hand them to the decoder in 32-bit words through
+an asynchronous FIFO on dec_clk. A register ring on ring_clk configures the
+block and reads its status.
+
+The block is one flat level, ``butterwort_tr``, in IHP SG13G2, with six SRAM
+macros. This document is the specification that the RTL, the reference model
+and the testbench are written from. The port and register behaviour is in the
+interface specification (Butterwort-TR interface specification).
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Data flow
+---------
+
+Every adc_clk cycle carries exactly two samples through the front end, so
+nothing upstream of the FIFO stalls.
+
+.. code-block:: text
+
+   afe_data0/1 -> input registers -> equalizer -> defect detector -> ring write
+                                                                        |
+   ring read -> Farrow coefficient filter -> interpolator lanes 0, 1 ---+--> slicer -> packer -> bit FIFO -> dec_word
+                        ^                        |                     |
+                        |                        v                     |
+                        +---- NCO <- loop filter <- TED, run-length FD |
+                                                 asymmetry compensator-+
+
+============================  =============================================  ======================
+unit                          what it does                                   rate
+============================  =============================================  ======================
+equalizer                     symmetric FIR, TAPS taps, two lanes            2 samples per cycle
+sample ring                   four 512x32 single-port macros, defect         1 write and 1 read
+                              detector and queue, replay controller          per 2 cycles
+interpolators                 shared Farrow coefficient filter, two cubic    0, 1 or 2 symbols
+                              Lagrange lanes in Horner form                  per cycle
+timing loop                   Mueller-Muller TED, run-length frequency       once per cycle
+                              detector, PI loop filter, NCO, lock detector
+asymmetry compensator         four-sample zero-crossing polarity detector,   per zero crossing
+                              polarity counter, threshold, integrator
+slicer                        decision, RLL(2,10) run correction, NRZI,      0 to 2 bits per cycle
+                              32-bit packer
+bit FIFO                      1,024 x 32 in two two-port 512x32 macros       1 word per 16 cycles
+register ring                 six stations on ring_clk                       1 beat per ring_clk
+============================  =============================================  ======================
+
+The loop always reads from the sample ring, never straight from the
+equalizer, so live operation and replay use one path and give identical bits.
+
+Number formats
+~~~~~~~~~~~~~~
+
+All samples are two's complement. ``>>>`` is an arithmetic shift right
+(rounding toward minus infinity), ``sat_n(x)`` clamps to the n-bit signed
+range. Positions and periods are in sample periods (1/230 MHz).
+
+==================  ==================  ===========================================
+quantity            format              note
+==================  ==================  ===========================================
+AFE sample          S8                  afe_data0 is the earlier sample of the pair
+equalizer tap       S10, 8 fraction     h = 256 is a gain of 1.0
+equalized sample    S8                  stored in the ring
+Farrow C3, C2, C1   S12                 six times the Lagrange coefficients
+Farrow C0           S11                 six times the base sample
+mu                  U8, 8 fraction      0 <= mu < 1
+Horner h1, h2       S13
+interpolated y      S14                 six times the sample scale (y6)
+TED sample y_t      S8                  sat_8(y >>> 3)
+error e, e_sum      S10, S11
+phase correction v  S16, 16 fraction    clamped to -0.5 .. +0.5 - 2^-16
+period W            U28, 24 fraction    1.0 <= W < 16.0
+NCO position p      U21, 16 fraction
+slicer offset       S11                 y6 units, clamped to -512 .. +512
+==================  ==================  ===========================================
+
+
+Cycle numbering and start
+-------------------------
+
+The datapath starts on the first valid sample pair after reset. Cycle 0 is
+the rising edge of adc_clk at which the input registers first capture
+afe_valid = 1 after adc_rst_n has been released. Before that edge the input
+registers, equalizer delay line and every stream counter stay at their reset
+values, and configuration written through the ring before that edge is in
+force from cycle 0. From cycle 0 on, pair n is the pair captured at edge n.
+A pair captured with afe_valid = 0 is taken as two zero samples, and its
+valid bit travels with it.
+
+Sample indices count from the first sample of pair 0 (sample 2n is the earlier
+sample of pair n). All stream timing below is given as an edge number
+relative to cycle 0, or relative to another edge.
+
+After adc_rst_n has risen, the reset synchronizer releases the adc_clk logic
+at the second rising edge. The bench therefore holds afe_valid low until the
+configuration is written, and the model starts at the first valid pair.
+
+
+Equalizer
+---------
+
+The equalizer is a symmetric FIR of TAPS taps (odd, 7 to 13, 9 by default,
+a parameter of the top). Its (TAPS+1)/2 coefficients h[0] .. h[c], with
+c = (TAPS-1)/2, are registers of station 0. Tap k multiplies x[m-k] and, by
+symmetry, x[m-(TAPS-1-k)], and h[c] is the centre tap:
+
+.. code-block:: text
+
+   acc[m] = h[c]*x[m-c] + sum_{k=0}^{c-1} h[k]*(x[m-k] + x[m-(TAPS-1-k)])
+   e[m]   = sat_8((acc[m] + 128) >>> 8)
+
+Samples before sample 0 are zero. Two lanes compute e[2n] and e[2n+1] in
+every cycle. The latency is fixed at four cycles: the equalized pair of pair
+n is in the equalizer output register after edge n+4, whatever TAPS is.
+
+The defaults give a gain of 1.0 at DC and 1.5 at the Nyquist frequency:
+h[c] = 320, h[c-1] = -32, all others 0.
+
+
+Sample ring
+-----------
+
+Word w of the ring holds equalized samples 4w .. 4w+3, the earliest in bits
+[7:0]: ``{e[4w+3], e[4w+2], e[4w+1], e[4w]}``. The word address is 11 bits
+(2,048 words), bank = address bits [10:9], row = bits [8:0]. Writes use the
+even edges and reads the odd edges, so a single-port bank never sees two
+requests at one edge.
+
+Write side
+~~~~~~~~~~
+
+Word w is written at edge 2w+6, from the equalizer output register (pair
+2w+1) and a holding register (pair 2w). The write pointer wp is the number of
+words written so far, modulo 2,048: after edge 2w+6 it is w+1.
+
+Defect detector
+~~~~~~~~~~~~~~~
+
+The defect detector watches the words as they are written. Word w is
+defective when either of its pairs was captured with afe_valid = 0, or when
+all four of its samples have ``|e| < defect_level`` (station 1, default 16).
+The detector keeps a flag ``in_defect`` and a queue of four entries
+{S, E, closed}. At the write edge of word w:
+
+- defective and not in_defect: a defect starts with S = w. If the queue has
+  a free entry it gets {S = w, closed = 0}; if the queue is full, the new
+  defect is merged into the youngest entry, which becomes open again
+  (closed = 0) and keeps its S. in_defect is set and the defect counter
+  advances.
+- good and in_defect: the youngest entry gets E = w, closed = 1, and
+  in_defect is cleared.
+
+So a defect spans words S .. E-1, and E is the first good word after it. The
+loop is held across merged defects and the good words between them, and
+never reads an unflagged defect word.
+
+Read side and replay
+~~~~~~~~~~~~~~~~~~~~
+
+The replay controller decides at each odd edge t which word to read, reads it
+(the macro samples the address at edge t), and tags it. Its view at edge t is
+the write pointer and queue as registered at edge t-1. The distance
+
+.. code-block:: text
+
+   D = (wp - A) mod 2048
+
+between the write pointer and the address A being read is held between
+D_min (station 1, default 32 words) and D_max (default D_min + A_pass/2 =
+160 words, at most 1,984) at every read. The loop reads one word every two
+cycles, as fast as the ring is written, so D only changes where the read
+address jumps.
+
+The controller has five states:
+
+=========  ==========================================  =========  ======  =========
+state      meaning                                     gains      bits    loop
+=========  ==========================================  =========  ======  =========
+IDLE       before the first read                       -          -       -
+ACQ        acquisition in place, A_pass/2 words        acq        FIFO    runs
+TRACK      tracking (also pass 2 of a replay)          trk        FIFO    runs
+HOLD       reading through a defect                    -          none    held
+PASS1      pass 1 of a replay, A_pass/2 words          acq        none    runs
+=========  ==========================================  =========  ======  =========
+
+A_pass is the pass length in cycles (station 1 register ``pass_len`` holds
+A_pass/128, 2 to 8, default 2, so A_pass = 256 and a pass is 128 words).
+
+At each odd edge, in this order:
+
+1. IDLE: once wp >= D_min, read A = 0 as the start word, tagged *start*,
+   and go to ACQ. D is then exactly D_min.
+2. TRACK or ACQ, and the oldest queue entry has S = rp: go to HOLD and read
+   rp held. A pending lock loss is dropped.
+3. TRACK with a pending lock loss: the loss is a defect of length zero that
+   ends at the current read address E = rp. Take the replay decision
+   (below) for E and read E as the first word of the new state.
+4. HOLD: when the oldest entry is closed, the target is its E if
+   ``(wp - E) mod 2048 >= D_min``, else ``wp - D_min``. If the target lies
+   ahead of rp (between rp and wp), the read jumps to it. When the word read
+   is E, the entry is popped and the replay decision is taken for E, with E
+   read as the first word of the new state. Otherwise the word is read held.
+5. PASS1: words are read in order, A_pass/2 of them from E_r. When the
+   oldest queue entry (a later defect) has S = rp, that word and the
+   following ones are read held (no jump, no pop) until the word E of that
+   entry, which is read unheld and tagged *resume*. After the last pass-1
+   word the read rewinds to E_r, tagged *load*, and the state becomes TRACK.
+6. ACQ: after A_pass/2 words counted from its first word, the state becomes
+   TRACK.
+7. Otherwise the read address advances by one.
+
+A pending lock loss is cleared at every odd edge, whether it was taken or
+not. In the steps above rp is the address that follows the last word read.
+
+The replay decision for an end E, with D = (wp - E) mod 2048 at that edge:
+if ``D + A_pass/2 <= D_max`` the defect is replayed: E_r = E, state PASS1,
+the replay counter advances. Otherwise the loop reacquires in place: state
+ACQ, and the not-replayed counter advances. Either way the first word is
+tagged *resume*.
+
+D stays in bounds. In TRACK, ACQ and PASS1 it does not move. A jump in HOLD
+lowers it, never below D_min. The rewind raises it by exactly A_pass/2, and
+the decision allowed that only where D + A_pass/2 <= D_max.
+
+Tags
+~~~~
+
+Each word read is split into two pairs, the first carrying samples 0 and 1.
+Every pair carries these tags to the loop:
+
+=========  ===============================================================
+tag        meaning
+=========  ===============================================================
+start      first pair after IDLE: p = 0, W = W_init
+resume     first pair after a hold, jump or replay decision
+load       first pair of pass 2: p = p_E, W = W_est
+hold       loop held: no correction, no frequency update, no ASC update
+deliver    the pair's bits go to the FIFO
+acq        acquisition gains (else tracking)
+mark1      pass-1 pair j1 = A_pass/2 (first pair of word E_r + A_pass/4)
+mark2      pass-1 pair j2 = A_pass - 64 (first pair of word E_r + A_pass/2 - 32)
+=========  ===============================================================
+
+start, resume, load, mark1 and mark2 sit on the first pair of a word only.
+Pairs read in HOLD, and held pairs inside PASS1, carry hold. Pairs of PASS1
+carry acq and not deliver; pairs of ACQ carry acq and deliver; pairs of
+TRACK carry deliver.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+The word read at odd edge t is captured at edge t+1. Its first pair is the
+stream pair of edge t+1 and its second pair that of edge t+2. The Farrow
+coefficient filter needs the next pair too, so the coefficient sets of the
+first pair are registered at edge t+3. The NCO handles that pair at edge
+t+3, and the second pair at edge t+4. We write N(j) for the edge at which
+the NCO handles loop pair j.
+
+
+Interpolators
+-------------
+
+For each sample position m of the stream the Farrow coefficient filter forms
+the cubic Lagrange coefficients from x[m-1], x[m], x[m+1], x[m+2], scaled by
+six so that they are integers:
+
+.. code-block:: text
+
+   C3 = -x[m-1] + 3*x[m] - 3*x[m+1] + x[m+2]
+   C2 =  3*x[m-1] - 6*x[m] + 3*x[m+1]
+   C1 = -2*x[m-1] - 3*x[m] + 6*x[m+1] - x[m+2]
+   C0 =  6*x[m]
+
+Each loop pair j (samples 2j, 2j+1) has two sets, base 0 (m = 2j) and
+base 1 (m = 2j+1). Across a word boundary that the read address jumps over,
+x[m-1] and x[m+2] come from the neighbouring pairs in stream order, whatever
+words they were read from.
+
+Each lane evaluates the polynomial in Horner form for an instant at
+m + mu, with mu in 1/256:
+
+.. code-block:: text
+
+   h1 = C2 + ((C3 * mu) >>> 8)
+   h2 = C1 + ((h1 * mu) >>> 8)
+   y  = C0 + ((h2 * mu) >>> 8) - offset
+
+y is six times the interpolated sample (y6). The pipeline of a lane for the
+symbol that the NCO places at edge N(j):
+
+=======  ==========================================================
+edge     register
+=======  ==========================================================
+N(j)+1   coefficient select: C3, C2, C1, C0 of the chosen base, mu
+N(j)+2   h1, with C1, C0 and mu carried
+N(j)+3   h2, with C0 and mu carried
+N(j)+4   y (Horner step 3, minus the asymmetry offset)
+=======  ==========================================================
+
+mu travels with its symbol: step 2 uses the mu registered at N(j)+2 and
+step 3 the one at N(j)+3. Each mu bit drives a row of partial products, so
+each mu register is kept in two copies, one for the low and one for the high
+half of the row, so that no bit drives more than 8 loads. The copies carry a
+keep attribute so that synthesis does not merge them.
+
+
+Timing loop
+-----------
+
+Error detector
+~~~~~~~~~~~~~~
+
+At edge N(j)+5 the TED registers, for each symbol of pair j in order (lane
+0, then lane 1):
+
+.. code-block:: text
+
+   y_t = sat_8(y >>> 3)
+   d   = +1 if y >= 0 else -1
+   e   = y_t * d_prev - y_prev * d
+
+where y_prev and d_prev belong to the symbol placed before it. The first
+symbol of a start, resume or load pair has no predecessor and e = 0. e_sum is
+the sum of the pair's errors (0 with no symbol). Positive e means early
+sampling.
+
+Frequency detector
+~~~~~~~~~~~~~~~~~~
+
+The detector counts runs of equal decisions d over the symbols of pairs that
+are not held. A run counter saturates at 31. For each symbol: if d equals the
+previous decision the run grows, and when it reaches run_max + 1 (station 2,
+default 14) a long-run event is counted; otherwise, if the run that ends is
+shorter than 3, a short-run event is counted, and a new run of 1 starts. The
+first symbol of a start, resume or load pair starts a run of 1 without an
+event. The events of pair j act at edge N(j)+6:
+
+.. code-block:: text
+
+   fd(j) = (long(j) - short(j)) << fd_shift
+
+Loop filter
+~~~~~~~~~~~
+
+The loop filter registers v and W at edge N(j)+6, from e_sum of pair j. With
+kp and ki the acquisition or tracking shifts of pair j (station 2):
+
+.. code-block:: text
+
+   v(j+7) = clamp(e_sum(j) << kp, -32768, 32767)             (2^-16 sample)
+   W(j+7) = clamp(W(j+6) + (e_sum(j) << ki) + fd(j), 2^24, 2^28 - 1)  (2^-24)
+
+The error of pair j is ignored (taken as zero, with fd(j) = 0) when pair j is
+held, or when any of pairs j+1 .. j+7 carries start, resume or load. This
+drops the corrections that were in flight across a discontinuity of the
+stream. At a start W takes W_init << 12 (station 2, U4.12, default 4502, so
+1.09912); at a load it takes W_est << 8. The NCO uses W16 = W >> 8.
+
+NCO
+~~~
+
+The NCO keeps p, the position of the next symbol instant relative to the
+first sample of the current pair, in 2^-16 sample. For pair j it takes p_in
+(p, or 0 at a start, or p_E at a load), the correction v = v(j) (0 at a
+start, resume or load pair, and when pair j is held) and the period W16, and
+places up to two instants. All quantities below are in 2^-16 sample,
+ONE = 65,536 and TWO = 131,072:
+
+.. code-block:: text
+
+   if p_in >= TWO:  p1 = p_in + v, used = 1
+   else:            p1 = p_in,     used = 0
+   if p1 < TWO:
+       lane 0 at p1
+       step = max(W16 + (used ? 0 : v), ONE)
+       q = p1 + step
+       if q < TWO:  lane 1 at q, r = q + W16
+       else:        r = q
+       p = r - TWO
+   else:
+       p = p1 - TWO
+
+An instant at position P selects the coefficient set of base P[16] and mu =
+P[15:8]. The correction is thus added once per pair: to the stored position
+when no instant falls in the pair (low disc speeds, where W > 2), otherwise
+to the step that follows the first instant. p never goes negative, because
+|v| <= 0.5, and a pair never needs a third instant, because the step is at
+least 1.0.
+
+The loop delay is counted from the edge that registers a symbol's
+coefficient set and mu (N(j)+1) to the edge that registers a mu containing
+that symbol's error (N(j+7)+1 = N(j)+8): 7 cycles, against 9 allowed.
+
+Lock detector
+~~~~~~~~~~~~~
+
+A window counts 256 pairs that are not held. It sums the frequency
+detector's events. At the end of a window: lock is set if the sum is at most
+lock_on (default 2), and cleared if it is at least lock_off (default 12);
+a change from locked to unlocked is a lock loss, which the replay controller
+takes at its next odd edge if it is then in TRACK (otherwise it is
+dropped). The window and the lock flag restart at start and resume pairs.
+servo_lock is the lock flag.
+
+Replay phase estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+Pass 2 starts at E with the phase that the pass-1 lock implies. At the mark1
+and mark2 pairs of pass 1 the NCO records (N_1, P_1) and (N_2, P_2): N is
+the number of instants placed since the first pass-1 pair, not counting the
+mark pair, and P is p_in of the mark pair. The instant N_k then lies at
+2*j_k + P_k samples from E. The straight line through the two points gives
+the period and the phase at E:
+
+.. code-block:: text
+
+   W_est = (2*(j2 - j1)*ONE + P_2 - P_1) div (N_2 - N_1)
+   t_E   = 2*j1*ONE + P_1 - N_1*W_est
+   p_E   = t_E mod W_est            (0 <= p_E < W_est)
+
+div is unsigned division rounding down. W_est is clamped to ONE .. 16*ONE-1.
+If N_2 <= N_1, W_est = W16 and p_E = 0. The estimate is computed serially
+(restoring division, shift-and-add multiply, repeated subtraction or
+addition) in at most 64 cycles, which fits between mark2 and the load pair.
+
+
+Asymmetry compensator
+---------------------
+
+The compensator watches the symbols of pairs that are not held, in order,
+with their y_t. It keeps the last four, D1 (oldest) to D4. After each symbol,
+when all four are valid and D2, D3 have different signs (a zero crossing):
+the polarity counter pc counts up if D1 + D4 > 0 and down if D1 + D4 < 0.
+When pc reaches +asc_threshold the offset rises by asc_step and pc returns to
+0; at -asc_threshold the offset falls by asc_step. The offset is clamped to
+-512 .. 512 and is subtracted in Horner step 3. The window empties at start,
+resume and load pairs. The offset is registered at edge N(j)+6 from the
+symbols of pair j. Defaults: enabled, threshold 8, step 1.
+
+
+Slicer and packer
+-----------------
+
+Each symbol's raw decision is b = 1 if y >= 0, else 0. The run corrector is a
+window of four symbols w0 (oldest) .. w3. For every symbol, in order, the
+window shifts (w0 leaves as the corrected symbol) and then, with all four
+valid:
+
+- if w0 = w2 and w1 differs: w1 takes w0's value (run of one);
+- else if w1 differs from w0, w2 = w1 and w3 differs from w2: w3 takes w2's
+  value (a run of two is extended to three).
+
+The run corrector can be turned off (station 4). A corrected symbol leaving
+the window becomes the channel bit c = b XOR b_previous (NRZI: a transition
+is a 1). The bit is delivered when its symbol's pair carried deliver. The
+packer fills 32-bit words with delivered bits, the earliest in bit 31, and
+writes a full word to the FIFO.
+
+
+Bit FIFO
+--------
+
+The FIFO holds 1,024 words in two two-port 512x32 macros (macro 0 words
+0..511, macro 1 words 512..1023), written by adc_clk on port A and read by
+dec_clk on port B. The pointers are 11-bit binary and cross as Gray code
+through two-flop synchronizers. The copy of the write pointer on the read
+side has two more stages, so that a flush caused by adc_rst_n reaches the
+read side before the write pointer's reset value does. A word is read only
+after its write has been synchronized, and written only after the read
+pointer has passed it. When the FIFO is full the new word is dropped, the
+sticky overflow flag is set and the overflow counter advances. The read side
+prefetches into a two-entry output buffer; dec_word and dec_valid come
+straight from its head register, and dec_ready loads only that buffer.
+
+
+Clocks, modes and resets
+------------------------
+
+==========  =========  =====================================  ==============================================
+clock       period     source                                 sinks
+==========  =========  =====================================  ==============================================
+adc_clk     8.695 ns   west edge, with the samples            front end, ring, loop, slicer, FIFO write side,
+                                                              registers
+dec_clk     10 ns      east edge                              FIFO read side, output buffer
+ring_clk    40 ns      north edge                             register ring stations
+scan_clk    40 ns      south edge                             every flop in scan shift
+==========  =========  =====================================  ==============================================
+
+The functional clocks are asynchronous to each other. Each passes a clock mux
+at its port that selects scan_clk when scan_mode is 1. Modes are ``func``
+(scan_mode = 0, scan_en = 0) and ``shift`` (scan_mode = 1, scan_en = 1).
+Clock gates (a wrapper of sg13g2_slgcp_1 with its test enable on scan_en)
+gate the configuration registers, coefficient registers, packer word and FIFO
+output buffer.
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-flop reset synchronizer. In shift mode the synchronizers are
+bypassed so that the reset ports drive the flops directly.
+
+adc_rst_n alone
+   Resets the datapath, loop, configuration registers (to their defaults),
+   ring pointers and FIFO write side. The read side of the FIFO is flushed
+   too: the adc reset state is caught by a flop that it sets asynchronously,
+   synchronized to dec_clk, and only then clears the read pointer, its copy
+   of the write pointer and the output buffer. The flush ends on dec_clk
+   after the write side has left reset. dec_valid stays low from the flush
+   to the first new word, and no word from before the reset comes out.
+dec_rst_n alone
+   Resets the FIFO read side at once. Its synchronized state flushes the
+   write pointer on adc_clk. The loop keeps running, and words packed while
+   the flush lasts are dropped and counted.
+ring_rst_n alone
+   Resets the ring stations, all released by one synchronizer. The stations'
+   header and data buffers have no reset. Configuration and datapath are
+   unchanged. A transaction already handed over is completed once; one not
+   yet handed over is dropped.
+Unit in reset
+   Each station has a flag set by its unit's reset state, caught by a flop
+   that the reset sets asynchronously and then synchronized to ring_clk, and
+   cleared once the unit's synchronized reset has been released. While it
+   is set the station answers every packet addressed to it with "in reset",
+   accepts nothing and withdraws its outstanding request. The unit's side
+   acts on a request only after it has seen the request low once since its
+   own reset, so a request left over from before the reset is never taken.
+
+Crossings are the FIFO pointers, the station handshakes (request and
+acknowledge through synchronizers, buffers qualified by them), the reset
+states between domains and the resets themselves.
+
+
+Register ring
+-------------
+
+ring_in and ring_out carry a valid and 16 data bits on ring_clk. The packet
+format, the station behaviour and the register map are in the interface
+specification. Each station adds one ring_clk of latency, holds a packet
+addressed to it in a one-entry buffer and hands it to its unit on adc_clk by
+a four-phase request/acknowledge handshake.
+
+
+Floorplan
+---------
+
+.. code-block:: text
+
+        north: servo_* (west end), ring_* (east half)
+    +------+-------------+-------------+---------------------------+
+    |      | ring 0 (R0) | ring 1 (R0) |  stations, status         |
+    |  e   |  pins face south          |                           |
+    |  q   |---------------------------| +-----------------------+ |
+    |  u   |  ring controller, Farrow  | | FIFO 0 (R0), pins down| |
+    afe_*  |  interpolators, loop      | |  FIFO control, skid   | dec_*
+    |  a   |  ASC                      | | FIFO 1 (MX), pins up  | |
+    |  l   |---------------------------| +-----------------------+ |
+    |  i   |  pins face north          |  slicer, packer           |
+    |  z   | ring 2 (MX) | ring 3 (MX) |                           |
+    +------+-------------+-------------+---------------------------+
+                     south: scan_*
+
+Data flows west to east. The outline is a 1.5:1 rectangle sized so that
+standard cells plus macros fill 53% of the core at the first placement. The
+macros take 620,183 um2 (4 x 416.64 x 191.34 and 2 x 685.49 x 219.77).
+Channels between macros are at least 40 um.
