@@ -1,0 +1,41 @@
+# Unit testbenches of the equalizer, asymmetry compensator and slicer
+
+FRONT_BUILD     := build/unit/front
+FRONT_VERILATOR ?= verilator
+FRONT_FLAGS     := --binary --timing -Wno-fatal -j 4 --x-assign unique --x-initial unique
+FRONT_RUN       := +verilator+rand+reset+2 +verilator+seed+7
+FRONT_GATE      := rtl/clock_gate.sv sim/cells/sg13g2_slgcp_1.v
+
+FRONT_EQ_SOURCES := rtl/afe_capture.sv $(FRONT_GATE) rtl/eq_regs.sv rtl/equalizer.sv tests/unit/eq_tb.sv
+
+FRONT_ASC_SOURCES := rtl/bt_pkg.sv $(FRONT_GATE) rtl/asc_regs.sv rtl/asym_comp.sv tests/unit/asc_tb.sv
+
+FRONT_SLICER_SOURCES := rtl/bt_pkg.sv $(FRONT_GATE) rtl/run_corrector.sv rtl/packer.sv rtl/slicer_regs.sv \
+                        rtl/slicer.sv tests/unit/slicer_tb.sv
+
+FRONT_TAPS := 7 9 11 13
+
+.PHONY: unit-front unit-front-eq unit-front-asc unit-front-slicer
+
+unit-front: unit-front-eq unit-front-asc unit-front-slicer
+
+# equalizer, once per tap count
+unit-front-eq: $(foreach taps,$(FRONT_TAPS),$(FRONT_BUILD)/eq_taps$(taps)/Veq_tb)
+	for taps in $(FRONT_TAPS); do $(FRONT_BUILD)/eq_taps$$taps/Veq_tb $(FRONT_RUN) || exit 1; done
+
+$(FRONT_BUILD)/eq_taps%/Veq_tb: $(FRONT_EQ_SOURCES)
+	$(FRONT_VERILATOR) $(FRONT_FLAGS) -GTAPS=$* --top-module eq_tb -Mdir $(@D) -o Veq_tb $(FRONT_EQ_SOURCES)
+
+# asymmetry compensator
+unit-front-asc: $(FRONT_BUILD)/asc/Vasc_tb
+	$(FRONT_BUILD)/asc/Vasc_tb $(FRONT_RUN)
+
+$(FRONT_BUILD)/asc/Vasc_tb: $(FRONT_ASC_SOURCES)
+	$(FRONT_VERILATOR) $(FRONT_FLAGS) --top-module asc_tb -Mdir $(@D) -o Vasc_tb $(FRONT_ASC_SOURCES)
+
+# slicer and packer
+unit-front-slicer: $(FRONT_BUILD)/slicer/Vslicer_tb
+	$(FRONT_BUILD)/slicer/Vslicer_tb $(FRONT_RUN)
+
+$(FRONT_BUILD)/slicer/Vslicer_tb: $(FRONT_SLICER_SOURCES)
+	$(FRONT_VERILATOR) $(FRONT_FLAGS) --top-module slicer_tb -Mdir $(@D) -o Vslicer_tb $(FRONT_SLICER_SOURCES)
