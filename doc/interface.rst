@@ -128,6 +128,9 @@ Rules for the master:
 - After ring_rst_n every unfinished packet is unknown: it was performed once
   or not at all. A write may be sent again.
 - A request to a station id above 5 returns "no target".
+- adc_rst_n is held low for at least four ring_clk periods, and adc_clk
+  runs whenever ring_rst_n is used (design specification, Clocks, modes and
+  resets).
 
 Unit side
 ~~~~~~~~~
@@ -182,7 +185,7 @@ Station 2, timing loop
 =======  =====  ======  ==============================================================
 address  bits   reset   meaning
 =======  =====  ======  ==============================================================
-0x00     4      7       kp_acq
+0x00     4      5       kp_acq
 0x01     4      4       ki_acq
 0x02     4      5       kp_trk
 0x03     4      2       ki_trk
@@ -201,7 +204,7 @@ Station 3, asymmetry compensator
 =======  =====  =====  ==============================================================
 address  bits   reset  meaning
 =======  =====  =====  ==============================================================
-0x00     1      1      enable (0 freezes the offset)
+0x00     1      1      enable (0 freezes the offset; the window and counter run on)
 0x01     8      8      threshold
 0x02     4      1      step
 0x03     11     0      offset, S11 in y6 units (a write loads it)

@@ -148,6 +148,10 @@ Defect detector
 The defect detector watches the words as they are written. Word w is
 defective when either of its pairs was captured with afe_valid = 0, or when
 all four of its samples have ``|e| < defect_level`` (station 1, default 16).
+The level test suits DVD speeds, where a word spans about 3.6 symbols. At CD
+and low DVD speeds a word spans less than half a symbol and every zero
+crossing would pass the test, so there the level is set to 0 and only blanks
+(afe_valid low) are found.
 The detector keeps a flag ``in_defect`` and a queue of four entries
 {S, E, closed}. At the write edge of word w:
 
@@ -197,8 +201,10 @@ A_pass/128, 2 to 8, default 2, so A_pass = 256 and a pass is 128 words).
 
 At each odd edge, in this order:
 
-1. IDLE: once wp >= D_min, read A = 0 as the start word, tagged *start*,
-   and go to ACQ. D is then exactly D_min.
+1. IDLE: once wp >= D_min, read A = 0 as the start word, tagged *start*.
+   D is then exactly D_min. If the oldest queue entry has S = 0 (the
+   equalizer is still filling, or pair 0 or 1 was a blank), the word is read
+   held and the state is HOLD, otherwise ACQ.
 2. TRACK or ACQ, and the oldest queue entry has S = rp: go to HOLD and read
    rp held. A pending lock loss is dropped.
 3. TRACK with a pending lock loss: the loss is a defect of length zero that
@@ -209,11 +215,14 @@ At each odd edge, in this order:
    ahead of rp (between rp and wp), the read jumps to it. When the word read
    is E, the entry is popped and the replay decision is taken for E, with E
    read as the first word of the new state. Otherwise the word is read held.
-5. PASS1: words are read in order, A_pass/2 of them from E_r. When the
-   oldest queue entry (a later defect) has S = rp, that word and the
-   following ones are read held (no jump, no pop) until the word E of that
-   entry, which is read unheld and tagged *resume*. After the last pass-1
-   word the read rewinds to E_r, tagged *load*, and the state becomes TRACK.
+5. PASS1: words are read in order, A_pass/2 of them from E_r. A word that
+   lies inside any queue entry (``(A - S) mod 2048 < (E - S) mod 2048``, or
+   ``(A - S) mod 2048 < (wp - S) mod 2048`` for an open entry) is read held,
+   with no jump and no pop, and the first word after a held run is read
+   unheld and tagged *resume*. Every entry is checked, not only the oldest,
+   because pass 1 can run past several defects that all stay queued for
+   pass 2. After the last pass-1 word the read rewinds to E_r, tagged
+   *load*, and the state becomes TRACK.
 6. ACQ: after A_pass/2 words counted from its first word, the state becomes
    TRACK.
 7. Otherwise the read address advances by one.
@@ -459,9 +468,17 @@ valid:
 - else if w1 differs from w0, w2 = w1 and w3 differs from w2: w3 takes w2's
   value (a run of two is extended to three).
 
-The run corrector can be turned off (station 4). A corrected symbol leaving
-the window becomes the channel bit c = b XOR b_previous (NRZI: a transition
-is a 1). The bit is delivered when its symbol's pair carried deliver. The
+Each symbol belongs to a segment, and a new segment starts with the first
+symbol at or after a start, resume or load pair. The rules apply only when
+all four symbols of the window belong to one segment, so that symbols from
+before a discontinuity (the end of pass 1, or held symbols) never correct
+the first symbols after it.
+
+The run corrector can be turned off (station 4); the window then still
+delays the symbols. A corrected symbol leaving the window becomes the
+channel bit c = b XOR b_previous (NRZI: a transition is a 1), except that the
+first symbol of a segment gives c = 0, because the transition into it is
+unknown. The bit is delivered when its symbol's pair carried deliver. The
 packer fills 32-bit words with delivered bits, the earliest in bit 31, and
 writes a full word to the FIFO.
 
@@ -531,6 +548,14 @@ Unit in reset
    accepts nothing and withdraws its outstanding request. The unit's side
    acts on a request only after it has seen the request low once since its
    own reset, so a request left over from before the reset is never taken.
+
+Two limits keep the handshakes safe. adc_rst_n must stay low for at least
+four ring_clk periods (160 ns), so that every station has raised its
+unit-in-reset flag before the unit leaves reset; a shorter pulse could let
+a station withdraw a request at the edge where the unit performs it. And
+adc_clk must run, at more than twice the ring_clk frequency, whenever
+ring_rst_n is used, so that the unit sees a dropped request before the
+station can raise a new one.
 
 Crossings are the FIFO pointers, the station handshakes (request and
 acknowledge through synchronizers, buffers qualified by them), the reset
