@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+"""Self-test of the reference model: interpolator, NCO, start, pass 1, segments and the DVD 8x workload."""
+
+import os
+import random
+import sys
+import unittest
+from fractions import Fraction
+
+sys.dont_write_bytecode = True
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(HERE)), "model"))
+
+import butterwort_model as model  # noqa: E402
+import make_cases  # noqa: E402
+from channel import Channel, Stream  # noqa: E402
+
+ONE = model.ONE
+TWO = model.TWO
+
+
+def lagrange6(xm1, x0, x1, x2, mu):
+    """Six times the cubic Lagrange value through x at -1, 0, 1, 2, exactly."""
+    t = Fraction(mu, 256)
+    value = (-xm1 * t * (t - 1) * (t - 2) / 6 + x0 * (t + 1) * (t - 1) * (t - 2) / 2
+             - x1 * (t + 1) * t * (t - 2) / 2 + x2 * (t + 1) * t * (t - 1) / 6)
+    return 6 * value
+
+
+def worst_interpolation_error(horner, trials=4000, seed=1):
+    rng = random.Random(seed)
+    worst = Fraction(0)
+    for _ in range(trials):
+        xs = [rng.randint(-128, 127) for _ in range(4)]
+        mu = rng.randint(0, 255)
+        y = horner(*model.farrow(*xs), mu, 0)
+        worst = max(worst, abs(y - lagrange6(*xs, mu)))
+    return worst
+
+
+def stale_mu_horner(c3, c2, c1, c0, mu, offset):
+    """Horner steps 2 and 3 with the mu of a later symbol, as in the fault of R1."""
+    later = min(mu + 50, 255)
+    h1 = c2 + ((c3 * mu) >> 8)
+    h2 = c1 + ((h1 * later) >> 8)
+    return c0 + ((h2 * later) >> 8) - offset
+
+
+def correction_violations(nco, w16, pairs, v_limit, seed=2):
+    """Pairs at which the instants disagree with the period and the sum of corrections."""
+    rng = random.Random(seed)
+    p = rng.randrange(0, w16)
+    start = p
+    instants = 0
+    v_total = 0
+    violations = 0
+    for j in range(pairs):
+        v = rng.randint(-v_limit, v_limit)
+        placed, p = nco(p, v, w16)
+        instants += len(placed)
+        v_total += v
+        if 2 * (j + 1) * ONE + p != start + instants * w16 + v_total:
+            violations += 1
+            start = 2 * (j + 1) * ONE + p - instants * w16 - v_total
+        if p < 0 or len(placed) > 2 or any(not 0 <= position < TWO for position in placed):
+            violations += 1
+    return violations
+
+
+def late_correction_nco(p_in, v, w16):
+    """NCO that adds the correction after placing the instants, as in the fault of R2."""
+    placed = []
+    position = p_in
+    while position < TWO and len(placed) < 2:
+        placed.append(position)
+        position += w16
+    return placed, position - TWO + v
+
+
+def bit_errors(words, reference, first, last):
+    return sum(bin(words[i] ^ reference[i]).count("1") for i in range(first, last + 1))
+
+
+def run_with(model_class, case):
+    valid, data0, data1 = case.stream.pairs()
+    registers = model.Registers(make_cases.TAPS)
+    for station, reg, value in case.config:
+        registers.write(station, reg, value)
+    return model_class(registers).run(valid, data0, data1)
+
+
+class StartIgnoresQueue(model.Model):
+    """Start read that ignores the queue and always goes to ACQ."""
+
+    def control(self, edge):
+        if self.state != model.IDLE:
+            return super().control(edge)
+        queue, self.queue = self.queue, []
+        read = super().control(edge)
+        self.queue = queue
+        return read
+
+
+class StartHoldDecides(model.Model):
+    """Start hold that ends with a replay decision like any later hold."""
+
+    start_hold = property(lambda self: False, lambda self, value: None)
+
+
+class PassOneWatchesOldest(model.Model):
+    """Pass 1 that holds only inside the oldest queue entry."""
+
+    def control(self, edge):
+        if self.state != model.PASS1:
+            return super().control(edge)
+        queue, self.queue = self.queue, self.queue[:1]
+        read = super().control(edge)
+        self.queue = queue
+        return read
+
+
+class JoinedSegments(model.Model):
+    """Slicer that never starts a segment."""
+
+    segment = property(lambda self: 0, lambda self, value: None)
+
+
+def start_case(blank_pair):
+    """Short DVD 8x case with the level test off, so that only a blank makes word 0 a defect."""
+    stream = Stream(3000, Channel(), seed=31)
+    if blank_pair is not None:
+        stream.blank(blank_pair, 1)
+    return make_cases.Case("start", make_cases.finish(stream, 3000 - 700), [(1, 0x03, 0)])
+
+
+def start_state(result):
+    edge, distance, state = result.distances[0]
+    first = result.pairs[0]
+    return state, first.start and first.hold
+
+
+def start_hold_end(result):
+    """State and tags of the first word after the start hold, and the decisions up to it."""
+    index = next(j for j, pair in enumerate(result.pairs) if pair.resume)
+    pair = result.pairs[index]
+    edge, distance, state = result.distances[index // 2]
+    taken = [decision for decision in result.decisions if decision[1] <= pair.word]
+    return state, pair.word, pair.acq, pair.deliver, pair.hold, taken
+
+
+def pass_one_reads(result):
+    """First pairs of the pass-1 reads, one list per pass."""
+    passes = []
+    for pair in result.pairs:
+        if pair.half:
+            continue
+        if pair.pass_start:
+            passes.append([])
+        if pair.acq and not pair.deliver and not pair.load and passes:
+            passes[-1].append(pair)
+    return passes
+
+
+def pass_one_violations(result):
+    """Defect words read unheld in pass 1, wrong resume tags, and the most defects met in one pass."""
+    defect_words = {}
+    for number, (start, end) in enumerate(result.defects):
+        for word in range(start, end):
+            defect_words[word] = number
+
+    unheld = 0
+    resumes = 0
+    most = 0
+    for reads in pass_one_reads(result):
+        met = set()
+        held = False
+        for pair in reads[1:] if reads else []:
+            if pair.word in defect_words:
+                met.add(defect_words[pair.word])
+                unheld += not pair.hold
+            resumes += pair.resume != (held and not pair.hold)
+            held = pair.hold
+        most = max(most, len(met))
+    return unheld, resumes, most
+
+
+def segment_starts(result):
+    """Serials of the first symbol at or after each start, resume or load pair."""
+    symbol_pairs = result.symbol_pairs
+    starts = set()
+    serial = 0
+    for j, pair in enumerate(result.pairs):
+        if not (pair.start or pair.resume or pair.load):
+            continue
+        while serial < len(symbol_pairs) and symbol_pairs[serial] < j:
+            serial += 1
+        if serial < len(symbol_pairs):
+            starts.add(serial)
+    return starts
+
+
+def segment_violations(result):
+    """Delivered segment starts, those delivered as 1, and corrections across a segment start."""
+    starts = segment_starts(result)
+    delivered = 0
+    ones = 0
+    for word, info in zip(result.words, result.word_info):
+        for bit, (position, serial, segment, pair) in enumerate(info):
+            if serial in starts:
+                delivered += 1
+                ones += (word >> (31 - bit)) & 1
+    spanning = sum(1 for serial, changed in result.corrections
+                   if any(serial + k in starts for k in (1, 2, 3)))
+    return delivered, ones, spanning
+
+
+class FarrowTest(unittest.TestCase):
+
+    def test_matches_lagrange(self):
+        self.assertLess(worst_interpolation_error(model.horner), 3)
+
+    def test_base_sample_exact(self):
+        for xs in ((-128, 127, -1, 0), (5, -77, 90, 12)):
+            self.assertEqual(model.horner(*model.farrow(*xs), 0, 0), 6 * xs[1])
+
+    def test_symmetric_midpoint(self):
+        self.assertLess(abs(model.horner(*model.farrow(-100, -50, 50, 100), 128, 0)), 3)
+
+    def test_stale_mu_is_caught(self):
+        self.assertGreater(worst_interpolation_error(stale_mu_horner), 3)
+
+
+class NcoTest(unittest.TestCase):
+
+    def test_dvd_1x_keeps_every_correction(self):
+        w16 = round(230 / 26.16 * ONE)
+        self.assertEqual(correction_violations(model.nco_step, w16, 20000, 32767), 0)
+
+    def test_dvd_8x_keeps_every_correction(self):
+        w16 = round(230 / 209.28 * ONE)
+        self.assertEqual(correction_violations(model.nco_step, w16, 20000, w16 - ONE - 1), 0)
+
+    def test_negative_correction_near_zero(self):
+        w16 = round(1.099 * ONE)
+        for p_in in range(0, 656, 7):
+            for v in (-32768, -400, -1):
+                placed, p = model.nco_step(p_in, v, w16)
+                self.assertGreaterEqual(p, 0)
+                self.assertLessEqual(len(placed), 2)
+                self.assertTrue(all(position < TWO for position in placed))
+
+    def test_step_never_below_one_sample(self):
+        placed, _ = model.nco_step(0, -32768, ONE + 100)
+        self.assertEqual(len(placed), 2)
+        self.assertGreaterEqual(placed[1] - placed[0], ONE)
+
+    def test_late_correction_is_caught(self):
+        w16 = round(1.099 * ONE)
+        self.assertGreater(correction_violations(late_correction_nco, w16, 2000, 400), 0)
+
+
+class StartTest(unittest.TestCase):
+
+    def test_blank_pair_1_starts_in_hold(self):
+        result = run_with(model.Model, start_case(1))
+        self.assertEqual(start_state(result), (model.HOLD, True))
+        self.assertEqual(result.final_state, model.HOLD)
+
+    def test_start_hold_ends_in_acq(self):
+        result = run_with(model.Model, start_case(1))
+        self.assertEqual(start_hold_end(result), (model.ACQ, 1, True, True, False, []))
+        self.assertEqual((result.replay_count, result.not_replayed_count), (0, 0))
+
+    def test_start_hold_decision_is_caught(self):
+        result = run_with(StartHoldDecides, start_case(1))
+        self.assertNotEqual(start_hold_end(result)[-1], [])
+
+    def test_good_word_0_starts_in_acq(self):
+        result = run_with(model.Model, start_case(None))
+        self.assertEqual(start_state(result), (model.ACQ, False))
+
+    def test_equalizer_fill_starts_in_hold(self):
+        result = run_with(model.Model, make_cases.reset_a()[0])
+        self.assertEqual(start_state(result), (model.HOLD, True))
+        self.assertEqual(start_hold_end(result)[0], model.ACQ)
+        self.assertEqual((result.replay_count, result.not_replayed_count), (0, 0))
+
+    def test_start_ignoring_queue_is_caught(self):
+        result = run_with(StartIgnoresQueue, start_case(1))
+        self.assertEqual(start_state(result), (model.ACQ, False))
+
+
+class PassOneTest(unittest.TestCase):
+
+    def test_every_entry_held(self):
+        unheld, resumes, most = pass_one_violations(run_with(model.Model, make_cases.queue()))
+        self.assertEqual((unheld, resumes), (0, 0))
+        self.assertGreaterEqual(most, 2)
+
+    def test_oldest_entry_only_is_caught(self):
+        unheld, resumes, most = pass_one_violations(run_with(PassOneWatchesOldest, make_cases.queue()))
+        self.assertGreater(unheld, 0)
+
+
+class SegmentTest(unittest.TestCase):
+
+    def check_case(self, case):
+        delivered, ones, spanning = segment_violations(run_with(model.Model, case))
+        self.assertGreater(delivered, 2)
+        self.assertEqual(ones, 0)
+        self.assertEqual(spanning, 0)
+
+    def test_replay(self):
+        self.check_case(make_cases.replay("d", make_cases.SAMPLE_RATE / 1.2, 24))
+
+    def test_drops(self):
+        self.check_case(make_cases.drops())
+
+    def test_joined_segments_are_caught(self):
+        delivered, ones, spanning = segment_violations(run_with(JoinedSegments, make_cases.drops()))
+        self.assertGreater(ones, 0)
+        self.assertGreater(spanning, 0)
+
+
+class WorkloadTest(unittest.TestCase):
+
+    def test_no_bit_errors_after_lock(self):
+        case = make_cases.workload()
+        result, evaluation = make_cases.run_case(case)
+        first, last = evaluation["first"], evaluation["last"]
+        self.assertIsNotNone(evaluation["lock_edge"])
+        self.assertLess(evaluation["lock_edge"], 2000)
+        self.assertEqual(bit_errors(result.words, evaluation["reference"], first, last), 0)
+        self.assertEqual(evaluation["sent"], 32 * (last - first + 1))
+
+        flipped = list(result.words)
+        flipped[last] ^= 1 << 7
+        self.assertEqual(bit_errors(flipped, evaluation["reference"], first, last), 1)
+
+
+if __name__ == "__main__":
+    unittest.main()
