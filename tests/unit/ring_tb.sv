@@ -1,0 +1,1068 @@
+// Unit testbench of the sample ring against a reference of the replay rules
+
+module ring_tb;
+
+  localparam int WORDS = 2048;
+
+  localparam int S_IDLE  = 0;
+  localparam int S_ACQ   = 1;
+  localparam int S_TRACK = 2;
+  localparam int S_HOLD  = 3;
+  localparam int S_PASS1 = 4;
+
+  localparam int T_START   = bt_pkg::TAG_START;
+  localparam int T_RESUME  = bt_pkg::TAG_RESUME;
+  localparam int T_LOAD    = bt_pkg::TAG_LOAD;
+  localparam int T_HOLD    = bt_pkg::TAG_HOLD;
+  localparam int T_DELIVER = bt_pkg::TAG_DELIVER;
+  localparam int T_ACQ     = bt_pkg::TAG_ACQ;
+  localparam int T_MARK1   = bt_pkg::TAG_MARK1;
+  localparam int T_MARK2   = bt_pkg::TAG_MARK2;
+
+  logic        clk = 1'b0;
+  logic        rst_n;
+  logic [7:0]  eq_e0;
+  logic [7:0]  eq_e1;
+  logic        eq_pair_valid;
+  logic        eq_started;
+  logic        loop_lock_lost;
+  logic [7:0]  rd_x0;
+  logic [7:0]  rd_x1;
+  logic [7:0]  rd_tags;
+  logic        rd_pair_valid;
+  logic [3:0]  pass_len;
+  logic        ring_in_defect;
+  logic        reg_we;
+  logic        reg_re;
+  logic [7:0]  reg_addr;
+  logic [15:0] reg_wdata;
+  logic [15:0] reg_rdata;
+
+  always #5 clk = ~clk;
+
+  sample_ring dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .eq_e0          (eq_e0),
+    .eq_e1          (eq_e1),
+    .eq_pair_valid  (eq_pair_valid),
+    .eq_started     (eq_started),
+    .loop_lock_lost (loop_lock_lost),
+    .rd_x0          (rd_x0),
+    .rd_x1          (rd_x1),
+    .rd_tags        (rd_tags),
+    .rd_pair_valid  (rd_pair_valid),
+    .pass_len       (pass_len),
+    .ring_in_defect (ring_in_defect),
+    .reg_we         (reg_we),
+    .reg_re         (reg_re),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_rdata      (reg_rdata)
+  );
+
+  // results
+  int passed;
+  int failed;
+  string scenario;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s: %s", scenario, what);
+    end
+  endtask
+
+  // stream pairs with blanks and quiet pairs
+
+  bit blank_pair [int];
+  bit quiet_pair [int];
+  logic [15:0] fixed_pair [int];
+  bit lock_at [int];
+  logic [23:0] write_at [int];
+  logic [7:0]  read_at [int];
+  int quiet_level;
+
+  function automatic logic [7:0] good_sample(input int m);
+    int magnitude;
+    magnitude = 16 + (m * 37) % 112;
+    if (m % 97 == 0) begin
+      return 8'h80;
+    end
+    return ((m * 13) % 7 < 3) ? 8'(-magnitude) : 8'(magnitude);
+  endfunction
+
+  function automatic logic [7:0] quiet_sample(input int m);
+    return 8'((m * 7) % (2 * quiet_level - 1) - (quiet_level - 1));
+  endfunction
+
+  function automatic logic [16:0] stream_pair(input int n);
+    if (blank_pair.exists(n)) begin
+      return '0;
+    end
+    if (fixed_pair.exists(n)) begin
+      return {1'b1, fixed_pair[n]};
+    end
+    if (quiet_pair.exists(n)) begin
+      return {1'b1, quiet_sample(2 * n + 1), quiet_sample(2 * n)};
+    end
+    return {1'b1, good_sample(2 * n + 1), good_sample(2 * n)};
+  endfunction
+
+  function automatic bit sample_quiet(input logic [7:0] sample, input int level);
+    int value;
+    value = int'($signed(sample));
+    return (value < 0 ? -value : value) < level;
+  endfunction
+
+  task automatic blank_words(input int first, input int count);
+    for (int n = 2 * first; n < 2 * (first + count); n++) begin
+      blank_pair[n] = 1'b1;
+    end
+  endtask
+
+  task automatic quiet_words(input int first, input int count);
+    for (int n = 2 * first; n < 2 * (first + count); n++) begin
+      quiet_pair[n] = 1'b1;
+    end
+  endtask
+
+  // reference model of the ring
+
+  typedef struct {
+    int s;
+    int e;
+    bit closed;
+  } defect_t;
+
+  int          edge_n;
+  int          ref_words;
+  logic [31:0] ref_mem [WORDS];
+  bit          ref_in_defect;
+  defect_t     ref_queue [$];
+  int          ref_state;
+  int          ref_rp;
+  int          ref_count;
+  int          ref_er;
+  bit          ref_inner;
+  bit          ref_pending;
+  int          ref_dmin;
+  int          ref_dmax;
+  int          ref_plen;
+  int          ref_level;
+  int          ref_defects;
+  int          ref_replays;
+  int          ref_skips;
+  int          ref_cur_d;
+  bit          ref_word_valid;
+  logic [31:0] ref_word;
+  logic [7:0]  ref_word_first;
+  logic [7:0]  ref_word_second;
+  bit          exp_valid;
+  logic [7:0]  exp_tags;
+  logic [7:0]  exp_x0;
+  logic [7:0]  exp_x1;
+
+  function automatic int wrap(input int value);
+    return ((value % WORDS) + WORDS) % WORDS;
+  endfunction
+
+  function automatic int dmin_eff();
+    return ref_dmin < 4 ? 4 : ref_dmin;
+  endfunction
+
+  function automatic int dmax_eff();
+    return ref_dmax > 1984 ? 1984 : ref_dmax;
+  endfunction
+
+  function automatic int plen_eff();
+    return ref_plen < 2 ? 2 : ref_plen > 8 ? 8 : ref_plen;
+  endfunction
+
+  function automatic int bump(input int count);
+    return count >= 65535 ? 65535 : count + 1;
+  endfunction
+
+  function automatic logic [15:0] ref_register(input logic [7:0] addr);
+    case (addr)
+      8'h00:   return 16'(ref_dmin);
+      8'h01:   return 16'(ref_dmax);
+      8'h02:   return 16'(ref_plen);
+      8'h03:   return 16'(ref_level);
+      8'h04:   return 16'(ref_defects);
+      8'h05:   return 16'(ref_replays);
+      8'h06:   return 16'(ref_skips);
+      8'h07:   return 16'(ref_cur_d);
+      8'h08:   return 16'(ref_state);
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  task automatic ref_reset();
+    ref_words      = 0;
+    ref_in_defect  = 1'b0;
+    ref_queue.delete();
+    ref_state      = S_IDLE;
+    ref_rp         = 0;
+    ref_count      = 0;
+    ref_er         = 0;
+    ref_inner      = 1'b0;
+    ref_pending    = 1'b0;
+    ref_dmin       = 32;
+    ref_dmax       = 160;
+    ref_plen       = 2;
+    ref_level      = 16;
+    ref_defects    = 0;
+    ref_replays    = 0;
+    ref_skips      = 0;
+    ref_cur_d      = 0;
+    ref_word_valid = 1'b0;
+    ref_word       = '0;
+    ref_word_first  = '0;
+    ref_word_second = '0;
+  endtask
+
+  // word w from pairs 2w and 2w+1, with the defect rule
+  task automatic ref_write(input int w);
+    logic [16:0] first;
+    logic [16:0] second;
+    bit defective;
+    first  = stream_pair(2 * w);
+    second = stream_pair(2 * w + 1);
+    ref_mem[wrap(w)] = {second[15:0], first[15:0]};
+    defective = !first[16] || !second[16]
+             || (sample_quiet(first[7:0], ref_level) && sample_quiet(first[15:8], ref_level)
+                 && sample_quiet(second[7:0], ref_level) && sample_quiet(second[15:8], ref_level));
+    if (defective && !ref_in_defect) begin
+      if (ref_queue.size() < 4) begin
+        ref_queue.push_back('{s: wrap(w), e: 0, closed: 1'b0});
+      end else begin
+        ref_queue[3].closed = 1'b0;
+      end
+      ref_in_defect = 1'b1;
+      ref_defects   = bump(ref_defects);
+    end else if (!defective && ref_in_defect) begin
+      ref_queue[ref_queue.size() - 1].e      = wrap(w);
+      ref_queue[ref_queue.size() - 1].closed = 1'b1;
+      ref_in_defect = 1'b0;
+    end
+    ref_words = w + 1;
+  endtask
+
+  // the seven steps of an odd edge
+  bit          ref_read;
+  int          ref_addr;
+  logic [7:0]  ref_first;
+  logic [7:0]  ref_second;
+
+  task automatic ref_decide(input bit lock);
+    int  wp;
+    int  half;
+    int  next;
+    int  a;
+    int  e;
+    bit  decide;
+    bit  held;
+    bit  tag_start;
+    bit  tag_resume;
+    bit  tag_load;
+    bit  tag_mark1;
+    bit  tag_mark2;
+    wp         = wrap(ref_words);
+    half       = plen_eff() * 64;
+    next       = ref_state;
+    a          = ref_rp;
+    e          = 0;
+    ref_read   = 1'b0;
+    decide     = 1'b0;
+    held       = 1'b0;
+    tag_start  = 1'b0;
+    tag_resume = 1'b0;
+    tag_load   = 1'b0;
+    tag_mark1  = 1'b0;
+    tag_mark2  = 1'b0;
+
+    case (ref_state)
+      S_IDLE: begin
+        if (wp >= dmin_eff()) begin
+          ref_read  = 1'b1;
+          a         = 0;
+          tag_start = 1'b1;
+          next      = S_ACQ;
+          ref_count = 1;
+        end
+      end
+
+      S_ACQ, S_TRACK: begin
+        ref_read = 1'b1;
+        if (ref_queue.size() > 0 && ref_queue[0].s == ref_rp) begin
+          next = S_HOLD;
+        end else if (ref_state == S_TRACK && lock) begin
+          decide = 1'b1;
+          e      = ref_rp;
+        end else if (ref_state == S_ACQ && ref_count == half) begin
+          next = S_TRACK;
+        end else begin
+          ref_count++;
+        end
+      end
+
+      S_HOLD: begin
+        ref_read = 1'b1;
+        if (ref_queue.size() > 0 && ref_queue[0].closed) begin
+          int target;
+          int ahead;
+          target = wrap(wp - ref_queue[0].e) >= dmin_eff() ? ref_queue[0].e : wrap(wp - dmin_eff());
+          ahead  = wrap(target - ref_rp);
+          if (ahead > 0 && ahead < wrap(wp - ref_rp)) begin
+            a = target;
+          end
+          if (a == ref_queue[0].e) begin
+            e = ref_queue[0].e;
+            void'(ref_queue.pop_front());
+            decide = 1'b1;
+          end
+        end
+      end
+
+      S_PASS1: begin
+        ref_read = 1'b1;
+        if (ref_count == half) begin
+          a         = ref_er;
+          tag_load  = 1'b1;
+          next      = S_TRACK;
+          ref_inner = 1'b0;
+        end else begin
+          if (ref_inner) begin
+            if (ref_queue.size() > 0 && ref_queue[0].closed && ref_queue[0].e == a) begin
+              tag_resume = 1'b1;
+              ref_inner  = 1'b0;
+            end else begin
+              held = 1'b1;
+            end
+          end else if (ref_queue.size() > 0 && ref_queue[0].s == a) begin
+            held      = 1'b1;
+            ref_inner = 1'b1;
+          end
+          tag_mark1 = ref_count == half / 2;
+          tag_mark2 = ref_count == half - 32;
+          ref_count++;
+        end
+      end
+
+      default: begin
+        next = S_IDLE;
+      end
+    endcase
+
+    // replay decision at the end e
+    if (decide) begin
+      a          = e;
+      tag_resume = 1'b1;
+      ref_count  = 1;
+      if (wrap(wp - e) + half <= dmax_eff()) begin
+        next        = S_PASS1;
+        ref_er      = e;
+        ref_replays = bump(ref_replays);
+      end else begin
+        next      = S_ACQ;
+        ref_skips = bump(ref_skips);
+      end
+    end
+
+    ref_state  = next;
+    ref_addr   = a;
+    ref_second = '0;
+    if (ref_read) begin
+      case (next)
+        S_ACQ: begin
+          ref_second[T_ACQ]     = 1'b1;
+          ref_second[T_DELIVER] = 1'b1;
+        end
+        S_TRACK: begin
+          ref_second[T_DELIVER] = 1'b1;
+        end
+        S_HOLD: begin
+          ref_second[T_HOLD] = 1'b1;
+        end
+        default: begin
+          ref_second[T_ACQ]  = 1'b1;
+          ref_second[T_HOLD] = held;
+        end
+      endcase
+      ref_rp    = wrap(a + 1);
+      ref_cur_d = wrap(wp - a);
+    end
+    ref_first           = ref_second;
+    ref_first[T_START]  = tag_start;
+    ref_first[T_RESUME] = tag_resume;
+    ref_first[T_LOAD]   = tag_load;
+    ref_first[T_MARK1]  = tag_mark1;
+    ref_first[T_MARK2]  = tag_mark2;
+  endtask
+
+  // design observation
+
+  typedef struct {
+    int         edge_n;
+    int         word;
+    int         addr;
+    int         distance;
+    int         state_before;
+    logic [7:0] first;
+    logic [7:0] second;
+  } read_t;
+
+  read_t       reads [$];
+  bit          obs_read;
+  int          obs_addr;
+  logic [7:0]  obs_first;
+  logic [7:0]  obs_second;
+  logic [15:0] last_read_data;
+  int          stream_errors;
+  int          bound_errors;
+  int          reopen_count;
+  int          queue_peak;
+
+  // pre-edge values of the next edge, sampled at the falling edge
+  task automatic observe();
+    int next_edge;
+    logic [3:0] banks;
+    next_edge = edge_n + 1;
+    obs_read  = dut.u_control.read_en;
+    obs_addr  = int'(dut.u_control.read_addr);
+    obs_first  = dut.u_control.tags_first;
+    obs_second = dut.u_control.tags_second;
+
+    if (obs_read) begin
+      read_t r;
+      r.edge_n       = next_edge;
+      r.addr         = obs_addr;
+      r.distance     = wrap(int'(dut.wp_q) - obs_addr);
+      r.word         = ref_words - r.distance;
+      r.state_before = int'(dut.u_control.state_q);
+      r.first        = obs_first;
+      r.second       = obs_second;
+      reads.push_back(r);
+      if (r.distance < dmin_eff() || r.distance > dmax_eff()) begin
+        bound_errors++;
+        $display("edge %0d: D = %0d outside %0d .. %0d", next_edge, r.distance, dmin_eff(), dmax_eff());
+      end
+    end
+
+    banks = {dut.u_bank3.cs, dut.u_bank2.cs, dut.u_bank1.cs, dut.u_bank0.cs};
+    if ($countones(banks) > 1 || (banks != 4'b0000 && !banks[dut.bank_addr[10:9]])) begin
+      stream_errors++;
+      $display("edge %0d: bank enables %04b for address %0d", next_edge, banks, dut.bank_addr);
+    end
+
+    if (dut.queue_reopen) begin
+      reopen_count++;
+    end
+    if (int'(dut.u_queue.count_q) > queue_peak) begin
+      queue_peak = int'(dut.u_queue.count_q);
+    end
+
+    if (reg_re) begin
+      last_read_data = reg_rdata;
+      if (reg_rdata !== ref_register(reg_addr)) begin
+        stream_errors++;
+        $display("edge %0d: register 0x%02h reads 0x%04h, reference 0x%04h",
+                 next_edge, reg_addr, reg_rdata, ref_register(reg_addr));
+      end
+    end
+  endtask
+
+  // the reference takes edge_n with the inputs that were set up before it
+  task automatic ref_edge();
+    bit odd;
+    bit lock;
+    odd = edge_n >= 5 && edge_n % 2 == 1;
+
+    if (edge_n >= 6 && edge_n % 2 == 0) begin
+      ref_write((edge_n - 6) / 2);
+    end
+
+    exp_valid = ref_word_valid;
+    exp_tags  = odd ? ref_word_second : ref_word_first;
+    exp_x0    = odd ? ref_word[23:16] : ref_word[7:0];
+    exp_x1    = odd ? ref_word[31:24] : ref_word[15:8];
+
+    if (odd) begin
+      lock        = ref_pending || loop_lock_lost;
+      ref_pending = 1'b0;
+      ref_decide(lock);
+      ref_word_valid  = ref_read;
+      ref_word        = ref_read ? ref_mem[ref_addr] : '0;
+      ref_word_first  = ref_first;
+      ref_word_second = ref_second;
+      if (ref_read !== obs_read || (ref_read && (ref_addr != obs_addr || ref_first !== obs_first
+                                                 || ref_second !== obs_second))) begin
+        stream_errors++;
+        $display("edge %0d: read %0b %0d %08b %08b, reference %0b %0d %08b %08b", edge_n,
+                 obs_read, obs_addr, obs_first, obs_second, ref_read, ref_addr, ref_first, ref_second);
+      end
+    end else begin
+      ref_pending = ref_pending || loop_lock_lost;
+      if (obs_read) begin
+        stream_errors++;
+        $display("edge %0d: read at an even edge", edge_n);
+      end
+    end
+
+    // a ring write wins over an update at the same edge
+    if (reg_we) begin
+      case (reg_addr)
+        8'h00:   ref_dmin    = int'(reg_wdata[10:0]);
+        8'h01:   ref_dmax    = int'(reg_wdata[10:0]);
+        8'h02:   ref_plen    = int'(reg_wdata[3:0]);
+        8'h03:   ref_level   = int'(reg_wdata[7:0]);
+        8'h04:   ref_defects = int'(reg_wdata);
+        8'h05:   ref_replays = int'(reg_wdata);
+        8'h06:   ref_skips   = int'(reg_wdata);
+        default: begin
+        end
+      endcase
+    end
+  endtask
+
+  task automatic compare_outputs();
+    if (rd_pair_valid !== exp_valid || (exp_valid && (rd_tags !== exp_tags || rd_x0 !== exp_x0
+                                                      || rd_x1 !== exp_x1))) begin
+      stream_errors++;
+      $display("edge %0d: pair %0b %02h %02h %08b, reference %0b %02h %02h %08b", edge_n,
+               rd_pair_valid, rd_x0, rd_x1, rd_tags, exp_valid, exp_x0, exp_x1, exp_tags);
+    end
+    if (ring_in_defect !== ref_in_defect || int'(pass_len) != plen_eff()) begin
+      stream_errors++;
+      $display("edge %0d: in_defect %0b pass_len %0d, reference %0b %0d", edge_n,
+               ring_in_defect, pass_len, ref_in_defect, plen_eff());
+    end
+  endtask
+
+  // inputs as registered at edge_n
+  task automatic drive();
+    logic [16:0] pair;
+    if (edge_n >= 4) begin
+      pair = stream_pair(edge_n - 4);
+    end else begin
+      pair = '0;
+    end
+    eq_started     = edge_n >= 4;
+    eq_e0          = pair[7:0];
+    eq_e1          = pair[15:8];
+    eq_pair_valid  = pair[16];
+    loop_lock_lost = lock_at.exists(edge_n);
+    reg_we         = write_at.exists(edge_n + 1);
+    reg_re         = read_at.exists(edge_n + 1);
+    reg_addr       = reg_we ? write_at[edge_n + 1][23:16] : reg_re ? read_at[edge_n + 1] : 8'h00;
+    reg_wdata      = reg_we ? write_at[edge_n + 1][15:0] : 16'h0000;
+  endtask
+
+  task automatic step();
+    @(negedge clk);
+    observe();
+    @(posedge clk);
+    edge_n++;
+    ref_edge();
+    #1;
+    compare_outputs();
+    drive();
+  endtask
+
+  task automatic run_to(input int last_edge);
+    while (edge_n < last_edge) begin
+      step();
+    end
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [15:0] data);
+    write_at[edge_n + 2] = {addr, data};
+    run_to(edge_n + 2);
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [15:0] data);
+    read_at[edge_n + 2] = addr;
+    run_to(edge_n + 2);
+    data = last_read_data;
+  endtask
+
+  task automatic expect_register(input logic [7:0] addr, input int value, input string what);
+    logic [15:0] data;
+    reg_read(addr, data);
+    check(int'(data) == value, $sformatf("%s reads %0d, expected %0d", what, data, value));
+  endtask
+
+  // steps until the design has just read the given stream word
+  task automatic run_until_read(input int word, input int limit);
+    int start;
+    start = reads.size();
+    while (edge_n < limit && (reads.size() == start || reads[reads.size() - 1].word != word
+                              || reads[reads.size() - 1].edge_n != edge_n)) begin
+      step();
+    end
+  endtask
+
+  task automatic begin_scenario(input string name);
+    scenario = name;
+    blank_pair.delete();
+    quiet_pair.delete();
+    fixed_pair.delete();
+    lock_at.delete();
+    write_at.delete();
+    read_at.delete();
+    reads.delete();
+    stream_errors = 0;
+    bound_errors  = 0;
+    reopen_count  = 0;
+    queue_peak    = 0;
+    quiet_level   = 16;
+    ref_reset();
+
+    @(negedge clk);
+    rst_n          = 1'b0;
+    eq_started     = 1'b0;
+    eq_e0          = '0;
+    eq_e1          = '0;
+    eq_pair_valid  = 1'b0;
+    loop_lock_lost = 1'b0;
+    reg_we         = 1'b0;
+    reg_re         = 1'b0;
+    reg_addr       = '0;
+    reg_wdata      = '0;
+    repeat (3) @(negedge clk);
+    rst_n  = 1'b1;
+    edge_n = -20;
+  endtask
+
+  task automatic end_scenario();
+    check(stream_errors == 0, $sformatf("%0d differences from the reference", stream_errors));
+    check(bound_errors == 0, $sformatf("%0d reads with D outside D_min .. D_max", bound_errors));
+  endtask
+
+  // read log queries
+
+  function automatic int find_read(input int from, input int word, input int tag);
+    for (int k = from; k < reads.size(); k++) begin
+      if (reads[k].word == word && (tag < 0 || reads[k].first[tag])) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int find_edge(input int at);
+    for (int k = 0; k < reads.size(); k++) begin
+      if (reads[k].edge_n == at) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int count_tag(input int tag, input int from, input int to);
+    int count;
+    count = 0;
+    for (int k = from; k < to && k < reads.size(); k++) begin
+      if (reads[k].first[tag]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit word_defective(input int w, input int level);
+    logic [16:0] first;
+    logic [16:0] second;
+    first  = stream_pair(2 * w);
+    second = stream_pair(2 * w + 1);
+    return !first[16] || !second[16]
+        || (sample_quiet(first[7:0], level) && sample_quiet(first[15:8], level)
+            && sample_quiet(second[7:0], level) && sample_quiet(second[15:8], level));
+  endfunction
+
+  function automatic int unheld_defect_reads(input int level);
+    int count;
+    count = 0;
+    foreach (reads[k]) begin
+      if (word_defective(reads[k].word, level) && !reads[k].second[T_HOLD]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int delivered_defect_reads(input int level);
+    int count;
+    count = 0;
+    foreach (reads[k]) begin
+      if (word_defective(reads[k].word, level) && reads[k].second[T_DELIVER]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // every replay decision against the rule D + A_pass/2 <= D_max
+  task automatic check_decisions(input int half, input int d_max, output int replays, output int skips);
+    int wrong;
+    replays = 0;
+    skips   = 0;
+    wrong   = 0;
+    foreach (reads[k]) begin
+      if (reads[k].first[T_RESUME] && reads[k].state_before != S_PASS1) begin
+        bit replay;
+        replay = reads[k].distance + half <= d_max;
+        if (replay) begin
+          replays++;
+        end else begin
+          skips++;
+        end
+        if (reads[k].second[T_DELIVER] == replay || !reads[k].second[T_ACQ]) begin
+          wrong++;
+        end
+      end
+    end
+    check(wrong == 0, $sformatf("%0d replay decisions against the rule", wrong));
+  endtask
+
+  // a replay from end_word: pass 1 in order with its marks, then the load
+  task automatic check_replay(input int end_word, input int half);
+    int k;
+    int load;
+    bit in_order;
+    k = find_read(0, end_word, T_RESUME);
+    check(k >= 0 && !reads[k].second[T_DELIVER] && reads[k].second[T_ACQ],
+          $sformatf("replay decision at word %0d starts pass 1", end_word));
+    if (k < 0) begin
+      return;
+    end
+    load = find_read(k, end_word, T_LOAD);
+    check(load == k + half, $sformatf("pass 1 from word %0d is %0d words long, expected %0d",
+                                      end_word, load - k, half));
+    in_order = 1'b1;
+    for (int j = 0; j < half && k + j < reads.size(); j++) begin
+      if (reads[k + j].word != end_word + j || reads[k + j].second[T_DELIVER]
+          || !reads[k + j].second[T_ACQ]) begin
+        in_order = 1'b0;
+      end
+    end
+    check(in_order, "pass 1 reads its words in order with acq and without deliver");
+    check(load >= 0 && reads[load].second[T_DELIVER] && !reads[load].second[T_ACQ],
+          "the load word starts tracking");
+    check(find_read(k, end_word + half / 2, T_MARK1) == k + half / 2 && count_tag(T_MARK1, k, load) == 1,
+          $sformatf("mark1 on word E_r + %0d only", half / 2));
+    check(find_read(k, end_word + half - 32, T_MARK2) == k + half - 32 && count_tag(T_MARK2, k, load) == 1,
+          $sformatf("mark2 on word E_r + %0d only", half - 32));
+  endtask
+
+  // scenarios
+
+  // a 30-word blank at D_min, replayed
+  task automatic test_blank();
+    begin_scenario("30-word blank");
+    blank_words(300, 30);
+    run_to(1600);
+    check(unheld_defect_reads(16) == 0, "every blank word is read held");
+    check_replay(330, 128);
+    expect_register(8'h04, 1, "defect counter");
+    expect_register(8'h05, 1, "replay counter");
+    expect_register(8'h06, 0, "not-replayed counter");
+    expect_register(8'h07, 160, "current D");
+    expect_register(8'h08, S_TRACK, "controller state");
+    end_scenario();
+  endtask
+
+  // the same at three pass units, with a quiet defect at a higher level
+  task automatic test_blank_long_pass();
+    int k;
+    begin_scenario("blank at pass_len 3");
+    reg_write(8'h00, 16'd40);
+    reg_write(8'h01, 16'd232);
+    reg_write(8'h02, 16'd3);
+    reg_write(8'h03, 16'd20);
+    quiet_level = 20;
+    blank_words(300, 30);
+    quiet_words(900, 12);
+    quiet_pair[1900] = 1'b1;
+    quiet_pair[1903] = 1'b1;
+    fixed_pair[1920] = {8'd20, -8'sd20};
+    fixed_pair[1921] = {-8'sd20, 8'd20};
+    fixed_pair[1922] = {8'd19, -8'sd19};
+    fixed_pair[1923] = {-8'sd19, 8'd19};
+    fixed_pair[1924] = {8'd0, 8'h80};
+    fixed_pair[1925] = {8'd0, 8'd0};
+    run_to(3000);
+    check(unheld_defect_reads(20) == 0, "every blank and quiet word is read held");
+    check(!word_defective(950, 20) && !word_defective(951, 20), "a half-quiet word is no defect");
+    k = find_read(0, 960, -1);
+    check(k >= 0 && !reads[k].second[T_HOLD] && reads[k + 1].second[T_HOLD],
+          "samples at the defect level are good and one below it are quiet");
+    check(k >= 0 && reads[k + 2].word == 962 && !reads[k + 2].second[T_HOLD],
+          "a word with one sample at -128 is good");
+    check_replay(330, 192);
+    expect_register(8'h04, 3, "defect counter");
+    expect_register(8'h05, 1, "replay counter");
+    expect_register(8'h06, 2, "not-replayed counter");
+    end_scenario();
+  endtask
+
+  // single-pair drops keep D between its bounds
+  task automatic test_drops();
+    int replays;
+    int skips;
+    int k;
+    begin_scenario("twenty afe_valid drops");
+    for (int drop = 0; drop < 20; drop++) begin
+      blank_pair[700 + 1000 * drop] = 1'b1;
+    end
+    run_to(20600);
+    check_decisions(128, 160, replays, skips);
+    check(replays == 1 && skips == 19, $sformatf("%0d replayed and %0d not, expected 1 and 19",
+                                                 replays, skips));
+    expect_register(8'h04, 20, "defect counter");
+    expect_register(8'h05, replays, "replay counter");
+    expect_register(8'h06, skips, "not-replayed counter");
+
+    // a 20-word defect jumps to its end, a 200-word one down to D_min
+    blank_words(10600, 20);
+    blank_words(11000, 200);
+    for (int at = 22300; at < 22500; at++) begin
+      read_at[at] = at % 2 == 0 ? 8'h07 : 8'h08;
+    end
+    run_to(24000);
+    check_decisions(128, 160, replays, skips);
+    check(replays == 2 && skips == 20, $sformatf("%0d replayed and %0d not, expected 2 and 20",
+                                                 replays, skips));
+    k = find_read(0, 11200, T_RESUME);
+    check(k >= 0 && reads[k].distance == 32, "the long defect is left at D_min");
+
+    // a 129-word defect at D = 160 jumps straight to an end at D_min
+    blank_words(12200, 129);
+    run_to(25400);
+    check_decisions(128, 160, replays, skips);
+    check_replay(12329, 128);
+    k = find_read(0, 12200, -1);
+    check(k >= 0 && reads[k + 1].word == 12329, "the read jumps from the defect start to its end");
+    expect_register(8'h05, replays, "replay counter");
+    expect_register(8'h06, skips, "not-replayed counter");
+    check(replays == 3 && skips == 20, "three replays and twenty in place");
+    check(unheld_defect_reads(16) == 0, "every defect word is read held");
+    end_scenario();
+  endtask
+
+  // six short defects between rp and wp fill and merge the queue
+  task automatic test_six_defects();
+    int first;
+    int last;
+    bit held;
+    begin_scenario("six defects inside D");
+    blank_pair[600] = 1'b1;
+    blank_words(1000, 1);
+    blank_words(1006, 2);
+    blank_words(1013, 1);
+    blank_words(1018, 3);
+    blank_words(1024, 1);
+    blank_words(1030, 150);
+    run_to(3400);
+    check(unheld_defect_reads(16) == 0, "no defect word is read without hold");
+    check(reopen_count == 2 && queue_peak == 4, $sformatf("queue peak %0d, %0d merges, expected 4 and 2",
+                                                          queue_peak, reopen_count));
+    first = find_read(0, 1018, -1);
+    last  = find_read(0, 1180, T_RESUME);
+    held  = first >= 0 && last > first;
+    for (int k = first; held && k < last; k++) begin
+      held = reads[k].second[T_HOLD];
+    end
+    check(held, "the merged entry is held from 1018 until the last defect ends at 1180");
+    expect_register(8'h04, 7, "defect counter");
+    end_scenario();
+  endtask
+
+  // The same six defects met at D_min, so five of them fall in pass 1. Pass 1
+  // holds only through the oldest queued defect, and the later ones are read
+  // there unheld, so this run checks delivery rather than the hold tag.
+  task automatic test_six_defects_in_pass();
+    begin_scenario("six defects in pass 1");
+    blank_words(1000, 1);
+    blank_words(1006, 2);
+    blank_words(1013, 1);
+    blank_words(1018, 3);
+    blank_words(1024, 1);
+    blank_words(1030, 2);
+    run_to(3400);
+    check(delivered_defect_reads(16) == 0, "no defect word is delivered");
+    expect_register(8'h04, 6, "defect counter");
+    end_scenario();
+  endtask
+
+  // a second defect 40 words into pass 1
+  task automatic test_defect_in_pass();
+    int load;
+    int k;
+    bit delivered;
+    begin_scenario("defect inside pass 1");
+    blank_pair[600] = 1'b1;
+    blank_words(341, 3);
+    run_to(1800);
+    check_replay(301, 128);
+    k = find_read(0, 341, -1);
+    check(k >= 0 && reads[k].second[T_HOLD] && reads[k + 1].second[T_HOLD] && reads[k + 2].second[T_HOLD]
+          && reads[k].second[T_ACQ], "pass 1 reads the second defect held");
+    check(k >= 0 && reads[k + 3].word == 344 && reads[k + 3].first[T_RESUME]
+          && !reads[k + 3].second[T_HOLD] && !reads[k + 3].second[T_DELIVER],
+          "pass 1 resumes unheld at the end of the second defect");
+    load = find_read(0, 301, T_LOAD);
+    delivered = load >= 0;
+    for (int j = 0; j < 40 && load >= 0; j++) begin
+      delivered &= reads[load + j].word == 301 + j && reads[load + j].second[T_DELIVER]
+                && !reads[load + j].second[T_HOLD];
+    end
+    check(delivered, "pass 2 delivers the 40 good words");
+    check(load >= 0 && reads[load + 40].word == 341 && reads[load + 40].second[T_HOLD],
+          "pass 2 holds at the second defect");
+    k = find_read(load < 0 ? 0 : load, 344, T_RESUME);
+    check(k >= 0 && reads[k].second[T_DELIVER] && reads[k].second[T_ACQ],
+          "the second defect is reacquired in place");
+    expect_register(8'h04, 2, "defect counter");
+    expect_register(8'h05, 1, "replay counter");
+    expect_register(8'h06, 1, "not-replayed counter");
+    end_scenario();
+  endtask
+
+  // lock losses in TRACK, PASS1 and ACQ, and one at a defect start
+  task automatic test_lock_loss();
+    int k;
+    int earlier;
+    begin_scenario("lock loss");
+    lock_at[500] = 1'b1;
+    lock_at[601] = 1'b1;
+    lock_at[901] = 1'b1;
+    lock_at[1000] = 1'b1;
+    blank_words(700, 2);
+    run_to(520);
+    k = find_edge(501);
+    check(k > 0 && reads[k].first[T_RESUME] && !reads[k].second[T_DELIVER]
+          && reads[k - 1].word + 1 == reads[k].word, "a lock loss at D_min is replayed from rp");
+    run_to(1200);
+    check(k > 0 && find_read(0, reads[k].word, T_LOAD) == k + 128, "a lock loss in pass 1 is dropped");
+    k = find_edge(903);
+    check(k > 0 && reads[k].first[T_RESUME] && reads[k].second[T_DELIVER]
+          && reads[k - 1].word + 1 == reads[k].word,
+          "a pending lock loss is taken at the next odd edge and reacquired");
+    check(count_tag(T_RESUME, 0, reads.size()) == 2, "a lock loss in acquisition is dropped");
+
+    // lock loss registered just before the read of a defect start
+    run_until_read(699, 4000);
+    lock_at[edge_n + 1] = 1'b1;
+    earlier = reads.size();
+    run_to(edge_n + 2);
+    check(reads.size() == earlier + 1 && reads[earlier].word == 700 && reads[earlier].second[T_HOLD]
+          && !reads[earlier].first[T_RESUME], "the defect wins over a lock loss at its start");
+    run_to(2400);
+    expect_register(8'h05, 1, "replay counter");
+    expect_register(8'h06, 2, "not-replayed counter");
+    end_scenario();
+  endtask
+
+  // register map, clamps, saturation and write-wins
+  task automatic test_registers();
+    begin_scenario("registers");
+    expect_register(8'h00, 32, "D_min reset");
+    expect_register(8'h01, 160, "D_max reset");
+    expect_register(8'h02, 2, "pass_len reset");
+    expect_register(8'h03, 16, "defect_level reset");
+    expect_register(8'h04, 0, "defect counter reset");
+    expect_register(8'h05, 0, "replay counter reset");
+    expect_register(8'h06, 0, "not-replayed counter reset");
+    expect_register(8'h09, 0, "unlisted address");
+
+    reg_write(8'h02, 16'd15);
+    check(pass_len == 4'd8, "pass_len 15 acts as 8");
+    reg_write(8'h02, 16'd0);
+    check(pass_len == 4'd2, "pass_len 0 acts as 2");
+    reg_write(8'h02, 16'hFFF5);
+    expect_register(8'h02, 5, "pass_len keeps four bits");
+    reg_write(8'h01, 16'd2047);
+    expect_register(8'h01, 2047, "D_max");
+    reg_write(8'h07, 16'd99);
+    expect_register(8'h07, 0, "current D is read-only");
+    reg_write(8'h08, 16'd3);
+    expect_register(8'h08, S_IDLE, "state is read-only");
+    reg_write(8'h01, 16'd160);
+    reg_write(8'h02, 16'd2);
+
+    // saturation and the write that wins over a count
+    reg_write(8'h04, 16'hFFFE);
+    blank_pair[600] = 1'b1;
+    blank_pair[800] = 1'b1;
+    blank_pair[1000] = 1'b1;
+    run_to(1200);
+    expect_register(8'h04, 65535, "defect counter saturates");
+    blank_pair[1300] = 1'b1;
+    write_at[1306] = {8'h04, 16'h1234};
+    blank_pair[1500] = 1'b1;
+    read_at[1506] = 8'h04;
+    run_to(1520);
+    check(last_read_data == 16'h1234, "a read at a count returns the value before it");
+    expect_register(8'h04, 'h1235, "a ring write wins over a count");
+    end_scenario();
+  endtask
+
+  // D_min below 4 acts as 4
+  task automatic test_short_distance();
+    begin_scenario("D_min clamp");
+    reg_write(8'h00, 16'd1);
+    blank_words(100, 3);
+    run_to(800);
+    check(reads.size() > 0 && reads[0].edge_n == 13 && reads[0].distance == 4,
+          "the first read comes at wp = 4");
+    check(unheld_defect_reads(16) == 0, "every blank word is read held");
+    end_scenario();
+  endtask
+
+  // D_max above 1,984 acts as 1,984, at the longest pass
+  task automatic test_far_distance();
+    int k;
+    begin_scenario("D_max clamp");
+    reg_write(8'h00, 16'd1500);
+    reg_write(8'h01, 16'd2047);
+    reg_write(8'h02, 16'd8);
+    lock_at[4200] = 1'b1;
+    run_to(8400);
+    k = find_edge(4201);
+    check(k >= 0 && reads[k].distance == 1500 && reads[k].first[T_RESUME] && reads[k].second[T_DELIVER],
+          "a loss at D = 1500 is not replayed with 512-word passes");
+    expect_register(8'h05, 0, "replay counter");
+    expect_register(8'h06, 1, "not-replayed counter");
+    end_scenario();
+  endtask
+
+  initial begin
+    passed = 0;
+    failed = 0;
+    rst_n  = 1'b1;
+    edge_n = -100;
+
+    test_registers();
+    test_short_distance();
+    test_far_distance();
+    test_blank();
+    test_blank_long_pass();
+    test_drops();
+    test_six_defects();
+    test_six_defects_in_pass();
+    test_defect_in_pass();
+    test_lock_loss();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "sample ring unit testbench failed");
+    end
+    $finish;
+  end
+
+endmodule
