@@ -1,0 +1,90 @@
+# Placement repair and detailed placement, then the placement reports
+
+source flow/common.tcl
+load_stage 7_scan_stitch
+
+set reports $build_dir/reports
+file mkdir $reports
+
+proc placement_figures {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+    list $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]
+}
+
+# The floorplan was sized for the netlist as placed here, before any repair.
+lassign [placement_figures] scan_cells scan_area macro_area scan_utilization
+
+set_routing_layers -signal $place(signal_layers)
+estimate_parasitics -placement
+
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
+if {[string trim $unconstrained] ne ""} {
+    puts $unconstrained
+    fail "unconstrained endpoints"
+}
+
+# A buffer at every port, which sign-off asks for, then the repairs of slew, load and fanout.
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+global_connect
+check_supplies
+
+if {[catch {check_placement -verbose -report_file_name $reports/placement_faults.txt} message]} {
+    fail "illegal placement: $message"
+}
+
+estimate_parasitics -placement
+
+# setup slack of each clock, at the slow corner with derates and uncertainty
+proc clock_slack {clock} {
+    set worst 1e30
+    set total 0.0
+    foreach path [find_timing_paths -to $clock -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    list $worst $total
+}
+
+lassign [placement_figures] placed_cells cell_area macro_area utilization
+set figures [open $reports/placement.txt w]
+puts $figures [format "placed_cells %d" $placed_cells]
+puts $figures [format "cell_area_um2 %.1f" $cell_area]
+puts $figures [format "macro_area_um2 %.1f" $macro_area]
+puts $figures [format "utilization_pct %.2f" $utilization]
+puts $figures [format "scan_netlist_cells %d" $scan_cells]
+puts $figures [format "scan_netlist_cell_area_um2 %.1f" $scan_area]
+puts $figures [format "scan_netlist_utilization_pct %.2f" $scan_utilization]
+foreach clock [all_clocks] {
+    lassign [clock_slack $clock] worst total
+    puts $figures [format "%s_worst_slack_ns %.3f" [get_name $clock] $worst]
+    puts $figures [format "%s_tns_ns %.3f" [get_name $clock] $total]
+}
+close $figures
+
+report_checks -path_delay max -group_path_count 5 > $reports/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 > $reports/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+
+write_verilog $build_dir/8_detail_place.v
+save_stage 8_detail_place

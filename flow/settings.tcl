@@ -1,0 +1,79 @@
+# Butterwort-TR layout settings, by stage
+
+# design and kit
+set design_top butterwort_tr
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/butterwort_tr.v"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# The technology and cell LEFs are the flow platform's, because sign-off reads the layout with them. Its via
+# rules are named otherwise than those of the kit's own technology LEF.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set corner slow_1p08V_125C
+set cell_lib $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+set ring_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_masters [list $ring_master $fifo_master]
+
+set flow_sdc constraints/flow.sdc
+
+# floorplan
+# Standard cells (scan flops in) plus macros fill this share of the core at the first placement.
+set floorplan(utilization) 0.53
+set floorplan(utilization_tolerance) 0.015
+set floorplan(aspect) 1.5
+set floorplan(site) CoreSite
+set floorplan(site_width) 0.48
+set floorplan(row_height) 3.78
+set floorplan(margin_x) 11.52
+set floorplan(margin_y) 11.34
+set outline_file [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "flow/outline.tcl"}]
+
+# macros
+set macros(channel) 40.0
+set macros(fifo_channel) 100.0
+# Share of the width left over beside the ring banks and the FIFO that the equalizer strip takes.
+set macros(equalizer_share) 0.6
+# Rows stop this far from a macro, so that its pins keep room for their first vias.
+set macros(row_halo) 4.8
+
+# tracks, in step with the cells' pins
+set tracks(Metal1) {0.48 0.42}
+set tracks(Metal2) {0.48 0.42}
+set tracks(Metal3) {0.48 0.42}
+set tracks(Metal4) {0.48 0.42}
+set tracks(Metal5) {0.48 0.42}
+set tracks(TopMetal1) {2.28 2.28}
+
+# pins
+set pins(vertical_layer) Metal2
+set pins(horizontal_layer) Metal3
+set pins(pitch_x) 2.88
+set pins(pitch_y) 2.52
+
+# power grid
+set power(rail_width) 0.44
+set power(metal5_width) 1.0
+set power(metal5_pitch) 52.92
+set power(top_width) 2.2
+set power(top_pitch) 75.6
+set power(top_offset) 13.6
+
+# placement
+set place(density) 0.45
+set place(signal_layers) Metal2-Metal5
+
+# scan
+set scan(chains) 8
+set scan(band_width) 60.0
+# Heads and tails stay this close to their scan pins, so that the port paths are short.
+set scan(end_reach) 300.0
+set scan(flops) {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# CI steps; each one must pass, and the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# sign-off's own verdict: only SIGNOFF PASS, OPEN or PARTIAL exit 0
+signoff_only() {
+  signoff run signoff/butterwort_tr.toml --only "$1" --out "build/signoff-ci/$2"
+}
+
+step "unit testbenches" make -k unit
+step "reference model self-test" make model-test
+step "sign-off lock, design, bench, mutants" signoff_only lock,design,bench,mutants function
+step "synthesis through placement" make place
+step "floorplan and scan targets" make check-floorplan
+step "floorplan check fails on a bad input" make check-floorplan-fault
+step "equivalence of the placed netlist" make equiv
+step "sign-off early checks" make early
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
