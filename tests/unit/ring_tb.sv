@@ -148,6 +148,7 @@ module ring_tb;
   int          ref_count;
   int          ref_er;
   bit          ref_inner;
+  bit          ref_start_hold;
   bit          ref_pending;
   int          ref_dmin;
   int          ref_dmax;
@@ -210,6 +211,7 @@ module ring_tb;
     ref_count      = 0;
     ref_er         = 0;
     ref_inner      = 1'b0;
+    ref_start_hold = 1'b0;
     ref_pending    = 1'b0;
     ref_dmin       = 32;
     ref_dmax       = 160;
@@ -252,6 +254,18 @@ module ring_tb;
     ref_words = w + 1;
   endtask
 
+  // word a inside any queued defect, an open one reaching to wp
+  function automatic bit ref_inside(input int a, input int wp);
+    foreach (ref_queue[k]) begin
+      int limit;
+      limit = ref_queue[k].closed ? ref_queue[k].e : wp;
+      if (wrap(a - ref_queue[k].s) < wrap(limit - ref_queue[k].s)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // the seven steps of an odd edge
   bit          ref_read;
   int          ref_addr;
@@ -291,8 +305,13 @@ module ring_tb;
           ref_read  = 1'b1;
           a         = 0;
           tag_start = 1'b1;
-          next      = S_ACQ;
           ref_count = 1;
+          if (ref_queue.size() > 0 && ref_queue[0].s == 0) begin
+            next           = S_HOLD;
+            ref_start_hold = 1'b1;
+          end else begin
+            next = S_ACQ;
+          end
         end
       end
 
@@ -323,7 +342,14 @@ module ring_tb;
           if (a == ref_queue[0].e) begin
             e = ref_queue[0].e;
             void'(ref_queue.pop_front());
-            decide = 1'b1;
+            if (ref_start_hold) begin
+              tag_resume     = 1'b1;
+              next           = S_ACQ;
+              ref_count      = 1;
+              ref_start_hold = 1'b0;
+            end else begin
+              decide = 1'b1;
+            end
           end
         end
       end
@@ -336,17 +362,9 @@ module ring_tb;
           next      = S_TRACK;
           ref_inner = 1'b0;
         end else begin
-          if (ref_inner) begin
-            if (ref_queue.size() > 0 && ref_queue[0].closed && ref_queue[0].e == a) begin
-              tag_resume = 1'b1;
-              ref_inner  = 1'b0;
-            end else begin
-              held = 1'b1;
-            end
-          end else if (ref_queue.size() > 0 && ref_queue[0].s == a) begin
-            held      = 1'b1;
-            ref_inner = 1'b1;
-          end
+          held       = ref_inside(a, wp);
+          tag_resume = ref_inner && !held;
+          ref_inner  = held;
           tag_mark1 = ref_count == half / 2;
           tag_mark2 = ref_count == half - 32;
           ref_count++;
@@ -695,15 +713,10 @@ module ring_tb;
     return count;
   endfunction
 
-  function automatic int delivered_defect_reads(input int level);
-    int count;
-    count = 0;
-    foreach (reads[k]) begin
-      if (word_defective(reads[k].word, level) && reads[k].second[T_DELIVER]) begin
-        count++;
-      end
-    end
-    return count;
+  // a pass-1 read of the given word with the given hold and resume tags
+  function automatic bit pass_word_tags(input read_t r, input int word, input bit held, input bit resume);
+    return r.word == word && r.first[T_HOLD] == held && r.second[T_HOLD] == held
+        && r.first[T_RESUME] == resume && r.second[T_ACQ] && !r.second[T_DELIVER];
   endfunction
 
   // every replay decision against the rule D + A_pass/2 <= D_max
@@ -882,10 +895,10 @@ module ring_tb;
     end_scenario();
   endtask
 
-  // The same six defects met at D_min, so five of them fall in pass 1. Pass 1
-  // holds only through the oldest queued defect, and the later ones are read
-  // there unheld, so this run checks delivery rather than the hold tag.
+  // the same six defects met at D_min, so five of them fall in pass 1
   task automatic test_six_defects_in_pass();
+    int k;
+    bit held;
     begin_scenario("six defects in pass 1");
     blank_words(1000, 1);
     blank_words(1006, 2);
@@ -894,7 +907,15 @@ module ring_tb;
     blank_words(1024, 1);
     blank_words(1030, 2);
     run_to(3400);
-    check(delivered_defect_reads(16) == 0, "no defect word is delivered");
+    check(unheld_defect_reads(16) == 0, "every defect word is read held");
+    check_replay(1001, 128);
+    k = find_read(0, 1001, T_RESUME);
+    held = k >= 0 && k + 40 <= reads.size();
+    for (int j = 0; held && j < 40; j++) begin
+      held = pass_word_tags(reads[k + j], 1001 + j, 1001 + j inside {[1006:1007], 1013, [1018:1031]},
+                            1001 + j inside {1001, 1008, 1014, 1032});
+    end
+    check(held, "pass 1 holds through 1006, 1013 and the merged entry 1018 .. 1031");
     expect_register(8'h04, 6, "defect counter");
     end_scenario();
   endtask
@@ -933,6 +954,44 @@ module ring_tb;
     end_scenario();
   endtask
 
+  // Pass 1 from word 301 runs into two later defects. It holds through both
+  // and leaves them queued, so pass 2 meets them again.
+  task automatic test_two_defects_in_pass();
+    int k;
+    int load;
+    bit tags_right;
+    begin_scenario("two defects inside pass 1");
+    blank_pair[600] = 1'b1;
+    blank_words(341, 3);
+    blank_words(380, 5);
+    run_to(2000);
+    check_replay(301, 128);
+    k = find_read(0, 301, T_RESUME);
+    tags_right = k >= 0 && k + 128 <= reads.size();
+    for (int j = 0; tags_right && j < 128; j++) begin
+      tags_right = pass_word_tags(reads[k + j], 301 + j, 301 + j inside {[341:343], [380:384]},
+                              301 + j inside {301, 344, 385});
+    end
+    check(tags_right, "pass 1 holds every word of both defects and resumes after each");
+
+    load = find_read(0, 301, T_LOAD);
+    k = find_read(load < 0 ? 0 : load, 341, -1);
+    check(load >= 0 && k == load + 40 && reads[k].second[T_HOLD] && reads[k].state_before == S_TRACK,
+          "pass 2 holds at the first of them");
+    k = find_read(k < 0 ? 0 : k, 344, T_RESUME);
+    check(k >= 0 && reads[k].second[T_ACQ] && reads[k].second[T_DELIVER], "and reacquires in place");
+    k = find_read(k < 0 ? 0 : k, 380, -1);
+    check(k >= 0 && reads[k].second[T_HOLD] && reads[k].state_before == S_ACQ,
+          "acquisition holds at the second");
+    k = find_read(k < 0 ? 0 : k, 385, T_RESUME);
+    check(k >= 0 && reads[k].second[T_ACQ] && reads[k].second[T_DELIVER] && reads[k - 1].word == 380,
+          "and jumps to its end");
+    expect_register(8'h04, 3, "defect counter");
+    expect_register(8'h05, 1, "replay counter");
+    expect_register(8'h06, 2, "not-replayed counter");
+    end_scenario();
+  endtask
+
   // lock losses in TRACK, PASS1 and ACQ, and one at a defect start
   task automatic test_lock_loss();
     int k;
@@ -965,6 +1024,57 @@ module ring_tb;
     run_to(2400);
     expect_register(8'h05, 1, "replay counter");
     expect_register(8'h06, 2, "not-replayed counter");
+    end_scenario();
+  endtask
+
+  // Quiet words 0 .. 9 from start-up. The start word is read held and the
+  // hold ends in acquisition at word 10, with no replay decision.
+  task automatic test_quiet_start();
+    int k;
+    bit held;
+    begin_scenario("quiet start");
+    quiet_words(0, 10);
+    run_to(600);
+    check(reads.size() > 0 && reads[0].word == 0 && reads[0].distance == 32 && reads[0].first[T_START]
+          && reads[0].first[T_HOLD] && reads[0].second[T_HOLD] && !reads[0].second[T_DELIVER],
+          "the start word is read held at D_min");
+    held = reads.size() > 140;
+    for (int j = 1; held && j < 10; j++) begin
+      held = reads[j].word == j && reads[j].state_before == S_HOLD && reads[j].second[T_HOLD]
+          && !reads[j].first[T_RESUME];
+    end
+    check(held, "words 1 .. 9 are read held in order");
+    check(held && reads[10].word == 10 && reads[10].first[T_RESUME] && !reads[10].second[T_HOLD]
+          && reads[10].second[T_ACQ] && reads[10].second[T_DELIVER], "word 10 resumes in acquisition");
+    k = find_read(0, 138, -1);
+    check(k == 138 && reads[k - 1].second[T_ACQ] && !reads[k].second[T_ACQ] && reads[k].second[T_DELIVER]
+          && count_tag(T_RESUME, 0, reads.size()) == 1, "acquisition lasts 128 words from word 10");
+    expect_register(8'h04, 1, "defect counter");
+    expect_register(8'h05, 0, "replay counter");
+    expect_register(8'h06, 0, "not-replayed counter");
+    expect_register(8'h08, S_TRACK, "controller state");
+    end_scenario();
+  endtask
+
+  // A blank in pair 1 makes word 0 defective. The short start hold counts
+  // nothing, and a later defect is still replayed and counted.
+  task automatic test_blank_start();
+    int k;
+    begin_scenario("blank at start");
+    blank_pair[1] = 1'b1;
+    blank_words(300, 2);
+    run_to(1400);
+    check(reads.size() > 130 && reads[0].word == 0 && reads[0].first[T_START] && reads[0].second[T_HOLD],
+          "the start word is read held");
+    check(reads.size() > 130 && reads[1].word == 1 && reads[1].first[T_RESUME] && !reads[1].second[T_HOLD]
+          && reads[1].second[T_ACQ] && reads[1].second[T_DELIVER], "word 1 resumes in acquisition");
+    k = find_read(0, 129, -1);
+    check(k == 129 && reads[k - 1].second[T_ACQ] && !reads[k].second[T_ACQ],
+          "acquisition lasts 128 words from word 1");
+    check_replay(302, 128);
+    expect_register(8'h04, 2, "defect counter");
+    expect_register(8'h05, 1, "replay counter");
+    expect_register(8'h06, 0, "not-replayed counter");
     end_scenario();
   endtask
 
@@ -1056,6 +1166,9 @@ module ring_tb;
     test_six_defects();
     test_six_defects_in_pass();
     test_defect_in_pass();
+    test_two_defects_in_pass();
+    test_quiet_start();
+    test_blank_start();
     test_lock_loss();
 
     $display("%0d passed, %0d failed", passed, failed);
