@@ -204,7 +204,9 @@ At each odd edge, in this order:
 1. IDLE: once wp >= D_min, read A = 0 as the start word, tagged *start*.
    D is then exactly D_min. If the oldest queue entry has S = 0 (the
    equalizer is still filling, or pair 0 or 1 was a blank), the word is read
-   held and the state is HOLD, otherwise ACQ.
+   held and the state is HOLD, otherwise ACQ. A hold that starts at the
+   start word ends in ACQ at its E, with no replay decision and no count,
+   since no locked pass came before it.
 2. TRACK or ACQ, and the oldest queue entry has S = rp: go to HOLD and read
    rp held. A pending lock loss is dropped.
 3. TRACK with a pending lock loss: the loss is a defect of length zero that
