@@ -18,4 +18,5 @@ set view {
     gui::set_display_controls "Nets/Tie off" visible false
 }
 # The picture is drawn in a window of its own, which the session opens without showing it.
-gui::show "$view; save_image -resolution 1.5 $image" false
+set small [file normalize $build_dir/layout_small.png]
+gui::show "$view; save_image -resolution 1.5 $image; save_image -resolution 3.2 $small" false
