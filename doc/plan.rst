@@ -404,12 +404,27 @@ An instant at position P selects the coefficient set of base P[16] and mu =
 P[15:8]. The correction is thus added once per pair: to the stored position
 when no instant falls in the pair (low disc speeds, where W > 2), otherwise
 to the step that follows the first instant. p never goes negative, because
-|v| <= 0.5, and a pair never needs a third instant, because the step is at
+``|v| <= 0.5``, and a pair never needs a third instant, because the step is at
 least 1.0.
 
 The loop delay is counted from the edge that registers a symbol's
 coefficient set and mu (N(j)+1) to the edge that registers a mu containing
 that symbol's error (N(j+7)+1 = N(j)+8): 7 cycles, against 9 allowed.
+
+=====  ========  ===============================================
+cycle  edge      stage
+=====  ========  ===============================================
+1      N(j)+2    Horner step 1, C3*mu + C2
+2      N(j)+3    Horner step 2
+3      N(j)+4    Horner step 3, minus the asymmetry offset
+4      N(j)+5    decisions, TED error per lane, sum of lanes
+5      N(j)+6    loop filter, frequency detector on the W path
+6      N(j)+7    NCO places the instants of pair j+7
+7      N(j)+8    coefficient select and mu registers
+=====  ========  ===============================================
+
+The two spare cycles are kept for placement. The Farrow coefficient filter
+and the run corrector sit outside the loop.
 
 Lock detector
 ~~~~~~~~~~~~~
@@ -574,6 +589,16 @@ addressed to it in a one-entry buffer and hands it to its unit on adc_clk by
 a four-phase request/acknowledge handshake.
 
 
+Protocol models
+---------------
+
+The station handshake and the replay pointers were model-checked before
+their RTL (Butterwort-TR protocol models). The models found that the start
+read ignored a defect at word 0, that pass 1 watched only the oldest queue
+entry, and that the handshake needs a minimum adc_rst_n width and a running
+adc_clk; the rules above include all three.
+
+
 Floorplan
 ---------
 
@@ -597,3 +622,86 @@ Data flows west to east. The outline is a 1.5:1 rectangle sized so that
 standard cells plus macros fill 53% of the core at the first placement. The
 macros take 620,183 um2 (4 x 416.64 x 191.34 and 2 x 685.49 x 219.77).
 Channels between macros are at least 40 um.
+
+The west strip holds the input registers and the equalizer arrays, between
+the AFE pins and the ring banks. The ring banks face a central corridor,
+where the read capture registers sit at their pins, with the Farrow filter,
+the interpolator lanes and the loop east of them. The FIFO banks face a
+channel that holds both FIFO sides, beside the decoder pins. Pins are placed
+by interface: adc_clk in the middle of the west edge, dec_clk at the FIFO
+channel, the servo pins at the west end of the north edge next to the AFE
+(so that their registers share the AFE registers' branch of the adc_clk
+tree), the ring pins on the east half of the north edge beside the first and
+last stations, and the scan pins on the south edge.
+
+Power grid
+~~~~~~~~~~
+
+Standard cells take their supplies from Metal1 rails. Horizontal Metal5
+stripes run over the whole core and cross the SRAMs' vertical Metal4 supply
+pins (VDD!, VDDARRAY! and VSS!), and vertical TopMetal1 stripes above them
+are the block's supply pins. TopMetal2 is left to the chip. Static IR drop
+must stay within 3% per rail at the slow corner.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets its own tree from its clock mux. Insertion delay on adc_clk
+and dec_clk is at most 2.7 ns at the slow corner, aiming at 2.2 ns, because
+the AFE and decoder trees are built to that figure. Skew within a domain,
+SRAM clock pins included, is at most 0.6 ns. The SRAM clock pins hang on the
+register tree. Every register on a port path must be clocked within 300 ps
+of its clock's mean arrival at those registers (2% of the period where that
+is larger), so the port registers of each clock are kept together.
+
+Scan
+~~~~
+
+Every flop becomes a scan flop after the floorplan. Eight chains are
+stitched by placement after global placement, each grouped by clock domain
+so that it changes domain at most twice, with heads and tails near the scan
+pins. No chain ends on a synchronizer's first stage. scan_en gets a buffer
+tree and is the clock gates' test enable. In shift mode every clock mux
+selects scan_clk and the reset synchronizers are bypassed.
+
+Hold is fixed with delay cells at three kinds of place, because the
+insertion-delay cap leaves no room to absorb it in the tree: the SRAM
+address and data pins (hold of up to 1.03 ns at the slow corner), the AFE
+inputs (0.4 ns minimum input delay) and shift paths where a chain changes
+domain. Hold buffers must stay below 8% of the standard-cell area.
+
+
+Sizes and margins
+-----------------
+
+SRAM read into a register, adc_clk
+   8.695 - 0.25 (uncertainty) - 6.56 x 1.05 (read at the slow corner with
+   OCV) - 0.15 (setup) = 1.4 ns for wire and clock skew. The capture
+   registers sit at the pins with no logic between.
+AFE input to the first register
+   8.695 - 3.5 - 0.25 = 4.9 ns. The input registers sit at the west edge.
+Outputs
+   dec_word, dec_valid and the servo outputs leave straight from registers;
+   dec_ready loads only the output buffer.
+Throughput
+   Two samples and up to two channel bits per cycle: 230 Mb/s at most,
+   against 209.28 Mb/s at DVD 8x (W = 230/209.28 = 1.0990 samples). A FIFO
+   word is written at most every 16 cycles.
+Sample ring
+   2,048 words of four samples, 35.6 us. D_max is at most 1,984 words, so
+   the read side never laps the write side, and the default D_max of
+   D_min + A_pass/2 = 160 words leaves room for one replay.
+Loop delay
+   7 of the 9 cycles allowed; the reference documents show pull-in range
+   falling once the loop delay passes about ten clock periods.
+Cells
+   About 31,000 placed standard cells are planned. The tap count is set
+   from the placed count: each pair of taps adds about 1,250 placed cells,
+   and 13 taps give 28,053, the nearest the range reaches. The limits set
+   cells = 62,000, twice the estimate, and the size check allows 1.5 times
+   that in synthesized logic cells.
+Outline
+   At 13 taps the synthesized cells with scan flops take 401,287 um2 and
+   the macros 620,180 um2. At 53% that is a core of 1.929 mm2, 1700.64 x
+   1134.00 um.
+
