@@ -398,7 +398,7 @@ module loop_delay_tb;
     #1 rst_n = 1'b1;
 
     // register defaults, then writes and read-only addresses
-    read_register(8'h00, 7);
+    read_register(8'h00, 5);
     read_register(8'h01, 4);
     read_register(8'h02, 5);
     read_register(8'h03, 2);
