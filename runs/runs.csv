@@ -1,3 +1,4 @@
 run,commit,stage,taps,logic_cells,placed_cells,utilization_pct,adc_wns_ns,adc_tns_ns,dec_wns_ns,ring_wns_ns,scan_wns_ns,hold_wns_ns,overflow,drc_count,cell_area_um2,record
 trial_taps9,b35153d,detailed placement,9,21549,25727,54.51,0.26,0.00,2.50,5.19,5.19,not run,not run,not run,,trial_taps9.rst
 trial_taps13,bcd82a5,detailed placement,13,23654,28053,54.63,-0.383,-6.659,2.464,5.808,5.017,not run,not run,not run,433369,trial_taps13.rst
+placement_fix,49596a3,detailed placement,13,23544,27912,54.58,0.479,0.000,2.496,5.169,4.835,not run,not run,not run,432499,placement_fix.rst

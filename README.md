@@ -29,14 +29,14 @@ done, and the RTL is not frozen. The design is **not signed off**.
 | loop delay | 9 cycles | 7 cycles | unit loop_delay_tb, 32cb7f5 |
 | top-level bench runs | 12 pass | 12 pass, 4.1 s | make bench, bcd82a5 |
 | equalizer taps | 7 to 13 | 13 | trial_taps13, bcd82a5 |
-| placed cells | about 31,000 | 28,053 | trial_taps13, bcd82a5 |
-| synthesized logic cells | 93,000 at most | 23,654 | trial_taps13, bcd82a5 |
-| utilization at first placement | 53% | 53.42% | trial_taps13, bcd82a5 |
+| placed cells | about 31,000 | 27,912 | placement_fix, 49596a3 |
+| synthesized logic cells | 93,000 at most | 23,544 | placement_fix, 49596a3 |
+| utilization at first placement | 53% | 53.41% | placement_fix, 49596a3 |
 | outline (core) | 1.5:1 | 1700.64 x 1134.00 um, 1.929 mm2 | trial_taps13, bcd82a5 |
-| adc_clk slack at placement | -0.43 ns or better | -0.383 ns (TNS -6.66) | trial_taps13, bcd82a5 |
-| dec_clk slack at placement | met | +2.464 ns | trial_taps13, bcd82a5 |
-| ring_clk slack at placement | met | +5.808 ns | trial_taps13, bcd82a5 |
-| scan_clk slack at placement | met | +5.017 ns | trial_taps13, bcd82a5 |
+| adc_clk slack at placement | -0.43 ns or better | +0.479 ns (TNS 0) | placement_fix, 49596a3 |
+| dec_clk slack at placement | met | +2.496 ns | placement_fix, 49596a3 |
+| ring_clk slack at placement | met | +5.169 ns | placement_fix, 49596a3 |
+| scan_clk slack at placement | met | +4.835 ns | placement_fix, 49596a3 |
 | setup and hold, both modes, routed | met | not run | - |
 | insertion delay, adc_clk and dec_clk | 2.7 ns | not run | - |
 | skew within a domain | 0.6 ns | not run | - |
@@ -47,8 +47,7 @@ Placed timing is at the slow corner (1.08 V, 125 C) with OCV 5%, clock
 uncertainty, scan flops and clock gates in, and ideal clocks. The design is
 one flat level, so flat timing across a hierarchy does not arise.
 
-Open, in the order they will be taken: the loop filter's step path (the
-adc_clk misses at placement), clock trees, hold repair, routing, GDS, the
+Open, in the order they will be taken: clock trees, hold repair, routing, GDS, the
 full sign-off run in both modes, the project's own scripts for insertion
 delay, skew, hold-buffer area, scan shift and the four-state reset check,
 and RTL freeze. runs/ holds the table of runs and a record of each.
