@@ -142,3 +142,44 @@ severity, what the design does about it, and the test or run that covers it.
        the master retries it until done or in reset.
      - station-handshake model, with the rule broken by a switch, shows the
        case.
+   * - M1
+     - The start read took word 0 in ACQ although the queue held a defect at
+       word 0 (the equalizer still filling, or a blank in pair 1); that
+       entry then blocked the queue until the ring wrapped.
+     - serious
+     - The start word is read held when the oldest entry has S = 0, and that
+       hold ends in ACQ with no replay decision.
+     - replay-pointer model (switch replay_start_ignores_queue shows the
+       fault); ring unit test, quiet start and blank in pair 1.
+   * - M2
+     - Pass 1 compared only the oldest queue entry, so a second defect met
+       in the same pass was read unheld.
+     - serious
+     - Pass 1 holds any word inside any queue entry.
+     - replay-pointer model (switch replay_pass1_watches_oldest); ring unit
+       test with two defects in one pass 1; queue run.
+   * - M3
+     - An adc_rst_n pulse shorter than the flag's synchronizer let a station
+       withdraw a request at the edge where the unit performed it, after
+       answering "in reset".
+     - moderate
+     - adc_rst_n must stay low for at least four ring_clk periods.
+     - station-handshake model (switch station_short_unit_reset); adc reset
+       run with a write outstanding.
+   * - M4
+     - With no bound on the clock ratio, a ring reset and a new request could
+       meet an old acknowledge and get done for a read never performed.
+     - moderate
+     - adc_clk must run, faster than twice ring_clk, whenever ring_rst_n is
+       used.
+     - station-handshake model (switch station_any_clock_ratio); ring reset
+       run.
+   * - M5
+     - The NRZI previous symbol and the run-corrector window carried symbols
+       from before a start, resume or load, so the first bits of pass 2 could
+       be wrong.
+     - moderate
+     - Segments: the run rules never span a segment start, and a segment's
+       first symbol gives channel bit 0.
+     - reference model tests of segments; replay runs bit-exact; first pass-2
+       bits counted in the model's replay check.
