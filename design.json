@@ -103,7 +103,7 @@
    "+test=replay_b",
    "+test=replay_c +ring_rules",
    "+test=replay_d +reset=ring",
-   "+test=drops",
+   "+test=drops +saturate",
    "+test=queue",
    "+test=blank +reset=dec",
    "+test=dropout",

@@ -19,10 +19,11 @@ TAPS = 13
 
 class Case:
 
-    def __init__(self, name, stream, config=()):
+    def __init__(self, name, stream, config=(), flats=()):
         self.name = name
         self.stream = stream
         self.config = list(config)
+        self.flats = list(flats)
 
 
 def period_register(bit_rate):
@@ -102,7 +103,11 @@ def dropout():
     stream.burst(3000, 600)
     stream.dropout(8000, 200)
     stream.dropout(13000, 1000)
-    return Case("dropout", finish(stream, 20000 - 700))
+
+    # With the default taps a constant input comes out unchanged, so these words hold e = -15
+    # and e = +15, just inside defect_level from either side.
+    flats = [(5500, 40, -15), (10500, 40, 15)]
+    return Case("dropout", finish(stream, 20000 - 700), flats=flats)
 
 
 def asymmetry():
@@ -124,6 +129,27 @@ def all_cases():
     cases += [drops(), queue(), blank(), dropout(), asymmetry()]
     cases += reset_a()
     return cases
+
+
+# flat stretches
+
+def flat_words(first_cycle, length):
+    """Words whose equalized samples all come from the constant input."""
+    first_sample = 2 * first_cycle + TAPS - 1
+    last_sample = 2 * (first_cycle + length)
+    return range(-(-first_sample // 4), last_sample // 4)
+
+
+def unflagged_flat_words(case, result):
+    flagged = set()
+    for start, end in result.defects:
+        flagged.update(range(start, end))
+    missed = []
+    for first_cycle, length, _ in case.flats:
+        words = flat_words(first_cycle, length)
+        assert len(words) >= 10, case.name + " has a flat stretch too short to test"
+        missed += [word for word in words if word not in flagged]
+    return missed
 
 
 # evaluation against the transmitted bits
@@ -202,14 +228,19 @@ def write_case(case, result, evaluation, folder):
     write_lines(os.path.join(folder, "config.hex"), config + [0xFFFFFFFF], 8)
     write_lines(os.path.join(folder, "expect.hex"), result.words, 8)
     write_lines(os.path.join(folder, "ref.hex"), evaluation["reference"], 8)
+    # The last line is W >> 12 (station 2 register 0x07), frozen by the hold in the tail.
     meta = [case.stream.cycles, len(result.words), evaluation["first"], evaluation["last"],
             result.defect_count, result.replay_count, result.not_replayed_count,
-            result.lock_loss_count, result.offset & 0x7FF, evaluation["sent"], 0]
+            result.lock_loss_count, result.offset & 0x7FF, evaluation["sent"], result.w_final >> 12]
     write_lines(os.path.join(folder, "meta.hex"), meta, 8)
 
 
 def run_case(case):
     valid, data0, data1 = case.stream.pairs()
+    for first_cycle, length, value in case.flats:
+        data0[first_cycle:first_cycle + length] = value
+        data1[first_cycle:first_cycle + length] = value
+        assert valid[first_cycle:first_cycle + length].all()
     case.pairs = (valid, data0, data1)
     assert valid[0] == 1 and not valid[-TAIL:].any()
     result = model.simulate(valid, data0, data1, case.config, TAPS)
@@ -230,6 +261,7 @@ def main():
         assert result.final_state == model.HOLD, case.name + " does not end in a hold"
         assert final_hold_edge(result) < case.stream.cycles - TAIL, case.name + " holds only in the tail"
         assert result.word_edges[-1] < case.stream.cycles - 100, case.name + " ends too late"
+        assert not unflagged_flat_words(case, result), case.name + " leaves flat words unflagged"
         write_case(case, result, evaluation, os.path.join(out, case.name))
         print("%-10s %6d %5d %5d %5d %7s %6d %4d %4d %4d %4d %5d %7d %d..%d" % (
             case.name, case.stream.cycles, len(result.words), evaluation["first"], evaluation["last"],

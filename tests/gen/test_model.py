@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Self-test of the reference model: interpolator, NCO, start, pass 1, segments and the DVD 8x workload."""
+"""Self-test of the reference model: interpolator, NCO, start, pass 1, segments, defect level and workload."""
 
 import os
 import random
@@ -321,6 +321,20 @@ class SegmentTest(unittest.TestCase):
         delivered, ones, spanning = segment_violations(run_with(JoinedSegments, make_cases.drops()))
         self.assertGreater(ones, 0)
         self.assertGreater(spanning, 0)
+
+
+class DefectLevelTest(unittest.TestCase):
+
+    def test_flat_words_flagged(self):
+        case = make_cases.dropout()
+        result, _ = make_cases.run_case(case)
+        self.assertEqual(make_cases.unflagged_flat_words(case, result), [])
+
+    def test_level_at_the_magnitude_is_caught(self):
+        case = make_cases.dropout()
+        case.config.append((1, 0x03, 15))
+        result, _ = make_cases.run_case(case)
+        self.assertNotEqual(make_cases.unflagged_flat_words(case, result), [])
 
 
 class WorkloadTest(unittest.TestCase):
