@@ -1,0 +1,125 @@
+Butterwort-TR verification
+==========================
+
+The design is checked at three levels: protocol models of the two
+protocols with ordering and replay rules, unit testbenches of the hard
+units, and one top-level testbench whose runs compare every delivered word
+with a bit-exact reference model. All of them were written from the design
+and interface specifications; the top-level bench and the reference model
+by engineers who did not write the RTL.
+
+
+Reference model and cases
+-------------------------
+
+model/butterwort_model.py simulates the adc_clk datapath edge by edge from
+the input pairs to the words written into the FIFO, including the replay
+controller, the defect queue and the timing loop's pipeline. model/channel.py
+makes the stimulus: RLL(2,10) data (runs of 3T to 11T and a 14T sync run),
+a Gaussian transition response with PW50 = 3.4 T, asymmetry, 3% T jitter,
+white noise and 8-bit quantization. tests/gen/make_cases.py writes each case
+into tests/cases/ (about 15 s), and tests/gen/test_model.py checks the model
+itself (Farrow interpolation against exact Lagrange values, the NCO rules,
+start and segment rules, the level test at +-15, zero bit errors on the
+workload).
+
+The channel is not trivially clean: sampling at fixed offsets without a loop
+gives no errors on time, 32 to 40 errors 0.2 T off and about 560 errors
+0.3 T off over 69,000 bits.
+
+
+Top-level runs
+--------------
+
+=============================  =================================================================
+run                            covers
+=============================  =================================================================
+workload                       DVD 8x sustained workload: channel_mbps, bit_errors, bits
+                               delivered against bits sent (R1, R2)
+slow                           DVD 1x, W near 8.79, corrections in pairs with no instant (C2)
+replay_a, replay_b             30-word blanks replayed at W = 1.099 and 1.0995 (R3, C1)
+replay_c, ring_rules           the same at W = 1.1; register map written and read back, busy,
+                               read A then C between acknowledge and retry (R9), second write of
+                               another value (C5), no target, third beat, lone header
+replay_d, reset=ring           the same at W = 1.2; ring_rst_n alone around the beats of a write
+                               (R8, C4)
+drops, saturate                one-cycle drops, a 20-word and a 200-word defect, D within bounds
+                               (R4); counters saturating
+queue                          six drops within D, two defects met in one pass 1 (R5, M2)
+blank, reset=dec               long blank; dec_rst_n alone in traffic
+dropout                        amplitude dropouts, flat stretches at exactly -15 and +15
+asymmetry, stall               strong asymmetry; FIFO full with dec_ready low, level against
+                               words packed
+workload, reset=adc            adc_rst_n alone with the FIFO half full and two ring writes in
+                               flight (R6, R7, C3), then a second stream exact from the first
+                               dec_clk cycle
+=============================  =================================================================
+
+Every run also checks the register reset values, the counters and W at the
+end against the model, that dec_word is never X while dec_valid is 1, and
+that a word offered with dec_ready low stays until taken. All twelve take
+about 4 s in the simulator after a 25 s build.
+
+
+Unit benches
+------------
+
+=================  ===============================================================
+bench              checks
+=================  ===============================================================
+interp_tb          Horner pipeline bit-exact with mu changing every cycle in the
+                   W = 1.099 pattern (R1)
+nco_tb             NCO against an integer reference with negative corrections
+                   forced near p = 0 and at W = 8.79 (R2, C2)
+loop_delay_tb      loop delay, printed as a figure (7 cycles), error and frequency
+                   detectors, lock detector, drop rule
+ring_tb            replay rules edge by edge against a reference of the rules;
+                   D_min <= D <= D_max at every read (R3 to R5, M1, M2)
+eq_tb              equalizer bit-exact for TAPS 7, 9, 11 and 13
+asc_tb, slicer_tb  compensator, run corrector, NRZI and packer
+fifo_tb            full, empty, each reset alone (R6, C3)
+regring_tb         packets, retry, R7, R8, R9, ring reset during a handover (C4)
+=================  ===============================================================
+
+
+Protocol models
+---------------
+
+Two Murphi models (Butterwort-TR protocol models) check the station
+handshake and the replay pointers. Each runs in seconds, and switches that
+break one rule each must produce their counterexample on every run.
+
+
+Mutants and coverage
+--------------------
+
+Coverage of the RTL's lines and branches by all runs passes the 90% bars.
+The sign-off mutant check caught 28 of 30 mutants over all modules and 19 of
+20 in control logic. Three survivors cannot change any port, so no test can
+catch them:
+
+- start of a defect queue entry never reset: an entry's start is read only
+  with its valid flag, and every valid entry's start was written at the
+  push that made it valid;
+- the equalizer's pre-add register never reset: it reloads at every edge
+  from registers held at zero in reset, and the reset synchronizer releases
+  two edges later, so it is zero before its first use;
+- a stuck bit in the phase estimator's multiply counter: the product then
+  changes by a whole number of periods, which the modulo step removes, so
+  p_E and W_est come out the same and only the finishing cycle moves (54
+  instead of 58 cycles after the mark, with 64 available).
+
+The check that catches a unit side re-taking a request while its
+acknowledge is high compares the FIFO level with the words-packed counter
+through both stations' handshakes. It relies on both stations having the
+same handshake timing.
+
+
+Not covered yet
+---------------
+
+Gate-level simulation, the scan shift simulation of the routed netlist and
+the four-state reset check run once the routed netlist exists. The first
+bit of each segment after a discontinuity is taken as 0, so it counts as a
+bit error whenever the transmitted bit was 1; only the workload's figure is
+judged, and it has none.
