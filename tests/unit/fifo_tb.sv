@@ -48,6 +48,7 @@ module fifo_tb;
         .clk        (adc_clk),
         .rst_n      (adc_rst_n),
         .scan_en    (1'b0),
+        .scan_mode  (1'b0),
         .pack_word  (pack_word),
         .pack_valid (pack_valid),
         .reg_we     (reg_we),
