@@ -23,9 +23,11 @@ FIFORING_RUN := +verilator+rand+reset+2 +verilator+seed+7
 unit-fiforing: unit-fifo unit-regring
 
 $(FIFORING_BUILD)/fifo/Vfifo_tb: tests/unit/fifo_tb.sv $(FIFORING_FIFO_SOURCES)
+	@mkdir -p $(@D)
 	$(FIFORING_VERILATOR) --top-module fifo_tb --Mdir $(@D) -o Vfifo_tb $^
 
 $(FIFORING_BUILD)/regring/Vregring_tb: tests/unit/regring_tb.sv $(FIFORING_RING_SOURCES)
+	@mkdir -p $(@D)
 	$(FIFORING_VERILATOR) --top-module regring_tb --Mdir $(@D) -o Vregring_tb $^
 
 unit-fifo: $(FIFORING_BUILD)/fifo/Vfifo_tb

@@ -24,6 +24,7 @@ unit-front-eq: $(foreach taps,$(FRONT_TAPS),$(FRONT_BUILD)/eq_taps$(taps)/Veq_tb
 	for taps in $(FRONT_TAPS); do $(FRONT_BUILD)/eq_taps$$taps/Veq_tb $(FRONT_RUN) || exit 1; done
 
 $(FRONT_BUILD)/eq_taps%/Veq_tb: $(FRONT_EQ_SOURCES)
+	@mkdir -p $(@D)
 	$(FRONT_VERILATOR) $(FRONT_FLAGS) -GTAPS=$* --top-module eq_tb -Mdir $(@D) -o Veq_tb $(FRONT_EQ_SOURCES)
 
 # asymmetry compensator
@@ -31,6 +32,7 @@ unit-front-asc: $(FRONT_BUILD)/asc/Vasc_tb
 	$(FRONT_BUILD)/asc/Vasc_tb $(FRONT_RUN)
 
 $(FRONT_BUILD)/asc/Vasc_tb: $(FRONT_ASC_SOURCES)
+	@mkdir -p $(@D)
 	$(FRONT_VERILATOR) $(FRONT_FLAGS) --top-module asc_tb -Mdir $(@D) -o Vasc_tb $(FRONT_ASC_SOURCES)
 
 # slicer and packer
@@ -38,4 +40,5 @@ unit-front-slicer: $(FRONT_BUILD)/slicer/Vslicer_tb
 	$(FRONT_BUILD)/slicer/Vslicer_tb $(FRONT_RUN)
 
 $(FRONT_BUILD)/slicer/Vslicer_tb: $(FRONT_SLICER_SOURCES)
+	@mkdir -p $(@D)
 	$(FRONT_VERILATOR) $(FRONT_FLAGS) --top-module slicer_tb -Mdir $(@D) -o Vslicer_tb $(FRONT_SLICER_SOURCES)

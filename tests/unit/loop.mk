@@ -22,6 +22,7 @@ unit-loop-interp: $(LOOP_BUILD)/interp/Vinterp_tb
 	$(LOOP_BUILD)/interp/Vinterp_tb
 
 $(LOOP_BUILD)/interp/Vinterp_tb: $(LOOP_INTERP_SOURCES)
+	@mkdir -p $(@D)
 	$(LOOP_VERILATOR) $(LOOP_FLAGS) --top-module interp_tb -Mdir $(@D) -o Vinterp_tb $(LOOP_INTERP_SOURCES)
 
 # NCO rule and replay phase estimate
@@ -29,6 +30,7 @@ unit-loop-nco: $(LOOP_BUILD)/nco/Vnco_tb
 	$(LOOP_BUILD)/nco/Vnco_tb
 
 $(LOOP_BUILD)/nco/Vnco_tb: $(LOOP_NCO_SOURCES)
+	@mkdir -p $(@D)
 	$(LOOP_VERILATOR) $(LOOP_FLAGS) --top-module nco_tb -Mdir $(@D) -o Vnco_tb $(LOOP_NCO_SOURCES)
 
 # loop delay measured on the lanes and the loop together
@@ -36,4 +38,5 @@ unit-loop-delay: $(LOOP_BUILD)/delay/Vloop_delay_tb
 	$(LOOP_BUILD)/delay/Vloop_delay_tb
 
 $(LOOP_BUILD)/delay/Vloop_delay_tb: $(LOOP_DELAY_SOURCES)
+	@mkdir -p $(@D)
 	$(LOOP_VERILATOR) $(LOOP_FLAGS) --top-module loop_delay_tb -Mdir $(@D) -o Vloop_delay_tb $(LOOP_DELAY_SOURCES)

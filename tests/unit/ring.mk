@@ -17,4 +17,5 @@ unit-ring: $(RING_BUILD)/Vring_tb
 	$(RING_BUILD)/Vring_tb
 
 $(RING_BUILD)/Vring_tb: $(RING_SOURCES)
+	@mkdir -p $(@D)
 	$(RING_VERILATOR) $(RING_FLAGS) --top-module ring_tb -Mdir $(@D) -o Vring_tb $(RING_SOURCES)
