@@ -19,6 +19,7 @@ include tests/unit/loop.mk
 include tests/unit/ring.mk
 include tests/unit/fifo_ring.mk
 include model/model.mk
+include scripts/checks.mk
 
 .PHONY: ci unit cases model-test lint signoff-ci
 

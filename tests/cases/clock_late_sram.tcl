@@ -1,5 +1,4 @@
-# A clock tree on the placed design, then three delay cells in front of one ring bank's clock pin:
-# a layout whose insertion delay and skew must fail
+# Bad input for the clock report: a tree with one ring bank's clock three delay cells late
 
 source flow/common.tcl
 load_stage 8_detail_place

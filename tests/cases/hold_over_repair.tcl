@@ -1,4 +1,4 @@
-# Hold repair far beyond any need, on the placed design: a layout whose hold buffers must exceed their share
+# Bad input for the hold buffer check: hold repair far beyond any need
 
 source flow/common.tcl
 load_stage 8_detail_place

@@ -1,0 +1,140 @@
+# The project's own checks of the targets that sign-off does not measure, each with a run on a bad input
+# that must fail. They read what the flow left in build/ and never rebuild it.
+#   make clock-report   insertion delay and skew per clock, slow and fast corner
+#   make hold-buffers   hold buffers of the routed design by class, and their area share
+#   make scan-shift     a pattern through every scan chain of the latest layout netlist
+#   make reset-x        four-state reset of the RTL, the synthesized and the latest layout netlist
+
+include tools/sim.mk
+
+FLOW_DIR ?= build/flow
+CHECKS_DIR ?= build/checks
+OPENROAD_CHECK = openroad -exit -no_splash -no_init
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+KIT_CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# the latest layout of each kind
+CLOCK_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/9_cts.def $(FLOW_DIR)/11_route.def \
+                                   $(FLOW_DIR)/12_finish.def))
+CLOCK_SPEF ?=
+CLOCK_CORNERS ?= slow fast
+HOLD_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/11_route.def $(FLOW_DIR)/12_finish.def))
+HOLD_REFERENCE_DEF ?=
+LAYOUT_NETLIST ?= $(lastword $(wildcard $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/12_finish.v))
+SCAN_NETLIST ?= $(LAYOUT_NETLIST)
+SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
+RESET_X_NETLISTS ?= build/synth/butterwort_tr.v $(LAYOUT_NETLIST)
+RESET_X_PLUSARGS ?=
+
+.PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault scan-shift \
+        scan-shift-fault reset-x reset-x-fault
+
+checks: clock-report hold-buffers scan-shift reset-x
+
+checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault reset-x-fault
+
+# clock trees
+# $(call clock_report,def,log prefix)
+define clock_report
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    log=$(2)_$$corner.log; \
+	    CLOCK_DEF=$(1) CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_WORK_DIR=$(dir $(2))clock_$$corner $(OPENROAD_CHECK) scripts/clock_report.tcl \
+	        > $$log 2>&1 || failed=1; \
+	    grep -E '^(clock|adc_clk|dec_clk|ring_clk|ideal|PASS|FAIL)' $$log || { tail -5 $$log; failed=1; }; \
+	    grep -q '^clock report: all passed' $$log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+clock-report:
+	$(call clock_report,$(CLOCK_DEF),$(CHECKS_DIR)/clock_report)
+
+# One ring bank's clock arrives three delay cells late, which both limits must catch.
+clock-report-fault:
+	@mkdir -p $(CHECKS_DIR)/clock_fault
+	@CLOCK_FAULT_DEF=$(CHECKS_DIR)/clock_fault/late_sram.def $(PNR) tests/cases/clock_late_sram.tcl \
+	    > $(CHECKS_DIR)/clock_fault/build.log 2>&1 || { tail -20 $(CHECKS_DIR)/clock_fault/build.log; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_DEF=$(CHECKS_DIR)/clock_fault/late_sram.def CLOCK_CORNERS=slow \
+	        CHECKS_DIR=$(CHECKS_DIR)/clock_fault; then \
+	    echo "clock report passed a layout that it must reject"; exit 1; \
+	fi
+	@grep -q '^FAIL  adc_clk slow insertion delay' $(CHECKS_DIR)/clock_fault/clock_report_slow.log && \
+	 grep -q '^FAIL  adc_clk slow skew' $(CHECKS_DIR)/clock_fault/clock_report_slow.log || \
+	    { echo "clock report failed, but not on the late SRAM clock"; exit 1; }
+	@echo "clock report rejects the late SRAM clock, as it must"
+
+# hold buffers
+hold-buffers:
+	@mkdir -p $(CHECKS_DIR)
+	@if [ -z "$(HOLD_DEF)" ]; then echo "FAIL  no routed layout in $(FLOW_DIR)"; exit 1; fi
+	@HOLD_DEF=$(HOLD_DEF) HOLD_REFERENCE_DEF=$(HOLD_REFERENCE_DEF) $(OPENROAD_CHECK) scripts/hold_buffers.tcl \
+	    > $(CHECKS_DIR)/hold_buffers.log 2>&1; status=$$?; \
+	grep -v '^\[' $(CHECKS_DIR)/hold_buffers.log; \
+	[ $$status -eq 0 ] && grep -q '^hold buffers: all passed' $(CHECKS_DIR)/hold_buffers.log
+
+# Hold repair with a 1.5 ns margin buffers nearly every shift path, far past the area share.
+hold-buffers-fault:
+	@mkdir -p $(CHECKS_DIR)/hold_fault
+	@HOLD_FAULT_DEF=$(CHECKS_DIR)/hold_fault/over_repaired.def $(PNR) tests/cases/hold_over_repair.tcl \
+	    > $(CHECKS_DIR)/hold_fault/repair.log 2>&1 || { tail -20 $(CHECKS_DIR)/hold_fault/repair.log; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-buffers HOLD_DEF=$(CHECKS_DIR)/hold_fault/over_repaired.def \
+	        CHECKS_DIR=$(CHECKS_DIR)/hold_fault; then \
+	    echo "hold buffer check passed a layout that it must reject"; exit 1; \
+	fi
+	@grep -q '^FAIL  hold buffers' $(CHECKS_DIR)/hold_fault/hold_buffers.log || \
+	    { echo "hold buffer check failed, but not on the area share"; exit 1; }
+	@echo "hold buffer check rejects the over-repaired layout, as it must"
+
+# scan shift
+scan-shift:
+	@THREADS=$(THREADS) scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS_DIR)/scan
+
+# A netlist whose chain skips one flop must show that chain one flop short.
+scan-shift-fault:
+	@mkdir -p $(CHECKS_DIR)/scan_fault
+	@python3 tests/cases/scan_skip_flop.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan_fault/skipped.v
+	@if THREADS=$(THREADS) scripts/scan_shift.sh $(CHECKS_DIR)/scan_fault/skipped.v $(SCAN_REPORT) \
+	        $(CHECKS_DIR)/scan_fault > $(CHECKS_DIR)/scan_fault/check.log 2>&1; then \
+	    cat $(CHECKS_DIR)/scan_fault/check.log; echo "scan shift passed a chain that skips a flop"; exit 1; \
+	fi
+	@grep -E '^FAIL chain [0-9]+: [0-9]+ flops between' $(CHECKS_DIR)/scan_fault/check.log || \
+	    { cat $(CHECKS_DIR)/scan_fault/check.log; echo "scan shift failed, but not on the chain length"; exit 1; }
+	@echo "scan shift rejects the short chain, as it must"
+
+# four-state reset
+# $(call reset_x,simulation command,files,log): runs the bench and judges its log
+define reset_x
+start=$$(date +%s); \
+$(call $(1),reset_x_tb,$(CHECK_SRAM_MODELS) $(2) tests/gates/reset_x_tb.sv $(RESET_X_PLUSARGS)) > $(3) 2>&1; \
+status=$$?; \
+echo "$(3): $$(( $$(date +%s) - start )) s"; \
+grep -E '^(PASS|FAIL|RESET X)' $(3); \
+if [ $$status -ne 0 ] || ! grep -q '^RESET X PASS' $(3) || grep -q '^FAIL' $(3); then \
+    tail -3 $(3); echo "FAIL four-state reset, $(3)"; exit 1; \
+fi
+endef
+
+reset-x:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call reset_x,SIMULATE_FOUR_STATE,sim/cells/sg13g2_mux2_2.v sim/cells/sg13g2_slgcp_1.v $(RTL_FILES),$(CHECKS_DIR)/reset_x_rtl.log)
+	@for netlist in $(RESET_X_NETLISTS); do \
+	    [ -s $$netlist ] || { echo "FAIL missing netlist $$netlist"; exit 1; }; \
+	    log=$(CHECKS_DIR)/reset_x_$$(basename $$netlist .v).log; \
+	    $(call reset_x,SIMULATE_FOUR_STATE_NETLIST,$(KIT_CELL_MODELS) $$netlist,$$log); \
+	done
+
+# With adc_rst_n never asserted, the outputs of its domain stay unknown.
+reset-x-fault:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x RESET_X_NETLISTS= RESET_X_PLUSARGS=+omit=adc_rst_n \
+	        CHECKS_DIR=$(CHECKS_DIR)/reset_fault > /dev/null 2>&1; then \
+	    echo "four-state reset check passed a run without adc_rst_n"; exit 1; \
+	fi
+	@grep '^FAIL servo_lock' $(CHECKS_DIR)/reset_fault/reset_x_rtl.log || \
+	    { echo "four-state reset check failed, but not on servo_lock"; exit 1; }
+	@echo "four-state reset check rejects the run without adc_rst_n, as it must"
