@@ -123,6 +123,19 @@ set station_results [required_cells u_regring.u_station*.result_q*]
 set_max_delay $ring_period -ignore_clock_latency -from $port_results -to $station_results
 set_false_path -hold -from $port_results -to $station_results
 
+# Scan inputs where a chain changes domain. Functional mode holds scan_en low, so no flop samples its scan
+# input, but the input's timing check stays, so a scan input fed from another domain is bounded like a
+# crossing instead of being timed against an unrelated clock. Shift mode times every shift path.
+foreach {domain others} {adc_clk {dec_clk ring_clk} dec_clk {adc_clk ring_clk} ring_clk {adc_clk dec_clk}} {
+    set scan_inputs [get_pins -quiet -of_objects [all_registers -clock $domain] -filter "name == SCD"]
+    if {[llength $scan_inputs] == 0} {
+        continue
+    }
+    # one adc_clk period, like the other crossings; hold is not checked between unrelated clocks
+    set_max_delay $adc_period -ignore_clock_latency -from [get_clocks $others] -to $scan_inputs
+    set_false_path -hold -from [get_clocks $others] -to $scan_inputs
+}
+
 # resets
 
 # The reset ports assert asynchronously and release through the reset synchronizers.
