@@ -6,27 +6,6 @@ load_stage 7_scan_stitch
 set reports $build_dir/reports
 file mkdir $reports
 
-proc placement_figures {} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set cells 0
-    set cell_area 0.0
-    set macro_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-        if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
-        } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
-            incr cells
-            set cell_area [expr {$cell_area + $area}]
-        }
-    }
-    set core [$block getCoreArea]
-    set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
-    list $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]
-}
-
 # The floorplan was sized for the netlist as placed here, before any repair.
 lassign [placement_figures] scan_cells scan_area macro_area scan_utilization
 
@@ -51,20 +30,6 @@ if {[catch {check_placement -verbose -report_file_name $reports/placement_faults
 }
 
 estimate_parasitics -placement
-
-# setup slack of each clock, at the slow corner with derates and uncertainty
-proc clock_slack {clock} {
-    set worst 1e30
-    set total 0.0
-    foreach path [find_timing_paths -to $clock -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-        set slack [get_property $path slack]
-        set worst [expr {min($worst, $slack)}]
-        if {$slack < 0} {
-            set total [expr {$total + $slack}]
-        }
-    }
-    list $worst $total
-}
 
 lassign [placement_figures] placed_cells cell_area macro_area utilization
 set figures [open $reports/placement.txt w]

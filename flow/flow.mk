@@ -1,4 +1,4 @@
-# Synthesis and layout through detailed placement, and the checks that CI runs on them
+# Synthesis and layout to GDS, and the checks that CI runs on them
 
 DESIGN_JSON ?= design.json
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
@@ -82,3 +82,44 @@ layout-image: $(PLACED_DEF)
 	    > $(FLOW_DIR)/layout_image.log 2>&1 || { tail -20 $(FLOW_DIR)/layout_image.log; exit 1; }
 
 flow-ci: place check-floorplan check-floorplan-fault equiv early
+
+# Clock trees, hold repair, routing and finishing
+LAYOUT_THREADS ?= 8
+BACK_STAGES := \
+    9_cts:cts:8_detail_place \
+    10_hold:hold:9_cts \
+    11_route:route:10_hold \
+    12_finish:finish:11_route
+$(foreach stage,$(BACK_STAGES),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+$(foreach stage,$(BACK_STAGES),$(eval $(FLOW_DIR)/$(word 1,$(subst :, ,$(stage))).odb: THREADS = $(LAYOUT_THREADS)))
+
+.PHONY: cts hold route finish
+cts: $(FLOW_DIR)/9_cts.odb
+hold: $(FLOW_DIR)/10_hold.odb
+route: $(FLOW_DIR)/11_route.odb
+finish: $(FLOW_DIR)/12_finish.odb
+
+# Final GDS, with the kit's cell and SRAM layouts, and a picture of the routed block
+PYTHON_EXE ?= python3
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTERS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+FINAL_DEF := $(FLOW_DIR)/12_finish.def
+FINAL_GDS := $(FLOW_DIR)/$(TOP).gds
+
+$(FINAL_DEF) $(FLOW_DIR)/12_finish.v: $(FLOW_DIR)/12_finish.odb
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL_DEF) --out $@ \
+	    --layer-map $(LAYOUT_PLATFORM)/sg13g2.map \
+	    --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(foreach master,$(SRAM_MASTERS),--lef $(KIT_REF)/sg13g2_sram/lef/$(master).lef) \
+	    --cells $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $(foreach master,$(SRAM_MASTERS),--cells $(KIT_REF)/sg13g2_sram/gds/$(master).gds)
+
+.PHONY: gds final-image
+gds: $(FINAL_GDS)
+
+final-image: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init scripts/final_image.tcl \
+	    > $(FLOW_DIR)/final_image.log 2>&1 || { tail -20 $(FLOW_DIR)/final_image.log; exit 1; }

@@ -77,3 +77,36 @@ set scan(flops) {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+
+# timing corners from the clock tree on, each with the macros' own view
+set timing_corners {slow_1p08V_125C fast_1p32V_m40C}
+set sram_corner(slow_1p08V_125C) slow_1p08V_125C
+# The kit characterizes its SRAMs fast at -55 C, not -40 C.
+set sram_corner(fast_1p32V_m40C) fast_1p32V_m55C
+
+# clock trees
+# The kit's fanout limit of 8 binds clock nets too, so no sink cluster may be larger.
+set cts(cluster_size) 8
+set cts(buffer_distance) 400.0
+set cts(max_skew) 0.15
+set cts(buffers) {sg13g2_buf_8 sg13g2_buf_16}
+set cts(root_buffer) sg13g2_buf_16
+set cts(setup_margin) 0.05
+
+# hold
+# IHP's SRAMs need more hold margin than the flops, and one margin serves both.
+set hold(margin) 0.1
+set hold(max_area_pct) 8.0
+
+# routing
+set route(signal_layers) Metal2-Metal5
+set route(bottom_layer) Metal1
+set route(top_layer) Metal5
+# Metal2 is kept freer than the rest, since pin access crowds it, and routing runs in under half the time.
+set route(layer_adjustment) {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route(diode) sg13g2_antennanp
+set route(antenna_margin) 10
+
+# finishing
+# Decap cells break the kit's Metal1 spacing rule, so the rows get plain fill only.
+set finish(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/butterwort_tr.v"
-def = "build/flow/8_detail_place.def"
-gds = "build/layout/final.gds"
+def = "build/flow/12_finish.def"
+gds = "build/flow/butterwort_tr.gds"
 
 # modes
 [[mode]]
