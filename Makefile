@@ -5,7 +5,8 @@
 #   make cases     regenerate tests/cases from the reference model
 #   make model     protocol models (outside CI)
 #   make place     synthesis through detailed placement
-#   make signoff   every result from a clean checkout, then the sign-off run (outside CI)
+#   make signoff   every result from a clean checkout to GDS, the sign-off run and the
+#                  project's own checks (outside CI; about 40 minutes)
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
@@ -21,7 +22,7 @@ include tests/unit/fifo_ring.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: ci unit cases model-test lint signoff-ci
+.PHONY: ci unit cases model-test signoff-ci signoff
 
 unit: unit-front unit-loop unit-ring unit-fiforing
 
@@ -36,3 +37,11 @@ signoff-ci:
 
 ci:
 	bash scripts/ci.sh
+
+# Sign-off of the whole block. The layout is rebuilt from synthesis when its inputs changed; the
+# sign-off run then judges it, and the project's own checks cover what it does not measure.
+SIGNOFF_CORES ?= 8
+
+signoff: unit bench place gds final-image
+	$(MAKE) -k checks
+	signoff run signoff/butterwort_tr.toml -j $(SIGNOFF_CORES) --out build/signoff/butterwort_tr $(SIGNOFF_FLAGS)
