@@ -29,7 +29,7 @@ signoff_only() {
 
 step "unit testbenches" make -k unit
 step "reference model self-test" make model-test
-step "sign-off lock, design, bench, mutants" signoff_only lock,design,bench,mutants function
+step "sign-off lock, design, bench, coverage, mutants" signoff_only lock,design,bench,coverage,mutants function
 step "synthesis through placement" make place
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-fault
