@@ -8,49 +8,60 @@ channel bits and hands them to the decoder in 32-bit words through an
 asynchronous FIFO. It is one flat level, `butterwort_tr`, in IHP SG13G2 with
 six SRAM macros; a register ring on ring_clk configures it.
 
-![Placed trial layout](doc/images/placed_trial.png)
+![Routed layout](doc/images/routed.png)
 
-The picture is the trial placement (run trial_taps13), drawn by
-`make layout-image`: the four sample-ring banks north and south of the
-central corridor, the two FIFO banks stacked at the east edge, the power
-grid's Metal5 and TopMetal1 stripes.
+The routed block (run signoff_first_pass), drawn by `make final-image`: the
+four sample-ring banks north and south of the central corridor that holds
+the ring controller, Farrow filter, interpolators and loop, the two FIFO
+banks stacked at the east edge, the equalizer along the west edge.
 
 ## Status
 
-The trial netlist is done: specification, protocol models, reference model,
-full RTL, testbench, constraints and the flow through detailed placement,
-with CI. The clock trees, routing, GDS and the full sign-off run are not
-done, and the RTL is not frozen. The design is **not signed off**.
+The first full pass is done and **signed off**: `make signoff` on commit
+250c974 ended in SIGNOFF PASS (29 checks, both modes, three corners), and
+every one of the project's own checks passed on the same layout (run
+signoff_first_pass). The RTL is frozen. Not yet done: the hand-off views
+(LEF, Liberty, SPEF) beside the GDS, netlist and SDC.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, DVD 8x workload | 209 Mb/s | 209.30 Mb/s | bench test=workload, bcd82a5 |
-| bit errors after lock, workload | 0 | 0 | bench test=workload, bcd82a5 |
-| loop delay | 9 cycles | 7 cycles | unit loop_delay_tb, 32cb7f5 |
-| top-level bench runs | 12 pass | 12 pass, 4.1 s | make bench, bcd82a5 |
-| equalizer taps | 7 to 13 | 13 | trial_taps13, bcd82a5 |
-| placed cells | about 31,000 | 27,912 | placement_fix, 49596a3 |
-| synthesized logic cells | 93,000 at most | 23,544 | placement_fix, 49596a3 |
-| utilization at first placement | 53% | 53.41% | placement_fix, 49596a3 |
-| outline (core) | 1.5:1 | 1700.64 x 1134.00 um, 1.929 mm2 | trial_taps13, bcd82a5 |
-| adc_clk slack at placement | -0.43 ns or better | +0.479 ns (TNS 0) | placement_fix, 49596a3 |
-| dec_clk slack at placement | met | +2.496 ns | placement_fix, 49596a3 |
-| ring_clk slack at placement | met | +5.169 ns | placement_fix, 49596a3 |
-| scan_clk slack at placement | met | +4.835 ns | placement_fix, 49596a3 |
-| setup and hold, both modes, routed | met | not run | - |
-| insertion delay, adc_clk and dec_clk | 2.7 ns | not run | - |
-| skew within a domain | 0.6 ns | not run | - |
-| hold buffers | below 8% of cell area | not run | - |
-| static IR drop | 3% | not run | - |
+| setup and hold, func and shift, every corner | met | setup +1.04 ns, hold +0.03 ns (worst) | signoff_first_pass, 250c974 |
+| throughput, DVD 8x workload | 209 Mb/s | 209.30 Mb/s | signoff_first_pass, 250c974 |
+| bit errors after lock, workload | 0 | 0 | signoff_first_pass, 250c974 |
+| loop delay | 9 cycles | 7 cycles | unit loop_delay_tb, 250c974 |
+| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.71 / 1.63 ns | make clock-report, 250c974 |
+| skew within a domain, SRAM pins included | 0.6 ns | 0.19 ns (adc_clk, slow) | make clock-report, 250c974 |
+| port registers about their mean | 300 ps | 0.15 ns (port_skew) | signoff_first_pass, 250c974 |
+| hold buffers | below 8% of cell area | 0.81% (265 cells) | make hold-buffers, 250c974 |
+| static IR drop per rail | 3% | 0.06% | signoff_first_pass, 250c974 |
+| utilization at first placement | 53% | 53.40% | signoff_first_pass, 250c974 |
+| scan shift, eight chains | every chain intact | 8 of 8 | make scan-shift, 250c974 |
+| no control output X after each reset | none | none (RTL, synthesized, routed) | make reset-x, 250c974 |
+| placed cells | about 31,000 | 27,872 placed, 28,860 final | signoff_first_pass, 250c974 |
+| equalizer taps | 7 to 13 | 13 | trial_taps13 |
+| synthesized cells | 93,000 at most | 24,301 (23,531 logic) | signoff_first_pass, 250c974 |
+| coverage, lines / branches | 90% | 97.7% / 96.0% | signoff_first_pass, 250c974 |
+| mutants, all / control | 85% / 70% | 93% / 95% | signoff_first_pass, 250c974 |
 
-Placed timing is at the slow corner (1.08 V, 125 C) with OCV 5%, clock
-uncertainty, scan flops and clock gates in, and ideal clocks. The design is
-one flat level, so flat timing across a hierarchy does not arise.
+Timing is signed off at the slow (1.08 V, 125 C), typical and fast
+(1.32 V, -40 C) corners with extracted parasitics, OCV 5% and the
+specification's clock uncertainty. The design is one flat level, so flat
+timing across a hierarchy does not arise. The placed cell count stays below
+the planned 31,000 at the largest tap count allowed; the design is neither
+padded nor cut to reach the estimate.
 
-Open, in the order they will be taken: clock trees, hold repair, routing, GDS, the
-full sign-off run in both modes, the project's own scripts for insertion
-delay, skew, hold-buffer area, scan shift and the four-state reset check,
-and RTL freeze. runs/ holds the table of runs and a record of each.
+## RTL freeze
+
+The RTL is frozen at commit aa3f499. Later changes need a reason from a
+report, a review or a failing test.
+
+| figure | value |
+|---|---|
+| die | 1723.68 x 1156.68 um, 1.994 mm2 |
+| core | 1700.64 x 1134.00 um, 1.929 mm2 (53% of it filled by cells and macros at first placement) |
+| synthesized cells | 24,301, of them 23,531 logic cells |
+| placed cells (after placement repair) | 27,872 |
+| final cells (after clock trees, hold repair and routing, no fill) | 28,860 |
 
 ## Use
 
@@ -59,32 +70,41 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the unit benches, the reference model's self-test, `signoff run
-signoff/butterwort_tr.toml --only lock,design,bench,mutants`, synthesis
-through detailed placement, the floorplan and scan check (and its failure on
-a bad input), the equivalence proof of the placed netlist, and the early
-sign-off run on the placed DEF. Other targets: `make bench`, `make unit`,
-`make place`, `make cases` (regenerates tests/cases from the reference
-model), `make model` (the two Murphi models, outside CI), `make
-layout-image`.
+signoff/butterwort_tr.toml --only lock,design,bench,coverage,mutants`,
+synthesis through detailed placement, the floorplan and scan check (and its
+failure on a bad input), the equivalence proof of the placed netlist, and
+the early sign-off run on the placed DEF.
+
+`make signoff` (outside CI, about 40 minutes) rebuilds the layout to GDS,
+runs the project's own checks (`make checks`: insertion delay and skew,
+hold buffers by class, scan shift, four-state reset) and then the whole
+sign-off run. Other targets: `make bench`, `make unit`, `make place`,
+`make gds`, `make cases` (regenerates tests/cases from the reference
+model), `make model` (the two Murphi models), `make checks-fault` (each own
+check on its bad input).
 
 Required tools: the machine's `signoff` command (the project's sign-off),
-Verilator, OpenROAD, Python 3 with NumPy, rumur for `make model`, the IHP
-SG13G2 kit in `$PDK_ROOT`, and the synthesis, layout, simulation and
+Verilator, OpenROAD, KLayout, Python 3 with NumPy, rumur for `make model`,
+the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, layout, simulation and
 equivalence tools listed in [tools/README.rst](tools/README.rst), which also
 says which tool runs each step.
+
+The port-register spread of each clock is judged by the sign-off run's
+clocks check (figure port_skew_ns), so the project's clock report does not
+repeat it.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| doc/ | design specification (plan.rst), interface specification, design review table, protocol models |
+| doc/ | design specification (plan.rst), interface specification, design review table, verification plan, protocol models |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench and its runs |
-| tests/ | unit benches, the case generator and the generated cases |
+| tests/ | unit benches, gate-level benches, the case generator and the generated cases |
 | model/ | bit-exact reference model, channel stimulus, Murphi models |
 | constraints/ | SDC for the func and shift modes, and the flow's SDC |
 | flow/ | layout stages and settings, the frozen outline |
-| scripts/ | CI steps, floorplan check, layout picture |
+| scripts/ | CI steps, floorplan check, own checks, GDS stream, pictures |
 | tools/ | everything that names the tools |
-| signoff/ | sign-off configuration and the locked limits |
-| runs/ | table of runs and run records |
+| signoff/ | sign-off configuration, locked limits, pending items |
+| runs/ | table of runs, run records, sign-off record |
