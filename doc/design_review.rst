@@ -164,16 +164,18 @@ severity, what the design does about it, and the test or run that covers it.
        answering "in reset".
      - moderate
      - adc_rst_n must stay low for at least four ring_clk periods.
-     - station-handshake model (switch station_short_unit_reset); adc reset
-       run with a write outstanding.
+     - station-handshake model (switch station_short_unit_reset shows the
+       fault); the adc reset run keeps the limit, holding adc_rst_n for over
+       1 us with a write outstanding. A shorter pulse is outside the
+       specification and is not simulated.
    * - M4
      - With no bound on the clock ratio, a ring reset and a new request could
        meet an old acknowledge and get done for a read never performed.
      - moderate
      - adc_clk must run, faster than twice ring_clk, whenever ring_rst_n is
        used.
-     - station-handshake model (switch station_any_clock_ratio); ring reset
-       run.
+     - station-handshake model (switch station_any_clock_ratio shows the
+       fault); the ring reset run keeps the limit (115 MHz against 25 MHz).
    * - M5
      - The NRZI previous symbol and the run-corrector window carried symbols
        from before a start, resume or load, so the first bits of pass 2 could
