@@ -5,7 +5,6 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan added cases C1 to C5. Each finding below has its failing case, its
 severity, what the design does about it, and the test or run that covers it.
-"Open" marks a covering test or run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +24,8 @@ severity, what the design does about it, and the test or run that covers it.
        mu register is kept in two copies, so no bit drives more than 8 loads.
      - interpolator unit test, bit-exact, mu changing every cycle in the
        W = 1.099 pattern; top-level workload with bit_errors = 0; sign-off
-       electrical check on the mu nets (open until routing).
+       electrical check on the mu nets (passed on the routed layout, run
+       signoff_first_pass).
    * - R2
      - At W = 1.099, p = 0.004 and a correction of -0.006 made p negative,
        dropping a symbol; a correction below -(W - 1) needed a third
@@ -96,7 +96,7 @@ severity, what the design does about it, and the test or run that covers it.
      - Servo pins at the west end of the north edge, their registers beside
        the AFE registers.
      - floorplan check of pin sides; sign-off clocks check after the clock
-       tree (open).
+       tree (passed at every corner, run signoff_first_pass).
    * - R11
      - The tap count was set from synthesis against a ceiling, not from the
        placed cell count.
@@ -126,7 +126,7 @@ severity, what the design does about it, and the test or run that covers it.
      - The adc reset state reaches those domains only through an
        asynchronously set flop and a synchronizer; the read side's copy of
        the write pointer has two more stages so the flush arrives first.
-     - adc_rst_n run; FIFO unit test; sign-off crossings check (open).
+     - adc_rst_n run; FIFO unit test; sign-off crossings check (passed, run signoff_first_pass).
    * - C4
      - A ring reset cleared the station buffer while the unit was loading it.
      - serious
