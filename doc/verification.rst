@@ -115,11 +115,23 @@ through both stations' handshakes. It relies on both stations having the
 same handshake timing.
 
 
-Not covered yet
----------------
+Netlists
+--------
 
-Gate-level simulation, the scan shift simulation of the routed netlist and
-the four-state reset check run once the routed netlist exists. The first
-bit of each segment after a discontinuity is taken as 0, so it counts as a
-bit error whenever the transmitted bit was 1; only the workload's figure is
-judged, and it has none.
+The sign-off run repeats every bench run on the synthesized and the final
+netlist from random starts. ``make scan-shift`` shifts a pattern through all
+eight chains of the routed netlist in shift mode, and ``make reset-x`` runs
+a four-state simulation of the RTL, the synthesized and the routed netlist
+that asserts each reset alone and all together and checks that no control
+output is unknown after it. Both passed on the signed-off layout (run
+signoff_first_pass).
+
+
+Known limits of the checks
+--------------------------
+
+The first bit of each segment after a discontinuity is taken as 0, so it
+counts as a bit error whenever the transmitted bit was 1; only the
+workload's figure is judged, and it has none. A reset pulse shorter than
+the specification's minimum and a clock ratio outside its limit are shown
+only in the protocol model, not simulated.
