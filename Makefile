@@ -5,6 +5,7 @@
 #   make cases     regenerate tests/cases from the reference model
 #   make model     protocol models (outside CI)
 #   make place     synthesis through detailed placement
+#   make views     hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode
 #   make signoff   every result from a clean checkout to GDS, the sign-off run and the
 #                  project's own checks (outside CI; about 40 minutes)
 
@@ -42,6 +43,6 @@ ci:
 # sign-off run then judges it, and the project's own checks cover what it does not measure.
 SIGNOFF_CORES ?= 8
 
-signoff: unit bench place gds final-image
+signoff: unit bench place gds final-image views
 	$(MAKE) -k checks
 	signoff run signoff/butterwort_tr.toml -j $(SIGNOFF_CORES) --out build/signoff/butterwort_tr $(SIGNOFF_FLAGS)

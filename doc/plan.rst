@@ -704,4 +704,12 @@ Outline
    At 13 taps the synthesized cells with scan flops take 401,287 um2 and
    the macros 620,180 um2. At 53% that is a core of 1.929 mm2, 1700.64 x
    1134.00 um.
+Hand-off views
+   ``make views`` writes the block's views for chip integration to
+   build/views: the GDS, an abstract LEF, the final netlist, the
+   constraints of each mode, and a Liberty timing model and SPEF at the
+   slow, typical and fast corners. Each corner is modelled in its own
+   session from the functional constraints without the ports' driving cell,
+   so that the clock port's driver is not counted into every arc. The views
+   are read back before the target ends.
 

@@ -123,3 +123,79 @@ gds: $(FINAL_GDS)
 final-image: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init scripts/final_image.tcl \
 	    > $(FLOW_DIR)/final_image.log 2>&1 || { tail -20 $(FLOW_DIR)/final_image.log; exit 1; }
+
+# Views for the level above: GDS, abstract, netlist, the constraints of each mode, and a timing model
+# and parasitics at each corner, each corner in a session of its own
+VIEWS_DIR ?= build/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func shift
+FINAL_ODB := $(FLOW_DIR)/12_finish.odb
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/12_finish.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef: flow/views_abstract.tcl $(FINAL_ODB) $(FLOW_SCRIPTS)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@VIEWS_DIR=$(VIEWS_DIR) $(PNR) $< > $(VIEWS_DIR)/logs/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: flow/views_mode.tcl constraints/%.sdc $(FINAL_ODB) $(FLOW_SCRIPTS)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$* $(PNR) $< > $(VIEWS_DIR)/logs/mode_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/mode_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: flow/views_corner.tcl constraints/func.sdc $(FINAL_ODB) $(FLOW_SCRIPTS)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(PNR) $< > $(VIEWS_DIR)/logs/corner_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/corner_$*.log; exit 1; }
+
+# Read-back checks: the abstract in OpenROAD against the final DEF, and at each corner the timing model,
+# the parasitics and both modes' constraints in OpenSTA on the final netlist.
+# $(call check_views,log folder,extra variables)
+define check_views
+	@mkdir -p $(1)
+	@failed=0; \
+	$(2) VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash -no_init flow/check_views_lef.tcl > $(1)/check_abstract.log 2>&1; \
+	grep -E '^(ok|FAIL|views)' $(1)/check_abstract.log || tail -5 $(1)/check_abstract.log; \
+	grep -q '^views abstract: all passed' $(1)/check_abstract.log || failed=1; \
+	for corner in $(CHECK_CORNERS); do \
+	    log=$(1)/check_timing_$$corner.log; \
+	    $(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner sta -no_splash -exit flow/check_views_timing.tcl > $$log 2>&1; \
+	    grep -E '^(ok|FAIL|views)' $$log || tail -5 $$log; \
+	    grep -q "^views timing $$corner: all passed" $$log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: views views-fault views-fault-run
+views: CHECK_CORNERS = $(VIEW_CORNERS)
+views: $(VIEW_FILES)
+	$(call check_views,$(VIEWS_DIR)/logs)
+
+# An abstract without adc_clk, a model whose dec_clk arcs hang on dec_ready, and parasitics that lack
+# one loaded net must each fail.
+VIEWS_FAULT_DIR := $(VIEWS_DIR)/fault
+views-fault: CHECK_CORNERS = slow_1p08V_125C
+views-fault: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_FAULT_DIR)
+	@awk '/^  PIN adc_clk$$/ {skip = 1} !skip {print} /^  END adc_clk$$/ {skip = 0}' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_FAULT_DIR)/$(TOP).lef
+	@sed 's/related_pin : "dec_clk"/related_pin : "dec_ready"/' $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib > $(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.lib
+	@awk '/^\*D_NET/ && !dropped && $$3 + 0 > 0.001 {skip = 1; dropped = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
+	    $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef > $(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.spef
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-fault-run; then \
+	    echo "view checks passed faulty views"; exit 1; \
+	fi
+	@grep -q '^FAIL  113 pins, 114 in the layout; missing {adc_clk}' $(VIEWS_FAULT_DIR)/check_abstract.log && \
+	 grep -q '^FAIL  dec_clk arcs' $(VIEWS_FAULT_DIR)/check_timing_slow_1p08V_125C.log && \
+	 grep -q '^FAIL  every loaded net annotated' $(VIEWS_FAULT_DIR)/check_timing_slow_1p08V_125C.log || \
+	    { echo "view checks failed, but not on each fault"; exit 1; }
+	@echo "view checks reject the missing pin, the missing clock arcs and the missing net, as they must"
+
+views-fault-run: CHECK_CORNERS = slow_1p08V_125C
+views-fault-run:
+	$(call check_views,$(VIEWS_FAULT_DIR),VIEW_LEF=$(VIEWS_FAULT_DIR)/$(TOP).lef VIEW_LIB=$(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.lib VIEW_SPEF=$(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.spef)

@@ -20,8 +20,9 @@ banks stacked at the east edge, the equalizer along the west edge.
 The first full pass is done and **signed off**: `make signoff` on commit
 250c974 ended in SIGNOFF PASS (29 checks, both modes, three corners), and
 every one of the project's own checks passed on the same layout (run
-signoff_first_pass). The RTL is frozen. Not yet done: the hand-off views
-(LEF, Liberty, SPEF) beside the GDS, netlist and SDC.
+signoff_first_pass). The RTL is frozen. `make views` writes the hand-off
+views (GDS, abstract LEF, Liberty and SPEF at three corners, netlist, SDC
+of each mode) and reads them back.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -79,7 +80,7 @@ the early sign-off run on the placed DEF.
 runs the project's own checks (`make checks`: insertion delay and skew,
 hold buffers by class, scan shift, four-state reset) and then the whole
 sign-off run. Other targets: `make bench`, `make unit`, `make place`,
-`make gds`, `make cases` (regenerates tests/cases from the reference
+`make gds`, `make views`, `make cases` (regenerates tests/cases from the reference
 model), `make model` (the two Murphi models), `make checks-fault` (each own
 check on its bad input).
 
