@@ -711,5 +711,7 @@ Hand-off views
    slow, typical and fast corners. Each corner is modelled in its own
    session from the functional constraints without the ports' driving cell,
    so that the clock port's driver is not counted into every arc. The views
-   are read back before the target ends.
+   are read back before the target ends. The platform has one set of
+   extraction rules, so the three SPEF files differ only slightly; the
+   chip's own flow scales RC per corner, as the sign-off run does.
 
