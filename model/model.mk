@@ -86,7 +86,9 @@ $(MODEL_BUILD)/%.m: $(MODEL_DIR)/station.m $(MODEL_DIR)/replay.m
 # Steady tracking in the replay model maps a state onto itself, which the
 # default deadlock check reports, so that model checks progress by its
 # liveness property alone.
+# On a new machine the model checker comes from its Debian package.
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	@command -v $(RUMUR) >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(RUMUR) --quiet --threads $(if $($*_expect),1,4) \
 	  $(if $(filter replay.m,$($*_source)),--deadlock-detection stuck) \
 	  --output $@ $<
