@@ -201,16 +201,16 @@ and one for the counterexample runs (so that each trace is the shortest):
 run                            states     time (s)  result
 =============================  =========  ========  ==================================================
 station                          257,708      2.6   no error
-replay                             1,880      0.04  no error
-replay_long_pass                 405,004     17.3   no error
-replay_two_replays               378,226      7.0   no error
+replay                             1,982      0.04  no error
+replay_long_pass                 409,252     14.7   no error
+replay_two_replays               386,228      7.5   no error
 station_second_packet            186,452      1.1   done for a write that was not performed
 station_match_write_flag_only    157,759      0.9   done reply for another header
 station_take_with_ack_high        21,331      0.14  done for a packet that was not performed
 station_any_clock_ratio          103,615      0.7   done for a packet that was not performed
 station_short_unit_reset          12,964      0.08  transaction applied after in reset
 replay_start_ignores_queue             7      0.00  defect word read without hold
-replay_pass1_watches_oldest          157      0.00  defect word read without hold
+replay_pass1_watches_oldest          255      0.00  defect word read without hold
 =============================  =========  ========  ==================================================
 
 The whole target takes under a minute including compilation. Every other
@@ -235,10 +235,12 @@ without hold, because step 1 comes before the queue test of step 2. Pair 0 is
 valid by definition of cycle 0, but pair 1 can be a blank. Fix, in step 1
 of Read side and replay: when the oldest queue entry has S = 0, the start
 word is read with both *start* and *hold* and the state becomes HOLD,
-otherwise ACQ. Test: start the stream with afe_valid high for
-pair 0 and low for pair 1, then high. The controller state must read HOLD
-(3) at the first read, the defect must then be replayed (replay counter 1)
-and the bits must match the reference model.
+otherwise ACQ. Such a hold ends in ACQ at its E with no replay decision,
+since no locked pass came before it; the model has that rule too. Test: the
+sample ring's unit bench starts with quiet words 0 to 9 and, in another
+scenario, with a blank in pair 1: the start word is read held, ACQ begins
+at E with neither counter moving, and every case of the top-level bench
+starts this way, since the equalizer is still filling in word 0.
 
 S2. A second defect inside pass 1 (``PASS1_WATCHES_OLDEST``). Words 0 to 5
 are defect, good, defect, good, defect, good. Word 0 is replayed from

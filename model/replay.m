@@ -40,6 +40,7 @@ var
   count : count_t;
   replay_distance : distance_t;
   passing : boolean;
+  start_hold : boolean;
   written : 0..D_MIN;
   clean : boolean;
 
@@ -93,6 +94,7 @@ begin
   undefine count;
   undefine replay_distance;
   passing := false;
+  start_hold := false;
   written := 0;
   clean := false;
 
@@ -186,6 +188,7 @@ ruleset defective : boolean; lock_loss : boolean do
         if !START_IGNORES_QUEUE & length > 0 & queue[0].start = D_MIN then
           state := HOLD;
           hold := true;
+          start_hold := true;
         else
           state := ACQ;
           count := 1;
@@ -270,8 +273,14 @@ ruleset defective : boolean; lock_loss : boolean do
       deliver := true;
     end;
 
-    -- replay decision for the end just read
-    if decide then
+    -- replay decision for the end just read; a hold at the start word has no
+    -- locked pass to recover and reacquires in place
+    if decide & start_hold then
+      state := ACQ;
+      deliver := true;
+      count := 1;
+      start_hold := false;
+    elsif decide then
       if address + PASS_WORDS <= D_MAX then
         state := PASS1;
         replay_distance := address;
