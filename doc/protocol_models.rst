@@ -239,8 +239,9 @@ otherwise ACQ. Such a hold ends in ACQ at its E with no replay decision,
 since no locked pass came before it; the model has that rule too. Test: the
 sample ring's unit bench starts with quiet words 0 to 9 and, in another
 scenario, with a blank in pair 1: the start word is read held, ACQ begins
-at E with neither counter moving, and every case of the top-level bench
-starts this way, since the equalizer is still filling in word 0.
+at E with neither counter moving, and every case of the top-level bench but
+the slow one (level test off) starts this way, since the equalizer is still
+filling in word 0.
 
 S2. A second defect inside pass 1 (``PASS1_WATCHES_OLDEST``). Words 0 to 5
 are defect, good, defect, good, defect, good. Word 0 is replayed from
