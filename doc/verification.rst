@@ -135,3 +135,10 @@ counts as a bit error whenever the transmitted bit was 1; only the
 workload's figure is judged, and it has none. A reset pulse shorter than
 the specification's minimum and a clock ratio outside its limit are shown
 only in the protocol model, not simulated.
+
+Synthesis warns that the reset synchronizers' scan bypass is built of
+gates, which can glitch when scan_mode and a reset port change together.
+scan_mode is static within each mode, so this only matters while the tester
+changes mode with a reset released; no check covers it, and the tester
+should hold the resets low while it switches scan_mode.
+
