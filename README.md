@@ -98,7 +98,7 @@ repeat it.
 
 | folder | contents |
 |---|---|
-| doc/ | design specification (plan.rst), interface specification, design review table, verification plan, protocol models |
+| doc/ | design specification (plan.rst), interface specification, integration notes, design review table, verification plan, protocol models |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench and its runs |
 | tests/ | unit benches, gate-level benches, the case generator and the generated cases |
