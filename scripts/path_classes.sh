@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Worst paths by class on the routed layout, with the parasitics of the last sign-off run:
+# setup at the slow corner and hold at the fast one in both modes, and the crossings between the
+# functional domains' trees in scan capture at every corner.
+# usage: path_classes.sh DEF SPEF_FOLDER OUT_FOLDER
+set -uo pipefail
+def=$1 spefs=$2 out=$3
+mkdir -p "$out"
+rm -f "$out"/*.json "$out"/*.log
+
+runs="func:slow_1p08V_125C:max func:fast_1p32V_m40C:min shift:slow_1p08V_125C:max shift:fast_1p32V_m40C:min
+capture:slow_1p08V_125C:min capture:typ_1p20V_25C:min capture:fast_1p32V_m40C:min"
+for run in $runs; do
+    IFS=: read -r mode corner delay <<< "$run"
+    count=10
+    [ "$mode" = capture ] && count=2000
+    PATHS_DEF=$def PATHS_SPEF=$spefs/$corner.spef PATHS_CORNER=$corner PATHS_MODE=$mode PATHS_DELAY=$delay \
+        PATHS_COUNT=$count PATHS_OUT=$out openroad -exit -no_splash -no_init scripts/path_report.tcl \
+        > "$out/${mode}_${corner}_$delay.log" 2>&1 &
+done
+wait
+
+failed=0
+for run in $runs; do
+    IFS=: read -r mode corner delay <<< "$run"
+    if ! grep -q '^path report: done' "$out/${mode}_${corner}_$delay.log"; then
+        echo "FAIL  path report $mode $corner $delay:"
+        tail -5 "$out/${mode}_${corner}_$delay.log"
+        failed=1
+    fi
+done
+[ $failed -eq 0 ] || exit 1
+
+mkdir -p "$out/modes" "$out/capture"
+mv "$out"/capture_*.json "$out/capture/"
+mv "$out"/*.json "$out/modes/"
+{
+    python3 scripts/path_classes.py "$out/modes" --count 10 || exit 1
+    python3 scripts/path_classes.py "$out/capture" --count 2000 --crossings || exit 1
+} > "$out/path_classes.txt"
+grep -q '^path classes: done' "$out/path_classes.txt" || { tail -3 "$out/path_classes.txt"; exit 1; }
+grep -E '^(==|   \*)' "$out/path_classes.txt" | head -80
+echo "path classes: written to $out/path_classes.txt"

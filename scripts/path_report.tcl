@@ -1,0 +1,74 @@
+# Worst paths of each clock, written as JSON for scripts/path_classes.py
+# environment: PATHS_DEF (routed layout), PATHS_SPEF (its parasitics at the corner), PATHS_CORNER
+# (slow_1p08V_125C, fast_1p32V_m40C), PATHS_SPEF may be "placement" for the placer's estimate, PATHS_MODE (func, shift), PATHS_DELAY (max or min),
+# PATHS_COUNT (paths a clock), PATHS_OUT (folder)
+# One corner a session, as sign-off times them.
+
+source flow/settings.tcl
+
+proc need {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL  $name is not set"
+        exit 1
+    }
+    return $::env($name)
+}
+
+set def [need PATHS_DEF]
+set spef [need PATHS_SPEF]
+set path_corner [need PATHS_CORNER]
+set mode [need PATHS_MODE]
+set delay [need PATHS_DELAY]
+set count [need PATHS_COUNT]
+set out [need PATHS_OUT]
+file mkdir $out
+
+# the typical corner, which the layout stages do not use
+set sram_corner(typ_1p20V_25C) typ_1p20V_25C
+# The platform's cell views, which sign-off reads too, unless PATHS_CELL_VIEWS is "kit" (the views that
+# the layout stages read)
+set cell_views [expr {[info exists ::env(PATHS_CELL_VIEWS)] ? $::env(PATHS_CELL_VIEWS) : "platform"}]
+set cell_dir [expr {$cell_views eq "kit" ? "$kit_ref/sg13g2_stdcell/lib" : "$platform_dir/lib"}]
+set libraries [list $cell_dir/sg13g2_stdcell_$path_corner.lib]
+foreach master $sram_masters {
+    lappend libraries $kit_ref/sg13g2_sram/lib/${master}_$sram_corner($path_corner).lib
+}
+foreach file [list $def {*}[expr {$spef eq "placement" ? {} : [list $spef]}] $tech_lef $cell_lef {*}$libraries constraints/$mode.sdc] {
+    if {![file readable $file]} {
+        puts "FAIL  missing input $file"
+        exit 1
+    }
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+    read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+}
+foreach library $libraries {
+    read_liberty $library
+}
+read_def $def
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+if {$spef eq "placement"} {
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $place(signal_layers)
+    estimate_parasitics -placement
+} else {
+    read_spef $spef
+}
+
+# The worst path to each of the worst endpoints of a clock, setup or hold, registers and ports alike.
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set file $out/${mode}_${path_corner}_${delay}_$name.json
+    # The timer's own messages would break the JSON: clocks of no common period are expected here.
+    suppress_message STA 1010
+    sta::redirect_file_begin $file
+    report_checks -path_delay $delay -to $clock -group_path_count $count -endpoint_path_count 1 \
+        -unique_paths_to_endpoint -format json -fields {capacitance slew fanout}
+    sta::redirect_file_end
+    puts "paths $mode $path_corner $delay $name: $file"
+}
+puts "path report: done"
