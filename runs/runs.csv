@@ -4,3 +4,4 @@ trial_taps13,bcd82a5,detailed placement,13,23654,28053,54.63,-0.383,-6.659,2.464
 placement_fix,49596a3,detailed placement,13,23544,27912,54.58,0.479,0.000,2.496,5.169,4.835,not run,not run,not run,432499,placement_fix.rst
 routed_first,750ec29,signoff (slack failed),13,23531,28860,55.37,-3.023,,2.452,5.951,3.921,-0.091,0,0,447578,routed_first.rst
 signoff_first_pass,250c974,signoff PASS,13,23531,28860,55.37,1.037,0.000,2.452,5.951,15.13,0.033,0,0,447578,signoff_first_pass.rst
+signoff_outline_goal,53a09d4,signoff PASS,13,23531,28860,55.37,1.037,0.000,2.452,5.951,15.13,0.033,0,0,447578,signoff_outline_goal.rst
