@@ -100,14 +100,17 @@ set sync_data [required_pins $sync_first D]
 # Gray pointers, handshakes and flush requests enter another domain only here. One adc_clk period keeps
 # the bits of a pointer within one write cycle of each other. Hold is not checked, because the clocks
 # are unrelated.
+# The hold exception names the functional clocks, so that the implementation constraints, in which
+# scan_clk reaches the same flops, keep the hold check of the scan clock's paths.
+set functional_clocks [get_clocks {adc_clk dec_clk ring_clk}]
 set_max_delay $adc_period -ignore_clock_latency -to $sync_data
-set_false_path -hold -to $sync_data
+set_false_path -hold -from $functional_clocks -to $sync_data
 
 # A reset-state flag is set asynchronously by a reset or request from another domain. Its release is
 # synchronized behind it, so it is bounded like a synchronizer input.
 set capture_control [required_pins [lsort -unique $flag_captures] {RESET_B SET_B SET}]
 set_max_delay $adc_period -ignore_clock_latency -to $capture_control
-set_false_path -hold -to $capture_control
+set_false_path -hold -from $functional_clocks -to $capture_control
 
 # Register ring handshakes. A station's buffer (ring_clk) holds a request's address and data from before
 # the request is raised until after the acknowledge, and the unit reads them (adc_clk) only once the
@@ -121,7 +124,7 @@ set_false_path -hold -from $station_buffers -to [get_clocks adc_clk]
 set port_results [required_cells u_regring.u_port*.result_q*]
 set station_results [required_cells u_regring.u_station*.result_q*]
 set_max_delay $ring_period -ignore_clock_latency -from $port_results -to $station_results
-set_false_path -hold -from $port_results -to $station_results
+set_false_path -hold -from [get_clocks adc_clk] -through [required_pins $port_results Q] -to $station_results
 
 # Scan inputs where a chain changes domain. Functional mode holds scan_en low, so no flop samples its scan
 # input, but the input's timing check stays, so a scan input fed from another domain is bounded like a

@@ -26,13 +26,16 @@ proc read_libraries {{corners {}}} {
     }
 }
 
-# A constraint whose objects are missing is only a warning to the timer, so any warning fails the stage.
-proc read_constraints {} {
+# A constraint whose objects are missing is only a warning to the timer, so any warning fails the stage,
+# but for the message numbers that the caller expects.
+proc read_constraints {{expected {}}} {
     global flow_sdc platform_dir
     with_output_to_variable messages { read_sdc $flow_sdc }
     puts -nonewline $messages
-    if {[regexp {\[(WARNING|ERROR) STA-} $messages]} {
-        fail "a constraint in $flow_sdc matches nothing or does nothing"
+    foreach line [split $messages \n] {
+        if {[regexp {\[(WARNING|ERROR) (STA-\d+)\]} $line -> level number] && $number ni $expected} {
+            fail "a constraint in $flow_sdc matches nothing or does nothing"
+        }
     }
     source $platform_dir/setRC.tcl
 }

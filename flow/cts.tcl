@@ -57,8 +57,10 @@ clock_tree_synthesis -sink_clustering_size $cts(cluster_size) \
 report_cts
 
 # Port budgets count from the trees' mean arrival once they stand, so the constraints are read again.
+# Read again, a functional port's budget first replaces both clocks' (STA-9738), and the scan clock's is
+# then added back.
 set ::clock_tree_built 1
-read_constraints
+read_constraints {STA-9738}
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin)

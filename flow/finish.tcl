@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 11_route 1 $timing_corners
+load_stage 11_eco 1 $timing_corners
 
 filler_placement $finish(fillers)
 global_connect

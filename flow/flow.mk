@@ -18,6 +18,7 @@ export THREADS FLOW_DIR SYNTH_NETLIST OUTLINE
 
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := constraints/flow.sdc constraints/func.sdc
+LAYOUT_CONSTRAINTS := $(CONSTRAINTS) constraints/layout.sdc
 
 # stage, script, stage it starts from
 STAGES := \
@@ -31,7 +32,7 @@ STAGES := \
     8_detail_place:detail_place:7_scan_stitch
 
 define stage_rule
-$(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(if $(3),$(FLOW_DIR)/$(3).odb,$(SYNTH_NETLIST) $(OUTLINE)) $(FLOW_SCRIPTS) $(CONSTRAINTS)
+$(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(if $(3),$(FLOW_DIR)/$(3).odb,$(SYNTH_NETLIST) $(OUTLINE)) $(FLOW_SCRIPTS) $(LAYOUT_CONSTRAINTS)
 	@mkdir -p $(FLOW_DIR)
 	@echo "layout: $(1)"
 	@$$(PNR) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
@@ -89,14 +90,16 @@ BACK_STAGES := \
     9_cts:cts:8_detail_place \
     10_hold:hold:9_cts \
     11_route:route:10_hold \
-    12_finish:finish:11_route
+    11_eco:eco:11_route \
+    12_finish:finish:11_eco
 $(foreach stage,$(BACK_STAGES),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 $(foreach stage,$(BACK_STAGES),$(eval $(FLOW_DIR)/$(word 1,$(subst :, ,$(stage))).odb: THREADS = $(LAYOUT_THREADS)))
 
-.PHONY: cts hold route finish
+.PHONY: cts hold route eco finish
 cts: $(FLOW_DIR)/9_cts.odb
 hold: $(FLOW_DIR)/10_hold.odb
 route: $(FLOW_DIR)/11_route.odb
+eco: $(FLOW_DIR)/11_eco.odb
 finish: $(FLOW_DIR)/12_finish.odb
 
 # Final GDS, with the kit's cell and SRAM layouts, and a picture of the routed block
@@ -172,10 +175,39 @@ define check_views
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: views views-fault views-fault-run
+.PHONY: views views-fault views-fault-run handoff gds-check gds-check-fault doc-tables
 views: CHECK_CORNERS = $(VIEW_CORNERS)
 views: $(VIEW_FILES)
 	$(call check_views,$(VIEWS_DIR)/logs)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-check
+
+# The GDS read back against the routed DEF: one top cell, the die, and every master with its layout.
+GDS_CHECK = $(PYTHON_EXE) scripts/check_gds.py
+gds-check: $(VIEWS_DIR)/$(TOP).gds $(FINAL_DEF)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@$(GDS_CHECK) $(VIEWS_DIR)/$(TOP).gds $(FINAL_DEF) $(TOP) > $(VIEWS_DIR)/logs/check_gds.log 2>&1; status=$$?; \
+	cat $(VIEWS_DIR)/logs/check_gds.log; [ $$status -eq 0 ] && grep -q '^gds check: all passed' $(VIEWS_DIR)/logs/check_gds.log
+
+# A GDS without one of the SRAM masters must fail.
+gds-check-fault: $(VIEWS_DIR)/$(TOP).gds $(FINAL_DEF)
+	@mkdir -p $(VIEWS_FAULT_DIR)
+	@$(PYTHON_EXE) tests/cases/gds_missing_sram.py $(VIEWS_DIR)/$(TOP).gds $(VIEWS_FAULT_DIR)/missing_sram.gds
+	@if $(GDS_CHECK) $(VIEWS_FAULT_DIR)/missing_sram.gds $(FINAL_DEF) $(TOP) > $(VIEWS_FAULT_DIR)/check_gds.log 2>&1; then \
+	    echo "gds check passed a GDS that it must reject"; exit 1; \
+	fi
+	@grep -q '^FAIL  SRAM master RM_IHPSG13_[^:]*: no cell in the GDS' $(VIEWS_FAULT_DIR)/check_gds.log || \
+	    { echo "gds check failed, but not on the missing SRAM"; cat $(VIEWS_FAULT_DIR)/check_gds.log; exit 1; }
+	@echo "gds check rejects the GDS without an SRAM master, as it must"
+
+# Hand-off bundle: the views, each read back, and the routed hold cells by class beside them
+handoff: views hold-buffers
+	@grep -v '^\[' $(CHECKS_DIR)/hold_buffers.log > $(VIEWS_DIR)/$(TOP)_hold_buffers.txt
+	@echo "hand-off views in $(VIEWS_DIR)"
+	@ls $(VIEWS_DIR)
+
+# Pin and scan chain tables of the integration notes, generated from the views and committed
+doc-tables: $(VIEWS_DIR)/$(TOP).lef
+	python3 scripts/integration_tables.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/reports/scan_chains.txt doc
 
 # An abstract without adc_clk, a model whose dec_clk arcs hang on dec_ready, and parasitics that lack
 # one loaded net must each fail.

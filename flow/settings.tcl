@@ -18,7 +18,7 @@ set ring_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_masters [list $ring_master $fifo_master]
 
-set flow_sdc constraints/flow.sdc
+set flow_sdc constraints/layout.sdc
 
 # floorplan
 # Standard cells (scan flops in) plus macros fill this share of the core at the first placement.
@@ -97,6 +97,14 @@ set cts(setup_margin) 0.05
 # IHP's SRAMs need more hold margin than the flops, and one margin serves both.
 set hold(margin) 0.1
 set hold(max_area_pct) 8.0
+
+# hold ECO on the routed block
+# The routed wires took the fast-corner hold slack into the SRAM pins from the margin down to about 0.03 ns,
+# and the SRAMs' fast view is for -55 C: the ECO restores the margin on the extracted wires.
+set eco(hold_margin) 0.1
+set eco(max_buffer_pct) 2.0
+# the kit's cut resistances in ohms, which the technology LEF leaves out
+set eco(cut_resistance) {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # routing
 set route(signal_layers) Metal2-Metal5
