@@ -6,6 +6,8 @@
 #   make model     protocol models (outside CI)
 #   make place     synthesis through detailed placement
 #   make views     hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode
+#   make handoff   the views, read back, with the routed hold cells by class
+#   make path-classes  worst paths by class, after a sign-off run
 #   make signoff   every result from a clean checkout to GDS, the sign-off run and the
 #                  project's own checks (outside CI; about 40 minutes)
 
@@ -43,6 +45,7 @@ ci:
 # sign-off run then judges it, and the project's own checks cover what it does not measure.
 SIGNOFF_CORES ?= 8
 
-signoff: unit bench place gds final-image views
-	$(MAKE) -k checks
+signoff: unit bench place gds final-image handoff
+	$(MAKE) -k checks checks-fault views-fault gds-check-fault
 	signoff run signoff/butterwort_tr.toml -j $(SIGNOFF_CORES) --out build/signoff/butterwort_tr $(SIGNOFF_FLAGS)
+	$(MAKE) path-classes

@@ -4,6 +4,7 @@
 #   make hold-buffers   hold buffers of the routed design by class, and their area share
 #   make scan-shift     a pattern through every scan chain of the latest layout netlist
 #   make reset-x        four-state reset of the RTL, the synthesized and the latest layout netlist
+#   make path-classes   worst paths by class, with the parasitics of the last sign-off run
 
 include tools/sim.mk
 
@@ -21,7 +22,7 @@ KIT_CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13
 CLOCK_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/8_detail_place.def $(FLOW_DIR)/9_cts.def $(FLOW_DIR)/11_route.def \
                                    $(FLOW_DIR)/12_finish.def))
 CLOCK_SPEF ?=
-CLOCK_CORNERS ?= slow fast
+CLOCK_CORNERS ?= slow typ fast
 HOLD_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/11_route.def $(FLOW_DIR)/12_finish.def))
 HOLD_REFERENCE_DEF ?=
 LAYOUT_NETLIST ?= $(lastword $(wildcard $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/12_finish.v))
@@ -138,3 +139,9 @@ reset-x-fault:
 	@grep '^FAIL servo_lock' $(CHECKS_DIR)/reset_fault/reset_x_rtl.log || \
 	    { echo "four-state reset check failed, but not on servo_lock"; exit 1; }
 	@echo "four-state reset check rejects the run without adc_rst_n, as it must"
+
+# worst paths by class
+SIGNOFF_PARASITICS ?= build/signoff/butterwort_tr/parasitics
+.PHONY: path-classes
+path-classes:
+	@bash scripts/path_classes.sh $(lastword $(wildcard $(FLOW_DIR)/12_finish.def)) $(SIGNOFF_PARASITICS) $(CHECKS_DIR)/paths
