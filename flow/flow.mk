@@ -214,11 +214,7 @@ doc-tables: $(VIEWS_DIR)/$(TOP).lef
 VIEWS_FAULT_DIR := $(VIEWS_DIR)/fault
 views-fault: CHECK_CORNERS = slow_1p08V_125C
 views-fault: $(VIEW_FILES)
-	@mkdir -p $(VIEWS_FAULT_DIR)
-	@awk '/^  PIN adc_clk$$/ {skip = 1} !skip {print} /^  END adc_clk$$/ {skip = 0}' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_FAULT_DIR)/$(TOP).lef
-	@sed 's/related_pin : "dec_clk"/related_pin : "dec_ready"/' $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib > $(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.lib
-	@awk '/^\*D_NET/ && !dropped && $$3 + 0 > 0.001 {skip = 1; dropped = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
-	    $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef > $(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.spef
+	@bash tests/cases/views_faults.sh $(VIEWS_DIR) $(VIEWS_FAULT_DIR) $(TOP)
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-fault-run; then \
 	    echo "view checks passed faulty views"; exit 1; \
 	fi
