@@ -670,6 +670,18 @@ address and data pins (hold of up to 1.03 ns at the slow corner), the AFE
 inputs (0.4 ns minimum input delay) and shift paths where a chain changes
 domain. Hold buffers must stay below 8% of the standard-cell area.
 
+Hold is repaired twice. The first repair, after the clock trees, works on
+the placer's estimate of the wires, which read the SRAM input pins up to
+0.14 ns more hopefully than sign-off does (run signoff_outline_goal). A
+second repair on the routed layout times the extracted wires with the cell
+views that sign-off uses and brings every endpoint back to 0.1 ns at both
+corners. That margin also covers the SRAMs' fast view, which the kit gives
+for -55 C rather than -40 C. The layout stages read the implementation
+constraints with the functional ports' shift-mode budgets added, and the
+crossings' hold exceptions name the functional clocks only, so hold repair
+also sees scan_clk's paths through the synchronizers, which scan capture
+uses.
+
 
 Sizes and margins
 -----------------
@@ -705,10 +717,10 @@ Outline
    the macros 620,180 um2. At 53% that is a core of 1.929 mm2, 1700.64 x
    1134.00 um.
 Hand-off views
-   ``make views`` writes the block's views for chip integration to
+   ``make handoff`` writes the block's views for chip integration to
    build/views: the GDS, an abstract LEF, the final netlist, the
-   constraints of each mode, and a Liberty timing model and SPEF at the
-   slow, typical and fast corners. Each corner is modelled in its own
+   constraints of each mode, a Liberty timing model and SPEF at the
+   slow, typical and fast corners, and the routed hold cells by class. Each corner is modelled in its own
    session from the functional constraints without the ports' driving cell,
    so that the clock port's driver is not counted into every arc. The views
    are read back before the target ends. The platform has one set of

@@ -127,6 +127,34 @@ output is unknown after it. Both passed on the signed-off layout (run
 signoff_first_pass).
 
 
+Layout and hand-off views
+-------------------------
+
+The project's own checks cover what sign-off does not measure. Each has a
+faulty input in tests/cases or made from the views, and ``make signoff``
+(the floorplan check's in ``make ci``) runs each of them on it and expects
+the failure:
+
+=====================  ==========================================  ======================================
+check                  judges                                      faulty input that must fail
+=====================  ==========================================  ======================================
+floorplan              channels, utilization, scan chain targets   channels wider than built
+clock report           insertion delay and skew, three corners     one ring bank's clock three cells late
+hold buffers           hold cells by class, share of cell area     a layout repaired with a 1.5 ns margin
+scan shift             a pattern through all eight chains          a chain that skips one flop
+four-state reset       control outputs known after each reset      a run that never asserts adc_rst_n
+abstract               pins and obstructions against the layout    an abstract without adc_clk
+timing views           models, parasitics, both SDCs, per corner   arcs on the wrong pin, one net missing
+GDS                    top cell, die, masters, SRAM count          a GDS without one SRAM master
+=====================  ==========================================  ======================================
+
+``make path-classes`` is analysis, not a check: it lists the ten worst
+setup and hold paths of each clock in both modes by where they start and
+end, and times scan capture (scan_mode = 1, scan_en = 0), which sign-off
+does not, for hold on the crossings between the domains' trees. It runs
+after every sign-off run with that run's parasitics.
+
+
 Known limits of the checks
 --------------------------
 
@@ -141,4 +169,12 @@ gates, which can glitch when scan_mode and a reset port change together.
 scan_mode is static within each mode, so this only matters while the tester
 changes mode with a reset released; no check covers it, and the tester
 should hold the resets low while it switches scan_mode.
+
+Scan capture is timed only by the project's capture constraints, which are
+an analysis and not one of the signed-off modes. The SRAMs' fast view is
+for -55 C, so fast-corner hold into the SRAM pins rests on a colder view
+than the specification's corner. The layout stages and the timing models
+use the kit's standard-cell Liberty, while sign-off reads the flow
+platform's earlier revision of it; the two differ by up to 0.02 ns on the
+paths compared.
 
