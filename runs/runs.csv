@@ -5,3 +5,4 @@ placement_fix,49596a3,detailed placement,13,23544,27912,54.58,0.479,0.000,2.496,
 routed_first,750ec29,signoff (slack failed),13,23531,28860,55.37,-3.023,,2.452,5.951,3.921,-0.091,0,0,447578,routed_first.rst
 signoff_first_pass,250c974,signoff PASS,13,23531,28860,55.37,1.037,0.000,2.452,5.951,15.13,0.033,0,0,447578,signoff_first_pass.rst
 signoff_outline_goal,53a09d4,signoff PASS,13,23531,28860,55.37,1.037,0.000,2.452,5.951,15.13,0.033,0,0,447578,signoff_outline_goal.rst
+closure_hold_eco,a7e5b5d,signoff PASS,13,23531,29072,55.45,1.029,0.000,2.459,5.962,15.16,0.132,0,0,449235,closure_hold_eco.rst
