@@ -1,78 +1,210 @@
 Butterwort-TR integration notes
 ===============================
 
-These notes are for the chip team that places ``butterwort_tr`` as a hard
-block. The figures come from the signed-off layout (run
-signoff_first_pass); the views are made by ``make views``.
+``butterwort_tr`` is placed on the chip as a hard block. It takes two
+8-bit samples per adc_clk cycle from the AFE, recovers the channel bits and
+hands 32-bit words to the decoder on dec_clk, and is configured over the
+register ring on ring_clk. These notes give the chip team what it needs to
+place, connect, time and test it. Figures come from the release sign-off
+run (release_1_0) unless a line names another run.
 
 
 Views
 -----
 
-============================  ====================================================
-view                          file in build/views
-============================  ====================================================
-layout                        butterwort_tr.gds (kit cells and SRAMs merged in)
-abstract                      butterwort_tr.lef
-netlist                       butterwort_tr.v
-timing models                 butterwort_tr_<corner>.lib, slow, typical and fast
-parasitics                    butterwort_tr_<corner>.spef
-constraints                   butterwort_tr_func.sdc, butterwort_tr_shift.sdc
-============================  ====================================================
+``make handoff`` writes every view to build/views and reads each one back.
 
-The timing models cover the functional mode. They were written one corner
-per session from constraints without a driving cell on the clock ports, so
-the clock port's driver is not counted into the arcs. The SPEF files use the
-platform's one set of extraction rules; scale RC per corner in the chip's
-own flow.
+==================================  ===============================================  ================================
+view                                file in build/views                              read back by
+==================================  ===============================================  ================================
+layout                              butterwort_tr.gds (kit cells and SRAMs merged)   GDS check, sign-off DRC and LVS
+abstract                            butterwort_tr.lef                                abstract check
+netlist, scan inserted, routed      butterwort_tr.v                                  scan shift and four-state checks
+timing models                       butterwort_tr_<corner>.lib                       timing-view check, per corner
+parasitics                          butterwort_tr_<corner>.spef                      timing-view check, per corner
+constraints                         butterwort_tr_func.sdc, butterwort_tr_shift.sdc  timing-view check
+hold cells by class                 butterwort_tr_hold_buffers.txt                   hold-buffer check
+==================================  ===============================================  ================================
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Each
+check is seen to fail on a faulty copy of its view (``make views-fault``
+and ``make gds-check-fault``): an abstract without adc_clk, a model whose
+dec_clk arcs hang on another pin, parasitics that lack one net, and a GDS
+without one SRAM master.
+
+Limits of the views:
+
+* The timing models cover the functional mode only. Each corner was written
+  in a session of its own, from the functional constraints without a
+  driving cell on the ports, so the clock port's driver is not counted into
+  the arcs. Exceptions that end inside the block (the bounded crossings) do
+  not appear in a model.
+* The three SPEF files come from the one set of extraction rules that the
+  platform has, so they differ only through the layout's own state. The
+  chip flow should scale RC per corner as it does for its own wires.
+* The kit characterizes the SRAMs fast at -55 C, not at the specification's
+  -40 C. Every fast-corner figure that involves an SRAM (the fast timing
+  model's SRAM arcs, fast hold slack into SRAM pins, fast insertion delay to
+  the SRAM clock pins) rests on that view. The SRAMs' hold requirement at
+  -40 C is somewhat higher than the view gives; the 0.1 ns hold margin of
+  the layout is meant to cover it.
+* The timing models and the layout stages use the kit's standard-cell
+  Liberty. Sign-off reads the flow platform's copy, an earlier revision of
+  the same characterization; on the paths we compared they differ by up to
+  0.02 ns.
 
 
-Outline, supplies and layers
-----------------------------
+Outline, supplies and pins
+--------------------------
 
-The die is 1723.68 x 1156.68 um (core 1700.64 x 1134.00 um). Signals use
-Metal1 to Metal5 and leave on Metal2 and Metal3 at the die edge. The
-block's supply pins are the vertical TopMetal1 stripes (VDD and VSS);
-TopMetal2 is free for the chip's grid. The block's own static IR drop is
-0.65 mV (0.06%) with the supplies fed at those pins, which leaves nearly
-all of the 3% budget to the chip's grid.
+The die is 1723.68 x 1156.68 um (core 1700.64 x 1134.00 um, 1,993,747 um2).
+Signals use Metal1 to Metal5 and leave on Metal2 and Metal3 at the die
+edge. TopMetal2 is free for the chip's grid.
 
-Pins are grouped by interface: AFE on the west edge with adc_clk at its
-middle, decoder on the east edge with dec_clk at the FIFO channel, the
+The supply pins are 49 vertical TopMetal1 stripes each of VDD and VSS over
+the whole core. With the supplies ideal at those pins, the block's own
+static IR drop at the slow corner on the DVD 8x workload (25.2 mW) is
+0.63 mV on VDD and 0.64 mV on VSS, 0.06% of 1.08 V. Nearly all of the 3%
+budget is left to the chip's grid and bumps.
+
+The pins are grouped by interface: the AFE on the west edge with adc_clk in
+its middle, the decoder on the east edge with dec_clk beside the FIFO, the
 register ring on the east half of the north edge, the servo outputs at the
-west end of the north edge, and the scan ports on the south edge.
+west end of the north edge, and the scan ports on the south edge. Every
+pin with its layer and position is listed in Butterwort-TR pins, a table
+generated from the abstract (``make doc-tables``).
 
 
-Clocks
+Clocks and port budgets
+-----------------------
+
+Each functional clock enters through a clock mux that selects scan_clk when
+scan_mode is 1, and has its own tree from that mux. Insertion delay is
+measured from the clock port to every sink, SRAM clock pins included
+(project clock report on the routed layout):
+
+==========  ========  ====================  ====================  ====================
+clock       period    slow, latest / mean   typical               fast
+==========  ========  ====================  ====================  ====================
+adc_clk     8.695 ns  1.73 / 1.60 ns        1.12 / 1.04 ns        0.79 / 0.72 ns
+dec_clk     10 ns     1.62 / 1.55 ns        1.06 / 1.02 ns        0.74 / 0.71 ns
+ring_clk    40 ns     1.02 / 1.01 ns        0.66 / 0.65 ns        0.46 / 0.45 ns
+==========  ========  ====================  ====================  ====================
+
+The specification caps insertion delay on adc_clk and dec_clk at 2.7 ns at
+the slow corner, because the AFE and decoder trees are built to that
+figure, so the chip can add up to about 1 ns ahead of the block to balance.
+In shift mode scan_clk reaches the port registers at 2.01 ns mean at the
+slow corner, through the clock muxes and the same trees.
+
+Port budgets are counted from the mean clock arrival at each clock's port
+registers, which sign-off holds within 0.06 ns of one another:
+
+================================  ==========  ===========  ===========
+ports                             clock       max (ns)     min (ns)
+================================  ==========  ===========  ===========
+afe_data0, afe_data1, afe_valid   adc_clk     3.5 input    0.4 input
+servo_lock, servo_defect          adc_clk     4.3 output   0.0 output
+dec_word, dec_valid               dec_clk     4.5 output   0.0 output
+dec_ready                         dec_clk     4.5 input    0.0 input
+ring_in_valid, ring_in_data       ring_clk    18.0 input   0.0 input
+ring_out_valid, ring_out_data     ring_clk    18.0 output  0.0 output
+scan_in (functional mode)         adc_clk     2.0 input    0.0 input
+scan_out (functional mode)        adc_clk     2.0 output   0.0 output
+all data ports (shift mode)       scan_clk    10.0         0.0
+================================  ==========  ===========  ===========
+
+Inputs are driven by an sg13g2_buf_4; outputs see 20 fF, the servo outputs
+50 fF. The reset ports are asynchronous and carry no budget.
+
+
+Resets
 ------
 
-===========  ========  ===========================  =========================
-clock        period    insertion, slow (mean/max)   insertion, fast (mean/max)
-===========  ========  ===========================  =========================
-adc_clk      8.695 ns  1.59 / 1.71 ns               0.71 / 0.79 ns
-dec_clk      10 ns     1.56 / 1.63 ns               0.72 / 0.75 ns
-ring_clk     40 ns     1.01 / 1.02 ns               0.45 / 0.46 ns
-===========  ========  ===========================  =========================
+Each domain has an active-low reset that is asserted asynchronously and
+released through a two-flop synchronizer on its own clock, so a domain
+leaves reset on the second rising edge of its clock after the port rises.
+The clocks must run for the release. The sequence at power-up is the same
+for every domain: hold the reset low with the clock running, release it,
+and wait two clock cycles before expecting activity.
 
-The specification caps insertion delay on adc_clk and dec_clk at 2.7 ns,
-and the AFE and decoder trees are built to that figure; the block is well
-inside it, so the chip can add delay ahead of the block's clock ports to
-balance. Port budgets are counted from the mean clock arrival at the port
-registers: AFE inputs 3.5 ns maximum and 0.4 ns minimum, decoder outputs and
-dec_ready 4.5 ns, ring ports 18 ns each way, servo outputs 4.3 ns.
+Two limits keep the register ring's handshakes safe. adc_rst_n must stay
+low for at least 160 ns (four ring_clk periods), and adc_clk must run, at
+more than twice the ring_clk frequency, whenever ring_rst_n is used.
+
+A reset of one domain alone does this at the ports:
+
+==============  ==============================================================================
+reset           ports
+==============  ==============================================================================
+adc_rst_n       servo_lock and servo_defect go low. The FIFO's read side is flushed on dec_clk,
+                so dec_valid is low from the flush until the first new word, and no word from
+                before the reset comes out. Ring packets addressed to the datapath's units are
+                answered "in reset" until the units leave reset. Configuration returns to its
+                defaults.
+dec_rst_n       dec_valid goes low at once. The write side drops the words packed during the
+                flush and counts them; the loop keeps running, and servo_lock stays as it was.
+ring_rst_n      ring_out_valid goes low. Configuration and the datapath are unchanged. A
+                transaction already handed to a unit is completed once, one not yet handed over
+                is dropped.
+==============  ==============================================================================
 
 
-Resets and modes
-----------------
+Test
+----
 
-Each domain has its own active-low reset. adc_rst_n must stay low for at
-least four ring_clk periods (160 ns), and adc_clk must run, faster than
-twice ring_clk, whenever ring_rst_n is used (design specification, Clocks,
-modes and resets). The datapath starts at the first pair captured with
-afe_valid high after adc_rst_n is released, so configuration written over
-the ring before that is in force from the first sample.
+Every flop is a scan flop, on eight chains from scan_in[n] to scan_out[n]
+(395 or 396 flops each). Butterwort-TR scan chains, generated from the
+layout's stitch report, lists each chain's length and the clock domains it
+crosses in order. scan_en has its own buffer tree and is also the test
+enable of the clock gates.
 
-In scan shift mode (scan_mode = 1, scan_en = 1) every clock mux selects
-scan_clk and the reset synchronizers are bypassed, so the reset ports drive
-the flops directly. Hold the resets low while scan_mode changes. The eight
-chains run from scan_in[n] to scan_out[n], 395 or 396 flops each.
+Shift is signed off at a 40 ns scan_clk. The procedure:
+
+1. Hold adc_rst_n, dec_rst_n and ring_rst_n low and set scan_mode to 1.
+   The reset synchronizers' bypass is built of gates, so a reset must not
+   change while scan_mode does.
+2. Release the resets. With scan_mode at 1 they reach the flops directly,
+   so they must stay high for as long as the chains are to hold data.
+3. Set scan_en to 1 and shift with scan_clk. The functional clocks are
+   deselected by the clock muxes and may run or stop.
+4. For capture, set scan_en to 0 and give one scan_clk pulse, then shift
+   out with scan_en at 1.
+
+Capture (scan_mode = 1, scan_en = 0) is not one of the two modes that the
+specification signs off, so sign-off does not time it. In capture the
+crossings between the functional domains become paths of one clock,
+scan_clk, launched through one domain's tree and captured through
+another's. We timed capture with its own constraints
+(constraints/capture.sdc, analysis only) at every corner on the released
+layout. The capture tree runs later than the launch tree by up to 0.15 ns
+at the fast corner and 0.30 ns at the slow corner on these paths, and the
+worst crossings are:
+
+=====================================================  =========  =========  =========
+crossing in capture, hold slack                        fast       typical    slow
+=====================================================  =========  =========  =========
+ring port result to station result (adc to ring)       +0.137 ns  +0.258 ns  +0.464 ns
+FIFO Gray write pointer to read-side synchronizer      +0.175 ns  +0.314 ns  +0.567 ns
+FIFO Gray read pointer to write-side synchronizer      +0.176 ns  +0.273 ns  +0.447 ns
+=====================================================  =========  =========  =========
+
+No capture path misses hold at any corner, so ATPG need not mask the
+crossings for hold, and a single scan_clk pulse at the 40 ns period serves
+for capture. Before the hold exceptions of the crossings were narrowed to
+the functional clocks, the FIFO pointers had only +0.033 ns at the fast
+corner (run signoff_outline_goal). The figures above are from run
+closure_hold_eco, whose layout the release repeats; a layout change must
+have the capture timing run again (``make path-classes``).
+
+ATPG must still treat these as fixed:
+
+* The six SRAMs are not scanned. Their read data is unknown to ATPG unless
+  it models the memories, so the registers that capture SRAM read data
+  (the sample ring's read registers and the FIFO's read capture) take X and
+  must be masked in that case.
+* The reset ports reach the flops directly in scan mode. Constrain them
+  high through shift and capture.
+* The synchronizers capture their functional inputs in capture like any
+  other flop. Their second stages see the first stages one pulse later, so
+  they need no special handling at a single-pulse capture.
