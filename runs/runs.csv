@@ -6,3 +6,4 @@ routed_first,750ec29,signoff (slack failed),13,23531,28860,55.37,-3.023,,2.452,5
 signoff_first_pass,250c974,signoff PASS,13,23531,28860,55.37,1.037,0.000,2.452,5.951,15.13,0.033,0,0,447578,signoff_first_pass.rst
 signoff_outline_goal,53a09d4,signoff PASS,13,23531,28860,55.37,1.037,0.000,2.452,5.951,15.13,0.033,0,0,447578,signoff_outline_goal.rst
 closure_hold_eco,a7e5b5d,signoff PASS,13,23531,29072,55.45,1.029,0.000,2.459,5.962,15.16,0.132,0,0,449235,closure_hold_eco.rst
+release_1_0,f0d1dd6,signoff PASS (release),13,23531,29072,55.45,1.029,0.000,2.459,5.962,15.16,0.132,0,0,449235,release_1_0.rst
