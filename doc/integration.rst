@@ -40,12 +40,14 @@ Limits of the views:
   the arcs. Exceptions that end inside the block (the bounded crossings) do
   not appear in a model.
 * The three SPEF files come from the one set of extraction rules that the
-  platform has, so they differ only through the layout's own state. The
-  chip flow should scale RC per corner as it does for its own wires.
+  platform has, which are nominal, so the three files are alike. Sign-off
+  scales their capacitance by 1.12 at the slow corner and 0.88 at the fast
+  one, and the chip flow should scale them as it does its own wires.
 * The kit characterizes the SRAMs fast at -55 C, not at the specification's
-  -40 C. Every fast-corner figure that involves an SRAM (the fast timing
-  model's SRAM arcs, fast hold slack into SRAM pins, fast insertion delay to
-  the SRAM clock pins) rests on that view. The SRAMs' hold requirement at
+  -40 C. Every fast-corner figure that involves an SRAM (fast hold slack
+  into the SRAM pins, fast setup from the SRAMs' read data, the fast
+  insertion delay to the SRAM clock pins) rests on that view. The timing
+  models' arcs run from ports to registers and back, and pass no SRAM. The SRAMs' hold requirement at
   -40 C is somewhat higher than the view gives; the 0.1 ns hold margin of
   the layout is meant to cover it.
 * The timing models and the layout stages use the kit's standard-cell
@@ -57,7 +59,8 @@ Limits of the views:
 Outline, supplies and pins
 --------------------------
 
-The die is 1723.68 x 1156.68 um (core 1700.64 x 1134.00 um, 1,993,747 um2).
+The die is 1723.68 x 1156.68 um (1,993,746 um2), the core 1700.64 x
+1134.00 um.
 Signals use Metal1 to Metal5 and leave on Metal2 and Metal3 at the die
 edge. TopMetal2 is free for the chip's grid.
 
@@ -193,9 +196,9 @@ No capture path misses hold at any corner, so ATPG need not mask the
 crossings for hold, and a single scan_clk pulse at the 40 ns period serves
 for capture. Before the hold exceptions of the crossings were narrowed to
 the functional clocks, the FIFO pointers had only +0.033 ns at the fast
-corner (run signoff_outline_goal). The figures above are from run
-closure_hold_eco, whose layout the release repeats; a layout change must
-have the capture timing run again (``make path-classes``).
+corner (run signoff_outline_goal). The release run repeated these figures
+exactly; a layout change must have the capture timing run again (``make
+path-classes``).
 
 ATPG must still treat these as fixed:
 

@@ -10,51 +10,51 @@ six SRAM macros; a register ring on ring_clk configures it.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed block (run closure_hold_eco), drawn by `make final-image`: the four
+The routed block of release 1.0, drawn by `make final-image`: the four
 sample-ring banks north and south of the central corridor that holds the
 ring controller, Farrow filter, interpolators and loop, the two FIFO banks
 stacked at the east edge, the equalizer along the west edge.
 
 ## Status
 
-Timing is closed on the frozen outline: `make signoff` on commit a7e5b5d
-ended in SIGNOFF PASS (29 checks, both modes, three corners, the die-area
-goal in), and every one of the project's own checks and their fault cases
-passed on the same layout (run closure_hold_eco). Later commits touch only
-documents, records and the way the views' faulty copies are made. `make handoff` writes the hand-off
-views and reads each one back; the integration notes (Butterwort-TR
-integration notes) describe them. Release 1.0 is signed off from a clean
-checkout with `make signoff` and `signoff run signoff/butterwort_tr.toml
---release`, and tagged `v1.0`.
+**Release 1.0 is commit f0d1dd6, tagged `v1.0`.** On a clean checkout of
+it, `make signoff` and then `signoff run signoff/butterwort_tr.toml
+--release` both ended in SIGNOFF PASS (29 and 30 checks, both modes, three
+corners, the die-area goal in), and every one of the project's own checks
+and their fault cases passed on the same layout (run release_1_0). The
+figures below are that run's; they equal those of run closure_hold_eco
+(commit a7e5b5d), whose routed DEF the release repeats exactly. `make
+handoff` writes the hand-off views and reads each one back; the
+integration notes (Butterwort-TR integration notes) describe them.
 
-Closed: the trial netlist, the first full pass, the plan reviews, and
-timing closure on the frozen outline with the die-area goal (run
+Closed: the trial netlist, the first full pass, the plan reviews, timing
+closure on the frozen outline with the die-area goal (run
 closure_hold_eco, which added a hold ECO on the routed database and the
-worst paths by class). Open: the release run itself. signoff/pending is
-empty. The known limits are listed below and in the
-verification plan.
+worst paths by class), and the hand-off views with release 1.0. Open:
+nothing; signoff/pending is empty. The known limits are listed below and
+in the verification plan.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, func and shift, every corner | met | +1.03 ns (adc_clk, slow) | closure_hold_eco, a7e5b5d |
-| hold, func and shift, every corner | met | +0.132 ns (fast, SRAM input; fast SRAM view at -55 C) | closure_hold_eco, a7e5b5d |
-| die area (goal) | 1,993,750 um2 | 1,993,747 um2 | closure_hold_eco, a7e5b5d |
-| throughput, DVD 8x workload | 209 Mb/s | 209.30 Mb/s | closure_hold_eco, a7e5b5d |
-| bit errors after lock, workload | 0 | 0 | closure_hold_eco, a7e5b5d |
-| loop delay | 9 cycles | 7 cycles | unit loop_delay_tb, a7e5b5d |
-| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.73 / 1.62 ns | make clock-report, closure_hold_eco |
-| skew within a domain, SRAM pins included | 0.6 ns | 0.19 ns (adc_clk, slow) | make clock-report, closure_hold_eco |
-| port registers about their mean | 300 ps | 0.06 ns functional, 0.13 ns scan_clk (port_skew) | closure_hold_eco, a7e5b5d |
-| hold buffers | below 8% of cell area | 1.18% (478 cells) | make hold-buffers, closure_hold_eco |
-| static IR drop per rail | 3% | 0.06% | closure_hold_eco, a7e5b5d |
-| utilization at first placement | 53% | 53.40% | closure_hold_eco, a7e5b5d |
-| scan shift, eight chains | every chain intact | 8 of 8 | make scan-shift, closure_hold_eco |
-| no control output X after each reset | none | none (RTL, synthesized, routed) | make reset-x, closure_hold_eco |
-| placed cells | about 31,000 | 27,872 placed, 29,072 final | closure_hold_eco, a7e5b5d |
+| setup, func and shift, every corner | met | +1.03 ns (adc_clk, slow) | release_1_0, f0d1dd6 |
+| hold, func and shift, every corner | met | +0.132 ns (fast, SRAM input; fast SRAM view at -55 C) | release_1_0, f0d1dd6 |
+| die area (goal) | 1,993,750 um2 | 1,993,746 um2 | release_1_0, f0d1dd6 |
+| throughput, DVD 8x workload | 209 Mb/s | 209.30 Mb/s | release_1_0, f0d1dd6 |
+| bit errors after lock, workload | 0 | 0 | release_1_0, f0d1dd6 |
+| loop delay | 9 cycles | 7 cycles | unit loop_delay_tb, f0d1dd6 |
+| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.73 / 1.62 ns | make clock-report, release_1_0 |
+| skew within a domain, SRAM pins included | 0.6 ns | 0.19 ns (adc_clk, slow) | make clock-report, release_1_0 |
+| port registers about their mean | 300 ps | 0.06 ns functional, 0.13 ns scan_clk (port_skew) | release_1_0, f0d1dd6 |
+| hold buffers | below 8% of cell area | 1.18% (478 cells) | make hold-buffers, release_1_0 |
+| static IR drop per rail | 3% | 0.06% | release_1_0, f0d1dd6 |
+| utilization at first placement | 53% | 53.40% | release_1_0, f0d1dd6 |
+| scan shift, eight chains | every chain intact | 8 of 8 | make scan-shift, release_1_0 |
+| no control output X after each reset | none | none (RTL, synthesized, routed) | make reset-x, release_1_0 |
+| placed cells | about 31,000 | 27,872 placed, 29,072 final | release_1_0, f0d1dd6 |
 | equalizer taps | 7 to 13 | 13 | trial_taps13 |
-| synthesized cells | 93,000 at most | 24,301 (23,531 logic) | closure_hold_eco, a7e5b5d |
-| coverage, lines / branches | 90% | 97.7% / 96.0% | closure_hold_eco, a7e5b5d |
-| mutants, all / control | 85% / 70% | 93% / 95% | closure_hold_eco, a7e5b5d |
+| synthesized cells | 93,000 at most | 24,301 (23,531 logic) | release_1_0, f0d1dd6 |
+| coverage, lines / branches | 90% | 97.7% / 96.0% | release_1_0, f0d1dd6 |
+| mutants, all / control | 85% / 70% | 93% / 95% | release_1_0, f0d1dd6 |
 
 Timing is signed off at the slow (1.08 V, 125 C), typical and fast
 (1.32 V, -40 C) corners with extracted parasitics, OCV 5% and the
