@@ -123,8 +123,8 @@ netlist from random starts. ``make scan-shift`` shifts a pattern through all
 eight chains of the routed netlist in shift mode, and ``make reset-x`` runs
 a four-state simulation of the RTL, the synthesized and the routed netlist
 that asserts each reset alone and all together and checks that no control
-output is unknown after it. Both passed on the signed-off layout (run
-signoff_first_pass).
+output is unknown after it. Both passed on every signed-off layout, last
+on release 1.0 (run release_1_0).
 
 
 Layout and hand-off views
