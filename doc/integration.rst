@@ -41,15 +41,16 @@ Limits of the views:
   not appear in a model.
 * The three SPEF files come from the one set of extraction rules that the
   platform has, which are nominal, so the three files are alike. Sign-off
-  scales their capacitance by 1.12 at the slow corner and 0.88 at the fast
-  one, and the chip flow should scale them as it does its own wires.
+  extracts with the same rules and scales the capacitance by 1.12 at the
+  slow corner and 0.88 at the fast one; the chip flow should scale these
+  files likewise.
 * The kit characterizes the SRAMs fast at -55 C, not at the specification's
   -40 C. Every fast-corner figure that involves an SRAM (fast hold slack
-  into the SRAM pins, fast setup from the SRAMs' read data, the fast
-  insertion delay to the SRAM clock pins) rests on that view. The timing
-  models' arcs run from ports to registers and back, and pass no SRAM. The SRAMs' hold requirement at
-  -40 C is somewhat higher than the view gives; the 0.1 ns hold margin of
-  the layout is meant to cover it.
+  into the SRAM pins, fast setup from the SRAMs' read data) rests on that
+  view. The SRAMs' hold requirement at -40 C is somewhat higher than the
+  view gives, and the 0.1 ns hold margin of the layout is meant to cover
+  it. The timing models' arcs run between ports and registers and pass no
+  SRAM.
 * The timing models and the layout stages use the kit's standard-cell
   Liberty. Sign-off reads the flow platform's copy, an earlier revision of
   the same characterization; on the paths we compared they differ by up to
@@ -60,9 +61,8 @@ Outline, supplies and pins
 --------------------------
 
 The die is 1723.68 x 1156.68 um (1,993,746 um2), the core 1700.64 x
-1134.00 um.
-Signals use Metal1 to Metal5 and leave on Metal2 and Metal3 at the die
-edge. TopMetal2 is free for the chip's grid.
+1134.00 um. Signals use Metal1 to Metal5 and leave on Metal2 and Metal3 at
+the die edge. TopMetal2 is free for the chip's grid.
 
 The supply pins are 49 vertical TopMetal1 stripes each of VDD and VSS over
 the whole core. With the supplies ideal at those pins, the block's own
@@ -101,7 +101,8 @@ In shift mode scan_clk reaches the port registers at 2.01 ns mean at the
 slow corner, through the clock muxes and the same trees.
 
 Port budgets are counted from the mean clock arrival at each clock's port
-registers, which sign-off holds within 0.06 ns of one another:
+registers, and sign-off finds every port register within 0.06 ns of that
+mean:
 
 ================================  ==========  ===========  ===========
 ports                             clock       max (ns)     min (ns)
