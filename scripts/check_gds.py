@@ -1,14 +1,7 @@
 #!/usr/bin/env python3
-"""Reads the hand-off GDS back and compares it with the routed DEF it was streamed from.
+"""Hand-off GDS read back against the routed DEF it was streamed from.
 
 usage: check_gds.py GDS DEF TOP
-
-Checks that the GDS has one top cell, named TOP; that its bounding box is the DEF's DIEAREA (to
-0.01 um); that every SRAM master (RM_IHPSG13...) and every standard-cell master of the DEF's
-COMPONENTS is a cell with layout in the GDS; and that the top cell holds as many instances of each
-SRAM master as the DEF places. Prints "ok    ..." or "FAIL  ..." for each check, then
-"gds check: all passed" (exit 0) or "gds check: N failed" (exit 1). A file that cannot be read is
-a failure.
 """
 
 import sys

@@ -1,12 +1,7 @@
 #!/usr/bin/env python3
-"""Hold slack of the worst endpoints of one path report against the same endpoints in others.
+"""Hold slack of one path report's worst endpoints against the same endpoints in other reports.
 
 usage: hold_compare.py COUNT LABEL=FOLDER LABEL=FOLDER ...
-
-The first folder picks the COUNT worst endpoints; each folder holds the JSON files of
-scripts/path_report.tcl for one mode, corner and set of views. For each endpoint and folder: slack, data
-wire delay, cell delay and clock skew, so that a change can be put down to the wires, the clock tree or
-the cell views. Exits 1 on an endpoint missing from a folder or a file it cannot read.
 """
 
 import sys

@@ -1,22 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the pin table and the scan chain table of the integration notes from the hand-off views.
+"""Pin and scan chain tables of the integration notes, from the abstract LEF and the stitch report.
 
 usage: integration_tables.py ABSTRACT_LEF SCAN_CHAIN_REPORT OUT_FOLDER
-
-pins.rst: the signal pins edge by edge (west, north, east, south), each edge's pins in order along it
-(west and east from south to north, north and south from west to east), with direction, layer, the
-centre of the pin shape and its size; the bits of a bus that follow each other along an edge on one
-layer, with one direction and one shape size, share a row. The supply pins follow in a table of their
-own. A pin shape belongs to the edge it lies within 1 um of.
-
-scan_chains.rst: one row per chain of the scan chain report (header "chain flops domains head tail",
-chain n from port scan_in[n] to scan_out[n]), with its length and the clock domains it passes through.
-
-Neither file holds a path or a date, so the same views give the same files. Exits 1 with a FAIL line,
-and writes nothing, on an input it cannot read or take apart: a missing file, a LEF without MACRO or
-SIZE, a statement it does not know in a pin's geometry, a pin without a shape, a signal pin shape that
-is not within 1 um of an edge (or equally near two), a report line with the wrong number of fields, or
-a chain count that differs from the number of scan_in ports.
 """
 
 import math

@@ -1,15 +1,7 @@
 #!/usr/bin/env python3
-"""Groups the worst paths that scripts/path_report.tcl wrote by where they start and end.
+"""Worst paths of scripts/path_report.tcl, grouped by where they start and end.
 
-usage: path_classes.py FOLDER [--count N] [--crossings] > table.txt
-
-For each file MODE_CORNER_DELAY_CLOCK.json in FOLDER: the N worst paths to the clock's endpoints, a
-line each, then the classes they fall into, with logic depth (cells after the launching register), cell
-delay (clock to output included) and wire delay of the data path, the clock skew (capture latency minus
-launch latency; none for a path from a port) and the shares of cell and wire in the data path.
-With --crossings, only the classes that start in one functional domain's clock tree and end in another's
-(scan capture, where scan_clk clocks every domain), without the path lines.
-Exits 1 on a file it cannot read or a path it cannot take apart.
+usage: path_classes.py FOLDER [--count N] [--crossings]
 """
 
 import json

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Worst paths by class on the routed layout, with the parasitics of the last sign-off run:
-# setup at the slow corner and hold at the fast one in both modes, and the crossings between the
-# functional domains' trees in scan capture at every corner.
+# Worst paths by class, with the parasitics of the last sign-off run
 # usage: path_classes.sh DEF SPEF_FOLDER OUT_FOLDER
 set -uo pipefail
 def=$1 spefs=$2 out=$3

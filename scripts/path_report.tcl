@@ -1,8 +1,4 @@
-# Worst paths of each clock, written as JSON for scripts/path_classes.py
-# environment: PATHS_DEF (routed layout), PATHS_SPEF (its parasitics at the corner), PATHS_CORNER
-# (slow_1p08V_125C, fast_1p32V_m40C), PATHS_SPEF may be "placement" for the placer's estimate, PATHS_MODE (func, shift), PATHS_DELAY (max or min),
-# PATHS_COUNT (paths a clock), PATHS_OUT (folder)
-# One corner a session, as sign-off times them.
+# Worst paths of each clock as JSON for scripts/path_classes.py, one corner a session
 
 source flow/settings.tcl
 

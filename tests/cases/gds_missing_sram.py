@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a GDS without one SRAM master: the first RM_IHPSG13 cell the top cell places, its instances and
-the cells below it that nothing else uses are deleted.
+"""A copy of a GDS without its first SRAM master, which the GDS check must reject.
 
 usage: gds_missing_sram.py SOURCE_GDS TARGET_GDS
 """
