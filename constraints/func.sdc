@@ -1,6 +1,7 @@
 # Butterwort-TR functional mode (scan_mode = 0, scan_en = 0)
 
-set adc_period 8.695
+# adc_clk runs at the specification's 115 MHz unless a speed grade's constraints set its period first.
+set adc_period [expr {[info exists speed_grade_adc_period] ? $speed_grade_adc_period : 8.695}]
 set dec_period 10.0
 set ring_period 40.0
 

@@ -129,7 +129,7 @@ def main():
     if not files:
         fail(f"no path files in {folder}")
     for path in files:
-        mode, corner, delay, clock = re.match(r"(\w+?)_(\w+?_\w+?_\w+?)_(max|min)_(\w+)\.json", path.name).groups()
+        mode, corner, delay, clock = re.match(r"(\w+?)_((?:slow|typ|fast)_\w+?_\w+?)_(max|min)_(\w+)\.json", path.name).groups()
         checks = load(path)
         try:
             paths = sorted((analyse(check) for check in checks), key=lambda p: p["slack"])[:count]

@@ -45,7 +45,8 @@ foreach library $libraries {
     read_liberty $library
 }
 read_def $def
-set ::clock_tree_built 1
+# Before the clock trees, PATHS_SPEF=placement times the layout with ideal clocks, as the placement stages do.
+set ::clock_tree_built [expr {$spef ne "placement"}]
 read_sdc constraints/$mode.sdc
 if {$spef eq "placement"} {
     source $platform_dir/setRC.tcl
@@ -55,14 +56,19 @@ if {$spef eq "placement"} {
     read_spef $spef
 }
 
-# The worst path to each of the worst endpoints of a clock, setup or hold, registers and ports alike.
+# The worst path to each of the worst endpoints of a clock, setup or hold, registers and ports alike;
+# with PATHS_SLACK_MAX, only endpoints at or below that slack (ns).
+set slack_limit {}
+if {[info exists ::env(PATHS_SLACK_MAX)] && $::env(PATHS_SLACK_MAX) ne ""} {
+    set slack_limit [list -slack_max $::env(PATHS_SLACK_MAX)]
+}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set file $out/${mode}_${path_corner}_${delay}_$name.json
     # The timer's own messages would break the JSON: clocks of no common period are expected here.
     suppress_message STA 1010
     sta::redirect_file_begin $file
-    report_checks -path_delay $delay -to $clock -group_path_count $count -endpoint_path_count 1 \
+    report_checks -path_delay $delay -to $clock -group_path_count $count -endpoint_path_count 1 {*}$slack_limit \
         -unique_paths_to_endpoint -format json -fields {capacitance slew fanout}
     sta::redirect_file_end
     puts "paths $mode $path_corner $delay $name: $file"
