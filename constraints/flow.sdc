@@ -1,6 +1,8 @@
 # Butterwort-TR implementation constraints, both modes at once with scan_mode and scan_en left free,
 # so that placement and repair see the functional and the shift paths together
 
+# The one layout is closed at the 140 MHz speed grade, the faster of the two that it is signed off at.
+set speed_grade_adc_period 7.142
 set test_controls_free 1
 source [file join [file dirname [info script]] func.sdc]
 

@@ -43,7 +43,7 @@ proc find_pin {name} {
     return $pin
 }
 
-read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$view_corner.lib
+read_liberty $cell_lib_dir/sg13g2_stdcell_$view_corner.lib
 foreach master $sram_masters {
     read_liberty $kit_ref/sg13g2_sram/lib/${master}_$sram_corner($view_corner).lib
 }

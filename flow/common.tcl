@@ -4,7 +4,7 @@ source flow/settings.tcl
 
 # With a list of corners, each gets its own cell and macro views.
 proc read_libraries {{corners {}}} {
-    global tech_lef cell_lef cell_lib kit_ref sram_masters corner sram_corner
+    global tech_lef cell_lef cell_lib cell_lib_dir kit_ref sram_masters corner sram_corner
     read_lef $tech_lef
     read_lef $cell_lef
     foreach master $sram_masters {
@@ -19,7 +19,7 @@ proc read_libraries {{corners {}}} {
     }
     define_corners {*}$corners
     foreach name $corners {
-        read_liberty -corner $name $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$name.lib
+        read_liberty -corner $name $cell_lib_dir/sg13g2_stdcell_$name.lib
         foreach master $sram_masters {
             read_liberty -corner $name $kit_ref/sg13g2_sram/lib/${master}_$sram_corner($name).lib
         }

@@ -1,9 +1,9 @@
 # Hold ECO on the routed block: hold cells where the extracted wires took the slack below the margin,
 # then incremental global and detailed routing of the nets that changed
 #
-# Timing here reads the views that sign-off reads: the platform's cell Liberty (an older revision than
-# the kit's, which the earlier stages use) and the extraction rules with the cut resistances of the
-# technology, so that the slack repaired is the slack that sign-off measures.
+# Timing here reads the views that sign-off reads: the platform's cell Liberty, as every stage does,
+# and the extraction rules with the cut resistances of the technology, so that the slack repaired is
+# the slack that sign-off measures.
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -19,7 +19,7 @@ foreach master $sram_masters {
 }
 define_corners {*}$timing_corners
 foreach name $timing_corners {
-    read_liberty -corner $name $platform_dir/lib/sg13g2_stdcell_$name.lib
+    read_liberty -corner $name $cell_lib_dir/sg13g2_stdcell_$name.lib
     foreach master $sram_masters {
         read_liberty -corner $name $kit_ref/sg13g2_sram/lib/${master}_$sram_corner($name).lib
     }

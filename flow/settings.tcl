@@ -13,7 +13,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set corner slow_1p08V_125C
-set cell_lib $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+# The cells' timing views are the flow platform's, which sign-off reads too, so that every stage repairs
+# against the delays that sign-off judges. The kit ships a later revision of the same views.
+set cell_lib_dir $platform_dir/lib
+set cell_lib $cell_lib_dir/sg13g2_stdcell_$corner.lib
 set ring_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_masters [list $ring_master $fifo_master]

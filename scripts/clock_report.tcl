@@ -52,7 +52,7 @@ if {![dict exists $corners $corner_name]} {
     finish
 }
 lassign [dict get $corners $corner_name] library_corner macro_corner
-set libraries [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$library_corner.lib]
+set libraries [list $cell_lib_dir/sg13g2_stdcell_$library_corner.lib]
 foreach master $sram_masters {
     lappend libraries $kit_ref/sg13g2_sram/lib/${master}_$macro_corner.lib
 }
