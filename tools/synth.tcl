@@ -7,8 +7,9 @@ set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bis
 
 set_thread_count $threads
 
-# libraries, standard cells first for the units
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# libraries, standard cells first for the units; the cells' views are the flow platform's, which the
+# layout and sign-off read too
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master $sram_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
