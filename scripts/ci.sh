@@ -24,17 +24,19 @@ step() {
 
 # sign-off's own verdict: only SIGNOFF PASS, OPEN or PARTIAL exit 0
 signoff_only() {
-  signoff run signoff/butterwort_tr.toml --only "$1" --out "build/signoff-ci/$2"
+  signoff run "signoff/$1.toml" --only "$2" --out "build/signoff-ci/$3"
 }
 
 step "unit testbenches" make -k unit
 step "reference model self-test" make model-test
-step "sign-off lock, design, bench, coverage, mutants" signoff_only lock,design,bench,coverage,mutants function
+step "sign-off lock, design, bench, coverage, mutants" signoff_only butterwort_tr lock,design,bench,coverage,mutants function
+step "140 MHz grade: sign-off lock, design, bench" signoff_only butterwort_tr_140 lock,design,bench function_140
 step "synthesis through placement" make place
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-fault
 step "equivalence of the placed netlist" make equiv
 step "sign-off early checks" make early
+step "140 MHz grade: sign-off early checks" make early SIGNOFF_CONFIG=signoff/butterwort_tr_140.toml
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -4,17 +4,22 @@
 set -uo pipefail
 def=$1 spefs=$2 out=$3
 mkdir -p "$out"
-rm -f "$out"/*.json "$out"/*.log
+rm -rf "$out"/*
 
+# The 140 MHz grade's functional setup paths twice: the ten worst of each clock, and every endpoint
+# below +0.3 ns (in a folder of their own).
 runs="func:slow_1p08V_125C:max func:fast_1p32V_m40C:min shift:slow_1p08V_125C:max shift:fast_1p32V_m40C:min
+func_140:slow_1p08V_125C:max grade:slow_1p08V_125C:max
 capture:slow_1p08V_125C:min capture:typ_1p20V_25C:min capture:fast_1p32V_m40C:min"
 for run in $runs; do
     IFS=: read -r mode corner delay <<< "$run"
-    count=10
+    count=10 sdc=$mode slack_max=
     [ "$mode" = capture ] && count=2000
-    PATHS_DEF=$def PATHS_SPEF=$spefs/$corner.spef PATHS_CORNER=$corner PATHS_MODE=$mode PATHS_DELAY=$delay \
-        PATHS_COUNT=$count PATHS_OUT=$out openroad -exit -no_splash -no_init scripts/path_report.tcl \
-        > "$out/${mode}_${corner}_$delay.log" 2>&1 &
+    [ "$mode" = grade ] && count=20000 sdc=func_140 slack_max=0.3
+    mkdir -p "$out/$mode"
+    PATHS_DEF=$def PATHS_SPEF=$spefs/$corner.spef PATHS_CORNER=$corner PATHS_MODE=$sdc PATHS_DELAY=$delay \
+        PATHS_COUNT=$count PATHS_SLACK_MAX=$slack_max PATHS_OUT=$out/$mode \
+        openroad -exit -no_splash -no_init scripts/path_report.tcl > "$out/${mode}_${corner}_$delay.log" 2>&1 &
 done
 wait
 
@@ -29,11 +34,12 @@ for run in $runs; do
 done
 [ $failed -eq 0 ] || exit 1
 
-mkdir -p "$out/modes" "$out/capture"
-mv "$out"/capture_*.json "$out/capture/"
-mv "$out"/*.json "$out/modes/"
+mkdir -p "$out/modes"
+mv "$out"/func/*.json "$out"/shift/*.json "$out"/func_140/*.json "$out/modes/"
 {
     python3 scripts/path_classes.py "$out/modes" --count 10 || exit 1
+    echo "== 140 MHz grade: every functional setup endpoint below +0.3 ns"
+    python3 scripts/path_classes.py "$out/grade" --count 20000 || exit 1
     python3 scripts/path_classes.py "$out/capture" --count 2000 --crossings || exit 1
 } > "$out/path_classes.txt"
 grep -q '^path classes: done' "$out/path_classes.txt" || { tail -3 "$out/path_classes.txt"; exit 1; }
