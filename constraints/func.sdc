@@ -76,6 +76,15 @@ set_input_delay {*}$outside -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$outside -max 18.0 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
+# sample ring read
+# Two cycles from the banks' outputs. A bank is read only at odd edges and its output holds until its next
+# read, and the read side takes the word only at the next odd edge (ring unit testbench assertions).
+# Hold stays checked against the launch edge.
+set ring_banks [required_cells u_ring.u_bank*.u_sram]
+set read_registers [required_cells {u_ring.u_read.bus_q* u_ring.u_read.second_q*}]
+set_multicycle_path -setup 2 -from $ring_banks -to $read_registers
+set_multicycle_path -hold 1 -from $ring_banks -to $read_registers
+
 # clock domain crossings
 
 # Synchronizer first stages. Those of the reset synchronizers take a constant, and a reset-state flag's

@@ -185,3 +185,149 @@ severity, what the design does about it, and the test or run that covers it.
        first symbol gives channel bit 0.
      - reference model tests of segments; replay runs bit-exact; first pass-2
        bits counted in the model's replay check.
+
+140 MHz speed grade
+-------------------
+
+The two-cycle ring read, which the 140 MHz grade needs, is a change of the
+read pipeline, so it was reviewed like the plan. The review read the
+specification with the change and the change itself, and worked each case
+below with the reference model, at both grades where the grade matters. The
+model gave the same words and counters for every bench case with the read
+one cycle longer. Only the lock and word edges moved, by one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Acquisition at DVD 1x (W = 8.79). No failure: first read at edge 69,
+       pair 0 at the NCO at 73 (72 before), lock at pair 255, no bit error
+       in 8,864.
+     - none
+     - None needed.
+     - slow run at both grades (sign-off bench at 8.695 and 7.142 ns).
+   * - G2
+     - DVD 1x at 140 MHz gives W = 10.70 and locks like W = 8.79 over eight
+       seeds, but W < 16 raises the lowest channel rate from 14.4 to
+       17.5 Mb/s, so CD 4x (W = 16.20) leaves the range at 140 MHz.
+     - moderate
+     - The specification states each grade's range. The grade carries the
+       DVD workload; CD 4x stays a 115 MHz case.
+     - design specification, Speed grades. No bench case runs W = 10.70,
+       because the case generator samples at 230 MS/s (listed in the
+       verification plan).
+   * - G3
+     - Defect hold while tracking (replay_a: S = 1,250, E = 1,281, 62 held
+       pairs, resume at NCO edge 2,635). No failure: holds and drops count
+       in pairs.
+     - none
+     - None needed.
+     - replay_a, queue and drops runs at both grades.
+   * - G4
+     - Replay and rewind (marks, load pair, W_est = 72,016 and p_E = 37,431
+       for replay 1 of replay_a, D from 32 to 258 against D_max 288). No
+       failure: mark2 to the load pair stays 64 cycles, and D is measured at
+       the reads, which did not move.
+     - none
+     - None needed.
+     - replay_a to replay_d and dropout runs at both grades, bit-exact.
+   * - G5
+     - The phase estimate has exactly the 64 cycles from mark2 to the load
+       pair, as before the change.
+     - minor
+     - Unchanged. A late estimate gives a wrong p_E and wrong pass-2 bits.
+     - replay runs bit-exact at both grades.
+   * - G6
+     - Lock loss, both parities. A window always ends on a second pair, so
+       the loss is registered at the even edge t+11 (odd t+10 before) and
+       taken at t+12 as before. The change's own text said the decision
+       could come one word later, which is wrong.
+     - minor
+     - The Lock detector section states the registration edge and the
+       parity.
+     - dropout run (loss at pair 3,073, taken at edge 3,153 in TRACK) at
+       both grades.
+   * - G7
+     - Tags that kept the old depth would reach the NCO one pair early at
+       every start, resume, load and hold boundary.
+     - serious
+     - The tags travel with their pairs through the bus and the read holding
+       register; the specification says so.
+     - ring unit testbench (bus pairs and tags against its reference at
+       every edge); replay runs bit-exact at both grades.
+   * - G8
+     - After adc_rst_n the bus and read holding register could put a stale
+       pair, or X in simulation, on the start symbol.
+     - moderate
+     - Both registers and their tags reset to zero with adc_rst_n.
+     - adc reset run (workload, reset=adc, second=reset_a_b) at both grades;
+       four-state reset check.
+   * - G9
+     - dec_rst_n and ring_rst_n in traffic. No failure: the read stage is
+       adc_clk datapath, and adc_clk stays above twice ring_clk.
+     - none
+     - None needed.
+     - blank run with reset=dec and replay_d with reset=ring at both
+       grades.
+   * - G10
+     - The two-cycle read is right only if a write leaves the bank output
+       unchanged, which the timer cannot see (the bank's clock-to-output arc
+       has no condition).
+     - moderate
+     - Banks are written with A_REN low and idle with A_MEN low; the
+       specification states the rule.
+     - ring unit testbench assertions (reads at odd edges only, word taken
+       at odd edges only, the selected output unchanged from t+1 to t+2),
+       with a faulty run that must trip them.
+   * - G11
+     - At 140 MHz a read settles about 0.25 ns before the next edge, which
+       may write the same bank. The bank's timing views and data give no
+       minimum cycle time, only a 0.4 ns minimum clock pulse width.
+     - moderate
+     - Open. Sign-off checks the pulse width (passed); a cycle time needs
+       data from the memory's supplier.
+     - listed in the verification plan and the integration notes.
+   * - G12
+     - Throughput, FIFO and decoder side at 140 MHz: 1.820 bits per cycle
+       give 254.8 Mb/s, words at least 17 cycles apart, FIFO full after
+       128.6 us with dec_ready low. No failure.
+     - none
+     - None needed.
+     - workload run at 7.142 ns (FIGURE channel_mbps 254.81, no bit error).
+   * - G13
+     - Port budgets and one-cycle paths at 140 MHz had no figures (servo
+       outputs, bank address and data, loop stages).
+     - moderate
+     - Sign-off at 7.142 ns times every path and port budget at every
+       corner; the path classes at 7.142 ns are in the run records.
+       Synchronizer MTBF at 140 MHz is not computed.
+     - sign-off of the 140 MHz configuration.
+   * - G14
+     - The regenerated cases are the same for any stimulus, so they check
+       nothing of the read stage.
+     - moderate
+     - The read stage is covered in the RTL benches instead.
+     - ring unit testbench; all twelve top-level runs at both grades.
+   * - G15
+     - rp kept in a register beside the last word read must equal the last
+       address plus one.
+     - minor
+     - Reset to 1 and written with the last word.
+     - ring unit testbench assertion at every edge.
+   * - G16
+     - Two registers were called the holding register.
+     - minor
+     - Renamed the write holding register and the read holding register.
+     - design specification.
+   * - G17
+     - The bank's slow read time reaches 6.69 ns at the edge of its table,
+       not 6.56 ns.
+     - minor
+     - Sizes and margins quotes both; the two-cycle budget is 6.9 ns.
+     - design specification; sign-off at 7.142 ns.

@@ -12,7 +12,7 @@ Ports
 =================  ===  =====  ==========  ==========================================================
 port               dir  width  clock       meaning
 =================  ===  =====  ==========  ==========================================================
-adc_clk            in   1      -           AFE sample clock, 115 MHz
+adc_clk            in   1      -           AFE sample clock, 115 MHz (140 MHz at the 140 MHz speed grade)
 adc_rst_n          in   1      async       adc_clk domain reset, active low
 afe_data0          in   8      adc_clk     earlier sample of the pair, two's complement
 afe_data1          in   8      adc_clk     later sample of the pair

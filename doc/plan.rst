@@ -3,12 +3,23 @@ Butterwort-TR design specification
 
 Butterwort-TR is the timing recovery block of the DVD/CD read channel. The
 analog front end (AFE) hands us two 8-bit samples per adc_clk cycle at a fixed
-230 MS/s, asynchronous to the disc. We equalize them, keep the last 2,048
+230 MS/s (280 MS/s at the 140 MHz speed grade), asynchronous to the disc. We equalize them, keep the last 2,048
 words (8,192 samples) in a sample ring, interpolate the stream at the symbol
 instants that a Mueller-Muller timing loop finds, slice the interpolated
 samples into channel bits and hand them to the decoder in 32-bit words through
 an asynchronous FIFO on dec_clk. A register ring on ring_clk configures the
 block and reads its status.
+
+Speed grades. One RTL and one layout are signed off twice: at the
+specification's 115 MHz adc_clk (8.695 ns, 230 MS/s) and at a 140 MHz speed
+grade (7.142 ns, 280 MS/s). The other clocks, every port budget in ns, the
+outline and the targets are the same at both. Positions and rates below in
+sample periods hold at both grades, so what changes with the grade is what
+a sample period means in time. The workload (DVD 8x at the same
+oversampling) carries 209.3 Mb/s at 115 MHz and 254.8 Mb/s at 140 MHz. The
+period W must stay below 16 samples, so the lowest channel rate is 14.4 Mb/s
+at 115 MHz and 17.5 Mb/s at 140 MHz. DVD 1x (26.16 Mb/s) runs at both
+grades, at W = 8.79 and 10.70; CD 4x (17.29 Mb/s) runs only at 115 MHz.
 
 The block is one flat level, ``butterwort_tr``, in IHP SG13G2, with six SRAM
 macros. This document is the specification that the RTL, the reference model
@@ -62,7 +73,8 @@ Number formats
 
 All samples are two's complement. ``>>>`` is an arithmetic shift right
 (rounding toward minus infinity), ``sat_n(x)`` clamps to the n-bit signed
-range. Positions and periods are in sample periods (1/230 MHz).
+range. Positions and periods are in sample periods (1/230 MHz, or 1/280 MHz
+at the 140 MHz grade).
 
 ==================  ==================  ===========================================
 quantity            format              note
@@ -139,7 +151,7 @@ Write side
 ~~~~~~~~~~
 
 Word w is written at edge 2w+6, from the equalizer output register (pair
-2w+1) and a holding register (pair 2w). The write pointer wp is the number of
+2w+1) and the write holding register (pair 2w). The write pointer wp is the number of
 words written so far, modulo 2,048: after edge 2w+6 it is w+1.
 
 Defect detector
@@ -269,11 +281,23 @@ TRACK carry deliver.
 Read pipeline
 ~~~~~~~~~~~~~
 
-The word read at odd edge t is captured at edge t+1. Its first pair is the
-stream pair of edge t+1 and its second pair that of edge t+2. The Farrow
+The word read at odd edge t is taken from its bank at edge t+2, the next
+odd edge, so the read has two cycles. This rests on three rules of the
+ring. Reads come at odd edges only. A bank is written with A_REN low, so a
+write leaves its output unchanged, and a bank that is neither read nor
+written has A_MEN low. The output therefore holds from one read of a bank
+until its next.
+
+At edge t+2 the first pair goes onto the read bus and the second pair into
+the read holding register, which puts it on the bus at edge t+3. The first
+pair is thus the stream pair of edge t+2 and the second that of edge t+3,
+and the bus is a register. The tags of the word travel with its pairs, the
+first pair's tags on the bus at t+2 and the second pair's at t+3. The bus,
+the read holding register and their tags reset to zero with adc_rst_n, so
+that no stale pair or tag reaches the loop after a reset. The Farrow
 coefficient filter needs the next pair too, so the coefficient sets of the
-first pair are registered at edge t+3. The NCO handles that pair at edge
-t+3, and the second pair at edge t+4. We write N(j) for the edge at which
+first pair are registered at edge t+4. The NCO handles that pair at edge
+t+4, and the second pair at edge t+5. We write N(j) for the edge at which
 the NCO handles loop pair j.
 
 
@@ -435,6 +459,11 @@ lock_on (default 2), and cleared if it is at least lock_off (default 12);
 a change from locked to unlocked is a lock loss, which the replay controller
 takes at its next odd edge if it is then in TRACK (otherwise it is
 dropped). The window and the lock flag restart at start and resume pairs.
+The lock flag of a window is registered at N(j)+6 of its last pair j.
+Windows restart on first pairs and holds cover whole words, so a window
+always ends on a second pair. For the word read at edge t that is N(j) =
+t+5, the flag is registered at the even edge t+11, and the loss is taken at
+t+12.
 servo_lock is the lock flag.
 
 Replay phase estimate
@@ -523,7 +552,8 @@ Clocks, modes and resets
 clock       period     source                                 sinks
 ==========  =========  =====================================  ==============================================
 adc_clk     8.695 ns   west edge, with the samples            front end, ring, loop, slicer, FIFO write side,
-                                                              registers
+            (7.142 ns                                         registers
+            at 140 MHz)
 dec_clk     10 ns      east edge                              FIFO read side, output buffer
 ring_clk    40 ns      north edge                             register ring stations
 scan_clk    40 ns      south edge                             every flop in scan shift
@@ -625,7 +655,7 @@ Channels between macros are at least 40 um.
 
 The west strip holds the input registers and the equalizer arrays, between
 the AFE pins and the ring banks. The ring banks face a central corridor,
-where the read capture registers sit at their pins, with the Farrow filter,
+where the read bus registers sit near their pins, with the Farrow filter,
 the interpolator lanes and the loop east of them. The FIFO banks face a
 channel that holds both FIFO sides, beside the decoder pins. Pins are placed
 by interface: adc_clk in the middle of the west edge, dec_clk at the FIFO
@@ -687,20 +717,28 @@ Sizes and margins
 -----------------
 
 SRAM read into a register, adc_clk
-   8.695 - 0.25 (uncertainty) - 6.56 x 1.05 (read at the slow corner with
-   OCV) - 0.15 (setup) = 1.4 ns for wire and clock skew. The capture
-   registers sit at the pins with no logic between.
+   Two cycles (see Read pipeline). At the 140 MHz speed grade, 2 x 7.142 -
+   0.25 (uncertainty) - 6.69 x 1.05 (the bank's read time at the slow
+   corner, at the edge of its table, with OCV) - 0.15 (setup) = 6.9 ns for
+   the bank select, wire and clock skew. In one cycle it would be at most
+   7.142 - 0.25 - 6.56 x 1.05 - 0.15 = -0.15 ns, which no placement or tree
+   can meet; at 115 MHz one cycle left 1.3 to 1.4 ns. The banks' timing
+   views and data give no minimum cycle time, only a 0.4 ns minimum pulse
+   width on the clock. At 140 MHz a read settles about 0.25 ns before the
+   next edge, which may write the same bank.
 AFE input to the first register
-   8.695 - 3.5 - 0.25 = 4.9 ns. The input registers sit at the west edge.
+   8.695 - 3.5 - 0.25 = 4.9 ns, and 7.142 - 3.5 - 0.25 = 3.4 ns at 140 MHz.
+   The input registers sit at the west edge.
 Outputs
    dec_word, dec_valid and the servo outputs leave straight from registers;
    dec_ready loads only the output buffer.
 Throughput
    Two samples and up to two channel bits per cycle: 230 Mb/s at most,
-   against 209.28 Mb/s at DVD 8x (W = 230/209.28 = 1.0990 samples). A FIFO
-   word is written at most every 16 cycles.
+   against 209.28 Mb/s at DVD 8x (W = 230/209.28 = 1.0990 samples). At the
+   140 MHz speed grade (280 MS/s) the same oversampling carries 254.8 Mb/s,
+   of 280 at most. A FIFO word is written at most every 16 cycles.
 Sample ring
-   2,048 words of four samples, 35.6 us. D_max is at most 1,984 words, so
+   2,048 words of four samples, 35.6 us (29.3 us at 140 MHz). D_max is at most 1,984 words, so
    the read side never laps the write side, and the default D_max of
    D_min + A_pass/2 = 160 words leaves room for one replay.
 Loop delay

@@ -379,7 +379,7 @@ class Model:
         for half in range(2):
             sample = 4 * word + 2 * half
             pair = Pair(int(self.equalized[sample]), int(self.equalized[sample + 1]), word, half,
-                        edge + 3 + half)
+                        edge + 4 + half)
             pair.hold = tags["hold"]
             pair.deliver = tags["deliver"]
             pair.acq = tags["acq"]

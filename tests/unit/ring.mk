@@ -11,7 +11,7 @@ RING_SOURCES := rtl/bt_pkg.sv rtl/clock_gate.sv sim/cells/sg13g2_slgcp_1.v \
                 rtl/ring_bank.sv rtl/defect_detector.sv rtl/defect_queue.sv rtl/replay_control.sv \
                 rtl/ring_read.sv rtl/ring_regs.sv rtl/sample_ring.sv tests/unit/ring_tb.sv
 
-.PHONY: unit-ring
+.PHONY: unit-ring unit-ring-fault
 
 unit-ring: $(RING_BUILD)/Vring_tb
 	$(RING_BUILD)/Vring_tb
@@ -19,3 +19,24 @@ unit-ring: $(RING_BUILD)/Vring_tb
 $(RING_BUILD)/Vring_tb: $(RING_SOURCES)
 	@mkdir -p $(@D)
 	$(RING_VERILATOR) $(RING_FLAGS) --top-module ring_tb -Mdir $(@D) -o Vring_tb $(RING_SOURCES)
+
+# The bench built with RING_READ_FAULT makes a bank read at one even edge while
+# a word is in flight (A_REN forced high with a write), and puts rp one word
+# ahead for one edge. The target passes only if the bench then fails on both
+# read path assertions.
+RING_FAULT_BUILD := build/unit/ring_fault
+
+unit-ring-fault: $(RING_FAULT_BUILD)/Vring_tb
+	@if $(RING_FAULT_BUILD)/Vring_tb > $(RING_FAULT_BUILD)/run.log 2>&1; then \
+	    cat $(RING_FAULT_BUILD)/run.log; echo "the ring bench passed with a bank read at an even edge"; exit 1; \
+	fi
+	@grep -E 'fault injected|: read path violation:|^read path:' $(RING_FAULT_BUILD)/run.log
+	@grep -q 'read path violation: rp .* is not the last word read' $(RING_FAULT_BUILD)/run.log && \
+	 grep -E '^FAIL 30-word blank: [1-9][0-9]* read path violations' $(RING_FAULT_BUILD)/run.log || \
+	    { cat $(RING_FAULT_BUILD)/run.log; echo "the ring bench failed, but not on the read path assertion"; \
+	      exit 1; }
+
+$(RING_FAULT_BUILD)/Vring_tb: $(RING_SOURCES)
+	@mkdir -p $(@D)
+	$(RING_VERILATOR) $(RING_FLAGS) -DRING_READ_FAULT --top-module ring_tb -Mdir $(@D) -o Vring_tb \
+	    $(RING_SOURCES)

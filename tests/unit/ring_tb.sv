@@ -162,6 +162,9 @@ module ring_tb;
   logic [31:0] ref_word;
   logic [7:0]  ref_word_first;
   logic [7:0]  ref_word_second;
+  bit          ref_bus_valid;
+  logic [15:0] ref_bus_pair;
+  logic [7:0]  ref_bus_second;
   bit          exp_valid;
   logic [7:0]  exp_tags;
   logic [7:0]  exp_x0;
@@ -225,6 +228,9 @@ module ring_tb;
     ref_word       = '0;
     ref_word_first  = '0;
     ref_word_second = '0;
+    ref_bus_valid   = 1'b0;
+    ref_bus_pair    = '0;
+    ref_bus_second  = '0;
   endtask
 
   // word w from pairs 2w and 2w+1, with the defect rule
@@ -494,6 +500,163 @@ module ring_tb;
     end
   endtask
 
+  // Two-cycle read path. The constraints give the paths from the banks' data
+  // outputs (A_DOUT) to the read-side registers two cycles. That holds when
+  // (a) a bank is read (A_MEN with A_REN) only at odd edges, (b) the read side
+  // takes a word from the bank outputs only at odd edges, and (c) the outputs
+  // it takes at odd edge t + 2 for the word read at t are those that were
+  // there at t + 1, so they settled after t and held through the even edge
+  // between. Odd edges are the bench's own count: 5, 7, 9, ...
+
+  int          path_errors;
+  int          path_violations;
+  int          path_edges;
+  int          path_captures;
+  bit          path_flight;
+  int          path_flight_edge;
+  int          path_flight_bank;
+  bit          path_have_prev;
+  logic [31:0] path_prev_dout [4];
+  bit          path_capture;
+  bit          path_even;
+  logic [31:0] path_word;
+  logic [15:0] path_second;
+
+  function automatic bit ring_odd(input int n);
+    return n >= 5 && n % 2 == 1;
+  endfunction
+
+  task automatic path_violation(input int at, input string what);
+    path_errors++;
+    path_violations++;
+    $display("edge %0d: read path violation: %s", at, what);
+  endtask
+
+  // pre-edge values of the next edge, sampled with observe()
+  task automatic path_before();
+    int          next_edge;
+    logic [3:0]  bank_read;
+    logic [31:0] dout [4];
+    next_edge = edge_n + 1;
+    bank_read = {dut.u_bank3.u_sram.A_MEN && dut.u_bank3.u_sram.A_REN,
+                 dut.u_bank2.u_sram.A_MEN && dut.u_bank2.u_sram.A_REN,
+                 dut.u_bank1.u_sram.A_MEN && dut.u_bank1.u_sram.A_REN,
+                 dut.u_bank0.u_sram.A_MEN && dut.u_bank0.u_sram.A_REN};
+    dout[0] = dut.u_bank0.u_sram.A_DOUT;
+    dout[1] = dut.u_bank1.u_sram.A_DOUT;
+    dout[2] = dut.u_bank2.u_sram.A_DOUT;
+    dout[3] = dut.u_bank3.u_sram.A_DOUT;
+    path_edges++;
+
+    // (a) a bank is read at odd edges only, and one bank at a time
+    for (int k = 0; k < 4; k++) begin
+      if (bank_read[k] === 1'b1 && !ring_odd(next_edge)) begin
+        path_violation(next_edge, $sformatf("bank %0d read (A_MEN and A_REN high) at an edge that is not odd",
+                                            k));
+      end
+    end
+    if ($countones(bank_read) > 1) begin
+      path_violation(next_edge, $sformatf("banks %04b read at one edge", bank_read));
+    end
+
+    // rp, kept in a register beside the last word read
+    if (dut.u_control.next_read_q !== 11'(dut.u_control.last_read_q + 11'd1)) begin
+      path_violation(next_edge, $sformatf("rp %0d is not the last word read %0d plus one",
+                                          dut.u_control.next_read_q, dut.u_control.last_read_q));
+    end
+
+    // (b) the read side takes from the bank outputs at odd edges only
+    if (dut.u_read.odd_edge !== 1'b0 && !ring_odd(next_edge)) begin
+      path_violation(next_edge, "the read side takes from the bank outputs at an edge that is not odd");
+    end
+
+    // a valid word, read at the last odd edge, is taken at this one
+    path_capture = ring_odd(next_edge) && path_flight;
+    path_even    = !ring_odd(next_edge);
+    path_second  = dut.u_read.second_q;
+    if (path_capture) begin
+      path_captures++;
+      path_word = dout[path_flight_bank];
+      if (dut.u_read.odd_edge !== 1'b1) begin
+        path_violation(next_edge, $sformatf("the word read at edge %0d is not taken", path_flight_edge));
+      end
+      // (c) the outputs taken are those that were there at the edge before
+      if (!path_have_prev || dout[path_flight_bank] !== path_prev_dout[path_flight_bank]) begin
+        path_violation(next_edge, $sformatf("bank %0d output %08h, read at edge %0d, was %08h at edge %0d",
+                                            path_flight_bank, dout[path_flight_bank], path_flight_edge,
+                                            path_prev_dout[path_flight_bank], next_edge - 1));
+      end
+    end
+
+    if (ring_odd(next_edge)) begin
+      path_flight      = $countones(bank_read) == 1;
+      path_flight_edge = next_edge;
+      path_flight_bank = bank_read[0] ? 0 : bank_read[1] ? 1 : bank_read[2] ? 2 : 3;
+    end
+    path_prev_dout = dout;
+    path_have_prev = 1'b1;
+  endtask
+
+  // post-edge: what the read-side registers took at edge_n
+  task automatic path_after();
+    if (path_capture && {dut.u_read.second_q, rd_x1, rd_x0} !== path_word) begin
+      path_violation(edge_n, $sformatf("the read side took %04h %02h%02h, not the bank output %08h",
+                                       dut.u_read.second_q, rd_x1, rd_x0, path_word));
+    end
+    if (path_even && (dut.u_read.second_q !== path_second || {rd_x1, rd_x0} !== path_second)) begin
+      path_violation(edge_n, $sformatf("between odd edges the read side took %04h %02h%02h, not %04h",
+                                       dut.u_read.second_q, rd_x1, rd_x0, path_second));
+    end
+  endtask
+
+`ifdef RING_READ_FAULT
+  // Fault for make unit-ring-fault. In the 30-word blank scenario, at the
+  // first even edge from 1000 on whose write goes to the bank of the word in
+  // flight, that bank's A_REN is forced high: the write becomes a write-through
+  // read, and the bank output changes between t + 1 and t + 2.
+  bit fault_done;
+  bit rp_fault_done;
+  bit rp_forced;
+  int fault_bank = -1;
+
+  task automatic fault_inject();
+    // rp one word ahead of the last read for one edge
+    if (rp_forced) begin
+      release dut.u_control.next_read_q;
+      rp_forced = 1'b0;
+    end
+    if (!rp_fault_done && scenario == "30-word blank" && edge_n >= 1200 && ring_odd(edge_n + 1)) begin
+      rp_fault_done = 1'b1;
+      rp_forced     = 1'b1;
+      force dut.u_control.next_read_q = 11'(dut.u_control.last_read_q + 11'd2);
+      $display("edge %0d: fault injected: rp one word ahead", edge_n + 1);
+    end
+
+    case (fault_bank)
+      0: release dut.u_bank0.u_sram.A_REN;
+      1: release dut.u_bank1.u_sram.A_REN;
+      2: release dut.u_bank2.u_sram.A_REN;
+      3: release dut.u_bank3.u_sram.A_REN;
+      default: begin
+      end
+    endcase
+    fault_bank = -1;
+    if (!fault_done && scenario == "30-word blank" && edge_n >= 999 && ring_odd(edge_n) && path_flight
+        && int'(dut.wp_q[10:9]) == path_flight_bank) begin
+      fault_done = 1'b1;
+      fault_bank = path_flight_bank;
+      case (fault_bank)
+        0: force dut.u_bank0.u_sram.A_REN = 1'b1;
+        1: force dut.u_bank1.u_sram.A_REN = 1'b1;
+        2: force dut.u_bank2.u_sram.A_REN = 1'b1;
+        default: force dut.u_bank3.u_sram.A_REN = 1'b1;
+      endcase
+      $display("edge %0d: fault injected: bank %0d A_REN high at its write, word of edge %0d in flight",
+               edge_n + 1, fault_bank, edge_n);
+    end
+  endtask
+`endif
+
   // the reference takes edge_n with the inputs that were set up before it
   task automatic ref_edge();
     bit odd;
@@ -504,10 +667,22 @@ module ring_tb;
       ref_write((edge_n - 6) / 2);
     end
 
-    exp_valid = ref_word_valid;
-    exp_tags  = odd ? ref_word_second : ref_word_first;
-    exp_x0    = odd ? ref_word[23:16] : ref_word[7:0];
-    exp_x1    = odd ? ref_word[31:24] : ref_word[15:8];
+    // Read pipeline: the word read at odd edge t is taken from its bank at
+    // t + 2. Its first pair is on the bus from t + 2 and its second pair, from
+    // the holding register, from t + 3; the valid flag covers both.
+    if (odd) begin
+      ref_bus_valid  = ref_word_valid;
+      ref_bus_pair   = ref_word[31:16];
+      ref_bus_second = ref_word_second;
+      exp_tags       = ref_word_first;
+      exp_x0         = ref_word[7:0];
+      exp_x1         = ref_word[15:8];
+    end else begin
+      exp_tags = ref_bus_second;
+      exp_x0   = ref_bus_pair[7:0];
+      exp_x1   = ref_bus_pair[15:8];
+    end
+    exp_valid = ref_bus_valid;
 
     if (odd) begin
       lock        = ref_pending || loop_lock_lost;
@@ -583,12 +758,17 @@ module ring_tb;
   task automatic step();
     @(negedge clk);
     observe();
+    path_before();
     @(posedge clk);
     edge_n++;
     ref_edge();
     #1;
     compare_outputs();
+    path_after();
     drive();
+`ifdef RING_READ_FAULT
+    fault_inject();
+`endif
   endtask
 
   task automatic run_to(input int last_edge);
@@ -638,6 +818,11 @@ module ring_tb;
     reopen_count  = 0;
     queue_peak    = 0;
     quiet_level   = 16;
+    path_errors    = 0;
+    path_flight    = 1'b0;
+    path_have_prev = 1'b0;
+    path_capture   = 1'b0;
+    path_even      = 1'b0;
     ref_reset();
 
     @(negedge clk);
@@ -659,6 +844,7 @@ module ring_tb;
   task automatic end_scenario();
     check(stream_errors == 0, $sformatf("%0d differences from the reference", stream_errors));
     check(bound_errors == 0, $sformatf("%0d reads with D outside D_min .. D_max", bound_errors));
+    check(path_errors == 0, $sformatf("%0d read path violations", path_errors));
   endtask
 
   // read log queries
@@ -1154,6 +1340,9 @@ module ring_tb;
   initial begin
     passed = 0;
     failed = 0;
+    path_violations = 0;
+    path_edges      = 0;
+    path_captures   = 0;
     rst_n  = 1'b1;
     edge_n = -100;
 
@@ -1171,6 +1360,8 @@ module ring_tb;
     test_blank_start();
     test_lock_loss();
 
+    $display("read path: %0d capture edges checked, %0d edges checked, %0d violations",
+             path_captures, path_edges, path_violations);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "sample ring unit testbench failed");
