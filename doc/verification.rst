@@ -58,7 +58,14 @@ workload, reset=adc            adc_rst_n alone with the FIFO half full and two r
 Every run also checks the register reset values, the counters and W at the
 end against the model, that dec_word is never X while dec_valid is 1, and
 that a word offered with dec_ready low stays until taken. All twelve take
-about 4 s in the simulator after a 25 s build.
+about 4 s in the simulator after a 25 s build. Sign-off runs all twelve at
+both speed grades, with adc_clk at 8.695 ns and at 7.142 ns; the workload
+gives 209.3 Mb/s and 254.8 Mb/s.
+
+The bench has one weakness at short periods. With adc_clk at 7.0 ns or
+less, the asymmetry run's stream ends too soon after its FIFO-full gap, and
+the stall check fails. It passes at 7.142 ns and above, so it does not bind
+either grade, but the bench cannot judge a faster grade as it stands.
 
 
 Unit benches
@@ -74,7 +81,11 @@ nco_tb             NCO against an integer reference with negative corrections
 loop_delay_tb      loop delay, printed as a figure (7 cycles), error and frequency
                    detectors, lock detector, drop rule
 ring_tb            replay rules edge by edge against a reference of the rules;
-                   D_min <= D <= D_max at every read (R3 to R5, M1, M2)
+                   D_min <= D <= D_max at every read (R3 to R5, M1, M2); the
+                   two-cycle read: pairs and tags on the read bus at t+2 and
+                   t+3, reads and captures at odd edges only, the selected bank
+                   output unchanged from t+1 to t+2, rp equal to the last word
+                   read plus one (G7, G10, G15)
 eq_tb              equalizer bit-exact for TAPS 7, 9, 11 and 13
 asc_tb, slicer_tb  compensator, run corrector, NRZI and packer
 fifo_tb            full, empty, each reset alone (R6, C3)
@@ -138,19 +149,23 @@ the failure:
 =====================  ==========================================  ======================================
 check                  judges                                      faulty input that must fail
 =====================  ==========================================  ======================================
+two-cycle ring read    ring unit testbench assertions behind the   a bank read at an even edge, rp one
+                       read's two-cycle constraint (in CI)         word ahead for one edge
 floorplan              channels, utilization, scan chain targets   channels wider than built
 clock report           insertion delay and skew, three corners     one ring bank's clock three cells late
 hold buffers           hold cells by class, share of cell area     a layout repaired with a 1.5 ns margin
 scan shift             a pattern through all eight chains          a chain that skips one flop
 four-state reset       control outputs known after each reset      a run that never asserts adc_rst_n
 abstract               pins and obstructions against the layout    an abstract without adc_clk
-timing views           models, parasitics, both SDCs, per corner   arcs on the wrong pin, one net missing
+timing views           models, parasitics, the SDCs of both modes  arcs on the wrong pin, one net missing,
+                       and both grades, per corner                 the 140 MHz SDC at 115 MHz
 GDS                    top cell, die, masters, SRAM count          a GDS without one SRAM master
 =====================  ==========================================  ======================================
 
 ``make path-classes`` is analysis, not a check: it lists the ten worst
 setup and hold paths of each clock in both modes by where they start and
-end, and times scan capture (scan_mode = 1, scan_en = 0), which sign-off
+end, and at the 140 MHz grade also every functional setup endpoint below
++0.3 ns, and times scan capture (scan_mode = 1, scan_en = 0), which sign-off
 does not, for hold on the crossings between the domains' trees. It runs
 after every sign-off run with that run's parasitics.
 
@@ -173,8 +188,15 @@ should hold the resets low while it switches scan_mode.
 Scan capture is timed only by the project's capture constraints, which are
 an analysis and not one of the signed-off modes. The SRAMs' fast view is
 for -55 C, so fast-corner hold into the SRAM pins rests on a colder view
-than the specification's corner. The layout stages and the timing models
-use the kit's standard-cell Liberty, while sign-off reads the flow
-platform's earlier revision of it; the two differ by up to 0.02 ns on the
-paths compared.
+than the specification's corner. Synthesis, every layout stage and the
+timing models read the flow platform's standard-cell Liberty, which sign-off
+reads too; the kit's later revision is not used.
+
+The sample ring's banks have no minimum cycle time in their timing views or
+data, only a minimum clock pulse width, which sign-off checks. At 140 MHz a
+bank's slow read settles about 0.25 ns before the next edge, which may write
+the same bank (G11). No check covers the bank's own cycle time. No bench
+case runs DVD 1x at the 140 MHz grade's W = 10.70, because the case
+generator samples at 230 MS/s; the reference model locked it in the review
+(G2). Synchronizer MTBF at 140 MHz is not computed.
 

@@ -90,6 +90,18 @@ if {[read_cleanly "functional SDC" [list read_sdc $views_dir/${design_top}_func.
 verdict [expr {[llength $clocks] > 0}] "clock ports of the functional mode: $clocks"
 read_cleanly "shift SDC" [list read_sdc $views_dir/${design_top}_shift.sdc]
 
+# the 140 MHz grade's functional constraints
+set grade_sdc [expr {[info exists ::env(VIEW_SDC_140)] ? $::env(VIEW_SDC_140) : "$views_dir/${design_top}_func_140.sdc"}]
+set grade_period ""
+if {[read_cleanly "140 MHz functional SDC" [list read_sdc $grade_sdc]]} {
+    set grade_clock [get_clocks -quiet adc_clk]
+    if {[llength $grade_clock]} {
+        set grade_period [get_property $grade_clock period]
+    }
+}
+verdict [expr {$grade_period ne "" && abs($grade_period - 7.142) < 0.0005}] \
+    "adc_clk period in the 140 MHz functional SDC: $grade_period ns, 7.142 expected"
+
 # timing model
 if {[read_cleanly $model [list read_liberty $model]]} {
     set cells [get_lib_cells -quiet ${design_top}_$view_corner/*]

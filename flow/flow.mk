@@ -131,7 +131,7 @@ final-image: $(FINAL_DEF)
 # and parasitics at each corner, each corner in a session of its own
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_MODES := func shift
+VIEW_MODES := func func_140 shift
 FINAL_ODB := $(FLOW_DIR)/12_finish.odb
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
@@ -220,10 +220,11 @@ views-fault: $(VIEW_FILES)
 	fi
 	@grep -q '^FAIL  113 pins, 114 in the layout; missing {adc_clk}' $(VIEWS_FAULT_DIR)/check_abstract.log && \
 	 grep -q '^FAIL  dec_clk arcs' $(VIEWS_FAULT_DIR)/check_timing_slow_1p08V_125C.log && \
-	 grep -q '^FAIL  every loaded net annotated' $(VIEWS_FAULT_DIR)/check_timing_slow_1p08V_125C.log || \
+	 grep -q '^FAIL  every loaded net annotated' $(VIEWS_FAULT_DIR)/check_timing_slow_1p08V_125C.log && \
+	 grep -q '^FAIL  adc_clk period in the 140 MHz functional SDC' $(VIEWS_FAULT_DIR)/check_timing_slow_1p08V_125C.log || \
 	    { echo "view checks failed, but not on each fault"; exit 1; }
-	@echo "view checks reject the missing pin, the missing clock arcs and the missing net, as they must"
+	@echo "view checks reject the missing pin, the missing clock arcs, the missing net and the wrong grade period, as they must"
 
 views-fault-run: CHECK_CORNERS = slow_1p08V_125C
 views-fault-run:
-	$(call check_views,$(VIEWS_FAULT_DIR),VIEW_LEF=$(VIEWS_FAULT_DIR)/$(TOP).lef VIEW_LIB=$(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.lib VIEW_SPEF=$(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.spef)
+	$(call check_views,$(VIEWS_FAULT_DIR),VIEW_LEF=$(VIEWS_FAULT_DIR)/$(TOP).lef VIEW_LIB=$(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.lib VIEW_SPEF=$(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.spef VIEW_SDC_140=$(VIEWS_FAULT_DIR)/$(TOP)_func_140.sdc)
