@@ -152,7 +152,7 @@ check                  judges                                      faulty input 
 two-cycle ring read    ring unit testbench assertions behind the   a bank read at an even edge, rp one
                        read's two-cycle constraint (in CI)         word ahead for one edge
 floorplan              channels, utilization, scan chain targets   channels wider than built
-clock report           insertion delay and skew, three corners     one ring bank's clock three cells late
+clock report           insertion delay and skew, three corners     one ring bank's clock four cells late
 hold buffers           hold cells by class, share of cell area     a layout repaired with a 1.5 ns margin
 scan shift             a pattern through all eight chains          a chain that skips one flop
 four-state reset       control outputs known after each reset      a run that never asserts adc_rst_n

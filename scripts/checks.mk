@@ -56,7 +56,7 @@ endef
 clock-report:
 	$(call clock_report,$(CLOCK_DEF),$(CHECKS_DIR)/clock_report)
 
-# One ring bank's clock arrives three delay cells late, which both limits must catch.
+# One ring bank's clock arrives four delay cells late, which both limits must catch.
 clock-report-fault:
 	@mkdir -p $(CHECKS_DIR)/clock_fault
 	@CLOCK_FAULT_DEF=$(CHECKS_DIR)/clock_fault/late_sram.def $(PNR) tests/cases/clock_late_sram.tcl \

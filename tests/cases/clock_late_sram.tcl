@@ -1,4 +1,4 @@
-# Bad input for the clock report: a tree with one ring bank's clock three delay cells late
+# Bad input for the clock report: a tree with one ring bank's clock four delay cells late
 
 source flow/common.tcl
 load_stage 8_detail_place
@@ -13,7 +13,7 @@ set feed [$clock_pin getNet]
 $clock_pin disconnect
 set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 lassign [$sram getLocation] x y
-for {set index 0} {$index < 3} {incr index} {
+for {set index 0} {$index < 4} {incr index} {
     set cell [odb::dbInst_create $block $delay_cell late_clock_$index]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
