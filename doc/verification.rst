@@ -104,10 +104,11 @@ break one rule each must produce their counterexample on every run.
 Mutants and coverage
 --------------------
 
-Coverage of the RTL's lines and branches by all runs passes the 90% bars.
-The sign-off mutant check caught 28 of 30 mutants over all modules and 19 of
-20 in control logic. Three survivors cannot change any port, so no test can
-catch them:
+Coverage of the RTL's lines and branches by all runs passes the 90% bars
+(97.5% and 95.8% on the RTL of the 140 MHz grade). The sign-off mutant
+check caught 27 of 30 mutants over all modules, with one proved equivalent,
+and 19 of 20 in control logic. Four survivors cannot change any port, so no
+top-level run can catch them:
 
 - start of a defect queue entry never reset: an entry's start is read only
   with its valid flag, and every valid entry's start was written at the
@@ -118,7 +119,16 @@ catch them:
 - a stuck bit in the phase estimator's multiply counter: the product then
   changes by a whole number of periods, which the modulo step removes, so
   p_E and W_est come out the same and only the finishing cycle moves (54
-  instead of 58 cycles after the mark, with 64 available).
+  instead of 58 cycles after the mark, with 64 available);
+- the read side's word valid flag never reset (drawn once the two-cycle
+  read was in): after an adc_rst_n in traffic it puts one stale pair on the
+  read bus before the first read. The pair carries no tags, so it is never
+  delivered, its error and frequency events are dropped because the start
+  pair follows within seven pairs, the lock window and the compensator's
+  window restart at the start pair (two symbols cannot move the polarity
+  counter), and the start pair's first instant has mu = 0, so the stale
+  sample before it adds nothing. The ring unit testbench compares the bus
+  at every edge and rejects this mutant (``make unit-ring-mutant``, in CI).
 
 The check that catches a unit side re-taking a request while its
 acknowledge is high compares the FIFO level with the words-packed counter

@@ -11,7 +11,7 @@ RING_SOURCES := rtl/bt_pkg.sv rtl/clock_gate.sv sim/cells/sg13g2_slgcp_1.v \
                 rtl/ring_bank.sv rtl/defect_detector.sv rtl/defect_queue.sv rtl/replay_control.sv \
                 rtl/ring_read.sv rtl/ring_regs.sv rtl/sample_ring.sv tests/unit/ring_tb.sv
 
-.PHONY: unit-ring unit-ring-fault
+.PHONY: unit-ring unit-ring-fault unit-ring-mutant
 
 unit-ring: $(RING_BUILD)/Vring_tb
 	$(RING_BUILD)/Vring_tb
@@ -40,3 +40,23 @@ $(RING_FAULT_BUILD)/Vring_tb: $(RING_SOURCES)
 	@mkdir -p $(@D)
 	$(RING_VERILATOR) $(RING_FLAGS) -DRING_READ_FAULT --top-module ring_tb -Mdir $(@D) -o Vring_tb \
 	    $(RING_SOURCES)
+
+# Sign-off's mutant that leaves the read side's word_valid_q without a reset survives the top-level
+# runs, since the stale pair it lets onto the bus carries no tags and is never delivered. The ring
+# testbench compares the bus at every edge and must reject it.
+RING_MUTANT_BUILD := build/unit/ring_mutant
+
+unit-ring-mutant: $(RING_MUTANT_BUILD)/Vring_tb
+	@if $(RING_MUTANT_BUILD)/Vring_tb > $(RING_MUTANT_BUILD)/run.log 2>&1; then \
+	    cat $(RING_MUTANT_BUILD)/run.log; echo "the ring bench passed the read side without its valid reset"; exit 1; \
+	fi
+	@grep -m 2 -E '^edge [0-9]+: pair 1 .* reference 0 ' $(RING_MUTANT_BUILD)/run.log || \
+	    { tail -20 $(RING_MUTANT_BUILD)/run.log; echo "the ring bench failed, but not on a stale pair"; exit 1; }
+	@echo "the ring bench rejects the read side without its valid reset, as it must"
+
+$(RING_MUTANT_BUILD)/Vring_tb: $(RING_SOURCES)
+	@mkdir -p $(@D)
+	sed 's/word_valid_q       <= 1'"'"'b0;/word_valid_q       <= word_valid_q;/' rtl/ring_read.sv > $(@D)/ring_read.sv
+	@! cmp -s rtl/ring_read.sv $(@D)/ring_read.sv || { echo "no reset of word_valid_q to remove"; exit 1; }
+	$(RING_VERILATOR) $(RING_FLAGS) --top-module ring_tb -Mdir $(@D) -o Vring_tb \
+	    $(subst rtl/ring_read.sv,$(@D)/ring_read.sv,$(RING_SOURCES))
