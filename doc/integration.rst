@@ -6,7 +6,15 @@ Butterwort-TR integration notes
 hands 32-bit words to the decoder on dec_clk, and is configured over the
 register ring on ring_clk. These notes give the chip team what it needs to
 place, connect, time and test it. Figures come from the release sign-off
-run (release_1_0) unless a line names another run.
+run (release_1_1) unless a line names another run.
+
+The block comes in two speed grades from one layout: adc_clk at the
+specification's 115 MHz (8.695 ns) and at 140 MHz (7.142 ns). The layout is
+closed at 7.142 ns and signed off at both periods. Only adc_clk's period
+differs between the grades; dec_clk, ring_clk, scan_clk and every port
+budget in ns are the same. At 140 MHz the workload carries 254.8 Mb/s, and
+the lowest channel rate the loop can follow rises from 14.4 to 17.5 Mb/s
+(W below 16 samples), so CD 4x needs the 115 MHz grade.
 
 
 Views
@@ -22,23 +30,28 @@ abstract                            butterwort_tr.lef                           
 netlist, scan inserted, routed      butterwort_tr.v                                  scan shift and four-state checks
 timing models                       butterwort_tr_<corner>.lib                       timing-view check, per corner
 parasitics                          butterwort_tr_<corner>.spef                      timing-view check, per corner
-constraints                         butterwort_tr_func.sdc, butterwort_tr_shift.sdc  timing-view check
+constraints, 115 MHz                butterwort_tr_func.sdc, butterwort_tr_shift.sdc  timing-view check
+constraints, 140 MHz                butterwort_tr_func_140.sdc, and the shift SDC    timing-view check, adc_clk at
+                                                                                     7.142 ns
 hold cells by class                 butterwort_tr_hold_buffers.txt                   hold-buffer check
 ==================================  ===============================================  ================================
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Each
 check is seen to fail on a faulty copy of its view (``make views-fault``
 and ``make gds-check-fault``): an abstract without adc_clk, a model whose
-dec_clk arcs hang on another pin, parasitics that lack one net, and a GDS
-without one SRAM master.
+dec_clk arcs hang on another pin, parasitics that lack one net, 140 MHz
+constraints that kept the 115 MHz period, and a GDS without one SRAM
+master. Shift mode is the same at both grades, so there is one shift SDC.
 
 Limits of the views:
 
 * The timing models cover the functional mode only. Each corner was written
   in a session of its own, from the functional constraints without a
   driving cell on the ports, so the clock port's driver is not counted into
-  the arcs. Exceptions that end inside the block (the bounded crossings) do
-  not appear in a model.
+  the arcs. Exceptions that end inside the block (the bounded crossings and
+  the sample ring's two-cycle read) do not appear in a model. The arcs
+  between ports and registers do not depend on the period, so one model per
+  corner serves both grades.
 * The three SPEF files come from the one set of extraction rules that the
   platform has, which are nominal, so the three files are alike. Sign-off
   extracts with the same rules and scales the capacitance by 1.12 at the
@@ -51,10 +64,14 @@ Limits of the views:
   view gives, and the 0.1 ns hold margin of the layout is meant to cover
   it. The timing models' arcs run between ports and registers and pass no
   SRAM.
-* The timing models and the layout stages use the kit's standard-cell
-  Liberty. Sign-off reads the flow platform's copy, an earlier revision of
-  the same characterization; on the paths we compared they differ by up to
-  0.02 ns.
+* Synthesis, the layout stages and the timing models read the flow
+  platform's standard-cell Liberty, the one that sign-off reads.
+* The sample ring's banks have no minimum cycle time in their timing views
+  or data sheet, only a 0.4 ns minimum clock pulse width, which sign-off
+  checks. At 140 MHz a bank's slow read settles about 0.25 ns before the
+  next edge, which may write the same bank. The chip team should confirm
+  the bank's cycle time at 7.142 ns with the memory's supplier before
+  using the 140 MHz grade.
 
 
 Outline, supplies and pins
@@ -66,9 +83,10 @@ the die edge. TopMetal2 is free for the chip's grid.
 
 The supply pins are 49 vertical TopMetal1 stripes each of VDD and VSS over
 the whole core. With the supplies ideal at those pins, the block's own
-static IR drop at the slow corner on the DVD 8x workload (25.2 mW) is
-0.63 mV on VDD and 0.64 mV on VSS, 0.06% of 1.08 V. Nearly all of the 3%
-budget is left to the chip's grid and bumps.
+static IR drop at the slow corner on the DVD 8x workload is 0.90 mV on VDD
+and 0.80 mV on VSS at 115 MHz (25.1 mW), 0.08% of 1.08 V, and 1.05 mV and
+0.96 mV at 140 MHz (29.7 mW), 0.10%. Nearly all of the 3% budget is left to
+the chip's grid and bumps.
 
 The pins are grouped by interface: the AFE on the west edge with adc_clk in
 its middle, the decoder on the east edge with dec_clk beside the FIFO, the
@@ -86,23 +104,27 @@ scan_mode is 1, and has its own tree from that mux. Insertion delay is
 measured from the clock port to every sink, SRAM clock pins included
 (project clock report on the routed layout):
 
-==========  ========  ====================  ====================  ====================
-clock       period    slow, latest / mean   typical               fast
-==========  ========  ====================  ====================  ====================
-adc_clk     8.695 ns  1.73 / 1.60 ns        1.12 / 1.04 ns        0.79 / 0.72 ns
-dec_clk     10 ns     1.62 / 1.55 ns        1.06 / 1.02 ns        0.74 / 0.71 ns
-ring_clk    40 ns     1.02 / 1.01 ns        0.66 / 0.65 ns        0.46 / 0.45 ns
-==========  ========  ====================  ====================  ====================
+==========  ==================  ====================  ====================  ====================
+clock       period              slow, latest / mean   typical               fast
+==========  ==================  ====================  ====================  ====================
+adc_clk     8.695 ns (115 MHz)  1.95 / 1.84 ns        1.25 / 1.19 ns        0.87 / 0.82 ns
+            7.142 ns (140 MHz)
+dec_clk     10 ns               1.54 / 1.50 ns        1.01 / 0.98 ns        0.71 / 0.69 ns
+ring_clk    40 ns               1.05 / 1.04 ns        0.68 / 0.67 ns        0.46 / 0.46 ns
+==========  ==================  ====================  ====================  ====================
+
+The trees are the same at both grades, since the layout is one. Skew within
+a domain, SRAM clock pins included, is at most 0.22 ns (adc_clk, slow).
 
 The specification caps insertion delay on adc_clk and dec_clk at 2.7 ns at
 the slow corner, because the AFE and decoder trees are built to that
-figure, so the chip can add up to about 1 ns ahead of the block to balance.
-In shift mode scan_clk reaches the port registers at 2.01 ns mean at the
-slow corner, through the clock muxes and the same trees.
+figure, so the chip can add up to about 0.75 ns ahead of the block to
+balance. In shift mode scan_clk reaches the port registers at 2.05 ns mean
+at the slow corner, through the clock muxes and the same trees.
 
 Port budgets are counted from the mean clock arrival at each clock's port
-registers, and sign-off finds every port register within 0.06 ns of that
-mean:
+registers, and sign-off finds every functional port register within
+0.03 ns of that mean (0.14 ns for scan_clk in shift mode):
 
 ================================  ==========  ===========  ===========
 ports                             clock       max (ns)     min (ns)
@@ -119,7 +141,11 @@ all data ports (shift mode)       scan_clk    10.0         0.0
 ================================  ==========  ===========  ===========
 
 Inputs are driven by an sg13g2_buf_4; outputs see 20 fF, the servo outputs
-50 fF. The reset ports are asynchronous and carry no budget.
+50 fF. The reset ports are asynchronous and carry no budget. The budgets
+keep their values in ns at the 140 MHz grade, so the block has less of the
+adc_clk cycle inside: 7.142 - 3.5 - 0.25 = 3.4 ns after the AFE inputs, for
+example, against 4.9 ns at 115 MHz. Sign-off times both grades with these
+budgets.
 
 
 Resets
@@ -181,32 +207,33 @@ crossings between the functional domains become paths of one clock,
 scan_clk, launched through one domain's tree and captured through
 another's. We timed capture with its own constraints
 (constraints/capture.sdc, analysis only) at every corner on the released
-layout. The capture tree runs later than the launch tree by up to 0.15 ns
-at the fast corner and 0.30 ns at the slow corner on these paths, and the
+layout. The capture tree runs later than the launch tree by up to 0.13 ns
+at the fast corner and 0.29 ns at the slow corner on these paths, and the
 worst crossings are:
 
 =====================================================  =========  =========  =========
 crossing in capture, hold slack                        fast       typical    slow
 =====================================================  =========  =========  =========
-ring port result to station result (adc to ring)       +0.137 ns  +0.258 ns  +0.464 ns
-FIFO Gray write pointer to read-side synchronizer      +0.175 ns  +0.314 ns  +0.567 ns
-FIFO Gray read pointer to write-side synchronizer      +0.176 ns  +0.273 ns  +0.447 ns
+ring port result to station result (adc to ring)       +0.149 ns  +0.261 ns  +0.472 ns
+station buffer to equalizer registers (ring to adc)    +0.161 ns  +0.281 ns  +0.499 ns
+FIFO Gray read pointer to write-side synchronizer      +0.176 ns  +0.283 ns  +0.462 ns
 =====================================================  =========  =========  =========
 
 No capture path misses hold at any corner, so ATPG need not mask the
 crossings for hold, and a single scan_clk pulse at the 40 ns period serves
 for capture. Before the hold exceptions of the crossings were narrowed to
 the functional clocks, the FIFO pointers had only +0.033 ns at the fast
-corner (run signoff_outline_goal). The release run repeated these figures
-exactly; a layout change must have the capture timing run again (``make
-path-classes``).
+corner (run signoff_outline_goal). The figures above are those of run
+grade140_signoff, which release 1.1 repeats; a layout change must have the
+capture timing run again (``make path-classes``). Capture does not depend
+on adc_clk's period, since it runs on scan_clk alone.
 
 ATPG must still treat these as fixed:
 
 * The six SRAMs are not scanned. Their read data is unknown to ATPG unless
   it models the memories, so the registers that capture SRAM read data
-  (the sample ring's read registers and the FIFO's read capture) take X and
-  must be masked in that case.
+  (the sample ring's read bus and read holding registers and the FIFO's
+  read capture) take X and must be masked in that case.
 * The reset ports reach the flops directly in scan mode. Constrain them
   high through shift and capture.
 * The synchronizers capture their functional inputs in capture like any

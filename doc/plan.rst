@@ -548,16 +548,16 @@ straight from its head register, and dec_ready loads only that buffer.
 Clocks, modes and resets
 ------------------------
 
-==========  =========  =====================================  ==============================================
-clock       period     source                                 sinks
-==========  =========  =====================================  ==============================================
-adc_clk     8.695 ns   west edge, with the samples            front end, ring, loop, slicer, FIFO write side,
-            (7.142 ns                                         registers
+==========  ===========  =====================================  ==============================================
+clock       period       source                                 sinks
+==========  ===========  =====================================  ==============================================
+adc_clk     8.695 ns     west edge, with the samples            front end, ring, loop, slicer, FIFO write side,
+            (7.142 ns                                           registers
             at 140 MHz)
-dec_clk     10 ns      east edge                              FIFO read side, output buffer
-ring_clk    40 ns      north edge                             register ring stations
-scan_clk    40 ns      south edge                             every flop in scan shift
-==========  =========  =====================================  ==============================================
+dec_clk     10 ns        east edge                              FIFO read side, output buffer
+ring_clk    40 ns        north edge                             register ring stations
+scan_clk    40 ns        south edge                             every flop in scan shift
+==========  ===========  =====================================  ==============================================
 
 The functional clocks are asynchronous to each other. Each passes a clock mux
 at its port that selects scan_clk when scan_mode is 1. Modes are ``func``

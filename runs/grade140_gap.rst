@@ -9,7 +9,7 @@ changed). No new layout was made. The command was ``scripts/path_report.tcl`` wi
 ``PATHS_MODE=func_140 PATHS_SLACK_MAX=0.3``, then ``scripts/path_classes.py``.
 
 At 7.142 ns the worst adc_clk path has -0.524 ns, close to the +1.029 ns of release 1.0 less the
-1.553 ns taken off the period. 309 adc_clk endpoints lie below +0.3 ns, 262 of them below zero.
+1.553 ns taken off the period. 309 adc_clk endpoints lie below +0.3 ns, 231 of them below zero (total -51.2 ns).
 dec_clk and ring_clk have none, since their periods do not change. Hold does not depend on the
 period, so the fast-corner figures of release 1.0 stand for this layout.
 

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Butterwort-TR is commit f0d1dd6, tagged ``v1.0``. It was
+Release 1.0 of Butterwort-TR is commit f0d1dd6 (no tag marks it in this repository). It was
 signed off from a clean clone of that commit with an empty build folder:
 
 .. code-block:: text

@@ -7,3 +7,8 @@ signoff_first_pass,250c974,signoff PASS,13,23531,28860,55.37,1.037,0.000,2.452,5
 signoff_outline_goal,53a09d4,signoff PASS,13,23531,28860,55.37,1.037,0.000,2.452,5.951,15.13,0.033,0,0,447578,signoff_outline_goal.rst
 closure_hold_eco,a7e5b5d,signoff PASS,13,23531,29072,55.45,1.029,0.000,2.459,5.962,15.16,0.132,0,0,449235,closure_hold_eco.rst
 release_1_0,f0d1dd6,signoff PASS (release),13,23531,29072,55.45,1.029,0.000,2.459,5.962,15.16,0.132,0,0,449235,release_1_0.rst
+grade140_gap,f0d1dd6,release layout timed at 7.142 ns,13,23531,27872,55.45,-0.524,-51.248,not run,not run,not run,0.132,0,0,449235,grade140_gap.rst
+grade140_trial1,uncommitted (RTL of f0d1dd6),detailed placement at 7.142 ns,13,23826,27981,54.62,-0.811,-46.868,2.462,3.726,3.697,not run,not run,not run,433230,grade140_closure.rst
+grade140_trial2,uncommitted (RTL of c304f89),signoff slack and clocks at both periods,13,23832,29297,55.30,0.488,0.000,2.452,4.023,2.761,0.136,0,not run,446319,grade140_closure.rst
+grade140_make_signoff_a,a69be53,make signoff stopped at the clock report's fault case,13,23832,29297,55.30,not run,not run,not run,not run,not run,not run,0,not run,446319,grade140_closure.rst
+grade140_signoff,9b0e266,signoff PASS (115 and 140 MHz),13,23832,29297,55.30,0.488,0.000,2.447,7.389,15.53,0.136,0,0,446319,grade140_closure.rst
