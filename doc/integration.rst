@@ -184,7 +184,7 @@ Test
 ----
 
 Every flop is a scan flop, on eight chains from scan_in[n] to scan_out[n]
-(395 or 396 flops each). Butterwort-TR scan chains, generated from the
+(385 flops each). Butterwort-TR scan chains, generated from the
 layout's stitch report, lists each chain's length and the clock domains it
 crosses in order. scan_en has its own buffer tree and is also the test
 enable of the clock gates.

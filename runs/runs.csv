@@ -12,3 +12,4 @@ grade140_trial1,uncommitted (RTL of f0d1dd6),detailed placement at 7.142 ns,13,2
 grade140_trial2,uncommitted (RTL of c304f89),signoff slack and clocks at both periods,13,23832,29297,55.30,0.488,0.000,2.452,4.023,2.761,0.136,0,not run,446319,grade140_closure.rst
 grade140_make_signoff_a,a69be53,make signoff stopped at the clock report's fault case,13,23832,29297,55.30,not run,not run,not run,not run,not run,not run,0,not run,446319,grade140_closure.rst
 grade140_signoff,9b0e266,signoff PASS (115 and 140 MHz),13,23832,29297,55.30,0.488,0.000,2.447,7.389,15.53,0.136,0,0,446319,grade140_closure.rst
+release_1_1,84da1b0,signoff PASS (release; 115 and 140 MHz),13,23832,29297,55.30,0.488,0.000,2.447,7.389,15.53,0.136,0,0,446319,release_1_1.rst

@@ -23,42 +23,48 @@ stacked at the east edge, the equalizer along the west edge.
 
 ## Status
 
-The figures below come from `make signoff` on a clean clone of commit
-9b0e266 (run grade140_signoff), which ended in SIGNOFF PASS for both
-configurations, 29 checks each. Release 1.0 was commit f0d1dd6, at 115 MHz
-only. No release is tagged in this repository, so a release is named by
-its commit.
+**Release 1.1 is commit 84da1b0.** On a clean checkout of it, `make
+signoff` ended in SIGNOFF PASS for both configurations (29 checks each,
+both modes, three corners, the die-area goal in), every one of the
+project's own checks and their fault cases passed on the same layout, and
+`signoff run --release` then passed for both (30 checks each, the record
+compared, 18 of 18 figures). This is run release_1_1. Its figures equal
+those of run grade140_signoff (commit 9b0e266), whose routed DEF the
+release repeats exactly. Release 1.0 was commit f0d1dd6, at 115 MHz only.
+No release is tagged in this repository, so a release is named by its
+commit.
 
 Closed: the trial netlist, the first full pass, the plan reviews, timing
 closure on the frozen outline with the die-area goal, the hand-off views
 with release 1.0, and the 140 MHz speed grade: the gap on the release
 layout by path class (run grade140_gap), the two-cycle sample ring read
-with its design review (G1 to G17), and closure at 7.142 ns on the cell
-views that sign-off reads (run grade140_closure). Open: nothing;
+with its design review (G1 to G17), closure at 7.142 ns on the cell views
+that sign-off reads (run grade140_closure), and release 1.1 (run
+release_1_1). Open: nothing;
 signoff/pending is empty. The known limits are listed below and in the
 verification plan.
 
 | target | limit | 115 MHz | 140 MHz | run, commit |
 |---|---|---|---|---|
-| setup, func and shift, every corner | met | +2.041 ns (adc_clk, slow) | +0.488 ns (adc_clk, slow) | grade140_signoff, 9b0e266 |
-| hold, func and shift, every corner | met | +0.136 ns (fast, SRAM input; fast SRAM view at -55 C) | the same | grade140_signoff, 9b0e266 |
-| die area (goal) | 1,993,750 um2 | 1,993,746 um2 | the same | grade140_signoff, 9b0e266 |
-| throughput, DVD 8x workload | 209 / 254 Mb/s | 209.30 Mb/s | 254.81 Mb/s | grade140_signoff, 9b0e266 |
-| bit errors after lock, workload | 0 | 0 | 0 | grade140_signoff, 9b0e266 |
+| setup, func and shift, every corner | met | +2.041 ns (adc_clk, slow) | +0.488 ns (adc_clk, slow) | release_1_1, 84da1b0 |
+| hold, func and shift, every corner | met | +0.136 ns (fast, SRAM input; fast SRAM view at -55 C) | the same | release_1_1, 84da1b0 |
+| die area (goal) | 1,993,750 um2 | 1,993,746 um2 | the same | release_1_1, 84da1b0 |
+| throughput, DVD 8x workload | 209 / 254 Mb/s | 209.30 Mb/s | 254.81 Mb/s | release_1_1, 84da1b0 |
+| bit errors after lock, workload | 0 | 0 | 0 | release_1_1, 84da1b0 |
 | loop delay | 9 cycles | 7 cycles | 7 cycles | unit loop_delay_tb, c304f89 |
-| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.95 / 1.54 ns | the same tree | make clock-report, grade140_signoff, 9b0e266 |
-| skew within a domain, SRAM pins included | 0.6 ns | 0.22 ns (adc_clk, slow) | the same tree | make clock-report, grade140_signoff, 9b0e266 |
-| port registers about their mean | 300 ps | 0.03 ns functional, 0.14 ns scan_clk (port_skew) | the same | grade140_signoff, 9b0e266 |
-| hold buffers | below 8% of cell area | 0.88% (427 cells) | the same | make hold-buffers, grade140_signoff, 9b0e266 |
-| static IR drop per rail | 3% | 0.08% (25.1 mW) | 0.10% (29.7 mW) | grade140_signoff, 9b0e266 |
-| utilization at first placement | 53% | 53.30% | the same | grade140_signoff, 9b0e266 |
-| scan shift, eight chains | every chain intact | 8 of 8 | the same | make scan-shift, grade140_signoff, 9b0e266 |
-| no control output X after each reset | none | none (RTL, synthesized, routed) | the same | make reset-x, grade140_signoff, 9b0e266 |
-| placed cells | about 31,000 | 28,126 placed, 29,297 final | the same | grade140_signoff, 9b0e266 |
+| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.95 / 1.54 ns | the same tree | make clock-report, release_1_1, 84da1b0 |
+| skew within a domain, SRAM pins included | 0.6 ns | 0.22 ns (adc_clk, slow) | the same tree | make clock-report, release_1_1, 84da1b0 |
+| port registers about their mean | 300 ps | 0.03 ns functional, 0.14 ns scan_clk (port_skew) | the same | release_1_1, 84da1b0 |
+| hold buffers | below 8% of cell area | 0.88% (427 cells) | the same | make hold-buffers, release_1_1, 84da1b0 |
+| static IR drop per rail | 3% | 0.08% (25.1 mW) | 0.10% (29.7 mW) | release_1_1, 84da1b0 |
+| utilization at first placement | 53% | 53.30% | the same | release_1_1, 84da1b0 |
+| scan shift, eight chains | every chain intact | 8 of 8 | the same | make scan-shift, release_1_1, 84da1b0 |
+| no control output X after each reset | none | none (RTL, synthesized, routed) | the same | make reset-x, release_1_1, 84da1b0 |
+| placed cells | about 31,000 | 28,126 placed, 29,297 final | the same | release_1_1, 84da1b0 |
 | equalizer taps | 7 to 13 | 13 | 13 | trial_taps13 |
-| synthesized cells | 93,000 at most | 24,550 (23,832 logic) | the same | grade140_signoff, 9b0e266 |
-| coverage, lines / branches | 90% | 97.5% / 95.8% | the same RTL | grade140_signoff, 9b0e266 |
-| mutants, all / control | 85% / 70% | 90% / 95% (27 of 30, 19 of 20) | the same RTL | grade140_signoff, 9b0e266 |
+| synthesized cells | 93,000 at most | 24,550 (23,832 logic) | the same | release_1_1, 84da1b0 |
+| coverage, lines / branches | 90% | 97.5% / 95.8% | the same RTL | release_1_1, 84da1b0 |
+| mutants, all / control | 85% / 70% | 90% / 95% (27 of 30, 19 of 20) | the same RTL | release_1_1, 84da1b0 |
 
 Timing is signed off at the slow (1.08 V, 125 C), typical and fast
 (1.32 V, -40 C) corners with extracted parasitics, OCV 5% and the
