@@ -229,6 +229,8 @@ address  bits   reset  meaning
 0x01     16     0      overflow counter (words dropped while full)
 0x02     16     0      flush counter (words dropped during a dec_rst_n flush)
 0x03     11     -      words in the FIFO as seen by the write side, read-only
+0x04     11     0      peak fill: the highest value of 0x03 since adc_rst_n or since the
+                       register was last written (a write loads it, so writing 0 clears it)
 =======  =====  =====  ==============================================================
 
 
@@ -242,7 +244,17 @@ ring write and counter increment, one edge  the write wins, the increment is los
 ring read and counter increment, one edge   the read returns the value before the edge
 two packets for one station                 the second gets busy (master rule above)
 packet while the unit is in reset           in reset, nothing taken
-FIFO full and a new word                    word dropped, flag set, counter advanced
+FIFO full and a new word                    word dropped, flag set, counter advanced;
+                                            the level reads 1,024 and so does the peak fill
+ring write to the peak fill and a new peak  the write wins, that edge's level is not taken;
+at one edge                                 later edges raise it again only above the
+                                            written value
+ring read of the peak fill and a new peak   the read returns the value before the edge
+at one edge
+dec_rst_n flush while the FIFO holds words  the level reads 0 during the flush; the peak fill
+                                            keeps its value
+adc_rst_n                                   the peak fill is 0 after the reset, with every
+                                            other register
 FIFO empty and dec_ready high               nothing moves, dec_valid stays 0
 word written and read in one cycle          never: a word is read only after its write
                                             pointer has crossed
