@@ -126,7 +126,9 @@ Rules for the master:
   performed).
 - After "in reset" the packet was not performed.
 - After ring_rst_n every unfinished packet is unknown: it was performed once
-  or not at all. A write may be sent again.
+  or not at all. A write may be sent again. Note that a write sent again
+  to a counter or to the peak fill discards what they gathered since the
+  first one, if that one was performed.
 - A request to a station id above 5 returns "no target".
 - adc_rst_n is held low for at least four ring_clk periods, and adc_clk
   runs whenever ring_rst_n is used (design specification, Clocks, modes and
@@ -149,10 +151,13 @@ value before the edge at which it is taken.
 Register map
 ~~~~~~~~~~~~
 
-All registers are 16 bits on the ring; unused high bits read 0. Addresses
-not listed read 0 and ignore writes (both answered done). Read-only
-registers ignore writes. Counters saturate at 0xFFFF and are cleared by
-writing 0. Every register resets with adc_rst_n.
+All registers are 16 bits on the ring. A write loads the low bits that the
+register holds and ignores the rest, and unused high bits read 0, except
+the equalizer coefficients, which read sign-extended. Addresses not listed
+read 0 and ignore writes (both answered done). Read-only registers ignore
+writes. Counters saturate at 0xFFFF and are cleared by writing 0. Every
+register takes the reset value of its row with adc_rst_n, and a "-" marks
+a read-only register that shows datapath state.
 
 Station 0, equalizer
 
@@ -227,11 +232,37 @@ address  bits   reset  meaning
 =======  =====  =====  ==============================================================
 0x00     1      0      sticky overflow flag (writing 0 clears it)
 0x01     16     0      overflow counter (words dropped while full)
-0x02     16     0      flush counter (words dropped during a dec_rst_n flush)
-0x03     11     -      words in the FIFO as seen by the write side, read-only
-0x04     11     0      peak fill: the highest value of 0x03 since adc_rst_n or since the
-                       register was last written (a write loads it, so writing 0 clears it)
+0x02     16     0      flush counter (words packed and dropped during a dec_rst_n flush;
+                       the words that the FIFO held are lost uncounted)
+0x03     11     0      words in the FIFO as seen by the write side, 0 to 1,024, read-only
+0x04     11     0      peak fill: the larger of the value last written and every level
+                       (0x03) since, see below
 =======  =====  =====  ==============================================================
+
+The FIFO holds 1,024 words, so the level runs from 0 to 1,024 and the FIFO
+is full at 1,024. The level counts words written less words read, and the
+read pointer reaches the write side through a two-flop synchronizer and one
+register, so the level counts a word read about four adc_clk cycles late.
+It can therefore exceed the true fill by the words the decoder took in that
+time, and the FIFO can drop a word while the read side already has room.
+After adc_rst_n the level reads 0 until the first word is written, because
+the read side is held flushed while adc_rst_n is low.
+
+The peak fill follows the level. At every adc_clk edge without a ring write
+to 0x04 it takes the larger of its value and the level that a read of 0x03
+at that edge returns. At an edge with a ring write it takes the written
+value (bits 10:0) and the level is not compared. A write of 0 therefore
+restarts the peak from the level at the next edge, so a read after it
+returns the current level, not 0, while the FIFO holds words. A written
+value above 1,024 is kept until the next write or adc_rst_n. Unless 0x04 is
+written in between, a read of 0x04 returns at least the value of any earlier
+read of 0x03.
+
+There is no read-and-clear. A level reached after a read of 0x04 is taken
+and before the clearing write is performed (at least one handshake later)
+is seen by neither. Firmware can tell this revision from one without the
+register by writing 0x7FF to 0x04 and reading it back: the level never
+exceeds 1,024, so 0x7FF reads back here, and 0 without the register.
 
 
 Where requests meet
@@ -244,17 +275,26 @@ ring write and counter increment, one edge  the write wins, the increment is los
 ring read and counter increment, one edge   the read returns the value before the edge
 two packets for one station                 the second gets busy (master rule above)
 packet while the unit is in reset           in reset, nothing taken
-FIFO full and a new word                    word dropped, flag set, counter advanced;
-                                            the level reads 1,024 and so does the peak fill
-ring write to the peak fill and a new peak  the write wins, that edge's level is not taken;
-at one edge                                 later edges raise it again only above the
-                                            written value
+FIFO full and a new word                    word dropped, flag set, counter advanced; the
+                                            level reads 1,024 and dropped words do not
+                                            raise it; from the next edge the peak fill
+                                            reads 1,024 (or a larger written value) and
+                                            keeps it after the FIFO drains
+ring write to the peak fill and a new peak  the write wins: the peak fill takes the written
+at one edge                                 value and that edge's level is not compared;
+                                            from the next edge it rises whenever the level
+                                            is above the value it then holds
 ring read of the peak fill and a new peak   the read returns the value before the edge
 at one edge
-dec_rst_n flush while the FIFO holds words  the level reads 0 during the flush; the peak fill
-                                            keeps its value
-adc_rst_n                                   the peak fill is 0 after the reset, with every
-                                            other register
+dec_rst_n flush while the FIFO holds words  the flush reaches the write side through a
+                                            two-flop synchronizer, so for up to three
+                                            adc_clk edges the level can still rise, and the
+                                            peak fill with it; from then until the flush
+                                            ends the level reads 0 and the peak fill keeps
+                                            its value
+adc_rst_n                                   every register takes its reset value, the peak
+                                            fill 0; it stays 0 until the first word is
+                                            written
 FIFO empty and dec_ready high               nothing moves, dec_valid stays 0
 word written and read in one cycle          never: a word is read only after its write
                                             pointer has crossed
@@ -263,6 +303,6 @@ defect met during pass 1                    read held, kept for pass 2
 lock loss and defect start at one read      the defect wins, the lock loss is dropped
 adc_rst_n with traffic on dec and ring      read side flushed; stations answer in reset
 dec_rst_n with traffic on adc and ring      read side reset, words dropped and counted
-ring_rst_n with traffic on adc and dec      datapath unchanged; handed-over transaction
-                                            completes once
+ring_rst_n with traffic on adc and dec      datapath and registers unchanged; handed-over
+                                            transaction completes once
 ==========================================  ==================================================
