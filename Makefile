@@ -24,6 +24,7 @@ include tests/unit/ring.mk
 include tests/unit/fifo_ring.mk
 include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: ci unit cases model-test signoff-ci signoff
 

@@ -1,0 +1,127 @@
+# Sign-off configuration of the peak-fill ECO at 115 MHz: the patched RTL, resynthesized, and release 1.1's
+# routed block with the changed cones built in by eco/eco_layout.tcl
+include = "signoff/butterwort_tr_eco.limits.toml"
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth/butterwort_tr.v"
+def = "build/eco/flow/12_finish.def"
+gds = "build/eco/flow/butterwort_tr.gds"
+
+# release 1.1's routed block is the start; what the ECO may change is listed, each with its reason
+[frozen]
+start = "build/flow/12_finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1"]
+except = [
+]
+reason = "the changed cones replace their old gates, which are swept; the new peak-fill flops are new sinks on adc_clk leaf nets with room under the fanout limit"
+
+# the ECO's own targets, set before its first run (runs/eco_peak_fill.rst, Goals)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 245
+
+[[goal]]
+figure = "nets_rerouted"
+max = 605
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the sustained DVD 8x run gives the activity for power
+[power]
+workload = "test=workload"
+
+# port drivers and loads; scan ports get budgets of their own
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "servo_*"
+load_ff = 50
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_read.rd_gray", "u_fifo.u_write.wr_gray", "u_regring.u_port*.ack_q", "u_regring.u_station*.req_q"]
+reason = "Gray-coded FIFO pointers and the station request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n"]
+to = ["u_adc_rst_sync.stage1_q", "u_adc_rst_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous reset port, released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["dec_rst_n"]
+to = ["u_dec_rst_sync.stage1_q", "u_dec_rst_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous reset port, released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.stage1_q", "u_ring_rst_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous reset port, released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_adc_rst_sync.stage2_q", "u_fifo.u_read.flush_request_q", "u_fifo.u_write.flush_ack_q"]
+reason = "reset-state flags and FIFO flush requests, set asynchronously and released through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regring.u_station*.buffer_data", "u_regring.u_station*.buffer_reg", "u_regring.u_station*.buffer_write"]
+reason = "station buffer, held while the request is up and read only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regring.u_port*.result_q"]
+to = ["u_regring.u_station*.result_q"]
+reason = "port result, held until the station takes it after the synchronized acknowledge"
