@@ -69,6 +69,61 @@ class Registers:
         return [to_signed(self.values[(0, k)], 10) for k in range(center + 1)]
 
 
+class FifoRegisters:
+    """Station 5 registers on adc_clk, one edge a call, with the write side's fill as an input."""
+
+    FIFO_WORDS = 1024
+    OVERFLOW_FLAG, OVERFLOW_COUNT, FLUSH_COUNT, LEVEL, PEAK_FILL = range(5)
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.overflow_flag = 0
+        self.overflow_count = 0
+        self.flush_count = 0
+        self.peak_fill = 0
+
+    def edge(self, fill, packed=False, flushing=False, write=None, read=None):
+        """Registers after one edge. write is (reg, value), read is reg, and the value read is returned.
+
+        fill is the write side's words written less words read during the cycle before the edge, and
+        flushing is the synchronized dec_rst_n flush, which makes the level read 0.
+        """
+        assert 0 <= fill <= self.FIFO_WORDS
+        assert write is None or read is None
+        level = 0 if flushing else fill
+
+        # a read returns the value before the edge
+        values = {self.OVERFLOW_FLAG: self.overflow_flag, self.OVERFLOW_COUNT: self.overflow_count,
+                  self.FLUSH_COUNT: self.flush_count, self.LEVEL: level, self.PEAK_FILL: self.peak_fill}
+        result = None if read is None else values.get(read, 0)
+
+        # drops
+        overflow_drop = packed and not flushing and fill == self.FIFO_WORDS
+        flush_drop = packed and flushing
+
+        # A ring write wins over the datapath at the same edge, so that edge's drop or level is lost.
+        reg, value = write if write is not None else (None, 0)
+        if reg == self.OVERFLOW_FLAG:
+            self.overflow_flag = value & 1
+        elif overflow_drop:
+            self.overflow_flag = 1
+        if reg == self.OVERFLOW_COUNT:
+            self.overflow_count = value & 0xFFFF
+        elif overflow_drop:
+            self.overflow_count = min(self.overflow_count + 1, 0xFFFF)
+        if reg == self.FLUSH_COUNT:
+            self.flush_count = value & 0xFFFF
+        elif flush_drop:
+            self.flush_count = min(self.flush_count + 1, 0xFFFF)
+        if reg == self.PEAK_FILL:
+            self.peak_fill = value & 0x7FF
+        else:
+            self.peak_fill = max(self.peak_fill, level)
+        return result
+
+
 def equalize(samples, coefficients, taps):
     """Symmetric FIR with rounding and 8-bit saturation, samples before 0 taken as zero."""
     center = (taps - 1) // 2

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Self-test of the reference model: interpolator, NCO, start, pass 1, segments, defect level and workload."""
+"""Self-test of the reference model: interpolator, NCO, start, pass 1, segments, defect level, workload and station 5."""
 
+import copy
 import os
 import random
 import sys
@@ -215,6 +216,57 @@ def segment_violations(result):
     return delivered, ones, spanning
 
 
+# station 5
+
+FIFO = model.FifoRegisters
+FULL = FIFO.FIFO_WORDS
+
+
+class PeakOverWrite(model.FifoRegisters):
+    """Peak fill that compares the level even at an edge with a ring write."""
+
+    def edge(self, fill, packed=False, flushing=False, write=None, read=None):
+        result = super().edge(fill, packed, flushing, write, read)
+        if not flushing:
+            self.peak_fill = max(self.peak_fill, fill)
+        return result
+
+
+def write_meets_peak(registers_class):
+    """Peak fill read at the two edges after a write of 7 that meets a new peak of 100."""
+    registers = registers_class()
+    registers.edge(5)
+    registers.edge(100, write=(FIFO.PEAK_FILL, 7))
+    return registers.edge(100, read=FIFO.PEAK_FILL), registers.edge(100, read=FIFO.PEAK_FILL)
+
+
+def peak_below_level_reads(registers_class, edges=20000, seed=3):
+    """Reads of the peak fill below an earlier read of the level with no peak fill write between."""
+    rng = random.Random(seed)
+    registers = registers_class()
+    fill = 0
+    highest = 0
+    violations = 0
+    for _ in range(edges):
+        fill = clamp_fill(fill + rng.choice((-3, -1, 0, 1, 1, 2)))
+        flushing = rng.random() < 0.02
+        choice = rng.random()
+        if choice < 0.05:
+            highest = max(highest, registers.edge(fill, True, flushing, read=FIFO.LEVEL))
+        elif choice < 0.10:
+            violations += registers.edge(fill, True, flushing, read=FIFO.PEAK_FILL) < highest
+        elif choice < 0.11:
+            registers.edge(fill, True, flushing, write=(FIFO.PEAK_FILL, rng.choice((0, 300, 0x7FF))))
+            highest = 0
+        else:
+            registers.edge(fill, rng.random() < 0.5, flushing)
+    return violations
+
+
+def clamp_fill(fill):
+    return min(max(fill, 0), FULL)
+
+
 class FarrowTest(unittest.TestCase):
 
     def test_matches_lagrange(self):
@@ -351,6 +403,96 @@ class WorkloadTest(unittest.TestCase):
         flipped = list(result.words)
         flipped[last] ^= 1 << 7
         self.assertEqual(bit_errors(flipped, evaluation["reference"], first, last), 1)
+
+
+class FifoRegistersTest(unittest.TestCase):
+
+    def read_all(self, registers, fill=0, flushing=False):
+        """What a read of each address would return at the next edge, without taking that edge."""
+        return [copy.copy(registers).edge(fill, flushing=flushing, read=reg) for reg in range(6)]
+
+    def test_reset_values(self):
+        registers = FIFO()
+        self.assertEqual(self.read_all(registers), [0] * 6)
+        registers.edge(FULL, packed=True)
+        registers.edge(FULL, packed=True, flushing=True)
+        self.assertEqual(self.read_all(registers, FULL), [1, 1, 1, FULL, FULL, 0])
+        registers.reset()
+        self.assertEqual(self.read_all(registers), [0] * 6)
+
+    def test_write_wins_over_new_peak(self):
+        self.assertEqual(write_meets_peak(FIFO), (7, 100))
+
+    def test_peak_over_write_is_caught(self):
+        self.assertNotEqual(write_meets_peak(PeakOverWrite), (7, 100))
+
+    def test_read_returns_value_before_edge(self):
+        registers = FIFO()
+        registers.edge(20)
+        self.assertEqual(registers.edge(60, read=FIFO.PEAK_FILL), 20)
+        self.assertEqual(registers.edge(10, read=FIFO.PEAK_FILL), 60)
+        self.assertEqual(registers.edge(10, read=FIFO.LEVEL), 10)
+
+    def test_write_zero_restarts_from_level(self):
+        registers = FIFO()
+        registers.edge(300)
+        registers.edge(40, write=(FIFO.PEAK_FILL, 0))
+        self.assertEqual(registers.edge(40, read=FIFO.PEAK_FILL), 0)
+        self.assertEqual(registers.edge(40, read=FIFO.PEAK_FILL), 40)
+
+    def test_written_value_kept_above_full(self):
+        registers = FIFO()
+        registers.edge(0, write=(FIFO.PEAK_FILL, 0xFFFF))
+        for _ in range(3):
+            registers.edge(FULL, packed=True)
+        self.assertEqual(registers.edge(FULL, read=FIFO.PEAK_FILL), 0x7FF)
+
+    def test_full_fifo(self):
+        registers = FIFO()
+        registers.edge(FULL - 1, packed=True)
+        self.assertEqual(self.read_all(registers, FULL)[:5], [0, 0, 0, FULL, FULL - 1])
+        for _ in range(5):
+            registers.edge(FULL, packed=True)
+        self.assertEqual(self.read_all(registers, 12)[:5], [1, 5, 0, 12, FULL])
+        with self.assertRaises(AssertionError):
+            registers.edge(FULL + 1)
+
+    def test_flush_keeps_peak(self):
+        registers = FIFO()
+        registers.edge(500)
+        for _ in range(4):
+            registers.edge(FULL, packed=True, flushing=True)
+        self.assertEqual(self.read_all(registers, 700, flushing=True)[:5], [0, 0, 4, 0, 500])
+        registers.edge(700)
+        self.assertEqual(registers.edge(700, read=FIFO.PEAK_FILL), 700)
+
+    def test_counters_saturate(self):
+        registers = FIFO()
+        registers.edge(0, write=(FIFO.OVERFLOW_COUNT, 0xFFFE))
+        registers.edge(0, write=(FIFO.FLUSH_COUNT, 0xFFFE))
+        for _ in range(3):
+            registers.edge(FULL, packed=True)
+            registers.edge(FULL, packed=True, flushing=True)
+        self.assertEqual(self.read_all(registers)[1:3], [0xFFFF, 0xFFFF])
+        registers.edge(FULL, packed=True, write=(FIFO.OVERFLOW_COUNT, 0))
+        registers.edge(FULL, packed=True, flushing=True, write=(FIFO.FLUSH_COUNT, 0))
+        self.assertEqual(self.read_all(registers)[1:3], [0, 0])
+
+    def test_flag_write_wins_over_drop(self):
+        registers = FIFO()
+        registers.edge(FULL, packed=True)
+        registers.edge(FULL, packed=True, write=(FIFO.OVERFLOW_FLAG, 0))
+        self.assertEqual(registers.edge(FULL, read=FIFO.OVERFLOW_FLAG), 0)
+        self.assertEqual(registers.edge(FULL, read=FIFO.OVERFLOW_COUNT), 2)
+
+    def test_level_read_only_and_unlisted_addresses(self):
+        registers = FIFO()
+        registers.edge(9, write=(FIFO.LEVEL, 77))
+        registers.edge(9, write=(0x05, 77))
+        self.assertEqual(self.read_all(registers, 9), [0, 0, 0, 9, 9, 0])
+
+    def test_peak_never_below_a_level_read(self):
+        self.assertEqual(peak_below_level_reads(FIFO), 0)
 
 
 if __name__ == "__main__":
