@@ -47,13 +47,21 @@ def workload():
     return Case("workload", finish(stream, 40000 - 700))
 
 
-def slow():
-    bit_rate = DVD_1X
+def dvd_1x(name, bit_rate, seed):
     channel = Channel(bit_rate=bit_rate, noise=3.0, noise_filter=2.0, phase=0.61)
-    stream = Stream(40000, channel, seed=12)
+    stream = Stream(40000, channel, seed=seed)
     # W_init near the speed, level test off
     config = [(2, 0x06, round(SAMPLE_RATE / bit_rate * 1.0002 * 4096)), (1, 0x03, 0)]
-    return Case("slow", finish(stream, 40000 - 700), config)
+    return Case(name, finish(stream, 40000 - 700), config)
+
+
+def slow():
+    return dvd_1x("slow", DVD_1X, 12)
+
+
+def slow_140():
+    # The model counts in samples, so DVD 1x at 280 MS/s is the bit rate that gives its W of 10.70.
+    return dvd_1x("slow_140", SAMPLE_RATE / 10.70, 25)
 
 
 def replay(suffix, bit_rate, seed):
@@ -122,7 +130,7 @@ def reset_a():
 
 
 def all_cases():
-    cases = [workload(), slow()]
+    cases = [workload(), slow(), slow_140()]
     for suffix, bit_rate, seed in (("a", SAMPLE_RATE / 1.099, 21), ("b", SAMPLE_RATE / 1.0995, 22),
                                    ("c", SAMPLE_RATE / 1.1, 23), ("d", SAMPLE_RATE / 1.2, 24)):
         cases.append(replay(suffix, bit_rate, seed))
