@@ -8,8 +8,8 @@
 #   make views     hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode
 #   make handoff   the views, read back, with the routed hold cells by class
 #   make path-classes  worst paths by class, after a sign-off run
-#   make signoff   every result from a clean checkout to GDS, the project's own checks and the
-#                  sign-off runs at 115 and 140 MHz (outside CI; about an hour)
+#   make signoff   every result from a clean checkout to GDS, the peak-fill ECO on it, the project's own
+#                  checks and the sign-off runs at 115 and 140 MHz of both (outside CI)
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
@@ -25,6 +25,7 @@ include tests/unit/fifo_ring.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include tests/grade140.mk
 
 .PHONY: ci unit cases model-test signoff-ci signoff
 
@@ -45,11 +46,26 @@ ci:
 
 # Sign-off of the whole block. The layout is rebuilt from synthesis when its inputs changed, and the
 # project's own checks cover what sign-off does not measure. The one layout is then signed off at
-# both speed grades, 115 MHz and 140 MHz, and each run's figures go to runs/signoff.csv.
-SIGNOFF_CORES ?= 8
+# both speed grades, 115 MHz and 140 MHz. The peak-fill ECO is built on that layout before the base
+# runs, so that they show the base untouched by it, and is then signed off at both grades and checked
+# by the same own checks. Each run's figures go to runs/signoff.csv; the runs of a pair start a
+# minute apart, so that their records are never written at once.
+SIGNOFF_CORES ?= 7
+SIGNOFF_PAIR = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1) --record $(SIGNOFF_FLAGS) \
+	    > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status
+
+define signoff_pair
+	@mkdir -p build/signoff
+	@($(call SIGNOFF_PAIR,$(1))) & sleep 60; ($(call SIGNOFF_PAIR,$(2))) & wait
+	@tail -3 build/signoff/$(1).log; tail -3 build/signoff/$(2).log
+	@[ "$$(cat build/signoff/$(1).status)" = 0 ] && [ "$$(cat build/signoff/$(2).status)" = 0 ]
+	@grep -q '^$(1),' runs/signoff.csv && grep -q '^$(2),' runs/signoff.csv
+endef
 
 signoff: unit bench place gds final-image handoff
 	$(MAKE) -k checks checks-fault views-fault gds-check-fault
-	signoff run signoff/butterwort_tr.toml -j $(SIGNOFF_CORES) --out build/signoff/butterwort_tr --record $(SIGNOFF_FLAGS)
-	signoff run signoff/butterwort_tr_140.toml -j $(SIGNOFF_CORES) --out build/signoff/butterwort_tr_140 --record $(SIGNOFF_FLAGS)
+	$(MAKE) eco-unit eco-unit-fault eco-layout eco-image eco-handoff eco-views-fault
+	$(call signoff_pair,butterwort_tr,butterwort_tr_140)
 	$(MAKE) path-classes
+	$(call signoff_pair,butterwort_tr_eco,butterwort_tr_eco_140)
+	$(MAKE) -k eco-checks eco-path-classes

@@ -25,24 +25,31 @@ ECO_STAMP := $(ECO_SRC)/.applied
 ECO_THREADS ?= 8
 
 .PHONY: eco-src eco-unit eco-unit-fault eco-synth eco-cones eco-layout eco-gds eco-handoff eco-checks \
-        eco-image eco-ci
+        eco-image eco-ci eco-unit-fault eco-views-fault eco-path-classes eco-doc-tables
 
 eco-src: $(ECO_STAMP)
 
+# The copy is refreshed by content, so that a file the patch leaves as it was keeps its date and nothing
+# built from it is redone.
 $(ECO_STAMP): $(ECO_PATCH) $(RTL_FILES) tb/butterwort_tr_tb.sv tb/ring_master.sv
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
-	@cd $(ECO_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
+	@rm -rf $(ECO_DIR)/patching
+	@mkdir -p $(ECO_DIR)/patching $(ECO_SRC)
+	@cp -r rtl tb $(ECO_DIR)/patching/
+	@cd $(ECO_DIR)/patching && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
+	@rsync -rc --delete --exclude .applied $(ECO_DIR)/patching/ $(ECO_SRC)/
+	@rm -rf $(ECO_DIR)/patching
 	@touch $@
 	@echo "eco: patch applied in $(ECO_SRC)"
+
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(ECO_RTL_FILES): $(ECO_STAMP)
 
 # synthesis of the patched RTL with the base's script and constraints
 eco-synth: $(ECO_NETLIST)
 
 # The inner make builds the netlist by the base's own rule, so this rule stands only in the outer one.
 ifneq ($(ECO_INNER),1)
-$(ECO_NETLIST): $(ECO_STAMP) $(SYNTH_SCRIPT) $(CONSTRAINTS) eco/design.json
+$(ECO_NETLIST): $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) eco/design.json
 	@$(MAKE) --no-print-directory synth ECO_INNER=1 DESIGN_JSON=eco/design.json SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	    SYNTH_NETLIST=$(ECO_NETLIST) THREADS=$(ECO_THREADS)
 endif
@@ -99,3 +106,77 @@ $(ECO_NULL_DIR)/flow/12_finish.def: eco/eco_layout.tcl $(FLOW_SCRIPTS) $(LAYOUT_
 	    ECO_START_CHAINS=$(ECO_START_CHAINS) $(PNR) eco/eco_layout.tcl > $(ECO_NULL_DIR)/flow/eco.log 2>&1 || \
 	    { tail -20 $(ECO_NULL_DIR)/flow/eco.log; exit 1; }
 	@grep '^eco:' $(ECO_NULL_DIR)/flow/eco.log
+
+# unit testbench of the station 5 registers, from the patched copy, and its two faulty register files:
+# a new peak that wins over a ring write at the same edge, and a read that shows the value after the edge
+ECO_UNIT_DIR := $(ECO_DIR)/unit
+ECO_UNIT_FLAGS := --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL --x-assign unique --x-initial unique
+ECO_UNIT_RUN := +verilator+rand+reset+2 +verilator+seed+7
+ECO_UNIT_BENCH := $(ECO_SRC)/tests/unit/fifo_regs_tb.sv
+
+eco-unit: $(ECO_UNIT_DIR)/good/Vfifo_regs_tb
+	$< $(ECO_UNIT_RUN)
+
+$(ECO_UNIT_BENCH) $(ECO_SRC)/rtl/fifo_regs.sv: $(ECO_STAMP)
+
+$(ECO_UNIT_DIR)/good/Vfifo_regs_tb: $(ECO_SRC)/rtl/fifo_regs.sv $(ECO_UNIT_BENCH)
+	@mkdir -p $(@D)
+	verilator $(ECO_UNIT_FLAGS) --top-module fifo_regs_tb -Mdir $(@D) -o Vfifo_regs_tb $^ > $(@D)/build.log 2>&1 || \
+	    { tail -20 $(@D)/build.log; exit 1; }
+
+$(ECO_UNIT_DIR)/write_fault/fifo_regs.sv: $(ECO_SRC)/rtl/fifo_regs.sv
+	@mkdir -p $(@D)
+	sed 's/else if (reg_we && reg_addr == ADDR_PEAK_FILL) begin/else if (reg_we \&\& reg_addr == ADDR_PEAK_FILL \&\& level <= peak_fill) begin/' \
+	    $< > $@
+	@! cmp -s $< $@ || { echo "no peak fill write to mutate"; rm -f $@; exit 1; }
+
+$(ECO_UNIT_DIR)/read_fault/fifo_regs.sv: $(ECO_SRC)/rtl/fifo_regs.sv
+	@mkdir -p $(@D)
+	sed 's/reg_rdata = {5'"'"'d0, peak_fill};/reg_rdata = {5'"'"'d0, level > peak_fill ? level : peak_fill};/' $< > $@
+	@! cmp -s $< $@ || { echo "no peak fill read to mutate"; rm -f $@; exit 1; }
+
+$(ECO_UNIT_DIR)/%_fault/Vfifo_regs_tb: $(ECO_UNIT_DIR)/%_fault/fifo_regs.sv $(ECO_UNIT_BENCH)
+	verilator $(ECO_UNIT_FLAGS) --top-module fifo_regs_tb -Mdir $(@D) -o Vfifo_regs_tb $^ > $(@D)/build.log 2>&1 || \
+	    { tail -20 $(@D)/build.log; exit 1; }
+
+eco-unit-fault: $(ECO_UNIT_DIR)/write_fault/Vfifo_regs_tb $(ECO_UNIT_DIR)/read_fault/Vfifo_regs_tb
+	@if $(ECO_UNIT_DIR)/write_fault/Vfifo_regs_tb $(ECO_UNIT_RUN) > $(ECO_UNIT_DIR)/write_fault/run.log 2>&1; then \
+	    cat $(ECO_UNIT_DIR)/write_fault/run.log; echo "the bench passed a new peak winning over a write"; exit 1; \
+	fi
+	@grep -m 2 -E '^FAIL .*write of .* at the same edge' $(ECO_UNIT_DIR)/write_fault/run.log || \
+	    { tail -20 $(ECO_UNIT_DIR)/write_fault/run.log; echo "the bench failed, but not on a write meeting a new peak"; exit 1; }
+	@if $(ECO_UNIT_DIR)/read_fault/Vfifo_regs_tb $(ECO_UNIT_RUN) > $(ECO_UNIT_DIR)/read_fault/run.log 2>&1; then \
+	    cat $(ECO_UNIT_DIR)/read_fault/run.log; echo "the bench passed a read that returns the value after the edge"; exit 1; \
+	fi
+	@grep -m 2 -E '^FAIL .*read at the edge of level' $(ECO_UNIT_DIR)/read_fault/run.log || \
+	    { tail -20 $(ECO_UNIT_DIR)/read_fault/run.log; echo "the bench failed, but not on a read meeting a new peak"; exit 1; }
+	@echo "the station 5 unit bench rejects both faulty register files, as it must"
+
+# Hand-off views, checks and tables of the ECO layout, by the base's own rules pointed at the ECO's
+# folders. The ECO database is given as old (-o), so that no rule reaches back to the flow's stages.
+ECO_ON_LAYOUT = $(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+    CHECKS_DIR=$(ECO_CHECKS_DIR) DESIGN_JSON=eco/design.json
+
+eco-handoff: $(ECO_FINAL_GDS)
+	$(ECO_ON_LAYOUT) handoff
+
+eco-views-fault: $(ECO_FINAL_GDS)
+	$(ECO_ON_LAYOUT) views-fault gds-check-fault
+
+eco-checks: $(ECO_FINAL_GDS)
+	@python3 eco/frozen_except.py --check $(ECO_FLOW_DIR)/reports/eco_changes.txt \
+	    signoff/butterwort_tr_eco.toml signoff/butterwort_tr_eco_140.toml
+	$(ECO_ON_LAYOUT) -k clock-report hold-buffers scan-shift reset-x \
+	    RESET_X_NETLISTS="$(ECO_NETLIST) $(ECO_FLOW_DIR)/12_finish.v"
+
+eco-path-classes:
+	$(ECO_ON_LAYOUT) path-classes SIGNOFF_PARASITICS=build/signoff/butterwort_tr_eco/parasitics
+
+eco-doc-tables: $(ECO_FINAL_GDS)
+	$(ECO_ON_LAYOUT) doc-tables
+
+eco-image: $(ECO_FINAL_DEF)
+	@mkdir -p doc/images
+	ECO_DEF=$(ECO_FINAL_DEF) ECO_CHANGES=$(ECO_FLOW_DIR)/reports/eco_changes.txt QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -no_init eco/eco_image.tcl > $(ECO_FLOW_DIR)/eco_image.log 2>&1 || \
+	    { tail -20 $(ECO_FLOW_DIR)/eco_image.log; exit 1; }

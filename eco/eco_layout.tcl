@@ -250,6 +250,7 @@ proc anchor_point {} {
 lassign [anchor_point] anchor_x anchor_y
 
 set released {}
+set wanted [dict create]
 foreach entry $entries {
     set kind [lindex $entry 0]
     if {$kind eq "drive"} {
@@ -273,6 +274,8 @@ foreach entry $entries {
     switch $source {
         net {
             set net [new_net [lindex $entry 4]]
+            $iterm connect $net
+            continue
         }
         reg - macro {
             set driver [eco_inst [lindex $entry 4]]
@@ -280,27 +283,77 @@ foreach entry $entries {
             if {$net eq "NULL"} {
                 fail "[lindex $entry 4]/[lindex $entry 5] drives no net"
             }
-            set net [net_with_room $net $anchor_x $anchor_y]
         }
         port {
-            set bterm [$block findBTerm [lindex $entry 4]]
-            set net [net_with_room [$bterm getNet] $anchor_x $anchor_y]
+            set net [[$block findBTerm [lindex $entry 4]] getNet]
         }
         default {
             fail "unknown source in '$entry'"
         }
     }
-    $iterm connect $net
-    dict set touched [$net getName] $net
+    dict lappend wanted [[signal_root $net] getName] $iterm
+}
+
+proc free_room {net} {
+    global max_fanout
+    set room 0
+    foreach candidate [same_signal_nets $net] {
+        incr room [expr {max(0, $max_fanout - [input_loads $candidate])}]
+    }
+    return $room
+}
+
+# Where the nets of a signal have too little room for the new loads, one new buffer takes them all. Its
+# input goes where there is room, or takes the place of one old load, which then moves to its output.
+set buffer_count 0
+dict for {root_name iterms} $wanted {
+    set root [$block findNet $root_name]
+    if {[llength $iterms] <= [free_room $root]} {
+        foreach iterm $iterms {
+            set net [net_with_room $root $anchor_x $anchor_y]
+            $iterm connect $net
+            dict set touched [$net getName] $net
+        }
+        continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_buffer_$buffer_count]
+    incr buffer_count
+    dict set new_insts [$buffer getName] $buffer
+    set output [odb::dbNet_create $block eco_net_$net_count]
+    incr net_count
+    dict set touched [$output getName] $output
+    [$buffer findITerm X] connect $output
+    if {[free_room $root] == 0} {
+        foreach load [$root getITerms] {
+            if {[$load isInputSignal]} {
+                $load disconnect
+                $load connect $output
+                break
+            }
+        }
+        dict set touched [$root getName] $root
+        [$buffer findITerm A] connect $root
+    } else {
+        set net [net_with_room $root $anchor_x $anchor_y]
+        [$buffer findITerm A] connect $net
+        dict set touched [$net getName] $net
+    }
+    foreach iterm $iterms {
+        $iterm connect $output
+    }
+    puts "eco: buffer [$buffer getName] takes [llength $iterms] new loads of $root_name"
 }
 
 # dead gates of the old cones
 set removed {}
-set queue $released
+set queue {}
+foreach net $released {
+    lappend queue [$net getName]
+}
 while {[llength $queue]} {
-    set net [lindex $queue 0]
+    set net [$block findNet [lindex $queue 0]]
     set queue [lrange $queue 1 end]
-    if {[$net isSpecial] || [llength [$net getBTerms]] || [input_loads $net]} continue
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] || [input_loads $net]} continue
     set driver [net_driver $net]
     if {$driver ne "NULL"} {
         set inst [$driver getInst]
@@ -308,7 +361,7 @@ while {[llength $queue]} {
         if {[$master isSequential] || [$master isBlock]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend queue [$iterm getNet]
+                lappend queue [[$iterm getNet] getName]
                 dict set touched [[$iterm getNet] getName] [$iterm getNet]
             }
         }
@@ -497,16 +550,17 @@ check_placement
 # routing, then antenna repair and routing again while faults remain
 detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
     -output_drc $reports/eco_drc.rpt
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     set locked [lock_start_cells]
-    set faults [repair_antennas $route(diode) -ratio_margin $route(antenna_margin)]
+    repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
     unlock $locked
-    if {!$faults} break
     puts "eco: antenna repair round $round"
     detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
         -output_drc $reports/eco_drc.rpt
 }
-check_antennas -report_file $reports/eco_antenna.rpt
+if {[check_antennas -report_file $reports/eco_antenna.rpt]} {
+    fail "antenna faults remain after three rounds of repair"
+}
 
 # fill: the start's fill cells where they still fit, new ones in the gaps
 set restored 0

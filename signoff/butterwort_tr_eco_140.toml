@@ -14,6 +14,73 @@ start = "build/flow/12_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1"]
 except = [
+    # new flops of the peak-fill register, new sinks on adc_clk leaf nets with room
+    "u_fifo.u_regs.peak_fill[0]$_DFFE_PP0P_",
+    "u_fifo.u_regs.peak_fill[10]$_DFFE_PP0P_",
+    "u_fifo.u_regs.peak_fill[1]$_DFFE_PP0P_",
+    "u_fifo.u_regs.peak_fill[2]$_DFFE_PP0P_",
+    "u_fifo.u_regs.peak_fill[3]$_DFFE_PP0P_",
+    "u_fifo.u_regs.peak_fill[4]$_DFFE_PP0P_",
+    "u_fifo.u_regs.peak_fill[5]$_DFFE_PP0P_",
+    "u_fifo.u_regs.peak_fill[6]$_DFFE_PP0P_",
+    "u_fifo.u_regs.peak_fill[7]$_DFFE_PP0P_",
+    "u_fifo.u_regs.peak_fill[8]$_DFFE_PP0P_",
+    "u_fifo.u_regs.peak_fill[9]$_DFFE_PP0P_",
+    # gates of the old cones of u_regring.u_port5.result_q[10:0], swept once nothing read them
+    "_21736_",
+    "_21761_",
+    "_21937_",
+    "_21940_",
+    "_24644_",
+    "_24648_",
+    "_24649_",
+    "_24650_",
+    "_24651_",
+    "_24652_",
+    "_24653_",
+    "_24654_",
+    "_24655_",
+    "_24656_",
+    "_24658_",
+    "_24659_",
+    "_24660_",
+    "_24661_",
+    "_24663_",
+    "_24664_",
+    "_24665_",
+    "_24667_",
+    "_24668_",
+    "_24669_",
+    "_24670_",
+    "_24671_",
+    "_24673_",
+    "_24674_",
+    "_24675_",
+    "_24676_",
+    "_24677_",
+    "_24679_",
+    "_24680_",
+    "_24681_",
+    "_24682_",
+    "_24683_",
+    "_24685_",
+    "_24686_",
+    "_24687_",
+    "_24688_",
+    "_24690_",
+    "_24691_",
+    "_24692_",
+    "_24695_",
+    "_24696_",
+    "_24697_",
+    "_24698_",
+    "_24702_",
+    "_24703_",
+    "_24704_",
+    "_24705_",
+    "_24707_",
+    "_24708_",
+    "_24709_",
 ]
 reason = "the changed cones replace their old gates, which are swept; the new peak-fill flops are new sinks on adc_clk leaf nets with room under the fanout limit"
 
