@@ -219,9 +219,9 @@ one cycle longer. Only the lock and word edges moved, by one cycle.
      - moderate
      - The specification states each grade's range. The grade carries the
        DVD workload; CD 4x stays a 115 MHz case.
-     - design specification, Speed grades. No bench case runs W = 10.70,
-       because the case generator samples at 230 MS/s (listed in the
-       verification plan).
+     - design specification, Speed grades. The RTL run of case slow_140
+       (DVD 1x at W = 10.70, adc_clk 7.142 ns) in CI, `make grade140-slow`:
+       lock acquired, 0 bit errors after lock.
    * - G3
      - Defect hold while tracking (replay_a: S = 1,250, E = 1,281, 62 held
        pairs, resume at NCO edge 2,635). No failure: holds and drops count
@@ -331,3 +331,170 @@ one cycle longer. Only the lock and word edges moved, by one cycle.
      - minor
      - Sizes and margins quotes both; the two-cycle budget is 6.9 ns.
      - design specification; sign-off at 7.142 ns.
+
+Peak-fill register
+------------------
+
+The peak-fill register of station 5 (interface specification, Station 5,
+bit FIFO) came late, as an ECO on release 1.1's routed block. Its plan was
+reviewed first (E1 to E5). Then the changed interface specification went to
+one reviewer with only the change, who worked the cases of the "Where
+requests meet" table through it (P1 to P12). The specification was changed
+for each finding before any RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The 11 new flops on the nearest adc_clk leaf would give it up to 19
+       sinks, past the kit's fanout limit of 8, and resizing or splitting
+       the leaf would break the frozen tree. scan_en has the same limit.
+     - serious
+     - Each new flop joins the nearest leaf, scan_en or reset net with room
+       below 8 loads; a new buffer takes the new loads only where no net of
+       the signal has room. No clock cell is resized or moved, and the new
+       sinks are listed under the frozen table's except.
+     - sign-off electrical and frozen checks of both ECO configurations
+       (clock_tree lists only the 11 new sinks).
+   * - E2
+     - Stage rules name fixed files in build/flow and build/synth, so an
+       ECO written there would replace the frozen start, and the base runs
+       would sign off the ECO layout. Through the same rules in another
+       folder, make would rerun the whole flow.
+     - serious
+     - Every ECO result lies under build/eco. No ECO rule has a base file
+       as a target or a prerequisite, and the views and checks run on the
+       ECO database with it given to make as old.
+     - `make signoff`: the base runs after the ECO stage sign off release
+       1.1's own layout, with equivalence against the base netlist.
+   * - E3
+     - Goals for cells added and nets rerouted taken from the cones alone
+       would fail at once: the router also moves neighbours, antenna repair
+       reroutes long nets, and hold, diode and buffer cells come on top.
+     - serious
+     - The goals were set before the first run from the cones, the
+       expected hold, antenna and buffer cells, and the same script run
+       with no logic change, and the derivation is recorded.
+     - run record eco_peak_fill, Goals; goals of both ECO configurations.
+   * - E4
+     - An extra bench counts only for coverage and mutants, so the case for
+       G2 (W = 10.70) would never run in CI, and a failing unit bench would
+       block every landing.
+     - serious
+     - A CI step of its own runs the RTL at 7.142 ns on case slow_140 and
+       reports lock and bit errors after lock. A miss would stand in
+       signoff/pending under dvd1x_140, and the step passes only while
+       that row stands.
+     - `make grade140-slow` and its fault runs `make grade140-slow-fault`
+       in CI.
+   * - E5
+     - A ring write reaches the station 5 registers through a synchronizer
+       from ring_clk and the level steps when a word is packed, so a bench
+       at the ports can't put both on one adc_clk edge at both periods. The
+       check would pass without the meeting.
+     - serious
+     - A unit testbench of the station 5 registers drives the write, the
+       read and the level on one edge. The top-level checks judge only what
+       the ports show.
+     - `make eco-unit` and its faulty register files, `make eco-unit-fault`,
+       in CI.
+   * - P1
+     - "The highest level since the last write" and "a write loads it"
+       disagree after a write of 500 at a level of 100, and a write of 0
+       reads back the current level, not 0, while the FIFO holds words.
+     - serious
+     - The register is the larger of the value last written and every
+       level since, and the text says what a read after a clear returns.
+     - unit testbench (write meeting a level below and above); ring_rules
+       run (write, read back, clear in traffic).
+   * - P2
+     - The level compared at an edge was not named, so a write of 0 at the
+       edge where the level steps from 99 to 100 could end at 99 or 100.
+     - serious
+     - At an edge without a write the register takes the larger of its
+       value and the level that a read of 0x03 at that edge returns. At an
+       edge with a write it takes the written value and compares nothing.
+     - unit testbench, 8,000 random write-and-new-peak meetings against its
+       reference.
+   * - P3
+     - A peak between the read of 0x04 and the clearing write, at least
+       one handshake later, is seen by neither.
+     - minor
+     - No read-and-clear, which a lost reply after ring_rst_n would make
+       destructive. The specification states the window.
+     - interface specification, Station 5.
+   * - P4
+     - 0x03 had no reset value, so the peak could take a stale level (up
+       to 1,024) right after adc_rst_n.
+     - serious
+     - 0x03 resets to 0. The read side is held flushed while adc_rst_n is
+       low, so the level reads 0 until the first word is written.
+     - adc reset run (0x04 reads 0 after the reset, the peak before it 508);
+       four-state reset check of the ECO layout.
+   * - P5
+     - "0 after the reset, with every other register" reads as if every
+       register reset to 0.
+     - minor
+     - Each register takes the reset value of its row; a "-" marks
+       datapath state.
+     - interface specification, Register map.
+   * - P6
+     - The dec_rst_n flush was not placed on adc_clk: from which edge the
+       level reads 0, whether the peak can still rise, and what 0x02 counts.
+     - serious
+     - The flush reaches the write side through a two-flop synchronizer, so
+       for up to three edges the level and the peak can still rise; then
+       the level reads 0 and the peak holds. 0x02 counts words packed
+       during the flush, not the words the FIFO held.
+     - blank run with reset=dec (0x04 keeps 693 through the flush, 0x03
+       reads 0).
+   * - P7
+     - "The peak reads 1,024 when full" fails after a larger write, at an
+       edge with a write, and after the FIFO drains.
+     - minor
+     - The row gives the peak from the edge after the level first reads
+       1,024, unless a larger value was written, and kept after draining.
+     - stall run (1,024 with dec_ready low); unit testbench ramp to 1,024
+       and back.
+   * - P8
+     - A write of 0x0800 could clear, saturate or be refused, and a value
+       above 1,024 freezes the register.
+     - minor
+     - A write loads the low bits the register holds; a value above 1,024
+       is kept until written or reset.
+     - unit testbench (0xFFFF, 0xF800 and others); ring_rules run (0xFFFF
+       reads 0x07FF).
+   * - P9
+     - "As seen by the write side" had no bound, and nothing said that a
+       later read of 0x04 is at least an earlier read of 0x03.
+     - minor
+     - The text gives the lag (about four adc_clk cycles) and the order of
+       the two reads.
+     - stall and adc reset runs (each peak read at least the level read
+       before it).
+   * - P10
+     - Firmware can't tell this revision from one where 0x04 is unlisted
+       and reads 0.
+     - minor
+     - Writing 0x7FF and reading it back tells them apart.
+     - ring_rules run (write and read back).
+   * - P11
+     - ring_rst_n's effect on the registers was not stated, and a write
+       sent again after ring_rst_n clears the peak a second time.
+     - minor
+     - Registers are unchanged by ring_rst_n, and the master rules say a
+       repeated write discards what gathered since the first.
+     - replay_d run with reset=ring.
+   * - P12
+     - "Unused high bits read 0" contradicts the sign-extended equalizer
+       coefficients. It predates the change.
+     - minor
+     - The rule names the exception; the offset of station 3 reads its 11
+       bits with the high bits 0.
+     - interface specification, Register map.

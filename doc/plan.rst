@@ -544,6 +544,13 @@ sticky overflow flag is set and the overflow counter advances. The read side
 prefetches into a two-entry output buffer; dec_word and dec_valid come
 straight from its head register, and dec_ready loads only that buffer.
 
+Release 1.2 adds the peak-fill register at station 5 (interface
+specification, Station 5). It compares the write side's level with its own
+value at every adc_clk edge and keeps the larger, so firmware can read how
+full the FIFO got since it last cleared the register. It came as an ECO on
+the routed block of release 1.1 (eco/peak_fill.patch), 11 flops and about
+190 gates beside the level logic.
+
 
 Clocks, modes and resets
 ------------------------

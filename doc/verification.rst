@@ -62,6 +62,16 @@ about 4 s in the simulator after a 25 s build. Sign-off runs all twelve at
 both speed grades, with adc_clk at 8.695 ns and at 7.142 ns; the workload
 gives 209.3 Mb/s and 254.8 Mb/s.
 
+DVD 1x at the 140 MHz grade (W = 10.70) is case slow_140, generated like
+slow from the same channel and model (W_init near the speed, level test
+off). The top-level bench runs it at 7.142 ns in a CI step of its own
+(`make grade140-slow`), outside the twelve runs, and the step reports lock
+and bit errors after lock against the model's words and against the
+channel bits. A failing run would stand in signoff/pending under
+dvd1x_140, and the step passes only while that row stands and fails once
+it is no longer needed. `make grade140-slow-fault` shows the step failing
+on a flipped expected bit, on a missing case and on a stale row.
+
 The bench has one weakness at short periods. With adc_clk at 7.0 ns or
 less, the asymmetry run's stream ends too soon after its FIFO-full gap, and
 the stall check fails. It passes at 7.142 ns and above, so it does not bind
@@ -180,6 +190,55 @@ does not, for hold on the crossings between the domains' trees. It runs
 after every sign-off run with that run's parasitics.
 
 
+Peak-fill ECO
+-------------
+
+The peak-fill register (interface specification, Station 5) came as an ECO
+on release 1.1, with rtl/ and tb/ locked. Its RTL and test changes are one
+patch, eco/peak_fill.patch, which make applies to a copy under build/eco/src
+(`make eco-src`). The copy's top-level bench is the locked one with the
+register's checks added at the ports, in the twelve existing runs:
+
+=============================  =================================================================
+run                            new check of 0x04
+=============================  =================================================================
+every run                      0 after adc_rst_n; at the end, the value written or read last,
+                               or 1 to 4 with dec_ready high
+replay_c, ring_rules           11-bit loadable register in the map walk (pattern 0x590); in
+                               traffic 0xFFFF reads 0x07FF, then a clear reads 4 or less
+blank, reset=dec               0xFAB5 written before the stream reads 0x2B5 (693), and again
+                               during the flush, while 0x03 reads 0
+asymmetry, stall               0x03 and 0x04 read in turn while the FIFO fills with dec_ready
+                               low (each peak at least the level before it, never above
+                               1,024); 1,024 after the FIFO-full gap; a clear while the FIFO
+                               drains, then at least the level read
+workload, reset=adc            the same reads during the stall before the reset (the peak
+                               reaches 508), and 0 again after the reset
+=============================  =================================================================
+
+Two checks gave way, because 0x04 is no longer an unlisted address: it
+left the list of addresses that read 0 after a reset as unlisted, and the
+list of addresses that ignore writes. Address 0x05 of station 5 takes its
+place in both, so the unlisted-address checks keep a station 5 entry. No
+other check was removed or changed.
+
+The one-edge meetings (a write and a new peak, a read and a new peak) can't
+be arranged at the ports, because the station's write reaches adc_clk
+through a synchronizer from ring_clk. tests/unit/fifo_regs_tb.sv, in the
+patch, drives the station 5 register file on one edge: the reset values of
+all 256 addresses, a ramp to 1,024 and back, both meetings, writes with high
+bits set, the counters' meetings and saturation, adc_rst_n between edges,
+and 400,000 random edges against its reference (`make eco-unit`). It
+rejects two faulty register files that make builds with sed, one where a
+new peak wins over a write and one whose read shows the value after the
+edge (`make eco-unit-fault`). The reference model gains the station 5
+registers (FifoRegisters), with its own self-test of the same rules.
+
+Sign-off of the ECO runs the patched bench at both grades
+(signoff/butterwort_tr_eco.toml and signoff/butterwort_tr_eco_140.toml), and
+CI runs lock, design and bench of both.
+
+
 Known limits of the checks
 --------------------------
 
@@ -205,8 +264,11 @@ reads too; the kit's later revision is not used.
 The sample ring's banks have no minimum cycle time in their timing views or
 data, only a minimum clock pulse width, which sign-off checks. At 140 MHz a
 bank's slow read settles about 0.25 ns before the next edge, which may write
-the same bank (G11). No check covers the bank's own cycle time. No bench
-case runs DVD 1x at the 140 MHz grade's W = 10.70, because the case
-generator samples at 230 MS/s; the reference model locked it in the review
-(G2). Synchronizer MTBF at 140 MHz is not computed.
+the same bank (G11). No check covers the bank's own cycle time. Synchronizer MTBF at 140 MHz is
+not computed.
+
+The top-level bench does not report lock for any case but the workload, so
+the run of case slow_140 at 140 MHz watches servo_lock with a copy of the
+bench whose only addition prints its changes, and checks that the copy sees
+exactly what the plain run sees.
 
