@@ -51,12 +51,13 @@ ci:
 # by the same own checks. Each run's figures go to runs/signoff.csv; the runs of a pair start a
 # minute apart, so that their records are never written at once.
 SIGNOFF_CORES ?= 7
+SIGNOFF_STAGGER ?= 60
 SIGNOFF_PAIR = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1) --record $(SIGNOFF_FLAGS) \
 	    > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status
 
 define signoff_pair
 	@mkdir -p build/signoff
-	@($(call SIGNOFF_PAIR,$(1))) & sleep 60; ($(call SIGNOFF_PAIR,$(2))) & wait
+	@($(call SIGNOFF_PAIR,$(1))) & sleep $(SIGNOFF_STAGGER); ($(call SIGNOFF_PAIR,$(2))) & wait
 	@tail -3 build/signoff/$(1).log; tail -3 build/signoff/$(2).log
 	@[ "$$(cat build/signoff/$(1).status)" = 0 ] && [ "$$(cat build/signoff/$(2).status)" = 0 ]
 	@grep -q '^$(1),' runs/signoff.csv && grep -q '^$(2),' runs/signoff.csv

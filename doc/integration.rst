@@ -6,7 +6,14 @@ Butterwort-TR integration notes
 hands 32-bit words to the decoder on dec_clk, and is configured over the
 register ring on ring_clk. These notes give the chip team what it needs to
 place, connect, time and test it. Figures come from the release sign-off
-run (release_1_1) unless a line names another run.
+run of release 1.2 (release_1_2) unless a line names another run.
+
+Release 1.2 is release 1.1's routed block with the peak-fill register of
+station 5 (interface specification, Station 5) built in as an ECO. Its
+ports, pins, outline, supply grid and every placed cell of release 1.1 stay
+where they were. The clock trees gained two leaf buffers and eleven flops,
+and 54 gates of the old read path of station 5 were removed. Release 1.1
+stays buildable and signed off from the same repository.
 
 The block comes in two speed grades from one layout: adc_clk at the
 specification's 115 MHz (8.695 ns) and at 140 MHz (7.142 ns). The layout is
@@ -20,7 +27,9 @@ the lowest channel rate the loop can follow rises from 14.4 to 17.5 Mb/s
 Views
 -----
 
-``make handoff`` writes every view to build/views and reads each one back.
+``make eco-handoff`` writes every view of release 1.2 to build/eco/views and
+reads each one back (``make handoff`` does the same for release 1.1 in
+build/views).
 
 ==================================  ===============================================  ================================
 view                                file in build/views                              read back by
@@ -107,7 +116,7 @@ measured from the clock port to every sink, SRAM clock pins included
 ==========  ==================  ====================  ====================  ====================
 clock       period              slow, latest / mean   typical               fast
 ==========  ==================  ====================  ====================  ====================
-adc_clk     8.695 ns (115 MHz)  1.95 / 1.84 ns        1.25 / 1.19 ns        0.87 / 0.82 ns
+adc_clk     8.695 ns (115 MHz)  1.94 / 1.84 ns        1.25 / 1.19 ns        0.87 / 0.82 ns
             7.142 ns (140 MHz)
 dec_clk     10 ns               1.54 / 1.50 ns        1.01 / 0.98 ns        0.71 / 0.69 ns
 ring_clk    40 ns               1.05 / 1.04 ns        0.68 / 0.67 ns        0.46 / 0.46 ns
@@ -184,7 +193,8 @@ Test
 ----
 
 Every flop is a scan flop, on eight chains from scan_in[n] to scan_out[n]
-(385 flops each). Butterwort-TR scan chains, generated from the
+(385 flops each, and 396 on chain 7, which took the eleven flops of the
+peak-fill register). Butterwort-TR scan chains, generated from the
 layout's stitch report, lists each chain's length and the clock domains it
 crosses in order. scan_en has its own buffer tree and is also the test
 enable of the clock gates.

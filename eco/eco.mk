@@ -69,6 +69,8 @@ ECO_FINAL_GDS := $(ECO_FLOW_DIR)/$(TOP).gds
 
 eco-layout: $(ECO_FINAL_GDS)
 
+# In the inner make of the views and checks these files are the flow's own targets, given as old there.
+ifneq ($(ECO_INNER),1)
 $(ECO_FINAL_ODB): eco/eco_layout.tcl $(ECO_DIR)/cones.tcl $(FLOW_SCRIPTS) $(LAYOUT_CONSTRAINTS)
 	@for file in $(ECO_START) $(ECO_START_CHAINS); do \
 	    test -s $$file || { echo "eco: the start $$file is missing"; exit 1; }; done
@@ -88,6 +90,7 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/stream_gds.py
 	    $(foreach master,$(SRAM_MASTERS),--lef $(KIT_REF)/sg13g2_sram/lef/$(master).lef) \
 	    --cells $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	    $(foreach master,$(SRAM_MASTERS),--cells $(KIT_REF)/sg13g2_sram/gds/$(master).gds)
+endif
 
 # The same stage with no logic change: what the script itself disturbs on release 1.1, from which the
 # ECO's goals for cells added and nets rerouted are derived.
@@ -154,10 +157,13 @@ eco-unit-fault: $(ECO_UNIT_DIR)/write_fault/Vfifo_regs_tb $(ECO_UNIT_DIR)/read_f
 
 # Hand-off views, checks and tables of the ECO layout, by the base's own rules pointed at the ECO's
 # folders. The ECO database is given as old (-o), so that no rule reaches back to the flow's stages.
-ECO_ON_LAYOUT = $(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+ECO_ON_LAYOUT = $(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) ECO_INNER=1 FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
     CHECKS_DIR=$(ECO_CHECKS_DIR) DESIGN_JSON=eco/design.json
 
+# The database is given as old, so views older than it are removed here first.
 eco-handoff: $(ECO_FINAL_GDS)
+	@if [ -e $(ECO_VIEWS_DIR)/$(TOP).lef ] && [ $(ECO_FINAL_ODB) -nt $(ECO_VIEWS_DIR)/$(TOP).lef ]; then \
+	    rm -rf $(ECO_VIEWS_DIR); fi
 	$(ECO_ON_LAYOUT) handoff
 
 eco-views-fault: $(ECO_FINAL_GDS)

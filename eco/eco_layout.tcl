@@ -104,13 +104,13 @@ proc net_center {net} {
 }
 
 # the net of one signal nearest a point that can take another load
-proc net_with_room {net x y {leaves_only 0}} {
+proc net_with_room {net x y {kind any}} {
     global max_fanout
     set best NULL
     set best_distance 1e18
     foreach candidate [same_signal_nets [signal_root $net]] {
         if {[input_loads $candidate] >= $max_fanout} continue
-        if {$leaves_only && ![is_leaf $candidate]} continue
+        if {$kind eq "trunk" && ([is_leaf $candidate] || [net_driver $candidate] eq "NULL")} continue
         lassign [net_center $candidate] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$distance < $best_distance} {
@@ -222,7 +222,9 @@ foreach entry $entries {
             if {![dict exists $scan_master $master]} {
                 fail "no scan flop for $master"
             }
-            set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_master $master]] $name]
+            # The database keeps the brackets of a flat register name escaped, as the netlist's readers expect.
+            set stored [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_master $master]] $stored]
             dict set new_insts $name $inst
             lappend added_registers $inst
         }
@@ -403,7 +405,7 @@ foreach inst $placed_new {
     $inst setPlacementStatus PLACED
 }
 
-# clock, reset and scan enable of the new flops, each from a net with room near the flop
+# reset and scan enable of the new flops, each from a net with room near the flop
 set follows {}
 foreach entry $entries {
     if {[lindex $entry 0] eq "follow"} {
@@ -411,17 +413,88 @@ foreach entry $entries {
     }
 }
 set clock_sinks {}
+set clock_follows {}
 foreach entry $follows {
     lassign $entry kind name pin sibling
+    if {$pin eq "CLK"} {
+        lappend clock_follows $entry
+        continue
+    }
     set inst [eco_inst $name]
     set source [[[eco_inst $sibling] findITerm $pin] getNet]
     lassign [$inst getLocation] x y
-    set net [net_with_room $source $x $y [expr {$pin eq "CLK"}]]
+    set net [net_with_room $source $x $y]
     [$inst findITerm $pin] connect $net
     dict set touched [$net getName] $net
-    if {$pin eq "CLK"} {
-        lappend clock_sinks "$name [$net getName]"
+}
+
+# Clock: the new flops go in groups of up to 8, by position, each onto a leaf with room for the whole
+# group within reach, or else onto a new leaf buffer beside them. A new leaf hangs from the tree net
+# above the nearest leaves, at the same depth as they are, and that net keeps to the fanout limit.
+proc tree_parent {leaf} {
+    set driver [net_driver $leaf]
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
     }
+    return NULL
+}
+
+set leaf_reach [expr {60.0 * $dbu}]
+set leaf_count 0
+set by_x [lsort -command {apply {{a b} {
+    expr {[lindex [[eco_inst [lindex $a 1]] getLocation] 0] - [lindex [[eco_inst [lindex $b 1]] getLocation] 0]}
+}}} $clock_follows]
+set groups [expr {([llength $by_x] + $max_fanout - 1) / $max_fanout}]
+for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $by_x [expr {$group * [llength $by_x] / $groups}] [expr {($group + 1) * [llength $by_x] / $groups - 1}]]
+    set gx 0
+    set gy 0
+    foreach entry $members {
+        lassign [[eco_inst [lindex $entry 1]] getLocation] x y
+        set gx [expr {$gx + $x / [llength $members]}]
+        set gy [expr {$gy + $y / [llength $members]}]
+    }
+    set root [signal_root [[[eco_inst [lindex [lindex $members 0] 3]] findITerm CLK] getNet]]
+    set best NULL
+    set best_distance 1e18
+    set nearest_leaf NULL
+    set nearest_distance 1e18
+    foreach net [same_signal_nets $root] {
+        if {![is_leaf $net]} continue
+        lassign [net_center $net] cx cy
+        set distance [expr {abs($cx - $gx) + abs($cy - $gy)}]
+        if {$distance < $nearest_distance} {
+            set nearest_leaf $net
+            set nearest_distance $distance
+        }
+        if {[input_loads $net] + [llength $members] <= $max_fanout && $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL" || $best_distance > $leaf_reach} {
+        set parent [net_with_room [tree_parent $nearest_leaf] $gx $gy trunk]
+        set master [[[net_driver $nearest_leaf] getInst] getMaster]
+        set buffer [odb::dbInst_create $block $master eco_clkbuf_leaf_$leaf_count]
+        set best [odb::dbNet_create $block eco_clknet_leaf_$leaf_count]
+        incr leaf_count
+        $best setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $best
+        $buffer setLocation $gx $gy
+        $buffer setPlacementStatus PLACED
+        dict set new_insts [$buffer getName] $buffer
+        dict set touched [$parent getName] $parent
+        puts "eco: new leaf [$buffer getName] ([$master getName]) on [$parent getName] for [llength $members] flops"
+    }
+    foreach entry $members {
+        set inst [eco_inst [lindex $entry 1]]
+        [$inst findITerm CLK] connect $best
+        lappend clock_sinks "[$inst getName] [$best getName]"
+    }
+    dict set touched [$best getName] $best
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst $added_registers {
@@ -476,7 +549,7 @@ if {[llength $added_registers]} {
     set next NULL
     set best 1e18
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCD] eq "NULL" || [dict exists $new_insts [$inst getName]]} continue
+        if {[$inst findITerm SCD] eq "NULL" || [dict exists $start_names [$inst getName]] == 0} continue
         if {[[$inst findITerm CLK] getNet] ni $adc_nets} continue
         lassign [scan_source $inst] kind previous
         if {$kind ne "flop" || [[$previous findITerm CLK] getNet] ni $adc_nets} continue

@@ -15,14 +15,20 @@ END = "]\n"
 def entries(report):
     removed = []
     sinks = []
+    leaves = []
     for line in open(report):
-        words = line.split()
+        words = line.replace("\\", "").split()
         if words and words[0] == "removed":
             removed.append(words[1])
         elif words and words[0] == "clock_sink":
             sinks.append(words[1])
-    lines = ["    # new flops of the peak-fill register, new sinks on adc_clk leaf nets with room\n"]
+        elif words and words[0] == "added" and words[1].startswith("eco_clkbuf_"):
+            leaves.append(words[1])
+    lines = ["    # new flops of the peak-fill register, new adc_clk sinks\n"]
     lines += ['    "%s",\n' % name for name in sorted(sinks)]
+    if leaves:
+        lines.append("    # new adc_clk leaf buffers beside them, where no leaf near them had room under the fanout limit\n")
+        lines += ['    "%s",\n' % name for name in sorted(leaves)]
     lines.append("    # gates of the old cones of u_regring.u_port5.result_q[10:0], swept once nothing read them\n")
     lines += ['    "%s",\n' % name for name in sorted(removed)]
     return "".join(lines)

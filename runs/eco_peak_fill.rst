@@ -59,3 +59,35 @@ Nets rerouted, at most 605:
 
 Cells moved: 0, since every start cell is locked while the new cells are
 legalized.
+
+What the stage does
+-------------------
+
+`make eco-cones` compares the two synthesized netlists and finds exactly
+the registers that the RTL change touches: the 11 new peak_fill flops and
+the 11 result flops of station 5's register port whose read mux gained
+the register. A structural comparison first flagged 2,415 registers,
+because the second synthesis maps the whole netlist afresh, so the
+comparison is by function on random patterns, and the equivalence check
+of the final netlist against the new one decides.
+
+eco/eco_layout.tcl then works on a copy of release 1.1's routed database:
+
+1. It takes the fill out, builds the 188 cone gates and the 11 flops (as
+   scan flops), moves the data inputs of the changed flops to the new
+   cones, and sweeps the 54 gates of the old cones that nothing reads any
+   more.
+2. Cone inputs go to the net of their signal with room under the fanout
+   limit of 8. Five signals had too little room (three bits of station 5's
+   buffered register address, the FIFO's flush flag and wr_ptr[9]), so one
+   new buffer takes each one's new loads.
+3. The new flops go in two groups by position. No leaf near them had room,
+   since the tree was built with clusters of 8, so each group gets a new
+   leaf buffer, a copy of its neighbours' master, on the trunk net above
+   them (clknet_8_13__f and clknet_8_14__f, 7 loads each before).
+4. The flops join chain 7 ahead of u_regring.u_port5.result_q[6], the
+   nearest adc_clk link. Reset and scan_en come from nets with room.
+5. New cells are legalized with every start cell locked, the touched nets
+   lose their wires, and incremental global routing, hold repair, detailed
+   routing and antenna checks follow. The start's fill goes back where no
+   new cell stands and new fill closes the gaps.

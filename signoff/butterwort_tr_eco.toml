@@ -14,7 +14,7 @@ start = "build/flow/12_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1"]
 except = [
-    # new flops of the peak-fill register, new sinks on adc_clk leaf nets with room
+    # new flops of the peak-fill register, new adc_clk sinks
     "u_fifo.u_regs.peak_fill[0]$_DFFE_PP0P_",
     "u_fifo.u_regs.peak_fill[10]$_DFFE_PP0P_",
     "u_fifo.u_regs.peak_fill[1]$_DFFE_PP0P_",
@@ -26,6 +26,9 @@ except = [
     "u_fifo.u_regs.peak_fill[7]$_DFFE_PP0P_",
     "u_fifo.u_regs.peak_fill[8]$_DFFE_PP0P_",
     "u_fifo.u_regs.peak_fill[9]$_DFFE_PP0P_",
+    # new adc_clk leaf buffers beside them, where no leaf near them had room under the fanout limit
+    "eco_clkbuf_leaf_0",
+    "eco_clkbuf_leaf_1",
     # gates of the old cones of u_regring.u_port5.result_q[10:0], swept once nothing read them
     "_21736_",
     "_21761_",

@@ -115,20 +115,29 @@ The test command, which CI runs through `.ci/run`:
 It runs the unit benches and the ring read assertions' fault case, the
 reference model's self-test, `signoff run signoff/butterwort_tr.toml --only
 lock,design,bench,coverage,mutants`, the same with
-signoff/butterwort_tr_140.toml for lock, design and bench, synthesis
-through detailed placement, the floorplan and scan check (and its failure
-on a bad input), the equivalence proof of the placed netlist, and the early
-sign-off run on the placed DEF for both configurations.
+signoff/butterwort_tr_140.toml for lock, design and bench, the peak-fill
+ECO's patch with its station 5 unit bench and that bench's faulty register
+files, lock, design and bench of both ECO configurations, the RTL run of
+DVD 1x at 140 MHz (W = 10.70) with its fault runs, synthesis through
+detailed placement, the floorplan and scan check (and its failure on a bad
+input), the equivalence proof of the placed netlist, and the early sign-off
+run on the placed DEF for both base configurations.
 
-`make signoff` (outside CI, about an hour) rebuilds the layout to GDS and
-the hand-off views, runs the project's own checks and each one's fault
-case, then the whole sign-off run for signoff/butterwort_tr.toml (115 MHz)
-and for signoff/butterwort_tr_140.toml (140 MHz), each recorded in
-runs/signoff.csv, then the worst paths by class at both periods. Other
+`make signoff` (outside CI) rebuilds release 1.1's layout to GDS and the
+hand-off views and runs the project's own checks and each one's fault case.
+It then builds the peak-fill ECO on that layout (`make eco-layout`) with its
+picture and views, signs off signoff/butterwort_tr.toml (115 MHz) and
+signoff/butterwort_tr_140.toml (140 MHz) side by side, then
+signoff/butterwort_tr_eco.toml and signoff/butterwort_tr_eco_140.toml side
+by side, each recorded in runs/signoff.csv, and ends with the own checks
+and the worst paths by class of both layouts at both periods. Other
 targets: `make bench`, `make unit`, `make place`, `make gds`, `make
 handoff`, `make path-classes`, `make doc-tables` (the generated pin and
 scan chain tables in doc/), `make cases` (regenerates tests/cases from the
-reference model), `make model` (the two Murphi models).
+reference model), `make model` (the two Murphi models), and for the ECO
+`make eco-src`, `eco-synth`, `eco-cones`, `eco-null` (the same stage with no
+logic change), `eco-layout`, `eco-handoff`, `eco-checks`, `eco-image` and
+`eco-doc-tables`, all under build/eco.
 
 Required tools: the machine's `signoff` command (the project's sign-off),
 Verilator, OpenROAD, KLayout with its Python module, Python 3 with NumPy,
@@ -147,7 +156,8 @@ notes in [tools/](tools/), which also say which tool runs each step.
 | model/ | bit-exact reference model, channel stimulus, Murphi models |
 | constraints/ | SDC for the func mode at each grade and the shift mode, the implementation and layout SDC, and scan capture for analysis |
 | flow/ | layout stages and settings, the frozen outline, the hand-off views |
+| eco/ | the peak-fill ECO: RTL and test patch, cone extraction, layout stage, design files, make include |
 | scripts/ | CI steps, own checks, GDS stream and read-back, path reports, pictures, table generator |
 | tools/ | everything that names the tools |
-| signoff/ | sign-off configurations of both grades, locked limits, pending items |
+| signoff/ | sign-off configurations of both grades and of the ECO at both grades, locked limits, pending items |
 | runs/ | table of runs, run records, sign-off record |
