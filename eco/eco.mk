@@ -23,6 +23,8 @@ ECO_START_NETLIST := build/synth/$(TOP).v
 ECO_START_CHAINS := build/flow/reports/scan_chains.txt
 ECO_STAMP := $(ECO_SRC)/.applied
 ECO_THREADS ?= 8
+# the base RTL, whatever design file the calling make was given
+ECO_BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: eco-src eco-unit eco-unit-fault eco-synth eco-cones eco-layout eco-gds eco-handoff eco-checks \
         eco-image eco-ci eco-unit-fault eco-views-fault eco-path-classes eco-doc-tables
@@ -31,18 +33,19 @@ eco-src: $(ECO_STAMP)
 
 # The copy is refreshed by content, so that a file the patch leaves as it was keeps its date and nothing
 # built from it is redone.
-$(ECO_STAMP): $(ECO_PATCH) $(RTL_FILES) tb/butterwort_tr_tb.sv tb/ring_master.sv
+$(ECO_STAMP): $(ECO_PATCH) $(ECO_BASE_RTL) tb/butterwort_tr_tb.sv tb/ring_master.sv
 	@rm -rf $(ECO_DIR)/patching
 	@mkdir -p $(ECO_DIR)/patching $(ECO_SRC)
 	@cp -r rtl tb $(ECO_DIR)/patching/
 	@cd $(ECO_DIR)/patching && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
+	@touch $@
 	@rsync -rc --delete --exclude .applied $(ECO_DIR)/patching/ $(ECO_SRC)/
 	@rm -rf $(ECO_DIR)/patching
-	@touch $@
 	@echo "eco: patch applied in $(ECO_SRC)"
 
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-$(ECO_RTL_FILES): $(ECO_STAMP)
+# The copies wait for the patch (order only): a copy whose content the patch leaves keeps its date.
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(ECO_BASE_RTL))
+$(ECO_RTL_FILES): | $(ECO_STAMP)
 
 # synthesis of the patched RTL with the base's script and constraints
 eco-synth: $(ECO_NETLIST)
@@ -120,7 +123,7 @@ ECO_UNIT_BENCH := $(ECO_SRC)/tests/unit/fifo_regs_tb.sv
 eco-unit: $(ECO_UNIT_DIR)/good/Vfifo_regs_tb
 	$< $(ECO_UNIT_RUN)
 
-$(ECO_UNIT_BENCH) $(ECO_SRC)/rtl/fifo_regs.sv: $(ECO_STAMP)
+$(ECO_UNIT_BENCH) $(ECO_SRC)/rtl/fifo_regs.sv: | $(ECO_STAMP)
 
 $(ECO_UNIT_DIR)/good/Vfifo_regs_tb: $(ECO_SRC)/rtl/fifo_regs.sv $(ECO_UNIT_BENCH)
 	@mkdir -p $(@D)
@@ -156,30 +159,49 @@ eco-unit-fault: $(ECO_UNIT_DIR)/write_fault/Vfifo_regs_tb $(ECO_UNIT_DIR)/read_f
 	@echo "the station 5 unit bench rejects both faulty register files, as it must"
 
 # Hand-off views, checks and tables of the ECO layout, by the base's own rules pointed at the ECO's
-# folders. The ECO database is given as old (-o), so that no rule reaches back to the flow's stages.
-ECO_ON_LAYOUT = $(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) ECO_INNER=1 FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
-    CHECKS_DIR=$(ECO_CHECKS_DIR) DESIGN_JSON=eco/design.json
+# folders and the ECO's netlist. The ECO database is given as old (-o). Make passes -o to no deeper
+# make, so in the inner make the base flow's stages in the ECO's folder, which the ECO never builds,
+# are secondary: a missing one is not made while nothing under it is newer than the ECO database.
+# The guard takes checksums of release 1.1's netlist and database and of the ECO database before the
+# inner make and fails if the inner make changed any of them.
+ECO_STAGE_FILES := $(foreach stage,1_floorplan 2_macros 3_pins 4_power 5_scan_swap 6_global_place \
+    7_scan_stitch 8_detail_place 9_cts 10_hold 11_route 11_eco,$(ECO_FLOW_DIR)/$(stage).odb)
+ifeq ($(ECO_INNER),1)
+.SECONDARY: $(ECO_STAGE_FILES)
+endif
+ECO_GUARDED := $(ECO_START_NETLIST) $(ECO_START) $(ECO_FINAL_ODB) $(ECO_NETLIST)
+ECO_ON_LAYOUT = sha256sum $(ECO_GUARDED) > $(ECO_DIR)/guard.sha256 && \
+    $(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) ECO_INNER=1 FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+    CHECKS_DIR=$(ECO_CHECKS_DIR) DESIGN_JSON=eco/design.json SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_NETLIST) \
+    $(ECO_INNER_GOALS); status=$$?; \
+    sha256sum --quiet -c $(ECO_DIR)/guard.sha256 || { echo "eco: the inner make rewrote a frozen netlist or database"; exit 1; }; \
+    exit $$status
 
 # The database is given as old, so views older than it are removed here first.
 eco-handoff: $(ECO_FINAL_GDS)
 	@if [ -e $(ECO_VIEWS_DIR)/$(TOP).lef ] && [ $(ECO_FINAL_ODB) -nt $(ECO_VIEWS_DIR)/$(TOP).lef ]; then \
 	    rm -rf $(ECO_VIEWS_DIR); fi
-	$(ECO_ON_LAYOUT) handoff
+	$(ECO_ON_LAYOUT)
+eco-handoff: ECO_INNER_GOALS = handoff
 
 eco-views-fault: $(ECO_FINAL_GDS)
-	$(ECO_ON_LAYOUT) views-fault gds-check-fault
+	$(ECO_ON_LAYOUT)
+eco-views-fault: ECO_INNER_GOALS = views-fault gds-check-fault
 
 eco-checks: $(ECO_FINAL_GDS)
 	@python3 eco/frozen_except.py --check $(ECO_FLOW_DIR)/reports/eco_changes.txt \
 	    signoff/butterwort_tr_eco.toml signoff/butterwort_tr_eco_140.toml
-	$(ECO_ON_LAYOUT) -k clock-report hold-buffers scan-shift reset-x \
-	    RESET_X_NETLISTS="$(ECO_NETLIST) $(ECO_FLOW_DIR)/12_finish.v"
+	$(ECO_ON_LAYOUT)
+eco-checks: ECO_INNER_GOALS = -k clock-report hold-buffers scan-shift reset-x \
+    RESET_X_NETLISTS="$(ECO_NETLIST) $(ECO_FLOW_DIR)/12_finish.v"
 
 eco-path-classes:
-	$(ECO_ON_LAYOUT) path-classes SIGNOFF_PARASITICS=build/signoff/butterwort_tr_eco/parasitics
+	$(ECO_ON_LAYOUT)
+eco-path-classes: ECO_INNER_GOALS = path-classes SIGNOFF_PARASITICS=build/signoff/butterwort_tr_eco/parasitics
 
 eco-doc-tables: $(ECO_FINAL_GDS)
-	$(ECO_ON_LAYOUT) doc-tables
+	$(ECO_ON_LAYOUT)
+eco-doc-tables: ECO_INNER_GOALS = doc-tables
 
 eco-image: $(ECO_FINAL_DEF)
 	@mkdir -p doc/images

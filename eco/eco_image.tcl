@@ -11,9 +11,11 @@ read_def $::env(ECO_DEF)
 
 set added {}
 set report [open $::env(ECO_CHANGES)]
+# Fields are split on white space, not read as a Tcl list, which would drop the escapes in the names.
 while {[gets $report line] >= 0} {
-    if {[lindex $line 0] eq "added"} {
-        lappend added [lindex $line 1]
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq "added"} {
+        lappend added [lindex $fields 1]
     }
 }
 close $report
