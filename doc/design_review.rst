@@ -369,10 +369,16 @@ for each finding before any RTL was written.
        folder, make would rerun the whole flow.
      - serious
      - Every ECO result lies under build/eco. No ECO rule has a base file
-       as a target or a prerequisite, and the views and checks run on the
-       ECO database with it given to make as old.
+       as a target or a prerequisite. The views and checks run the base's
+       rules on the ECO's netlist and database, with the base stages
+       secondary in the ECO's folder, and a guard fails the step if release
+       1.1's netlist or routed database, or the ECO's, changes under it.
+       From a clean build the first views step did rebuild both (the inner
+       make had the base netlist's path); the guard was seen to stop the
+       step with a base input touched after the ECO.
      - `make signoff`: the base runs after the ECO stage sign off release
-       1.1's own layout, with equivalence against the base netlist.
+       1.1's own layout, with equivalence against the base netlist; the
+       guard around each views and checks step of the ECO.
    * - E3
      - Goals for cells added and nets rerouted taken from the cones alone
        would fail at once: the router also moves neighbours, antenna repair

@@ -94,7 +94,7 @@ The supply pins are 49 vertical TopMetal1 stripes each of VDD and VSS over
 the whole core. With the supplies ideal at those pins, the block's own
 static IR drop at the slow corner on the DVD 8x workload is 0.90 mV on VDD
 and 0.80 mV on VSS at 115 MHz (25.1 mW), 0.08% of 1.08 V, and 1.05 mV and
-0.96 mV at 140 MHz (29.7 mW), 0.10%. Nearly all of the 3% budget is left to
+0.96 mV at 140 MHz (29.8 mW), 0.10%. Nearly all of the 3% budget is left to
 the chip's grid and bumps.
 
 The pins are grouped by interface: the AFE on the west edge with adc_clk in
@@ -226,16 +226,18 @@ crossing in capture, hold slack                        fast       typical    slo
 =====================================================  =========  =========  =========
 ring port result to station result (adc to ring)       +0.149 ns  +0.261 ns  +0.472 ns
 station buffer to equalizer registers (ring to adc)    +0.161 ns  +0.281 ns  +0.499 ns
-FIFO Gray read pointer to write-side synchronizer      +0.176 ns  +0.283 ns  +0.462 ns
+FIFO Gray read pointer to write-side synchronizer      +0.170 ns  +0.273 ns  +0.445 ns
 =====================================================  =========  =========  =========
 
 No capture path misses hold at any corner, so ATPG need not mask the
 crossings for hold, and a single scan_clk pulse at the 40 ns period serves
 for capture. Before the hold exceptions of the crossings were narrowed to
 the functional clocks, the FIFO pointers had only +0.033 ns at the fast
-corner (run signoff_outline_goal). The figures above are those of run
-grade140_signoff, which release 1.1 repeats; a layout change must have the
-capture timing run again (``make path-classes``). Capture does not depend
+corner (run signoff_outline_goal). The figures above are those of release
+1.2's layout (run release_1_2, ``make eco-path-classes``). On release 1.1's
+layout only the FIFO crossing differs (+0.176, +0.283 and +0.462 ns), since
+the ECO rerouted nets beside it. A layout change must have the capture
+timing run again (``make path-classes``). Capture does not depend
 on adc_clk's period, since it runs on scan_clk alone.
 
 ATPG must still treat these as fixed:

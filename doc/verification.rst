@@ -236,7 +236,15 @@ registers (FifoRegisters), with its own self-test of the same rules.
 
 Sign-off of the ECO runs the patched bench at both grades
 (signoff/butterwort_tr_eco.toml and signoff/butterwort_tr_eco_140.toml), and
-CI runs lock, design and bench of both.
+CI runs lock, design and bench of both. In run release_1_2 (commit 5ef8fdd)
+the twelve runs of the patched bench passed at both grades, sign-off's
+coverage of the patched RTL read 97.5% of lines and 95.8% of branches, and
+its mutants 28 of 30, with the same three survivors as release 1.1's RTL
+and none in the new logic. `make eco-checks` shifted all eight chains of the
+ECO layout intact (chain 7 with the eleven new flops), and the four-state
+reset check passed on the patched RTL, the ECO's synthesized netlist and
+its routed netlist. The DVD 1x case at 140 MHz (`make grade140-slow`) runs
+release 1.1's RTL, not the patched copy.
 
 
 Known limits of the checks

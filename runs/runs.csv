@@ -13,3 +13,9 @@ grade140_trial2,uncommitted (RTL of c304f89),signoff slack and clocks at both pe
 grade140_make_signoff_a,a69be53,make signoff stopped at the clock report's fault case,13,23832,29297,55.30,not run,not run,not run,not run,not run,not run,0,not run,446319,grade140_closure.rst
 grade140_signoff,9b0e266,signoff PASS (115 and 140 MHz),13,23832,29297,55.30,0.488,0.000,2.447,7.389,15.53,0.136,0,0,446319,grade140_closure.rst
 release_1_1,84da1b0,signoff PASS (release; 115 and 140 MHz),13,23832,29297,55.30,0.488,0.000,2.447,7.389,15.53,0.136,0,0,446319,release_1_1.rst
+eco_attempt_1,0f34f6a,ECO layout stopped: wr_ptr[9] had no net with fanout room,13,23943,not run,not run,not run,not run,not run,not run,not run,not run,not run,not run,,eco_peak_fill.rst
+eco_attempt_2,0f34f6a,ECO layout crashed in the sweep of dead gates,13,23943,not run,not run,not run,not run,not run,not run,not run,not run,not run,not run,,eco_peak_fill.rst
+eco_signoff_a,f5ea92f,ECO signoff at 115 MHz (parasitics failed on 41 nets),13,23943,29449,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,,eco_peak_fill.rst
+eco_views_clean,cc4bdcb,make signoff stopped at the ECO picture; views step rebuilt the ECO folder,13,23943,29449,not run,not run,not run,not run,not run,not run,not run,not run,not run,,eco_peak_fill.rst
+eco_null,5ef8fdd,ECO stage with no logic change (0 cells added or removed; 0 nets touched),13,23832,29297,not run,not run,not run,not run,not run,not run,not run,not recorded,not run,446319,eco_peak_fill.rst
+release_1_2,5ef8fdd,signoff PASS (release; release 1.1 and ECO at 115 and 140 MHz),13,23943,29449,not placed again (ECO),0.391,0.000,2.447,7.351,15.53,0.136,0,0,448258,release_1_2.rst

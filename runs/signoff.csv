@@ -31,3 +31,35 @@ butterwort_tr_140,setup_slack_ns,0.488066
 butterwort_tr_140,synth_cells,24550
 butterwort_tr_140,timed_endpoints,18684
 butterwort_tr_140,wire_length_um,1.42228e+06
+butterwort_tr_eco,bench_bit_errors,0
+butterwort_tr_eco,bench_channel_mbps,209.3
+butterwort_tr_eco,cell_area_um2,448258
+butterwort_tr_eco,core_area_um2,1.92853e+06
+butterwort_tr_eco,die_area_um2,1.99375e+06
+butterwort_tr_eco,excepted_endpoints,6942
+butterwort_tr_eco,exceptions,20
+butterwort_tr_eco,hold_slack_ns,0.135772
+butterwort_tr_eco,max_delays_ns,68.695
+butterwort_tr_eco,multicycles,3
+butterwort_tr_eco,period_ns,8.695
+butterwort_tr_eco,power_mw,25.1309
+butterwort_tr_eco,setup_slack_ns,1.94383
+butterwort_tr_eco,synth_cells,24606
+butterwort_tr_eco,timed_endpoints,18750
+butterwort_tr_eco,wire_length_um,1.42995e+06
+butterwort_tr_eco_140,bench_bit_errors,0
+butterwort_tr_eco_140,bench_channel_mbps,254.81
+butterwort_tr_eco_140,cell_area_um2,448258
+butterwort_tr_eco_140,core_area_um2,1.92853e+06
+butterwort_tr_eco_140,die_area_um2,1.99375e+06
+butterwort_tr_eco_140,excepted_endpoints,6942
+butterwort_tr_eco_140,exceptions,20
+butterwort_tr_eco_140,hold_slack_ns,0.135772
+butterwort_tr_eco_140,max_delays_ns,67.142
+butterwort_tr_eco_140,multicycles,3
+butterwort_tr_eco_140,period_ns,7.142
+butterwort_tr_eco_140,power_mw,29.7972
+butterwort_tr_eco_140,setup_slack_ns,0.390827
+butterwort_tr_eco_140,synth_cells,24606
+butterwort_tr_eco_140,timed_endpoints,18750
+butterwort_tr_eco_140,wire_length_um,1.42995e+06

@@ -23,48 +23,88 @@ stacked at the east edge, the equalizer along the west edge.
 
 ## Status
 
-**Release 1.1 is commit 84da1b0.** On a clean checkout of it, `make
-signoff` ended in SIGNOFF PASS for both configurations (29 checks each,
-both modes, three corners, the die-area goal in), every one of the
-project's own checks and their fault cases passed on the same layout, and
-`signoff run --release` then passed for both (30 checks each, the record
-compared, 18 of 18 figures). This is run release_1_1. Its figures equal
-those of run grade140_signoff (commit 9b0e266), whose routed DEF the
-release repeats exactly. Release 1.0 was commit f0d1dd6, at 115 MHz only.
-No release is tagged in this repository, so a release is named by its
-commit.
+**Release 1.2 is commit 5ef8fdd.** It is release 1.1's routed block with
+one late functional change built in as an ECO: station 5 gains a peak-fill
+register at address 0x04, the highest level of the bit FIFO since
+adc_rst_n or since the register was last written (interface
+specification, Station 5). The change is eco/peak_fill.patch, applied to a
+copy of the RTL and testbench under build/eco, and eco/eco_layout.tcl
+builds its cones into release 1.1's routed database with every start cell
+locked: 206 cells added (188 cone gates, 11 scan flops, five data buffers
+and two clock leaf buffers), 54 dead gates removed, no cell moved or
+resized, 442 nets rerouted (run record eco_peak_fill). rtl/, tb/,
+constraints/, flow/ and the synthesis script are release 1.1's, unchanged.
+
+On a clean checkout of 5ef8fdd with an empty build folder, `make signoff`
+rebuilt release 1.1 and the ECO and ended in SIGNOFF PASS for all four
+configurations: release 1.1's layout at 115 and 140 MHz (29 checks each)
+and the ECO layout at 115 and 140 MHz (30 checks each, the frozen check
+and the ECO's goals included). Every one of the project's own checks and
+their fault cases passed on both layouts, and `signoff run --release` then
+passed for all four. This is run release_1_2. The base configurations'
+figures equal release 1.1's record, so release 1.1 (commit 84da1b0)
+stays built and signed off from the same repository. Release 1.0 was
+commit f0d1dd6, at 115 MHz only. No release is tagged in this repository,
+so a release is named by its commit.
 
 Closed: the trial netlist, the first full pass, the plan reviews, timing
 closure on the frozen outline with the die-area goal, the hand-off views
-with release 1.0, and the 140 MHz speed grade: the gap on the release
-layout by path class (run grade140_gap), the two-cycle sample ring read
-with its design review (G1 to G17), closure at 7.142 ns on the cell views
-that sign-off reads (run grade140_closure), and release 1.1 (run
-release_1_1). Open: nothing;
-signoff/pending is empty. The known limits are listed below and in the
-verification plan.
+with release 1.0, the 140 MHz speed grade with release 1.1, and the
+peak-fill ECO with release 1.2: the interface specification's register
+row and meetings with their review (design review E1 to E5 and P1 to P12),
+the reference model, the unit testbench of station 5's registers and the
+top-level checks in the patched copy, the ECO stage and its sign-off at
+both grades (run release_1_2), and the RTL run of DVD 1x at 140 MHz, W =
+10.70 (design review G2: lock acquired, no bit errors after lock). Open:
+nothing; no item is pending (there is no signoff/pending file). The known limits are listed below and in
+the verification plan.
 
-| target | limit | 115 MHz | 140 MHz | run, commit |
-|---|---|---|---|---|
-| setup, func and shift, every corner | met | +2.041 ns (adc_clk, slow) | +0.488 ns (adc_clk, slow) | release_1_1, 84da1b0 |
-| hold, func and shift, every corner | met | +0.136 ns (fast, SRAM input; fast SRAM view at -55 C) | the same | release_1_1, 84da1b0 |
-| die area (goal) | 1,993,750 um2 | 1,993,746 um2 | the same | release_1_1, 84da1b0 |
-| throughput, DVD 8x workload | 209 / 254 Mb/s | 209.30 Mb/s | 254.81 Mb/s | release_1_1, 84da1b0 |
-| bit errors after lock, workload | 0 | 0 | 0 | release_1_1, 84da1b0 |
-| loop delay | 9 cycles | 7 cycles | 7 cycles | unit loop_delay_tb, c304f89 |
-| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.95 / 1.54 ns | the same tree | make clock-report, release_1_1, 84da1b0 |
-| skew within a domain, SRAM pins included | 0.6 ns | 0.22 ns (adc_clk, slow) | the same tree | make clock-report, release_1_1, 84da1b0 |
-| port registers about their mean | 300 ps | 0.03 ns functional, 0.14 ns scan_clk (port_skew) | the same | release_1_1, 84da1b0 |
-| hold buffers | below 8% of cell area | 0.88% (427 cells) | the same | make hold-buffers, release_1_1, 84da1b0 |
-| static IR drop per rail | 3% | 0.08% (25.1 mW) | 0.10% (29.7 mW) | release_1_1, 84da1b0 |
-| utilization at first placement | 53% | 53.30% | the same | release_1_1, 84da1b0 |
-| scan shift, eight chains | every chain intact | 8 of 8 | the same | make scan-shift, release_1_1, 84da1b0 |
-| no control output X after each reset | none | none (RTL, synthesized, routed) | the same | make reset-x, release_1_1, 84da1b0 |
-| placed cells | about 31,000 | 28,126 placed, 29,297 final | the same | release_1_1, 84da1b0 |
-| equalizer taps | 7 to 13 | 13 | 13 | trial_taps13 |
-| synthesized cells | 93,000 at most | 24,550 (23,832 logic) | the same | release_1_1, 84da1b0 |
-| coverage, lines / branches | 90% | 97.5% / 95.8% | the same RTL | release_1_1, 84da1b0 |
-| mutants, all / control | 85% / 70% | 90% / 95% (27 of 30, 19 of 20) | the same RTL | release_1_1, 84da1b0 |
+![ECO cells on the routed block](doc/images/eco_routed.png)
+
+Release 1.2's routed block with the ECO's 206 added cells highlighted
+(`make eco-image`), beside release 1.1's routed picture above; the close
+view is doc/images/eco_close.png. All 206 new cells lie in the north-east
+corner above the FIFO's first bank (x 1,366 to 1,515 um, y 854 to 1,111
+um), beside station 5 and the FIFO's write side.
+
+Release 1.2 (the ECO) beside release 1.1. Both are from run release_1_2 on
+commit 5ef8fdd, whose base figures equal release 1.1's own release run
+(release_1_1, commit 84da1b0) except where a row names another run.
+
+| target | limit | release 1.1, 115 MHz | release 1.1, 140 MHz | release 1.2, 115 MHz | release 1.2, 140 MHz | run, commit |
+|---|---|---|---|---|---|---|
+| setup, func and shift, every corner | met | +2.041 ns | +0.488 ns | +1.944 ns | +0.391 ns | release_1_2, 5ef8fdd |
+| hold, func and shift, every corner | met | +0.136 ns (fast corner) | the same | +0.136 ns (fast corner) | the same | release_1_2, 5ef8fdd |
+| die area (goal) | 1,993,750 um2 | 1,993,746 um2 | the same | 1,993,746 um2 | the same | release_1_2, 5ef8fdd |
+| throughput, DVD 8x workload | 209 / 254 Mb/s | 209.30 Mb/s | 254.81 Mb/s | 209.30 Mb/s | 254.81 Mb/s | release_1_2, 5ef8fdd |
+| bit errors after lock, workload | 0 | 0 | 0 | 0 | 0 | release_1_2, 5ef8fdd |
+| DVD 1x at 140 MHz, W = 10.70, RTL | lock, 0 bit errors | - | lock acquired, 0 | - | not run on the patched RTL (the ECO changes no datapath) | make grade140-slow, 5ef8fdd |
+| loop delay | 9 cycles | 7 cycles | 7 cycles | 7 cycles (loop unchanged) | the same | unit loop_delay_tb, c304f89 |
+| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.95 / 1.54 ns | the same tree | 1.94 / 1.54 ns | the same tree | make clock-report, make eco-checks, release_1_2, 5ef8fdd |
+| skew within a domain, SRAM pins included | 0.6 ns | 0.22 ns (adc_clk, slow) | the same tree | 0.22 ns (adc_clk, slow) | the same tree | make clock-report, make eco-checks, release_1_2, 5ef8fdd |
+| port registers about their mean | 300 ps | 0.03 ns functional, 0.14 ns scan_clk | the same | 0.03 ns functional, 0.14 ns scan_clk | the same | release_1_2, 5ef8fdd |
+| hold buffers | below 8% of cell area | 0.88% (427 cells) | the same | 0.88% (427 cells; the ECO added none) | the same | make hold-buffers, make eco-checks, release_1_2, 5ef8fdd |
+| static IR drop per rail | 3% | 0.08% (25.09 mW) | 0.10% (29.75 mW) | 0.08% (25.13 mW) | 0.10% (29.80 mW) | release_1_2, 5ef8fdd |
+| utilization at first placement | 53% | 53.30% | the same | not placed again (ECO) | - | release_1_1, 84da1b0 |
+| scan shift, eight chains | every chain intact | 8 of 8 | the same | 8 of 8 (chain 7 holds 396 flops) | the same | make scan-shift, make eco-checks, release_1_2, 5ef8fdd |
+| no control output X after each reset | none | none (RTL, synthesized, routed) | the same | none (patched RTL, synthesized, routed) | the same | make reset-x, make eco-checks, release_1_2, 5ef8fdd |
+| placed cells | about 31,000 | 28,126 placed, 29,297 final | the same | 29,449 final | the same | release_1_2, 5ef8fdd |
+| ECO: cells moved / added / nets rerouted (goals) | 0 / 245 / 605 | - | - | 0 / 206 / 442 | the same | release_1_2, 5ef8fdd |
+| equalizer taps | 7 to 13 | 13 | 13 | 13 | 13 | trial_taps13 |
+| synthesized cells | 93,000 at most | 24,550 (23,832 logic) | the same | 24,606 (23,943 logic) | the same | release_1_2, 5ef8fdd |
+| coverage, lines / branches | 90% | 97.5% / 95.8% | the same RTL | 97.5% / 95.8% | the same RTL | release_1_2, 5ef8fdd |
+| mutants, all / control | 85% / 70% | 93% / 95% (28 of 30, 19 of 20) | the same RTL | 93% / 95% (28 of 30, 19 of 20) | the same RTL | release_1_2, 5ef8fdd |
+
+What the ECO costs: the peak-fill compare (write pointer, level
+subtraction, compare with the stored peak, 28 to 29 cells deep) is now
+the worst adc_clk class at 140 MHz, +0.391 ns against release 1.1's
++0.488 ns; every other class is as it was. Hold, the clock trees, the hold
+buffers and the IR drop are unchanged within a few ps and a few
+hundredths of a percent; power rises by 0.04 to 0.05 mW. Release 1.1's
+own release run read 90% (27 of 30) for the mutants; run release_1_2
+reads 28 of 30 for both RTLs, one of the two uncaught proved equivalent
+and one set aside by sign-off, and names the same three survivors for
+both (Butterwort-TR verification, Mutants and coverage).
 
 Timing is signed off at the slow (1.08 V, 125 C), typical and fast
 (1.32 V, -40 C) corners with extracted parasitics, OCV 5% and the
@@ -74,8 +114,8 @@ view. The design is one flat level, so flat timing across a hierarchy does
 not arise. Hold does not depend on the period, so both grades have the
 same hold figures.
 
-The placed cell count, 28,126 after placement repair and 29,297 routed,
-stays below the planned 31,000. The units around the equalizer came out
+The placed cell count, 28,126 after placement repair and 29,297 routed
+(29,449 with the ECO), stays below the planned 31,000. The units around the equalizer came out
 smaller than the first estimate, each pair of taps adds about 1,250 placed
 cells, and 13 taps is the most the specification allows, so 13 comes
 nearest. The design is neither padded nor cut to reach the estimate.
@@ -89,14 +129,26 @@ verification, Mutants and coverage). At 140 MHz: the sample ring banks'
 own cycle time is not given by their views or data, so it is unchecked
 (design review G11); the lowest channel rate rises to 17.5 Mb/s, so CD 4x
 needs the 115 MHz grade; the testbench's stall run fails at 7.0 ns and
-below, so it cannot judge a faster grade.
+below, so it cannot judge a faster grade. The DVD 1x run at 140 MHz
+(`make grade140-slow`) runs release 1.1's RTL; the patched RTL runs the
+twelve top-level runs but not that case. Peak-fill register: a peak
+between a read of 0x04 and the write that clears it is seen by neither,
+since there is no read-and-clear (design review P3); the one-edge meetings
+of a write or a read with a new peak are checked by the unit testbench
+only, since the ports can't put them on one edge (design review E5). ECO
+build: after a change to an input of release 1.1's layout, build/eco must
+be removed and the ECO rebuilt; until then the checksum guard stops the
+ECO's views and checks steps, as it is meant to.
 
 ## RTL freeze
 
 The RTL was frozen at commit aa3f499 for release 1.0. The freeze was lifted
 for the 140 MHz grade only, for the two-cycle sample ring read and rp kept
 in a register (design review G1 to G17), and the RTL is frozen again at
-commit c304f89.
+commit c304f89. It stays frozen for release 1.2: the peak-fill change
+is eco/peak_fill.patch, applied to a copy under build/eco, and
+rtl/, tb/, constraints/, flow/ and the synthesis script are those of
+release 1.1.
 
 | figure | value |
 |---|---|
