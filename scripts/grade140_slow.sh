@@ -55,7 +55,7 @@ wait
 
 # Every line must be one the testbench or the simulator is known to print, so that a message nobody
 # reads can never pass. The simulator's own closing lines start with "- ".
-known='^(case [a-z0-9_]+: [0-9]+ cycles, [0-9]+ words, [0-9]+ register writes|[0-9]+ words received, [0-9]+ ring transactions, [0-9]+ errors|BENCH (PASS|FAIL)|- .*| *[0-9.]+ ns error: .*|LOCK [01] at [0-9.]+ ns, stimulus line [0-9]+)$'
+known='^(case [a-z0-9_]+: [0-9]+ cycles, [0-9]+ words, [0-9]+ register writes|[0-9]+ words received, [0-9]+ ring transactions, [0-9]+ errors|BENCH (PASS|FAIL)|- .*| *[0-9.]+ ns error: .*| *[0-9.]+ ns peak fill [0-9]+ at the end|LOCK [01] at [0-9.]+ ns, stimulus line [0-9]+)$'
 declare -A verdict seconds
 for kind in bench lock; do
     log=$OUT/$kind.log
