@@ -22,6 +22,7 @@ include tests/unit/front.mk
 include tests/unit/loop.mk
 include tests/unit/ring.mk
 include tests/unit/fifo_ring.mk
+include tests/unit/station5.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
@@ -29,7 +30,7 @@ include tests/grade140.mk
 
 .PHONY: ci unit cases model-test signoff-ci signoff
 
-unit: unit-front unit-loop unit-ring unit-fiforing
+unit: unit-front unit-loop unit-ring unit-fiforing unit-station5
 
 cases:
 	$(PYTHON) tests/gen/make_cases.py
