@@ -8,8 +8,8 @@
 #   make views     hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode
 #   make handoff   the views, read back, with the routed hold cells by class
 #   make path-classes  worst paths by class, after a sign-off run
-#   make signoff   every result from a clean checkout to GDS, the peak-fill ECO on it, the project's own
-#                  checks and the sign-off runs at 115 and 140 MHz of both (outside CI)
+#   make signoff   every result from a clean checkout to GDS, the project's own checks and the sign-off
+#                  runs at 115 and 140 MHz (outside CI)
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
@@ -47,10 +47,8 @@ ci:
 
 # Sign-off of the whole block. The layout is rebuilt from synthesis when its inputs changed, and the
 # project's own checks cover what sign-off does not measure. The one layout is then signed off at
-# both speed grades, 115 MHz and 140 MHz. The peak-fill ECO is built on that layout before the base
-# runs, so that they show the base untouched by it, and is then signed off at both grades and checked
-# by the same own checks. Each run's figures go to runs/signoff.csv; the runs of a pair start a
-# minute apart, so that their records are never written at once.
+# both speed grades, 115 MHz and 140 MHz. Each run's figures go to runs/signoff.csv; the runs of a pair
+# start a minute apart, so that their records are never written at once.
 SIGNOFF_CORES ?= 7
 SIGNOFF_STAGGER ?= 60
 SIGNOFF_PAIR = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1) --record $(SIGNOFF_FLAGS) \
@@ -66,8 +64,5 @@ endef
 
 signoff: unit bench place gds final-image handoff
 	$(MAKE) -k checks checks-fault views-fault gds-check-fault
-	$(MAKE) eco-unit eco-unit-fault eco-layout eco-image eco-handoff eco-views-fault
 	$(call signoff_pair,butterwort_tr,butterwort_tr_140)
 	$(MAKE) path-classes
-	$(call signoff_pair,butterwort_tr_eco,butterwort_tr_eco_140)
-	$(MAKE) -k eco-checks eco-path-classes

@@ -34,8 +34,6 @@ step "reference model self-test" make model-test
 step "sign-off lock, design, bench, coverage, mutants" signoff_only butterwort_tr lock,design,bench,coverage,mutants function
 step "140 MHz grade: sign-off lock, design, bench" signoff_only butterwort_tr_140 lock,design,bench function_140
 step "station 5 unit testbench fails on faulty register files" make unit-station5-fault
-step "peak-fill ECO: sign-off lock, design, bench" signoff_only butterwort_tr_eco lock,design,bench function_eco
-step "peak-fill ECO, 140 MHz: sign-off lock, design, bench" signoff_only butterwort_tr_eco_140 lock,design,bench function_eco_140
 step "DVD 1x at 140 MHz, W = 10.70" make grade140-slow
 step "DVD 1x at 140 MHz fails on bad inputs" make grade140-slow-fault
 step "synthesis through placement" make place
