@@ -12,8 +12,9 @@ Release 1.2 is release 1.1's routed block with the peak-fill register of
 station 5 (interface specification, Station 5) built in as an ECO. Its
 ports, pins, outline, supply grid and every placed cell of release 1.1 stay
 where they were. The clock trees gained two leaf buffers and eleven flops,
-and 54 gates of the old read path of station 5 were removed. Release 1.1
-stays buildable and signed off from the same repository.
+and 54 gates of the old read path of station 5 were removed. Each release
+is rebuilt and signed off from its own commit, release 1.1 from 84da1b0 and
+release 1.2 from 5ef8fdd.
 
 The block comes in two speed grades from one layout: adc_clk at the
 specification's 115 MHz (8.695 ns) and at 140 MHz (7.142 ns). The layout is
@@ -27,9 +28,9 @@ the lowest channel rate the loop can follow rises from 14.4 to 17.5 Mb/s
 Views
 -----
 
-``make eco-handoff`` writes every view of release 1.2 to build/eco/views and
-reads each one back (``make handoff`` does the same for release 1.1 in
-build/views).
+On a checkout of release 1.2's commit, ``make eco-handoff`` writes every
+view of the release to build/eco/views and reads each one back. ``make
+handoff`` does the same for the base layout in build/views.
 
 ==================================  ===============================================  ================================
 view                                file in build/views                              read back by
@@ -234,11 +235,11 @@ crossings for hold, and a single scan_clk pulse at the 40 ns period serves
 for capture. Before the hold exceptions of the crossings were narrowed to
 the functional clocks, the FIFO pointers had only +0.033 ns at the fast
 corner (run signoff_outline_goal). The figures above are those of release
-1.2's layout (run release_1_2, ``make eco-path-classes``). On release 1.1's
-layout only the FIFO crossing differs (+0.176, +0.283 and +0.462 ns), since
-the ECO rerouted nets beside it. A layout change must have the capture
-timing run again (``make path-classes``). Capture does not depend
-on adc_clk's period, since it runs on scan_clk alone.
+1.2's layout (run release_1_2, ``make eco-path-classes`` at its commit).
+On release 1.1's layout only the FIFO crossing differs (+0.176, +0.283
+and +0.462 ns), since the ECO rerouted nets beside it. A layout change must
+have the capture timing run again (``make path-classes``). Capture does not
+depend on adc_clk's period, since it runs on scan_clk alone.
 
 ATPG must still treat these as fixed:
 

@@ -100,6 +100,8 @@ eq_tb              equalizer bit-exact for TAPS 7, 9, 11 and 13
 asc_tb, slicer_tb  compensator, run corrector, NRZI and packer
 fifo_tb            full, empty, each reset alone (R6, C3)
 regring_tb         packets, retry, R7, R8, R9, ring reset during a handover (C4)
+fifo_regs_tb       station 5 registers: a write or a read and a new peak on one
+                   edge, 400,000 random edges against its reference (E5, P1, P2)
 =================  ===============================================================
 
 
@@ -190,14 +192,14 @@ does not, for hold on the crossings between the domains' trees. It runs
 after every sign-off run with that run's parasitics.
 
 
-Peak-fill ECO
--------------
+Peak-fill register
+------------------
 
 The peak-fill register (interface specification, Station 5) came as an ECO
-on release 1.1, with rtl/ and tb/ locked. Its RTL and test changes are one
-patch, eco/peak_fill.patch, which make applies to a copy under build/eco/src
-(`make eco-src`). The copy's top-level bench is the locked one with the
-register's checks added at the ports, in the twelve existing runs:
+on release 1.1, with rtl/ and tb/ locked. In release 1.2 its RTL and test
+changes were one patch, applied to a copy of the sources. At commit 45f855f
+they are folded into rtl/, tb/ and tests/unit unchanged. The top-level
+bench checks the register at the ports in the twelve existing runs:
 
 =============================  =================================================================
 run                            new check of 0x04
@@ -224,27 +226,35 @@ other check was removed or changed.
 
 The one-edge meetings (a write and a new peak, a read and a new peak) can't
 be arranged at the ports, because the station's write reaches adc_clk
-through a synchronizer from ring_clk. tests/unit/fifo_regs_tb.sv, in the
-patch, drives the station 5 register file on one edge: the reset values of
-all 256 addresses, a ramp to 1,024 and back, both meetings, writes with high
+through a synchronizer from ring_clk. tests/unit/fifo_regs_tb.sv drives
+the station 5 register file on one edge: the reset values of all 256
+addresses, a ramp to 1,024 and back, both meetings, writes with high
 bits set, the counters' meetings and saturation, adc_rst_n between edges,
-and 400,000 random edges against its reference (`make eco-unit`). It
-rejects two faulty register files that make builds with sed, one where a
-new peak wins over a write and one whose read shows the value after the
-edge (`make eco-unit-fault`). The reference model gains the station 5
-registers (FifoRegisters), with its own self-test of the same rules.
+and 400,000 random edges against its reference (`make unit-station5`, part
+of `make unit`). It rejects two faulty register files that make builds with
+sed, one where a new peak wins over a write and one whose read shows the
+value after the edge (`make unit-station5-fault`, in CI). The reference
+model gains the station 5 registers (FifoRegisters), with its own self-test
+of the same rules.
 
-Sign-off of the ECO runs the patched bench at both grades
-(signoff/butterwort_tr_eco.toml and signoff/butterwort_tr_eco_140.toml), and
-CI runs lock, design and bench of both. In run release_1_2 (commit 5ef8fdd)
-the twelve runs of the patched bench passed at both grades, sign-off's
-coverage of the patched RTL read 97.5% of lines and 95.8% of branches, and
-its mutants 28 of 30, with the same three survivors as release 1.1's RTL
-and none in the new logic. `make eco-checks` shifted all eight chains of the
-ECO layout intact (chain 7 with the eleven new flops), and the four-state
-reset check passed on the patched RTL, the ECO's synthesized netlist and
-its routed netlist. The DVD 1x case at 140 MHz (`make grade140-slow`) runs
-release 1.1's RTL, not the patched copy.
+Release 1.2 signed off the patched bench at both grades with
+configurations of its own. In run release_1_2 (commit 5ef8fdd) the twelve
+runs of the patched bench passed at both grades, sign-off's coverage of the
+patched RTL read 97.5% of lines and 95.8% of branches, and its mutants 28
+of 30, with the same three survivors as release 1.1's RTL and none in the
+new logic. `make eco-checks` shifted all eight chains of the ECO layout
+intact (chain 7 with the eleven new flops), and the four-state reset check
+passed on the patched RTL, the ECO's synthesized netlist and its routed
+netlist.
+
+With the change folded, the base configurations run the same bench on the
+same RTL, and CI's sign-off steps give the same figures: 209.3 and
+254.81 Mb/s with no bit error, 97.5% of lines and 95.8% of branches, and
+28 of 30 mutants (19 of 20 in control logic), whose three survivors are
+among those described under Mutants and coverage. The DVD 1x case at
+140 MHz (`make grade140-slow`) now runs the folded RTL. It locks at
+stimulus line 336, 2.40 us into the stream, never loses lock, and has no
+bit error after lock.
 
 
 Known limits of the checks

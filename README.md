@@ -27,13 +27,13 @@ stacked at the east edge, the equalizer along the west edge.
 one late functional change built in as an ECO: station 5 gains a peak-fill
 register at address 0x04, the highest level of the bit FIFO since
 adc_rst_n or since the register was last written (interface
-specification, Station 5). The change is eco/peak_fill.patch, applied to a
-copy of the RTL and testbench under build/eco, and eco/eco_layout.tcl
-builds its cones into release 1.1's routed database with every start cell
-locked: 206 cells added (188 cone gates, 11 scan flops, five data buffers
-and two clock leaf buffers), 54 dead gates removed, no cell moved or
-resized, 442 nets rerouted (run record eco_peak_fill). rtl/, tb/,
-constraints/, flow/ and the synthesis script are release 1.1's, unchanged.
+specification, Station 5). At that commit the change was a patch applied
+to a copy of the RTL and testbench, and the ECO's layout stage built its
+cones into release 1.1's routed database with every start cell locked: 206
+cells added (188 cone gates, 11 scan flops, five data buffers and two clock
+leaf buffers), 54 dead gates removed, no cell moved or resized, 442 nets
+rerouted (run record eco_peak_fill). The change has since been folded into
+rtl/ and tb/ (see RTL freeze).
 
 On a clean checkout of 5ef8fdd with an empty build folder, `make signoff`
 rebuilt release 1.1 and the ECO and ended in SIGNOFF PASS for all four
@@ -42,10 +42,22 @@ and the ECO layout at 115 and 140 MHz (30 checks each, the frozen check
 and the ECO's goals included). Every one of the project's own checks and
 their fault cases passed on both layouts, and `signoff run --release` then
 passed for all four. This is run release_1_2. The base configurations'
-figures equal release 1.1's record, so release 1.1 (commit 84da1b0)
-stays built and signed off from the same repository. Release 1.0 was
-commit f0d1dd6, at 115 MHz only. No release is tagged in this repository,
-so a release is named by its commit.
+figures equal release 1.1's record.
+
+No release is tagged in this repository, so a release is named by its
+commit:
+
+| release | commit | speed grades | release run |
+|---|---|---|---|
+| 1.0 | f0d1dd6 | 115 MHz | release_1_0 |
+| 1.1 | 84da1b0 | 115 and 140 MHz | release_1_1 |
+| 1.2 | 5ef8fdd | 115 and 140 MHz, release 1.1's layout with the peak-fill ECO | release_1_2 |
+
+Each release is rebuilt from its own commit, against the locked files of
+its time, which are that commit's own rtl/, tb/ and limits: take a clean
+checkout of the commit, start from an empty build folder and run `make
+signoff`. The head's lock holds the folded RTL and testbench, so no earlier
+release is rebuilt or signed off from the head.
 
 Closed: the trial netlist, the first full pass, the plan reviews, timing
 closure on the frozen outline with the die-area goal, the hand-off views
@@ -61,11 +73,11 @@ the verification plan.
 
 ![ECO cells on the routed block](doc/images/eco_routed.png)
 
-Release 1.2's routed block with the ECO's 206 added cells highlighted
-(`make eco-image`), beside release 1.1's routed picture above; the close
-view is doc/images/eco_close.png. All 206 new cells lie in the north-east
-corner above the FIFO's first bank (x 1,366 to 1,515 um, y 854 to 1,111
-um), beside station 5 and the FIFO's write side.
+Release 1.2's routed block with the ECO's 206 added cells highlighted,
+drawn by `make eco-image` at commit 5ef8fdd, beside release 1.1's routed
+picture above; the close view is doc/images/eco_close.png. All 206 new
+cells lie in the north-east corner above the FIFO's first bank (x 1,366 to
+1,515 um, y 854 to 1,111 um), beside station 5 and the FIFO's write side.
 
 Release 1.2 (the ECO) beside release 1.1. Both are from run release_1_2 on
 commit 5ef8fdd, whose base figures equal release 1.1's own release run
@@ -129,26 +141,23 @@ verification, Mutants and coverage). At 140 MHz: the sample ring banks'
 own cycle time is not given by their views or data, so it is unchecked
 (design review G11); the lowest channel rate rises to 17.5 Mb/s, so CD 4x
 needs the 115 MHz grade; the testbench's stall run fails at 7.0 ns and
-below, so it cannot judge a faster grade. The DVD 1x run at 140 MHz
-(`make grade140-slow`) runs release 1.1's RTL; the patched RTL runs the
-twelve top-level runs but not that case. Peak-fill register: a peak
+below, so it cannot judge a faster grade. Peak-fill register: a peak
 between a read of 0x04 and the write that clears it is seen by neither,
 since there is no read-and-clear (design review P3); the one-edge meetings
 of a write or a read with a new peak are checked by the unit testbench
-only, since the ports can't put them on one edge (design review E5). ECO
-build: after a change to an input of release 1.1's layout, build/eco must
-be removed and the ECO rebuilt; until then the checksum guard stops the
-ECO's views and checks steps, as it is meant to.
+only, since the ports can't put them on one edge (design review E5).
 
 ## RTL freeze
 
 The RTL was frozen at commit aa3f499 for release 1.0. The freeze was lifted
 for the 140 MHz grade only, for the two-cycle sample ring read and rp kept
 in a register (design review G1 to G17), and the RTL is frozen again at
-commit c304f89. It stays frozen for release 1.2: the peak-fill change
-is eco/peak_fill.patch, applied to a copy under build/eco, and
-rtl/, tb/, constraints/, flow/ and the synthesis script are those of
-release 1.1.
+commit c304f89. Release 1.2 kept rtl/ and tb/ as they were and built the
+peak-fill change from a patch on a copy of them. At commit 45f855f the
+peak-fill change is folded into rtl/ and tb/, byte for byte the patched
+files that release 1.2 signed off, and the RTL is declared frozen again at
+that commit. A later RTL change needs a reason from a run record, a design
+review finding or a failing test.
 
 | figure | value |
 |---|---|
@@ -164,32 +173,35 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the unit benches and the ring read assertions' fault case, the
+It runs the unit benches, the station 5 registers' bench among them, with
+the ring read assertions' fault case and the ring testbench's mutant, the
 reference model's self-test, `signoff run signoff/butterwort_tr.toml --only
 lock,design,bench,coverage,mutants`, the same with
-signoff/butterwort_tr_140.toml for lock, design and bench, the peak-fill
-ECO's patch with its station 5 unit bench and that bench's faulty register
-files, lock, design and bench of both ECO configurations, the RTL run of
-DVD 1x at 140 MHz (W = 10.70) with its fault runs, synthesis through
-detailed placement, the floorplan and scan check (and its failure on a bad
-input), the equivalence proof of the placed netlist, and the early sign-off
-run on the placed DEF for both base configurations.
+signoff/butterwort_tr_140.toml for lock, design and bench, the station 5
+bench on its two faulty register files, the RTL run of DVD 1x at 140 MHz
+(W = 10.70) with its fault runs, synthesis through detailed placement, the
+floorplan and scan check (and its failure on a bad input), the equivalence
+proof of the placed netlist, and the early sign-off run on the placed DEF
+for both configurations.
 
-`make signoff` (outside CI) rebuilds release 1.1's layout to GDS and the
-hand-off views and runs the project's own checks and each one's fault case.
-It then builds the peak-fill ECO on that layout (`make eco-layout`) with its
-picture and views, signs off signoff/butterwort_tr.toml (115 MHz) and
-signoff/butterwort_tr_140.toml (140 MHz) side by side, then
-signoff/butterwort_tr_eco.toml and signoff/butterwort_tr_eco_140.toml side
-by side, each recorded in runs/signoff.csv, and ends with the own checks
-and the worst paths by class of both layouts at both periods. Other
-targets: `make bench`, `make unit`, `make place`, `make gds`, `make
+`make signoff` (outside CI) rebuilds the layout to GDS and the hand-off
+views from the head's rtl/, runs the project's own checks and each one's
+fault case, signs off signoff/butterwort_tr.toml (115 MHz) and
+signoff/butterwort_tr_140.toml (140 MHz) side by side, each recorded in
+runs/signoff.csv, and ends with the worst paths by class at both periods.
+Other targets: `make bench`, `make unit`, `make place`, `make gds`, `make
 handoff`, `make path-classes`, `make doc-tables` (the generated pin and
 scan chain tables in doc/), `make cases` (regenerates tests/cases from the
-reference model), `make model` (the two Murphi models), and for the ECO
-`make eco-src`, `eco-synth`, `eco-cones`, `eco-null` (the same stage with no
-logic change), `eco-layout`, `eco-handoff`, `eco-checks`, `eco-image` and
-`eco-doc-tables`, all under build/eco.
+reference model) and `make model` (the two Murphi models).
+
+eco/eco.mk holds the steps that any functional ECO on a frozen routed block
+shares: `make eco-src` applies the patch named by ECO_PATCH to a copy of
+rtl/, tb/ and design.json, `eco-synth` synthesizes the copy, and
+`eco-handoff`, `eco-views-fault` and `eco-checks` run the base's views and
+checks on the ECO's netlist and database, all under build/eco. A checksum
+guard fails these steps if they change the start's netlist or database
+(ECO_START_NETLIST, ECO_START) or the ECO's own. No ECO is defined at the
+head, so each of these targets fails at once with a message saying so.
 
 Required tools: the machine's `signoff` command (the project's sign-off),
 Verilator, OpenROAD, KLayout with its Python module, Python 3 with NumPy,
@@ -208,8 +220,8 @@ notes in [tools/](tools/), which also say which tool runs each step.
 | model/ | bit-exact reference model, channel stimulus, Murphi models |
 | constraints/ | SDC for the func mode at each grade and the shift mode, the implementation and layout SDC, and scan capture for analysis |
 | flow/ | layout stages and settings, the frozen outline, the hand-off views |
-| eco/ | the peak-fill ECO: RTL and test patch, cone extraction, layout stage, design files, make include |
+| eco/ | make include of the steps that a functional ECO shares |
 | scripts/ | CI steps, own checks, GDS stream and read-back, path reports, pictures, table generator |
 | tools/ | everything that names the tools |
-| signoff/ | sign-off configurations of both grades and of the ECO at both grades, locked limits, pending items |
+| signoff/ | sign-off configurations of both grades, locked limits, pending items |
 | runs/ | table of runs, run records, sign-off record |
