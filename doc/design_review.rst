@@ -504,3 +504,32 @@ for each finding before any RTL was written.
      - The rule names the exception; the offset of station 3 reads its 11
        bits with the high bits 0.
      - interface specification, Register map.
+
+Spare-cell revision
+-------------------
+
+Release 1.3 is a new layout of release 1.2's function with spare cells, so
+that a later fix can be made in metal alone. Its plan was reviewed before
+the layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S7
+     - The fold breaks the lock. The lock held release 1.1's
+       rtl/fifo_regs.sv and testbench and the peak-fill ECO's limits, so the
+       folded files and the retired configurations would fail the lock
+       check at every landing.
+     - serious
+     - The lock takes the folded rtl/ and tb/ files and drops the ECO's
+       limits in the same step. Earlier releases sign off against the
+       locked files of their time, which are their own commit's files.
+     - `signoff lock`, which passes with the folded files and with the
+       ECO's limits gone; the lock step of CI's sign-off runs at every
+       landing.
