@@ -28,7 +28,8 @@ STAGES := \
     4_power:power:3_pins \
     5_scan_swap:scan_swap:4_power \
     6_global_place:global_place:5_scan_swap \
-    7_scan_stitch:scan_stitch:6_global_place \
+    6_spares:spares:6_global_place \
+    7_scan_stitch:scan_stitch:6_spares \
     8_detail_place:detail_place:7_scan_stitch
 
 define stage_rule

@@ -1,7 +1,7 @@
 # First scan stitch, by location
 
 source flow/common.tcl
-load_stage 6_global_place
+load_stage 6_spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -115,8 +115,14 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
 }
 
 # A synchronizer's first stage or a reset-state capture may not end a chain, as scan_out would load it.
+# A spare flop may neither end nor start one, so that no spare becomes a port register.
 proc first_stage {inst} {
     expr {[string match *stage1_q* [$inst getName]] || [string match *.capture_q?_* [$inst getName]]}
+}
+
+proc spare {inst} {
+    global spares
+    string match $spares(prefix)* [$inst getName]
 }
 
 proc q_net {inst} {
@@ -137,7 +143,8 @@ foreach members $chains {
     # The tail swaps places with the nearest flop of its own domain that may end a chain.
     set last [expr {[llength $members] - 1}]
     set back $last
-    while {[first_stage [lindex $members $back 0]] || [lindex $members $back 1] ne [lindex $members $last 1]} {
+    while {[first_stage [lindex $members $back 0]] || [spare [lindex $members $back 0]] ||
+           [lindex $members $back 1] ne [lindex $members $last 1]} {
         incr back -1
         if {$back < 0} {
             fail "chain $index has no flop that may end it"
@@ -146,6 +153,18 @@ foreach members $chains {
     set tail [lindex $members $back]
     lset members $back [lindex $members $last]
     lset members $last $tail
+
+    # The head swaps places with the nearest flop of its own domain that is no spare.
+    set front 0
+    while {[spare [lindex $members $front 0]] || [lindex $members $front 1] ne [lindex $members 0 1]} {
+        incr front
+        if {$front >= $last} {
+            fail "chain $index has no flop that may start it"
+        }
+    }
+    set head [lindex $members $front]
+    lset members $front [lindex $members 0]
+    lset members 0 $head
 
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set feed [$scan_in getNet]

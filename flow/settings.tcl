@@ -69,6 +69,59 @@ set power(top_offset) 13.6
 set place(density) 0.45
 set place(signal_layers) Metal2-Metal5
 
+# spare cells
+# Clusters sit on a staggered grid: rows 215 um apart, points 270 um apart, every other row shifted by half
+# a pitch. Around the macros this keeps every site within 200 um of a cluster with the fewest clusters
+# (design specification, Spare cells).
+set spares(prefix) spare_
+set spares(pitch_x) 270.0
+set spares(pitch_y) 215.0
+set spares(origin_x) 101.25
+set spares(origin_y) 26.88
+set spares(width) 26.88
+set spares(rows) 5
+set spares(reach) 200.0
+# Rows this close to an SRAM's pin edge take the macro-pin hold cells.
+set spares(pin_keepout) 24.0
+set spares(pin_edge_reach) 100.0
+set spares(pin_edge_delays) 2
+# A cluster gets a flop of another domain where that many of its flops lie within reach.
+set spares(domain_flops) 16
+set spares(tie_loads) 8
+set spares(gates) {
+    nand2 sg13g2_nand2_1
+    nor2 sg13g2_nor2_1
+    inv0 sg13g2_inv_1
+    inv1 sg13g2_inv_1
+    and2 sg13g2_and2_1
+    or2 sg13g2_or2_1
+    xor2 sg13g2_xor2_1
+    mux2 sg13g2_mux2_1
+    aoi21 sg13g2_a21oi_1
+    oai21 sg13g2_o21ai_1
+    buf0 sg13g2_buf_1
+    buf1 sg13g2_buf_1
+    buf4 sg13g2_buf_4
+    delay0 sg13g2_dlygate4sd3_1
+    delay1 sg13g2_dlygate4sd3_1
+}
+set spares(diodes) 2
+set spares(diode) sg13g2_antennanp
+set spares(flop) sg13g2_sdfrbpq_1
+set spares(adc_flops) 2
+set spares(tie_low) sg13g2_tielo
+set spares(tie_high) sg13g2_tiehi
+# Four more adc_clk flops where port and status registers gather, each at the cluster nearest the ports
+# or registers named.
+set spares(extra_adc) {
+    ports servo_*
+    ports afe_*
+    flops u_regring.u_station5.*
+    flops u_fifo.u_write.*
+}
+# Clusters moved after the congestion map at global route: name {dx dy} in um.
+set spares(moves) {}
+
 # scan
 set scan(chains) 8
 set scan(band_width) 60.0
