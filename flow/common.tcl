@@ -99,6 +99,31 @@ proc placement_figures {} {
     list $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]
 }
 
+# spare cells and their area
+proc spare_figures {} {
+    global spares
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match $spares(prefix)* [$inst getName]]} {
+            set master [$inst getMaster]
+            incr cells
+            set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+        }
+    }
+    list $cells $area
+}
+
+# Utilization without the spare cells.
+proc utilization_without_spares {cell_area macro_area spare_area} {
+    set core [[ord::get_db_block] getCoreArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+    expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}
+}
+
 # worst and total negative slack of a clock's endpoints, setup (max) or hold (min), at one corner or all
 proc clock_slack {clock {delay max} {corner ""}} {
     set worst 1e30
@@ -121,10 +146,15 @@ proc write_stage_figures {stage corners} {
     set reports $build_dir/reports
     file mkdir $reports
     lassign [placement_figures] cells cell_area macro_area utilization
+    lassign [spare_figures] spare_cells spare_area
     set figures [open $reports/$stage.txt w]
     puts $figures [format "placed_cells %d" $cells]
     puts $figures [format "cell_area_um2 %.1f" $cell_area]
     puts $figures [format "utilization_pct %.2f" $utilization]
+    puts $figures [format "spare_cells %d" $spare_cells]
+    puts $figures [format "spare_area_um2 %.1f" $spare_area]
+    puts $figures [format "placed_cells_without_spares %d" [expr {$cells - $spare_cells}]]
+    puts $figures [format "utilization_without_spares_pct %.2f" [utilization_without_spares $cell_area $macro_area $spare_area]]
     foreach corner $corners {
         foreach clock [all_clocks] {
             set name [get_name $clock]
@@ -217,6 +247,7 @@ proc write_hold_cells {file} {
         dict incr masters [$master getName]
     }
     lassign [placement_figures] cells cell_area
+    lassign [spare_figures] spare_cells spare_area
     set table [open $file w]
     puts $table [format "%-12s %6s %10s %8s" class cells area_um2 share_pct]
     foreach class $classes {
@@ -226,6 +257,7 @@ proc write_hold_cells {file} {
     set total [tcl::mathop::+ {*}[dict values $areas]]
     set share [expr {100 * $total / $cell_area}]
     puts $table [format "%-12s %6d %10.1f %8.2f" total [tcl::mathop::+ {*}[dict values $counts]] $total $share]
+    puts $table [format "share without the %.1f um2 of spare cells %.2f" $spare_area [expr {100 * $total / ($cell_area - $spare_area)}]]
     dict for {name count} $masters {
         puts $table "$name $count"
     }

@@ -8,6 +8,8 @@ file mkdir $reports
 
 # The floorplan was sized for the netlist as placed here, before any repair.
 lassign [placement_figures] scan_cells scan_area macro_area scan_utilization
+lassign [spare_figures] spare_cells spare_area
+set scan_utilization_bare [utilization_without_spares $scan_area $macro_area $spare_area]
 
 set_routing_layers -signal $place(signal_layers)
 estimate_parasitics -placement
@@ -40,6 +42,12 @@ puts $figures [format "utilization_pct %.2f" $utilization]
 puts $figures [format "scan_netlist_cells %d" $scan_cells]
 puts $figures [format "scan_netlist_cell_area_um2 %.1f" $scan_area]
 puts $figures [format "scan_netlist_utilization_pct %.2f" $scan_utilization]
+puts $figures [format "spare_cells %d" $spare_cells]
+puts $figures [format "spare_area_um2 %.1f" $spare_area]
+puts $figures [format "placed_cells_without_spares %d" [expr {$placed_cells - $spare_cells}]]
+puts $figures [format "utilization_without_spares_pct %.2f" [utilization_without_spares $cell_area $macro_area $spare_area]]
+puts $figures [format "scan_netlist_cells_without_spares %d" [expr {$scan_cells - $spare_cells}]]
+puts $figures [format "scan_netlist_utilization_without_spares_pct %.2f" $scan_utilization_bare]
 foreach clock [all_clocks] {
     lassign [clock_slack $clock] worst total
     puts $figures [format "%s_worst_slack_ns %.3f" [get_name $clock] $worst]

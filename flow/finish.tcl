@@ -11,6 +11,18 @@ if {[catch {check_placement -verbose -report_file_name $build_dir/reports/final_
     fail "illegal placement: $message"
 }
 
+# The spares stand as they were placed: gates and ties untouchable, every spare fixed.
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match $spares(prefix)* $name]} continue
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        fail "spare $name was unfixed"
+    }
+    if {![string match *_flop_* $name] && ![$inst isDoNotTouch]} {
+        fail "spare $name lost its dont_touch"
+    }
+}
+
 set share [write_hold_cells $build_dir/reports/12_finish_hold_cells.txt]
 if {$share >= $hold(max_area_pct)} {
     fail [format "hold cells take %.2f%% of the standard-cell area" $share]

@@ -403,6 +403,7 @@ proc row_orientation {y} {
 # cells, nets and placement
 set scan_enable [[$block findBTerm scan_en] getNet]
 set untouchable {}
+file mkdir $build_dir/reports
 set report [open $build_dir/reports/spares.txt w]
 puts $report "cluster x_um y_um cells area_um2 flops ties"
 set spare_cells 0

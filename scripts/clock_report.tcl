@@ -173,7 +173,7 @@ if {$tree_cells == 0} {
     puts "ideal clocks: no tree is built yet, and the figures are those of the unbuffered clock nets"
 }
 
-puts [format "%-9s %-5s %6s %5s %9s %9s %9s %9s" clock corner sinks srams latest_ns mean_ns earliest skew_ns]
+puts [format "%-9s %-5s %6s %5s %6s %9s %9s %9s %9s" clock corner sinks srams spares latest_ns mean_ns earliest skew_ns]
 foreach clock $clock_names {
     set count [llength $sinks($clock)]
     if {$count == 0} {
@@ -181,9 +181,13 @@ foreach clock $clock_names {
     }
     set arrivals {}
     set sram_pins 0
+    set spare_flops 0
     foreach pin $sinks($clock) {
         if {[get_property [get_cells -of_objects $pin] is_memory]} {
             incr sram_pins
+        }
+        if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+            incr spare_flops
         }
         # Late arrivals of the rising edge under the constraints' derates, so the skew is that of one
         # corner, without the early and late split that pessimism removal takes back on the shared tree.
@@ -201,8 +205,8 @@ foreach clock $clock_names {
     set earliest [tcl::mathfunc::min {*}$arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set skew [expr {$latest - $earliest}]
-    puts [format "%-9s %-5s %6d %5d %9.3f %9.3f %9.3f %9.3f" $clock $corner_name $count $sram_pins \
-        $latest $mean $earliest $skew]
+    puts [format "%-9s %-5s %6d %5d %6d %9.3f %9.3f %9.3f %9.3f" $clock $corner_name $count $sram_pins \
+        $spare_flops $latest $mean $earliest $skew]
 
     # Without a tree the figures are those of one unbuffered net, which no limit is meant for.
     if {$tree_cells == 0} {
@@ -215,8 +219,8 @@ foreach clock $clock_names {
                 $limits(insertion_ns)]
     }
     verdict [expr {$skew <= $limits(skew_ns)}] \
-        [format "%s %s skew %.3f ns over %d sinks with %d SRAM clock pins, at most %.1f" $clock $corner_name $skew \
-            $count $sram_pins $limits(skew_ns)]
+        [format "%s %s skew %.3f ns over %d sinks with %d SRAM clock pins and %d spare flops, at most %.1f" \
+            $clock $corner_name $skew $count $sram_pins $spare_flops $limits(skew_ns)]
 }
 foreach clock $limits(insertion_clocks) {
     if {[llength $sinks($clock)] == 0} {
