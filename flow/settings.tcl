@@ -86,7 +86,7 @@ set spares(pin_keepout) 24.0
 set spares(pin_edge_reach) 100.0
 set spares(pin_edge_delays) 2
 # A cluster gets a flop of another domain where that many of its flops lie within reach.
-set spares(domain_flops) 16
+set spares(domain_flops) 10
 set spares(tie_loads) 8
 set spares(gates) {
     nand2 sg13g2_nand2_1
