@@ -277,7 +277,9 @@ proc nearest_cluster {x y} {
 
 set extra_adc [dict create]
 foreach {kind pattern} $spares(extra_adc) {
-    dict incr extra_adc [nearest_cluster {*}[centroid $kind $pattern]]
+    set cluster [nearest_cluster {*}[centroid $kind $pattern]]
+    dict incr extra_adc $cluster
+    puts "spares: one more adc_clk flop at $cluster for the $kind $pattern"
 }
 
 # contents of each cluster
