@@ -408,8 +408,8 @@ for each finding before any RTL was written.
      - A unit testbench of the station 5 registers drives the write, the
        read and the level on one edge. The top-level checks judge only what
        the ports show.
-     - `make eco-unit` and its faulty register files, `make eco-unit-fault`,
-       in CI.
+     - `make unit-station5` and its faulty register files,
+       `make unit-station5-fault`, in CI.
    * - P1
      - "The highest level since the last write" and "a write loads it"
        disagree after a write of 500 at a level of 100, and a write of 0
@@ -521,6 +521,53 @@ the layout work.
      - Severity
      - Fix, or reason for none
      - Covered by
+   * - S1
+     - 54 clusters of ten gates, two ties and one flop fill only 2.1% of
+       the cell area, and one or two clusters lie near the servo pins, so a
+       fix with four flops there draws from clusters up to 430 um away.
+     - serious
+     - Two adc_clk flops in every cluster and four more at the servo pins,
+       the AFE pins, station 5 and the FIFO write side. The spares take
+       3.3% of release 1.2's cell area (design specification, Spare
+       cells).
+     - `make spare-report` (count and area by type and cluster, share of
+       the cell area); the spare stage's log names the cluster of each
+       extra flop.
+   * - S2
+     - With one domain per cluster, ring_clk and dec_clk flops beside the
+       stations and the FIFO would leave no adc_clk spare where the
+       peak-fill ECO put its 11 adc_clk flops.
+     - serious
+     - adc_clk flops in every cluster. A dec_clk or ring_clk flop comes on
+       top where ten or more flops of that domain lie within 200 um, which
+       picks the same clusters on release 1.2's routed placement.
+     - `make spare-report` (each flop's clock on a leaf of its named
+       domain); `make clock-report` counts the spare flops among each
+       tree's sinks.
+   * - S3
+     - Without delay cells a fix that drives an SRAM address or data pin
+       from a spare flop can't meet the 0.34 ns of hold it needs at the
+       fast corner, and a metal fix can add no cell.
+     - serious
+     - Two delay cells of hold repair's kind in every cluster (about
+       0.29 ns each at the fast corner), two more within 100 um of an SRAM
+       pin edge, and buffers of drive 1 and 4.
+     - `make spare-report` (cells by type and cluster).
+   * - S4
+     - About 24 tied pins on one tie-low and one tie-high make nets of 12
+       loads or more, over sign-off's fanout limit of 8, and dont_touch
+       keeps repair from splitting them.
+     - serious
+     - Four tie-low cells of at most 8 loads each in every cluster, beside
+       the free pair.
+     - `make spare-report` (every tie net of the design at 8 loads or
+       fewer); sign-off's electrical check.
+   * - S5
+     - Antenna repair adds diodes, which a metal-only change can't, and a
+       spare input allows only about 230 um of wire on its side.
+     - serious
+     - Two unconnected antenna diodes in every cluster.
+     - `make spare-report` (diodes counted and unconnected).
    * - S7
      - The fold breaks the lock. The lock held release 1.1's
        rtl/fifo_regs.sv and testbench and the peak-fill ECO's limits, so the
@@ -533,3 +580,24 @@ the layout work.
      - `signoff lock`, which passes with the folded files and with the
        ECO's limits gone; the lock step of CI's sign-off runs at every
        landing.
+   * - S6
+     - dont_touch on the spare flops stops the clock tree builder, and the
+       scan stitch changes the flops' scan pins.
+     - serious
+     - The flops are placed fixed and left free. Gates, ties and tie nets
+       get dont_touch once tied. A metal fix clears dont_touch on the
+       spares it rewires.
+     - The finish stage fails if a spare lost its fixed place or a gate
+       its dont_touch; `make scan-shift` shifts every chain with the
+       spare flops in it; `make clock-report`.
+   * - S8
+     - "Every input tied, no output loaded" can't hold for a stitched flop,
+       whose clock, reset and scan pins are live, and exempting flops
+       would hide a used one.
+     - serious
+     - The report's rule is stated by type: a gate's inputs on tie nets
+       and its output open; a flop's D on a tie net, its Q only on the
+       next scan input or a scan_out, its clock on a leaf of its domain
+       and its reset on its domain's reset.
+     - `make spare-report`, seen to fail with a cluster removed and with a
+       spare output loaded (`make spare-report-fault`).

@@ -547,9 +547,9 @@ straight from its head register, and dec_ready loads only that buffer.
 Release 1.2 adds the peak-fill register at station 5 (interface
 specification, Station 5). It compares the write side's level with its own
 value at every adc_clk edge and keeps the larger, so firmware can read how
-full the FIFO got since it last cleared the register. It came as an ECO on
-the routed block of release 1.1 (eco/peak_fill.patch), 11 flops and about
-190 gates beside the level logic.
+full the FIFO got since it last cleared the register. Release 1.2 built it
+as an ECO on the routed block of release 1.1, 11 flops and about 190 gates
+beside the level logic. From release 1.3 on it is part of the RTL.
 
 
 Clocks, modes and resets
@@ -718,6 +718,115 @@ constraints with the functional ports' shift-mode budgets added, and the
 crossings' hold exceptions name the functional clocks only, so hold repair
 also sees scan_clk's paths through the synchronizers, which scan capture
 uses.
+
+
+Spare cells
+-----------
+
+Release 1.3 carries spare cells so that a later fix can be made in Metal1
+to Metal5 alone, on chips built on its base layers. The spares are placed
+and tied off with the rest of the layout and do nothing until a fix rewires
+them. A fix uses a spare gate by moving its inputs from the tie nets to the
+signals it needs and connecting its output, and a spare flop by rewiring its
+D and Q only, since its clock, reset and scan pins are already on the right
+nets.
+
+Cluster
+~~~~~~~
+
+Every cluster holds the same base set, taken from cells that the netlist of
+release 1.2 already uses. The counts are those of its final netlist.
+
+=============================  =======================  =====  ==========================================
+role                           cell                     count  in release 1.2's netlist
+=============================  =======================  =====  ==========================================
+nand2, nor2                    sg13g2_nand2_1, nor2_1   1 + 1  2,753 and 1,789
+inv0, inv1                     sg13g2_inv_1             2      2,306
+and2, or2                      sg13g2_and2_1, or2_1     1 + 1  333 and 325
+xor2                           sg13g2_xor2_1            1      1,019 (with 1,915 xnor2)
+mux2                           sg13g2_mux2_1            1      11
+aoi21, oai21                   sg13g2_a21oi_1, o21ai_1  1 + 1  1,678 and 2,713
+buf0, buf1                     sg13g2_buf_1             2      3,042, and 327 of the 427 hold cells
+buf4                           sg13g2_buf_4             1      110, the drive for a long net at 140 MHz
+delay0, delay1                 sg13g2_dlygate4sd3_1     2      73 of the 105 delay cells of hold repair
+diode0, diode1                 sg13g2_antennanp         2      antenna repair's diode
+flop_adc0, flop_adc1           sg13g2_sdfrbpq_1         2      2,990 (every flop is a scan flop)
+tielo_free, tiehi_free         sg13g2_tielo, tiehi      1 + 1  kept free for a fix
+tielo0 to tielo3               sg13g2_tielo             4      the tied pins, at most 8 on each
+=============================  =======================  =====  ==========================================
+
+The base set is 25 cells of 337.5 um2. Its gates, buffers and delay cells
+have 26 input pins and its flops two D pins, so four tie-low cells carry
+seven pins each, below the fanout limit of 8 that sign-off holds every net
+to. All inputs are tied low. A delay cell gives about 0.29 ns at the fast
+corner, so the two in a cluster cover the 0.34 ns of hold that a new path
+into an SRAM address or data pin can need.
+
+Some clusters get more:
+
+- a dec_clk or ring_clk flop where ten or more flops of that domain lie
+  within 200 um (Manhattan) of the cluster's centre at global placement,
+  the domain with more such flops winning. This gives seven dec_clk
+  clusters around the FIFO channel and eight ring_clk clusters at the
+  stations. Release 1.2's routed placement gives the same choice for all
+  39 clusters, where a bar of 16 missed r4c1's ring_clk flop.
+- one more adc_clk flop at each of the clusters nearest the servo pins
+  (r5c0), the AFE pins (r3c0), station 5's registers (r5c5) and the FIFO
+  write side's registers (r4c5), where port and status registers gather.
+- two more delay cells where the cluster's centre lies within 100 um of an
+  SRAM pin edge (13 clusters).
+
+Grid
+~~~~
+
+The clusters sit on a staggered grid over the standard-cell area: rows
+215 um apart, points 270 um apart along a row, and every other row shifted
+by 135 um. In open rows every site is then at most 175 um (Manhattan) from a
+grid point, against 200 um allowed. The grid starts 101.25 um east and
+26.88 um north of the core's corner. Each grid point takes the legal
+footprint nearest to it within its own grid cell, and a point whose cell a
+macro fills is dropped (r0c1, r5c1 and r5c3, in ring banks). That leaves 39
+clusters: in the equalizer strip (r0c0, r1c0, r3c0, r5c0), in the ring
+banks' channels (r0c2, r5c2) and the gap east of them (r0c3, r3c4), in the
+corridor, in the FIFO channel (r2c4, r2c5, r2c6, r3c5, r3c6) and north and
+south of the FIFO. The farthest site is 181.7 um from a cluster. The best
+square grid that we found for the same reach needed 50 clusters, about 4%
+of the cell area.
+
+A footprint is five rows by 26.88 um, packed widest cell first. Clusters
+keep off the six rows (24 um) in front of each SRAM's pin edge, where hold
+repair puts its macro-pin cells: 166 of release 1.2's 427 hold cells lie
+there.
+
+Size
+~~~~
+
+The 39 clusters hold 1,020 cells and 97 flops in 14,793 um2: 3.3% of
+release 1.2's 448,258 um2 of standard cells, inside the 2.5 to 3.5% planned.
+Starting utilization rises from 53.33% to 54.09% over the frozen outline,
+inside the floorplan's tolerance of 1.5 points.
+
+Flow
+~~~~
+
+A stage of its own places the clusters after global placement, so that the
+domain of the extra flops can be read from the placed flops. It finds the
+rows, the macros and their pin edges in the database. Every spare is named
+``spare_<cluster>_<role>`` and placed fixed. Gates and ties get dont_touch
+once tied, and so do the tie nets, so no repair, resizing or hold stage uses
+or moves them. The flops are scan flops from the start and are not
+dont_touch, because the clock tree builder and the scan stitch stop on such
+a flop. Each flop is clocked from its domain's clock mux before the trees
+are built, so the tree takes it among its sinks within the fanout limit of
+8. Its reset is the output of its domain's reset synchronizer and scan
+bypass, and its D is on a tie net. The stitch takes the spare flops into
+the chains but never as a head or a tail, so no spare becomes a port
+register.
+
+After global routing, the router's usage is read in every gcell under each
+cluster. A cluster on a gcell with no free track on any signal layer must
+be moved (spares(moves) in the settings), and the fewest free tracks per
+layer under each cluster are reported.
 
 
 Sizes and margins
