@@ -4,6 +4,7 @@
 #   make hold-buffers   hold buffers of the routed design by class, and their area share
 #   make scan-shift     a pattern through every scan chain of the latest layout netlist
 #   make reset-x        four-state reset of the RTL, the synthesized and the latest layout netlist
+#   make spare-report   spare cells of the routed layout: contents, area, reach and connections
 #   make path-classes   worst paths by class, with the parasitics of the last sign-off run
 
 include tools/sim.mk
@@ -30,11 +31,12 @@ SCAN_NETLIST ?= $(LAYOUT_NETLIST)
 SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 RESET_X_NETLISTS ?= build/synth/butterwort_tr.v $(LAYOUT_NETLIST)
 RESET_X_PLUSARGS ?=
+SPARE_DEF ?= $(FLOW_DIR)/12_finish.def
 
 .PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault scan-shift \
-        scan-shift-fault reset-x reset-x-fault
+        scan-shift-fault reset-x reset-x-fault spare-report
 
-checks: clock-report hold-buffers scan-shift reset-x
+checks: clock-report hold-buffers scan-shift reset-x spare-report
 
 checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault reset-x-fault
 
@@ -139,6 +141,11 @@ reset-x-fault:
 	@grep '^FAIL servo_lock' $(CHECKS_DIR)/reset_fault/reset_x_rtl.log || \
 	    { echo "four-state reset check failed, but not on servo_lock"; exit 1; }
 	@echo "four-state reset check rejects the run without adc_rst_n, as it must"
+
+# spare cells
+spare-report:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/spare_report.py $(SPARE_DEF) $(CHECKS_DIR)/spares.txt
 
 # worst paths by class
 SIGNOFF_PARASITICS ?= build/signoff/butterwort_tr/parasitics
