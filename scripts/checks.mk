@@ -34,11 +34,11 @@ RESET_X_PLUSARGS ?=
 SPARE_DEF ?= $(FLOW_DIR)/12_finish.def
 
 .PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault scan-shift \
-        scan-shift-fault reset-x reset-x-fault spare-report
+        scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault
 
 checks: clock-report hold-buffers scan-shift reset-x spare-report
 
-checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault reset-x-fault
+checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault reset-x-fault spare-report-fault
 
 # clock trees
 # $(call clock_report,def,log prefix)
@@ -146,6 +146,27 @@ reset-x-fault:
 spare-report:
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/spare_report.py $(SPARE_DEF) $(CHECKS_DIR)/spares.txt
+
+# $(call spare_fault,generator,case,FAIL line,what that line is about)
+define spare_fault
+	@$(PYTHON) $(1) $(SPARE_DEF) $(CHECKS_DIR)/spare_fault/$(2).def > $(CHECKS_DIR)/spare_fault/$(2).log 2>&1 || \
+	    { cat $(CHECKS_DIR)/spare_fault/$(2).log; exit 1; }
+	@cat $(CHECKS_DIR)/spare_fault/$(2).log
+	@if $(PYTHON) scripts/spare_report.py $(CHECKS_DIR)/spare_fault/$(2).def $(CHECKS_DIR)/spare_fault/$(2).txt \
+	        > /dev/null 2>&1; then \
+	    echo "spare report passed the $(2) layout, which it must reject"; exit 1; \
+	fi
+	@grep -E '$(3)' $(CHECKS_DIR)/spare_fault/$(2).txt || \
+	    { grep '^FAIL' $(CHECKS_DIR)/spare_fault/$(2).txt; echo "spare report failed, but not on $(4)"; exit 1; }
+endef
+
+# Without the cluster whose loss leaves a site farthest out, the reach limit must break. A spare nand2
+# whose output drives its cluster's buf0 must break the open-output rule.
+spare-report-fault:
+	@mkdir -p $(CHECKS_DIR)/spare_fault
+	$(call spare_fault,tests/cases/spare_cluster_removed.py,cluster_removed,^FAIL  farthest site,the farthest site)
+	$(call spare_fault,tests/cases/spare_gate_loaded.py,gate_loaded,^FAIL  gate output open: spare_r[0-9]+c[0-9]+_nand2 Y drives,the nand2 output)
+	@echo "spare report rejects the layout without a cluster and the loaded nand2, as it must"
 
 # worst paths by class
 SIGNOFF_PARASITICS ?= build/signoff/butterwort_tr/parasitics
