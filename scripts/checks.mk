@@ -5,6 +5,7 @@
 #   make scan-shift     a pattern through every scan chain of the latest layout netlist
 #   make reset-x        four-state reset of the RTL, the synthesized and the latest layout netlist
 #   make spare-report   spare cells of the routed layout: contents, area, reach and connections
+#   make base-layers-check  the routed layout's components against the committed base-layer digest
 #   make path-classes   worst paths by class, with the parasitics of the last sign-off run
 
 include tools/sim.mk
@@ -32,13 +33,17 @@ SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 RESET_X_NETLISTS ?= build/synth/butterwort_tr.v $(LAYOUT_NETLIST)
 RESET_X_PLUSARGS ?=
 SPARE_DEF ?= $(FLOW_DIR)/12_finish.def
+BASE_LAYERS_DEF ?= $(FLOW_DIR)/12_finish.def
+BASE_LAYERS_DIGEST ?= doc/base_layers.txt
 
 .PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault scan-shift \
-        scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault
+        scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault base-layers base-layers-check \
+        base-layers-check-fault
 
 checks: clock-report hold-buffers scan-shift reset-x spare-report
 
-checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault reset-x-fault spare-report-fault
+checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault reset-x-fault spare-report-fault \
+              base-layers-check-fault
 
 # clock trees
 # $(call clock_report,def,log prefix)
@@ -167,6 +172,30 @@ spare-report-fault:
 	$(call spare_fault,tests/cases/spare_cluster_removed.py,cluster_removed,^FAIL  farthest site,the farthest site)
 	$(call spare_fault,tests/cases/spare_gate_loaded.py,gate_loaded,^FAIL  gate output open: spare_r[0-9]+c[0-9]+_nand2 Y drives,the nand2 output)
 	@echo "spare report rejects the layout without a cluster and the loaded nand2, as it must"
+
+# base layers
+# The digest is committed. A metal-only fix must leave every component where it was.
+base-layers:
+	@$(PYTHON) scripts/base_layers.py write $(BASE_LAYERS_DEF) doc/base_layers.txt
+
+base-layers-check:
+	@$(PYTHON) scripts/base_layers.py check $(BASE_LAYERS_DEF) $(BASE_LAYERS_DIGEST)
+
+# One fill cell moved by one site, checked against the digest of the layout it was copied from.
+base-layers-check-fault:
+	@mkdir -p $(CHECKS_DIR)/base_fault
+	@$(PYTHON) scripts/base_layers.py write $(BASE_LAYERS_DEF) $(CHECKS_DIR)/base_fault/base_layers.txt
+	@$(PYTHON) tests/cases/base_layers_fill_moved.py $(BASE_LAYERS_DEF) $(CHECKS_DIR)/base_fault/fill_moved.def
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) base-layers-check \
+	        BASE_LAYERS_DEF=$(CHECKS_DIR)/base_fault/fill_moved.def BASE_LAYERS_DIGEST=$(CHECKS_DIR)/base_fault/base_layers.txt \
+	        > $(CHECKS_DIR)/base_fault/check.log 2>&1; then \
+	    cat $(CHECKS_DIR)/base_fault/check.log; echo "base layer check passed a moved fill cell"; exit 1; \
+	fi
+	@grep -E '^FAIL  base layers: sg13g2_fill_[0-9]+: [0-9]+ components in both, placed otherwise' \
+	    $(CHECKS_DIR)/base_fault/check.log && \
+	 grep '^FAIL  base layers: first differing component' $(CHECKS_DIR)/base_fault/check.log || \
+	    { cat $(CHECKS_DIR)/base_fault/check.log; echo "base layer check failed, but not on the moved fill cell"; exit 1; }
+	@echo "base layer check rejects the moved fill cell, as it must"
 
 # worst paths by class
 SIGNOFF_PARASITICS ?= build/signoff/butterwort_tr/parasitics
