@@ -1,7 +1,8 @@
 # The project's own checks of the targets that sign-off does not measure, each with a run on a bad input
 # that must fail. They read what the flow left in build/ and never rebuild it.
 #   make clock-report   insertion delay and skew per clock, slow and fast corner
-#   make hold-buffers   hold buffers of the routed design by class, and their area share
+#   make hold-buffers   hold buffers of the routed design by class, and their area share with and without
+#                       the spare cells
 #   make scan-shift     a pattern through every scan chain of the latest layout netlist
 #   make reset-x        four-state reset of the RTL, the synthesized and the latest layout netlist
 #   make spare-report   spare cells of the routed layout: contents, area, reach and connections

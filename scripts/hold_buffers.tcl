@@ -3,7 +3,7 @@
 
 set limits(share_pct) 8.0
 # Hold repair names its cells hold<N>. With a reference layout, every buffer or delay cell that is new
-# since then and drives no clock counts instead.
+# since then and drives no clock counts instead. Spare cells are never hold buffers, even when new.
 set hold_prefix hold
 set classes {macro_pin input_port domain_crossing scan_chain other}
 
@@ -133,6 +133,8 @@ if {[catch {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set cell_area 0.0
+    set spare_area 0.0
+    set spare_count 0
     set hold_insts {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -142,6 +144,11 @@ if {[catch {
         set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
         set cell_area [expr {$cell_area + $area}]
         set name [$inst getName]
+        if {[string match $spares(prefix)* $name]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spare_count
+            continue
+        }
         if {$reference eq ""} {
             set is_hold [string match $hold_prefix* $name]
         } else {
@@ -210,11 +217,18 @@ if {[catch {
 }
 
 puts "hold buffers: $def, [expr {$reference eq "" ? "cells named $hold_prefix*" : "cells new since $reference"}]"
-puts [format "%-16s %6s %10s %7s" class cells area_um2 share]
+puts "spare cells ($spares(prefix)*) are never counted as hold buffers"
+set base_area [expr {$cell_area - $spare_area}]
+if {$base_area <= 0} {
+    verdict 0 "no standard cell besides the spares in $def"
+    finish
+}
+puts [format "%-16s %6s %10s %7s %14s" class cells area_um2 share "share_no_spare"]
 set total 0
 set total_area 0.0
 foreach class $classes {
-    puts [format "%-16s %6d %10.1f %6.2f%%" $class $count($class) $area_of($class) [expr {100 * $area_of($class) / $cell_area}]]
+    puts [format "%-16s %6d %10.1f %6.2f%% %13.2f%%" $class $count($class) $area_of($class) \
+        [expr {100 * $area_of($class) / $cell_area}] [expr {100 * $area_of($class) / $base_area}]]
     incr total $count($class)
     set total_area [expr {$total_area + $area_of($class)}]
 }
@@ -223,9 +237,14 @@ if {$total == 0 && $reference eq ""} {
     verdict 0 "no cell named $hold_prefix*: give the layout before hold repair as HOLD_REFERENCE_DEF"
 }
 set share [expr {100 * $total_area / $cell_area}]
-puts [format "%-16s %6d %10.1f %6.2f%%" total $total $total_area $share]
-puts [format "standard-cell area %.1f um2" $cell_area]
+set share_no_spare [expr {100 * $total_area / $base_area}]
+puts [format "%-16s %6d %10.1f %6.2f%% %13.2f%%" total $total $total_area $share $share_no_spare]
+puts [format "standard-cell area %.1f um2 with the spare cells, %.1f um2 without them (%d cells, %.1f um2)" \
+    $cell_area $base_area $spare_count $spare_area]
 verdict [expr {$share < $limits(share_pct)}] \
-    [format "hold buffers %.2f%% of the standard-cell area (%d cells, %.1f um2), limit below %.0f%%" $share $total \
-        $total_area $limits(share_pct)]
+    [format "hold buffers %.2f%% of the standard-cell area with the spare cells (%d cells, %.1f um2), limit below %.0f%%" \
+        $share $total $total_area $limits(share_pct)]
+verdict [expr {$share_no_spare < $limits(share_pct)}] \
+    [format "hold buffers %.2f%% of the standard-cell area without the spare cells, limit below %.0f%%" \
+        $share_no_spare $limits(share_pct)]
 finish
