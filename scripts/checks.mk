@@ -34,12 +34,13 @@ SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 RESET_X_NETLISTS ?= build/synth/butterwort_tr.v $(LAYOUT_NETLIST)
 RESET_X_PLUSARGS ?=
 SPARE_DEF ?= $(FLOW_DIR)/12_finish.def
+SPARE_CLOSE_CLUSTER ?= r2c4
 BASE_LAYERS_DEF ?= $(FLOW_DIR)/12_finish.def
 BASE_LAYERS_DIGEST ?= doc/base_layers.txt
 
 .PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault scan-shift \
-        scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault base-layers base-layers-check \
-        base-layers-check-fault
+        scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault spare-image base-layers \
+        base-layers-check base-layers-check-fault
 
 checks: clock-report hold-buffers scan-shift reset-x spare-report
 
@@ -173,6 +174,20 @@ spare-report-fault:
 	$(call spare_fault,tests/cases/spare_cluster_removed.py,cluster_removed,^FAIL  farthest site,the farthest site)
 	$(call spare_fault,tests/cases/spare_gate_loaded.py,gate_loaded,^FAIL  gate output open: spare_r[0-9]+c[0-9]+_nand2 Y drives,the nand2 output)
 	@echo "spare report rejects the layout without a cluster and the loaded nand2, as it must"
+
+# Pictures of the spare cells, committed: the whole block and a close view of one cluster.
+SPARE_IMAGES = doc/images/spares_routed.png doc/images/spares_close.png
+
+spare-image:
+	@mkdir -p $(CHECKS_DIR) doc/images
+	@rm -f $(SPARE_IMAGES)
+	@SPARE_DEF=$(SPARE_DEF) SPARE_CLOSE_CLUSTER=$(SPARE_CLOSE_CLUSTER) SPARE_IMAGE_DIR=doc/images QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD_CHECK) scripts/spare_image.tcl > $(CHECKS_DIR)/spare_image.log 2>&1 || \
+	    { tail -20 $(CHECKS_DIR)/spare_image.log; exit 1; }
+	@grep '^spare image' $(CHECKS_DIR)/spare_image.log
+	@for image in $(SPARE_IMAGES); do \
+	    [ -s $$image ] || { echo "FAIL  no picture $$image"; exit 1; }; \
+	done
 
 # base layers
 # The digest is committed. A metal-only fix must leave every component where it was.
