@@ -8,7 +8,7 @@ usage: base_layers.py write DEF DIGEST
 import hashlib
 import os
 import sys
-from collections import Counter, defaultdict
+from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))

@@ -5,7 +5,6 @@ usage: spare_report.py DEF REPORT
 """
 
 import math
-import os
 import re
 import subprocess
 import sys
@@ -401,13 +400,13 @@ def check(def_path, report):
 
     # by cluster
     report.put()
-    report.put(f"{'cluster':<8} {'x_um':>9} {'y_um':>9} {'cells':>6} {'area_um2':>9}  flops")
+    report.put(f"{'cluster':<8} {'centre_x_um':>12} {'centre_y_um':>12} {'cells':>6} {'area_um2':>9}  flops")
     centres = cluster_centres(design, library, clusters)
     for cluster in sorted(clusters, key=lambda name: [int(part) for part in re.findall(r"\d+", name)]):
         flops = [role[5:] for role in sorted(clusters[cluster]) if role.startswith("flop_")]
         cells = clusters[cluster].values()
         x, y = centres[cluster]
-        report.put(f"{cluster:<8} {x / 2 / units:>9.3f} {y / 2 / units:>9.3f} {len(cells):>6} "
+        report.put(f"{cluster:<8} {x / 2 / units:>12.3f} {y / 2 / units:>12.3f} {len(cells):>6} "
                    f"{sum(area(name) for name in cells):>9.1f}  {','.join(flops)}")
 
     report.put()
