@@ -1,9 +1,12 @@
 # The project's own checks of the targets that sign-off does not measure, each with a run on a bad input
 # that must fail. They read what the flow left in build/ and never rebuild it.
 #   make clock-report   insertion delay and skew per clock, slow and fast corner
-#   make hold-buffers   hold buffers of the routed design by class, and their area share
+#   make hold-buffers   hold buffers of the routed design by class, and their area share with and without
+#                       the spare cells
 #   make scan-shift     a pattern through every scan chain of the latest layout netlist
 #   make reset-x        four-state reset of the RTL, the synthesized and the latest layout netlist
+#   make spare-report   spare cells of the routed layout: contents, area, reach and connections
+#   make base-layers-check  the routed layout's components against the committed base-layer digest
 #   make path-classes   worst paths by class, with the parasitics of the last sign-off run
 
 include tools/sim.mk
@@ -30,13 +33,19 @@ SCAN_NETLIST ?= $(LAYOUT_NETLIST)
 SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 RESET_X_NETLISTS ?= build/synth/butterwort_tr.v $(LAYOUT_NETLIST)
 RESET_X_PLUSARGS ?=
+SPARE_DEF ?= $(FLOW_DIR)/12_finish.def
+SPARE_CLOSE_CLUSTER ?= r2c4
+BASE_LAYERS_DEF ?= $(FLOW_DIR)/12_finish.def
+BASE_LAYERS_DIGEST ?= doc/base_layers.txt
 
 .PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault scan-shift \
-        scan-shift-fault reset-x reset-x-fault
+        scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault spare-image base-layers \
+        base-layers-check base-layers-check-fault
 
-checks: clock-report hold-buffers scan-shift reset-x
+checks: clock-report hold-buffers scan-shift reset-x spare-report
 
-checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault reset-x-fault
+checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault reset-x-fault spare-report-fault \
+              base-layers-check-fault
 
 # clock trees
 # $(call clock_report,def,log prefix)
@@ -139,6 +148,70 @@ reset-x-fault:
 	@grep '^FAIL servo_lock' $(CHECKS_DIR)/reset_fault/reset_x_rtl.log || \
 	    { echo "four-state reset check failed, but not on servo_lock"; exit 1; }
 	@echo "four-state reset check rejects the run without adc_rst_n, as it must"
+
+# spare cells
+spare-report:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/spare_report.py $(SPARE_DEF) $(CHECKS_DIR)/spares.txt
+
+# $(call spare_fault,generator,case,FAIL line,what that line is about)
+define spare_fault
+	@$(PYTHON) $(1) $(SPARE_DEF) $(CHECKS_DIR)/spare_fault/$(2).def > $(CHECKS_DIR)/spare_fault/$(2).log 2>&1 || \
+	    { cat $(CHECKS_DIR)/spare_fault/$(2).log; exit 1; }
+	@cat $(CHECKS_DIR)/spare_fault/$(2).log
+	@if $(PYTHON) scripts/spare_report.py $(CHECKS_DIR)/spare_fault/$(2).def $(CHECKS_DIR)/spare_fault/$(2).txt \
+	        > /dev/null 2>&1; then \
+	    echo "spare report passed the $(2) layout, which it must reject"; exit 1; \
+	fi
+	@grep -E '$(3)' $(CHECKS_DIR)/spare_fault/$(2).txt || \
+	    { grep '^FAIL' $(CHECKS_DIR)/spare_fault/$(2).txt; echo "spare report failed, but not on $(4)"; exit 1; }
+endef
+
+# Without the cluster whose loss leaves a site farthest out, the reach limit must break. A spare nand2
+# whose output drives its cluster's buf0 must break the open-output rule.
+spare-report-fault:
+	@mkdir -p $(CHECKS_DIR)/spare_fault
+	$(call spare_fault,tests/cases/spare_cluster_removed.py,cluster_removed,^FAIL  farthest site,the farthest site)
+	$(call spare_fault,tests/cases/spare_gate_loaded.py,gate_loaded,^FAIL  gate output open: spare_r[0-9]+c[0-9]+_nand2 Y drives,the nand2 output)
+	@echo "spare report rejects the layout without a cluster and the loaded nand2, as it must"
+
+# Pictures of the spare cells, committed: the whole block and a close view of one cluster.
+SPARE_IMAGES = doc/images/spares_routed.png doc/images/spares_close.png
+
+spare-image:
+	@mkdir -p $(CHECKS_DIR) doc/images
+	@rm -f $(SPARE_IMAGES)
+	@SPARE_DEF=$(SPARE_DEF) SPARE_CLOSE_CLUSTER=$(SPARE_CLOSE_CLUSTER) SPARE_IMAGE_DIR=doc/images QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD_CHECK) scripts/spare_image.tcl > $(CHECKS_DIR)/spare_image.log 2>&1 || \
+	    { tail -20 $(CHECKS_DIR)/spare_image.log; exit 1; }
+	@grep '^spare image' $(CHECKS_DIR)/spare_image.log
+	@for image in $(SPARE_IMAGES); do \
+	    [ -s $$image ] || { echo "FAIL  no picture $$image"; exit 1; }; \
+	done
+
+# base layers
+# The digest is committed. A metal-only fix must leave every component where it was.
+base-layers:
+	@$(PYTHON) scripts/base_layers.py write $(BASE_LAYERS_DEF) doc/base_layers.txt
+
+base-layers-check:
+	@$(PYTHON) scripts/base_layers.py check $(BASE_LAYERS_DEF) $(BASE_LAYERS_DIGEST)
+
+# One fill cell moved by one site, checked against the digest of the layout it was copied from.
+base-layers-check-fault:
+	@mkdir -p $(CHECKS_DIR)/base_fault
+	@$(PYTHON) scripts/base_layers.py write $(BASE_LAYERS_DEF) $(CHECKS_DIR)/base_fault/base_layers.txt
+	@$(PYTHON) tests/cases/base_layers_fill_moved.py $(BASE_LAYERS_DEF) $(CHECKS_DIR)/base_fault/fill_moved.def
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) base-layers-check \
+	        BASE_LAYERS_DEF=$(CHECKS_DIR)/base_fault/fill_moved.def BASE_LAYERS_DIGEST=$(CHECKS_DIR)/base_fault/base_layers.txt \
+	        > $(CHECKS_DIR)/base_fault/check.log 2>&1; then \
+	    cat $(CHECKS_DIR)/base_fault/check.log; echo "base layer check passed a moved fill cell"; exit 1; \
+	fi
+	@grep -E '^FAIL  base layers: sg13g2_fill_[0-9]+: [0-9]+ components in both, placed otherwise' \
+	    $(CHECKS_DIR)/base_fault/check.log && \
+	 grep '^FAIL  base layers: first differing component' $(CHECKS_DIR)/base_fault/check.log || \
+	    { cat $(CHECKS_DIR)/base_fault/check.log; echo "base layer check failed, but not on the moved fill cell"; exit 1; }
+	@echo "base layer check rejects the moved fill cell, as it must"
 
 # worst paths by class
 SIGNOFF_PARASITICS ?= build/signoff/butterwort_tr/parasitics
