@@ -8,8 +8,9 @@
 #   make views     hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode
 #   make handoff   the views, read back, with the routed hold cells by class
 #   make path-classes  worst paths by class, after a sign-off run
-#   make signoff   every result from a clean checkout to GDS, the project's own checks and the sign-off
-#                  runs at 115 and 140 MHz (outside CI)
+#   make spare-report  the spare cells of the routed layout, by type and cluster, and their connections
+#   make signoff   every result from a clean checkout to GDS, the project's own checks, the spare cells'
+#                  report and the base-layer digest, and the sign-off runs at 115 and 140 MHz (outside CI)
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
@@ -46,7 +47,8 @@ ci:
 	bash scripts/ci.sh
 
 # Sign-off of the whole block. The layout is rebuilt from synthesis when its inputs changed, and the
-# project's own checks cover what sign-off does not measure. The one layout is then signed off at
+# project's own checks cover what sign-off does not measure, the spare cells and the committed digest of
+# the base layers among them. The one layout is then signed off at
 # both speed grades, 115 MHz and 140 MHz. Each run's figures go to runs/signoff.csv; the runs of a pair
 # start a minute apart, so that their records are never written at once.
 SIGNOFF_CORES ?= 7
@@ -62,7 +64,7 @@ define signoff_pair
 	@grep -q '^$(1),' runs/signoff.csv && grep -q '^$(2),' runs/signoff.csv
 endef
 
-signoff: unit bench place gds final-image handoff
+signoff: unit bench place gds final-image spare-image handoff
 	$(MAKE) -k checks checks-fault views-fault gds-check-fault
 	$(call signoff_pair,butterwort_tr,butterwort_tr_140)
 	$(MAKE) path-classes

@@ -166,6 +166,22 @@ foreach members $chains {
     lset members $front [lindex $members 0]
     lset members 0 $head
 
+    # The hop where a chain changes domain can cross the die and gets repair buffers, so the flop before
+    # it swaps places with the nearest earlier flop of its domain that is no spare.
+    for {set i 1} {$i < $last} {incr i} {
+        if {[lindex $members $i 1] eq [lindex $members [expr {$i + 1}] 1] || ![spare [lindex $members $i 0]]} continue
+        set earlier [expr {$i - 1}]
+        while {[spare [lindex $members $earlier 0]] || [lindex $members $earlier 1] ne [lindex $members $i 1]} {
+            incr earlier -1
+            if {$earlier < 0} {
+                fail "chain $index has no flop to end its [lindex $members $i 1] stretch"
+            }
+        }
+        set before [lindex $members $earlier]
+        lset members $earlier [lindex $members $i]
+        lset members $i $before
+    }
+
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set feed [$scan_in getNet]
     if {$feed eq "NULL"} {

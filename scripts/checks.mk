@@ -42,7 +42,7 @@ BASE_LAYERS_DIGEST ?= doc/base_layers.txt
         scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault spare-image base-layers \
         base-layers-check base-layers-check-fault
 
-checks: clock-report hold-buffers scan-shift reset-x spare-report
+checks: clock-report hold-buffers scan-shift reset-x spare-report base-layers-check
 
 checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault reset-x-fault spare-report-fault \
               base-layers-check-fault
