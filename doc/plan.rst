@@ -774,7 +774,7 @@ Some clusters get more:
   (r5c0), the AFE pins (r3c0), station 5's registers (r5c5) and the FIFO
   write side's registers (r4c5), where port and status registers gather.
 - two more delay cells where the cluster's centre lies within 100 um of an
-  SRAM pin edge (13 clusters).
+  SRAM pin edge (12 clusters).
 
 Grid
 ~~~~
@@ -787,11 +787,11 @@ grid point, against 200 um allowed. The grid starts 101.25 um east and
 footprint nearest to it within its own grid cell, and a point whose cell a
 macro fills is dropped (r0c1, r5c1 and r5c3, in ring banks). That leaves 39
 clusters: in the equalizer strip (r0c0, r1c0, r3c0, r5c0), in the ring
-banks' channels (r0c2, r5c2) and the gap east of them (r0c3, r3c4), in the
+banks' channels (r0c2, r5c2) and the gap east of them (r0c3), in the
 corridor, in the FIFO channel (r2c4, r2c5, r2c6, r3c5, r3c6) and north and
-south of the FIFO. The farthest site is 181.7 um from a cluster. The best
-square grid that we found for the same reach needed 50 clusters, about 4%
-of the cell area.
+south of the FIFO. The farthest site is 191.1 um from a cluster, with r3c4
+moved as described below. The best square grid that we found for the same
+reach needed 50 clusters, about 4% of the cell area.
 
 A footprint is five rows by 26.88 um, packed widest cell first. Clusters
 keep off the six rows (24 um) in front of each SRAM's pin edge, where hold
@@ -801,8 +801,9 @@ there.
 Size
 ~~~~
 
-The 39 clusters hold 1,020 cells and 97 flops in 14,793 um2: 3.3% of
-release 1.2's 448,258 um2 of standard cells, inside the 2.5 to 3.5% planned.
+The 39 clusters hold 1,018 cells and 97 flops in 14,760 um2: 3.3% of
+release 1.2's 448,258 um2 of standard cells, inside the 2.5 to 3.5% planned,
+and 3.2% of release 1.3's own standard-cell area.
 Starting utilization rises from 53.33% to 54.09% over the frozen outline,
 inside the floorplan's tolerance of 1.5 points.
 
@@ -824,9 +825,15 @@ the chains but never as a head or a tail, so no spare becomes a port
 register.
 
 After global routing, the router's usage is read in every gcell under each
-cluster. A cluster on a gcell with no free track on any signal layer must
-be moved (spares(moves) in the settings), and the fewest free tracks per
-layer under each cluster are reported.
+cluster, and the fewest free tracks per layer under each cluster are
+reported. A cluster has no spare capacity, and must be moved (spares(moves)
+in the settings), where a gcell under it has every signal layer used up or
+half its gcells have one layer used up. On the grid as drawn, r3c4 sat in
+the gap between ring bank 1 and FIFO bank 0, which carries the corridor's
+vertical wires to the FIFO, with Metal2 used up in 9 of its 12 gcells. It
+was moved 110 um west into the corridor, where every layer has a free
+track. Moving it 60 um north in the gap instead left Metal2 used up in 5
+gcells there.
 
 
 Sizes and margins

@@ -15,8 +15,8 @@ foreach {layer adjustment} $route(layer_adjustment) {
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # congestion at the spare clusters
-# A later metal fix must reach the spares' pins. A cluster with a gcell whose every signal layer is used up
-# is moved (spares(moves)); the table also gives the fewest free tracks per layer under each cluster.
+# A later metal fix must reach the spares' pins. A cluster is moved (spares(moves)) where a gcell under it
+# has every signal layer used up, or half its gcells have one layer used up.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set gcells [$block getGCellGrid]
@@ -91,13 +91,14 @@ dict for {cluster box} $cluster_boxes {
     set full_list [lmap name $layers { expr {[dict exists $full_cells $name] ? [dict get $full_cells $name] : 0} }]
     puts $congestion [format "%s %d %s %s %d %.0f" $cluster [expr {($i1 - $i0 + 1) * ($j1 - $j0 + 1)}] \
         [join $free_list] [join $full_list] $gcells_full $worst_use]
-    if {$gcells_full} {
+    set gcell_count [expr {($i1 - $i0 + 1) * ($j1 - $j0 + 1)}]
+    if {$gcells_full || 2 * [tcl::mathfunc::max {*}$full_list] >= $gcell_count} {
         lappend crowded $cluster
     }
 }
 close $congestion
 if {[llength $crowded]} {
-    fail "spare clusters on gcells with no free track on any signal layer: $crowded"
+    fail "spare clusters without spare routing capacity: $crowded"
 }
 
 estimate_parasitics -global_routing

@@ -119,8 +119,10 @@ set spares(extra_adc) {
     flops u_regring.u_station5.*
     flops u_fifo.u_write.*
 }
-# Clusters moved after the congestion map at global route: name {dx dy} in um.
-set spares(moves) {}
+# Clusters moved after the congestion map at global route: name {dx dy} in um. r3c4 sat in the gap
+# between ring bank 1 and the FIFO, which carries the corridor's vertical wires to the FIFO, with Metal2
+# used up in 9 of its 12 gcells; 110 um west, in the corridor, it has a free track on every layer.
+set spares(moves) {r3c4 {-110 0}}
 
 # scan
 set scan(chains) 8
