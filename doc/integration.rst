@@ -6,15 +6,17 @@ Butterwort-TR integration notes
 hands 32-bit words to the decoder on dec_clk, and is configured over the
 register ring on ring_clk. These notes give the chip team what it needs to
 place, connect, time and test it. Figures come from the release sign-off
-run of release 1.2 (release_1_2) unless a line names another run.
+run of release 1.3 (release_1_3) unless a line names another run.
 
-Release 1.2 is release 1.1's routed block with the peak-fill register of
-station 5 (interface specification, Station 5) built in as an ECO. Its
-ports, pins, outline, supply grid and every placed cell of release 1.1 stay
-where they were. The clock trees gained two leaf buffers and eleven flops,
-and 54 gates of the old read path of station 5 were removed. Each release
-is rebuilt and signed off from its own commit, release 1.1 from 84da1b0 and
-release 1.2 from 5ef8fdd.
+Release 1.3 is a new layout of release 1.2's function, with the peak-fill
+register of station 5 (interface specification, Station 5) in the RTL and
+39 clusters of spare cells over the standard-cell area. Its ports, pins,
+outline and supply grid are those of releases 1.1 and 1.2, but every
+placed cell, tree and wire is new, so release 1.3 replaces every view of
+the earlier releases. A later fix made in Metal1 to Metal5 alone, with the
+spares, applies only to chips built on release 1.3's base layers. Each
+release is rebuilt and signed off from its own commit: release 1.1 from
+84da1b0, release 1.2 from 5ef8fdd and release 1.3 from ac90f0d.
 
 The block comes in two speed grades from one layout: adc_clk at the
 specification's 115 MHz (8.695 ns) and at 140 MHz (7.142 ns). The layout is
@@ -28,9 +30,8 @@ the lowest channel rate the loop can follow rises from 14.4 to 17.5 Mb/s
 Views
 -----
 
-On a checkout of release 1.2's commit, ``make eco-handoff`` writes every
-view of the release to build/eco/views and reads each one back. ``make
-handoff`` does the same for the base layout in build/views.
+On a checkout of release 1.3's commit, ``make handoff`` writes every view
+of the release to build/views and reads each one back.
 
 ==================================  ===============================================  ================================
 view                                file in build/views                              read back by
@@ -93,9 +94,9 @@ the die edge. TopMetal2 is free for the chip's grid.
 
 The supply pins are 49 vertical TopMetal1 stripes each of VDD and VSS over
 the whole core. With the supplies ideal at those pins, the block's own
-static IR drop at the slow corner on the DVD 8x workload is 0.90 mV on VDD
-and 0.80 mV on VSS at 115 MHz (25.1 mW), 0.08% of 1.08 V, and 1.05 mV and
-0.96 mV at 140 MHz (29.8 mW), 0.10%. Nearly all of the 3% budget is left to
+static IR drop at the slow corner on the DVD 8x workload is 0.63 mV on VDD
+and 0.80 mV on VSS at 115 MHz (26.0 mW), 0.07% of 1.08 V, and 0.75 mV and
+0.95 mV at 140 MHz (30.9 mW), 0.09%. Nearly all of the 3% budget is left to
 the chip's grid and bumps.
 
 The pins are grouped by interface: the AFE on the west edge with adc_clk in
@@ -117,24 +118,25 @@ measured from the clock port to every sink, SRAM clock pins included
 ==========  ==================  ====================  ====================  ====================
 clock       period              slow, latest / mean   typical               fast
 ==========  ==================  ====================  ====================  ====================
-adc_clk     8.695 ns (115 MHz)  1.94 / 1.84 ns        1.25 / 1.19 ns        0.87 / 0.82 ns
+adc_clk     8.695 ns (115 MHz)  1.86 / 1.77 ns        1.22 / 1.15 ns        0.86 / 0.80 ns
             7.142 ns (140 MHz)
-dec_clk     10 ns               1.54 / 1.50 ns        1.01 / 0.98 ns        0.71 / 0.69 ns
-ring_clk    40 ns               1.05 / 1.04 ns        0.68 / 0.67 ns        0.46 / 0.46 ns
+dec_clk     10 ns               1.58 / 1.53 ns        1.04 / 1.00 ns        0.72 / 0.70 ns
+ring_clk    40 ns               1.05 / 1.05 ns        0.69 / 0.68 ns        0.47 / 0.47 ns
 ==========  ==================  ====================  ====================  ====================
 
 The trees are the same at both grades, since the layout is one. Skew within
-a domain, SRAM clock pins included, is at most 0.22 ns (adc_clk, slow).
+a domain, SRAM clock pins and spare flops included, is at most 0.14 ns
+(adc_clk, slow).
 
 The specification caps insertion delay on adc_clk and dec_clk at 2.7 ns at
 the slow corner, because the AFE and decoder trees are built to that
 figure, so the chip can add up to about 0.75 ns ahead of the block to
-balance. In shift mode scan_clk reaches the port registers at 2.05 ns mean
+balance. In shift mode scan_clk reaches the port registers at 2.09 ns mean
 at the slow corner, through the clock muxes and the same trees.
 
 Port budgets are counted from the mean clock arrival at each clock's port
 registers, and sign-off finds every functional port register within
-0.03 ns of that mean (0.14 ns for scan_clk in shift mode):
+0.04 ns of that mean (0.11 ns for scan_clk in shift mode):
 
 ================================  ==========  ===========  ===========
 ports                             clock       max (ns)     min (ns)
@@ -194,8 +196,8 @@ Test
 ----
 
 Every flop is a scan flop, on eight chains from scan_in[n] to scan_out[n]
-(385 flops each, and 396 on chain 7, which took the eleven flops of the
-peak-fill register). Butterwort-TR scan chains, generated from the
+(398 or 399 flops each, the 97 spare flops included, none of them at a
+chain's head or tail). Butterwort-TR scan chains, generated from the
 layout's stitch report, lists each chain's length and the clock domains it
 crosses in order. scan_en has its own buffer tree and is also the test
 enable of the clock gates.
@@ -218,16 +220,16 @@ crossings between the functional domains become paths of one clock,
 scan_clk, launched through one domain's tree and captured through
 another's. We timed capture with its own constraints
 (constraints/capture.sdc, analysis only) at every corner on the released
-layout. The capture tree runs later than the launch tree by up to 0.13 ns
-at the fast corner and 0.29 ns at the slow corner on these paths, and the
+layout. The capture tree runs later than the launch tree by up to 0.15 ns
+at the fast corner and 0.25 ns at the slow corner on these paths, and the
 worst crossings are:
 
 =====================================================  =========  =========  =========
 crossing in capture, hold slack                        fast       typical    slow
 =====================================================  =========  =========  =========
-ring port result to station result (adc to ring)       +0.149 ns  +0.261 ns  +0.472 ns
-station buffer to equalizer registers (ring to adc)    +0.161 ns  +0.281 ns  +0.499 ns
-FIFO Gray read pointer to write-side synchronizer      +0.170 ns  +0.273 ns  +0.445 ns
+ring port to station (adc to ring)                     +0.166 ns  +0.284 ns  +0.508 ns
+FIFO read side to write side (dec to adc)              +0.172 ns  +0.267 ns  +0.421 ns
+station to ring port (ring to adc)                     +0.185 ns  +0.308 ns  +0.518 ns
 =====================================================  =========  =========  =========
 
 No capture path misses hold at any corner, so ATPG need not mask the
@@ -235,9 +237,8 @@ crossings for hold, and a single scan_clk pulse at the 40 ns period serves
 for capture. Before the hold exceptions of the crossings were narrowed to
 the functional clocks, the FIFO pointers had only +0.033 ns at the fast
 corner (run signoff_outline_goal). The figures above are those of release
-1.2's layout (run release_1_2, ``make eco-path-classes`` at its commit).
-On release 1.1's layout only the FIFO crossing differs (+0.176, +0.283
-and +0.462 ns), since the ECO rerouted nets beside it. A layout change must
+1.3's layout (run release_1_3, ``make path-classes``); on release 1.2's the
+worst was +0.149 ns at the fast corner. A layout change must
 have the capture timing run again (``make path-classes``). Capture does not
 depend on adc_clk's period, since it runs on scan_clk alone.
 
@@ -252,3 +253,28 @@ ATPG must still treat these as fixed:
 * The synchronizers capture their functional inputs in capture like any
   other flop. Their second stages see the first stages one pulse later, so
   they need no special handling at a single-pulse capture.
+* The 97 spare flops capture their tied D (0) and shift like every other
+  flop. A later metal fix that uses one changes what it captures, so the
+  patterns must be generated again for such a chip.
+
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Release 1.3 carries 1,018 spare cells in 39 clusters (design specification,
+Spare cells), each named ``spare_<cluster>_<role>``, such as
+spare_r2c4_nand2 or spare_r4c5_flop_dec3. Every site of the block lies
+within 193.1 um of a cluster's centre. Spare gates have their inputs on
+tie-low nets and their outputs open, and the spare flops are clocked by a
+leaf of their domain's tree, reset by their domain's synchronized reset,
+tied at D and stitched into the scan chains. ``make spare-report`` lists
+every spare by cluster and checks these connections on the routed layout.
+
+A metal-only fix on release 1.3 rewires spare gates and the D and Q of
+spare flops in Metal1 to Metal5 and adds no cell, so it applies only to
+chips built on release 1.3's base layers. Those are recorded in
+doc/base_layers.txt, a digest of every placed component of the routed
+layout with its master, place and orientation, fill included, written by
+``make base-layers``. ``make base-layers-check`` compares a routed layout
+with it and names the first component that differs, so a fix can show
+that it starts from release 1.3 and keeps its base layers.

@@ -756,9 +756,9 @@ tielo0 to tielo3               sg13g2_tielo             4      the tied pins, at
 =============================  =======================  =====  ==========================================
 
 The base set is 25 cells of 337.5 um2. Its gates, buffers and delay cells
-have 26 input pins and its flops two D pins, so four tie-low cells carry
-seven pins each, below the fanout limit of 8 that sign-off holds every net
-to. All inputs are tied low. A delay cell gives about 0.29 ns at the fast
+have 26 input pins and its flops two D pins. Tie-low cells take them eight
+at a time, the fanout limit that sign-off holds every net to, so a base
+cluster has four tie-low nets of 8, 8, 8 and 4 pins. All inputs are tied low. A delay cell gives about 0.29 ns at the fast
 corner, so the two in a cluster cover the 0.34 ns of hold that a new path
 into an SRAM address or data pin can need.
 
@@ -789,9 +789,10 @@ macro fills is dropped (r0c1, r5c1 and r5c3, in ring banks). That leaves 39
 clusters: in the equalizer strip (r0c0, r1c0, r3c0, r5c0), in the ring
 banks' channels (r0c2, r5c2) and the gap east of them (r0c3), in the
 corridor, in the FIFO channel (r2c4, r2c5, r2c6, r3c5, r3c6) and north and
-south of the FIFO. The farthest site is 191.1 um from a cluster, with r3c4
-moved as described below. The best square grid that we found for the same
-reach needed 50 clusters, about 4% of the cell area.
+south of the FIFO. With r3c4 moved as described below, the farthest site
+is 193.1 um from a cluster's centre (``make spare-report``, every site).
+The best square grid that we found for the same reach needed 50 clusters,
+about 4% of the cell area.
 
 A footprint is five rows by 26.88 um, packed widest cell first. Clusters
 keep off the six rows (24 um) in front of each SRAM's pin edge, where hold
@@ -822,7 +823,9 @@ are built, so the tree takes it among its sinks within the fanout limit of
 8. Its reset is the output of its domain's reset synchronizer and scan
 bypass, and its D is on a tie net. The stitch takes the spare flops into
 the chains but never as a head or a tail, so no spare becomes a port
-register.
+register, and never as the last flop before a change of domain, whose hop
+to the next stretch can cross the die and would get repair buffers on the
+spare's Q.
 
 After global routing, the router's usage is read in every gcell under each
 cluster, and the fewest free tracks per layer under each cluster are

@@ -157,7 +157,7 @@ eight chains of the routed netlist in shift mode, and ``make reset-x`` runs
 a four-state simulation of the RTL, the synthesized and the routed netlist
 that asserts each reset alone and all together and checks that no control
 output is unknown after it. Both passed on every signed-off layout, last
-on release 1.0 (run release_1_0).
+on release 1.3 (run release_1_3), whose chains hold the 97 spare flops.
 
 
 Layout and hand-off views
@@ -182,6 +182,10 @@ abstract               pins and obstructions against the layout    an abstract w
 timing views           models, parasitics, the SDCs of both modes  arcs on the wrong pin, one net missing,
                        and both grades, per corner                 the 140 MHz SDC at 115 MHz
 GDS                    top cell, die, masters, SRAM count          a GDS without one SRAM master
+spare cells            count, area and reach of the spares, each   a layout without cluster r5c2, a spare
+                       spare's connections by type, tie-net loads  nand2 whose output drives a buffer
+base layers            every component's master, place and         one fill cell moved by one site
+                       orientation against doc/base_layers.txt
 =====================  ==========================================  ======================================
 
 ``make path-classes`` is analysis, not a check: it lists the ten worst
@@ -255,6 +259,27 @@ among those described under Mutants and coverage. The DVD 1x case at
 140 MHz (`make grade140-slow`) now runs the folded RTL. It locks at
 stimulus line 336, 2.40 us into the stream, never loses lock, and has no
 bit error after lock.
+
+
+Spare cells
+-----------
+
+The spare cells of release 1.3 are checked where they are made and again
+on the routed layout. The spare stage fails if any site lies over 200 um
+from a cluster (sampled every five sites), the route stage fails on a
+cluster with no spare routing capacity at global route, and the finish
+stage fails if a spare lost its fixed place or a spare gate or tie its
+dont_touch. ``make spare-report`` then reads the routed DEF and checks
+every spare by type (design review S8): a gate's inputs on tie nets and its
+output open, diodes and free ties unconnected, and a flop's D on a tie net,
+SCE on scan_en, CLK on a leaf of its domain's tree, RESET_B on its domain's
+synchronized reset and Q only on the next scan input, never at a chain's
+head or tail. It also holds every tie net of the design to 8 loads, counts
+the spares by type and cluster, and measures the farthest site from a
+cluster exactly. In run release_1_3 it passed, with the farthest site at
+193.1 um. The clock report counts the spare flops among each tree's sinks,
+and the hold-buffer check gives the share with and without the spares,
+which it never counts as hold cells.
 
 
 Known limits of the checks

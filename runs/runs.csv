@@ -19,3 +19,5 @@ eco_signoff_a,f5ea92f,ECO signoff at 115 MHz (parasitics failed on 41 nets),13,2
 eco_views_clean,cc4bdcb,make signoff stopped at the ECO picture; views step rebuilt the ECO folder,13,23943,29449,not run,not run,not run,not run,not run,not run,not run,not run,not run,,eco_peak_fill.rst
 eco_null,5ef8fdd,ECO stage with no logic change (0 cells added or removed; 0 nets touched),13,23832,29297,not run,not run,not run,not run,not run,not run,not run,not recorded,not run,446319,eco_peak_fill.rst
 release_1_2,5ef8fdd,signoff PASS (release; release 1.1 and ECO at 115 and 140 MHz),13,23943,29449,not placed again (ECO),0.391,0.000,2.447,7.351,15.53,0.136,0,0,448258,release_1_2.rst
+spare_first,58b102d,signoff at 115 and 140 MHz without record: every check passed but record (release 1.1's figures); spare report then failed on a spare flop's scan hop,13,23943,29372,54.09,0.474,0.000,not recorded,not recorded,not recorded,0.105,0,0,462396,spare_cells.rst
+release_1_3,ac90f0d,signoff PASS (release; spare-cell layout at 115 and 140 MHz),13,23943,29385,54.09,0.398,0.000,2.448,7.477,15.02,0.110,0,0,461836,release_1_3.rst

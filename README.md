@@ -16,33 +16,32 @@ differ.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed block of release 1.1, drawn by `make final-image`: the four
+The routed block of release 1.3, drawn by `make final-image`: the four
 sample-ring banks north and south of the central corridor that holds the
 ring controller, Farrow filter, interpolators and loop, the two FIFO banks
 stacked at the east edge, the equalizer along the west edge.
 
 ## Status
 
-**Release 1.2 is commit 5ef8fdd.** It is release 1.1's routed block with
-one late functional change built in as an ECO: station 5 gains a peak-fill
-register at address 0x04, the highest level of the bit FIFO since
-adc_rst_n or since the register was last written (interface
-specification, Station 5). At that commit the change was a patch applied
-to a copy of the RTL and testbench, and the ECO's layout stage built its
-cones into release 1.1's routed database with every start cell locked: 206
-cells added (188 cone gates, 11 scan flops, five data buffers and two clock
-leaf buffers), 54 dead gates removed, no cell moved or resized, 442 nets
-rerouted (run record eco_peak_fill). The change has since been folded into
-rtl/ and tb/ (see RTL freeze).
+**Release 1.3 is commit ac90f0d.** It is a new layout of release 1.2's
+function with 39 identical clusters of spare cells over the standard-cell
+area, so that later fixes can be made in Metal1 to Metal5 alone (design
+specification, Spare cells). Each cluster holds ten kinds of gate, three
+buffers, two delay cells, two antenna diodes, two adc_clk scan flops and
+its tie cells; some add a dec_clk or ring_clk flop, one more adc_clk flop
+or two more delay cells. The 1,018 spare cells (97 flops) take 14,760 um2,
+3.3% of release 1.2's cell area, and every site lies within 193.1 um of a
+cluster (run record spare_cells). The peak-fill register that release 1.2
+built as an ECO is part of the RTL now (see RTL freeze). Outline, pins,
+macros and power grid are release 1.1's, and the flow ran in full from
+synthesis, closed at 7.142 ns.
 
-On a clean checkout of 5ef8fdd with an empty build folder, `make signoff`
-rebuilt release 1.1 and the ECO and ended in SIGNOFF PASS for all four
-configurations: release 1.1's layout at 115 and 140 MHz (29 checks each)
-and the ECO layout at 115 and 140 MHz (30 checks each, the frozen check
-and the ECO's goals included). Every one of the project's own checks and
-their fault cases passed on both layouts, and `signoff run --release` then
-passed for all four. This is run release_1_2. The base configurations'
-figures equal release 1.1's record.
+On a clean checkout of ac90f0d with an empty build folder, `make signoff`
+(16 min) ended in SIGNOFF PASS for signoff/butterwort_tr.toml (115 MHz)
+and signoff/butterwort_tr_140.toml (140 MHz), 29 checks each, with every
+one of the project's own checks and its fault case passing, the spare-cell
+report and the base-layer digest among them. `signoff run --release` then
+passed for both. This is run release_1_3 (run record release_1_3).
 
 No release is tagged in this repository, so a release is named by its
 commit:
@@ -52,71 +51,75 @@ commit:
 | 1.0 | f0d1dd6 | 115 MHz | release_1_0 |
 | 1.1 | 84da1b0 | 115 and 140 MHz | release_1_1 |
 | 1.2 | 5ef8fdd | 115 and 140 MHz, release 1.1's layout with the peak-fill ECO | release_1_2 |
+| 1.3 | ac90f0d | 115 and 140 MHz, a new layout with spare cells | release_1_3 |
 
 Each release is rebuilt from its own commit, against the locked files of
 its time, which are that commit's own rtl/, tb/ and limits: take a clean
 checkout of the commit, start from an empty build folder and run `make
 signoff`. The head's lock holds the folded RTL and testbench, so no earlier
-release is rebuilt or signed off from the head.
+release is rebuilt or signed off from the head. Release 1.3 replaces every
+view of the earlier releases, and a metal-only fix applies only to chips
+built on release 1.3's base layers, whose digest is doc/base_layers.txt
+(`make base-layers-check`).
 
 Closed: the trial netlist, the first full pass, the plan reviews, timing
 closure on the frozen outline with the die-area goal, the hand-off views
-with release 1.0, the 140 MHz speed grade with release 1.1, and the
-peak-fill ECO with release 1.2: the interface specification's register
-row and meetings with their review (design review E1 to E5 and P1 to P12),
-the reference model, the unit testbench of station 5's registers and the
-top-level checks in the patched copy, the ECO stage and its sign-off at
-both grades (run release_1_2), and the RTL run of DVD 1x at 140 MHz, W =
-10.70 (design review G2: lock acquired, no bit errors after lock). Open:
-nothing; no item is pending (there is no signoff/pending file). The known limits are listed below and in
-the verification plan.
+with release 1.0, the 140 MHz speed grade with release 1.1, the peak-fill
+ECO with release 1.2, and the spare-cell revision with release 1.3: the
+fold of the peak-fill change into rtl/ and tb/, the station 5 unit
+testbench among the unit benches, the DVD 1x run at 140 MHz on the folded
+RTL (lock acquired, no bit errors after lock), the spare-cell plan and its
+review (design review S1 to S8), the spare stage, the spare-cell report
+and the base-layer digest with their fault cases, and sign-off at both
+grades (run release_1_3). Open: nothing; no item is pending (there is no
+signoff/pending file). The known limits are listed below and in the
+verification plan.
 
-![ECO cells on the routed block](doc/images/eco_routed.png)
+![Spare cells on the routed block](doc/images/spares_routed.png)
 
-Release 1.2's routed block with the ECO's 206 added cells highlighted,
-drawn by `make eco-image` at commit 5ef8fdd, beside release 1.1's routed
-picture above; the close view is doc/images/eco_close.png. All 206 new
-cells lie in the north-east corner above the FIFO's first bank (x 1,366 to
-1,515 um, y 854 to 1,111 um), beside station 5 and the FIFO's write side.
+The 39 spare clusters of release 1.3 highlighted on the routed block
+(`make spare-image`): gates, flops, ties and diodes in four colours. The
+close view doc/images/spares_close.png shows cluster r2c4 in the FIFO
+channel, with its dec_clk flop and the two extra delay cells of a cluster
+near an SRAM pin edge.
 
-Release 1.2 (the ECO) beside release 1.1. Both are from run release_1_2 on
-commit 5ef8fdd, whose base figures equal release 1.1's own release run
-(release_1_1, commit 84da1b0) except where a row names another run.
+Release 1.3 beside release 1.2. Release 1.2's figures are those of its
+release run (release_1_2, commit 5ef8fdd), since `--record` has replaced
+the base rows of runs/signoff.csv with release 1.3's; the rows of
+release 1.2's ECO configurations there stay as it recorded them.
 
-| target | limit | release 1.1, 115 MHz | release 1.1, 140 MHz | release 1.2, 115 MHz | release 1.2, 140 MHz | run, commit |
+| target | limit | release 1.2, 115 MHz | release 1.2, 140 MHz | release 1.3, 115 MHz | release 1.3, 140 MHz | run, commit |
 |---|---|---|---|---|---|---|
-| setup, func and shift, every corner | met | +2.041 ns | +0.488 ns | +1.944 ns | +0.391 ns | release_1_2, 5ef8fdd |
-| hold, func and shift, every corner | met | +0.136 ns (fast corner) | the same | +0.136 ns (fast corner) | the same | release_1_2, 5ef8fdd |
-| die area (goal) | 1,993,750 um2 | 1,993,746 um2 | the same | 1,993,746 um2 | the same | release_1_2, 5ef8fdd |
-| throughput, DVD 8x workload | 209 / 254 Mb/s | 209.30 Mb/s | 254.81 Mb/s | 209.30 Mb/s | 254.81 Mb/s | release_1_2, 5ef8fdd |
-| bit errors after lock, workload | 0 | 0 | 0 | 0 | 0 | release_1_2, 5ef8fdd |
-| DVD 1x at 140 MHz, W = 10.70, RTL | lock, 0 bit errors | - | lock acquired, 0 | - | not run on the patched RTL (the ECO changes no datapath) | make grade140-slow, 5ef8fdd |
-| loop delay | 9 cycles | 7 cycles | 7 cycles | 7 cycles (loop unchanged) | the same | unit loop_delay_tb, c304f89 |
-| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.95 / 1.54 ns | the same tree | 1.94 / 1.54 ns | the same tree | make clock-report, make eco-checks, release_1_2, 5ef8fdd |
-| skew within a domain, SRAM pins included | 0.6 ns | 0.22 ns (adc_clk, slow) | the same tree | 0.22 ns (adc_clk, slow) | the same tree | make clock-report, make eco-checks, release_1_2, 5ef8fdd |
-| port registers about their mean | 300 ps | 0.03 ns functional, 0.14 ns scan_clk | the same | 0.03 ns functional, 0.14 ns scan_clk | the same | release_1_2, 5ef8fdd |
-| hold buffers | below 8% of cell area | 0.88% (427 cells) | the same | 0.88% (427 cells; the ECO added none) | the same | make hold-buffers, make eco-checks, release_1_2, 5ef8fdd |
-| static IR drop per rail | 3% | 0.08% (25.09 mW) | 0.10% (29.75 mW) | 0.08% (25.13 mW) | 0.10% (29.80 mW) | release_1_2, 5ef8fdd |
-| utilization at first placement | 53% | 53.30% | the same | not placed again (ECO) | - | release_1_1, 84da1b0 |
-| scan shift, eight chains | every chain intact | 8 of 8 | the same | 8 of 8 (chain 7 holds 396 flops) | the same | make scan-shift, make eco-checks, release_1_2, 5ef8fdd |
-| no control output X after each reset | none | none (RTL, synthesized, routed) | the same | none (patched RTL, synthesized, routed) | the same | make reset-x, make eco-checks, release_1_2, 5ef8fdd |
-| placed cells | about 31,000 | 28,126 placed, 29,297 final | the same | 29,449 final | the same | release_1_2, 5ef8fdd |
-| ECO: cells moved / added / nets rerouted (goals) | 0 / 245 / 605 | - | - | 0 / 206 / 442 | the same | release_1_2, 5ef8fdd |
+| setup, func and shift, every corner | met | +1.944 ns | +0.391 ns | +1.951 ns | +0.398 ns | release_1_2, 5ef8fdd; release_1_3, ac90f0d |
+| hold, func and shift, every corner | met | +0.136 ns (fast corner) | the same | +0.110 ns (fast corner) | the same | the same |
+| die area (goal) | 1,993,750 um2 | 1,993,746 um2 | the same | 1,993,746 um2 | the same | the same |
+| throughput, DVD 8x workload | 209 / 254 Mb/s | 209.30 Mb/s | 254.81 Mb/s | 209.30 Mb/s | 254.81 Mb/s | the same |
+| bit errors after lock, workload | 0 | 0 | 0 | 0 | 0 | the same |
+| DVD 1x at 140 MHz, W = 10.70, RTL | lock, 0 bit errors | - | not run on the patched RTL | - | lock acquired, 0 | make grade140-slow, ac90f0d |
+| loop delay | 9 cycles | 7 cycles | the same | 7 cycles (loop unchanged) | the same | unit loop_delay_tb, c304f89 |
+| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.94 / 1.54 ns | the same tree | 1.86 / 1.58 ns | the same tree | make clock-report; release_1_2, release_1_3 |
+| skew within a domain, SRAM pins and spare flops included | 0.6 ns | 0.22 ns (adc_clk, slow) | the same tree | 0.14 ns (adc_clk, slow) | the same tree | the same |
+| port registers about their mean | 300 ps | 0.03 ns functional, 0.14 ns scan_clk | the same | 0.04 ns functional, 0.11 ns scan_clk | the same | release_1_2, release_1_3 |
+| hold buffers, share of cell area | below 8% | 0.88% (427 cells) | the same | 0.83% (391 cells), 0.86% of the area without spares | the same | make hold-buffers; release_1_2, release_1_3 |
+| static IR drop per rail | 3% | 0.08% (25.13 mW) | 0.10% (29.80 mW) | 0.07% (26.01 mW) | 0.09% (30.86 mW) | release_1_2, release_1_3 |
+| utilization at first placement | 53% | 53.30% (release 1.1) | the same | 54.09%, 53.33% without spares | the same | release_1_1; release_1_3 |
+| scan shift, eight chains | every chain intact | 8 of 8 (chain 7 holds 396 flops) | the same | 8 of 8, spare flops in, 398 or 399 flops each | the same | make scan-shift; release_1_2, release_1_3 |
+| no control output X after each reset | none | none (patched RTL, synthesized, routed) | the same | none (RTL, synthesized, routed) | the same | make reset-x; release_1_2, release_1_3 |
+| synthesized cells | 93,000 at most | 24,606 (23,943 logic) | the same | 24,606 (23,943 logic) | the same | release_1_2, release_1_3 |
+| placed cells | about 31,000 | 28,126 placed (release 1.1), 29,449 final | the same | 29,385 placed, 30,284 final; 28,367 and 29,266 without spares | the same | release_1_1, release_1_2; release_1_3 |
+| spare cells: share of cell area, farthest site | 2.5 to 3.5%, 200 um | - | - | 3.30% of release 1.2's cells (3.20% of its own), 193.1 um | the same | make spare-report, release_1_3 |
 | equalizer taps | 7 to 13 | 13 | 13 | 13 | 13 | trial_taps13 |
-| synthesized cells | 93,000 at most | 24,550 (23,832 logic) | the same | 24,606 (23,943 logic) | the same | release_1_2, 5ef8fdd |
-| coverage, lines / branches | 90% | 97.5% / 95.8% | the same RTL | 97.5% / 95.8% | the same RTL | release_1_2, 5ef8fdd |
-| mutants, all / control | 85% / 70% | 93% / 95% (28 of 30, 19 of 20) | the same RTL | 93% / 95% (28 of 30, 19 of 20) | the same RTL | release_1_2, 5ef8fdd |
+| coverage, lines / branches | 90% | 97.5% / 95.8% | the same RTL | 97.5% / 95.8% | the same RTL | release_1_2, release_1_3 |
+| mutants, all / control | 85% / 70% | 93% / 95% (28 of 30, 19 of 20) | the same RTL | 93% / 95% (28 of 30, 19 of 20) | the same RTL | release_1_2, release_1_3 |
 
-What the ECO costs: the peak-fill compare (write pointer, level
-subtraction, compare with the stored peak, 28 to 29 cells deep) is now
-the worst adc_clk class at 140 MHz, +0.391 ns against release 1.1's
-+0.488 ns; every other class is as it was. Hold, the clock trees, the hold
-buffers and the IR drop are unchanged within a few ps and a few
-hundredths of a percent; power rises by 0.04 to 0.05 mW. Release 1.1's
-own release run read 90% (27 of 30) for the mutants; run release_1_2
-reads 28 of 30 for both RTLs, one of the two uncaught proved equivalent
-and one set aside by sign-off, and names the same three survivors for
-both (Butterwort-TR verification, Mutants and coverage).
+What the spares cost: power rises by about 1 mW at both grades, of which
+0.5 to 0.6 mW is the spare flops' clock power, and starting utilization by
+0.76 points over the frozen outline. The new layout's own trees and hold
+repair came out slightly better than release 1.2's (run record
+spare_cells, Before and after). At 140 MHz the worst adc_clk class is the
+timing error detector into the asymmetry compensator's registers again,
+at +0.398 ns; the peak-fill compare, which the ECO had left as the worst
+class at +0.391 ns, is no longer among the ten worst endpoints.
 
 Timing is signed off at the slow (1.08 V, 125 C), typical and fast
 (1.32 V, -40 C) corners with extracted parasitics, OCV 5% and the
@@ -126,11 +129,12 @@ view. The design is one flat level, so flat timing across a hierarchy does
 not arise. Hold does not depend on the period, so both grades have the
 same hold figures.
 
-The placed cell count, 28,126 after placement repair and 29,297 routed
-(29,449 with the ECO), stays below the planned 31,000. The units around the equalizer came out
-smaller than the first estimate, each pair of taps adds about 1,250 placed
-cells, and 13 taps is the most the specification allows, so 13 comes
-nearest. The design is neither padded nor cut to reach the estimate.
+The placed cell count without spares, 28,367 after placement repair and
+29,266 routed, stays below the planned 31,000. The units around the
+equalizer came out smaller than the first estimate, each pair of taps adds
+about 1,250 placed cells, and 13 taps is the most the specification
+allows, so 13 comes nearest. The design is neither padded nor cut to reach
+the estimate, and the spare cells are counted apart from it.
 
 Known limits: scan capture is timed only by the project's own analysis
 (`make path-classes`), not signed off; the three SPEF views carry the
@@ -146,6 +150,11 @@ between a read of 0x04 and the write that clears it is seen by neither,
 since there is no read-and-clear (design review P3); the one-edge meetings
 of a write or a read with a new peak are checked by the unit testbench
 only, since the ports can't put them on one edge (design review E5).
+Spare cells: the spare-cell report reads the routed DEF, which carries no
+dont_touch, so the finish stage checks that on the database instead; seven
+clusters have one to three gcells with Metal2 or Metal3 used up at global
+route, each with free tracks on the other layers (run record spare_cells);
+no simulation drives a spare, which stays tied until a fix uses it.
 
 ## RTL freeze
 
@@ -159,13 +168,15 @@ files that release 1.2 signed off, and the RTL is declared frozen again at
 that commit. A later RTL change needs a reason from a run record, a design
 review finding or a failing test.
 
+Release 1.3's sizes (run release_1_3):
+
 | figure | value |
 |---|---|
-| die | 1723.68 x 1156.68 um, 1.994 mm2 |
-| core | 1700.64 x 1134.00 um, 1.929 mm2 (53% of it filled by cells and macros at first placement) |
-| synthesized cells | 24,550 (23,832 logic) |
-| placed cells (after placement repair) | 28,126 |
-| final cells (after clock trees, hold repair, routing and the hold ECO, no fill) | 29,297 |
+| die | 1723.68 x 1156.68 um, 1.994 mm2, frozen since release 1.0 |
+| core | 1700.64 x 1134.00 um, 1.929 mm2; at first placement 53.33% of it is filled by cells and macros, 54.09% with the spares |
+| synthesized cells | 24,606 (23,943 logic) |
+| placed cells (after placement repair) | 29,385, of which 1,018 spares |
+| final cells (after clock trees, hold repair, routing and the hold ECO, no fill) | 30,284, of which 1,018 spares |
 
 ## Use
 
@@ -185,12 +196,16 @@ proof of the placed netlist, and the early sign-off run on the placed DEF
 for both configurations.
 
 `make signoff` (outside CI) rebuilds the layout to GDS and the hand-off
-views from the head's rtl/, runs the project's own checks and each one's
-fault case, signs off signoff/butterwort_tr.toml (115 MHz) and
+views from the head's rtl/, draws the routed block and its spare cells,
+runs the project's own checks and each one's fault case (the spare-cell
+report and the base layers against doc/base_layers.txt among them), signs
+off signoff/butterwort_tr.toml (115 MHz) and
 signoff/butterwort_tr_140.toml (140 MHz) side by side, each recorded in
 runs/signoff.csv, and ends with the worst paths by class at both periods.
 Other targets: `make bench`, `make unit`, `make place`, `make gds`, `make
-handoff`, `make path-classes`, `make doc-tables` (the generated pin and
+handoff`, `make path-classes`, `make spare-report`, `make spare-image`,
+`make base-layers` (writes the digest of the routed layout's base layers)
+and `make base-layers-check`, `make doc-tables` (the generated pin and
 scan chain tables in doc/), `make cases` (regenerates tests/cases from the
 reference model) and `make model` (the two Murphi models).
 
