@@ -130,7 +130,7 @@ a domain, SRAM clock pins and spare flops included, is at most 0.14 ns
 
 The specification caps insertion delay on adc_clk and dec_clk at 2.7 ns at
 the slow corner, because the AFE and decoder trees are built to that
-figure, so the chip can add up to about 0.75 ns ahead of the block to
+figure, so the chip can add up to about 0.85 ns ahead of the block to
 balance. In shift mode scan_clk reaches the port registers at 2.09 ns mean
 at the slow corner, through the clock muxes and the same trees.
 
