@@ -82,6 +82,9 @@ The 39 spare clusters of release 1.3 highlighted on the routed block
 close view doc/images/spares_close.png shows cluster r2c4 in the FIFO
 channel, with its dec_clk flop and the two extra delay cells of a cluster
 near an SRAM pin edge.
+Pictures of earlier layouts stay beside them: release 1.2's ECO cells on
+release 1.1's block (doc/images/eco_routed.png and eco_close.png, drawn at
+5ef8fdd) and the trial placement (doc/images/placed_trial.png).
 
 Release 1.3 beside release 1.2. Release 1.2's figures are those of its
 release run (release_1_2, commit 5ef8fdd), since `--record` has replaced
