@@ -26,7 +26,9 @@ include tests/unit/fifo_ring.mk
 include tests/unit/station5.mk
 include model/model.mk
 include scripts/checks.mk
+ECO_PATCH := eco/servo_lock.patch
 include eco/eco.mk
+include eco/servo_lock.mk
 include tests/grade140.mk
 
 .PHONY: ci unit cases model-test signoff-ci signoff

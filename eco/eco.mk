@@ -33,24 +33,35 @@ eco-src: $(ECO_STAMP)
 	$(ECO_REQUIRED)
 
 # The copy is refreshed by content, so that a file the patch leaves as it was keeps its date and nothing
-# built from it is redone. The copy's design file names the copy's RTL and bench files.
-$(ECO_STAMP): $(ECO_PATCH) $(ECO_BASE_RTL) $(wildcard tb/*.sv) design.json
+# built from it is redone. The model and the case writer are copied too, and the copy's test cases are
+# written by the patched model. The copy's design files name the copy's RTL, bench files and cases.
+ECO_COPIED := rtl tb model tests/gen design.json design_140.json
+ECO_COPIED_FILES := $(ECO_BASE_RTL) $(wildcard tb/*.sv model/*.py tests/gen/*.py) design.json design_140.json
+
+$(ECO_STAMP): $(ECO_PATCH) $(ECO_COPIED_FILES)
 	$(ECO_REQUIRED)
 	@rm -rf $(ECO_DIR)/patching
-	@mkdir -p $(ECO_DIR)/patching $(ECO_SRC)
-	@cp -r rtl tb design.json $(ECO_DIR)/patching/
+	@mkdir -p $(ECO_DIR)/patching/tests $(ECO_SRC)
+	@cp -r rtl tb model design.json design_140.json $(ECO_DIR)/patching/
+	@cp -r tests/gen $(ECO_DIR)/patching/tests/
 	@cd $(ECO_DIR)/patching && patch -p1 --quiet --forward --no-backup-if-mismatch < $(abspath $(ECO_PATCH))
-	@python3 -c 'import json, sys; path, copy = sys.argv[1:]; design = json.load(open(path)); \
-	  moved = lambda names: [copy + "/" + name if name.startswith(("rtl/", "tb/")) else name for name in names]; \
+	@cd $(ECO_DIR)/patching && python3 tests/gen/make_cases.py > make_cases.log 2>&1 || \
+	    { tail -20 make_cases.log; echo "eco: the patched model could not write the test cases"; exit 1; }
+	@rm -f $(ECO_DIR)/patching/make_cases.log
+	@for design in design.json design_140.json; do \
+	python3 -c 'import json, sys; path, copy = sys.argv[1:]; design = json.load(open(path)); \
+	  moved = lambda names: [copy + "/" + name if name.startswith(("rtl/", "tb/", "tests/")) else name for name in names]; \
 	  design["files"] = moved(design["files"]); design["bench"]["files"] = moved(design["bench"]["files"]); \
-	  json.dump(design, open(path, "w"), indent=1)' $(ECO_DIR)/patching/design.json $(ECO_SRC)
+	  design["bench"]["data"] = moved(design["bench"]["data"]); \
+	  json.dump(design, open(path, "w"), indent=1)' $(ECO_DIR)/patching/$$design $(ECO_SRC) || exit 1; \
+	done
 	@touch $@
 	@rsync -rc --delete --exclude .applied $(ECO_DIR)/patching/ $(ECO_SRC)/
 	@rm -rf $(ECO_DIR)/patching
 	@echo "eco: $(ECO_PATCH) applied in $(ECO_SRC)"
 
 # The copies wait for the patch (order only): a copy whose content the patch leaves keeps its date.
-$(ECO_RTL_FILES) $(ECO_DESIGN): | $(ECO_STAMP)
+$(ECO_RTL_FILES) $(ECO_DESIGN) $(ECO_SRC)/design_140.json: | $(ECO_STAMP)
 
 # synthesis of the patched RTL with the base's script and constraints
 eco-synth: $(ECO_NETLIST)
