@@ -601,3 +601,69 @@ the layout work.
        and its reset on its domain's reset.
      - `make spare-report`, seen to fail with a cluster removed and with a
        spare output loaded (`make spare-report-fault`).
+
+Metal-only fix of release 1.4
+-----------------------------
+
+Release 1.4 masks servo_lock across defects, wired from release 1.3's
+spare cells in metal alone. Its plan was reviewed before the work, against
+the RTL of the lock detector, the defect queue and the replay controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A mask of 16 edges after servo_defect misses the hold it is meant to
+       cover. Tracking at a ring delay of 32 words, a 10-word dropout
+       written from word S: servo_defect is 1 from about edge 2S+7 to
+       2S+26, so such a mask ends near 2S+42, but the loop reads S near
+       2S+69 and holds until the resume near 2S+93, and servo_lock reads 1
+       for some 50 edges across the hold (about 320 after a replay).
+     - serious
+     - The mask follows the loop: servo_lock reads 0 from the rise of
+       servo_defect until the lock detector restarts its window with the
+       queue empty. A mask that ends when the queue empties (11 edges
+       early) or once the queue is empty and the flag reads 0 (a short
+       hold) is not enough, so pending is cleared only by a restart pair
+       with the queue empty.
+     - `make eco-unit-fault`: the unit bench fails the mask that ends when
+       the queue empties and the one that ends with the queue empty and the
+       flag at 0; the patched top-level testbench checks servo_lock at every
+       edge of the twelve runs against the model's lock and resume edges.
+   * - M2
+     - A mask built from servo_defect's register still reads 0 at the edge
+       at which servo_defect rises, so servo_lock reads 1 with servo_defect
+       at 1 for one edge.
+     - serious
+     - The mask reads in_defect, servo_defect's next state, and pending.
+     - `make eco-unit-fault` (the mask from servo_defect's register); the
+       top-level testbench fails any edge with both servo outputs at 1.
+   * - M3
+     - Every generated case ends in a blank, so servo_defect is 1 through
+       the end-of-run checks and the new servo_lock reads 0, while 0x0A
+       still reads the flag: the old check of 0x0A against servo_lock
+       fails in every run.
+     - serious
+     - The patched testbench expects servo_lock at 0 at the end and checks
+       0x0A against the model's final flag. Its edge checks use the ports
+       and the model's data only, so the gate-level runs use them too.
+     - The twelve top-level runs on the patched copy (sign-off's bench
+       and gatesim checks of the two metal configurations).
+   * - M4
+     - A cone from synthesis with the whole library comes out with xnor2,
+       three-input gates or a22oi, which no cluster holds, so nothing maps
+       it onto the spares.
+     - serious
+     - The logic is written as a netlist mapped by hand onto the cells of
+       clusters r3c3 and r5c0 (eco/servo_lock_spares.v), with r3c2 and
+       r3c0 in reserve, and a script writes the table of RTL signal, spare
+       instance and pin.
+     - Sign-off's equiv and rtl checks of the ECO layout against the
+       patched RTL, with no exception; `make eco-map-check`; the spare
+       report checks the used spares against the table.

@@ -464,7 +464,80 @@ Windows restart on first pairs and holds cover whole words, so a window
 always ends on a second pair. For the word read at edge t that is N(j) =
 t+5, the flag is registered at the even edge t+11, and the loss is taken at
 t+12.
-servo_lock is the lock flag.
+
+Servo outputs
+~~~~~~~~~~~~~
+
+Both servo outputs are registers on adc_clk. servo_defect is in_defect of
+the defect detector one edge later: for a defect written from word S, it
+rises at edge 2S+7, one edge after the write edge of S, and falls one edge
+after the write edge of its first good word.
+
+Up to release 1.3, servo_lock is the lock flag one edge later. The servo
+uses it to qualify its tracking, but the flag is only renewed at the end of
+a window and cleared at a restart, while the loop reaches a defect a whole
+ring delay after it is written (2D edges: about 64 when tracking at D_min,
+some 320 after a replay) and holds across it. So servo_lock reads 1 from a
+defect's first word until well after the loop has left it.
+
+Release 1.4 changes servo_lock only (Metal-only fix of release 1.4, below).
+servo_lock reads 0 from the edge at which servo_defect rises until the lock
+detector has restarted its window at the resume after the last defect in the
+queue, and at every other edge it is the lock flag, as before. Station 2's
+register 0x0A still reads the flag itself. The rule uses one more register,
+pending, which resets to 0. At each adc_clk edge e, with the values as they
+stood before e:
+
+- pending becomes 1 if in_defect is 1. Otherwise it keeps its value,
+  unless the lock detector takes a start or resume pair at e while the
+  queue is empty, which clears it.
+- servo_lock becomes lock AND NOT in_defect AND NOT pending.
+
+servo_lock thus reads 0 at the edge at which servo_defect rises, because
+in_defect is servo_defect's next state. At the edge R at which the restart
+with an empty queue clears pending, servo_lock still reads 0, since pending
+was 1 before R. The restart clears the flag at R too, so after R servo_lock
+follows a flag that is 0, and it comes back only at the end of a whole
+window that begins at R. Two weaker masks fail:
+
+- one that ends when the queue empties. The entry is popped at the odd edge
+  t that reads E, and the resume pair of E reaches the lock detector at
+  t+10, so for about 11 edges the stale flag would be let out.
+- one that ends once the queue is empty and the flag reads 0. After a short
+  hold, unheld pairs read before the hold are still in the pipeline between
+  the pop and the restart, and they can end a window and set the flag.
+
+The cases, for a defect written from word S with its first good word E:
+
+==========================  =====================================================
+case                        servo_lock
+==========================  =====================================================
+first edge of a defect      0 at 2S+7, the edge at which servo_defect rises
+one defect, tracking        0 from 2S+7 until the resume pair of E reaches the
+                            lock detector, 10 edges after the read of E pops the
+                            entry, then the flag, 0 until a window ends locked
+back-to-back defects        a second defect written before the first one's
+                            resume keeps the queue non-empty at that restart,
+                            so 0 until the resume after the second
+merged in a full queue      a fifth defect reopens the youngest entry, so the
+                            queue is not empty until that entry is popped, and
+                            0 until the resume after it
+defect at the start word    the start pair restarts the window while the entry
+                            is queued, which does not end the mask; 0 until the
+                            resume at E
+replay                      the first pass-1 word is tagged resume after the
+                            pop, so with no other defect queued the mask ends
+                            there. Resumes after held runs inside pass 1, over
+                            defects that stay queued for pass 2, do not end it
+lock loss in TRACK          no entry is queued, so only a pending mask from an
+                            earlier defect can be ended by its resume
+reset of adc_clk's domain   pending and servo_lock reset to 0 with adc_rst_n,
+                            and the queue and the flag with them
+==========================  =====================================================
+
+Release 1.4's RTL and testbench are a patch on release 1.3's, applied to a
+copy (eco/servo_lock.patch). The head's RTL stays release 1.3's, and the
+DVD 1x run at 140 MHz, which judges lock from servo_lock, runs on it.
 
 Replay phase estimate
 ~~~~~~~~~~~~~~~~~~~~~
@@ -837,6 +910,50 @@ vertical wires to the FIFO, with Metal2 used up in 9 of its 12 gcells. It
 was moved 110 um west into the corridor, where every layer has a free
 track. Moving it 60 um north in the gap instead left Metal2 used up in 5
 gcells there.
+
+
+Metal-only fix of release 1.4
+-----------------------------
+
+Release 1.4 adds the servo lock qualifier (Servo outputs, above) to chips
+built on release 1.3's base layers, in Metal1 to Metal5 and their vias
+alone. The fix is the pending register and nine gates, mapped by hand onto
+spare cells (eco/servo_lock_spares.v), since a cone from synthesis with the
+whole library comes out with cells that no cluster holds:
+
+=======  ====================  ==================================================
+cluster  spare cells           function
+=======  ====================  ==================================================
+r3c3     oai21                 the lock detector's restart (sym_pair_valid and a
+                               start or resume tag), inverted
+r3c3     nor2, inv0, nand2     queue not empty, from count_q[2:0]
+r3c3     or2, aoi21, inv1      pending's next state
+r3c3     flop_adc0             pending
+r5c0     nor2, and2            NOT (in_defect OR pending), and the AND in front
+                               of servo_lock's D
+=======  ====================  ==================================================
+
+r3c3 lies in the corridor between the ring controller and the lock
+detector, and its gcells have routing left on every layer. The AND goes to
+r5c0 beside servo_lock's register, where it takes the buffered copy of the
+lock flag that already runs there. r3c2 and r3c0 hold the same cells and
+are kept in reserve. Every input is a register output: the error
+detector's sym_pair_valid and sym_tags, the defect queue's count, in_defect
+and pending itself. eco/spare_map.py writes the table of RTL signal, spare
+instance, pin and net (eco/servo_lock_map.txt) from the mapped netlist and
+the start layout.
+
+The layout stage (eco/servo_lock_layout.tcl) starts from release 1.3's
+routed database as the head rebuilds it, and stops unless its base layers
+match the committed digest. It clears dont_touch on the spares it uses,
+moves their pins from the tie nets to the new nets, connects servo_lock's D
+to the AND, destroys the wires of each net whose pins changed and routes
+them again incrementally. Hold would be mended with spare delay cells and
+antenna faults with spare diodes, rewired by the same script, and no repair
+command that adds, moves or resizes a cell runs. Sign-off's frozen check
+compares the result with the start, with goals of no cell added, removed,
+moved or resized and at most 124 nets rerouted, a figure derived before the
+first run from the 25 nets whose pins change (run record of the fix).
 
 
 Sizes and margins

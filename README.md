@@ -26,7 +26,7 @@ stacked at the east edge, the equalizer along the west edge.
 **Release 1.3 is commit ac90f0d.** It is a new layout of release 1.2's
 function with 39 identical clusters of spare cells over the standard-cell
 area, so that later fixes can be made in Metal1 to Metal5 alone (design
-specification, Spare cells). Each cluster holds ten kinds of gate, three
+specification, Spare cells). Each cluster holds ten gates of nine kinds, three
 buffers, two delay cells, two antenna diodes, two adc_clk scan flops and
 its tie cells; some add a dec_clk or ring_clk flop, one more adc_clk flop
 or two more delay cells. The 1,018 spare cells (97 flops) take 14,760 um2,
