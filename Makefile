@@ -29,6 +29,7 @@ include scripts/checks.mk
 ECO_PATCH := eco/servo_lock.patch
 include eco/eco.mk
 include eco/servo_lock.mk
+include eco/unit/servo_lock.mk
 include tests/grade140.mk
 
 .PHONY: ci unit cases model-test signoff-ci signoff

@@ -282,6 +282,123 @@ and the hold-buffer check gives the share with and without the spares,
 which it never counts as hold cells.
 
 
+Servo lock qualifier
+--------------------
+
+Release 1.4 changes servo_lock only (design specification, Servo outputs).
+servo_lock reads 0 from the edge at which servo_defect rises until the lock
+detector takes a start or resume pair with the defect queue empty, and
+follows the lock flag at every other edge. Register 0x0A of station 2 still
+reads the flag. The RTL and bench changes are a patch that the ECO flow
+applies to a copy of rtl/, tb/, model/ and tests/gen/, where the patched
+model writes the cases again. The head's bench and cases stay release
+1.3's, and so does the DVD 1x run at 140 MHz, which judges lock from
+servo_lock.
+
+The patched model records four things as it runs: the edges at which
+in_defect changes (the write edge 2w+6), the edges at which the queue
+becomes empty or not, the edges at which the lock detector takes a start
+or resume pair (N(j)+6 of that pair) and the lock flag's window ends, which
+it had already. ServoOutputs applies the rule to them one edge at a time,
+and tests/gen/make_cases.py writes the result into servo.hex beside each
+case's other files:
+
+======  ==============================================================
+line    contents
+======  ==============================================================
+0       number of changes N
+1       lock flag at the end of the case (0x0A)
+2..N+1  one change of the servo outputs: edge number in bits 31:4,
+        servo_defect in bit 1, servo_lock in bit 0, from edge 0 on
+======  ==============================================================
+
+Edges count from cycle 0, the edge that captures stimulus line 0, as in the
+model. The model's self-test checks the rule on four cases (servo_lock
+never 1 with servo_defect, every rise of servo_lock one edge after a window
+end, servo_lock 0 from each pop that empties the queue to the next restart)
+and sees a mask from servo_defect's register and a mask that ends at the
+pop both fail.
+
+Top-level checks
+~~~~~~~~~~~~~~~~
+
+The patched bench reads the servo outputs at the falling edge of adc_clk,
+so it sees the value after the rising edge before it. It counts rising
+edges from the start of the stream by itself and probes nothing inside the
+design, so the same checks run on the synthesized and routed netlists.
+
+==============  ==========================================  ===================================================
+check           when                                        what
+==============  ==========================================  ===================================================
+ports           every edge after the first reset            servo_lock and servo_defect never both 1
+model           every edge from the stream's start until    servo_defect and servo_lock equal to servo.hex,
+                adc_rst_n falls                             each stretch of differing edges reported once
+end of run      after the drain, in the final blank         servo_lock 0 and servo_defect 1, 0x0A equal to
+                                                            the model's final flag, every change of servo.hex
+                                                            reached
+==============  ==========================================  ===================================================
+
+The ports check covers design review M2 with no model at all. The model
+check covers M1 wherever a case has the situation, and the end-of-run check
+replaces release 1.3's comparison of 0x0A with servo_lock, which fails in
+every run under the new rule (M3). In the run with adc_rst_n alone the
+model check stops at the reset and starts again with the second case.
+A missing or malformed servo.hex fails the run at load.
+
+Run on the twelve top-level runs, each check fails with a faulty servo_out
+in place of the patched one:
+
+=====================================  ===========================================================
+servo_out                              top-level runs that fail
+=====================================  ===========================================================
+servo_lock as the flag (release 1.3)   all twelve, first on both outputs at 1
+mask from servo_defect's register      all twelve, first on both outputs at 1
+mask that ends when the queue empties  eight, on servo_lock at 1 after the pop (workload, slow,
+                                       asymmetry and the adc reset run have no defect while locked)
+mask that ends with the queue empty    none
+and the flag at 0
+=====================================  ===========================================================
+
+No case has a short hold with a window end between the pop and the
+restart, so the last fault is left to the unit bench.
+
+Unit bench
+~~~~~~~~~~
+
+eco/unit/servo_lock_tb.sv drives servo_out's inputs as the lock detector,
+the defect detector and the queue would: the lock flag, a restart pulse,
+in_defect and queue empty. A reference of the rule in the bench checks
+both outputs after every edge, and each mismatch names the reason that
+servo_lock should be 0. The directed cases follow the design
+specification's table (first edge of a defect, merged defects in a full
+queue, a defect at the start word, a replay with a defect met in pass 1,
+back-to-back defects), add adc_rst_n alone with the mask active and the
+inputs still driven, and run a one-word defect met while acquiring with
+the flag set at each of the nine edges between the pop and the restart.
+300,000 constrained random edges follow, one in ten fully random, with an
+adc reset about every 5,000 edges. Eight cover points (a defect rising
+with the flag at 1, a restart with a defect queued, a window end after the
+pop, a reset with the mask active and others) must each be hit, or the
+bench fails.
+
+``make eco-unit`` runs the bench on the patched copy of servo_out
+(SERVO_LOCK_RTL names another file). ``make eco-unit-fault`` builds three
+faulty modules with sed, checks that each sed changed the file, and
+expects each to fail on its own line:
+
+===================================  =============================================================
+faulty module                        FAIL line expected
+===================================  =============================================================
+mask from servo_defect's register    servo_lock 1, expected 0 at the edge where servo_defect rises
+mask that ends when the queue        servo_lock 1, expected 0 between the pop and the restart
+empties
+mask that ends with the queue        servo_lock 1, expected 0 after the flag read 0 with the queue
+empty and the flag at 0              empty, before the restart
+===================================  =============================================================
+
+The second fault lets the stale flag out for nine edges after each pop with
+the flag at 1, and the third for one to nine edges in the short holds.
+
 Known limits of the checks
 --------------------------
 

@@ -34,11 +34,12 @@ eco-src: $(ECO_STAMP)
 
 # The copy is refreshed by content, so that a file the patch leaves as it was keeps its date and nothing
 # built from it is redone. The model and the case writer are copied too, and the copy's test cases are
-# written by the patched model. The copy's design files name the copy's RTL, bench files and cases.
+# written by the patched model. The copy's design files name the copy's RTL, bench files and cases, and
+# every run of the bench reads its case from the copy.
 ECO_COPIED := rtl tb model tests/gen design.json design_140.json
 ECO_COPIED_FILES := $(ECO_BASE_RTL) $(wildcard tb/*.sv model/*.py tests/gen/*.py) design.json design_140.json
 
-$(ECO_STAMP): $(ECO_PATCH) $(ECO_COPIED_FILES)
+$(ECO_STAMP): $(ECO_PATCH) $(ECO_COPIED_FILES) eco/eco.mk
 	$(ECO_REQUIRED)
 	@rm -rf $(ECO_DIR)/patching
 	@mkdir -p $(ECO_DIR)/patching/tests $(ECO_SRC)
@@ -53,6 +54,7 @@ $(ECO_STAMP): $(ECO_PATCH) $(ECO_COPIED_FILES)
 	  moved = lambda names: [copy + "/" + name if name.startswith(("rtl/", "tb/", "tests/")) else name for name in names]; \
 	  design["files"] = moved(design["files"]); design["bench"]["files"] = moved(design["bench"]["files"]); \
 	  design["bench"]["data"] = moved(design["bench"]["data"]); \
+	  design["bench"]["plusargs"] = [run + " +casedir=" + copy + "/tests/cases" for run in design["bench"]["plusargs"]]; \
 	  json.dump(design, open(path, "w"), indent=1)' $(ECO_DIR)/patching/$$design $(ECO_SRC) || exit 1; \
 	done
 	@touch $@

@@ -1,5 +1,6 @@
 # Metal-only ECO on release 1.3's routed block: the servo lock qualifier (release 1.4)
 #   make eco-src         patched RTL, testbench and model under build/eco/src, with the cases it writes
+#   make eco-model-test  the patched reference model's self-test
 #   make eco-unit        unit testbench of the changed logic; eco-unit-fault runs its three faulty versions
 #   make eco-synth       the patched RTL through the same synthesis script
 #   make eco-map-check   the committed mapping table against one written afresh from the start layout
@@ -17,7 +18,11 @@ ECO_START_CHAINS := build/flow/reports/scan_chains.txt
 ECO_FINAL_DEF := $(ECO_FLOW_DIR)/12_finish.def
 ECO_FINAL_GDS := $(ECO_FLOW_DIR)/$(TOP).gds
 
-.PHONY: eco-map-check eco-layout
+.PHONY: eco-map-check eco-layout eco-model-test
+
+# the patched model's own self-test, in the copy
+eco-model-test: $(ECO_STAMP)
+	@cd $(ECO_SRC) && $(PYTHON) tests/gen/test_model.py
 
 # The table is generated, and committed beside its generator.
 eco-map-check:
