@@ -8,6 +8,7 @@
 #   make spare-report   spare cells of the routed layout: contents, area, reach and connections
 #   make base-layers-check  the routed layout's components against the committed base-layer digest
 #   make path-classes   worst paths by class, with the parasitics of the last sign-off run
+#   make mask-list      every GDS layer of a metal-only ECO against release 1.3, and whether it changed
 
 include tools/sim.mk
 
@@ -212,6 +213,33 @@ base-layers-check-fault:
 	 grep '^FAIL  base layers: first differing component' $(CHECKS_DIR)/base_fault/check.log || \
 	    { cat $(CHECKS_DIR)/base_fault/check.log; echo "base layer check failed, but not on the moved fill cell"; exit 1; }
 	@echo "base layer check rejects the moved fill cell, as it must"
+
+# mask list
+# Release 1.3's GDS against a metal-only ECO's: only the drawing layers of Metal1 to Metal5 and Via1 to Via4
+# may change, every library cell and placement must stay as it was.
+MASK_LIST_START ?= build/flow/$(TOP).gds
+MASK_LIST_GDS ?= $(ECO_FLOW_DIR)/$(TOP).gds
+MASK_LIST = $(PYTHON_EXE) scripts/mask_list.py --layer-properties $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+    --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+.PHONY: mask-list mask-list-fault
+
+mask-list:
+	@mkdir -p $(CHECKS_DIR)
+	@$(MASK_LIST) $(MASK_LIST_START) $(MASK_LIST_GDS) $(CHECKS_DIR)/mask_list.txt
+
+# One standard cell moved by one site shows on every layer of that cell.
+mask-list-fault:
+	@mkdir -p $(CHECKS_DIR)/mask_fault
+	@$(PYTHON_EXE) tests/cases/gds_cell_moved.py $(MASK_LIST_START) $(CHECKS_DIR)/mask_fault/cell_moved.gds
+	@if $(MASK_LIST) $(MASK_LIST_START) $(CHECKS_DIR)/mask_fault/cell_moved.gds $(CHECKS_DIR)/mask_fault/mask_list.txt \
+	        > /dev/null 2>&1; then \
+	    echo "mask list passed a GDS with a moved cell"; exit 1; \
+	fi
+	@grep -E '^FAIL  placement: sg13g2_nand2_1 at \([0-9.]+, [0-9.]+\) r0 in the start is at' \
+	    $(CHECKS_DIR)/mask_fault/mask_list.txt && \
+	 grep '^FAIL  layer Activ.drawing 1/0 changed' $(CHECKS_DIR)/mask_fault/mask_list.txt || \
+	    { grep '^FAIL' $(CHECKS_DIR)/mask_fault/mask_list.txt; echo "mask list failed, but not on the moved cell"; exit 1; }
+	@echo "mask list rejects the moved cell, as it must"
 
 # worst paths by class
 SIGNOFF_PARASITICS ?= build/signoff/butterwort_tr/parasitics
