@@ -6,6 +6,7 @@
 #   make scan-shift     a pattern through every scan chain of the latest layout netlist
 #   make reset-x        four-state reset of the RTL, the synthesized and the latest layout netlist
 #   make spare-report   spare cells of the routed layout: contents, area, reach and connections
+#   make spare-map      spare cells of an ECO layout, those used checked against the ECO's tables
 #   make base-layers-check  the routed layout's components against the committed base-layer digest
 #   make path-classes   worst paths by class, with the parasitics of the last sign-off run
 #   make mask-list      every GDS layer of a metal-only ECO against release 1.3, and whether it changed
@@ -36,12 +37,14 @@ RESET_X_NETLISTS ?= build/synth/butterwort_tr.v $(LAYOUT_NETLIST)
 RESET_X_PLUSARGS ?=
 SPARE_DEF ?= $(FLOW_DIR)/12_finish.def
 SPARE_CLOSE_CLUSTER ?= r2c4
+# the spare cells that an ECO uses: its mapping, and the delay cells and diodes of its own repairs
+SPARE_MAP ?= eco/servo_lock_map.txt $(ECO_FLOW_DIR)/reports/spare_repairs.txt
 BASE_LAYERS_DEF ?= $(FLOW_DIR)/12_finish.def
 BASE_LAYERS_DIGEST ?= doc/base_layers.txt
 
-.PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault scan-shift \
-        scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault spare-image base-layers \
-        base-layers-check base-layers-check-fault
+.PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault \
+        scan-shift scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault \
+        spare-map spare-map-fault spare-image base-layers base-layers-check base-layers-check-fault
 
 checks: clock-report hold-buffers scan-shift reset-x spare-report base-layers-check
 
@@ -175,6 +178,26 @@ spare-report-fault:
 	$(call spare_fault,tests/cases/spare_cluster_removed.py,cluster_removed,^FAIL  farthest site,the farthest site)
 	$(call spare_fault,tests/cases/spare_gate_loaded.py,gate_loaded,^FAIL  gate output open: spare_r[0-9]+c[0-9]+_nand2 Y drives,the nand2 output)
 	@echo "spare report rejects the layout without a cluster and the loaded nand2, as it must"
+
+# An ECO layout with its tables, given as SPARE_DEF.
+spare-map:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/spare_report.py $(addprefix --map ,$(SPARE_MAP)) $(SPARE_DEF) $(CHECKS_DIR)/spares_eco.txt
+
+# The ECO layout against its table with one used spare's rows taken out: that spare breaks the rules
+# of an unused one.
+spare-map-fault:
+	@mkdir -p $(CHECKS_DIR)/spare_map_fault
+	@$(PYTHON) tests/cases/spare_map_dropped.py $(firstword $(SPARE_MAP)) $(CHECKS_DIR)/spare_map_fault/dropped.txt
+	@if $(PYTHON) scripts/spare_report.py $(addprefix --map ,$(CHECKS_DIR)/spare_map_fault/dropped.txt \
+	        $(wordlist 2,$(words $(SPARE_MAP)),$(SPARE_MAP))) $(SPARE_DEF) $(CHECKS_DIR)/spare_map_fault/spares.txt \
+	        > /dev/null 2>&1; then \
+	    echo "spare report passed a table without a used spare, which it must reject"; exit 1; \
+	fi
+	@grep -E '^FAIL  spare in no table: spare_r[0-9]+c[0-9]+_[a-z0-9_]+ is wired as if used' \
+	    $(CHECKS_DIR)/spare_map_fault/spares.txt || \
+	    { grep '^FAIL' $(CHECKS_DIR)/spare_map_fault/spares.txt; echo "spare report failed, but not on the missing spare"; exit 1; }
+	@echo "spare report rejects the table without a used spare, as it must"
 
 # Pictures of the spare cells, committed: the whole block and a close view of one cluster.
 SPARE_IMAGES = doc/images/spares_routed.png doc/images/spares_close.png

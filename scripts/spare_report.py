@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Spare cells of a routed layout: contents, area, reach and connections.
 
-usage: spare_report.py DEF REPORT
+usage: spare_report.py [--map TABLE]... DEF REPORT
 """
 
+import argparse
 import math
 import re
 import subprocess
@@ -16,6 +17,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).parent))
 from lefdef import LayoutError, read_def, read_lef, size_in_dbu  # noqa: E402
+from spare_table import TableError, plain, read_table  # noqa: E402
 
 CLOCK_BUFFER = re.compile(r"sg13g2_buf_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
@@ -288,14 +290,59 @@ def scan_ends(netlist, net, seen):
     return ends
 
 
+def spare_kind(role, gates):
+    if role.startswith("delay"):
+        return "delays"
+    if role.startswith("buf"):
+        return "buffers"
+    if role in gates:
+        return "gates"
+    if role.startswith("flop_"):
+        return "flops"
+    if role.startswith("diode"):
+        return "diodes"
+    return "ties"
+
+
+def used_and_left(report, clusters, in_tables, gates):
+    """Per cluster, the spare cells that the tables leave by kind, and the roles they use."""
+    kinds = ("gates", "buffers", "delays", "flops", "diodes", "ties")
+    report.put("spare cells left by kind, and those the ECO uses, by cluster")
+    report.put(f"{'cluster':<8} " + " ".join(f"{kind:>7}" for kind in kinds) + "  used")
+    total_left = Counter()
+    total_used = 0
+    for cluster in sorted(clusters, key=lambda name: [int(part) for part in re.findall(r"\d+", name)]):
+        left = Counter()
+        used = []
+        for role, name in sorted(clusters[cluster].items(),
+                                 key=lambda item: (kinds.index(spare_kind(item[0], gates)), item[0])):
+            if name in in_tables:
+                used.append(role)
+            else:
+                left[spare_kind(role, gates)] += 1
+        total_left.update(left)
+        total_used += len(used)
+        report.put(f"{cluster:<8} " + " ".join(f"{left[kind]:>7}" for kind in kinds) + f"  {' '.join(used)}")
+    report.put(f"{'total':<8} " + " ".join(f"{total_left[kind]:>7}" for kind in kinds) + f"  {total_used} cells")
+    report.put()
+
+
 def main():
-    if len(sys.argv) != 3:
-        print("usage: spare_report.py DEF REPORT")
-        return 1
-    def_path, report_path = sys.argv[1:]
+    parser = argparse.ArgumentParser(description="Spare cells of a routed layout")
+    parser.add_argument("--map", action="append", default=[], metavar="TABLE",
+                        help="table of the spare cells that an ECO uses: signal, instance, pin, net")
+    parser.add_argument("def_path", metavar="DEF")
+    parser.add_argument("report_path", metavar="REPORT")
+    arguments = parser.parse_args()
+    def_path, report_path = arguments.def_path, arguments.report_path
     report = Report()
     try:
-        status = check(def_path, report)
+        rows = [row for table in arguments.map for row in read_table(table)]
+    except (OSError, UnicodeDecodeError, TableError) as error:
+        report.verdict(False, f"spare table not read: {error}")
+        rows = None
+    try:
+        status = check(def_path, report, arguments.map, rows) if rows is not None else 1
     except (OSError, UnicodeDecodeError, subprocess.SubprocessError, LayoutError) as error:
         report.verdict(False, f"{def_path} not read: {error}")
         status = 1
@@ -314,12 +361,14 @@ def main():
     return 1 if report.failed or status else 0
 
 
-def check(def_path, report):
+def check(def_path, report, tables=(), rows=()):
     spares, library = spare_settings()
     design = read_def(def_path)
     units = design.units
     netlist = Netlist(design, library)
     report.put(f"spare cells of {design.name}, {def_path}")
+    for table in tables:
+        report.put(f"spare cells used by the ECO from {table}")
     report.problems("unresolved", netlist.errors)
 
     prefix = spares["prefix"][0]
@@ -416,6 +465,52 @@ def check(def_path, report):
                f"spares, {100 * spare_area / (standard_area - spare_area):.2f}% of the layout without them")
     report.put()
 
+    # spare cells named in the tables
+    in_tables = defaultdict(list)
+    role_of = {name: role for roles in clusters.values() for role, name in roles.items()}
+    spare_of = {plain(name): name for name in role_of}
+    other_rows = []
+    strangers = []
+    for row in rows:
+        if not row.instance.startswith(prefix):
+            other_rows.append(row)
+        elif row.instance not in spare_of:
+            strangers.append(f"{row.instance} is no spare cell of the layout ({row.where})")
+        else:
+            in_tables[spare_of[row.instance]].append(row)
+    if tables:
+        used_and_left(report, clusters, in_tables, gates)
+        report.problems("table row", strangers)
+        misrouted = []
+        for name, listed in sorted(in_tables.items()):
+            pins = library.macros[netlist.master(name)].pins
+            for row in listed:
+                net = netlist.net_of.get((name, row.pin))
+                if row.pin not in pins:
+                    misrouted.append(f"{row.instance} has no pin {row.pin} ({netlist.master(name)}, {row.where})")
+                elif net is None or plain(net) != row.net:
+                    misrouted.append(f"{row.instance} {row.pin} on {net or 'no net'}, the table gives {row.net} "
+                                     f"({row.where})")
+        report.problems("table pin on its net", misrouted)
+        report.verdict(not misrouted and not strangers,
+                       f"table pins on their nets: {sum(len(listed) for listed in in_tables.values())} pins of "
+                       f"{len(in_tables)} spare cells, rows of other cells left out: {len(other_rows)}")
+        unlisted = []
+        for name, listed in sorted(in_tables.items()):
+            named = {row.pin for row in listed}
+            if role_of[name].startswith("flop_"):
+                wanted = ["D", "Q"]
+            else:
+                wanted = netlist.pins(name, "INPUT") + netlist.pins(name, "OUTPUT")
+            missing = [pin for pin in wanted if pin not in named]
+            if missing:
+                unlisted.append(f"{name} {', '.join(missing)}")
+        report.problems("used spare pin in no table", unlisted)
+        flops_used = sum(role_of[name].startswith("flop_") for name in in_tables)
+        report.verdict(not unlisted, f"used spares with their pins in the tables: every signal pin of "
+                                     f"{len(in_tables) - flops_used} cells, D and Q of {flops_used} flop{'' if flops_used == 1 else 's'}")
+        report.put()
+
     # farthest row site from its nearest cluster, exact
     names = list(centres)
     worst = (-1, None)
@@ -467,7 +562,7 @@ def check(def_path, report):
 
     # gates, diodes and ties
     gate_roles = [(cluster, role, name) for cluster, roles in clusters.items() for role, name in roles.items()
-                  if role in gates or role.startswith("delay")]
+                  if (role in gates or role.startswith("delay")) and name not in in_tables]
     untied = []
     loaded = []
     for cluster, role, name in sorted(gate_roles):
@@ -480,19 +575,21 @@ def check(def_path, report):
     report.problems("gate output open", loaded)
     report.verdict(not loaded, f"gate outputs open: {len(gate_roles)} gates")
 
-    diodes = [name for roles in clusters.values() for role, name in roles.items() if role.startswith("diode")]
+    diodes = [name for roles in clusters.values() for role, name in roles.items()
+              if role.startswith("diode") and name not in in_tables]
     connected = [f"{name} {pin} on {netlist.net_of[(name, pin)]}" for name in sorted(diodes)
                  for pin in netlist.library.macros[netlist.master(name)].pins if (name, pin) in netlist.net_of]
     report.problems("diode unconnected", connected)
     report.verdict(not connected, f"diodes unconnected: {len(diodes)}")
 
-    free = [name for roles in clusters.values() for role, name in roles.items() if role.endswith("_free")]
+    free = [name for roles in clusters.values() for role, name in roles.items()
+            if role.endswith("_free") and name not in in_tables]
     used = [f"{name} {text}" for name in sorted(free) for text in output_loads(name)]
     report.problems("free tie open", used)
     report.verdict(not used, f"free ties open: {len(free)}")
 
     ties = [(cluster, role, name) for cluster, roles in clusters.items() for role, name in roles.items()
-            if re.fullmatch(r"tielo\d+", role)]
+            if re.fullmatch(r"tielo\d+", role) and name not in in_tables]
     misplaced = []
     for cluster, role, name in sorted(ties):
         own = f"{prefix}{cluster}_low{role[5:]}"
@@ -501,6 +598,7 @@ def check(def_path, report):
             misplaced.append(f"{name} drives {nets[0] if nets else 'nothing'}, not {own}")
     report.problems("loaded tie on its net", misplaced)
     report.verdict(not misplaced, f"loaded ties on their own nets: {len(ties)}")
+    unused_faults = untied + loaded + connected + used + misplaced
 
     # flops
     flops = [(cluster, role, name) for cluster, roles in clusters.items() for role, name in roles.items()
@@ -519,7 +617,8 @@ def check(def_path, report):
         if absent:
             faults["flop pins connected"].append(f"{name} {', '.join(absent)} on no net")
 
-        if pin_net["D"] and not on_tie(name, "D"):
+        # An ECO's flop takes its D from the ECO's logic, which the tables give.
+        if pin_net["D"] and not on_tie(name, "D") and name not in in_tables:
             faults["flop D on a tie net"].append(f"{name} D on {pin_net['D']}")
 
         if pin_net["SCE"]:
@@ -549,7 +648,12 @@ def check(def_path, report):
         if pin_net["Q"]:
             ends = scan_ends(netlist, pin_net["Q"], set())
             others = [text for end_kind, text in ends if end_kind in ("other", "loop")]
-            if others or len(ends) != 1:
+            scan_inputs = [text for end_kind, text in ends if end_kind == "scan"]
+            if name in in_tables and len(scan_inputs) != 1:
+                faults["flop Q to the next scan input only"].append(
+                    f"{name} Q, used by the ECO, reaches {len(scan_inputs)} scan inputs: "
+                    f"{'; '.join(text for _, text in ends) or 'nothing'}")
+            elif name not in in_tables and (others or len(ends) != 1):
                 faults["flop Q to the next scan input only"].append(
                     f"{name} Q reaches {'; '.join(text for _, text in ends) or 'nothing'}")
             if any(end_kind == "port" for end_kind, _ in ends):
@@ -569,9 +673,22 @@ def check(def_path, report):
         detail = ""
         if rule == "flop CLK on a leaf" and clock_passes:
             detail = f", {min(clock_passes.values())} to {max(clock_passes.values())} clock buffers from the root"
-        report.verdict(not faults[rule], f"{rule}: {len(flops)} flops{detail}")
+        checked = len(flops) - (sum(name in in_tables for _, _, name in flops) if rule == "flop D on a tie net" else 0)
+        report.verdict(not faults[rule], f"{rule}: {checked} flops{detail}")
     domains = Counter(re.match(r"flop_([a-z]+)", role).group(1) for _, role, _ in flops)
     report.put("spare flops by domain: " + ", ".join(f"{domain}_clk {count}" for domain, count in sorted(domains.items())))
+
+    # A spare wired into the ECO but missing from the tables breaks the rules of an unused one.
+    if tables:
+        unused_faults += [text for found in faults.values() for text in found]
+        unlisted = {}
+        for text in unused_faults:
+            name = text.split()[0]
+            if name in role_of and name not in in_tables:
+                unlisted.setdefault(name, text[len(name) + 1:])
+        report.problems("spare in no table", [f"{name} is wired as if used ({text}), but no table lists it"
+                                              for name, text in sorted(unlisted.items())])
+        report.verdict(not unlisted, f"spares in no table wired as unused: {len(role_of) - len(in_tables)}")
 
     # base contents
     base = list(gates) + [f"diode{index}" for index in range(int(spares["diodes"][0]))]
