@@ -30,6 +30,8 @@ CLOCK_SPEF ?=
 CLOCK_CORNERS ?= slow typ fast
 HOLD_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/11_route.def $(FLOW_DIR)/12_finish.def))
 HOLD_REFERENCE_DEF ?=
+# an ECO's table of repairs, whose spare delay cells listed for hold count as hold buffers
+HOLD_SPARE_TABLE ?=
 LAYOUT_NETLIST ?= $(lastword $(wildcard $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/12_finish.v))
 SCAN_NETLIST ?= $(LAYOUT_NETLIST)
 SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
@@ -43,7 +45,7 @@ BASE_LAYERS_DEF ?= $(FLOW_DIR)/12_finish.def
 BASE_LAYERS_DIGEST ?= doc/base_layers.txt
 
 .PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault \
-        scan-shift scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault \
+        hold-buffers-spare-fault scan-shift scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault \
         spare-map spare-map-fault spare-image base-layers base-layers-check base-layers-check-fault
 
 checks: clock-report hold-buffers scan-shift reset-x spare-report base-layers-check
@@ -87,7 +89,8 @@ clock-report-fault:
 hold-buffers:
 	@mkdir -p $(CHECKS_DIR)
 	@if [ -z "$(HOLD_DEF)" ]; then echo "FAIL  no routed layout in $(FLOW_DIR)"; exit 1; fi
-	@HOLD_DEF=$(HOLD_DEF) HOLD_REFERENCE_DEF=$(HOLD_REFERENCE_DEF) $(OPENROAD_CHECK) scripts/hold_buffers.tcl \
+	@HOLD_DEF=$(HOLD_DEF) HOLD_REFERENCE_DEF=$(HOLD_REFERENCE_DEF) HOLD_SPARE_TABLE="$(HOLD_SPARE_TABLE)" \
+	    $(OPENROAD_CHECK) scripts/hold_buffers.tcl \
 	    > $(CHECKS_DIR)/hold_buffers.log 2>&1; status=$$?; \
 	grep -v '^\[' $(CHECKS_DIR)/hold_buffers.log; \
 	[ $$status -eq 0 ] && grep -q '^hold buffers: all passed' $(CHECKS_DIR)/hold_buffers.log
@@ -104,6 +107,20 @@ hold-buffers-fault:
 	@grep -q '^FAIL  hold buffers' $(CHECKS_DIR)/hold_fault/hold_buffers.log || \
 	    { echo "hold buffer check failed, but not on the area share"; exit 1; }
 	@echo "hold buffer check rejects the over-repaired layout, as it must"
+
+# A repairs table that lists a spare NAND gate for hold, which no hold buffer can be.
+hold-buffers-spare-fault:
+	@mkdir -p $(CHECKS_DIR)/hold_spare_fault
+	@printf 'signal instance pin net\nhold spare_r0c0_nand2 A spare_r0c0_low2\n' > $(CHECKS_DIR)/hold_spare_fault/repairs.txt
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-buffers \
+	        HOLD_SPARE_TABLE=$(CHECKS_DIR)/hold_spare_fault/repairs.txt CHECKS_DIR=$(CHECKS_DIR)/hold_spare_fault \
+	        > /dev/null 2>&1; then \
+	    echo "hold buffer check passed a NAND gate listed for hold"; exit 1; \
+	fi
+	@grep '^FAIL  spare hold cell: spare_r0c0_nand2, listed for hold, is no buffer' \
+	    $(CHECKS_DIR)/hold_spare_fault/hold_buffers.log || \
+	    { grep FAIL $(CHECKS_DIR)/hold_spare_fault/hold_buffers.log; echo "hold buffer check failed, but not on the NAND gate"; exit 1; }
+	@echo "hold buffer check rejects the NAND gate listed for hold, as it must"
 
 # scan shift
 scan-shift:

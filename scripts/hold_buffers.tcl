@@ -1,9 +1,11 @@
 # Hold buffers of a layout, by what they protect, and their share of the standard-cell area
-# environment: HOLD_DEF (layout), HOLD_REFERENCE_DEF (optional, the layout before hold repair)
+# environment: HOLD_DEF (layout), HOLD_REFERENCE_DEF (optional, the layout before hold repair),
+# HOLD_SPARE_TABLE (optional, an ECO's tables of the spare cells it used)
 
 set limits(share_pct) 8.0
 # Hold repair names its cells hold<N>. With a reference layout, every buffer or delay cell that is new
-# since then and drives no clock counts instead. Spare cells are never hold buffers, even when new.
+# since then and drives no clock counts instead. Spare cells are never hold buffers, even when new,
+# except the spare delay cells that an ECO's table lists with the signal "hold".
 set hold_prefix hold
 set classes {macro_pin input_port domain_crossing scan_chain other}
 
@@ -34,15 +36,50 @@ if {![info exists ::env(HOLD_DEF)] || $::env(HOLD_DEF) eq ""} {
 }
 set def $::env(HOLD_DEF)
 set reference [expr {[info exists ::env(HOLD_REFERENCE_DEF)] ? $::env(HOLD_REFERENCE_DEF) : ""}]
+set spare_tables [expr {[info exists ::env(HOLD_SPARE_TABLE)] ? $::env(HOLD_SPARE_TABLE) : ""}]
 
 source flow/settings.tcl
 set libraries [list $cell_lib]
 foreach master $sram_masters {
     lappend libraries $kit_ref/sg13g2_sram/lib/${master}_$corner.lib
 }
-foreach file [list $def $tech_lef $cell_lef {*}$libraries constraints/func.sdc {*}[expr {$reference eq "" ? {} : [list $reference]}]] {
+foreach file [list $def $tech_lef $cell_lef {*}$libraries constraints/func.sdc {*}[expr {$reference eq "" ? {} : [list $reference]}] \
+        {*}$spare_tables] {
     if {![file readable $file]} {
         verdict 0 "missing input $file"
+        finish
+    }
+}
+
+# spare cells listed for hold: rows of signal, instance, pin and net after the header, where the signal
+# may hold spaces
+set spare_hold {}
+foreach table $spare_tables {
+    set source [open $table]
+    set header 0
+    set number 0
+    while {[gets $source line] >= 0} {
+        incr number
+        set words [regexp -all -inline {\S+} $line]
+        if {![llength $words] || [string match #* [lindex $words 0]]} {
+            continue
+        }
+        if {!$header} {
+            if {$words ne {signal instance pin net}} {
+                verdict 0 "$table:$number: '$line' is not the header 'signal instance pin net'"
+                finish
+            }
+            set header 1
+        } elseif {[llength $words] < 4} {
+            verdict 0 "$table:$number: '$line' is not 'signal instance pin net'"
+            finish
+        } elseif {[lrange $words 0 end-3] eq {hold} && [string match $spares(prefix)* [lindex $words end-2]]} {
+            dict set spare_hold [lindex $words end-2] 0
+        }
+    }
+    close $source
+    if {!$header} {
+        verdict 0 "$table has no header 'signal instance pin net'"
         finish
     }
 }
@@ -136,6 +173,7 @@ if {[catch {
     set spare_area 0.0
     set spare_count 0
     set hold_insts {}
+    set spare_faults {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
@@ -144,12 +182,16 @@ if {[catch {
         set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
         set cell_area [expr {$cell_area + $area}]
         set name [$inst getName]
-        if {[string match $spares(prefix)* $name]} {
+        set listed [dict exists $spare_hold [string map {\\ {}} $name]]
+        if {[string match $spares(prefix)* $name] && !$listed} {
             set spare_area [expr {$spare_area + $area}]
             incr spare_count
             continue
         }
-        if {$reference eq ""} {
+        if {$listed} {
+            dict set spare_hold [string map {\\ {}} $name] 1
+            set is_hold 1
+        } elseif {$reference eq ""} {
             set is_hold [string match $hold_prefix* $name]
         } else {
             set is_hold [expr {![dict exists $reference_names $name]}]
@@ -159,11 +201,17 @@ if {[catch {
         }
         set sta_inst [get_cells -quiet [string map {\\ {}} $name]]
         if {$sta_inst eq "" || ![is_buffer $sta_inst]} {
+            if {$listed} {
+                lappend spare_faults "$name, listed for hold, is no buffer or delay cell"
+            }
             continue
         }
         set output [get_pins -of_objects $sta_inst -filter "direction == output"]
         set clock_loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "is_register_clock == 1"]
         if {[get_property $output is_clock] || [llength $clock_loads]} {
+            if {$listed} {
+                lappend spare_faults "$name, listed for hold, drives a clock"
+            }
             continue
         }
         lappend hold_insts [list $sta_inst $area]
@@ -217,7 +265,20 @@ if {[catch {
 }
 
 puts "hold buffers: $def, [expr {$reference eq "" ? "cells named $hold_prefix*" : "cells new since $reference"}]"
-puts "spare cells ($spares(prefix)*) are never counted as hold buffers"
+if {$spare_tables eq ""} {
+    puts "spare cells ($spares(prefix)*) are never counted as hold buffers"
+} else {
+    puts "spare cells ($spares(prefix)*) are counted as hold buffers only where [join $spare_tables {, }] list them for hold:\
+        [dict size $spare_hold]"
+    dict for {name found} $spare_hold {
+        if {!$found} {
+            lappend spare_faults "$name, listed for hold, is not in $def"
+        }
+    }
+    foreach fault $spare_faults {
+        verdict 0 "spare hold cell: $fault"
+    }
+}
 set base_area [expr {$cell_area - $spare_area}]
 if {$base_area <= 0} {
     verdict 0 "no standard cell besides the spares in $def"
