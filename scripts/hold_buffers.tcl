@@ -51,36 +51,19 @@ foreach file [list $def $tech_lef $cell_lef {*}$libraries constraints/func.sdc {
     }
 }
 
-# spare cells listed for hold: rows of signal, instance, pin and net after the header, where the signal
-# may hold spaces
+# spare cells listed for hold
+source scripts/spare_table.tcl
 set spare_hold {}
 foreach table $spare_tables {
-    set source [open $table]
-    set header 0
-    set number 0
-    while {[gets $source line] >= 0} {
-        incr number
-        set words [regexp -all -inline {\S+} $line]
-        if {![llength $words] || [string match #* [lindex $words 0]]} {
-            continue
-        }
-        if {!$header} {
-            if {$words ne {signal instance pin net}} {
-                verdict 0 "$table:$number: '$line' is not the header 'signal instance pin net'"
-                finish
-            }
-            set header 1
-        } elseif {[llength $words] < 4} {
-            verdict 0 "$table:$number: '$line' is not 'signal instance pin net'"
-            finish
-        } elseif {[lrange $words 0 end-3] eq {hold} && [string match $spares(prefix)* [lindex $words end-2]]} {
-            dict set spare_hold [lindex $words end-2] 0
-        }
-    }
-    close $source
-    if {!$header} {
-        verdict 0 "$table has no header 'signal instance pin net'"
+    if {[catch {read_spare_table $table} rows]} {
+        verdict 0 $rows
         finish
+    }
+    foreach row $rows {
+        lassign $row signal instance
+        if {$signal eq "hold" && [string match $spares(prefix)* $instance]} {
+            dict set spare_hold $instance 0
+        }
     }
 }
 
