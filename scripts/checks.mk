@@ -10,6 +10,8 @@
 #   make base-layers-check  the routed layout's components against the committed base-layer digest
 #   make path-classes   worst paths by class, with the parasitics of the last sign-off run
 #   make mask-list      every GDS layer of a metal-only ECO against release 1.3, and whether it changed
+#   make eco-nets       the nets that a metal-only ECO rewired or rerouted, with their wire length
+#   make eco-image      pictures of the ECO's used spare cells and rerouted nets
 
 include tools/sim.mk
 
@@ -280,6 +282,45 @@ mask-list-fault:
 	 grep '^FAIL  layer Activ.drawing 1/0 changed' $(CHECKS_DIR)/mask_fault/mask_list.txt || \
 	    { grep '^FAIL' $(CHECKS_DIR)/mask_fault/mask_list.txt; echo "mask list failed, but not on the moved cell"; exit 1; }
 	@echo "mask list rejects the moved cell, as it must"
+
+# nets of a metal-only ECO
+ECO_NETS_START ?= build/flow/12_finish.def
+ECO_NETS_DEF ?= $(ECO_FLOW_DIR)/12_finish.def
+ECO_CLOSE_CLUSTER ?= r3c3
+ECO_IMAGES = doc/images/eco_spares.png doc/images/eco_spares_close.png
+.PHONY: eco-nets eco-nets-fault eco-image
+
+eco-nets:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/eco_nets.py --nets $(CHECKS_DIR)/eco_nets.list $(ECO_NETS_START) $(ECO_NETS_DEF) \
+	    $(CHECKS_DIR)/eco_nets.txt
+
+# The start layout with the mapping wired in and not routed, as an ECO would leave it before the router.
+eco-nets-fault:
+	@mkdir -p $(CHECKS_DIR)/eco_nets_fault
+	@$(PYTHON) tests/cases/eco_rewired.py $(ECO_NETS_START) $(CHECKS_DIR)/eco_nets_fault/unrouted.def \
+	    $(firstword $(SPARE_MAP))
+	@if $(PYTHON) scripts/eco_nets.py $(ECO_NETS_START) $(CHECKS_DIR)/eco_nets_fault/unrouted.def \
+	        $(CHECKS_DIR)/eco_nets_fault/eco_nets.txt > /dev/null 2>&1; then \
+	    echo "ECO net list passed a layout with unrouted nets"; exit 1; \
+	fi
+	@grep -E '^FAIL  unrouted net: eco_servo_\w+, [0-9]+ pins and no wiring' $(CHECKS_DIR)/eco_nets_fault/eco_nets.txt || \
+	    { grep '^FAIL' $(CHECKS_DIR)/eco_nets_fault/eco_nets.txt; echo "ECO net list failed, but not on the unrouted nets"; exit 1; }
+	@echo "ECO net list rejects the unrouted layout, as it must"
+
+# Pictures of the ECO, committed: the whole block and a close view of one cluster that it uses. Release
+# 1.2's ECO pictures keep their own names (eco_routed.png, eco_close.png).
+eco-image: eco-nets
+	@mkdir -p doc/images
+	@rm -f $(ECO_IMAGES)
+	@ECO_IMAGE_DEF=$(ECO_NETS_DEF) ECO_IMAGE_NETS=$(CHECKS_DIR)/eco_nets.list ECO_IMAGE_TABLES="$(SPARE_MAP)" \
+	    ECO_IMAGE_CLUSTER=$(ECO_CLOSE_CLUSTER) ECO_IMAGE_DIR=doc/images QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD_CHECK) scripts/eco_image.tcl > $(CHECKS_DIR)/eco_image.log 2>&1 || \
+	    { tail -20 $(CHECKS_DIR)/eco_image.log; exit 1; }
+	@grep '^eco image' $(CHECKS_DIR)/eco_image.log
+	@for image in $(ECO_IMAGES); do \
+	    [ -s $$image ] || { echo "FAIL  no picture $$image"; exit 1; }; \
+	done
 
 # worst paths by class
 SIGNOFF_PARASITICS ?= build/signoff/butterwort_tr/parasitics
