@@ -105,14 +105,28 @@ class Side:
     def cell(self, name):
         return self.layout.cell(name)
 
-    def own_shapes(self, cell, key):
+    def own_shapes(self, cell, key, boxes=None):
+        """Shapes of one layer by their geometry; with boxes, each one's bounding box is kept there too."""
         index = self.index.get(key)
         if index is None:
             return Counter()
-        return Counter(shape_key(shape) for shape in cell.shapes(index).each())
+        found = Counter()
+        for shape in cell.shapes(index).each():
+            text = shape_key(shape)
+            found[text] += 1
+            if boxes is not None:
+                boxes[text] = shape.bbox()
+        return found
 
-    def instances(self, cell, wanted):
-        return Counter(instance_key(instance) for instance in cell.each_inst() if wanted(instance.cell.name))
+    def instances(self, cell, wanted, boxes=None):
+        found = Counter()
+        for instance in cell.each_inst():
+            if wanted(instance.cell.name):
+                text = instance_key(instance)
+                found[text] += 1
+                if boxes is not None:
+                    boxes[text] = instance.bbox()
+        return found
 
     def descendants(self, names):
         found = set()
@@ -163,7 +177,8 @@ def compare(arguments, report):
     library = start.descendants(library_start) | eco.descendants(library_eco)
     wiring = wiring_start | wiring_eco
 
-    changed = defaultdict(lambda: {"library": set(), "placed": 0, "removed": 0, "added": 0, "vias": 0, "area": 0.0})
+    changed = defaultdict(lambda: {"library": set(), "placed": 0, "removed": 0, "added": 0, "vias": 0, "texts": 0,
+                                   "area": 0.0})
     failures = []
 
     # Library cells: the kit's standard cells and SRAM macros with their subcells, compared cell by cell.
@@ -219,32 +234,44 @@ def compare(arguments, report):
 
     # The top's own shapes and its wiring cells, compared layer by layer. Vias placed by the router are
     # cells of their own, so a via that changed shows on each layer that the via holds.
+    # The XOR is taken only in windows around what differs, since the whole layer takes seconds.
     in_wiring = wiring.__contains__
-    via_removed, via_added = difference(start.instances(start.top, in_wiring), eco.instances(eco.top, in_wiring))
+    start_boxes, eco_boxes = {}, {}
+    via_removed, via_added = difference(start.instances(start.top, in_wiring, start_boxes),
+                                        eco.instances(eco.top, in_wiring, eco_boxes))
     via_changes = Counter()
-    for text, count in list(via_removed.items()) + list(via_added.items()):
-        via = text.split()[0]
-        for key in start.tree_layers.get(via, set()) | eco.tree_layers.get(via, set()):
-            via_changes[key] += count
+    windows = defaultdict(list)
+    for texts, boxes in ((via_removed, start_boxes), (via_added, eco_boxes)):
+        for text, count in texts.items():
+            via = text.split()[0]
+            for key in start.tree_layers.get(via, set()) | eco.tree_layers.get(via, set()):
+                via_changes[key] += count
+                windows[key].append(boxes[text])
+    whole_layer = set()
     for name in sorted(wiring_start & wiring_eco):
         for key in keys:
             if start.own_shapes(start.cell(name), key) != eco.own_shapes(eco.cell(name), key):
                 via_changes[key] += 1
+                whole_layer.add(key)
     top_shapes = 0
     for key in keys:
-        own = start.own_shapes(start.top, key)
-        gone, new = difference(own, eco.own_shapes(eco.top, key))
+        start_boxes, eco_boxes = {}, {}
+        own = start.own_shapes(start.top, key, start_boxes)
+        gone, new = difference(own, eco.own_shapes(eco.top, key, eco_boxes))
         top_shapes += sum(own.values())
         changed[key]["removed"] = sum(gone.values())
         changed[key]["added"] = sum(new.values())
         changed[key]["vias"] = via_changes[key]
+        changed[key]["texts"] = sum(count for text, count in (gone + new).items() if text.startswith("text "))
+        windows[key] += [start_boxes[text] for text in gone] + [eco_boxes[text] for text in new]
         if gone or new or via_changes[key]:
-            changed[key]["area"] = xor_area(start, eco, key, library_start, library_eco) * dbu * dbu
+            window = None if key in whole_layer else windows[key]
+            changed[key]["area"] = xor_area(start, eco, key, library_start, library_eco, window) * dbu * dbu
 
     # the list
     report.put()
     report.put(f"{'gds':<8} {'layer':<24} {'may change':<10}  {'library cells':<14} {'placements':<11} "
-               f"{'top shapes and vias':<28} {'result'}")
+               f"{'top shapes and vias':<38} {'result'}")
     failed_layers = []
     changed_layers = []
     for key in keys:
@@ -258,17 +285,19 @@ def compare(arguments, report):
         if entry["vias"]:
             parts.append(f"{entry['vias']} via{'s' if entry['vias'] > 1 else ''}")
         top_text = ", ".join(parts + [f"{entry['area']:.3f} um2"]) if parts else "same"
-        differs = entry["library"] or entry["placed"] or top_text != "same"
+        # Shapes cut otherwise over the same area make the same mask.
+        differs = entry["library"] or entry["placed"] or entry["area"] > 0 or entry["texts"] > 0
         result = "same" if not differs else ("changed" if allowed else "FAIL")
         if differs:
             (changed_layers if allowed else failed_layers).append(key)
         report.put(f"{key[0]:>3}/{key[1]:<4} {name_of(key):<24} {'yes' if allowed else 'no':<10}  "
-                   f"{library_text:<14} {placed_text:<11} {top_text:<28} {result}")
+                   f"{library_text:<14} {placed_text:<11} {top_text:<38} {result}")
     report.put()
     report.put(f"compared: {len(library)} library cells, {placed} placements, {len(wiring)} wiring cells, "
                f"{top_shapes} shapes of {top} itself")
     report.put("top shapes and vias: the top's own shapes in the start only (-) and in the ECO only (+), via "
-               "placements that differ, and the area of the layer's XOR in um2")
+               "placements that differ, and the area of the layer's XOR in um2; a layer whose XOR is empty and "
+               "whose texts are the same makes the same mask")
 
     report.lines += checks.lines
     report.failed += checks.failed
@@ -280,14 +309,15 @@ def compare(arguments, report):
                           f"{' and more' if len(entry['library']) > 3 else ''}")
         if entry["placed"]:
             causes.append(f"{entry['placed']} library cell{'s' if entry['placed'] > 1 else ''} placed otherwise")
-        if entry["removed"] or entry["added"] or entry["vias"]:
-            causes.append(f"in {top}'s own shapes and vias, {entry['area']:.3f} um2")
+        if entry["area"] > 0 or entry["texts"]:
+            texts = f", {entry['texts']} texts" if entry["texts"] else ""
+            causes.append(f"in {top}'s own shapes and vias, {entry['area']:.3f} um2{texts}")
         report.verdict(False, f"layer {label(key)} changed, which a metal-only ECO must leave as it was "
                               f"({'; '.join(causes)})")
     report.verdict(not failed_layers,
                    f"only the drawing layers of Metal1 to Metal5 and Via1 to Via4 changed: "
                    f"{', '.join(label(key) for key in changed_layers) or 'none'}"
-                   f"{f', and {len(failed_layers)} other layers' if failed_layers else ''}")
+                   f"{f'; {len(failed_layers)} other layers changed too' if failed_layers else ''}")
 
 
 def placement(text, dbu):
@@ -301,8 +331,11 @@ def placement(text, dbu):
     return f"({x:.3f}, {y:.3f}) {words[1]}{' ' + rest if rest else ''}"
 
 
-def xor_area(start, eco, key, library_start, library_eco):
-    """Area of the XOR of one layer over the top's own shapes and its wiring cells."""
+def xor_area(start, eco, key, library_start, library_eco, window=None):
+    """Area of the XOR of one layer over the top's own shapes and its wiring cells, inside the window's
+    boxes where one is given."""
+    if window is not None:
+        window = db.Region(window).merged()
     regions = []
     for side, library in ((start, library_start), (eco, library_eco)):
         index = side.index.get(key)
@@ -311,8 +344,11 @@ def xor_area(start, eco, key, library_start, library_eco):
             continue
         shapes = side.layout.begin_shapes(side.top, index)
         shapes.unselect_cells([side.cell(name).cell_index() for name in library])
+        if window is not None:
+            shapes.region = window
         regions.append(db.Region(shapes))
-    return (regions[0] ^ regions[1]).area()
+    difference_region = regions[0] ^ regions[1]
+    return (difference_region & window if window is not None else difference_region).area()
 
 
 class Report:
