@@ -12,6 +12,7 @@
 #   make mask-list      every GDS layer of a metal-only ECO against release 1.3, and whether it changed
 #   make eco-nets       the nets that a metal-only ECO rewired or rerouted, with their wire length
 #   make eco-image      pictures of the ECO's used spare cells and rerouted nets
+#   make eco-layout-checks  all of these on the ECO's layout, with its tables, and their bad inputs
 
 include tools/sim.mk
 
@@ -321,6 +322,15 @@ eco-image: eco-nets
 	@for image in $(ECO_IMAGES); do \
 	    [ -s $$image ] || { echo "FAIL  no picture $$image"; exit 1; }; \
 	done
+
+# The ECO's layout in $(ECO_FLOW_DIR) against release 1.3 in build/flow. Its hold buffers count the spare
+# delay cells of its repairs table.
+.PHONY: eco-layout-checks
+eco-layout-checks:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k mask-list mask-list-fault eco-nets eco-nets-fault \
+	    spare-map spare-map-fault hold-buffers eco-image CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	    SPARE_DEF=$(ECO_FLOW_DIR)/12_finish.def HOLD_DEF=$(ECO_FLOW_DIR)/12_finish.def \
+	    HOLD_SPARE_TABLE=$(ECO_FLOW_DIR)/reports/spare_repairs.txt
 
 # worst paths by class
 SIGNOFF_PARASITICS ?= build/signoff/butterwort_tr/parasitics
