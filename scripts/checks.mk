@@ -214,7 +214,7 @@ spare-map-fault:
 	        > /dev/null 2>&1; then \
 	    echo "spare report passed a table without a used spare, which it must reject"; exit 1; \
 	fi
-	@grep -E '^FAIL  spare in no table: spare_r[0-9]+c[0-9]+_[a-z0-9_]+ is wired as if used' \
+	@grep -E '^FAIL  spare in no table: spare_r[0-9]+c[0-9]+_[a-z0-9_]+ breaks the rules of an unused spare' \
 	    $(CHECKS_DIR)/spare_map_fault/spares.txt || \
 	    { grep '^FAIL' $(CHECKS_DIR)/spare_map_fault/spares.txt; echo "spare report failed, but not on the missing spare"; exit 1; }
 	@echo "spare report rejects the table without a used spare, as it must"

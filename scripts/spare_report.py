@@ -508,7 +508,8 @@ def check(def_path, report, tables=(), rows=()):
         report.problems("used spare pin in no table", unlisted)
         flops_used = sum(role_of[name].startswith("flop_") for name in in_tables)
         report.verdict(not unlisted, f"used spares with their pins in the tables: every signal pin of "
-                                     f"{len(in_tables) - flops_used} cells, D and Q of {flops_used} flop{'' if flops_used == 1 else 's'}")
+                                     f"{len(in_tables) - flops_used} cells, D and Q of {flops_used} "
+                                     f"flop{'' if flops_used == 1 else 's'}")
         report.put()
 
     # farthest row site from its nearest cluster, exact
@@ -598,7 +599,9 @@ def check(def_path, report, tables=(), rows=()):
             misplaced.append(f"{name} drives {nets[0] if nets else 'nothing'}, not {own}")
     report.problems("loaded tie on its net", misplaced)
     report.verdict(not misplaced, f"loaded ties on their own nets: {len(ties)}")
-    unused_faults = untied + loaded + connected + used + misplaced
+    unused_faults = [(rule, text) for rule, found in (("gate input on a tie net", untied), ("gate output open", loaded),
+                                                      ("diode unconnected", connected), ("free tie open", used),
+                                                      ("loaded tie on its net", misplaced)) for text in found]
 
     # flops
     flops = [(cluster, role, name) for cluster, roles in clusters.items() for role, name in roles.items()
@@ -678,17 +681,19 @@ def check(def_path, report, tables=(), rows=()):
     domains = Counter(re.match(r"flop_([a-z]+)", role).group(1) for _, role, _ in flops)
     report.put("spare flops by domain: " + ", ".join(f"{domain}_clk {count}" for domain, count in sorted(domains.items())))
 
-    # A spare wired into the ECO but missing from the tables breaks the rules of an unused one.
+    # A spare wired into the ECO but missing from the tables breaks the rules of an unused one, and is
+    # named once more here.
     if tables:
-        unused_faults += [text for found in faults.values() for text in found]
+        unused_faults += [(rule, text) for rule, found in faults.items() for text in found]
         unlisted = {}
-        for text in unused_faults:
+        for rule, text in unused_faults:
             name = text.split()[0]
             if name in role_of and name not in in_tables:
-                unlisted.setdefault(name, text[len(name) + 1:])
-        report.problems("spare in no table", [f"{name} is wired as if used ({text}), but no table lists it"
-                                              for name, text in sorted(unlisted.items())])
-        report.verdict(not unlisted, f"spares in no table wired as unused: {len(role_of) - len(in_tables)}")
+                unlisted.setdefault(name, f"{rule}: {text[len(name) + 1:]}")
+        report.problems("spare in no table", [f"{name} breaks the rules of an unused spare ({text}), and no table "
+                                              f"lists it" for name, text in sorted(unlisted.items())])
+        report.verdict(not unlisted, f"spares in no table that keep the rules of unused ones: "
+                                     f"{len(role_of) - len(in_tables)}")
 
     # base contents
     base = list(gates) + [f"diode{index}" for index in range(int(spares["diodes"][0]))]
