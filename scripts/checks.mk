@@ -12,7 +12,7 @@
 #   make mask-list      every GDS layer of a metal-only ECO against release 1.3, and whether it changed
 #   make eco-nets       the nets that a metal-only ECO rewired or rerouted, with their wire length
 #   make eco-image      pictures of the ECO's used spare cells and rerouted nets
-#   make eco-layout-checks  all of these on the ECO's layout, with its tables, and their bad inputs
+#   make eco-layout-checks  mask list, ECO nets, spare map, hold buffers and pictures of the ECO's layout
 
 include tools/sim.mk
 
