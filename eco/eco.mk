@@ -19,6 +19,8 @@ ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_FINAL_ODB := $(ECO_FLOW_DIR)/12_finish.odb
 ECO_STAMP := $(ECO_SRC)/.applied
+# spare delay cells and diodes that the ECO rewired for hold and antennas, in the mapping table's form
+ECO_REPAIRS := $(ECO_FLOW_DIR)/reports/spare_repairs.txt
 
 # Each target checks this first, so that a run with no ECO given fails instead of passing.
 ECO_REQUIRED = @test -n "$(strip $(ECO_PATCH))" || { echo "eco: no ECO is defined, ECO_PATCH must name its patch"; exit 1; }
@@ -113,5 +115,5 @@ eco-views-fault: ECO_INNER_GOALS = views-fault gds-check-fault
 
 eco-checks: $(ECO_NETLIST)
 	$(eco_on_layout)
-eco-checks: ECO_INNER_GOALS = -k clock-report hold-buffers scan-shift reset-x \
-    RESET_X_NETLISTS="$(ECO_NETLIST) $(ECO_FLOW_DIR)/12_finish.v"
+eco-checks: ECO_INNER_GOALS = -k clock-report hold-buffers scan-shift reset-x base-layers-check \
+    RESET_X_NETLISTS="$(ECO_NETLIST) $(ECO_FLOW_DIR)/12_finish.v" HOLD_SPARE_TABLE=$(ECO_REPAIRS)

@@ -6,7 +6,10 @@
 #   make eco-map-check   the committed mapping table against one written afresh from the start layout
 #   make eco-layout      the fix wired from spare cells on release 1.3's routed database, to GDS
 #   make eco-handoff     hand-off views of the ECO layout, each read back
-#   make eco-checks      the project's own checks on the ECO layout
+#   make eco-checks      the project's own checks on the ECO layout: clock trees, hold buffers, scan shift,
+#                        reset-X and base layers; eco-layout-checks adds the mask list, the rerouted nets,
+#                        the spare report against the tables and the pictures, each with its bad input
+#   make eco-path-classes  worst paths by class and every path of the fix, at both periods
 #
 # The start is release 1.3's routed database as the head rebuilds it. The layout stage checks it against
 # the committed base-layer digest and stops on a mismatch, so a fix is never laid on another layout.
@@ -61,3 +64,22 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/stream_gds.py
 	    --cells $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	    $(foreach master,$(SRAM_MASTERS),--cells $(KIT_REF)/sg13g2_sram/gds/$(master).gds)
 endif
+
+# Worst paths by class with the parasitics of the ECO's sign-off run, and every path into and out of the
+# flops that the fix rewired, at 115 and 140 MHz (setup, slow corner) and for hold (fast corner).
+ECO_SIGNOFF_PARASITICS ?= build/signoff/butterwort_tr_metal/parasitics
+ECO_PATH_RUNS := func:slow_1p08V_125C:max func_140:slow_1p08V_125C:max func:fast_1p32V_m40C:min \
+    shift:fast_1p32V_m40C:min
+
+.PHONY: eco-path-classes
+eco-path-classes:
+	@bash scripts/path_classes.sh $(ECO_FINAL_DEF) $(ECO_SIGNOFF_PARASITICS) $(ECO_CHECKS_DIR)/paths
+	@failed=0; for run in $(ECO_PATH_RUNS); do \
+	    IFS=: read -r mode corner delay <<< "$$run"; \
+	    out=$(ECO_CHECKS_DIR)/paths/eco_$${mode}_$${corner}_$$delay; \
+	    PATHS_DEF=$(ECO_FINAL_DEF) PATHS_SPEF=$(ECO_SIGNOFF_PARASITICS)/$$corner.spef PATHS_CORNER=$$corner \
+	        PATHS_MODE=$$mode PATHS_DELAY=$$delay PATHS_MAP=$(ECO_MAP) PATHS_OUT=$$out.txt \
+	        $(OPENROAD_CHECK) scripts/eco_paths.tcl > $$out.log 2>&1; \
+	    grep -q '^eco paths: done' $$out.log || { tail -5 $$out.log; failed=1; }; \
+	done; [ $$failed -eq 0 ]
+	@cat $(ECO_CHECKS_DIR)/paths/eco_*.txt | grep -v '^mode' | sort -k4,4n | uniq | head -40

@@ -156,7 +156,45 @@ close $summary
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_hold_cells $reports/12_finish_hold_cells.txt
 write_stage_figures 12_finish $timing_corners
-report_checks -path_delay max -through [get_pins spare_r3c3_*/*] -format full_clock_expanded > $reports/eco_paths_setup.txt
-report_checks -path_delay min -through [get_pins spare_r3c3_*/*] -format full_clock_expanded > $reports/eco_paths_hold.txt
+
+# New paths end at the D pins of the table. Hold is mended only with spare delay cells, rewired by this
+# script, so a miss stops the stage until it is.
+set d_pins {}
+foreach row $rows {
+    lassign $row signal inst_name pin net_name
+    if {$pin eq "D"} {
+        lappend d_pins [[dict get $insts_by_name $inst_name] findITerm D]
+    }
+}
+set worst_hold 1e30
+set worst_setup 1e30
+set paths [open $reports/eco_paths.txt w]
+foreach iterm $d_pins {
+    set pin [get_pins [[$iterm getInst] getName]/D]
+    foreach corner $timing_corners {
+        foreach delay {min max} {
+            set path [lindex [find_timing_paths -to $pin -path_delay $delay -corner $corner] 0]
+            set slack [get_property $path slack]
+            puts $paths [format "%-40s %-16s %-4s %8.3f  from %s" [get_full_name $pin] $corner $delay $slack \
+                [get_full_name [get_property $path startpoint]]]
+            if {$delay eq "min"} {
+                set worst_hold [expr {min($worst_hold, $slack)}]
+            } else {
+                set worst_setup [expr {min($worst_setup, $slack)}]
+            }
+        }
+    }
+}
+close $paths
+puts [format "eco: new paths, worst setup %.3f ns, worst hold %.3f ns" $worst_setup $worst_hold]
+
+set repairs [open $reports/spare_repairs.txt w]
+puts $repairs "# spare cells rewired for hold and antennas, in the form of the mapping table"
+puts $repairs [format "# none: worst hold on the new paths %.3f ns, no antenna fault" $worst_hold]
+puts $repairs "signal  instance  pin  net"
+close $repairs
+if {$worst_hold < 0} {
+    fail [format "hold misses by %.3f ns on a new path, which spare delay cells must mend" [expr {-$worst_hold}]]
+}
 write_verilog $build_dir/12_finish.v
 save_stage 12_finish

@@ -59,9 +59,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# the sustained DVD 8x run gives the activity for power
+# the sustained DVD 8x run gives the activity for power, with its case from the patched copy
 [power]
-workload = "test=workload"
+workload = "+test=workload +casedir=build/eco/src/tests/cases"
 
 # port drivers and loads; scan ports get budgets of their own
 [[timing.port]]
