@@ -52,7 +52,8 @@ asymmetry, stall               strong asymmetry; FIFO full with dec_ready low, l
                                words packed
 workload, reset=adc            adc_rst_n alone with the FIFO half full and two ring writes in
                                flight (R6, R7, C3), then a second stream exact from the first
-                               dec_clk cycle
+                               dec_clk cycle, with a one-word hold that pops just before the
+                               first lock window ends
 =============================  =================================================================
 
 Every run also checks the register reset values, the counters and W at the
@@ -313,11 +314,11 @@ line    contents
 ======  ==============================================================
 
 Edges count from cycle 0, the edge that captures stimulus line 0, as in the
-model. The model's self-test checks the rule on four cases (servo_lock
+model. The model's self-test checks the rule on five cases (servo_lock
 never 1 with servo_defect, every rise of servo_lock one edge after a window
 end, servo_lock 0 from each pop that empties the queue to the next restart)
 and sees a mask from servo_defect's register and a mask that ends at the
-pop both fail.
+pop both fail, and on reset_a_b a mask that ends with the flag at 0.
 
 Top-level checks
 ~~~~~~~~~~~~~~~~
@@ -346,21 +347,43 @@ model check stops at the reset and starts again with the second case.
 A missing or malformed servo.hex fails the run at load.
 
 Run on the twelve top-level runs, each check fails with a faulty servo_out
-in place of the patched one:
+in place of the patched one, at 8.695 ns and at 7.142 ns alike:
 
 =====================================  ===========================================================
 servo_out                              top-level runs that fail
 =====================================  ===========================================================
-servo_lock as the flag (release 1.3)   all twelve, first on both outputs at 1
+servo_lock as the flag (release 1.3)   all twelve, first on both outputs at 1 (the adc reset run
+                                       first on servo_lock at 1 after edge 337 of reset_a_b)
 mask from servo_defect's register      all twelve, first on both outputs at 1
-mask that ends when the queue empties  eight, on servo_lock at 1 after the pop (workload, slow,
-                                       asymmetry and the adc reset run have no defect while locked)
-mask that ends with the queue empty    none
-and the flag at 0
+mask that ends when the queue empties  nine, on servo_lock at 1 after the pop (in workload, slow
+                                       and asymmetry the flag never rises between a pop and the
+                                       restart)
+mask that ends with the queue empty    the adc reset run only, on servo_lock at 1 after edge 337
+and the flag at 0                      of reset_a_b
 =====================================  ===========================================================
 
-No case has a short hold with a window end between the pop and the
-restart, so the last fault is left to the unit bench.
+The adc reset run's second stream, reset_a_b, is timed for the last fault.
+The adc reset starts the lock detector afresh, so the stream's first lock
+window ends at edge 336 of its own count, as it does for a stream from
+power-up. A one-cycle drop at cycle 260 (word 130) is met in a one-word
+hold, and the pop and the resume's restart fall on either side of that
+window end:
+
+==========================================  ======
+event in reset_a_b                          edge
+==========================================  ======
+afe_valid low (stimulus line 260)           260
+servo_defect rises                          267
+pop that empties the queue                  331
+lock flag set (first window end)            336
+resume restarts the lock detector           341
+servo_lock rises (next window end at 1108)  1109
+==========================================  ======
+
+The faulty mask ends one edge after the pop with the flag still at 0, and
+servo_lock follows the flag from edge 337 to the restart. A drop anywhere
+from cycle 258 to 265 keeps this order, and the model's self-test fails if
+it is lost.
 
 Unit bench
 ~~~~~~~~~~

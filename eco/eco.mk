@@ -79,12 +79,9 @@ $(ECO_NETLIST): $(ECO_RTL_FILES) $(ECO_DESIGN) $(SYNTH_SCRIPT) $(CONSTRAINTS)
 endif
 
 # Hand-off views and checks of the ECO layout, by the base's own rules pointed at the ECO's folders,
-# netlist and database. The ECO database is given as old (-o). Make passes -o to no deeper make, so in
-# the inner make the base flow's stages in the ECO's folder, which the ECO never builds, are secondary:
-# a missing one is not made while nothing under it is newer than the ECO database.
-ifeq ($(ECO_INNER),1)
-.SECONDARY: $(foreach stage,$(STAGES) $(BACK_STAGES),$(ECO_FLOW_DIR)/$(firstword $(subst :, ,$(stage))).odb)
-endif
+# netlist and database. The inner make, and any make below it, has no rule for the layout stages
+# (flow/flow.mk), so it reads the ECO database as it stands and can never lay the base flow out into
+# the ECO's folder, even where the ECO netlist is newer than the ECO database.
 
 # The guard takes checksums of the start's netlist and database and of the ECO's before the inner make,
 # and fails if the inner make changed any of them.
@@ -94,7 +91,7 @@ define eco_on_layout
 	$(ECO_REQUIRED)
 	@for file in $(ECO_GUARDED); do test -s $$file || { echo "eco: $$file is missing"; exit 1; }; done
 	@sha256sum $(ECO_GUARDED) > $(ECO_DIR)/guard.sha256
-	@$(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) ECO_INNER=1 FLOW_DIR=$(ECO_FLOW_DIR) \
+	@$(MAKE) --no-print-directory ECO_INNER=1 FLOW_DIR=$(ECO_FLOW_DIR) \
 	    VIEWS_DIR=$(ECO_VIEWS_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) DESIGN_JSON=$(ECO_DESIGN) \
 	    SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_NETLIST) $(ECO_INNER_GOALS); status=$$?; \
 	sha256sum --quiet -c $(ECO_DIR)/guard.sha256 || \
@@ -102,7 +99,7 @@ define eco_on_layout
 	exit $$status
 endef
 
-# The database is given as old, so views older than it are removed here first.
+# Views older than the ECO database are removed here first.
 eco-handoff: $(ECO_NETLIST)
 	@if [ -e $(ECO_VIEWS_DIR)/$(TOP).lef ] && [ $(ECO_FINAL_ODB) -nt $(ECO_VIEWS_DIR)/$(TOP).lef ]; then \
 	    rm -rf $(ECO_VIEWS_DIR); fi

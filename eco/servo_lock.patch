@@ -449,11 +449,38 @@ index 67c300d..39ab4a0 100644
      end
      if (meta[4] < 32'hFFFF && defect_rises != meta[4]) begin
        fail($sformatf("servo_defect rose %0d times for %0d defects", defect_rises, meta[4]));
+diff --git a/tb/runs.txt b/tb/runs.txt
+index 3479634..a37f0b9 100644
+--- a/tb/runs.txt
++++ b/tb/runs.txt
+@@ -20,7 +20,9 @@
+ #   asymmetry, stall             strong asymmetry; FIFO level against words packed while it fills, FIFO full with
+ #                                dec_ready held low, drops against the overflow counter and flag, order kept
+ #   workload, reset=adc          adc_rst_n alone with the FIFO half full at a non-zero pointer, two ring writes in
+-#                                flight, defaults after release, then reset_a_b exact from the first dec_clk cycle
++#                                flight, defaults after release, then reset_a_b exact from the first dec_clk cycle,
++#                                with a one-word hold whose pop comes before the first lock window's end and the
++#                                resume after it, servo_lock held 0 while the flag rises
+ +test=workload
+ +test=slow
+ +test=replay_a
 diff --git a/tests/gen/make_cases.py b/tests/gen/make_cases.py
-index 6b0ea3f..d660668 100644
+index 6b0ea3f..8d38ac1 100644
 --- a/tests/gen/make_cases.py
 +++ b/tests/gen/make_cases.py
-@@ -242,6 +242,21 @@ def write_case(case, result, evaluation, folder):
+@@ -126,6 +126,11 @@ def asymmetry():
+ def reset_a():
+     first = Stream(10000, Channel(), seed=19)
+     second = Stream(10000, Channel(phase=0.8), seed=20)
++
++    # The second stream starts from the adc reset, so its first lock window ends at edge 336. The drop is
++    # placed so that its one-word hold pops at edge 331 and the resume restarts the window at edge 341,
++    # and servo_lock must stay 0 while the flag rises in between. Cycles 258 to 265 keep that order.
++    second.blank(260, 1)
+     return [Case("reset_a", finish(first, 10000 - 700)), Case("reset_a_b", finish(second, 10000 - 700))]
+ 
+ 
+@@ -242,6 +247,21 @@ def write_case(case, result, evaluation, folder):
              result.lock_loss_count, result.offset & 0x7FF, evaluation["sent"], result.w_final >> 12]
      write_lines(os.path.join(folder, "meta.hex"), meta, 8)
  
@@ -475,7 +502,7 @@ index 6b0ea3f..d660668 100644
  
  def run_case(case):
      valid, data0, data1 = case.stream.pairs()
-@@ -270,6 +285,7 @@ def main():
+@@ -270,6 +290,7 @@ def main():
          assert final_hold_edge(result) < case.stream.cycles - TAIL, case.name + " holds only in the tail"
          assert result.word_edges[-1] < case.stream.cycles - 100, case.name + " ends too late"
          assert not unflagged_flat_words(case, result), case.name + " leaves flat words unflagged"
@@ -484,7 +511,7 @@ index 6b0ea3f..d660668 100644
          print("%-10s %6d %5d %5d %5d %7s %6d %4d %4d %4d %4d %5d %7d %d..%d" % (
              case.name, case.stream.cycles, len(result.words), evaluation["first"], evaluation["last"],
 diff --git a/tests/gen/test_model.py b/tests/gen/test_model.py
-index 6b94bca..5ac847d 100644
+index 6b94bca..ea053fc 100644
 --- a/tests/gen/test_model.py
 +++ b/tests/gen/test_model.py
 @@ -1,5 +1,6 @@
@@ -495,7 +522,7 @@ index 6b94bca..5ac847d 100644
  
  import copy
  import os
-@@ -216,6 +217,49 @@ def segment_violations(result):
+@@ -216,6 +217,57 @@ def segment_violations(result):
      return delivered, ones, spanning
  
  
@@ -517,6 +544,14 @@ index 6b94bca..5ac847d 100644
 +    @staticmethod
 +    def mask_ends(flag, queue_empty, restart):
 +        return queue_empty
++
++
++class MaskEndsWithFlagLow(model.ServoOutputs):
++    """Mask that ends once the queue is empty and the flag reads 0."""
++
++    @staticmethod
++    def mask_ends(flag, queue_empty, restart):
++        return queue_empty and not flag
 +
 +
 +def servo_violations(result, cycles, registers_class=model.ServoOutputs):
@@ -545,7 +580,7 @@ index 6b94bca..5ac847d 100644
  # station 5
  
  FIFO = model.FifoRegisters
-@@ -405,6 +449,53 @@ class WorkloadTest(unittest.TestCase):
+@@ -405,6 +457,68 @@ class WorkloadTest(unittest.TestCase):
          self.assertEqual(bit_errors(flipped, evaluation["reference"], first, last), 1)
  
  
@@ -587,6 +622,21 @@ index 6b94bca..5ac847d 100644
 +        both, unexplained, unmasked = servo_violations(result, case.stream.cycles, MaskEndsAtPop)
 +        self.assertGreater(unmasked, 0)
 +        self.assertGreater(unexplained, 0)
++
++    def test_short_hold(self):
++        case = make_cases.reset_a()[1]
++        self.assertEqual(case.name, "reset_a_b")
++        result = self.check_case(case)
++
++        # first window end, with the pop before it and the restart after it
++        window_end = min(edge for kind, edge, _ in result.lock_edges if kind == "lock")
++        pop = max(edge for edge, empty in result.queue_edges if empty and edge < window_end)
++        restart = min(edge for edge in result.restart_edges if edge > pop)
++        self.assertLess(pop, window_end)
++        self.assertLess(window_end, restart)
++
++        both, unexplained, unmasked = servo_violations(result, case.stream.cycles, MaskEndsWithFlagLow)
++        self.assertGreater(unmasked, 0)
 +
 +    def test_servo_registers_reset(self):
 +        registers = model.ServoOutputs()

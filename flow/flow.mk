@@ -38,7 +38,11 @@ $(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(if $(3),$(FLOW_DIR)/$(3).odb,$(SYNTH_NETLI
 	@echo "layout: $(1)"
 	@$$(PNR) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
+# An ECO's inner make reads the ECO's database in place of these stages, and must never lay the base
+# flow out into the ECO's folder, so it gets no stage rules.
+ifneq ($(ECO_INNER),1)
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+endif
 
 $(PLACED_DEF) $(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detail_place.odb
 
@@ -93,7 +97,9 @@ BACK_STAGES := \
     11_route:route:10_hold \
     11_eco:eco:11_route \
     12_finish:finish:11_eco
+ifneq ($(ECO_INNER),1)
 $(foreach stage,$(BACK_STAGES),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+endif
 $(foreach stage,$(BACK_STAGES),$(eval $(FLOW_DIR)/$(word 1,$(subst :, ,$(stage))).odb: THREADS = $(LAYOUT_THREADS)))
 
 .PHONY: cts hold route eco finish
