@@ -63,3 +63,35 @@ butterwort_tr_eco_140,setup_slack_ns,0.390827
 butterwort_tr_eco_140,synth_cells,24606
 butterwort_tr_eco_140,timed_endpoints,18750
 butterwort_tr_eco_140,wire_length_um,1.42995e+06
+butterwort_tr_metal,bench_bit_errors,0
+butterwort_tr_metal,bench_channel_mbps,209.3
+butterwort_tr_metal,cell_area_um2,461836
+butterwort_tr_metal,core_area_um2,1.92853e+06
+butterwort_tr_metal,die_area_um2,1.99375e+06
+butterwort_tr_metal,excepted_endpoints,7140
+butterwort_tr_metal,exceptions,20
+butterwort_tr_metal,hold_slack_ns,0.110942
+butterwort_tr_metal,max_delays_ns,68.695
+butterwort_tr_metal,multicycles,3
+butterwort_tr_metal,period_ns,8.695
+butterwort_tr_metal,power_mw,26.0123
+butterwort_tr_metal,setup_slack_ns,1.95099
+butterwort_tr_metal,synth_cells,24664
+butterwort_tr_metal,timed_endpoints,19141
+butterwort_tr_metal,wire_length_um,1.43012e+06
+butterwort_tr_metal_140,bench_bit_errors,0
+butterwort_tr_metal_140,bench_channel_mbps,254.81
+butterwort_tr_metal_140,cell_area_um2,461836
+butterwort_tr_metal_140,core_area_um2,1.92853e+06
+butterwort_tr_metal_140,die_area_um2,1.99375e+06
+butterwort_tr_metal_140,excepted_endpoints,7140
+butterwort_tr_metal_140,exceptions,20
+butterwort_tr_metal_140,hold_slack_ns,0.110942
+butterwort_tr_metal_140,max_delays_ns,67.142
+butterwort_tr_metal_140,multicycles,3
+butterwort_tr_metal_140,period_ns,7.142
+butterwort_tr_metal_140,power_mw,30.8628
+butterwort_tr_metal_140,setup_slack_ns,0.397988
+butterwort_tr_metal_140,synth_cells,24664
+butterwort_tr_metal_140,timed_endpoints,19141
+butterwort_tr_metal_140,wire_length_um,1.43012e+06
