@@ -634,8 +634,11 @@ the RTL of the lock detector, the defect queue and the replay controller.
        with the queue empty.
      - `make eco-unit-fault`: the unit bench fails the mask that ends when
        the queue empties and the one that ends with the queue empty and the
-       flag at 0; the patched top-level testbench checks servo_lock at every
-       edge of the twelve runs against the model's lock and resume edges.
+       flag at 0. The patched top-level testbench checks servo_lock at every
+       edge of the twelve runs against the model, and fails the first mask
+       in nine runs and the second in the adc reset run, whose second case
+       (reset_a_b) has a one-word hold timed for it (verification plan,
+       Servo lock qualifier).
    * - M2
      - A mask built from servo_defect's register still reads 0 at the edge
        at which servo_defect rises, so servo_lock reads 1 with servo_defect

@@ -278,3 +278,51 @@ layout with its master, place and orientation, fill included, written by
 ``make base-layers``. ``make base-layers-check`` compares a routed layout
 with it and names the first component that differs, so a fix can show
 that it starts from release 1.3 and keeps its base layers.
+
+Release 1.4: servo lock qualifier, a metal-only fix
+--------------------------------------------------
+
+Release 1.4 changes one output. servo_lock reads 0 from the edge at which
+servo_defect rises until the loop has left the last queued defect and the
+lock detector has restarted its window (interface specification, Servo).
+Register 0x0A still reads the lock flag, so software that polls it sees no
+change, and servo_defect, every other port and every register behave as in
+release 1.3. Both servo outputs still leave straight from their registers,
+so their port budget is unchanged. A servo loop that qualified its tracking
+with servo_lock now sees it drop at the first word of each defect and come
+back one whole 256-pair window after the loop has resumed.
+
+The fix is wired from spare cells of clusters r3c3 and r5c0 in Metal1 to
+Metal5 and their vias. It applies only to chips built on release 1.3's base
+layers: every placed component, fill included, is that of release 1.3
+(doc/base_layers.txt, checked on the ECO layout by ``make eco-checks``), and
+no cell was added, removed, moved or resized. These masks change, as the
+mask list (``make eco-layout-checks``, build/eco/checks/mask_list.txt) finds
+them between release 1.3's GDS and release 1.4's:
+
+=================  =========  =================================================
+mask               GDS layer  change
+=================  =========  =================================================
+Metal1             8/0        19 shapes removed, 22 added, 16.4 um2 of XOR
+Via1               19/0       100 vias
+Metal2             10/0       78 shapes removed, 102 added, 80.0 um2
+Via2               29/0       132 vias
+Metal3             30/0       38 shapes removed, 79 added, 212.9 um2
+Via3               49/0       53 vias
+Metal4             50/0       5 shapes removed, 50 added, 436.4 um2
+Via4               66/0       35 vias
+Metal5             67/0       1 shape removed, 28 added, 512.8 um2
+=================  =========  =================================================
+
+Every other layer, Activ, GatPoly, Cont, TopVia1 and TopMetal1 among them,
+and every pin and text layer are the same (run release_1_4). The hand-off
+views of release 1.4 (``make eco-handoff``, build/eco/views) replace
+release 1.3's for chips that take the fix. Its abstract and its
+constraints per mode are identical to release 1.3's, and its timing models
+differ from them by at most 1.6 ps in any arc at any corner, so a chip
+timed with release 1.3's views needs no new budget. The 1,008 spare cells
+that the fix did not use stay as they were for a later fix, r3c2 and r3c0
+with the same cells as r3c3 had (spare report of the ECO layout,
+build/eco/checks/spares_eco.txt). Release 1.3's views stay valid for chips
+built without the fix, and release 1.3's figures in these notes hold for
+release 1.4 as well.

@@ -953,7 +953,11 @@ antenna faults with spare diodes, rewired by the same script, and no repair
 command that adds, moves or resizes a cell runs. Sign-off's frozen check
 compares the result with the start, with goals of no cell added, removed,
 moved or resized and at most 124 nets rerouted, a figure derived before the
-first run from the 25 nets whose pins change (run record of the fix).
+first run from the 25 nets whose pins change (run record of the fix). The
+fix came out with no cell changed and 27 nets rerouted, its new paths
+with at least +4.818 ns of setup slack at 140 MHz and +0.436 ns of hold at
+the fast corner, so no spare delay cell or diode was needed (run
+release_1_4).
 
 
 Sizes and margins

@@ -21,3 +21,8 @@ eco_null,5ef8fdd,ECO stage with no logic change (0 cells added or removed; 0 net
 release_1_2,5ef8fdd,signoff PASS (release; release 1.1 and ECO at 115 and 140 MHz),13,23943,29449,not placed again (ECO),0.391,0.000,2.447,7.351,15.53,0.136,0,0,448258,release_1_2.rst
 spare_first,58b102d,signoff at 115 and 140 MHz without record: every check passed but record (release 1.1's figures); spare report then failed on a spare flop's scan hop,13,23943,29372,54.09,0.474,0.000,not recorded,not recorded,not recorded,0.105,0,0,462396,spare_cells.rst
 release_1_3,ac90f0d,signoff PASS (release; spare-cell layout at 115 and 140 MHz),13,23943,29385,54.09,0.398,0.000,2.448,7.477,15.02,0.110,0,0,461836,release_1_3.rst
+metal_eco_first,8d43241,metal ECO stage to GDS; sign-off frozen and equiv and rtl only: 0 cells added or removed or moved or resized and 27 nets rerouted (goal 124),13,23967,30284,not placed again (ECO),0.429,0.000,2.452,not recorded,not recorded,0.147,0,0,461836,metal_eco.rst
+metal_try_a,8d43241,signoff of butterwort_tr_metal: every layout check passed; bench and gatesim and coverage and mutants and power and ir failed on release 1.3's end-of-run check of 0x0A against servo_lock,13,23967,30284,not placed again (ECO),1.951 (115 MHz),0.000,not recorded,not recorded,not recorded,0.111,0,0,461836,metal_eco.rst
+metal_try_b,9e8c894,signoff of butterwort_tr_metal with the patched bench: 28 checks passed; power and ir found no workload run once each run carried +casedir; no record row yet,13,23967,30284,not placed again (ECO),1.951 (115 MHz),0.000,not recorded,not recorded,not recorded,0.111,0,0,461836,metal_eco.rst
+eco_views_guard,f666074,make eco-handoff stopped by the checksum guard: the inner make laid the base flow out into the ECO folder after the ECO netlist was resynthesized,13,23967,not run,not run,not run,not run,not run,not run,not run,not run,not run,not run,,metal_eco.rst
+release_1_4,275a65a,signoff PASS (release; release 1.3 and the metal ECO at 115 and 140 MHz),13,23967,30284,not placed again (ECO),0.398,0.000,2.448,not recorded,15.02,0.111,0,0,461836,release_1_4.rst
