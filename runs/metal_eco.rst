@@ -43,7 +43,7 @@ Goal: nets_rerouted at most 25 + 6 + 93 = 124.
 Mapping
 -------
 
-The logic is mapped by hand (eco/servo_lock_spares.v) onto nine gates and
+The logic is mapped by hand (eco/servo_lock_spares.v) onto seven gates and
 one flop of cluster r3c3 in the corridor and the NOR and AND of r5c0 beside
 servo_lock's register. eco/spare_map.py reads that netlist and release
 1.3's routed DEF and writes the table below (eco/servo_lock_map.txt); the
