@@ -10,8 +10,7 @@
 #   make path-classes  worst paths by class, after a sign-off run
 #   make spare-report  the spare cells of the routed layout, by type and cluster, and their connections
 #   make signoff   every result from a clean checkout to GDS, the project's own checks, the spare cells'
-#                  report and the base-layer digest, release 1.4's metal-only ECO with its checks, and the
-#                  sign-off runs of the block and the ECO at 115 and 140 MHz (outside CI)
+#                  report and the base-layer digest, and the sign-off runs at 115 and 140 MHz (outside CI)
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
@@ -27,15 +26,13 @@ include tests/unit/fifo_ring.mk
 include tests/unit/station5.mk
 include model/model.mk
 include scripts/checks.mk
-ECO_PATCH := eco/servo_lock.patch
+include tests/unit/servo_lock.mk
 include eco/eco.mk
-include eco/servo_lock.mk
-include eco/unit/servo_lock.mk
 include tests/grade140.mk
 
 .PHONY: ci unit cases model-test signoff-ci signoff
 
-unit: unit-front unit-loop unit-ring unit-fiforing unit-station5
+unit: unit-front unit-loop unit-ring unit-fiforing unit-station5 unit-servo-lock
 
 cases:
 	$(PYTHON) tests/gen/make_cases.py
@@ -53,7 +50,7 @@ ci:
 # Sign-off of the whole block. The layout is rebuilt from synthesis when its inputs changed, and the
 # project's own checks cover what sign-off does not measure, the spare cells and the committed digest of
 # the base layers among them. The one layout is then signed off at both speed grades, 115 MHz and
-# 140 MHz, and so is release 1.4's metal-only ECO on it, with the ECO's own checks. Each run's figures go
+# 140 MHz. Each run's figures go
 # to runs/signoff.csv; the runs of a pair start a minute apart, so that their records are never written
 # at once.
 SIGNOFF_CORES ?= 7
@@ -69,8 +66,7 @@ define signoff_pair
 	@grep -q '^$(1),' runs/signoff.csv && grep -q '^$(2),' runs/signoff.csv
 endef
 
-signoff: unit bench place gds final-image spare-image handoff eco-unit eco-unit-fault eco-layout eco-handoff
-	$(MAKE) -k checks checks-fault views-fault gds-check-fault eco-checks eco-layout-checks eco-views-fault
+signoff: unit bench place gds final-image spare-image handoff
+	$(MAKE) -k checks checks-fault views-fault gds-check-fault
 	$(call signoff_pair,butterwort_tr,butterwort_tr_140)
-	$(call signoff_pair,butterwort_tr_metal,butterwort_tr_metal_140)
-	$(MAKE) path-classes eco-path-classes
+	$(MAKE) path-classes

@@ -234,6 +234,8 @@ class Model:
         self.queue = []
         self.defect_start = 0
         self.defects = []
+        self.defect_edges = []
+        self.queue_edges = []
 
         # replay controller
         self.state = IDLE
@@ -275,6 +277,7 @@ class Model:
         self.window_pairs = 0
         self.window_events = 0
         self.lock_edges = []
+        self.restart_edges = []
 
         # asymmetry compensator
         self.offset = to_signed(get(3, 0x03), 11)
@@ -303,19 +306,24 @@ class Model:
         valid = self.valid[2 * word] and self.valid[2 * word + 1]
         defective = not valid or all(abs(int(s)) < self.defect_level for s in e)
         address = word % RING_WORDS
+        edge = 2 * word + 6
         if defective and not self.in_defect:
+            if not self.queue:
+                self.queue_edges.append((edge, False))
             if len(self.queue) < QUEUE_ENTRIES:
                 self.queue.append(Entry(address))
             else:
                 self.queue[-1].closed = False
                 self.queue[-1].end = None
             self.in_defect = True
+            self.defect_edges.append((edge, True))
             self.defect_start = word
             self.defect_count = min(self.defect_count + 1, 0xFFFF)
         elif not defective and self.in_defect:
             self.queue[-1].end = address
             self.queue[-1].closed = True
             self.in_defect = False
+            self.defect_edges.append((edge, False))
             self.defects.append((self.defect_start, word))
         self.wp = word + 1
 
@@ -381,6 +389,8 @@ class Model:
                     address = target
                 if address == oldest.end:
                     self.queue.pop(0)
+                    if not self.queue:
+                        self.queue_edges.append((edge, True))
                     tags["resume"] = True
 
                     # no locked pass before a start hold, so nothing to replay or count
@@ -534,6 +544,7 @@ class Model:
                 self.lock = False
                 self.window_pairs = 0
                 self.window_events = 0
+                self.restart_edges.append(pair.edge + 6)
 
         # error detector, frequency detector, asymmetry compensator, slicer
         error_sum = 0
@@ -699,6 +710,10 @@ class Model:
         result.symbol_pairs = self.symbol_pairs
         result.offset = self.offset
         result.lock_edges = self.lock_edges
+        result.restart_edges = self.restart_edges
+        result.defect_edges = self.defect_edges
+        result.queue_edges = self.queue_edges
+        result.final_lock = self.lock
         result.distances = self.distances
         result.decisions = self.decisions
         result.defects = self.defects
@@ -709,6 +724,59 @@ class Model:
         result.d_max = self.d_max
         result.w_final = self.w
         return result
+
+
+class ServoOutputs:
+    """servo_defect and servo_lock registers on adc_clk, one edge a call.
+
+    From release 1.4 servo_lock is masked from the edge at which servo_defect rises until the lock detector
+    takes a start or resume pair with the defect queue empty.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.pending = False
+        self.lock = False
+        self.defect = False
+
+    def edge(self, flag, in_defect, queue_empty, restart):
+        """Outputs after one edge, from the registers as they stood before it and the restart taken at it."""
+        self.lock = flag and not in_defect and not self.pending
+        self.pending = in_defect or (self.pending and not self.mask_ends(flag, queue_empty, restart))
+        self.defect = in_defect
+        return self.defect, self.lock
+
+    @staticmethod
+    def mask_ends(flag, queue_empty, restart):
+        return restart and queue_empty
+
+
+def servo_outputs(result, edges, registers_class=ServoOutputs):
+    """servo_defect and servo_lock after edges 0 to edges - 1, as (edge, defect, lock) at edge 0 and each change."""
+    changes = {"flag": {}, "defect": dict(result.defect_edges), "empty": dict(result.queue_edges)}
+    for kind, edge, pair in result.lock_edges:
+        changes["flag"][edge] = kind == "lock"
+    restarts = set(result.restart_edges)
+    assert not restarts & set(changes["flag"]), "a window ends at a restart edge"
+
+    registers = registers_class()
+    flag = in_defect = False
+    empty = True
+    outputs = []
+    for edge in range(edges):
+        values = registers.edge(flag, in_defect, empty, edge in restarts)
+        if not outputs or outputs[-1][1:] != values:
+            outputs.append((edge,) + values)
+
+        # registers after the edge
+        if edge in restarts:
+            flag = False
+        flag = changes["flag"].get(edge, flag)
+        in_defect = changes["defect"].get(edge, in_defect)
+        empty = changes["empty"].get(edge, empty)
+    return outputs
 
 
 def simulate(valid, data0, data1, config_writes=(), taps=9):

@@ -6,13 +6,8 @@
 #   make scan-shift     a pattern through every scan chain of the latest layout netlist
 #   make reset-x        four-state reset of the RTL, the synthesized and the latest layout netlist
 #   make spare-report   spare cells of the routed layout: contents, area, reach and connections
-#   make spare-map      spare cells of an ECO layout, those used checked against the ECO's tables
 #   make base-layers-check  the routed layout's components against the committed base-layer digest
 #   make path-classes   worst paths by class, with the parasitics of the last sign-off run
-#   make mask-list      every GDS layer of a metal-only ECO against release 1.3, and whether it changed
-#   make eco-nets       the nets that a metal-only ECO rewired or rerouted, with their wire length
-#   make eco-image      pictures of the ECO's used spare cells and rerouted nets
-#   make eco-layout-checks  mask list, ECO nets, spare map, hold buffers and pictures of the ECO's layout
 
 include tools/sim.mk
 
@@ -42,14 +37,12 @@ RESET_X_NETLISTS ?= build/synth/butterwort_tr.v $(LAYOUT_NETLIST)
 RESET_X_PLUSARGS ?=
 SPARE_DEF ?= $(FLOW_DIR)/12_finish.def
 SPARE_CLOSE_CLUSTER ?= r2c4
-# the spare cells that an ECO uses: its mapping, and the delay cells and diodes of its own repairs
-SPARE_MAP ?= eco/servo_lock_map.txt $(ECO_FLOW_DIR)/reports/spare_repairs.txt
 BASE_LAYERS_DEF ?= $(FLOW_DIR)/12_finish.def
 BASE_LAYERS_DIGEST ?= doc/base_layers.txt
 
 .PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault \
         hold-buffers-spare-fault scan-shift scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault \
-        spare-map spare-map-fault spare-image base-layers base-layers-check base-layers-check-fault
+        spare-image base-layers base-layers-check base-layers-check-fault
 
 checks: clock-report hold-buffers scan-shift reset-x spare-report base-layers-check
 
@@ -199,26 +192,6 @@ spare-report-fault:
 	$(call spare_fault,tests/cases/spare_gate_loaded.py,gate_loaded,^FAIL  gate output open: spare_r[0-9]+c[0-9]+_nand2 Y drives,the nand2 output)
 	@echo "spare report rejects the layout without a cluster and the loaded nand2, as it must"
 
-# An ECO layout with its tables, given as SPARE_DEF.
-spare-map:
-	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON) scripts/spare_report.py $(addprefix --map ,$(SPARE_MAP)) $(SPARE_DEF) $(CHECKS_DIR)/spares_eco.txt
-
-# The ECO layout against its table with one used spare's rows taken out: that spare breaks the rules
-# of an unused one.
-spare-map-fault:
-	@mkdir -p $(CHECKS_DIR)/spare_map_fault
-	@$(PYTHON) tests/cases/spare_map_dropped.py $(firstword $(SPARE_MAP)) $(CHECKS_DIR)/spare_map_fault/dropped.txt
-	@if $(PYTHON) scripts/spare_report.py $(addprefix --map ,$(CHECKS_DIR)/spare_map_fault/dropped.txt \
-	        $(wordlist 2,$(words $(SPARE_MAP)),$(SPARE_MAP))) $(SPARE_DEF) $(CHECKS_DIR)/spare_map_fault/spares.txt \
-	        > /dev/null 2>&1; then \
-	    echo "spare report passed a table without a used spare, which it must reject"; exit 1; \
-	fi
-	@grep -E '^FAIL  spare in no table: spare_r[0-9]+c[0-9]+_[a-z0-9_]+ breaks the rules of an unused spare' \
-	    $(CHECKS_DIR)/spare_map_fault/spares.txt || \
-	    { grep '^FAIL' $(CHECKS_DIR)/spare_map_fault/spares.txt; echo "spare report failed, but not on the missing spare"; exit 1; }
-	@echo "spare report rejects the table without a used spare, as it must"
-
 # Pictures of the spare cells, committed: the whole block and a close view of one cluster.
 SPARE_IMAGES = doc/images/spares_routed.png doc/images/spares_close.png
 
@@ -236,7 +209,7 @@ spare-image:
 # base layers
 # The digest is committed. A metal-only fix must leave every component where it was.
 base-layers:
-	@$(PYTHON) scripts/base_layers.py write $(BASE_LAYERS_DEF) doc/base_layers.txt
+	@$(PYTHON) scripts/base_layers.py write $(BASE_LAYERS_DEF) $(BASE_LAYERS_DIGEST)
 
 base-layers-check:
 	@$(PYTHON) scripts/base_layers.py check $(BASE_LAYERS_DEF) $(BASE_LAYERS_DIGEST)
@@ -256,81 +229,6 @@ base-layers-check-fault:
 	 grep '^FAIL  base layers: first differing component' $(CHECKS_DIR)/base_fault/check.log || \
 	    { cat $(CHECKS_DIR)/base_fault/check.log; echo "base layer check failed, but not on the moved fill cell"; exit 1; }
 	@echo "base layer check rejects the moved fill cell, as it must"
-
-# mask list
-# Release 1.3's GDS against a metal-only ECO's: only the drawing layers of Metal1 to Metal5 and Via1 to Via4
-# may change, every library cell and placement must stay as it was.
-MASK_LIST_START ?= build/flow/$(TOP).gds
-MASK_LIST_GDS ?= $(ECO_FLOW_DIR)/$(TOP).gds
-MASK_LIST = $(PYTHON_EXE) scripts/mask_list.py --layer-properties $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-    --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-.PHONY: mask-list mask-list-fault
-
-mask-list:
-	@mkdir -p $(CHECKS_DIR)
-	@$(MASK_LIST) $(MASK_LIST_START) $(MASK_LIST_GDS) $(CHECKS_DIR)/mask_list.txt
-
-# One standard cell moved by one site shows on every layer of that cell.
-mask-list-fault:
-	@mkdir -p $(CHECKS_DIR)/mask_fault
-	@$(PYTHON_EXE) tests/cases/gds_cell_moved.py $(MASK_LIST_START) $(CHECKS_DIR)/mask_fault/cell_moved.gds
-	@if $(MASK_LIST) $(MASK_LIST_START) $(CHECKS_DIR)/mask_fault/cell_moved.gds $(CHECKS_DIR)/mask_fault/mask_list.txt \
-	        > /dev/null 2>&1; then \
-	    echo "mask list passed a GDS with a moved cell"; exit 1; \
-	fi
-	@grep -E '^FAIL  placement: sg13g2_nand2_1 at \([0-9.]+, [0-9.]+\) r0 in the start is at' \
-	    $(CHECKS_DIR)/mask_fault/mask_list.txt && \
-	 grep '^FAIL  layer Activ.drawing 1/0 changed' $(CHECKS_DIR)/mask_fault/mask_list.txt || \
-	    { grep '^FAIL' $(CHECKS_DIR)/mask_fault/mask_list.txt; echo "mask list failed, but not on the moved cell"; exit 1; }
-	@echo "mask list rejects the moved cell, as it must"
-
-# nets of a metal-only ECO
-ECO_NETS_START ?= build/flow/12_finish.def
-ECO_NETS_DEF ?= $(ECO_FLOW_DIR)/12_finish.def
-ECO_CLOSE_CLUSTER ?= r3c3
-ECO_IMAGES = doc/images/eco_spares.png doc/images/eco_spares_close.png
-.PHONY: eco-nets eco-nets-fault eco-image
-
-eco-nets:
-	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON) scripts/eco_nets.py --nets $(CHECKS_DIR)/eco_nets.list $(ECO_NETS_START) $(ECO_NETS_DEF) \
-	    $(CHECKS_DIR)/eco_nets.txt
-
-# The start layout with the mapping wired in and not routed, as an ECO would leave it before the router.
-eco-nets-fault:
-	@mkdir -p $(CHECKS_DIR)/eco_nets_fault
-	@$(PYTHON) tests/cases/eco_rewired.py $(ECO_NETS_START) $(CHECKS_DIR)/eco_nets_fault/unrouted.def \
-	    $(firstword $(SPARE_MAP))
-	@if $(PYTHON) scripts/eco_nets.py $(ECO_NETS_START) $(CHECKS_DIR)/eco_nets_fault/unrouted.def \
-	        $(CHECKS_DIR)/eco_nets_fault/eco_nets.txt > /dev/null 2>&1; then \
-	    echo "ECO net list passed a layout with unrouted nets"; exit 1; \
-	fi
-	@grep -E '^FAIL  unrouted net: eco_servo_\w+, [0-9]+ pins and no wiring' $(CHECKS_DIR)/eco_nets_fault/eco_nets.txt || \
-	    { grep '^FAIL' $(CHECKS_DIR)/eco_nets_fault/eco_nets.txt; echo "ECO net list failed, but not on the unrouted nets"; exit 1; }
-	@echo "ECO net list rejects the unrouted layout, as it must"
-
-# Pictures of the ECO, committed: the whole block and a close view of one cluster that it uses. Release
-# 1.2's ECO pictures keep their own names (eco_routed.png, eco_close.png).
-eco-image: eco-nets
-	@mkdir -p doc/images
-	@rm -f $(ECO_IMAGES)
-	@ECO_IMAGE_DEF=$(ECO_NETS_DEF) ECO_IMAGE_NETS=$(CHECKS_DIR)/eco_nets.list ECO_IMAGE_TABLES="$(SPARE_MAP)" \
-	    ECO_IMAGE_CLUSTER=$(ECO_CLOSE_CLUSTER) ECO_IMAGE_DIR=doc/images QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD_CHECK) scripts/eco_image.tcl > $(CHECKS_DIR)/eco_image.log 2>&1 || \
-	    { tail -20 $(CHECKS_DIR)/eco_image.log; exit 1; }
-	@grep '^eco image' $(CHECKS_DIR)/eco_image.log
-	@for image in $(ECO_IMAGES); do \
-	    [ -s $$image ] || { echo "FAIL  no picture $$image"; exit 1; }; \
-	done
-
-# The ECO's layout in $(ECO_FLOW_DIR) against release 1.3 in build/flow. Its hold buffers count the spare
-# delay cells of its repairs table.
-.PHONY: eco-layout-checks
-eco-layout-checks:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k mask-list mask-list-fault eco-nets eco-nets-fault \
-	    spare-map spare-map-fault hold-buffers eco-image CHECKS_DIR=$(ECO_CHECKS_DIR) \
-	    SPARE_DEF=$(ECO_FLOW_DIR)/12_finish.def HOLD_DEF=$(ECO_FLOW_DIR)/12_finish.def \
-	    HOLD_SPARE_TABLE=$(ECO_FLOW_DIR)/reports/spare_repairs.txt
 
 # worst paths by class
 SIGNOFF_PARASITICS ?= build/signoff/butterwort_tr/parasitics

@@ -34,12 +34,7 @@ step "reference model self-test" make model-test
 step "sign-off lock, design, bench, coverage, mutants" signoff_only butterwort_tr lock,design,bench,coverage,mutants function
 step "140 MHz grade: sign-off lock, design, bench" signoff_only butterwort_tr_140 lock,design,bench function_140
 step "station 5 unit testbench fails on faulty register files" make unit-station5-fault
-step "release 1.4 patch applied to a copy, its cases written by the patched model" make eco-src
-step "release 1.4 reference model self-test" make eco-model-test
-step "release 1.4 servo_lock unit testbench" make eco-unit
-step "release 1.4 servo_lock unit testbench fails on three faulty masks" make eco-unit-fault
-step "release 1.4 metal ECO: sign-off lock, design, bench" signoff_only butterwort_tr_metal lock,design,bench butterwort_tr_metal
-step "release 1.4 metal ECO at 140 MHz: sign-off lock, design, bench" signoff_only butterwort_tr_metal_140 lock,design,bench butterwort_tr_metal_140
+step "servo_lock unit testbench fails on three faulty masks" make unit-servo-lock-fault
 step "DVD 1x at 140 MHz, W = 10.70" make grade140-slow
 step "DVD 1x at 140 MHz fails on bad inputs" make grade140-slow-fault
 step "synthesis through placement" make place

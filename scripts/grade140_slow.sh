@@ -27,7 +27,7 @@ if [ -n "$row" ] && [ -z "$reason" ]; then
     fail "$PENDING: the row $KEY has no reason"
 fi
 
-# testbench, as sign-off builds it, and a copy with servo_lock printed
+# testbench, as sign-off builds it, and a copy with servo_lock and the lock flag printed
 bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
     || fail "design.json names no bench files"
 mkdir -p "$OUT"
@@ -55,7 +55,7 @@ wait
 
 # Every line must be one the testbench or the simulator is known to print, so that a message nobody
 # reads can never pass. The simulator's own closing lines start with "- ".
-known='^(case [a-z0-9_]+: [0-9]+ cycles, [0-9]+ words, [0-9]+ register writes|[0-9]+ words received, [0-9]+ ring transactions, [0-9]+ errors|BENCH (PASS|FAIL)|- .*| *[0-9.]+ ns error: .*| *[0-9.]+ ns peak fill [0-9]+ at the end|LOCK [01] at [0-9.]+ ns, stimulus line [0-9]+)$'
+known='^(case [a-z0-9_]+: [0-9]+ cycles, [0-9]+ words, [0-9]+ register writes|[0-9]+ words received, [0-9]+ ring transactions, [0-9]+ errors|BENCH (PASS|FAIL)|- .*| *[0-9.]+ ns error: .*| *[0-9.]+ ns peak fill [0-9]+ at the end|(LOCK|FLAG) [01] at [0-9.]+ ns, stimulus line [0-9]+)$'
 declare -A verdict seconds
 for kind in bench lock; do
     log=$OUT/$kind.log
@@ -77,14 +77,22 @@ for kind in bench lock; do
 done
 
 # The watcher must not change what the testbench sees.
-if ! diff <(grep -v -E '^(- |LOCK )' "$OUT/bench.log") <(grep -v -E '^(- |LOCK )' "$OUT/lock.log") > /dev/null; then
+if ! diff <(grep -v -E '^(- |LOCK |FLAG )' "$OUT/bench.log") <(grep -v -E '^(- |LOCK |FLAG )' "$OUT/lock.log") > /dev/null; then
     fail "the run with the lock watcher differs from the plain run"
 fi
 
-# lock
-first_lock=$(grep -m 1 '^LOCK 1 ' "$OUT/lock.log")
-losses=$(grep -c '^LOCK 0 ' "$OUT/lock.log")
-locked_at_end=$(grep '^LOCK ' "$OUT/lock.log" | tail -n 1 | awk '{ print $2 }')
+# Lock is judged from the lock flag, register 0x0A of station 2, which the testbench also reads at the
+# end of the run against the model's final flag. servo_lock is masked from each defect until the lock
+# detector restarts with the queue empty, and so through the stream's closing blank: its last change
+# at or before the first line of the closing blank must leave it at 1.
+first_lock=$(grep -m 1 '^FLAG 1 ' "$OUT/lock.log")
+losses=$(grep -c '^FLAG 0 ' "$OUT/lock.log")
+locked_at_end=$(grep '^FLAG ' "$OUT/lock.log" | tail -n 1 | awk '{ print $2 }')
+blank_line=$(python3 -c 'import sys; lines = [l for l in open(sys.argv[1]).read().split("\n")[1:] if l]; \
+    print(max(i for i, l in enumerate(lines) if int(l, 16) >> 16 & 1) + 1)' "$CASE_DIR/$TEST/stim.hex") \
+    || fail "stimulus of $TEST not readable in $CASE_DIR"
+servo_before_blank=$(awk -v blank="$blank_line" '$1 == "LOCK" && $NF <= blank { value = $2 } END { print value }' "$OUT/lock.log")
+servo_rises=$(grep -c '^LOCK 1 ' "$OUT/lock.log")
 
 # Bit errors after lock, from the model's first word after lock (meta.hex line 2) to its last. The
 # testbench prints at most ten differing words, so beyond that the counts are lower bounds.
@@ -124,12 +132,13 @@ echo "case       $TEST, DVD 1x at W = 10.70, adc_clk $PERIOD_NS ns"
 if [ -n "$first_lock" ]; then
     lock_line=$(echo "$first_lock" | awk '{ print $NF }')
     into=$(echo "$lock_line $PERIOD_NS" | awk '{ printf "%.2f", $1 * $2 / 1000 }')
-    echo "lock       acquired $(echo "$first_lock" | cut -d' ' -f3-), $into us into the stream"
-    echo "           $losses losses, locked at the end: $locked_at_end"
+    echo "lock       flag set $(echo "$first_lock" | cut -d' ' -f3-), $into us into the stream"
+    echo "           $losses losses, flag at the end: $locked_at_end"
     echo "FIGURE lock_line $lock_line"
 else
     echo "lock       never acquired"
 fi
+echo "servo_lock $servo_rises rises, ${servo_before_blank:-never set} at the closing blank (stimulus line $blank_line)"
 echo "received   $(grep -E '^[0-9]+ words received' "$OUT/bench.log")"
 echo "after lock words $first to $last (the model's), ${bound}$differing differ from the model's words"
 echo "FIGURE model_bit_errors ${bound}$model_errors"
@@ -139,6 +148,7 @@ grep -E ' ns error: ' "$OUT/bench.log" | head -n 5
 
 outcome=pass
 if [ "${verdict[bench]}" != "BENCH PASS" ] || [ "${verdict[lock]}" != "BENCH PASS" ] || [ -z "$first_lock" ] \
+   || [ "$locked_at_end" != 1 ] || [ "$servo_before_blank" != 1 ] \
    || [ "$model_errors" != 0 ] || [ "$channel_errors" != 0 ]; then
     outcome=fail
 fi

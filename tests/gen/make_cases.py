@@ -126,6 +126,11 @@ def asymmetry():
 def reset_a():
     first = Stream(10000, Channel(), seed=19)
     second = Stream(10000, Channel(phase=0.8), seed=20)
+
+    # The second stream starts from the adc reset, so its first lock window ends at edge 336. The drop is
+    # placed so that its one-word hold pops at edge 331 and the resume restarts the window at edge 341,
+    # and servo_lock must stay 0 while the flag rises in between. Cycles 258 to 265 keep that order.
+    second.blank(260, 1)
     return [Case("reset_a", finish(first, 10000 - 700)), Case("reset_a_b", finish(second, 10000 - 700))]
 
 
@@ -242,6 +247,21 @@ def write_case(case, result, evaluation, folder):
             result.lock_loss_count, result.offset & 0x7FF, evaluation["sent"], result.w_final >> 12]
     write_lines(os.path.join(folder, "meta.hex"), meta, 8)
 
+    # servo.hex: the number of changes, the final lock flag (station 2 register 0x0A), then one line per
+    # change of the servo outputs, the edge in bits 31:4, servo_defect in bit 1 and servo_lock in bit 0
+    servo = servo_changes(case, result)
+    lines = [len(servo), int(result.final_lock)]
+    lines += [(edge << 4) | (defect << 1) | lock for edge, defect, lock in servo]
+    write_lines(os.path.join(folder, "servo.hex"), lines, 8)
+
+
+def servo_changes(case, result):
+    """Servo outputs from edge 0 until the last register they read has settled."""
+    events = [edge for edge, _ in result.defect_edges + result.queue_edges] + result.restart_edges
+    events += [edge for _, edge, _ in result.lock_edges]
+    changes = model.servo_outputs(result, max(case.stream.cycles, max(events, default=0) + 2))
+    return [(edge, int(defect), int(lock)) for edge, defect, lock in changes]
+
 
 def run_case(case):
     valid, data0, data1 = case.stream.pairs()
@@ -270,6 +290,7 @@ def main():
         assert final_hold_edge(result) < case.stream.cycles - TAIL, case.name + " holds only in the tail"
         assert result.word_edges[-1] < case.stream.cycles - 100, case.name + " ends too late"
         assert not unflagged_flat_words(case, result), case.name + " leaves flat words unflagged"
+        assert servo_changes(case, result)[-1][1:] == (1, 0), case.name + " does not end with servo_defect high"
         write_case(case, result, evaluation, os.path.join(out, case.name))
         print("%-10s %6d %5d %5d %5d %7s %6d %4d %4d %4d %4d %5d %7d %d..%d" % (
             case.name, case.stream.cycles, len(result.words), evaluation["first"], evaluation["last"],

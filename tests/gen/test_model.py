@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Self-test of the reference model: interpolator, NCO, start, pass 1, segments, defect level, workload and station 5."""
+"""Self-test of the reference model: interpolator, NCO, start, pass 1, segments, defect level, workload, servo
+outputs and station 5."""
 
 import copy
 import os
@@ -216,6 +217,57 @@ def segment_violations(result):
     return delivered, ones, spanning
 
 
+# servo outputs
+
+class MaskFromRegister(model.ServoOutputs):
+    """servo_lock masked by servo_defect's register instead of its next state."""
+
+    def edge(self, flag, in_defect, queue_empty, restart):
+        self.lock = flag and not self.defect and not self.pending
+        self.pending = self.defect or (self.pending and not self.mask_ends(flag, queue_empty, restart))
+        self.defect = in_defect
+        return self.defect, self.lock
+
+
+class MaskEndsAtPop(model.ServoOutputs):
+    """Mask that ends when the queue empties."""
+
+    @staticmethod
+    def mask_ends(flag, queue_empty, restart):
+        return queue_empty
+
+
+class MaskEndsWithFlagLow(model.ServoOutputs):
+    """Mask that ends once the queue is empty and the flag reads 0."""
+
+    @staticmethod
+    def mask_ends(flag, queue_empty, restart):
+        return queue_empty and not flag
+
+
+def servo_violations(result, cycles, registers_class=model.ServoOutputs):
+    """Edges where servo_lock is 1 with servo_defect, rises of servo_lock that no window end explains, and
+    edges from a pop that empties the queue to the next restart where servo_lock is 1."""
+    changes = model.servo_outputs(result, cycles, registers_class)
+    locks = {edge for kind, edge, pair in result.lock_edges if kind == "lock"}
+    restarts = sorted(result.restart_edges)
+    both = unexplained = unmasked = 0
+    previous = (False, False)
+    spans = []
+    for (edge, defect, lock), following in zip(changes, changes[1:] + [(cycles, None, None)]):
+        both += (following[0] - edge) if defect and lock else 0
+        unexplained += lock and not previous[1] and edge - 1 not in locks
+        if lock:
+            spans.append((edge, following[0]))
+        previous = (defect, lock)
+    for pop, empty in result.queue_edges:
+        if not empty:
+            continue
+        restart = next((edge for edge in restarts if edge > pop), cycles)
+        unmasked += sum(max(0, min(end, restart + 1) - max(start, pop)) for start, end in spans)
+    return both, unexplained, unmasked
+
+
 # station 5
 
 FIFO = model.FifoRegisters
@@ -403,6 +455,68 @@ class WorkloadTest(unittest.TestCase):
         flipped = list(result.words)
         flipped[last] ^= 1 << 7
         self.assertEqual(bit_errors(flipped, evaluation["reference"], first, last), 1)
+
+
+class ServoTest(unittest.TestCase):
+
+    def check_case(self, case):
+        result, _ = make_cases.run_case(case)
+        cycles = case.stream.cycles
+        changes = model.servo_outputs(result, cycles)
+        rises = sum(1 for (edge, defect, lock), (_, before, _) in zip(changes[1:], changes) if defect and not before)
+        self.assertEqual(rises, result.defect_count)
+        self.assertEqual(servo_violations(result, cycles), (0, 0, 0))
+        self.assertEqual(changes[-1][1:], (True, False))
+        return result
+
+    def test_queue(self):
+        self.check_case(make_cases.queue())
+
+    def test_drops(self):
+        self.check_case(make_cases.drops())
+
+    def test_replay(self):
+        result = self.check_case(make_cases.replay("a", make_cases.SAMPLE_RATE / 1.099, 21))
+        self.assertGreater(result.replay_count, 0)
+
+    def test_dropout_with_lock_loss(self):
+        result = self.check_case(make_cases.dropout())
+        self.assertGreater(result.lock_loss_count, 0)
+
+    def test_mask_from_register_is_caught(self):
+        case = make_cases.drops()
+        result, _ = make_cases.run_case(case)
+        both, unexplained, unmasked = servo_violations(result, case.stream.cycles, MaskFromRegister)
+        self.assertGreater(both, 0)
+
+    def test_mask_ending_at_pop_is_caught(self):
+        case = make_cases.drops()
+        result, _ = make_cases.run_case(case)
+        both, unexplained, unmasked = servo_violations(result, case.stream.cycles, MaskEndsAtPop)
+        self.assertGreater(unmasked, 0)
+        self.assertGreater(unexplained, 0)
+
+    def test_short_hold(self):
+        case = make_cases.reset_a()[1]
+        self.assertEqual(case.name, "reset_a_b")
+        result = self.check_case(case)
+
+        # first window end, with the pop before it and the restart after it
+        window_end = min(edge for kind, edge, _ in result.lock_edges if kind == "lock")
+        pop = max(edge for edge, empty in result.queue_edges if empty and edge < window_end)
+        restart = min(edge for edge in result.restart_edges if edge > pop)
+        self.assertLess(pop, window_end)
+        self.assertLess(window_end, restart)
+
+        both, unexplained, unmasked = servo_violations(result, case.stream.cycles, MaskEndsWithFlagLow)
+        self.assertGreater(unmasked, 0)
+
+    def test_servo_registers_reset(self):
+        registers = model.ServoOutputs()
+        registers.edge(True, True, False, False)
+        self.assertEqual(registers.edge(True, False, True, False), (False, False))
+        registers.reset()
+        self.assertEqual(registers.edge(True, False, True, False), (False, True))
 
 
 class FifoRegistersTest(unittest.TestCase):

@@ -1,21 +1,21 @@
-# Unit testbench of the servo outputs of release 1.4, on the patched copy of servo_out by default
+# Unit testbench of the servo outputs, with three faulty masks that it must reject
 
-SERVO_LOCK_RTL       ?= build/eco/src/rtl/servo_out.sv
-SERVO_LOCK_BUILD     := build/eco/unit
+SERVO_LOCK_RTL       ?= rtl/servo_out.sv
+SERVO_LOCK_BUILD     := build/unit/servo_lock
 SERVO_LOCK_VERILATOR ?= verilator
 SERVO_LOCK_FLAGS     := --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL --x-assign unique --x-initial unique
 SERVO_LOCK_RUN       := +verilator+rand+reset+2 +verilator+seed+11
-SERVO_LOCK_BENCH     := eco/unit/servo_lock_tb.sv
+SERVO_LOCK_BENCH     := tests/unit/servo_lock_tb.sv
 SERVO_LOCK_FAULTS    := register queue_pop flag_low
 
-.PHONY: eco-unit eco-unit-fault eco-unit-source
+.PHONY: unit-servo-lock unit-servo-lock-fault unit-servo-lock-source
 
-eco-unit: $(SERVO_LOCK_BUILD)/good/Vservo_lock_tb
+unit-servo-lock: $(SERVO_LOCK_BUILD)/good/Vservo_lock_tb
 	$< $(SERVO_LOCK_RUN)
 
 # The module's path is kept in a file that changes only with the path, so that pointing the bench at
 # another copy rebuilds everything made from it.
-$(SERVO_LOCK_BUILD)/source: eco-unit-source
+$(SERVO_LOCK_BUILD)/source: unit-servo-lock-source
 	@mkdir -p $(@D)
 	@echo '$(SERVO_LOCK_RTL)' | cmp -s - $@ || echo '$(SERVO_LOCK_RTL)' > $@
 
@@ -54,7 +54,7 @@ define servo_lock_reject
 	    { tail -20 $(SERVO_LOCK_BUILD)/$(1)_fault/run.log; echo "the servo_lock bench failed, but not on $(3)"; exit 1; }
 endef
 
-eco-unit-fault: $(foreach fault,$(SERVO_LOCK_FAULTS),$(SERVO_LOCK_BUILD)/$(fault)_fault/Vservo_lock_tb)
+unit-servo-lock-fault: $(foreach fault,$(SERVO_LOCK_FAULTS),$(SERVO_LOCK_BUILD)/$(fault)_fault/Vservo_lock_tb)
 	$(call servo_lock_reject,register,^FAIL .*servo_lock 1. expected 0 at the edge where servo_defect rises,a mask read from servo_defect's register)
 	$(call servo_lock_reject,queue_pop,^FAIL .*servo_lock 1. expected 0 between the pop and the restart,a mask that ends when the queue empties)
 	$(call servo_lock_reject,flag_low,^FAIL .*servo_lock 1. expected 0 after the flag read 0 with the queue empty,a mask that ends once the queue is empty and the flag reads 0)

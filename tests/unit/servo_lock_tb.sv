@@ -1,4 +1,4 @@
-// Unit testbench of the servo outputs from release 1.4
+// Unit testbench of the servo outputs: servo_lock masked from a defect to the restart with the queue empty
 
 `timescale 1ns / 1ps
 
