@@ -1,7 +1,6 @@
-# Die, core, rows and tracks from the frozen outline
+# Die, core, rows and tracks from the outline's settings
 
 source flow/common.tcl
-source $outline_file
 
 set_thread_count $threads
 read_libraries

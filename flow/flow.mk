@@ -6,17 +6,23 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 
 THREADS ?= 4
 SYNTH_DIR ?= build/synth
-FLOW_DIR ?= build/flow
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
-OUTLINE ?= flow/outline.tcl
-PLACED_DEF := $(FLOW_DIR)/8_detail_place.def
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
-EQUIV_DIR ?= build/equiv
+# Both outlines are laid out from one netlist by the same scripts, each from its own settings file and in
+# folders of its own: LAYOUT=standard (the default) or LAYOUT=compact.
+LAYOUT ?= standard
+LAYOUT_SUFFIX := $(if $(filter standard,$(LAYOUT)),,_$(LAYOUT))
+OUTLINE ?= flow/outlines/$(LAYOUT).tcl
+FLOW_DIR ?= build/flow$(LAYOUT_SUFFIX)
+VIEWS_DIR ?= build/views$(LAYOUT_SUFFIX)
+CHECKS_DIR ?= build/checks$(LAYOUT_SUFFIX)
+EQUIV_DIR ?= build/equiv$(LAYOUT_SUFFIX)
+SIGNOFF_CONFIG ?= signoff/$(TOP)$(LAYOUT_SUFFIX).toml
+PLACED_DEF := $(FLOW_DIR)/8_detail_place.def
 
 export THREADS FLOW_DIR SYNTH_NETLIST OUTLINE
 
-FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl $(OUTLINE)
 CONSTRAINTS := constraints/flow.sdc constraints/func.sdc
 LAYOUT_CONSTRAINTS := $(CONSTRAINTS) constraints/layout.sdc
 
@@ -33,7 +39,7 @@ STAGES := \
     8_detail_place:detail_place:7_scan_stitch
 
 define stage_rule
-$(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(if $(3),$(FLOW_DIR)/$(3).odb,$(SYNTH_NETLIST) $(OUTLINE)) $(FLOW_SCRIPTS) $(LAYOUT_CONSTRAINTS)
+$(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(if $(3),$(FLOW_DIR)/$(3).odb,$(SYNTH_NETLIST)) $(FLOW_SCRIPTS) $(LAYOUT_CONSTRAINTS)
 	@mkdir -p $(FLOW_DIR)
 	@echo "layout: $(1)"
 	@$$(PNR) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
@@ -136,7 +142,6 @@ final-image: $(FINAL_DEF)
 
 # Views for the level above: GDS, abstract, netlist, the constraints of each mode, and a timing model
 # and parasitics at each corner, each corner in a session of its own
-VIEWS_DIR ?= build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func func_140 shift
 FINAL_ODB := $(FLOW_DIR)/12_finish.odb

@@ -17,19 +17,6 @@ proc bus {name width} {
     return $bits
 }
 
-proc macro_box {master_name position} {
-    set boxes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            set box [$inst getBBox]
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set values [lmap box $boxes { lindex $box $position }]
-    expr {($position < 2 ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]) / double($dbu)}
-}
-
 # Places a row of pins along one edge, centred on the given point of that edge.
 proc place_row {edge names centre} {
     global pins die_urx die_ury
@@ -53,34 +40,15 @@ proc place_row {edge names centre} {
     }
 }
 
-# AFE, west edge, adc_clk in the middle
-set afe [concat [bus afe_data0 8] afe_valid adc_clk adc_rst_n [bus afe_data1 8]]
-place_row left $afe [expr {$die_ury / 2}]
-
-# decoder, east edge, at the channel between the FIFO banks
-set fifo_bottom {}
-set fifo_top {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $fifo_master} {
-        set box [$inst getBBox]
-        lappend fifo_bottom [expr {[$box yMin] / double($dbu)}]
-        lappend fifo_top [expr {[$box yMax] / double($dbu)}]
-    }
-}
-set channel_centre [expr {([tcl::mathfunc::max {*}$fifo_bottom] + [tcl::mathfunc::min {*}$fifo_top]) / 2}]
-set decoder [concat [lrange [bus dec_word 32] 0 15] dec_valid dec_clk dec_rst_n dec_ready [lrange [bus dec_word 32] 16 31]]
-place_row right $decoder $channel_centre
-
-# register ring, north edge, east of the ring banks
-set ring_east [macro_box $ring_master 2]
-set ring [concat ring_in_valid [bus ring_in_data 16] ring_clk ring_rst_n [bus ring_out_data 16] ring_out_valid]
-place_row top $ring [expr {($ring_east + $die_urx) / 2}]
-
-# servo status, north edge, west end beside the AFE
-place_row top {servo_lock servo_defect} [expr {[macro_box $ring_master 0] / 2}]
-
-# Test pins go on the south edge east of the ring banks, each chain's input and output together, with the
-# clock and controls in the middle. The chains fan out from here.
+# Each interface's pins in order; the outline's pin order gives each row its edge and centre.
+set rows [dict create]
+dict set rows afe [concat [bus afe_data0 8] afe_valid adc_clk adc_rst_n [bus afe_data1 8]]
+dict set rows decoder [concat [lrange [bus dec_word 32] 0 15] dec_valid dec_clk dec_rst_n dec_ready \
+    [lrange [bus dec_word 32] 16 31]]
+dict set rows ring [concat ring_in_valid [bus ring_in_data 16] ring_clk ring_rst_n [bus ring_out_data 16] ring_out_valid]
+dict set rows servo {servo_lock servo_defect}
+# Test pins: each chain's input and output together, with the clock and controls in the middle. The chains
+# fan out from here.
 set test {}
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     lappend test "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -88,7 +56,18 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
         lappend test scan_clk scan_mode scan_en
     }
 }
-place_row bottom $test [expr {($ring_east + $die_urx) / 2}]
+dict set rows test $test
+
+foreach {interface edge centre} $pins(rows) {
+    if {![dict exists $rows $interface]} {
+        fail "the outline's pin order names $interface, which is no interface"
+    }
+    place_row $edge [dict get $rows $interface] $centre
+    dict unset rows $interface
+}
+if {[dict size $rows]} {
+    fail "the outline's pin order leaves out [dict keys $rows]"
+}
 
 # every port placed
 foreach bterm [$block getBTerms] {

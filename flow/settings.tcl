@@ -23,25 +23,21 @@ set sram_masters [list $ring_master $fifo_master]
 
 set flow_sdc constraints/layout.sdc
 
-# floorplan
-# Standard cells (scan flops in) plus macros fill this share of the core at the first placement.
-set floorplan(utilization) 0.53
-set floorplan(utilization_tolerance) 0.015
-set floorplan(aspect) 1.5
+# floorplan, common to both outlines
 set floorplan(site) CoreSite
 set floorplan(site_width) 0.48
 set floorplan(row_height) 3.78
 set floorplan(margin_x) 11.52
 set floorplan(margin_y) 11.34
-set outline_file [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "flow/outline.tcl"}]
 
-# macros
+# macros, common to both outlines
+# Channels between macros are at least this wide.
 set macros(channel) 40.0
-set macros(fifo_channel) 100.0
-# Share of the width left over beside the ring banks and the FIFO that the equalizer strip takes.
-set macros(equalizer_share) 0.6
 # Rows stop this far from a macro, so that its pins keep room for their first vias.
 set macros(row_halo) 4.8
+# sizes in um, which each outline's macro placement is derived from (checked against the LEFs in flow/macros.tcl)
+set macros(ring_size) {416.64 191.34}
+set macros(fifo_size) {685.49 219.77}
 
 # tracks, in step with the cells' pins
 set tracks(Metal1) {0.48 0.42}
@@ -57,27 +53,16 @@ set pins(horizontal_layer) Metal3
 set pins(pitch_x) 2.88
 set pins(pitch_y) 2.52
 
-# power grid
+# power grid; the stripes' pitch and offset are each outline's
 set power(rail_width) 0.44
 set power(metal5_width) 1.0
-set power(metal5_pitch) 52.92
 set power(top_width) 2.2
-set power(top_pitch) 75.6
-set power(top_offset) 13.6
 
-# placement
-set place(density) 0.45
+# placement; the density is each outline's
 set place(signal_layers) Metal2-Metal5
 
-# spare cells
-# Clusters sit on a staggered grid: rows 215 um apart, points 270 um apart, every other row shifted by half
-# a pitch. Around the macros this keeps every site within 200 um of a cluster with the fewest clusters
-# (design specification, Spare cells).
+# spare cells; the grid of clusters is each outline's
 set spares(prefix) spare_
-set spares(pitch_x) 270.0
-set spares(pitch_y) 215.0
-set spares(origin_x) 101.25
-set spares(origin_y) 26.88
 set spares(width) 26.88
 set spares(rows) 5
 set spares(reach) 200.0
@@ -119,11 +104,6 @@ set spares(extra_adc) {
     flops u_regring.u_station5.*
     flops u_fifo.u_write.*
 }
-# Clusters moved after the congestion map at global route: name {dx dy} in um. r3c4 sat in the gap
-# between ring bank 1 and the FIFO, which carries the corridor's vertical wires to the FIFO, with Metal2
-# used up in 9 of its 12 gcells; 110 um west, in the corridor, it has a free track on every layer.
-set spares(moves) {r3c4 {-110 0}}
-
 # scan
 set scan(chains) 8
 set scan(band_width) 60.0
@@ -176,3 +156,8 @@ set route(antenna_margin) 10
 # finishing
 # Decap cells break the kit's Metal1 spacing rule, so the rows get plain fill only.
 set finish(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# the outline's own settings: outline, macro placement and the floorplan check's rules for it, pin order,
+# power-grid offsets, spare grid and placement density
+set outline_file [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "flow/outlines/standard.tcl"}]
+source $outline_file

@@ -2,8 +2,7 @@
 
 set settings [expr {[info exists ::env(FLOORPLAN_SETTINGS)] ? $::env(FLOORPLAN_SETTINGS) : "flow/settings.tcl"}]
 source $settings
-source $outline_file
-set def $build_dir/8_detail_place.def
+set def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build_dir/8_detail_place.def"}]
 set scan_def $build_dir/7_scan_stitch.def
 
 read_lef $tech_lef
@@ -48,8 +47,10 @@ set row $floorplan(row_height)
 # outline
 verdict [expr {abs($core_width - $outline(core_width)) < 0.01 && abs($core_height - $outline(core_height)) < 0.01}] \
     [format "core %.2f x %.2f um, outline file %.2f x %.2f um" $core_width $core_height $outline(core_width) $outline(core_height)]
-verdict [expr {abs($core_width / $core_height - $floorplan(aspect)) < 0.01}] \
-    [format "core aspect %.3f, long side east-west, plan %.2f" [expr {$core_width / $core_height}] $floorplan(aspect)]
+verdict [expr {abs($core_width / $core_height - $floorplan(aspect)) < $floorplan(aspect_tolerance)}] \
+    [format "core aspect %.3f, long side east-west, outline %s: %.2f within %.2f" [expr {$core_width / $core_height}] \
+        $outline(name) $floorplan(aspect) $floorplan(aspect_tolerance)]
+puts [format "      die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 
 # Utilization counts the placed scan netlist before clock tree and repair, which the stitch stage wrote.
 set cell_area 0.0
@@ -78,8 +79,8 @@ while {[gets $source line] >= 0} {
 close $source
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 verdict [expr {abs($utilization - $floorplan(utilization)) <= $floorplan(utilization_tolerance)}] \
-    [format "utilization %.2f%% before repair, plan %.0f%% within %.1f points" [expr {100 * $utilization}] \
-        [expr {100 * $floorplan(utilization)}] [expr {100 * $floorplan(utilization_tolerance)}]]
+    [format "utilization %.2f%% before repair, outline %s: %.1f%% within %.1f points" [expr {100 * $utilization}] \
+        $outline(name) [expr {100 * $floorplan(utilization)}] [expr {100 * $floorplan(utilization_tolerance)}]]
 
 set macro_list {}
 set flops {}
@@ -110,24 +111,60 @@ foreach inst $macro_list {
 verdict [expr {[llength $ring_banks] == 4 && [llength $fifo_banks] == 2}] \
     "[llength $ring_banks] ring banks and [llength $fifo_banks] FIFO banks"
 
-foreach inst $ring_banks {
-    set box [$inst getBBox]
-    set orient [$inst getOrient]
-    if {[um [$box yMax]] > $core_ury - $row} {
-        verdict [expr {$orient eq "R0"}] "ring bank [$inst getName] at the north edge, $orient, pins facing south"
-    } elseif {abs([um [$box yMin]] - $core_lly) < 0.01} {
-        verdict [expr {$orient eq "MX"}] "ring bank [$inst getName] at the south edge, $orient, pins facing north"
-    } else {
-        verdict 0 "ring bank [$inst getName] lies against neither the north nor the south edge"
-    }
+# Each bank where the outline's settings place it, flipped but never turned, its pin edge facing a
+# channel free of macros.
+set ring_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ring_banks]
+set fifo_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $fifo_banks]
+set roles [dict create]
+foreach inst $ring_banks role {ring0 ring1 ring2 ring3} {
+    dict set roles $role $inst
 }
-set fifo_lower [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $fifo_banks] 0]
-foreach inst $fifo_banks {
+foreach inst $fifo_banks role {fifo0 fifo1} {
+    dict set roles $role $inst
+}
+foreach {role x y orient} $macros(placement) {
+    if {![dict exists $roles $role] || [dict get $roles $role] eq ""} {
+        verdict 0 "bank $role of the outline's settings is not in the layout"
+        continue
+    }
+    set inst [dict get $roles $role]
     set box [$inst getBBox]
+    set at_x [expr {[um [$box xMin]] - $core_llx}]
+    set at_y [expr {[um [$box yMin]] - $core_lly}]
+    verdict [expr {abs($at_x - $x) < 0.01 && abs($at_y - $y) < 0.01 && [$inst getOrient] eq $orient}] \
+        [format "bank %s (%s) at (%.2f, %.2f) um %s, outline %s: (%.2f, %.2f) um %s" $role [$inst getName] \
+            $at_x $at_y [$inst getOrient] $outline(name) $x $y $orient]
+}
+foreach inst $macro_list {
     set orient [$inst getOrient]
-    set expected [expr {$inst eq $fifo_lower ? "MX" : "R0"}]
-    verdict [expr {$core_urx - [um [$box xMax]] < $site && $orient eq $expected}] \
-        "FIFO bank [$inst getName] at the east edge, $orient, pins facing the channel between the banks"
+    if {$orient ni {R0 MX MY R180}} {
+        verdict 0 "macro [$inst getName] is turned ($orient): its upright Metal4 supply pins would run along the Metal5 stripes"
+        continue
+    }
+    # The banks' pins lie on the south edge of the master, so on the north edge when flipped about x.
+    set box [$inst getBBox]
+    set depth [expr {round($macros(pin_channel) * $dbu)}]
+    if {$orient in {R0 MY}} {
+        set front [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+        set facing south
+    } else {
+        set front [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+        set facing north
+    }
+    lassign $front fx0 fy0 fx1 fy1
+    set blocked {}
+    if {$fy0 < [$core yMin] || $fy1 > [$core yMax]} {
+        lappend blocked "the core's edge"
+    }
+    foreach other $macro_list {
+        if {$other eq $inst} continue
+        set ob [$other getBBox]
+        if {[$ob xMax] > $fx0 && [$ob xMin] < $fx1 && [$ob yMax] > $fy0 && [$ob yMin] < $fy1} {
+            lappend blocked [$other getName]
+        }
+    }
+    verdict [expr {![llength $blocked]}] [format "macro %s %s, pins facing %s onto %.0f um free of macros%s" \
+        [$inst getName] $orient $facing $macros(pin_channel) [expr {[llength $blocked] ? ": blocked by [join $blocked {, }]" : ""}]]
 }
 
 # channels between macros, and the keep-out around them
@@ -187,9 +224,7 @@ proc edge_of {x y} {
     lindex [lsort -real -index 1 $distances] 0 0
 }
 
-set fifo_boxes [lmap inst $fifo_banks { $inst getBBox }]
-set channel_low [um [tcl::mathfunc::min {*}[lmap box $fifo_boxes { $box yMax }]]]
-set channel_high [um [tcl::mathfunc::max {*}[lmap box $fifo_boxes { $box yMin }]]]
+lassign $pins(decoder_span) channel_low channel_high
 set ring_west [um [tcl::mathfunc::min {*}[lmap inst $ring_banks { [$inst getBBox] xMin }]]]
 
 set misplaced {}
@@ -219,12 +254,12 @@ foreach bterm [$block getBTerms] {
         lappend misplaced "$name ($edge [format %.0f,%.0f $x $y])"
     }
 }
-verdict [expr {![llength $misplaced]}] "pins by interface: AFE west, decoder east at the FIFO channel,\
+verdict [expr {![llength $misplaced]}] "pins by interface: AFE west, decoder east at the FIFO read side,\
     ring north east half, servo north west end, test south[expr {[llength $misplaced] ? ": $misplaced" : ""}]"
 lassign [pin_place adc_clk] x y
 verdict [expr {abs($y - $die_height / 2) < 0.05 * $die_height}] [format "adc_clk at %.0f um, middle of the west edge %.0f um" $y [expr {$die_height / 2}]]
 lassign [pin_place dec_clk] x y
-verdict [expr {$y > $channel_low && $y < $channel_high}] [format "dec_clk at %.0f um, FIFO channel %.0f to %.0f um" $y $channel_low $channel_high]
+verdict [expr {$y > $channel_low && $y < $channel_high}] [format "dec_clk at %.0f um, FIFO read side %.0f to %.0f um" $y $channel_low $channel_high]
 
 # routing layers
 set order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}

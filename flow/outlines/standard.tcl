@@ -1,0 +1,67 @@
+# Standard outline: release 1.3's outline, macro placement, pins, power grid and spare grid, with the
+# rules that the floorplan check holds the layout to. Each figure is derived in the design plan (Floorplan,
+# standard outline).
+
+set outline(name) standard
+
+# Core 1700.64 x 1134.00 um, 1.5:1, sized by flow/size_outline.tcl for 53% at the first placement and
+# frozen at the RTL freeze of release 1.0.
+set outline(core_width) 1700.64
+set outline(core_height) 1134.00
+
+# The floorplan check holds the core to this aspect and the placed scan netlist to this utilization.
+set floorplan(aspect) 1.5
+set floorplan(aspect_tolerance) 0.01
+set floorplan(utilization) 0.53
+set floorplan(utilization_tolerance) 0.015
+
+# Macro placement, lower-left corner of each bank in um from the core's lower-left corner, and its
+# orientation (R0 pins south, MX pins north). West to east: the equalizer strip (84.96 um, 60% of the
+# width left beside the ring banks and the FIFO), ring banks 0 and 1 against the north edge and 2 and 3
+# against the south edge with a 40.32 um channel between each pair, the gap for the loop and stations
+# (56.70 um), and the FIFO banks stacked at the east edge around a 101.53 um channel that their pins face.
+# Ring and FIFO banks are their instances in name order.
+set macros(placement) {
+    ring0 84.96 941.22 R0
+    ring1 541.92 941.22 R0
+    ring2 84.96 0.00 MX
+    ring3 541.92 0.00 MX
+    fifo0 1014.72 616.14 R0
+    fifo1 1014.72 294.84 MX
+}
+# Each bank's pin edge faces a channel free of macros at least this deep.
+set macros(pin_channel) 100.0
+
+# Pin order: each interface's row, on its edge, centred at this distance in um from the die's south-west
+# corner along the edge. AFE at the middle of the west edge, decoder at the FIFO channel, ring centred
+# between the ring banks' east end and the east edge, servo centred west of the ring banks, test centred
+# like the ring pins.
+set pins(rows) {
+    afe left 578.34
+    decoder right 576.715
+    ring top 1346.88
+    servo top 48.24
+    test bottom 1346.88
+}
+# Decoder pins and dec_clk lie between these heights in um on the east edge: the FIFO channel.
+set pins(decoder_span) {525.95 627.48}
+
+# power grid: Metal5 stripes every 14 rows, TopMetal1 stripes (the supply pins) every 75.6 um
+set power(metal5_pitch) 52.92
+set power(top_pitch) 75.6
+set power(top_offset) 13.6
+
+# placement density
+set place(density) 0.45
+
+# Spare clusters sit on a staggered grid: rows 215 um apart, points 270 um apart, every other row shifted
+# by half a pitch. Around the macros this keeps every site within 200 um of a cluster with the fewest
+# clusters (design specification, Spare cells).
+set spares(pitch_x) 270.0
+set spares(pitch_y) 215.0
+set spares(origin_x) 101.25
+set spares(origin_y) 26.88
+# Clusters moved after the congestion map at global route: name {dx dy} in um. r3c4 sat in the gap
+# between ring bank 1 and the FIFO, which carries the corridor's vertical wires to the FIFO, with Metal2
+# used up in 9 of its 12 gcells; 110 um west, in the corridor, it has a free track on every layer.
+set spares(moves) {r3c4 {-110 0}}
