@@ -93,6 +93,15 @@ layout-image: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init scripts/layout_image.tcl \
 	    > $(FLOW_DIR)/layout_image.log 2>&1 || { tail -20 $(FLOW_DIR)/layout_image.log; exit 1; }
 
+# Trial global route of the placed arrangement, to compare arrangements before the clock tree
+.PHONY: trial-route
+trial-route: $(FLOW_DIR)/reports/trial_route.txt
+	@cat $<
+
+$(FLOW_DIR)/reports/trial_route.txt: flow/trial_route.tcl $(FLOW_DIR)/8_detail_place.odb scripts/congestion_image.py
+	@$(PNR) flow/trial_route.tcl > $(FLOW_DIR)/trial_route.log 2>&1 || { tail -20 $(FLOW_DIR)/trial_route.log; exit 1; }
+	@python3 scripts/congestion_image.py $(FLOW_DIR)/reports/trial_gcells.csv $(PLACED_DEF) $(FLOW_DIR)/trial_congestion.png
+
 flow-ci: place check-floorplan check-floorplan-fault equiv early
 
 # Clock trees, hold repair, routing and finishing

@@ -65,3 +65,14 @@ set spares(origin_y) 26.88
 # between ring bank 1 and the FIFO, which carries the corridor's vertical wires to the FIFO, with Metal2
 # used up in 9 of its 12 gcells; 110 um west, in the corridor, it has a free track on every layer.
 set spares(moves) {r3c4 {-110 0}}
+
+# Spots whose congestion the trial global route reports, in um from the core's lower-left corner: the
+# ring banks' read-bus pins, the mouths of the north-east and south-east pockets beside ring bank 1,
+# and the FIFO channel.
+set trial(spots) {
+    ring_pins_north {84.96 917.22 958.56 941.22}
+    ring_pins_south {84.96 191.34 958.56 215.34}
+    mouth_north {958.56 835.91 1014.72 1134.00}
+    mouth_south {958.56 0.00 1014.72 294.84}
+    fifo_channel {1014.72 514.61 1700.21 616.14}
+}
