@@ -608,6 +608,8 @@ Metal-only fix of release 1.4
 Release 1.4 masks servo_lock across defects, wired from release 1.3's
 spare cells in metal alone. Its plan was reviewed before the work, against
 the RTL of the lock detector, the defect queue and the replay controller.
+For release 2.0 the fix is folded into rtl/ and tb/ unchanged, so each row
+below names the test that covers it in the head.
 
 .. list-table::
    :header-rows: 1
@@ -632,41 +634,55 @@ the RTL of the lock detector, the defect queue and the replay controller.
        early) or once the queue is empty and the flag reads 0 (a short
        hold) is not enough, so pending is cleared only by a restart pair
        with the queue empty.
-     - `make eco-unit-fault`: the unit bench fails the mask that ends when
-       the queue empties and the one that ends with the queue empty and the
-       flag at 0. The patched top-level testbench checks servo_lock at every
-       edge of the twelve runs against the model, and fails the first mask
-       in nine runs and the second in the adc reset run, whose second case
-       (reset_a_b) has a one-word hold timed for it (verification plan,
-       Servo lock qualifier).
+     - `make unit-servo-lock-fault`: tests/unit/servo_lock_tb.sv fails the
+       mask that ends when the queue empties and the one that ends with the
+       queue empty and the flag at 0. The top-level testbench checks
+       servo_lock at every edge of the twelve runs against the model, and
+       fails the first mask in nine runs and the second in the adc reset
+       run, whose second case (reset_a_b) has a one-word hold timed for it
+       (verification plan, Servo lock qualifier).
    * - M2
      - A mask built from servo_defect's register still reads 0 at the edge
        at which servo_defect rises, so servo_lock reads 1 with servo_defect
        at 1 for one edge.
      - serious
      - The mask reads in_defect, servo_defect's next state, and pending.
-     - `make eco-unit-fault` (the mask from servo_defect's register); the
-       top-level testbench fails any edge with both servo outputs at 1.
+     - `make unit-servo-lock-fault` (the mask from servo_defect's
+       register); the top-level testbench fails any edge with both servo
+       outputs at 1, in all twelve runs.
    * - M3
      - Every generated case ends in a blank, so servo_defect is 1 through
        the end-of-run checks and the new servo_lock reads 0, while 0x0A
        still reads the flag: the old check of 0x0A against servo_lock
        fails in every run.
      - serious
-     - The patched testbench expects servo_lock at 0 at the end and checks
-       0x0A against the model's final flag. Its edge checks use the ports
-       and the model's data only, so the gate-level runs use them too.
-     - The twelve top-level runs on the patched copy (sign-off's bench
-       and gatesim checks of the two metal configurations).
+     - The testbench expects servo_lock at 0 at the end and checks 0x0A
+       against the model's final flag. Its edge checks use the ports and
+       the model's data only, so the gate-level runs use them too.
+     - The twelve top-level runs (sign-off's bench at both grades, which CI
+       runs, and sign-off's gate-level runs); `make grade140-slow`, which
+       judges lock from the flag for the same reason.
    * - M4
      - A cone from synthesis with the whole library comes out with xnor2,
        three-input gates or a22oi, which no cluster holds, so nothing maps
        it onto the spares.
      - serious
      - The logic is written as a netlist mapped by hand onto the cells of
-       clusters r3c3 and r5c0 (eco/servo_lock_spares.v), with r3c2 and
-       r3c0 in reserve, and a script writes the table of RTL signal, spare
-       instance and pin.
-     - Sign-off's equiv and rtl checks of the ECO layout against the
-       patched RTL, with no exception; `make eco-map-check`; the spare
-       report checks the used spares against the table.
+       clusters r3c3 and r5c0 (eco/servo_lock_spares.v at release 1.4's
+       commit), with r3c2 and r3c0 in reserve, and a script writes the
+       table of RTL signal, spare instance and pin. Since the fold,
+       synthesis builds the logic from rtl/servo_out.sv with the whole
+       library and no spare is used.
+     - Release 1.4 (275a65a, run release_1_4): sign-off's equiv and rtl
+       checks of the ECO layout against the patched RTL, with no
+       exception, the mapping table's check and the spare report against
+       the table. Head: the equivalence check of the placed netlist
+       (`make equiv`, in CI).
+
+Release 1.4 left one minor gap of its own. The DVD 1x run at 140 MHz
+judged lock from servo_lock, which now reads 0 at the end of every case
+(M3), so it ran on release 1.3's RTL only. Since the fold `make
+grade140-slow` judges lock from the lock flag, which register 0x0A of
+station 2 reads, and checks that servo_lock reads 1 at the start of the
+stream's closing blank. The step is in CI and passes on the head's RTL
+(verification plan, Top-level runs).

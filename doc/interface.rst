@@ -84,6 +84,10 @@ blank. The design specification (Servo outputs) gives the rule edge by edge,
 with the cases of merged, back-to-back and start-word defects, replays and
 the reset of adc_clk's domain alone.
 
+Release 1.4 carried this rule as a metal-only ECO on release 1.3's base
+layers. From release 2.0 it is part of the RTL itself, and servo_lock
+behaves exactly as in release 1.4, edge by edge.
+
 
 Register ring
 -------------

@@ -66,12 +66,46 @@ gives 209.3 Mb/s and 254.8 Mb/s.
 DVD 1x at the 140 MHz grade (W = 10.70) is case slow_140, generated like
 slow from the same channel and model (W_init near the speed, level test
 off). The top-level bench runs it at 7.142 ns in a CI step of its own
-(`make grade140-slow`), outside the twelve runs, and the step reports lock
-and bit errors after lock against the model's words and against the
-channel bits. A failing run would stand in signoff/pending under
-dvd1x_140, and the step passes only while that row stands and fails once
-it is no longer needed. `make grade140-slow-fault` shows the step failing
-on a flipped expected bit, on a missing case and on a stale row.
+(`make grade140-slow`), outside the twelve runs. A second build of the
+bench (tests/grade140_lock.sv) prints every change of servo_lock and of
+the lock flag. Apart from those lines the two builds must print the same
+log, or the step fails.
+
+Lock is judged from the flag, which register 0x0A of station 2 reads.
+servo_lock can't serve, because it is masked from each defect until the
+lock detector restarts with the queue empty, so it reads 0 through the
+blank that ends every case. The step passes when both builds end in
+BENCH PASS and:
+
+- the flag is set, never falls again and reads 1 at the end of the run.
+- servo_lock reads 1 at the first line of the closing blank, taken from
+  its last change up to that line.
+- the words after lock, from the model's first word after lock to its
+  last, have no bit error against the model's words and none against the
+  channel bits.
+
+On the head's RTL it gives:
+
+=========================  ====================================================
+figure                     value
+=========================  ====================================================
+lock flag set              57,552.336 ns, stimulus line 335 (FIGURE lock_line),
+                           2.39 us into the stream
+lock lost                  never, flag at the end 1
+servo_lock                 rises once, 1 at the closing blank (stimulus line
+                           39,300)
+words received             229
+bit errors after lock      0 against the model's words, 0 against the channel
+                           bits
+=========================  ====================================================
+
+Before the fold the step judged lock from servo_lock, which then followed
+the flag one edge later, and gave line 336. A failing run would stand in
+signoff/pending under dvd1x_140, and the step passes only while that row
+stands and fails once it is no longer needed. `make grade140-slow-fault`
+(in CI) shows the step failing on a flipped expected bit, on a missing
+case and on a stale row, and ending as open on the flipped bit under the
+row.
 
 The bench has one weakness at short periods. With adc_clk at 7.0 ns or
 less, the asymmetry run's stream ends too soon after its FIFO-full gap, and
@@ -103,6 +137,9 @@ fifo_tb            full, empty, each reset alone (R6, C3)
 regring_tb         packets, retry, R7, R8, R9, ring reset during a handover (C4)
 fifo_regs_tb       station 5 registers: a write or a read and a new peak on one
                    edge, 400,000 random edges against its reference (E5, P1, P2)
+servo_lock_tb      servo outputs against a reference of the masking rule after
+                   every edge, directed cases and 300,000 random edges (Servo
+                   lock qualifier, below)
 =================  ===============================================================
 
 
@@ -157,8 +194,10 @@ netlist from random starts. ``make scan-shift`` shifts a pattern through all
 eight chains of the routed netlist in shift mode, and ``make reset-x`` runs
 a four-state simulation of the RTL, the synthesized and the routed netlist
 that asserts each reset alone and all together and checks that no control
-output is unknown after it. Both passed on every signed-off layout, last
-on release 1.3 (run release_1_3), whose chains hold the 97 spare flops.
+output is unknown after it. Both passed on every signed-off layout, on
+release 1.3 (run release_1_3), whose chains hold the 97 spare flops, and
+last on release 1.4's metal-only ECO (run release_1_4). No run of either
+on a layout of the head's RTL is recorded yet.
 
 
 Layout and hand-off views
@@ -195,6 +234,39 @@ end, and at the 140 MHz grade also every functional setup endpoint below
 +0.3 ns, and times scan capture (scan_mode = 1, scan_en = 0), which sign-off
 does not, for hold on the crossings between the domains' trees. It runs
 after every sign-off run with that run's parasitics.
+
+
+Continuous integration
+----------------------
+
+``make ci`` runs scripts/ci.sh on every landing. Each step must pass, and
+the last line counts the steps that passed and failed:
+
+=========================================  ==================================================
+step                                       runs
+=========================================  ==================================================
+unit testbenches                           ``make -k unit``, the servo_lock bench among them
+ring read assertions on a bad input        ``make unit-ring-fault``
+ring testbench mutant                      ``make unit-ring-mutant``
+reference model self-test                  ``make model-test``
+sign-off at 115 MHz                        lock, design, bench, coverage and mutants of
+                                           signoff/butterwort_tr.toml
+sign-off at 140 MHz                        lock, design and bench of
+                                           signoff/butterwort_tr_140.toml
+station 5 bench on faulty register files   ``make unit-station5-fault``
+servo_lock bench on three faulty masks     ``make unit-servo-lock-fault``
+DVD 1x at 140 MHz                          ``make grade140-slow``
+DVD 1x at 140 MHz on bad inputs            ``make grade140-slow-fault``
+synthesis through placement                ``make place``
+floorplan and scan targets                 ``make check-floorplan``
+floorplan check on a bad input             ``make check-floorplan-fault``
+equivalence of the placed netlist          ``make equiv``
+sign-off early checks at 115 MHz           ``make early``
+sign-off early checks at 140 MHz           ``make early`` with signoff/butterwort_tr_140.toml
+=========================================  ==================================================
+
+Release 1.4's steps for its patch and its metal configurations left CI
+with the fold (Servo lock qualifier, below).
 
 
 Peak-fill register
@@ -257,9 +329,8 @@ same RTL, and CI's sign-off steps give the same figures: 209.3 and
 254.81 Mb/s with no bit error, 97.5% of lines and 95.8% of branches, and
 28 of 30 mutants (19 of 20 in control logic), whose three survivors are
 among those described under Mutants and coverage. The DVD 1x case at
-140 MHz (`make grade140-slow`) now runs the folded RTL. It locks at
-stimulus line 336, 2.40 us into the stream, never loses lock, and has no
-bit error after lock.
+140 MHz (`make grade140-slow`) runs the folded RTL as well, with the
+figures given under Top-level runs.
 
 
 Spare cells
@@ -286,17 +357,21 @@ which it never counts as hold cells.
 Servo lock qualifier
 --------------------
 
-Release 1.4 changes servo_lock only (design specification, Servo outputs).
+Release 1.4 changed servo_lock only (design specification, Servo outputs).
 servo_lock reads 0 from the edge at which servo_defect rises until the lock
 detector takes a start or resume pair with the defect queue empty, and
 follows the lock flag at every other edge. Register 0x0A of station 2 still
-reads the flag. The RTL and bench changes are a patch that the ECO flow
-applies to a copy of rtl/, tb/, model/ and tests/gen/, where the patched
-model writes the cases again. The head's bench and cases stay release
-1.3's, and so does the DVD 1x run at 140 MHz, which judges lock from
-servo_lock.
+reads the flag. Release 1.4 carried the change as a patch on a copy of
+rtl/, tb/, model/ and tests/gen/, built as a metal-only ECO on release
+1.3's base layers. For release 2.0 the patch is folded into the head byte
+for byte at commit 411305c, where the RTL is frozen again. The pending
+register and the mask are in rtl/servo_out.sv, the lock detector's
+restart and the queue's empty flag reach that module through the timing
+loop and the sample ring, and the model, the case writer, the cases and the
+top-level bench are the ones that release 1.4 signed off. The servo
+outputs therefore behave as in release 1.4, edge by edge.
 
-The patched model records four things as it runs: the edges at which
+The model records four things as it runs: the edges at which
 in_defect changes (the write edge 2w+6), the edges at which the queue
 becomes empty or not, the edges at which the lock detector takes a start
 or resume pair (N(j)+6 of that pair) and the lock flag's window ends, which
@@ -323,7 +398,7 @@ pop both fail, and on reset_a_b a mask that ends with the flag at 0.
 Top-level checks
 ~~~~~~~~~~~~~~~~
 
-The patched bench reads the servo outputs at the falling edge of adc_clk,
+The top-level bench reads the servo outputs at the falling edge of adc_clk,
 so it sees the value after the rising edge before it. It counts rising
 edges from the start of the stream by itself and probes nothing inside the
 design, so the same checks run on the synthesized and routed netlists.
@@ -347,7 +422,7 @@ model check stops at the reset and starts again with the second case.
 A missing or malformed servo.hex fails the run at load.
 
 Run on the twelve top-level runs, each check fails with a faulty servo_out
-in place of the patched one, at 8.695 ns and at 7.142 ns alike:
+in place of rtl/servo_out.sv, at 8.695 ns and at 7.142 ns alike:
 
 =====================================  ===========================================================
 servo_out                              top-level runs that fail
@@ -388,7 +463,7 @@ it is lost.
 Unit bench
 ~~~~~~~~~~
 
-eco/unit/servo_lock_tb.sv drives servo_out's inputs as the lock detector,
+tests/unit/servo_lock_tb.sv drives servo_out's inputs as the lock detector,
 the defect detector and the queue would: the lock flag, a restart pulse,
 in_defect and queue empty. A reference of the rule in the bench checks
 both outputs after every edge, and each mismatch names the reason that
@@ -404,9 +479,11 @@ with the flag at 1, a restart with a defect queued, a window end after the
 pop, a reset with the mask active and others) must each be hit, or the
 bench fails.
 
-``make eco-unit`` runs the bench on the patched copy of servo_out
-(SERVO_LOCK_RTL names another file). ``make eco-unit-fault`` builds three
-faulty modules with sed, checks that each sed changed the file, and
+``make unit-servo-lock`` runs the bench on rtl/servo_out.sv and is part of
+``make unit`` (SERVO_LOCK_RTL names another file). On the head's RTL it
+passes 307,319 edges with no failure and hits all eight cover points.
+``make unit-servo-lock-fault`` (in CI) builds three faulty modules from
+rtl/servo_out.sv with sed, checks that each sed changed the file, and
 expects each to fail on its own line:
 
 ===================================  =============================================================
@@ -421,6 +498,22 @@ empty and the flag at 0              empty, before the restart
 
 The second fault lets the stale flag out for nine edges after each pop with
 the flag at 1, and the third for one to nine edges in the short holds.
+
+Release 1.4's metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 also had checks of its own layout, which left the head with
+the ECO's stage and configurations. CI applied the patch to a copy, ran
+the patched model's self-test and the unit bench on the copy, and ran
+lock, design and bench of the two metal configurations. ``make signoff``
+checked the mapping table against the rebuilt layout and, on the ECO's
+layout, ran the base-layer check, the mask list, the rerouted nets, the
+spare report against the mapping table, the hold buffers with the ECO's
+repairs, the ECO's pictures and the path classes. These checks are run
+from release 1.4's commit, 275a65a (run release_1_4). The head builds the
+fix from rtl/ like any other logic, so the equivalence check of the placed
+netlist (in CI) and sign-off of the whole layout cover it there.
+
 
 Known limits of the checks
 --------------------------
@@ -451,7 +544,16 @@ the same bank (G11). No check covers the bank's own cycle time. Synchronizer MTB
 not computed.
 
 The top-level bench does not report lock for any case but the workload, so
-the run of case slow_140 at 140 MHz watches servo_lock with a copy of the
-bench whose only addition prints its changes, and checks that the copy sees
-exactly what the plain run sees.
+the run of case slow_140 at 140 MHz takes the lock flag and servo_lock from
+a second build of the bench (Top-level runs). That build reads the flag
+inside the design, from station 2's registers in the timing loop, so the
+run works on the RTL only and has no gate-level counterpart.
+
+Of the top-level runs, only the adc reset run's second case meets the short
+hold that the mask ending with the queue empty and the flag at 0 gets
+wrong, because that case is timed for it. The servo_lock unit bench meets
+it with random stimulus as well. The model check of the servo outputs stops
+at an adc reset and starts again with the second case, so the edges around
+the reset itself are judged by the ports check and the four-state reset
+check alone.
 
