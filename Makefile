@@ -9,8 +9,9 @@
 #   make handoff   the views, read back, with the routed hold cells by class
 #   make path-classes  worst paths by class, after a sign-off run
 #   make spare-report  the spare cells of the routed layout, by type and cluster, and their connections
-#   make signoff   every result from a clean checkout to GDS, the project's own checks, the spare cells'
-#                  report and the base-layer digest, and the sign-off runs at 115 and 140 MHz (outside CI)
+#   make signoff   both outlines from a clean checkout to GDS, the project's own checks on each, the spare
+#                  cells' report and the base-layer digest, and the four sign-off runs (outside CI)
+#   LAYOUT=compact any layout target on the compact outline, in folders of its own
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
@@ -47,12 +48,12 @@ signoff-ci:
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of the whole block. The layout is rebuilt from synthesis when its inputs changed, and the
-# project's own checks cover what sign-off does not measure, the spare cells and the committed digest of
-# the base layers among them. The one layout is then signed off at both speed grades, 115 MHz and
-# 140 MHz. Each run's figures go
-# to runs/signoff.csv; the runs of a pair start a minute apart, so that their records are never written
-# at once.
+# Sign-off of the whole block. Both outlines are laid out from the one netlist when their inputs changed,
+# each in its own folders, and the project's own checks, each with its run on a bad input, cover on each
+# what sign-off does not measure, the spare cells and the committed digest of the base layers among them.
+# Each layout is then signed off at both speed grades, 115 MHz and 140 MHz. Each run's figures go to
+# runs/signoff.csv; the runs of a pair start a minute apart, so that their records are never written at
+# once.
 SIGNOFF_CORES ?= 7
 SIGNOFF_STAGGER ?= 60
 SIGNOFF_PAIR = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1) --record $(SIGNOFF_FLAGS) \
@@ -66,7 +67,15 @@ define signoff_pair
 	@grep -q '^$(1),' runs/signoff.csv && grep -q '^$(2),' runs/signoff.csv
 endef
 
-signoff: unit bench place gds final-image spare-image handoff
-	$(MAKE) -k checks checks-fault views-fault gds-check-fault
+LAYOUT_PRODUCTS = place check-floorplan check-floorplan-fault gds final-image spare-image handoff
+LAYOUT_CHECKS = checks checks-fault views-fault gds-check-fault
+
+signoff: unit bench
+	$(MAKE) $(LAYOUT_PRODUCTS) LAYOUT=standard
+	$(MAKE) $(LAYOUT_PRODUCTS) LAYOUT=compact
+	$(MAKE) -k $(LAYOUT_CHECKS) LAYOUT=standard
+	$(MAKE) -k $(LAYOUT_CHECKS) LAYOUT=compact
 	$(call signoff_pair,butterwort_tr,butterwort_tr_140)
-	$(MAKE) path-classes
+	$(call signoff_pair,butterwort_tr_compact,butterwort_tr_compact_140)
+	$(MAKE) path-classes LAYOUT=standard
+	$(MAKE) path-classes LAYOUT=compact

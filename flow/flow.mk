@@ -12,11 +12,14 @@ SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 # folders of its own: LAYOUT=standard (the default) or LAYOUT=compact.
 LAYOUT ?= standard
 LAYOUT_SUFFIX := $(if $(filter standard,$(LAYOUT)),,_$(LAYOUT))
-OUTLINE ?= flow/outlines/$(LAYOUT).tcl
-FLOW_DIR ?= build/flow$(LAYOUT_SUFFIX)
-VIEWS_DIR ?= build/views$(LAYOUT_SUFFIX)
-CHECKS_DIR ?= build/checks$(LAYOUT_SUFFIX)
-EQUIV_DIR ?= build/equiv$(LAYOUT_SUFFIX)
+# The folders follow LAYOUT unless given on the command line: a make called with another LAYOUT must not
+# take them from the calling make's environment.
+given = $(filter command line,$(origin $(1)))
+OUTLINE := $(if $(call given,OUTLINE),$(OUTLINE),flow/outlines/$(LAYOUT).tcl)
+FLOW_DIR := $(if $(call given,FLOW_DIR),$(FLOW_DIR),build/flow$(LAYOUT_SUFFIX))
+VIEWS_DIR := $(if $(call given,VIEWS_DIR),$(VIEWS_DIR),build/views$(LAYOUT_SUFFIX))
+CHECKS_DIR := $(if $(call given,CHECKS_DIR),$(CHECKS_DIR),build/checks$(LAYOUT_SUFFIX))
+EQUIV_DIR := $(if $(call given,EQUIV_DIR),$(EQUIV_DIR),build/equiv$(LAYOUT_SUFFIX))
 SIGNOFF_CONFIG ?= signoff/$(TOP)$(LAYOUT_SUFFIX).toml
 PLACED_DEF := $(FLOW_DIR)/8_detail_place.def
 
@@ -77,14 +80,30 @@ check-floorplan: $(PLACED_DEF)
 	    > $(FLOW_DIR)/check_floorplan.log 2>&1 || { cat $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/check_floorplan.log
 
-# The check must reject settings that the layout breaks, here channels wider than were built.
-check-floorplan-fault: $(PLACED_DEF)
-	@if FLOORPLAN_SETTINGS=tests/cases/floorplan_wider_channel.tcl openroad -exit -no_splash -no_init \
-	        scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_fault.log 2>&1; then \
-	    echo "check_floorplan passed settings that it must reject"; exit 1; \
+# The check must reject settings that the layout breaks. On the standard outline: channels wider than
+# were built. On the compact outline: the standard's starting utilization, and ring bank 0 turned by 90
+# degrees in a copy of the placed layout.
+FLOORPLAN_FAULT_DIR = $(FLOW_DIR)/check_floorplan_fault
+# $(call floorplan_reject,name,environment,FAIL line,what the fault is)
+define floorplan_reject
+	@mkdir -p $(FLOORPLAN_FAULT_DIR)
+	@if $(2) openroad -exit -no_splash -no_init scripts/check_floorplan.tcl > $(FLOORPLAN_FAULT_DIR)/$(1).log 2>&1; then \
+	    echo "check_floorplan passed $(4), which it must reject"; exit 1; \
 	fi
-	@grep "FAIL  narrowest channel" $(FLOW_DIR)/check_floorplan_fault.log || \
-	    { echo "check_floorplan failed, but not on the channels"; cat $(FLOW_DIR)/check_floorplan_fault.log; exit 1; }
+	@grep "$(3)" $(FLOORPLAN_FAULT_DIR)/$(1).log || \
+	    { echo "check_floorplan failed, but not on $(4)"; cat $(FLOORPLAN_FAULT_DIR)/$(1).log; exit 1; }
+endef
+
+check-floorplan-fault: $(PLACED_DEF)
+ifeq ($(LAYOUT),compact)
+	$(call floorplan_reject,standard_utilization,FLOORPLAN_SETTINGS=tests/cases/floorplan_standard_utilization.tcl,^FAIL  utilization,the standard outline's utilization)
+	@mkdir -p $(FLOORPLAN_FAULT_DIR)
+	@python3 tests/cases/macro_turned.py $(PLACED_DEF) $(FLOORPLAN_FAULT_DIR)/turned.def
+	$(call floorplan_reject,turned,FLOORPLAN_DEF=$(FLOORPLAN_FAULT_DIR)/turned.def,^FAIL  macro u_ring.u_bank0.u_sram is turned,a ring bank turned by 90 degrees)
+else
+	$(call floorplan_reject,wider_channel,FLOORPLAN_SETTINGS=tests/cases/floorplan_wider_channel.tcl,^FAIL  narrowest channel,channels wider than were built)
+endif
+	@echo "check_floorplan rejects every bad input for outline $(LAYOUT), as it must"
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)

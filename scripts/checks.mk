@@ -33,12 +33,12 @@ HOLD_SPARE_TABLE ?=
 LAYOUT_NETLIST ?= $(lastword $(wildcard $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/12_finish.v))
 SCAN_NETLIST ?= $(LAYOUT_NETLIST)
 SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
-RESET_X_NETLISTS ?= build/synth/butterwort_tr.v $(LAYOUT_NETLIST)
+RESET_X_NETLISTS ?= $(SYNTH_NETLIST) $(LAYOUT_NETLIST)
 RESET_X_PLUSARGS ?=
 SPARE_DEF ?= $(FLOW_DIR)/12_finish.def
-SPARE_CLOSE_CLUSTER ?= r2c4
+SPARE_CLOSE_CLUSTER ?= $(if $(LAYOUT_SUFFIX),r2c3,r2c4)
 BASE_LAYERS_DEF ?= $(FLOW_DIR)/12_finish.def
-BASE_LAYERS_DIGEST ?= doc/base_layers.txt
+BASE_LAYERS_DIGEST ?= doc/base_layers$(LAYOUT_SUFFIX).txt
 
 .PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault \
         hold-buffers-spare-fault scan-shift scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault \
@@ -184,21 +184,23 @@ define spare_fault
 	    { grep '^FAIL' $(CHECKS_DIR)/spare_fault/$(2).txt; echo "spare report failed, but not on $(4)"; exit 1; }
 endef
 
-# Without the cluster whose loss leaves a site farthest out, the reach limit must break. A spare nand2
-# whose output drives its cluster's buf0 must break the open-output rule.
+# Without the cluster whose loss leaves a site farthest out, the reach limit must break; without every
+# other cluster, the spare area's share. A spare nand2 whose output drives its cluster's buf0 must break
+# the open-output rule.
 spare-report-fault:
 	@mkdir -p $(CHECKS_DIR)/spare_fault
 	$(call spare_fault,tests/cases/spare_cluster_removed.py,cluster_removed,^FAIL  farthest site,the farthest site)
+	$(call spare_fault,tests/cases/spare_cluster_removed.py --half,clusters_halved,^FAIL  spare area [0-9.]+% of the standard-cell area,the spare area)
 	$(call spare_fault,tests/cases/spare_gate_loaded.py,gate_loaded,^FAIL  gate output open: spare_r[0-9]+c[0-9]+_nand2 Y drives,the nand2 output)
-	@echo "spare report rejects the layout without a cluster and the loaded nand2, as it must"
+	@echo "spare report rejects the layout without a cluster, the one without half of them and the loaded nand2, as it must"
 
 # Pictures of the spare cells, committed: the whole block and a close view of one cluster.
-SPARE_IMAGES = doc/images/spares_routed.png doc/images/spares_close.png
+SPARE_IMAGES = doc/images/spares_routed$(LAYOUT_SUFFIX).png doc/images/spares_close$(LAYOUT_SUFFIX).png
 
 spare-image:
 	@mkdir -p $(CHECKS_DIR) doc/images
 	@rm -f $(SPARE_IMAGES)
-	@SPARE_DEF=$(SPARE_DEF) SPARE_CLOSE_CLUSTER=$(SPARE_CLOSE_CLUSTER) SPARE_IMAGE_DIR=doc/images QT_QPA_PLATFORM=offscreen \
+	@SPARE_DEF=$(SPARE_DEF) SPARE_CLOSE_CLUSTER=$(SPARE_CLOSE_CLUSTER) SPARE_IMAGE_DIR=doc/images SPARE_IMAGE_SUFFIX=$(LAYOUT_SUFFIX) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD_CHECK) scripts/spare_image.tcl > $(CHECKS_DIR)/spare_image.log 2>&1 || \
 	    { tail -20 $(CHECKS_DIR)/spare_image.log; exit 1; }
 	@grep '^spare image' $(CHECKS_DIR)/spare_image.log
@@ -231,7 +233,7 @@ base-layers-check-fault:
 	@echo "base layer check rejects the moved fill cell, as it must"
 
 # worst paths by class
-SIGNOFF_PARASITICS ?= build/signoff/butterwort_tr/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/$(TOP)$(LAYOUT_SUFFIX)/parasitics
 .PHONY: path-classes
 path-classes:
 	@bash scripts/path_classes.sh $(lastword $(wildcard $(FLOW_DIR)/12_finish.def)) $(SIGNOFF_PARASITICS) $(CHECKS_DIR)/paths

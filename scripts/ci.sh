@@ -43,6 +43,11 @@ step "floorplan check fails on a bad input" make check-floorplan-fault
 step "equivalence of the placed netlist" make equiv
 step "sign-off early checks" make early
 step "140 MHz grade: sign-off early checks" make early SIGNOFF_CONFIG=signoff/butterwort_tr_140.toml
+step "compact outline: placement" make place LAYOUT=compact
+step "compact outline: floorplan and scan targets" make check-floorplan LAYOUT=compact
+step "compact outline: floorplan check fails on bad inputs" make check-floorplan-fault LAYOUT=compact
+step "compact outline: sign-off early checks" make early LAYOUT=compact
+step "compact outline, 140 MHz grade: sign-off early checks" make early LAYOUT=compact SIGNOFF_CONFIG=signoff/butterwort_tr_compact_140.toml
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -68,8 +68,9 @@ foreach kind $kinds {
     incr group
 }
 
-set whole [file normalize $::env(SPARE_IMAGE_DIR)/spares_routed.png]
-set close [file normalize $::env(SPARE_IMAGE_DIR)/spares_close.png]
+set suffix [expr {[info exists ::env(SPARE_IMAGE_SUFFIX)] ? $::env(SPARE_IMAGE_SUFFIX) : ""}]
+set whole [file normalize $::env(SPARE_IMAGE_DIR)/spares_routed$suffix.png]
+set close [file normalize $::env(SPARE_IMAGE_DIR)/spares_close$suffix.png]
 # Wires would hide the cells, in the whole view and in the close one, and so would fill.
 set script $highlight
 foreach nets {Signal Clock Reset {Tie off} Power Ground} {

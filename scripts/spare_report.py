@@ -29,6 +29,8 @@ HOLD_CELL = re.compile(r"hold\d+$")
 SPARE_NAME = re.compile(r"(r\d+c\d+)_(\w+)$")
 NOT_STANDARD = ("CORE SPACER", "CORE WELLTAP")
 LISTED = 20
+# spare area as a share of the standard-cell area with the spares, in percent (design specification, Spare cells)
+AREA_SHARE = (2.5, 3.5)
 
 
 def settings():
@@ -241,7 +243,8 @@ def reset_muxes(netlist, report):
                 continue
             output = netlist.net_of.get((owner, netlist.pins(owner, "OUTPUT")[0]))
             resets = reset_pins(netlist, output, set()) if output else 0
-            best = max(best, (resets, owner))
+            if best[1] is None or (resets, owner) > best:
+                best = (resets, owner)
         if best[1] is None:
             report.verdict(False, f"{domain}_clk synchronized reset: no mux takes {synchronized}")
             continue
@@ -463,6 +466,9 @@ def check(def_path, report, tables=(), rows=()):
                f"{standard_area - spare_area:.1f} um2 without them")
     report.put(f"spare area {spare_area:.1f} um2: {100 * spare_area / standard_area:.2f}% of the layout with the "
                f"spares, {100 * spare_area / (standard_area - spare_area):.2f}% of the layout without them")
+    share = 100 * spare_area / standard_area
+    report.verdict(AREA_SHARE[0] <= share <= AREA_SHARE[1],
+                   f"spare area {share:.2f}% of the standard-cell area, planned {AREA_SHARE[0]} to {AREA_SHARE[1]}%")
     report.put()
 
     # spare cells named in the tables

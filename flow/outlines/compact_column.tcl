@@ -1,4 +1,4 @@
-# Compact outline, trial arrangement "column" at 1.5:1: the ring banks in a column west of the corridor,
+# Compact outline, first trial of the arrangement "column" at 1.5:1: the ring banks in a column west of the corridor,
 # in two pairs whose pins face a channel that holds the capture registers, the FIFO banks stacked at the
 # east edge. Each figure is derived in the design plan (Floorplan, compact outline).
 
@@ -14,29 +14,28 @@ set floorplan(aspect_tolerance) 0.01
 set floorplan(utilization) 0.683
 set floorplan(utilization_tolerance) 0.015
 
-# Equalizer strip 144 um. Ring banks at x 144: bank 0 against the north edge (R0, pins south) and bank 1
-# below it (MX, pins north) around a 92.16 um channel; bank 2 (R0) and bank 3 against the south edge
-# (MX) around another; 58.14 um between bank 1 and bank 2, back to back, for the wires between the
-# equalizer strip and the corridor. FIFO banks stacked at the east
-# edge around a 101.53 um channel, the corridor between them and the ring column 267.36 um wide.
+# Equalizer strip 96 um. Ring banks at x 96: bank 0 against the north edge (R0, pins south) and bank 1
+# below it (MX, pins north) around a 99.72 um channel; bank 2 (R0) and bank 3 against the south edge
+# (MX) around another; 43.02 um between bank 1 and bank 2, back to back. FIFO banks stacked at the east
+# edge around a 101.53 um channel, the corridor between them and the ring column 315.36 um wide.
 set macros(placement) {
-    ring0 144.00 816.48 R0
-    ring1 144.00 532.98 MX
-    ring2 144.00 283.50 R0
-    ring3 144.00 0.00 MX
+    ring0 96.00 816.48 R0
+    ring1 96.00 525.42 MX
+    ring2 96.00 291.06 R0
+    ring3 96.00 0.00 MX
     fifo0 828.00 551.88 R0
     fifo1 828.00 230.58 MX
 }
-set macros(pin_channel) 90.0
+set macros(pin_channel) 95.0
 
 # Pin order: AFE at the middle of the west edge, decoder at the FIFO channel, ring pins centred between
 # the ring column's east side and the east edge, servo west of the ring column, test like the ring pins.
 set pins(rows) {
     afe left 515.97
     decoder right 512.455
-    ring top 1054.56
-    servo top 77.76
-    test bottom 1054.56
+    ring top 1030.56
+    servo top 53.76
+    test bottom 1030.56
 }
 set pins(decoder_span) {461.69 563.22}
 
@@ -53,9 +52,9 @@ set spares(origin_y) 20.0
 set spares(moves) {r3c3 {-50 40}}
 
 set trial(spots) {
-    ring_pins_north {144.00 724.32 560.64 816.48}
-    ring_pins_south {144.00 191.34 560.64 283.50}
-    ring_gap {144.00 474.84 560.64 532.98}
-    corridor {560.64 0.00 828.00 1009.26}
+    ring_pins_north {96.00 716.76 512.64 816.48}
+    ring_pins_south {96.00 191.34 512.64 291.06}
+    ring_gap {96.00 482.40 512.64 525.42}
+    corridor {512.64 0.00 828.00 1009.26}
     fifo_channel {828.00 450.35 1513.49 551.88}
 }
