@@ -247,7 +247,7 @@ handoff: views hold-buffers
 
 # Pin and scan chain tables of the integration notes, generated from the views and committed
 doc-tables: $(VIEWS_DIR)/$(TOP).lef
-	python3 scripts/integration_tables.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/reports/scan_chains.txt doc
+	python3 scripts/integration_tables.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/reports/scan_chains.txt doc $(LAYOUT_SUFFIX)
 
 # An abstract without adc_clk, a model whose dec_clk arcs hang on dec_ready, and parasitics that lack
 # one loaded net must each fail.

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Pin and scan chain tables of the integration notes, from the abstract LEF and the stitch report.
 
-usage: integration_tables.py ABSTRACT_LEF SCAN_CHAIN_REPORT OUT_FOLDER
+usage: integration_tables.py ABSTRACT_LEF SCAN_CHAIN_REPORT OUT_FOLDER [SUFFIX]
+
+With a suffix (an outline's, such as _compact) the tables are pins_compact.rst and scan_chains_compact.rst.
 """
 
 import math
@@ -447,9 +449,10 @@ def check_chains(chains, macro, report):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: integration_tables.py ABSTRACT_LEF SCAN_CHAIN_REPORT OUT_FOLDER")
-    lef, report, out = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        fail("usage: integration_tables.py ABSTRACT_LEF SCAN_CHAIN_REPORT OUT_FOLDER [SUFFIX]")
+    lef, report, out = sys.argv[1:4]
+    suffix = sys.argv[4] if len(sys.argv) == 5 else ""
     try:
         macro = read_lef(lef)
         pins = pins_text(macro)
@@ -461,13 +464,13 @@ def main():
     folder = Path(out)
     try:
         folder.mkdir(parents=True, exist_ok=True)
-        (folder / "pins.rst").write_text(pins, encoding="utf-8")
-        (folder / "scan_chains.rst").write_text(scan, encoding="utf-8")
+        (folder / f"pins{suffix}.rst").write_text(pins, encoding="utf-8")
+        (folder / f"scan_chains{suffix}.rst").write_text(scan, encoding="utf-8")
     except OSError as error:
         fail(f"{out}: cannot write ({error})")
     signal = sum(1 for pin in macro["pins"] if pin["use"] not in SUPPLY_USES)
     print(f"integration_tables: {count(signal, 'signal pin')}, {count(len(macro['pins']) - signal, 'supply pin')}, "
-          f"{count(len(chains), 'scan chain')}; pins.rst and scan_chains.rst written to {out}")
+          f"{count(len(chains), 'scan chain')}; pins{suffix}.rst and scan_chains{suffix}.rst written to {out}")
     return 0
 
 
