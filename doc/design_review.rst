@@ -686,3 +686,83 @@ grade140-slow` judges lock from the lock flag, which register 0x0A of
 station 2 reads, and checks that servo_lock reads 1 at the start of the
 stream's closing blank. The step is in CI and passes on the head's RTL
 (verification plan, Top-level runs).
+
+Compact derivative, release 2.0
+-------------------------------
+
+The plan of the compact outline was reviewed against the requirements, the
+whole plan and release 1.3's settings, floorplan check and spare-cell
+record, with each figure worked from release 1.3's layout. C1 to C4 are
+serious. The fold of the servo fix and the standard outline's new layout
+with its own digest were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The specification fixes a 1.5:1 outline at 53% starting
+       utilization. At 1.6 mm2 the macros and placed cells give about 68%,
+       and the floorplan check held the core to one aspect within 0.01 and
+       utilization within 1.5 points with the standard's macro rules, so a
+       compact run would fail it while the plan claimed every target.
+     - serious
+     - The derivative replaces the outline sentence and nothing else, and
+       every entry of the target list holds at both grades. The floorplan
+       check reads aspect, utilization, their tolerances and the macro
+       places from the outline's settings file. One of the arrangements
+       tried, and the one chosen, is at 1.5:1.
+     - `make check-floorplan LAYOUT=compact` (aspect 1.500, 68.26%) and
+       its two faulty inputs (`make check-floorplan-fault
+       LAYOUT=compact`), in CI; the four sign-off runs of release 2.0.
+   * - C2
+     - Starting utilization taken from release 1.3's routed area (462,000
+       um2, with trees and hold repair) gives 70%, while the placed scan
+       netlist takes about 423,000 um2, so a setting of 70% within 1.5
+       points fails the check on the first run.
+     - serious
+     - The compact's utilization is derived from the placed scan netlist
+       (422,824 um2 with spares), as the standard's 53.33% and 54.09% were:
+       68.3% in the settings.
+     - `make check-floorplan LAYOUT=compact`: 68.26% against 68.3% within
+       1.5 points (design specification, Compact outline).
+   * - C3
+     - The standard's placement density of 0.45 lies below the compact
+       rows' uniform density of about 0.46, so global placement stops
+       before any trial gives a placed slack.
+     - serious
+     - Placement density is an outline setting, derived from the
+       outline's own rows: 0.480 uniform on the compact (408,799 um2 of
+       cells on 851,346 um2 of free rows), set to 0.62 with the standard's
+       13 points of headroom.
+     - Every compact trial and the chosen layout placed (run
+       compact_trials); `make place LAYOUT=compact` in CI.
+   * - C4
+     - In the rows arrangement at 930 um the corridor is about 525 um and
+       the FIFO stack with its channel about 540 um, so the FIFO banks
+       close the corridor's windows into both east pockets and every wire
+       between them turns in the gap beside ring bank 1.
+     - serious
+     - The rows were tried with the equalizer strip narrowed to widen that
+       gap to 89.3 um, and their record gives the overflow at both pocket
+       mouths. They overflowed by 386 tracks, 65 of them at the north-east
+       mouth, none at the south-east one, so the column at 1.5:1 was
+       chosen.
+     - Run compact_trials (trial global routes of both arrangements with
+       their congestion pictures).
+   * - C5
+     - 20% below 1,993,746 um2 is 1,594,997 um2, while the limit is
+       1,600,000 um2, so a layout could meet the limit and miss the stated
+       reduction.
+     - minor
+     - The limit stays at 1,600,000 um2, described as 19.7% below the
+       standard's die. The locked limits files of the compact outline
+       still call it 20% in a comment; the value is right. The layout's
+       die is 1,586,051 um2, 20.4% below the standard's, so it meets both.
+     - Sign-off's goals check of butterwort_tr_compact and
+       butterwort_tr_compact_140 (die_area_um2 1,586,051).

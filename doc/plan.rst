@@ -10,10 +10,11 @@ samples into channel bits and hand them to the decoder in 32-bit words through
 an asynchronous FIFO on dec_clk. A register ring on ring_clk configures the
 block and reads its status.
 
-Speed grades. One RTL and one layout are signed off twice: at the
-specification's 115 MHz adc_clk (8.695 ns, 230 MS/s) and at a 140 MHz speed
-grade (7.142 ns, 280 MS/s). The other clocks, every port budget in ns, the
-outline and the targets are the same at both. Positions and rates below in
+Speed grades. One RTL is laid out in two outlines, the standard and a
+compact one (Compact outline, below), and each layout is signed off twice: at
+the specification's 115 MHz adc_clk (8.695 ns, 230 MS/s) and at a 140 MHz
+speed grade (7.142 ns, 280 MS/s). The other clocks, every port budget in ns
+and the targets are the same at both. Positions and rates below in
 sample periods hold at both grades, so what changes with the grade is what
 a sample period means in time. The workload (DVD 8x at the same
 oversampling) carries 209.3 Mb/s at 115 MHz and 254.8 Mb/s at 140 MHz. The
@@ -480,7 +481,7 @@ ring delay after it is written (2D edges: about 64 when tracking at D_min,
 some 320 after a replay) and holds across it. So servo_lock reads 1 from a
 defect's first word until well after the loop has left it.
 
-Release 1.4 changes servo_lock only (Metal-only fix of release 1.4, below).
+Release 1.4 changes servo_lock only. It carried the change as a metal-only fix on release 1.3's base layers (Metal-only fix of release 1.4, below). From release 2.0 the change is in the RTL itself, with the same behaviour edge by edge.
 servo_lock reads 0 from the edge at which servo_defect rises until the lock
 detector has restarted its window at the resume after the last defect in the
 queue, and at every other edge it is the lock flag, as before. Station 2's
@@ -535,9 +536,13 @@ reset of adc_clk's domain   pending and servo_lock reset to 0 with adc_rst_n,
                             and the queue and the flag with them
 ==========================  =====================================================
 
-Release 1.4's RTL and testbench are a patch on release 1.3's, applied to a
-copy (eco/servo_lock.patch). The head's RTL stays release 1.3's, and the
-DVD 1x run at 140 MHz, which judges lock from servo_lock, runs on it.
+Release 1.4's RTL and testbench were a patch on release 1.3's, applied to a
+copy. From release 2.0 the rule is in the RTL: servo_out holds pending and
+the mask, the lock detector's restart reaches it through the timing loop,
+and the defect queue's empty flag through the sample ring. The DVD 1x run
+at 140 MHz judges lock from the lock flag, since servo_lock reads 0 through
+the blank that ends every case, and checks that servo_lock reads 1 at the
+start of that blank.
 
 Replay phase estimate
 ~~~~~~~~~~~~~~~~~~~~~
@@ -878,6 +883,10 @@ Size
 The 39 clusters hold 1,018 cells and 97 flops in 14,760 um2: 3.3% of
 release 1.2's 448,258 um2 of standard cells, inside the 2.5 to 3.5% planned,
 and 3.2% of release 1.3's own standard-cell area.
+Release 2.0's standard layout keeps the grid and the rules. With the servo
+fix in the netlist the ring_clk flops are placed otherwise, so the domain
+rule gives r3c4 and r5c6 a ring_clk flop and r3c2 none: 1,019 cells and 98
+flops in 14,824 um2, 3.20% of its standard-cell area.
 Starting utilization rises from 53.33% to 54.09% over the frozen outline,
 inside the floorplan's tolerance of 1.5 points.
 
@@ -912,12 +921,144 @@ track. Moving it 60 um north in the gap instead left Metal2 used up in 5
 gcells there.
 
 
+Compact outline
+---------------
+
+Release 2.0 adds a second outline of the same block for chips with less
+room: the same RTL, netlist, interfaces, power scheme, clock-tree rules,
+scan chains, hold scheme and spare-cell content and rules, and every entry
+of the target list at both grades. It replaces one sentence of the
+Floorplan section, the 1.5:1 outline at 53% starting utilization, with a
+die of at most 1,600,000 um2 (19.7% below the standard's 1,993,746 um2),
+long side east-west, aspect from 1.5:1 to 2:1. Each outline keeps its own
+settings file (flow/outlines/standard.tcl and flow/outlines/compact.tcl):
+core, aspect and utilization with their tolerances, macro placement, pin
+order, power-grid pitch and offsets, spare grid, placement density and
+blockages. The flow scripts are the same for both, and each outline builds
+in its own folders (``LAYOUT=compact``).
+
+.. code-block:: text
+
+        north: servo_* (west end)        ring_* (east half)
+    +------+-------------+---------------------------------------+
+    |      | ring 0 (R0) |        stations, status, FIFO write   |
+    |  e   | pins south  |                  +------------------+ |
+    |  q   |-- channel --|  ring read,      | FIFO 0 (R0)      | |
+    |  u   | ring 1 (MX) |  Farrow,         | pins down        | |
+    afe_*  |-- 58 um ----|  interpolators,  |-- FIFO channel --| dec_*
+    |  a   | ring 2 (R0) |  loop, ASC       | FIFO 1 (MX)      | |
+    |  l   |-- channel --|                  | pins up          | |
+    |  i   | ring 3 (MX) |                  +------------------+ |
+    |  z   | pins north  |        slicer, packer, loop filter    |
+    +------+-------------+---------------------------------------+
+                     south: scan_*
+
+Outline
+~~~~~~~
+
+The placed scan netlist takes 422,824 um2 of standard cells with the
+spares, and the macros 620,180 um2. A die of 1536.96 x 1031.94 um
+(1,586,051 um2) gives a core of 1513.92 x 1009.26 um (3,154 sites by 267
+rows, 1,527,939 um2, aspect 1.500), so cells and macros fill 68.26% of it
+at the first placement. The floorplan check holds the compact outline to an
+aspect of 1.50 within 0.01 and a utilization of 68.3% within 1.5 points.
+The die is 13,949 um2 under the limit.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+At 1.5:1 the core is 1,514 um wide, less than two ring banks, their
+channel and the FIFO (1,558 um), so the ring banks cannot share a row with
+the FIFO as they do on the standard outline. They stand in a column 144 um
+east of the west edge, in two pairs. In each pair the banks' pin edges face
+a 92.16 um channel, which holds the read bus and capture registers, and the
+pairs stand back to back with 58.14 um between them for the wires between
+the equalizer strip and the corridor. The FIFO banks are stacked against
+the east edge around a 101.53 um channel that their pins face, as on the
+standard outline, and the corridor between the column and the FIFO is
+267.36 um wide. North and south of the FIFO, two pockets of 685 x 238 um
+take the stations, the FIFO's write side and registers, the slicer and the
+packer.
+
+=======  =========  =========  ===========
+bank     x (um)     y (um)     orientation
+=======  =========  =========  ===========
+ring 0   144.00     816.48     R0
+ring 1   144.00     532.98     MX
+ring 2   144.00     283.50     R0
+ring 3   144.00     0.00       MX
+FIFO 0   828.00     551.88     R0
+FIFO 1   828.00     230.58     MX
+=======  =========  =========  ===========
+
+The corners are measured from the core's lower-left corner and lie on the
+row and site grid. Banks are flipped, never turned, because their supply
+pins run upright on Metal4 under the horizontal Metal5 stripes. The
+floorplan check reads these places from the settings, and also checks that
+no bank is turned and that each bank's pin edge faces at least 90 um free
+of macros (100 um on the standard outline). It is seen to fail on the
+standard's utilization given for the compact outline, and on a copy of the
+placed layout with ring bank 0 turned by 90 degrees (``make
+check-floorplan-fault LAYOUT=compact``).
+
+Two arrangements were tried at placement and global route before this one
+was chosen, the standard's rows lower at 1.87:1 and this column at 1.5:1.
+The rows left the corridor 522.66 um tall, less than the FIFO stack with
+its channel (540.07 um), so the FIFO banks overlap the ring rows' height
+and every wire between the corridor and the north-east pocket turns in the
+gap beside ring bank 1: global routing overflowed by 386 tracks, 63 of them
+at that pocket's mouth. The column overflowed by 18 and was chosen. Its
+equalizer strip was then widened from 96 to 144 um and the gap between the
+pairs from 43 to 58 um, after the congestion map showed the equalizer's
+wires crowding the gap's west end (run compact_trials).
+
+Pins
+~~~~
+
+The pin order follows the standard's, with each row centred for the new
+outline: the AFE pins at the middle of the west edge (adc_clk at 516 um of
+1,032), the decoder pins on the east edge at the FIFO channel (centre
+512.455 um, within 461.69 to 563.22 um), the ring pins centred at 1054.56
+um on the north edge between the ring column and the east edge, the servo
+pins at 77.76 um west of the ring column, and the scan pins centred at
+1054.56 um on the south edge.
+
+Power grid, density and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the standard's pitches and offsets: Metal5 stripes every 14
+rows (52.92 um) midway between two rails, and TopMetal1 stripes every 75.6
+um from 13.6 um.
+
+The compact rows hold 408,799 um2 of cells (without the spares, which are
+placed after global placement) in 851,346 um2 of free rows, a uniform
+density of 0.480 against the standard's 0.323. The standard places at 0.45,
+13 points above its uniform density, and the compact keeps the same
+headroom at 0.62. A partial blockage over the corner west of FIFO bank 0
+(88 x 190 um, 40% of it for cells, during global placement only) keeps
+room for the corridor's wires into the north-east pocket and round the
+FIFO's west end.
+
+The spare grid keeps the standard's staggered scheme on a tighter row
+pitch: points 270 um apart in rows 190 um apart, every other row shifted by
+half a pitch, starting 135 um east and 20 um north of the core's corner.
+That gives 37 clusters with 965 cells and 94 flops in 14,083 um2, 3.06% of
+the standard-cell area, and the farthest site 185.2 um from a cluster. On
+the standard's grid, the first column trial left a site 253 um from a
+cluster beside the FIFO.
+Two clusters are moved off gcells that global routing had filled: r3c3 by
+(-50, +40) um out of the corner west of FIFO bank 0, and r2c1 by (-40, 0)
+um from beside ring bank 2 into the equalizer strip.
+
+
 Metal-only fix of release 1.4
 -----------------------------
 
 Release 1.4 adds the servo lock qualifier (Servo outputs, above) to chips
 built on release 1.3's base layers, in Metal1 to Metal5 and their vias
-alone. The fix is the pending register and nine gates, mapped by hand onto
+alone. The files named in this section are those of its commit, 275a65a.
+From release 2.0 the qualifier is synthesized and placed with the rest of
+the RTL, and no spare cell is used for it. The fix is the pending register and nine gates, mapped by hand onto
 spare cells (eco/servo_lock_spares.v), since a cone from synthesis with the
 whole library comes out with cells that no cluster holds:
 
@@ -944,7 +1085,7 @@ instance, pin and net (eco/servo_lock_map.txt) from the mapped netlist and
 the start layout.
 
 The layout stage (eco/servo_lock_layout.tcl) starts from release 1.3's
-routed database as the head rebuilds it, and stops unless its base layers
+routed database as release 1.4's commit rebuilds it, and stops unless its base layers
 match the committed digest. It clears dont_touch on the spares it uses,
 moves their pins from the tie nets to the new nets, connects servo_lock's D
 to the AND, destroys the wires of each net whose pins changed and routes

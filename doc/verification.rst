@@ -195,9 +195,10 @@ eight chains of the routed netlist in shift mode, and ``make reset-x`` runs
 a four-state simulation of the RTL, the synthesized and the routed netlist
 that asserts each reset alone and all together and checks that no control
 output is unknown after it. Both passed on every signed-off layout, on
-release 1.3 (run release_1_3), whose chains hold the 97 spare flops, and
-last on release 1.4's metal-only ECO (run release_1_4). No run of either
-on a layout of the head's RTL is recorded yet.
+release 1.3 (run release_1_3), whose chains hold the 97 spare flops, on
+release 1.4's metal-only ECO (run release_1_4), and on both layouts of the
+head's RTL at d316c4b (standard: 98 spare flops in the chains; compact:
+94).
 
 
 Layout and hand-off views
@@ -206,14 +207,16 @@ Layout and hand-off views
 The project's own checks cover what sign-off does not measure. Each has a
 faulty input in tests/cases or made from the views, and ``make signoff``
 (the floorplan check's in ``make ci``) runs each of them on it and expects
-the failure:
+the failure, on both outlines (``LAYOUT=compact`` for the compact one):
 
 =====================  ==========================================  ======================================
 check                  judges                                      faulty input that must fail
 =====================  ==========================================  ======================================
 two-cycle ring read    ring unit testbench assertions behind the   a bank read at an even edge, rp one
                        read's two-cycle constraint (in CI)         word ahead for one edge
-floorplan              channels, utilization, scan chain targets   channels wider than built
+floorplan              the outline's aspect and utilization, each  standard: channels wider than built;
+                       bank's place and orientation, pin edges     compact: the standard's utilization,
+                       facing free channels, scan chain targets    ring bank 0 turned by 90 degrees
 clock report           insertion delay and skew, three corners     one ring bank's clock four cells late
 hold buffers           hold cells by class, share of cell area     a layout repaired with a 1.5 ns margin
 scan shift             a pattern through all eight chains          a chain that skips one flop
@@ -222,10 +225,12 @@ abstract               pins and obstructions against the layout    an abstract w
 timing views           models, parasitics, the SDCs of both modes  arcs on the wrong pin, one net missing,
                        and both grades, per corner                 the 140 MHz SDC at 115 MHz
 GDS                    top cell, die, masters, SRAM count          a GDS without one SRAM master
-spare cells            count, area and reach of the spares, each   a layout without cluster r5c2, a spare
-                       spare's connections by type, tie-net loads  nand2 whose output drives a buffer
+spare cells            count, area share (2.5 to 3.5%) and reach   a layout without the cluster whose loss
+                       of the spares, each spare's connections by  leaves a site farthest out, one without
+                       type, tie-net loads                         every other cluster, a spare nand2
+                                                                   whose output drives a buffer
 base layers            every component's master, place and         one fill cell moved by one site
-                       orientation against doc/base_layers.txt
+                       orientation against the outline's digest
 =====================  ==========================================  ======================================
 
 ``make path-classes`` is analysis, not a check: it lists the ten worst
@@ -263,6 +268,12 @@ floorplan check on a bad input             ``make check-floorplan-fault``
 equivalence of the placed netlist          ``make equiv``
 sign-off early checks at 115 MHz           ``make early``
 sign-off early checks at 140 MHz           ``make early`` with signoff/butterwort_tr_140.toml
+compact outline: placement                 ``make place LAYOUT=compact``
+compact outline: floorplan targets         ``make check-floorplan LAYOUT=compact``
+compact outline: floorplan check on two    ``make check-floorplan-fault LAYOUT=compact``
+bad inputs
+compact outline: early checks, both        ``make early LAYOUT=compact``, and with
+grades                                     signoff/butterwort_tr_compact_140.toml
 =========================================  ==================================================
 
 Release 1.4's steps for its patch and its metal configurations left CI
@@ -348,8 +359,10 @@ SCE on scan_en, CLK on a leaf of its domain's tree, RESET_B on its domain's
 synchronized reset and Q only on the next scan input, never at a chain's
 head or tail. It also holds every tie net of the design to 8 loads, counts
 the spares by type and cluster, and measures the farthest site from a
-cluster exactly. In run release_1_3 it passed, with the farthest site at
-193.1 um. The clock report counts the spare flops among each tree's sinks,
+cluster exactly, and fails a spare area outside 2.5 to 3.5% of the
+standard-cell area. In run release_1_3 it passed, with the farthest site at
+193.1 um. On the head at d316c4b it passed on both outlines: 3.20% and
+193.1 um on the standard, 3.06% and 185.2 um on the compact. The clock report counts the spare flops among each tree's sinks,
 and the hold-buffer check gives the share with and without the spares,
 which it never counts as hold cells.
 

@@ -26,3 +26,6 @@ metal_try_a,8d43241,signoff of butterwort_tr_metal: every layout check passed; b
 metal_try_b,9e8c894,signoff of butterwort_tr_metal with the patched bench: 28 checks passed; power and ir found no workload run once each run carried +casedir; no record row yet,13,23967,30284,not placed again (ECO),1.951 (115 MHz),0.000,not recorded,not recorded,not recorded,0.111,0,0,461836,metal_eco.rst
 eco_views_guard,f666074,make eco-handoff stopped by the checksum guard: the inner make laid the base flow out into the ECO folder after the ECO netlist was resynthesized,13,23967,not run,not run,not run,not run,not run,not run,not run,not run,not run,not run,,metal_eco.rst
 release_1_4,275a65a,signoff PASS (release; release 1.3 and the metal ECO at 115 and 140 MHz),13,23967,30284,not placed again (ECO),0.398,0.000,2.448,not recorded,15.02,0.111,0,0,461836,release_1_4.rst
+trial_compact_rows,d316c4b,global route of the placed rows arrangement (1.87:1): 386 tracks overflow,13,23967,29009,67.70,-2.014,-48.368,2.460,3.007,1.147,not run,386,not run,,compact_trials.rst
+trial_compact_column,d316c4b,global route of the placed column arrangement (1.5:1): 18 tracks overflow,13,23967,28986,68.28,-2.257,-49.699,2.475,3.246,1.519,not run,18,not run,,compact_trials.rst
+trial_compact,d316c4b,global route of the chosen column arrangement (strip 144 um; blockage; two clusters moved): 2 tracks overflow,13,23967,29050,68.26,-2.037,-62.692,0.230,1.129,0.230,not run,2,not run,,compact_trials.rst
