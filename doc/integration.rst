@@ -5,36 +5,81 @@ Butterwort-TR integration notes
 8-bit samples per adc_clk cycle from the AFE, recovers the channel bits and
 hands 32-bit words to the decoder on dec_clk, and is configured over the
 register ring on ring_clk. These notes give the chip team what it needs to
-place, connect, time and test it. Figures come from the release sign-off
-run of release 1.3 (release_1_3) unless a line names another run.
+place, connect, time and test it.
 
-Release 1.3 is a new layout of release 1.2's function, with the peak-fill
-register of station 5 (interface specification, Station 5) in the RTL and
-39 clusters of spare cells over the standard-cell area. Its ports, pins,
-outline and supply grid are those of releases 1.1 and 1.2, but every
-placed cell, tree and wire is new, so release 1.3 replaces every view of
-the earlier releases. A later fix made in Metal1 to Metal5 alone, with the
-spares, applies only to chips built on release 1.3's base layers. Each
-release is rebuilt and signed off from its own commit: release 1.1 from
-84da1b0, release 1.2 from 5ef8fdd and release 1.3 from ac90f0d.
+Release 2.0 is one RTL laid out on two outlines. The standard block keeps
+release 1.3's outline, pins, macro placement, power grid and spare-cell
+grid. The compact block is 20.4% smaller in area and has the same ports,
+with each interface on the same edge as on the standard block. Release
+1.4's servo fix is now part of the RTL, and both layouts were made anew
+from its synthesis, so every placed cell, tree and wire is new. Release
+2.0's views replace every earlier view for a new chip, and neither layout
+has release 1.3's base layers.
 
-The block comes in two speed grades from one layout: adc_clk at the
-specification's 115 MHz (8.695 ns) and at 140 MHz (7.142 ns). The layout is
-closed at 7.142 ns and signed off at both periods. Only adc_clk's period
-differs between the grades; dec_clk, ring_clk, scan_clk and every port
-budget in ns are the same. At 140 MHz the workload carries 254.8 Mb/s, and
-the lowest channel rate the loop can follow rises from 14.4 to 17.5 Mb/s
-(W below 16 samples), so CD 4x needs the 115 MHz grade.
+servo_lock behaves at the ports exactly as release 1.4's metal fix made it,
+edge by edge. It reads 0 from the edge at which servo_defect rises until
+the loop has left the last queued defect and the lock detector has
+restarted its window (interface specification, Servo). Register 0x0A still
+reads the lock flag, so software that polls it sees no change, and
+servo_defect, every other port and every register behave as in release
+1.3. Both servo outputs still leave straight from their registers, so
+their port budget is unchanged. A servo loop that qualified its tracking
+with servo_lock on release 1.3 now sees it drop at the first word of each
+defect and come back one whole 256-pair window after the loop has resumed.
+
+Which release a chip takes depends on the base layers it is built on:
+
+================================================  ================================================
+chip                                              release and views
+================================================  ================================================
+new chip with the standard block                  release 2.0, the standard views
+new chip with the compact block                   release 2.0, the compact views
+built on release 1.3's base layers                release 1.4 (275a65a) for the servo fix and for
+                                                  any later metal fix, release 1.3 (ac90f0d)
+                                                  without a fix
+built on an earlier layout                        its own release, rebuilt from its commit
+================================================  ================================================
+
+Each release is rebuilt and signed off from its own commit: release 1.1
+from 84da1b0, release 1.2 from 5ef8fdd, release 1.3 from ac90f0d, release
+1.4 from 275a65a and release 2.0 from release 2.0's commit. What a chip on
+release 1.3's base layers still needs from these notes is kept in the last
+section, marked as release 1.3's or 1.4's.
+
+Each outline comes in two speed grades from one layout, with adc_clk at the
+specification's 115 MHz (8.695 ns) and at 140 MHz (7.142 ns). Each layout
+is closed at 7.142 ns and signed off at both periods, as the configurations
+butterwort_tr and butterwort_tr_140 (standard) and butterwort_tr_compact
+and butterwort_tr_compact_140 (compact). Only adc_clk's period differs
+between the grades. dec_clk, ring_clk, scan_clk and every port budget in
+ns are the same. At 140 MHz the workload carries 254.8 Mb/s, and the lowest
+channel rate the loop can follow rises from 14.4 to 17.5 Mb/s (W below 16
+samples), so CD 4x needs the 115 MHz grade.
+
+Release 2.0's figures come from the sign-off runs of these four
+configurations at the head and from the project's own checks on the same
+two layouts, as each line names, and are to be confirmed by release 2.0's
+release run. At the head each of the four runs passed every check but the
+record. The sign-off record holds no rows for the compact configurations
+yet, and for the standard ones it still holds release 1.3's rows, whose
+power and count of excepted endpoints differ from the new layout's.
+
+Every make target of release 2.0 named below works on the compact block
+when ``LAYOUT=compact`` is added, and then reads and writes folders of its
+own.
 
 
 Views
 -----
 
-On a checkout of release 1.3's commit, ``make handoff`` writes every view
-of the release to build/views and reads each one back.
+On a checkout of release 2.0's commit, ``make handoff`` writes every view
+of the standard block to build/views and reads each one back. ``make
+handoff LAYOUT=compact`` does the same for the compact block in
+build/views_compact. Both folders hold the same file names, and the
+read-back logs are in the logs folder of each.
 
 ==================================  ===============================================  ================================
-view                                file in build/views                              read back by
+view                                file in build/views or build/views_compact       read back by
 ==================================  ===============================================  ================================
 layout                              butterwort_tr.gds (kit cells and SRAMs merged)   GDS check, sign-off DRC and LVS
 abstract                            butterwort_tr.lef                                abstract check
@@ -49,10 +94,18 @@ hold cells by class                 butterwort_tr_hold_buffers.txt              
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Each
 check is seen to fail on a faulty copy of its view (``make views-fault``
-and ``make gds-check-fault``): an abstract without adc_clk, a model whose
-dec_clk arcs hang on another pin, parasitics that lack one net, 140 MHz
-constraints that kept the 115 MHz period, and a GDS without one SRAM
-master. Shift mode is the same at both grades, so there is one shift SDC.
+and ``make gds-check-fault``, on both outlines): an abstract without
+adc_clk, a model whose dec_clk arcs hang on another pin, parasitics that
+lack one net, 140 MHz constraints that kept the 115 MHz period, and a GDS
+without one SRAM master. Shift mode is the same at both grades, so there is
+one shift SDC.
+
+The two sets of views have the same ports, the same model pins and the
+same arcs in their timing models (on adc_clk, for example, 26 setup checks
+and 20 clock-to-output arcs in both), as the timing-view check of each
+folder reports. Their delays, trees and parasitics differ, so a chip must
+read every view from the folder of the outline it places and never mix the
+two sets.
 
 Limits of the views:
 
@@ -63,16 +116,16 @@ Limits of the views:
   the sample ring's two-cycle read) do not appear in a model. The arcs
   between ports and registers do not depend on the period, so one model per
   corner serves both grades.
-* The three SPEF files come from the one set of extraction rules that the
-  platform has, which are nominal, so the three files are alike. Sign-off
-  extracts with the same rules and scales the capacitance by 1.12 at the
-  slow corner and 0.88 at the fast one; the chip flow should scale these
-  files likewise.
+* The three SPEF files of each outline come from the one set of extraction
+  rules that the platform has, which are nominal, so the three files are
+  alike. Sign-off extracts with the same rules and scales the capacitance
+  by 1.12 at the slow corner and 0.88 at the fast one. The chip flow should
+  scale these files likewise.
 * The kit characterizes the SRAMs fast at -55 C, not at the specification's
   -40 C. Every fast-corner figure that involves an SRAM (fast hold slack
   into the SRAM pins, fast setup from the SRAMs' read data) rests on that
   view. The SRAMs' hold requirement at -40 C is somewhat higher than the
-  view gives, and the 0.1 ns hold margin of the layout is meant to cover
+  view gives, and the 0.1 ns hold margin of each layout is meant to cover
   it. The timing models' arcs run between ports and registers and pass no
   SRAM.
 * Synthesis, the layout stages and the timing models read the flow
@@ -82,61 +135,129 @@ Limits of the views:
   checks. At 140 MHz a bank's slow read settles about 0.25 ns before the
   next edge, which may write the same bank. The chip team should confirm
   the bank's cycle time at 7.142 ns with the memory's supplier before
-  using the 140 MHz grade.
+  using the 140 MHz grade on either outline.
 
 
 Outline, supplies and pins
 --------------------------
 
-The die is 1723.68 x 1156.68 um (1,993,746 um2), the core 1700.64 x
-1134.00 um. Signals use Metal1 to Metal5 and leave on Metal2 and Metal3 at
-the die edge. TopMetal2 is free for the chip's grid.
+The two abstracts (butterwort_tr.lef in build/views and in
+build/views_compact, as the abstract check read them back) compare as
+follows.
 
-The supply pins are 49 vertical TopMetal1 stripes each of VDD and VSS over
-the whole core. With the supplies ideal at those pins, the block's own
-static IR drop at the slow corner on the DVD 8x workload is 0.63 mV on VDD
-and 0.80 mV on VSS at 115 MHz (26.0 mW), 0.07% of 1.08 V, and 0.75 mV and
-0.95 mV at 140 MHz (30.9 mW), 0.09%. Nearly all of the 3% budget is left to
-the chip's grid and bumps.
+=========================  ====================================  ====================================
+                           standard                              compact
+=========================  ====================================  ====================================
+die                        1723.68 x 1156.68 um                  1536.96 x 1031.94 um
+die area                   1,993,746 um2                         1,586,051 um2, 20.4% less
+core                       1700.64 x 1134.00 um                  1513.92 x 1009.26 um
+aspect                     1.49:1 (core 1.5:1)                   1.49:1 (core 1.5:1)
+signal pins                112                                   112
+pins per edge              west 19, north 38, east 36, south 19  west 19, north 38, east 36, south 19
+signal pin layers          Metal3 west and east, Metal2 north    Metal3 west and east, Metal2 north
+                           and south                             and south
+supply pins                VDD and VSS on TopMetal1, 49 shapes   VDD and VSS on TopMetal1, 20 shapes
+                           of each                               of each
+obstructions               Metal1 to TopMetal1 over the whole    Metal1 to TopMetal1 over the whole
+                           die                                   die
+settings                   flow/outlines/standard.tcl            flow/outlines/compact.tcl
+=========================  ====================================  ====================================
 
-The pins are grouped by interface: the AFE on the west edge with adc_clk in
-its middle, the decoder on the east edge with dec_clk beside the FIFO, the
-register ring on the east half of the north edge, the servo outputs at the
-west end of the north edge, and the scan ports on the south edge. Every
-pin with its layer and position is listed in Butterwort-TR pins, a table
-generated from the abstract (``make doc-tables``).
+Signals use Metal1 to Metal5 on both blocks and leave on Metal2 and Metal3
+at the die edge. TopMetal2 is free for the chip's grid. The compact die is
+within the specification's 1,600,000 um2, and its ring banks stand in a
+column west of the corridor, in two pairs whose pins face 92.16 um
+channels, with 58.14 um between the pairs. The FIFO banks are stacked at
+the east edge around a 101.53 um channel on both outlines (design
+specification, Compact outline).
+
+The supply pins are vertical TopMetal1 stripes over the whole core, 75.6 um
+apart. The compact block has 20 stripes of each supply. The standard block
+has 23 full-height stripes of VDD and 22 of VSS, and also short pieces of
+both (26 of VDD, 27 of VSS) in the two 40.32 um channels between its ring
+banks, which is why its abstract lists 49 shapes of each.
+
+With the supplies ideal at those pins, the block's own static IR drop at
+the slow corner on the DVD 8x workload is at most 0.12% of 1.08 V on either
+rail (sign-off run of each configuration at the head):
+
+=========================  ========  ========  ========  ==========
+configuration              power     VDD       VSS       worst rail
+=========================  ========  ========  ========  ==========
+butterwort_tr              26.64 mW  0.636 mV  0.87 mV   0.081%
+butterwort_tr_140          31.59 mW  0.775 mV  1.04 mV   0.096%
+butterwort_tr_compact      26.04 mW  1.02 mV   1.08 mV   0.100%
+butterwort_tr_compact_140  30.89 mW  1.23 mV   1.3 mV    0.120%
+=========================  ========  ========  ========  ==========
+
+Nearly all of the 3% budget is left to the chip's grid and bumps.
+
+The pins are grouped by interface on both outlines: the AFE on the west
+edge with adc_clk in its middle, the decoder on the east edge with dec_clk
+at the FIFO channel, the register ring on the east half of the north edge,
+the servo outputs at the west end of the north edge, and the scan ports on
+the south edge. The order of the pins along each edge is the same on both,
+only their positions differ. Every pin with its layer and position is
+listed in Butterwort-TR pins, a table generated from each abstract (``make
+doc-tables``). There is one for the 1723.68 x 1156.68 um outline and one
+for the 1536.96 x 1031.94 um outline. The standard block's table is
+release 1.3's unchanged.
 
 
 Clocks and port budgets
 -----------------------
 
 Each functional clock enters through a clock mux that selects scan_clk when
-scan_mode is 1, and has its own tree from that mux. Insertion delay is
-measured from the clock port to every sink, SRAM clock pins included
-(project clock report on the routed layout):
+scan_mode is 1, and has its own tree from that mux. The trees of the two
+outlines are built to the same rules but are not alike, so the chip must
+take the figures of the outline it places. Each tree reaches these sinks
+(project clock report on each routed layout, ``make clock-report``):
 
-==========  ==================  ====================  ====================  ====================
-clock       period              slow, latest / mean   typical               fast
-==========  ==================  ====================  ====================  ====================
-adc_clk     8.695 ns (115 MHz)  1.86 / 1.77 ns        1.22 / 1.15 ns        0.86 / 0.80 ns
+==========  ==================  ===============  ========================  ========================
+clock       period              SRAM clock pins  sinks, standard           sinks, compact
+==========  ==================  ===============  ========================  ========================
+adc_clk     8.695 ns (115 MHz)  6                2,567 (82 spare flops)    2,563 (78 spare flops)
             7.142 ns (140 MHz)
-dec_clk     10 ns               1.58 / 1.53 ns        1.04 / 1.00 ns        0.72 / 0.70 ns
-ring_clk    40 ns               1.05 / 1.05 ns        0.69 / 0.68 ns        0.47 / 0.47 ns
-==========  ==================  ====================  ====================  ====================
+dec_clk     10 ns               2                217 (7 spare flops)       216 (6 spare flops)
+ring_clk    40 ns               0                414 (9 spare flops)       415 (10 spare flops)
+==========  ==================  ===============  ========================  ========================
 
-The trees are the same at both grades, since the layout is one. Skew within
-a domain, SRAM clock pins and spare flops included, is at most 0.14 ns
-(adc_clk, slow).
+Insertion delay is measured from the clock port to every sink, SRAM clock
+pins and spare flops included, and skew is taken over all sinks of the
+domain (same report, build/checks and build/checks_compact):
+
+==========  =======  =============================  =============================
+clock       corner   standard, latest / mean, skew  compact, latest / mean, skew
+==========  =======  =============================  =============================
+adc_clk     slow     1.824 / 1.739 ns, 0.191 ns     1.713 / 1.621 ns, 0.141 ns
+adc_clk     typical  1.197 / 1.122 ns, 0.144 ns     1.107 / 1.045 ns, 0.105 ns
+adc_clk     fast     0.853 / 0.772 ns, 0.127 ns     0.776 / 0.718 ns, 0.091 ns
+dec_clk     slow     1.580 / 1.539 ns, 0.067 ns     1.053 / 1.011 ns, 0.154 ns
+dec_clk     typical  1.031 / 1.007 ns, 0.039 ns     0.683 / 0.654 ns, 0.073 ns
+dec_clk     fast     0.717 / 0.705 ns, 0.024 ns     0.477 / 0.449 ns, 0.048 ns
+ring_clk    slow     1.020 / 1.003 ns, 0.026 ns     1.315 / 1.305 ns, 0.020 ns
+ring_clk    typical  0.662 / 0.649 ns, 0.020 ns     0.862 / 0.855 ns, 0.017 ns
+ring_clk    fast     0.459 / 0.449 ns, 0.016 ns     0.609 / 0.600 ns, 0.020 ns
+==========  =======  =============================  =============================
+
+The trees are the same at both grades, since each outline has one layout.
 
 The specification caps insertion delay on adc_clk and dec_clk at 2.7 ns at
 the slow corner, because the AFE and decoder trees are built to that
-figure, so the chip can add up to about 0.85 ns ahead of the block to
-balance. In shift mode scan_clk reaches the port registers at 2.09 ns mean
-at the slow corner, through the clock muxes and the same trees.
+figure, and skew within a domain at 0.6 ns. Ahead of the standard block the
+chip can add up to about 0.88 ns on adc_clk and 1.12 ns on dec_clk to
+balance, and ahead of the compact block about 0.99 ns and 1.65 ns. Note
+that dec_clk arrives about 0.5 ns earlier in the compact block than in the
+standard one at the slow corner. In shift mode scan_clk reaches the port
+registers through the clock muxes and the same trees, at 2.055 ns mean at
+the slow corner in the standard block and 1.889 ns in the compact one
+(sign-off runs of butterwort_tr and butterwort_tr_compact at the head).
 
 Port budgets are counted from the mean clock arrival at each clock's port
-registers, and sign-off finds every functional port register within
-0.04 ns of that mean (0.11 ns for scan_clk in shift mode):
+registers. Sign-off finds every functional port register within 0.034 ns
+of that mean in the standard block and within 0.035 ns in the compact one,
+and 0.139 ns and 0.129 ns for scan_clk in shift mode (same runs). The
+budgets are the same for both outlines:
 
 ================================  ==========  ===========  ===========
 ports                             clock       max (ns)     min (ns)
@@ -157,7 +278,40 @@ Inputs are driven by an sg13g2_buf_4; outputs see 20 fF, the servo outputs
 keep their values in ns at the 140 MHz grade, so the block has less of the
 adc_clk cycle inside: 7.142 - 3.5 - 0.25 = 3.4 ns after the AFE inputs, for
 example, against 4.9 ns at 115 MHz. Sign-off times both grades with these
-budgets.
+budgets, and the worst slack over the functional and shift modes at every
+corner is (sign-off runs at the head):
+
+=========================  ========  ========  ===========  ==========
+configuration              outline   adc_clk   setup slack  hold slack
+=========================  ========  ========  ===========  ==========
+butterwort_tr              standard  8.695 ns  +2.018 ns    +0.115 ns
+butterwort_tr_140          standard  7.142 ns  +0.465 ns    +0.115 ns
+butterwort_tr_compact      compact   8.695 ns  +1.669 ns    +0.106 ns
+butterwort_tr_compact_140  compact   7.142 ns  +0.116 ns    +0.106 ns
+=========================  ========  ========  ===========  ==========
+
+The compact block at 140 MHz has the least margin. Its worst path runs
+inside the sample ring, from the write pointer to the ring controller's
+next read address, and touches no port (``make path-classes``,
+build/checks_compact/paths).
+
+Hold is repaired with delay cells, mostly at the SRAM pins, and the hold
+cells stay far below the specification's 8% of the standard-cell area.
+Each hand-off folder's butterwort_tr_hold_buffers.txt lists them by class
+(``make hold-buffers``):
+
+=========================  ==========================  ==========================
+class                      standard, cells and area    compact, cells and area
+=========================  ==========================  ==========================
+macro_pin (SRAM pins)      272, 2,756.1 um2            265, 2,507.5 um2
+input_port                 5, 36.3 um2                 12, 94.3 um2
+domain_crossing            13, 201.4 um2               25, 263.1 um2
+scan_chain                 61, 442.7 um2               32, 232.2 um2
+other                      26, 188.7 um2               31, 235.9 um2
+total                      377, 3,625.2 um2            365, 3,333.1 um2
+share of cell area         0.78%, 0.81% without the    0.72%, 0.75% without the
+                           spare cells                 spare cells
+=========================  ==========================  ==========================
 
 
 Resets
@@ -196,11 +350,13 @@ Test
 ----
 
 Every flop is a scan flop, on eight chains from scan_in[n] to scan_out[n]
-(398 or 399 flops each, the 97 spare flops included, none of them at a
-chain's head or tail). Butterwort-TR scan chains, generated from the
-layout's stitch report, lists each chain's length and the clock domains it
-crosses in order. scan_en has its own buffer tree and is also the test
-enable of the clock gates.
+with 398 or 399 flops each. The standard block has 3,190 scan flops, its
+98 spare flops included, and the compact block 3,186 with its 94. No spare
+flop is at a chain's head or tail. Butterwort-TR scan chains, generated
+for each outline from its layout's stitch report (``make doc-tables``),
+lists each chain's length and the clock domains it crosses in order. The
+domains are the same on both outlines. scan_en has its own buffer tree and
+is also the test enable of the clock gates.
 
 Shift is signed off at a 40 ns scan_clk. The procedure:
 
@@ -219,28 +375,35 @@ specification signs off, so sign-off does not time it. In capture the
 crossings between the functional domains become paths of one clock,
 scan_clk, launched through one domain's tree and captured through
 another's. We timed capture with its own constraints
-(constraints/capture.sdc, analysis only) at every corner on the released
-layout. The capture tree runs later than the launch tree by up to 0.15 ns
-at the fast corner and 0.25 ns at the slow corner on these paths, and the
-worst crossings are:
+(constraints/capture.sdc, analysis only) at every corner on both layouts,
+with the parasitics of the sign-off runs at the head (``make
+path-classes``, build/checks/paths and build/checks_compact/paths). On the
+worst path of each crossing the capture tree runs later than the launch
+tree by up to 0.16 ns at the fast corner and 0.34 ns at the slow corner.
+The worst crossings are:
 
-=====================================================  =========  =========  =========
-crossing in capture, hold slack                        fast       typical    slow
-=====================================================  =========  =========  =========
-ring port to station (adc to ring)                     +0.166 ns  +0.284 ns  +0.508 ns
-FIFO read side to write side (dec to adc)              +0.172 ns  +0.267 ns  +0.421 ns
-station to ring port (ring to adc)                     +0.185 ns  +0.308 ns  +0.518 ns
-=====================================================  =========  =========  =========
+==============================================  =================================  =================================
+crossing in capture, hold slack                 standard, fast / typical / slow    compact, fast / typical / slow
+==============================================  =================================  =================================
+ring port to station (adc to ring)              +0.146 / +0.271 / +0.498 ns        +0.132 / +0.243 / +0.448 ns
+FIFO read side to write side (dec to adc)       +0.168 / +0.277 / +0.463 ns        +0.178 / +0.287 / +0.480 ns
+FIFO write side to read side (adc to dec)       +0.187 / +0.318 / +0.570 ns        +0.189 / +0.319 / +0.568 ns
+station to ring port or register (ring to adc)  +0.175 / +0.311 / +0.533 ns        see the release record /
+                                                                                   +0.337 / +0.568 ns
+==============================================  =================================  =================================
 
-No capture path misses hold at any corner, so ATPG need not mask the
-crossings for hold, and a single scan_clk pulse at the 40 ns period serves
-for capture. Before the hold exceptions of the crossings were narrowed to
-the functional clocks, the FIFO pointers had only +0.033 ns at the fast
-corner (run signoff_outline_goal). The figures above are those of release
-1.3's layout (run release_1_3, ``make path-classes``); on release 1.2's the
-worst was +0.149 ns at the fast corner. A layout change must
-have the capture timing run again (``make path-classes``). Capture does not
-depend on adc_clk's period, since it runs on scan_clk alone.
+On the compact block at the fast corner no ring-to-adc crossing is among
+the 2,000 worst capture endpoints that the analysis lists, so its worst
+slack there is not given.
+
+No capture path misses hold at any corner on either outline, so ATPG need
+not mask the crossings for hold, and a single scan_clk pulse at the 40 ns
+period serves for capture. The crossings' hold exceptions name the
+functional clocks only, so hold repair also sees these paths. Before that
+change the FIFO pointers had only +0.033 ns at the fast corner (run
+signoff_outline_goal). A layout change must have the capture timing run
+again (``make path-classes``). Capture does not depend on adc_clk's
+period, since it runs on scan_clk alone.
 
 ATPG must still treat these as fixed:
 
@@ -253,7 +416,7 @@ ATPG must still treat these as fixed:
 * The synchronizers capture their functional inputs in capture like any
   other flop. Their second stages see the first stages one pulse later, so
   they need no special handling at a single-pulse capture.
-* The 97 spare flops capture their tied D (0) and shift like every other
+* The spare flops capture their tied D (0) and shift like every other
   flop. A later metal fix that uses one changes what it captures, so the
   patterns must be generated again for such a chip.
 
@@ -261,44 +424,70 @@ ATPG must still treat these as fixed:
 Spare cells and metal-only fixes
 --------------------------------
 
-Release 1.3 carries 1,018 spare cells in 39 clusters (design specification,
-Spare cells), each named ``spare_<cluster>_<role>``, such as
-spare_r2c4_nand2 or spare_r4c5_flop_dec3. Every site of the block lies
-within 193.1 um of a cluster's centre. Spare gates have their inputs on
-tie-low nets and their outputs open, and the spare flops are clocked by a
-leaf of their domain's tree, reset by their domain's synchronized reset,
-tied at D and stitched into the scan chains. ``make spare-report`` lists
-every spare by cluster and checks these connections on the routed layout.
+Both layouts carry clusters of spare cells over the standard-cell area
+(design specification, Spare cells and Compact outline), each named
+``spare_<cluster>_<role>``, such as spare_r2c4_nand2 or
+spare_r4c5_flop_dec3. Spare gates have their inputs on tie-low nets and
+their outputs open, and the spare flops are clocked by a leaf of their
+domain's tree, reset by their domain's synchronized reset, tied at D and
+stitched into the scan chains. ``make spare-report`` lists every spare by
+cluster and checks these connections on the routed layout. It passed on
+both (build/checks/spares.txt and build/checks_compact/spares.txt):
 
-A metal-only fix on release 1.3 rewires spare gates and the D and Q of
-spare flops in Metal1 to Metal5 and adds no cell, so it applies only to
-chips built on release 1.3's base layers. Those are recorded in
-doc/base_layers.txt, a digest of every placed component of the routed
-layout with its master, place and orientation, fill included, written by
-``make base-layers``. ``make base-layers-check`` compares a routed layout
-with it and names the first component that differs, so a fix can show
-that it starts from release 1.3 and keeps its base layers.
+====================================  ==============  ==============
+spare cells                           standard        compact
+====================================  ==============  ==============
+clusters                              39              37
+cells                                 1,019           965
+flops (adc_clk, dec_clk, ring_clk)    98 (82, 7, 9)   94 (78, 6, 10)
+area                                  14,823.6 um2    14,083.4 um2
+share of the standard-cell area       3.20%           3.06%
+farthest site from a cluster          193.140 um      185.190 um
+====================================  ==============  ==============
 
-Release 1.4: servo lock qualifier, a metal-only fix
---------------------------------------------------
+A metal-only fix rewires spare gates and the D and Q of spare flops in
+Metal1 to Metal5 and adds no cell, so it applies only to chips built on the
+layout whose base layers it was made against. Each layout's base layers are
+recorded in a digest of every placed component of the routed layout with
+its master, place and orientation, fill included, written by ``make
+base-layers``. ``make base-layers-check`` compares a routed layout with the
+digest and names the first component that differs, so a fix can show that
+it starts from its layout and keeps its base layers. Both layouts of
+release 2.0 match their digests (``make base-layers-check``, with its fault
+case, on both outlines):
 
-Release 1.4 changes one output. servo_lock reads 0 from the edge at which
-servo_defect rises until the loop has left the last queued defect and the
-lock detector has restarted its window (interface specification, Servo).
-Register 0x0A still reads the lock flag, so software that polls it sees no
-change, and servo_defect, every other port and every register behave as in
-release 1.3. Both servo outputs still leave straight from their registers,
-so their port budget is unchanged. A servo loop that qualified its tracking
-with servo_lock now sees it drop at the first word of each defect and come
-back one whole 256-pair window after the loop has resumed.
+==============================  ================================  ==========  ================================================================
+base layers                     digest                            components  sha256
+==============================  ================================  ==========  ================================================================
+release 2.0, standard           doc/base_layers.txt               103,406     913aaf210ba9753bd04744cb2d1b84a3db11042cc0eb72f80d636439625b6717
+release 2.0, compact            doc/base_layers_compact.txt       71,416      0b6f1613254f2302b67ec43a40d9484c6f167ad20376bec1c814746ab3a7c86e
+release 1.3, used by 1.4        doc/base_layers.txt at 275a65a    104,042     5841f13cd7809fcf320a1589db8665a292779434a12ff8b95390dbf6e4b3ee7c
+==============================  ================================  ==========  ================================================================
 
-The fix is wired from spare cells of clusters r3c3 and r5c0 in Metal1 to
-Metal5 and their vias. It applies only to chips built on release 1.3's base
-layers: every placed component, fill included, is that of release 1.3
-(doc/base_layers.txt, checked on the ECO layout by ``make eco-checks``), and
-no cell was added, removed, moved or resized. These masks change, as the
-mask list (``make eco-layout-checks``, build/eco/checks/mask_list.txt) finds
-them between release 1.3's GDS and release 1.4's:
+The standard block keeps release 1.3's outline but not its base layers. A
+fix made for release 2.0's standard block therefore can't go on a chip
+built on release 1.3's base layers, and release 1.4's fix can't go on a
+release 2.0 chip. A fix for one of release 2.0's outlines applies to that
+outline only.
+
+
+Release 1.3 and 1.4, for chips on release 1.3's base layers
+-----------------------------------------------------------
+
+This section is kept for chips already built on release 1.3's base layers.
+Such a chip takes metal fixes from release 1.4's commit, 275a65a. Release
+1.4's patch and layout stage have left the head, so every make target named
+in this section is run on a checkout of that commit.
+
+Release 1.4 adds the servo lock qualifier described at the top of these
+notes to release 1.3's layout, and applies only to chips built on release
+1.3's base layers. The fix is wired from spare cells of
+clusters r3c3 and r5c0 in Metal1 to Metal5 and their vias. Every placed
+component, fill included, is that of release 1.3 (its digest, checked on
+the ECO layout by ``make eco-checks`` on a checkout of 275a65a), and no
+cell was added, removed, moved or resized. These masks change between
+release 1.3's GDS and release 1.4's, as the mask list finds them (``make
+eco-layout-checks`` on a checkout of 275a65a, build/eco/checks/mask_list.txt):
 
 =================  =========  =================================================
 mask               GDS layer  change
@@ -315,14 +504,39 @@ Metal5             67/0       1 shape removed, 28 added, 512.8 um2
 =================  =========  =================================================
 
 Every other layer, Activ, GatPoly, Cont, TopVia1 and TopMetal1 among them,
-and every pin and text layer are the same (run release_1_4). The hand-off
-views of release 1.4 (``make eco-handoff``, build/eco/views) replace
-release 1.3's for chips that take the fix. Its abstract and its
-constraints per mode are identical to release 1.3's, and its timing models
-differ from them by at most 1.6 ps in any arc at any corner, so a chip
-timed with release 1.3's views needs no new budget. The 1,008 spare cells
-that the fix did not use stay as they were for a later fix, r3c2 and r3c0
-with the same cells as r3c3 had (spare report of the ECO layout,
-build/eco/checks/spares_eco.txt). Release 1.3's views stay valid for chips
-built without the fix, and release 1.3's figures in these notes hold for
-release 1.4 as well.
+and every pin and text layer are the same (run release_1_4). Release 1.4's
+hand-off views (``make eco-handoff`` on a checkout of 275a65a, written to
+build/eco/views) replace release 1.3's for chips that take the fix. Its
+abstract and its constraints per mode are identical to release 1.3's, and
+its timing models differ from them by at most 1.6 ps in any arc at any
+corner, so a chip timed with release 1.3's views needs no new budget. The
+1,008 spare cells that the fix did not use stay as they were for a later
+fix, r3c2 and r3c0 with the same cells as r3c3 had (spare report of the ECO
+layout, build/eco/checks/spares_eco.txt at 275a65a). Release 1.3's views
+stay valid for chips built without the fix.
+
+Release 1.3's pins are those of release 2.0's standard block. Its scan
+chains (3,188 flops, the 97 spare flops among them) are listed in the
+scan chain table of its own commit. The figures of release 1.3's layout,
+which hold for release 1.4 as well, are those of run release_1_3:
+
+==========================================  ================================================
+figure, release 1.3 and 1.4                 value
+==========================================  ================================================
+adc_clk insertion delay, latest / mean      1.86 / 1.77 ns slow, 1.22 / 1.15 ns typical,
+                                            0.86 / 0.80 ns fast
+dec_clk insertion delay, latest / mean      1.58 / 1.53 ns slow, 1.04 / 1.00 ns typical,
+                                            0.72 / 0.70 ns fast
+ring_clk insertion delay, latest / mean     1.05 / 1.05 ns slow, 0.69 / 0.68 ns typical,
+                                            0.47 / 0.47 ns fast
+skew within a domain                        at most 0.14 ns (adc_clk, slow)
+port registers about their mean             0.04 ns, 0.11 ns for scan_clk in shift mode
+scan_clk at the port registers, shift       2.09 ns mean, slow
+static IR drop, VDD and VSS, slow           0.63 and 0.80 mV at 115 MHz (26.0 mW), 0.75
+                                            and 0.95 mV at 140 MHz (30.9 mW)
+capture hold, worst crossing                +0.166 ns fast (ring port to station), +0.267
+                                            ns typical and +0.421 ns slow (FIFO read side
+                                            to write side)
+spare cells                                 1,018 in 39 clusters, 97 flops, every site
+                                            within 193.1 um of a cluster
+==========================================  ================================================
