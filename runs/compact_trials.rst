@@ -70,6 +70,37 @@ only arrangement that could be taken to detailed routing without overflow, and i
 standard's 1.5:1 aspect. Slack before the tree is not what decides here, since the tree's repair
 took every trial above zero (below).
 
+Use of each signal layer at the spots, by the gcells of the database after the trial global route
+(capacity after the layer adjustments, usage with the pins' and stripes' blockages), with the
+overflowing tracks in parentheses. The read-bus pins are the 24 um in front of each ring pair's
+pin edge on the rows and the standard outline, and the whole pin channel on the column; the pocket
+mouths are the gaps between ring bank 1 (or 3) and the FIFO, north and south of it.
+
+==============  ===============  ========  ========  ========  =======
+arrangement     spot             Metal2    Metal3    Metal4    Metal5
+==============  ===============  ========  ========  ========  =======
+standard        ring pins north  74%       73%       45%       46%
+standard        ring pins south  65%       74%       31%       53%
+standard        mouth north      72%       65%       46%       37%
+standard        mouth south      74%       67%       46%       37%
+standard        fifo channel     73%       73%       38%       47%
+rows            ring pins north  74% (2)   64% (1)   48% (1)   43%
+rows            ring pins south  65%       76%       31%       59%
+rows            mouth north      83% (43)  76% (2)   66% (20)  50%
+rows            mouth south      77%       73%       52%       42%
+rows            fifo channel     74% (10)  76%       41%       57%
+column, first   ring pins north  73%       72%       40%       55%
+column, first   ring pins south  73%       72%       42%       54%
+column, first   ring gap         74%       86% (12)  44%       70% (5)
+column, first   corridor         76%       69% (3)   51%       40%
+column, first   fifo channel     74%       75%       40%       54%
+column, chosen  ring pins north  74%       76%       42%       61%
+column, chosen  ring pins south  71%       69%       39%       54%
+column, chosen  ring gap         74%       79%       42%       64%
+column, chosen  corridor         78% (2)   69%       56%       43%
+column, chosen  fifo channel     73%       74%       38%       53%
+==============  ===============  ========  ========  ========  =======
+
 Both were also run through the whole flow, to see whether the placed slack would close:
 
 ===============================  =====================  ==========================
