@@ -42,7 +42,7 @@ built on an earlier layout                        its own release, rebuilt from 
 
 Each release is rebuilt and signed off from its own commit: release 1.1
 from 84da1b0, release 1.2 from 5ef8fdd, release 1.3 from ac90f0d, release
-1.4 from 275a65a and release 2.0 from release 2.0's commit. What a chip on
+1.4 from 275a65a and release 2.0 from 3b29996. What a chip on
 release 1.3's base layers still needs from these notes is kept in the last
 section, marked as release 1.3's or 1.4's.
 
@@ -57,12 +57,11 @@ channel rate the loop can follow rises from 14.4 to 17.5 Mb/s (W below 16
 samples), so CD 4x needs the 115 MHz grade.
 
 Release 2.0's figures come from the sign-off runs of these four
-configurations at the head and from the project's own checks on the same
-two layouts, as each line names, and are to be confirmed by release 2.0's
-release run. At the head each of the four runs passed every check but the
-record. The sign-off record holds no rows for the compact configurations
-yet, and for the standard ones it still holds release 1.3's rows, whose
-power and count of excepted endpoints differ from the new layout's.
+configurations and from the project's own checks on the same two layouts,
+as each line names. They were made on the head before the release commit
+and given again, every one, by release 2.0's release run on a clean
+checkout of 3b29996 (run release_2_0), in which all four configurations
+passed sign-off and its release bars.
 
 Every make target of release 2.0 named below works on the compact block
 when ``LAYOUT=compact`` is added, and then reads and writes folders of its
@@ -72,7 +71,7 @@ own.
 Views
 -----
 
-On a checkout of release 2.0's commit, ``make handoff`` writes every view
+On a checkout of release 2.0's commit (3b29996), ``make handoff`` writes every view
 of the standard block to build/views and reads each one back. ``make
 handoff LAYOUT=compact`` does the same for the compact block in
 build/views_compact. Both folders hold the same file names, and the
@@ -179,7 +178,7 @@ banks, which is why its abstract lists 49 shapes of each.
 
 With the supplies ideal at those pins, the block's own static IR drop at
 the slow corner on the DVD 8x workload is at most 0.12% of 1.08 V on either
-rail (sign-off run of each configuration at the head):
+rail (sign-off run of each configuration, run release_2_0):
 
 =========================  ========  ========  ========  ==========
 configuration              power     VDD       VSS       worst rail
@@ -251,7 +250,7 @@ that dec_clk arrives about 0.5 ns earlier in the compact block than in the
 standard one at the slow corner. In shift mode scan_clk reaches the port
 registers through the clock muxes and the same trees, at 2.055 ns mean at
 the slow corner in the standard block and 1.889 ns in the compact one
-(sign-off runs of butterwort_tr and butterwort_tr_compact at the head).
+(sign-off runs of butterwort_tr and butterwort_tr_compact, run release_2_0).
 
 Port budgets are counted from the mean clock arrival at each clock's port
 registers. Sign-off finds every functional port register within 0.034 ns
@@ -279,7 +278,7 @@ keep their values in ns at the 140 MHz grade, so the block has less of the
 adc_clk cycle inside: 7.142 - 3.5 - 0.25 = 3.4 ns after the AFE inputs, for
 example, against 4.9 ns at 115 MHz. Sign-off times both grades with these
 budgets, and the worst slack over the functional and shift modes at every
-corner is (sign-off runs at the head):
+corner is (sign-off runs, run release_2_0):
 
 =========================  ========  ========  ===========  ==========
 configuration              outline   adc_clk   setup slack  hold slack
@@ -376,7 +375,7 @@ crossings between the functional domains become paths of one clock,
 scan_clk, launched through one domain's tree and captured through
 another's. We timed capture with its own constraints
 (constraints/capture.sdc, analysis only) at every corner on both layouts,
-with the parasitics of the sign-off runs at the head (``make
+with the parasitics of the sign-off runs of run release_2_0 (``make
 path-classes``, build/checks/paths and build/checks_compact/paths). On the
 worst path of each crossing the capture tree runs later than the launch
 tree by up to 0.16 ns at the fast corner and 0.34 ns at the slow corner.
@@ -388,7 +387,7 @@ crossing in capture, hold slack                 standard, fast / typical / slow 
 ring port to station (adc to ring)              +0.146 / +0.271 / +0.498 ns        +0.132 / +0.243 / +0.448 ns
 FIFO read side to write side (dec to adc)       +0.168 / +0.277 / +0.463 ns        +0.178 / +0.287 / +0.480 ns
 FIFO write side to read side (adc to dec)       +0.187 / +0.318 / +0.570 ns        +0.189 / +0.319 / +0.568 ns
-station to ring port or register (ring to adc)  +0.175 / +0.311 / +0.533 ns        see the release record /
+station to ring port or register (ring to adc)  +0.175 / +0.311 / +0.533 ns        not listed (below) /
                                                                                    +0.337 / +0.568 ns
 ==============================================  =================================  =================================
 

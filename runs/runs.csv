@@ -29,3 +29,4 @@ release_1_4,275a65a,signoff PASS (release; release 1.3 and the metal ECO at 115 
 trial_compact_rows,d316c4b,global route of the placed rows arrangement (1.87:1): 386 tracks overflow,13,23967,29009,67.70,-2.014,-48.368,2.460,3.007,1.147,not run,386,not run,,compact_trials.rst
 trial_compact_column,d316c4b,global route of the placed column arrangement (1.5:1): 18 tracks overflow,13,23967,28986,68.28,-2.257,-49.699,2.475,3.246,1.519,not run,18,not run,,compact_trials.rst
 trial_compact,d316c4b,global route of the chosen column arrangement (strip 144 um; blockage; two clusters moved): 2 tracks overflow,13,23967,29050,68.26,-2.037,-62.692,0.230,1.129,0.230,not run,2,not run,,compact_trials.rst
+release_2_0,3b29996,signoff PASS (release; standard and compact outlines at 115 and 140 MHz),13,23967,29488 standard / 29050 compact,54.12 standard / 68.26 compact,0.465 standard / 0.116 compact (140 MHz),0.000,not recorded,not recorded,not recorded,0.115 standard / 0.106 compact,1 (compact after the tree),0,463463 standard / 459998 compact,release_2_0.rst

@@ -30,9 +30,9 @@ the FIFO banks stacked at the east edge between two pockets.
 
 ## Status
 
-**Release 2.0 is in preparation on the head.** It folds release 1.4's servo
-fix into the RTL and lays the block out twice from it (design
-specification, Servo outputs and Compact outline):
+**Release 2.0 is commit 3b29996.** It folds release 1.4's servo fix into
+the RTL and lays the block out twice from it (design specification, Servo
+outputs and Compact outline):
 
 * The fold: rtl/, tb/, the reference model and the case writer are byte
   for byte release 1.4's patched copy, so `signoff lock` passes against the
@@ -60,11 +60,16 @@ specification, Servo outputs and Compact outline):
   on the standard outline. Its settings (flow/outlines/compact.tcl) feed the
   same scripts as the standard's, and it builds in folders of its own.
 
-On the head, every one of the project's own checks and its fault case
-passes on both layouts, and the four configurations passed all 29 checks
-of sign-off except the record, which `make signoff` writes (runs of the
-head at d316c4b, figures below). The release run on a clean checkout is
-still to come.
+On a clean checkout of 3b29996 with an empty build folder, `make signoff`
+(24 min) built both layouts, ran every one of the project's own checks and
+its fault case on each, and ended in SIGNOFF PASS for all four
+configurations, 29 checks each, each recorded: signoff/butterwort_tr.toml
+and signoff/butterwort_tr_140.toml (standard) and
+signoff/butterwort_tr_compact.toml and signoff/butterwort_tr_compact_140.toml
+(compact). Both layouts matched their committed base-layer digests
+component for component. `signoff run --release` then passed for all four
+(30 checks each, record 18 of 18). This is run release_2_0 (run record
+release_2_0).
 
 **Release 1.4 is commit 275a65a.** It is release 1.3's layout with the servo
 lock qualifier made in Metal1 to Metal5 and their vias alone, from spare
@@ -88,6 +93,7 @@ commit:
 | 1.2 | 5ef8fdd | 115 and 140 MHz, release 1.1's layout with the peak-fill ECO | release_1_2 |
 | 1.3 | ac90f0d | 115 and 140 MHz, a new layout with spare cells | release_1_3 |
 | 1.4 | 275a65a | 115 and 140 MHz, release 1.3's layout with the servo lock qualifier in metal | release_1_4 |
+| 2.0 | 3b29996 | 115 and 140 MHz on each of two layouts, standard and compact, with the servo fix in the RTL | release_2_0 |
 
 Each release is rebuilt from its own commit, against the locked files of
 its time, which are that commit's own rtl/, tb/ and limits: take a clean
@@ -104,15 +110,13 @@ Closed: the trial netlist, the first full pass, the plan reviews, timing
 closure with the die-area goal, the hand-off views with release 1.0, the
 140 MHz speed grade with release 1.1, the peak-fill ECO with release 1.2,
 the spare-cell revision with release 1.3, the servo lock qualifier in
-metal with release 1.4, and on the head for release 2.0: the fold of the
-servo fix with its unit bench and the DVD 1x run at 140 MHz on the folded
-RTL, one flow for two outlines with a settings file each, the compact's
-two trial arrangements and the choice, both layouts to GDS with their own
-checks, pictures, digests and views, and sign-off of all four
-configurations short of the record. Open: the release run of release 2.0
-on a clean checkout (`make signoff` with `--record`, then `signoff run
---release` for all four). No item is pending (there is no signoff/pending
-file). The known limits are listed below and in the verification plan.
+metal with release 1.4, and the compact derivative with release 2.0: the
+fold of the servo fix with its unit bench and the DVD 1x run at 140 MHz on
+the folded RTL, one flow for two outlines with a settings file each, the
+compact's two trial arrangements and the choice, both layouts to GDS with
+their own checks, pictures, digests and views, the design review rows C1
+to C5, and sign-off of all four configurations (run release_2_0). Open:
+nothing. No item is pending (there is no signoff/pending file). The known limits are listed below and in the verification plan.
 
 ![Spare cells, standard outline](doc/images/spares_routed.png)
 
@@ -136,10 +140,10 @@ them (eco_spares.png and eco_spares_close.png of release 1.4,
 eco_routed.png and eco_close.png of release 1.2, placed_trial.png).
 
 Release 2.0 beside release 1.3. Release 1.3's figures are those of its
-release run (release_1_3, commit ac90f0d). Release 2.0's are those of the
-head's sign-off runs and own checks at d316c4b, each layout signed off at
-both grades; where a figure does not depend on the grade, it is given
-once.
+release run (release_1_3, commit ac90f0d). Release 2.0's are those of its
+release run (release_2_0, commit 3b29996), each layout signed off at both
+grades, which gave again every figure of the head's runs at d316c4b;
+where a figure does not depend on the grade, it is given once.
 
 | target | limit | release 1.3, standard | release 2.0, standard | release 2.0, compact | run |
 |---|---|---|---|---|---|
@@ -196,7 +200,10 @@ Known limits: scan capture is timed only by the project's own analysis
 platform's one set of extraction rules; the reset synchronizers' scan
 bypass is built of gates, so resets must be held while scan_mode changes;
 three mutants survive that cannot change any port (Butterwort-TR
-verification, Mutants and coverage). At 140 MHz: the sample ring banks'
+verification, Mutants and coverage); 327 (standard) and 323 (compact) of
+10,648 RTL compare points rest on 20,000 random cycles rather than a proof,
+as in earlier releases; release runs leave out the kit's extra DRC rules
+(they run in `make signoff`) and metal density is not judged. At 140 MHz: the sample ring banks'
 own cycle time is not given by their views or data, so it is unchecked
 (design review G11); the lowest channel rate rises to 17.5 Mb/s, so CD 4x
 needs the 115 MHz grade; the testbench's stall run fails at 7.0 ns and
@@ -237,7 +244,7 @@ writer, byte for byte the patched files that release 1.4 signed off, and
 the RTL is declared frozen again at that commit. A later RTL change needs a
 reason from a run record, a design review finding or a failing test.
 
-Release 2.0's sizes (head at d316c4b):
+Release 2.0's sizes (run release_2_0):
 
 | figure | standard outline | compact outline |
 |---|---|---|
