@@ -8,8 +8,9 @@ BENCH_EXE := $(BENCH_OBJ)/V$(BENCH_TOP)
 BENCH_RUNS ?= tb/runs.txt
 BENCH_THREADS ?= 4
 
-# design.json names the RTL, the bench files and adc_clk's period
-bench_design_key = $(shell python3 -c 'import json, sys; value = json.load(open("design.json")); \
+# The design's JSON names the RTL, the bench files and adc_clk's period.
+DESIGN_JSON ?= design.json
+bench_design_key = $(shell python3 -c 'import json, sys; value = json.load(open("$(DESIGN_JSON)")); \
   [value := value[int(key) if key.isdigit() else key] for key in sys.argv[1:]]; \
   print(" ".join(value) if isinstance(value, list) else value)' $(1))
 DESIGN_FILES ?= $(call bench_design_key,files)
@@ -17,10 +18,10 @@ BENCH_FILES ?= $(call bench_design_key,bench files)
 ADC_PERIOD_NS ?= $(call bench_design_key,clocks 0 period_ns)
 
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SRAM_MODELS := $(SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-               $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-               $(SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-               $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SRAM_MACROS = $(call bench_design_key,macros)
+SRAM_MODELS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/$(macro).v) \
+              $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CELL_MODELS := $(filter-out $(DESIGN_FILES),$(wildcard sim/cells/*.v))
 
 VERILATOR_FLAGS := --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) \
