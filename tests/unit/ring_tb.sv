@@ -21,6 +21,7 @@ module ring_tb;
 
   logic        clk = 1'b0;
   logic        rst_n;
+  logic        scan_en = 1'b0;
   logic [7:0]  eq_e0;
   logic [7:0]  eq_e1;
   logic        eq_pair_valid;
@@ -43,7 +44,7 @@ module ring_tb;
   sample_ring dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .eq_e0          (eq_e0),
     .eq_e1          (eq_e1),
     .eq_pair_valid  (eq_pair_valid),
@@ -85,6 +86,7 @@ module ring_tb;
   logic [23:0] write_at [int];
   logic [7:0]  read_at [int];
   int quiet_level;
+  int sample_shift;
 
   function automatic logic [7:0] good_sample(input int m);
     int magnitude;
@@ -109,7 +111,7 @@ module ring_tb;
     if (quiet_pair.exists(n)) begin
       return {1'b1, quiet_sample(2 * n + 1), quiet_sample(2 * n)};
     end
-    return {1'b1, good_sample(2 * n + 1), good_sample(2 * n)};
+    return {1'b1, good_sample(2 * n + 1 + sample_shift), good_sample(2 * n + sample_shift)};
   endfunction
 
   function automatic bit sample_quiet(input logic [7:0] sample, input int level);
@@ -451,10 +453,148 @@ module ring_tb;
   int          reopen_count;
   int          queue_peak;
 
+`ifdef TWOMACRO
+  // One 1024x64 macro, row r holding words 2r and 2r+1. The bench keeps its
+  // own copy of the ring as the banked ring would hold it (shadow), taken from
+  // the write side at every write edge, and its own record of the row that the
+  // macro output holds, valid only after a read since reset or scan shift.
+
+  logic [31:0] shadow [WORDS];
+  bit          record_valid;
+  int          record_row;
+  int          last_addr;
+  int          since_jump;
+  int          since_rewind;
+  int          macro_errors;
+  int          held_reads;
+  int          macro_reads;
+  int          held_after_jump;
+  int          held_after_rewind;
+  int          held_by_distance [int];
+  int          total_held;
+  int          total_macro;
+  int          total_after_jump;
+  int          total_after_rewind;
+  int          total_by_distance [int];
+
+  task automatic macro_error(input int at, input string what);
+    macro_errors++;
+    $display("edge %0d: %s", at, what);
+  endtask
+
+  task automatic macro_restart();
+    record_valid = 1'b0;
+    last_addr    = -1;
+    since_jump   = 1000;
+    since_rewind = 1000;
+    foreach (shadow[w]) begin
+      shadow[w] = 'x;
+    end
+  endtask
+
+  // pre-edge values of the next edge, after the read log
+  task automatic macro_observe(input int at);
+    bit          access;
+    bit          write;
+    int          row;
+    logic [63:0] din;
+    access = dut.u_bank.u_sram.A_MEN === 1'b1;
+    write  = dut.u_bank.u_sram.A_WEN === 1'b1;
+    row    = int'(dut.u_bank.u_sram.A_ADDR);
+    din    = dut.u_bank.u_sram.A_DIN;
+
+    // write side into the shadow, and the pair write at the second word of a row
+    if (dut.write_edge === 1'b1) begin
+      int w;
+      w = int'(dut.wp_q);
+      shadow[w] = dut.bank_din;
+      if (w % 2 == 1 && !(access && write && row == w / 2 && din === {shadow[w], shadow[w - 1]})) begin
+        macro_error(at, $sformatf("pair write of row %0d: A_MEN %0b A_WEN %0b row %0d data %016h, ring words %08h %08h",
+                                  w / 2, access, write, row, din, shadow[w], shadow[w - 1]));
+      end
+      if (w % 2 == 0 && access) begin
+        macro_error(at, $sformatf("macro access at the write of word %0d, the first word of row %0d", w, w / 2));
+      end
+    end else if (access && write) begin
+      macro_error(at, $sformatf("macro write of row %0d at an edge that writes no word", row));
+    end
+
+    // a read takes the held output exactly when its row is the valid record
+    if (obs_read) begin
+      int  read_row;
+      int  distance;
+      bit  expect_held;
+      read_row    = obs_addr / 2;
+      distance    = wrap(int'(dut.wp_q) - obs_addr);
+      expect_held = record_valid && record_row == read_row;
+      if (access == expect_held) begin
+        if (expect_held) begin
+          macro_error(at, $sformatf("read of word %0d accessed the macro, though row %0d was read last", obs_addr,
+                                    read_row));
+        end else if (record_valid) begin
+          macro_error(at, $sformatf("read of word %0d took the held output without an access, but row %0d was read last",
+                                    obs_addr, record_row));
+        end else begin
+          macro_error(at, $sformatf("read of word %0d took the held output with no row read since reset or scan shift",
+                                    obs_addr));
+        end
+      end else if (access && (write || row != read_row)) begin
+        macro_error(at, $sformatf("read of word %0d accessed row %0d with A_WEN %0b", obs_addr, row, write));
+      end
+
+      // jumps, rewinds and the held reads just after them
+      if (obs_first[T_LOAD]) begin
+        since_rewind = 0;
+      end else if (last_addr >= 0 && obs_addr != wrap(last_addr + 1)) begin
+        since_jump = 0;
+      end
+      if (access) begin
+        macro_reads++;
+        record_row   = read_row;
+        record_valid = 1'b1;
+      end else begin
+        held_reads++;
+        held_by_distance[distance]++;
+        held_after_jump   += int'(since_jump <= 2);
+        held_after_rewind += int'(since_rewind <= 2);
+      end
+      since_jump++;
+      since_rewind++;
+      last_addr = obs_addr;
+    end
+
+    // scan shift wins over the read's update of the record
+    if (scan_en) begin
+      record_valid = 1'b0;
+    end
+  endtask
+
+  // counts of one scenario, and their totals
+  task automatic macro_summary();
+    string by_distance;
+    int    odd;
+    by_distance = "";
+    odd = 0;
+    foreach (held_by_distance[d]) begin
+      by_distance = {by_distance, $sformatf(" %0d:%0d", d, held_by_distance[d])};
+      odd += d % 2 == 1 ? held_by_distance[d] : 0;
+      total_by_distance[d] += held_by_distance[d];
+    end
+    $display("macro %s: %0d held reads, %0d macro reads, %0d held at odd D, %0d held just after a jump, %0d after a rewind; held reads by D:%s",
+             scenario, held_reads, macro_reads, odd, held_after_jump, held_after_rewind, by_distance);
+    total_held         += held_reads;
+    total_macro        += macro_reads;
+    total_after_jump   += held_after_jump;
+    total_after_rewind += held_after_rewind;
+  endtask
+`endif
+
   // pre-edge values of the next edge, sampled at the falling edge
   task automatic observe();
     int next_edge;
+`ifndef TWOMACRO
     logic [3:0] banks;
+`endif
     next_edge = edge_n + 1;
     obs_read  = dut.u_control.read_en;
     obs_addr  = int'(dut.u_control.read_addr);
@@ -477,11 +617,15 @@ module ring_tb;
       end
     end
 
+`ifdef TWOMACRO
+    macro_observe(next_edge);
+`else
     banks = {dut.u_bank3.cs, dut.u_bank2.cs, dut.u_bank1.cs, dut.u_bank0.cs};
     if ($countones(banks) > 1 || (banks != 4'b0000 && !banks[dut.bank_addr[10:9]])) begin
       stream_errors++;
       $display("edge %0d: bank enables %04b for address %0d", next_edge, banks, dut.bank_addr);
     end
+`endif
 
     if (dut.queue_reopen) begin
       reopen_count++;
@@ -532,6 +676,7 @@ module ring_tb;
     $display("edge %0d: read path violation: %s", at, what);
   endtask
 
+`ifndef TWOMACRO
   // pre-edge values of the next edge, sampled with observe()
   task automatic path_before();
     int          next_edge;
@@ -608,12 +753,108 @@ module ring_tb;
                                        dut.u_read.second_q, rd_x1, rd_x0, path_second));
     end
   endtask
+`else
+  // The same rules on the one macro, whose output must also hold from the
+  // read access of a row to the capture of every word read from it, held
+  // reads included.
+  logic [63:0] path_prev_macro;
+  logic [63:0] path_access_dout;
+  bit          path_have_access;
+  bit          path_accessed;
+  int          path_access_edge;
+  int          path_flight_addr;
+  bit          path_flight_held;
+
+  // pre-edge values of the next edge, sampled with observe()
+  task automatic path_before();
+    int          next_edge;
+    bit          macro_read;
+    logic [63:0] dout;
+    next_edge  = edge_n + 1;
+    macro_read = dut.u_bank.u_sram.A_MEN === 1'b1 && dut.u_bank.u_sram.A_REN === 1'b1;
+    dout       = dut.u_bank.u_sram.A_DOUT;
+    path_edges++;
+
+    // (a) the macro is read at odd edges only
+    if (macro_read && !ring_odd(next_edge)) begin
+      path_violation(next_edge, "macro read (A_MEN and A_REN high) at an edge that is not odd");
+    end
+
+    // rp, kept in a register beside the last word read
+    if (dut.u_control.next_read_q !== 11'(dut.u_control.last_read_q + 11'd1)) begin
+      path_violation(next_edge, $sformatf("rp %0d is not the last word read %0d plus one",
+                                          dut.u_control.next_read_q, dut.u_control.last_read_q));
+    end
+
+    // (b) the read side takes from the macro output at odd edges only
+    if (dut.u_read.odd_edge !== 1'b0 && !ring_odd(next_edge)) begin
+      path_violation(next_edge, "the read side takes from the macro output at an edge that is not odd");
+    end
+
+    // a word read at the last odd edge, from the macro or held, is taken at this one
+    path_capture = ring_odd(next_edge) && path_flight;
+    path_even    = !ring_odd(next_edge);
+    path_second  = dut.u_read.second_q;
+    if (path_capture) begin
+      path_captures++;
+      path_word = path_flight_addr % 2 == 1 ? dout[63:32] : dout[31:0];
+      if (dut.u_read.odd_edge !== 1'b1) begin
+        path_violation(next_edge, $sformatf("the word read at edge %0d is not taken", path_flight_edge));
+      end
+      // (c) the output taken is the one that was there at the edge before
+      if (!path_have_prev || dout !== path_prev_macro) begin
+        path_violation(next_edge, $sformatf("macro output %016h, read at edge %0d, was %016h at edge %0d",
+                                            dout, path_flight_edge, path_prev_macro, next_edge - 1));
+      end
+      // and the one the last read access left
+      if (!path_have_access || dout !== path_access_dout) begin
+        path_violation(next_edge, $sformatf("macro output %016h, %0s read at edge %0d, is not the %016h of the read access at edge %0d",
+                                            dout, path_flight_held ? "held" : "macro", path_flight_edge,
+                                            path_access_dout, path_access_edge));
+      end
+      // the word against the shadow copy
+      if (path_word !== shadow[path_flight_addr]) begin
+        macro_error(next_edge, $sformatf("%0s read of word %0d at edge %0d took %08h, ring word %08h",
+                                         path_flight_held ? "held" : "macro", path_flight_addr, path_flight_edge,
+                                         path_word, shadow[path_flight_addr]));
+      end
+    end
+
+    if (ring_odd(next_edge)) begin
+      path_flight      = obs_read;
+      path_flight_edge = next_edge;
+      path_flight_addr = obs_addr;
+      path_flight_held = !macro_read;
+    end
+    path_accessed   = macro_read && obs_read && ring_odd(next_edge);
+    path_prev_macro = dout;
+    path_have_prev  = 1'b1;
+  endtask
+
+  // post-edge: what the read-side registers took at edge_n
+  task automatic path_after();
+    if (path_accessed) begin
+      path_access_dout = dut.u_bank.u_sram.A_DOUT;
+      path_access_edge = edge_n;
+      path_have_access = 1'b1;
+    end
+    if (path_capture && {dut.u_read.second_q, rd_x1, rd_x0} !== path_word) begin
+      path_violation(edge_n, $sformatf("the read side took %04h %02h%02h, not the macro output %08h",
+                                       dut.u_read.second_q, rd_x1, rd_x0, path_word));
+    end
+    if (path_even && (dut.u_read.second_q !== path_second || {rd_x1, rd_x0} !== path_second)) begin
+      path_violation(edge_n, $sformatf("between odd edges the read side took %04h %02h%02h, not %04h",
+                                       dut.u_read.second_q, rd_x1, rd_x0, path_second));
+    end
+  endtask
+`endif
 
 `ifdef RING_READ_FAULT
   // Fault for make unit-ring-fault. In the 30-word blank scenario, at the
   // first even edge from 1000 on whose write goes to the bank of the word in
   // flight, that bank's A_REN is forced high: the write becomes a write-through
-  // read, and the bank output changes between t + 1 and t + 2.
+  // read, and the bank output changes between t + 1 and t + 2. The two-macro
+  // build does the same at the first pair write after a read.
   bit fault_done;
   bit rp_fault_done;
   bit rp_forced;
@@ -632,6 +873,21 @@ module ring_tb;
       $display("edge %0d: fault injected: rp one word ahead", edge_n + 1);
     end
 
+`ifdef TWOMACRO
+    // the macro's A_REN high at the pair write that follows a read
+    if (fault_bank == 0) begin
+      release dut.u_bank.u_sram.A_REN;
+    end
+    fault_bank = -1;
+    if (!fault_done && scenario == "30-word blank" && edge_n >= 999 && ring_odd(edge_n) && path_flight
+        && dut.wp_q[0]) begin
+      fault_done = 1'b1;
+      fault_bank = 0;
+      force dut.u_bank.u_sram.A_REN = 1'b1;
+      $display("edge %0d: fault injected: macro A_REN high at the pair write of row %0d, word of edge %0d in flight",
+               edge_n + 1, dut.wp_q[10:1], edge_n);
+    end
+`else
     case (fault_bank)
       0: release dut.u_bank0.u_sram.A_REN;
       1: release dut.u_bank1.u_sram.A_REN;
@@ -654,6 +910,7 @@ module ring_tb;
       $display("edge %0d: fault injected: bank %0d A_REN high at its write, word of edge %0d in flight",
                edge_n + 1, fault_bank, edge_n);
     end
+`endif
   endtask
 `endif
 
@@ -812,18 +1069,35 @@ module ring_tb;
     lock_at.delete();
     write_at.delete();
     read_at.delete();
-    reads.delete();
     stream_errors = 0;
     bound_errors  = 0;
     reopen_count  = 0;
     queue_peak    = 0;
     quiet_level   = 16;
+    sample_shift  = 0;
     path_errors    = 0;
+`ifdef TWOMACRO
+    macro_errors      = 0;
+    held_reads        = 0;
+    macro_reads       = 0;
+    held_after_jump   = 0;
+    held_after_rewind = 0;
+    held_by_distance.delete();
+`endif
+    restart_stream();
+  endtask
+
+  // rst_n alone, and a new stream from edge -20
+  task automatic restart_stream();
+    reads.delete();
     path_flight    = 1'b0;
     path_have_prev = 1'b0;
     path_capture   = 1'b0;
     path_even      = 1'b0;
     ref_reset();
+`ifdef TWOMACRO
+    macro_restart();
+`endif
 
     @(negedge clk);
     rst_n          = 1'b0;
@@ -845,6 +1119,11 @@ module ring_tb;
     check(stream_errors == 0, $sformatf("%0d differences from the reference", stream_errors));
     check(bound_errors == 0, $sformatf("%0d reads with D outside D_min .. D_max", bound_errors));
     check(path_errors == 0, $sformatf("%0d read path violations", path_errors));
+`ifdef TWOMACRO
+    check(macro_errors == 0, $sformatf("%0d differences at the macro from the shadow copy and the held-row rule",
+                                       macro_errors));
+    macro_summary();
+`endif
   endtask
 
   // read log queries
@@ -1337,6 +1616,169 @@ module ring_tb;
     end_scenario();
   endtask
 
+  // D_min = 2 acts as 4
+  task automatic test_two_words();
+    begin_scenario("D_min 2");
+    reg_write(8'h00, 16'd2);
+    run_to(400);
+    check(reads.size() > 0 && reads[0].edge_n == 13 && reads[0].distance == 4,
+          "with D_min = 2 the first read comes at wp = 4");
+    end_scenario();
+  endtask
+
+  // D_min = 33 and D_max = 161, so every replay leaves D odd. Jumps land on
+  // even and odd ends, and a long defect brings D back down to D_min.
+  task automatic test_odd_distance();
+    int k;
+    int replays;
+    int skips;
+    begin_scenario("D_min 33");
+    reg_write(8'h00, 16'd33);
+    reg_write(8'h01, 16'd161);
+    blank_words(300, 30);
+    blank_words(1000, 20);
+    blank_words(1600, 3);
+    blank_words(2200, 200);
+    lock_at[4400] = 1'b1;
+    run_to(6000);
+    check(reads.size() > 0 && reads[0].edge_n == 71 && reads[0].distance == 33, "the start word is read at D = 33");
+    check(unheld_defect_reads(16) == 0, "every blank word is read held");
+    check_replay(330, 128);
+    k = find_read(0, 330, T_LOAD);
+    check(k >= 0 && reads[k].distance == 161, "pass 2 from word 330 starts at D = 161");
+    k = find_read(0, 1020, T_RESUME);
+    check(k > 0 && reads[k - 1].word == 1000 && reads[k].distance == 142,
+          "the read jumps from word 1000 to the even end 1020 at D = 142");
+    k = find_read(0, 1603, T_RESUME);
+    check(k > 0 && reads[k - 1].word == 1600 && reads[k].distance == 140,
+          "the read jumps from word 1600 to the odd end 1603 at D = 140");
+    k = find_read(0, 2400, T_RESUME);
+    check(k > 0 && reads[k].distance == 33, "the long defect is left at D_min");
+    check_replay(2400, 128);
+    check_decisions(128, 161, replays, skips);
+    check(replays == 2 && skips == 3, $sformatf("%0d replayed and %0d not, expected 2 and 3", replays, skips));
+    expect_register(8'h05, 2, "replay counter");
+    expect_register(8'h06, 3, "not-replayed counter");
+    end_scenario();
+  endtask
+
+  // rst_n alone just after a read of row 0 and the held read of its second
+  // word, at the start (edges 69 and 71) and on the second lap (words 2048 and
+  // 2049), each followed by a stream of other samples whose start read of
+  // word 0 must take the new word 0
+  task automatic test_reset_after_row_zero();
+    begin_scenario("reset after a read of row 0");
+    run_to(71);
+    check(reads.size() == 2 && reads[0].edge_n == 69 && reads[0].word == 0 && reads[1].edge_n == 71
+          && reads[1].word == 1, "words 0 and 1 are read at edges 69 and 71");
+`ifdef TWOMACRO
+    check(macro_reads == 1 && held_reads == 1, "word 0 is read from the macro and word 1 from its held output");
+`endif
+    restart_after_row_zero(101);
+
+    run_to(4167);
+    check(reads.size() > 2 && reads[reads.size() - 2].word == 2048 && reads[reads.size() - 1].word == 2049
+          && reads[reads.size() - 1].edge_n == 4167, "words 2048 and 2049 are read at edges 4165 and 4167");
+    restart_after_row_zero(202);
+    run_to(1200);
+    end_scenario();
+  endtask
+
+  task automatic restart_after_row_zero(input int shift);
+    logic [16:0] pair;
+    logic [15:0] old_first;
+    logic [15:0] new_first;
+    logic [15:0] taken;
+    old_first    = ref_mem[0][15:0];
+    sample_shift = shift;
+    pair         = stream_pair(0);
+    new_first    = pair[15:0];
+    check(new_first != old_first, "the new stream starts with other samples");
+
+    restart_stream();
+    run_to(71);
+    taken = {rd_x1, rd_x0};
+    check(reads.size() > 0 && reads[0].edge_n == 69 && reads[0].word == 0, "the start read comes at edge 69");
+    check(taken === new_first,
+          taken === old_first ? "the start read after the reset takes the old stream's word in row 0"
+                              : $sformatf("the start read after the reset takes pair %04h, not the new word 0's %04h",
+                                          taken, new_first));
+  endtask
+
+  // scan_en high for one edge between the read of a row and the read of its
+  // second word, and for five edges across two reads
+  task automatic test_scan_pulse();
+`ifdef TWOMACRO
+    int macro_before;
+`endif
+    begin_scenario("scan_en pulses");
+    run_until_read(400, 2000);
+    scan_en = 1'b1;
+    step();
+    scan_en = 1'b0;
+`ifdef TWOMACRO
+    macro_before = macro_reads;
+`endif
+    run_to(edge_n + 1);
+`ifdef TWOMACRO
+    check(macro_reads == macro_before + 1 && reads[reads.size() - 1].word == 401,
+          "word 401 is read from the macro after scan_en");
+`endif
+    run_until_read(600, 3000);
+    scan_en = 1'b1;
+    run_to(edge_n + 5);
+    scan_en = 1'b0;
+`ifdef TWOMACRO
+    macro_before = macro_reads;
+`endif
+    run_to(edge_n + 3);
+`ifdef TWOMACRO
+    check(macro_reads == macro_before + 2 && reads[reads.size() - 1].word == 604,
+          "words 603 and 604 are read from the macro after scan_en");
+`endif
+    run_to(1600);
+    end_scenario();
+  endtask
+
+`ifdef TWOMACRO
+  // The held path must have been taken at D_min = 33, at odd D and just
+  // after jumps and rewinds.
+  task automatic macro_totals();
+    string by_distance;
+    int    odd;
+    by_distance = "";
+    odd = 0;
+    foreach (total_by_distance[d]) begin
+      by_distance = {by_distance, $sformatf(" %0d:%0d", d, total_by_distance[d])};
+      odd += d % 2 == 1 ? total_by_distance[d] : 0;
+    end
+    $display("macro, all scenarios: %0d held reads, %0d macro reads, %0d held at odd D, %0d held just after a jump, %0d after a rewind; held reads by D:%s",
+             total_held, total_macro, odd, total_after_jump, total_after_rewind, by_distance);
+    scenario = "held path";
+    check(total_by_distance.exists(33) && total_by_distance[33] >= 100, "held reads at D_min = 33");
+    check(odd >= 1000, $sformatf("%0d held reads at odd D, expected 1,000 or more", odd));
+    check(total_by_distance.num() >= 6, $sformatf("held reads at %0d values of D, expected 6 or more",
+                                                  total_by_distance.num()));
+    check(total_after_jump >= 5, $sformatf("%0d held reads just after a jump, expected 5 or more", total_after_jump));
+    check(total_after_rewind >= 5, $sformatf("%0d held reads just after a rewind, expected 5 or more",
+                                             total_after_rewind));
+  endtask
+`endif
+
+  // +scenario=NAME runs one scenario, with underscores for the spaces in NAME
+  string only_scenario;
+
+  function automatic bit selected(input string name);
+    string key;
+    key = name;
+    foreach (key[k]) begin
+      if (key[k] == " ") begin
+        key[k] = "_";
+      end
+    end
+    return only_scenario == "" || only_scenario == key;
+  endfunction
+
   initial begin
     passed = 0;
     failed = 0;
@@ -1346,19 +1788,35 @@ module ring_tb;
     rst_n  = 1'b1;
     edge_n = -100;
 
-    test_registers();
-    test_short_distance();
-    test_far_distance();
-    test_blank();
-    test_blank_long_pass();
-    test_drops();
-    test_six_defects();
-    test_six_defects_in_pass();
-    test_defect_in_pass();
-    test_two_defects_in_pass();
-    test_quiet_start();
-    test_blank_start();
-    test_lock_loss();
+    if (!$value$plusargs("scenario=%s", only_scenario)) begin
+      only_scenario = "";
+    end
+
+    if (selected("registers")) test_registers();
+    if (selected("D_min clamp")) test_short_distance();
+    if (selected("D_max clamp")) test_far_distance();
+    if (selected("30-word blank")) test_blank();
+    if (selected("blank at pass_len 3")) test_blank_long_pass();
+    if (selected("twenty afe_valid drops")) test_drops();
+    if (selected("six defects inside D")) test_six_defects();
+    if (selected("six defects in pass 1")) test_six_defects_in_pass();
+    if (selected("defect inside pass 1")) test_defect_in_pass();
+    if (selected("two defects inside pass 1")) test_two_defects_in_pass();
+    if (selected("quiet start")) test_quiet_start();
+    if (selected("blank at start")) test_blank_start();
+    if (selected("lock loss")) test_lock_loss();
+    if (selected("D_min 2")) test_two_words();
+    if (selected("D_min 33")) test_odd_distance();
+    if (selected("reset after a read of row 0")) test_reset_after_row_zero();
+    if (selected("scan_en pulses")) test_scan_pulse();
+`ifdef TWOMACRO
+    if (only_scenario == "") begin
+      macro_totals();
+    end
+`endif
+    if (passed + failed == 0) begin
+      $fatal(1, "no scenario named %s", only_scenario);
+    end
 
     $display("read path: %0d capture edges checked, %0d edges checked, %0d violations",
              path_captures, path_edges, path_violations);
