@@ -35,3 +35,41 @@ unit-fifo: $(FIFORING_BUILD)/fifo/Vfifo_tb
 
 unit-regring: $(FIFORING_BUILD)/regring/Vregring_tb
 	$< $(FIFORING_RUN)
+
+# The FIFO bench on the two-macro memory set
+FIFORING_TM_FIFO_SOURCES := \
+	rtl/sync_bit.sv rtl/reset_sync.sv rtl/reset_flag_sync.sv rtl/clock_gate.sv \
+	rtl/twomacro/fifo_macro.sv rtl/fifo_write.sv rtl/twomacro/fifo_read.sv rtl/fifo_regs.sv \
+	rtl/twomacro/bit_fifo.sv sim/cells/sg13g2_slgcp_1.v \
+	$(FIFORING_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+	$(FIFORING_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: unit-fifo-twomacro unit-fifo-twomacro-fault
+
+$(FIFORING_BUILD)/fifo_twomacro/Vfifo_tb: tests/unit/fifo_tb.sv $(FIFORING_TM_FIFO_SOURCES)
+	@mkdir -p $(@D)
+	$(FIFORING_VERILATOR) --top-module fifo_tb --Mdir $(@D) -o Vfifo_tb $^
+
+unit-fifo-twomacro: $(FIFORING_BUILD)/fifo_twomacro/Vfifo_tb
+	$< $(FIFORING_RUN)
+
+# Fault: the write side's address loses its top bit, so words 512 to 1023 of each lap overwrite
+# words 0 to 511, and the read of location 512 takes a word that was never written there.
+FIFORING_TM_FAULT := $(FIFORING_BUILD)/fifo_twomacro_fault
+
+$(FIFORING_TM_FAULT)/Vfifo_tb: tests/unit/fifo_tb.sv $(FIFORING_TM_FIFO_SOURCES)
+	@mkdir -p $(@D)
+	sed 's/\.wr_addr ({bank1_wr_en, wr_addr}),/.wr_addr ({1'"'"'b0, wr_addr}),/' rtl/twomacro/bit_fifo.sv \
+	    > $(@D)/bit_fifo.sv
+	@! diff rtl/twomacro/bit_fifo.sv $(@D)/bit_fifo.sv || { echo "no write address top bit to drop"; exit 1; }
+	$(FIFORING_VERILATOR) --top-module fifo_tb --Mdir $(@D) -o Vfifo_tb \
+	    $(subst rtl/twomacro/bit_fifo.sv,$(@D)/bit_fifo.sv,$^) > $(@D)/build.log 2>&1 || \
+	    { tail -20 $(@D)/build.log; exit 1; }
+
+unit-fifo-twomacro-fault: $(FIFORING_TM_FAULT)/Vfifo_tb
+	@if $< $(FIFORING_RUN) > $(<D)/run.log 2>&1; then \
+	    cat $(<D)/run.log; echo "the FIFO bench passed with the write address's top bit dropped"; exit 1; \
+	fi
+	@grep -E '^FAIL at [0-9]+: one word at a time through 511/512 and 1023/0: word 512 of the run is seq' $(<D)/run.log || \
+	    { tail -20 $(<D)/run.log; echo "the FIFO bench failed, but not on the single words"; exit 1; }
+	@echo "the FIFO bench rejects the write address without its top bit, as it must"

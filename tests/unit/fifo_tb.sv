@@ -206,12 +206,18 @@ module fifo_tb;
 
     // Received words must be exactly first, first + 1, ... in order
     task automatic expect_run(input int first, input int count, input string what);
-        bit ok;
-        ok = (received.size() == count);
-        for (int i = 0; ok && i < count; i++) begin
-            ok = (received[i] == ((first + i) & 16'hFFFF));
+        int wrong;
+        wrong = -1;
+        for (int i = 0; wrong < 0 && i < count && i < received.size(); i++) begin
+            if (received[i] != ((first + i) & 16'hFFFF)) begin
+                wrong = i;
+            end
         end
-        check(ok, $sformatf("%s: %0d words received, expected %0d from seq %0d", what, received.size(), count, first));
+        check(received.size() == count && wrong < 0,
+              wrong < 0 ? $sformatf("%s: %0d words received, expected %0d from seq %0d", what, received.size(), count,
+                                    first)
+                        : $sformatf("%s: word %0d of the run is seq %0d, expected %0d", what, wrong, received[wrong],
+                                    (first + wrong) & 16'hFFFF));
     endtask
 
     task automatic reset_both();
@@ -304,6 +310,53 @@ module fifo_tb;
         settle(50);
         expect_run(first, 1024, "full FIFO keeps the first 1,024 words in order");
         expect_reg(ADDR_LEVEL, 16'd0, "drained level");
+
+        // one word at a time, so the FIFO is empty at every location, 511/512 and 1023/0 among them
+        reset_both();
+        ready_mode = READY_HIGH;
+        first = next_seq;
+        for (int i = 0; i < 1100; i++) begin
+            send_words(1, 0);
+            wait_received(i + 1, 200);
+        end
+        settle(20);
+        expect_run(first, 1100, "one word at a time through 511/512 and 1023/0");
+        expect_reg(ADDR_LEVEL, 16'd0, "empty after 1,100 single words");
+
+        // full from location 700, across 1023/0 and 511/512, then drained
+        park_at_700();
+        ready_mode = READY_LOW;
+        first = next_seq;
+        send_back_to_back(1030);
+        settle(20);
+        expect_reg(ADDR_LEVEL, 16'd1024, "full from 700: level");
+        expect_reg(ADDR_OVERFLOW_COUNT, 16'd6, "full from 700: overflow count");
+        ready_mode = READY_HIGH;
+        wait_received(1024, 20000);
+        settle(50);
+        expect_run(first, 1024, "full from 700: the 1,024 words in order");
+        expect_reg(ADDR_LEVEL, 16'd0, "full from 700: drained level");
+
+        // dec_rst_n alone with the FIFO full from 700: no old word comes out, new words start at 0
+        park_at_700();
+        ready_mode = READY_LOW;
+        send_back_to_back(1024);
+        settle(20);
+        expect_reg(ADDR_LEVEL, 16'd1024, "dec reset when full: level before");
+        @(negedge dec_clk);
+        dec_rst_port_n = 1'b0;
+        ready_mode = READY_HIGH;
+        repeat (3) @(posedge dec_clk);
+        dec_rst_port_n = 1'b1;
+        settle(60);
+        check(received.size() == 0, $sformatf("dec reset when full: %0d words from before the reset", received.size()));
+        received.delete();
+        first = next_seq;
+        send_words(600, 1);
+        wait_received(600, 20000);
+        settle(20);
+        expect_run(first, 600, "dec reset when full: new words from location 0");
+        expect_reg(ADDR_LEVEL, 16'd0, "dec reset when full: level after");
 
         // adc_rst_n alone, empty at 700
         park_at_700();
