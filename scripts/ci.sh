@@ -31,6 +31,7 @@ step "unit testbenches" make -k unit
 step "ring read assertions fail on a bad input" make unit-ring-fault
 step "ring testbench rejects the read side without its valid reset" make unit-ring-mutant
 step "two-macro ring testbench fails on eight faulty rings" make unit-ring-twomacro-fault
+step "two-macro ring testbench rejects the read side without its valid reset" make unit-ring-twomacro-mutant
 step "two-macro FIFO testbench fails on a write address without its top bit" make unit-fifo-twomacro-fault
 step "reference model self-test" make model-test
 step "sign-off lock, design, bench, coverage, mutants" signoff_only butterwort_tr lock,design,bench,coverage,mutants function
