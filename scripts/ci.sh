@@ -33,6 +33,7 @@ step "ring testbench rejects the read side without its valid reset" make unit-ri
 step "two-macro ring testbench fails on eight faulty rings" make unit-ring-twomacro-fault
 step "two-macro ring testbench rejects the read side without its valid reset" make unit-ring-twomacro-mutant
 step "two-macro FIFO testbench fails on a write address without its top bit" make unit-fifo-twomacro-fault
+step "two-macro FIFO testbench rejects the read side without the reset of spare_valid" make unit-fifo-twomacro-mutant
 step "reference model self-test" make model-test
 step "sign-off lock, design, bench, coverage, mutants" signoff_only butterwort_tr lock,design,bench,coverage,mutants function
 step "140 MHz grade: sign-off lock, design, bench" signoff_only butterwort_tr_140 lock,design,bench function_140

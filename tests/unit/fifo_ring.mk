@@ -73,3 +73,27 @@ unit-fifo-twomacro-fault: $(FIFORING_TM_FAULT)/Vfifo_tb
 	@grep -E '^FAIL at [0-9]+: one word at a time through 511/512 and 1023/0: word 512 of the run is seq' $(<D)/run.log || \
 	    { tail -20 $(<D)/run.log; echo "the FIFO bench failed, but not on the single words"; exit 1; }
 	@echo "the FIFO bench rejects the write address without its top bit, as it must"
+
+# Sign-off's mutant of the two-macro read side without the reset of spare_valid survives the
+# top-level runs: after dec_rst_n with the output buffer full, the stale entry steps the read
+# pointer back for one dec_clk cycle while the write side is still flushed, so no port shows it.
+# The bench's check of the pointer crossings must reject it.
+FIFORING_TM_MUTANT := $(FIFORING_BUILD)/fifo_twomacro_mutant
+
+$(FIFORING_TM_MUTANT)/Vfifo_tb: tests/unit/fifo_tb.sv $(FIFORING_TM_FIFO_SOURCES)
+	@mkdir -p $(@D)
+	sed '/if (!rst_n) begin/,/end else if (flushing) begin/s/spare_valid <= 1'"'"'b0;/spare_valid <= spare_valid;/' \
+	    rtl/twomacro/fifo_read.sv > $(@D)/fifo_read.sv
+	@! diff rtl/twomacro/fifo_read.sv $(@D)/fifo_read.sv || { echo "no reset of spare_valid to remove"; exit 1; }
+	$(FIFORING_VERILATOR) --top-module fifo_tb --Mdir $(@D) -o Vfifo_tb \
+	    $(subst rtl/twomacro/fifo_read.sv,$(@D)/fifo_read.sv,$^) > $(@D)/build.log 2>&1 || \
+	    { tail -20 $(@D)/build.log; exit 1; }
+
+.PHONY: unit-fifo-twomacro-mutant
+unit-fifo-twomacro-mutant: $(FIFORING_TM_MUTANT)/Vfifo_tb
+	@if $< $(FIFORING_RUN) > $(<D)/run.log 2>&1; then \
+	    cat $(<D)/run.log; echo "the FIFO bench passed the read side without the reset of spare_valid"; exit 1; \
+	fi
+	@grep -m 3 -E '^FAIL at [0-9]+: read pointer crossing steps from 0 to 2047' $(<D)/run.log || \
+	    { tail -20 $(<D)/run.log; echo "the FIFO bench failed, but not on the read pointer"; exit 1; }
+	@echo "the FIFO bench rejects the read side without the reset of spare_valid, as it must"

@@ -121,6 +121,47 @@ module fifo_tb;
         endcase
     end
 
+    // Pointer crossings. At every edge of its own clock a pointer that crosses
+    // to the other side holds, moves one word on, or returns to 0 for a flush.
+    // A step back lets the other side count words that are not there.
+    function automatic logic [10:0] binary_of(input logic [10:0] gray);
+        logic [10:0] binary;
+        binary[10] = gray[10];
+        for (int i = 9; i >= 0; i--) begin
+            binary[i] = binary[i+1] ^ gray[i];
+        end
+        return binary;
+    endfunction
+
+    logic [10:0] rd_pointer_seen = '0;
+    logic [10:0] wr_pointer_seen = '0;
+    int          pointer_jumps = 0;
+
+    function automatic bit pointer_moved_right(input logic [10:0] seen, input logic [10:0] now);
+        return now == seen || now == 11'(seen + 11'd1) || now == 11'd0;
+    endfunction
+
+    task automatic pointer_jump(input string name, input logic [10:0] seen, input logic [10:0] now);
+        pointer_jumps++;
+        if (pointer_jumps <= 10) begin
+            $display("FAIL at %0t: %s pointer crossing steps from %0d to %0d", $time, name, seen, now);
+        end
+    endtask
+
+    always @(negedge dec_clk) begin
+        if (checking && !pointer_moved_right(rd_pointer_seen, binary_of(dut.rd_gray))) begin
+            pointer_jump("read", rd_pointer_seen, binary_of(dut.rd_gray));
+        end
+        rd_pointer_seen = binary_of(dut.rd_gray);
+    end
+
+    always @(negedge adc_clk) begin
+        if (checking && !pointer_moved_right(wr_pointer_seen, binary_of(dut.wr_gray))) begin
+            pointer_jump("write", wr_pointer_seen, binary_of(dut.wr_gray));
+        end
+        wr_pointer_seen = binary_of(dut.wr_gray);
+    end
+
     // packer side
     int next_seq = 0;
 
@@ -464,6 +505,7 @@ module fifo_tb;
         expect_reg(ADDR_OVERFLOW_COUNT, 16'd0, "short dec reset: no overflow");
 
         check(bad_words == 0, "no corrupted word in any run");
+        check(pointer_jumps == 0, $sformatf("%0d pointer steps other than one on or back to 0", pointer_jumps));
         check(unknown_seen == 0, "dec_word and dec_valid never unknown");
         check(valid_in_reset == 0, "dec_valid low while the read side is in reset");
 

@@ -135,15 +135,21 @@ RING_TM_ARGS_scan-kept    := +scenario=scan_en_pulses
 RING_TM_EXPECT1_scan-kept := ^edge [0-9]+: read of word 401 took the held output with no row read since reset or scan shift
 RING_TM_EXPECT2_scan-kept := ^FAIL scan_en pulses: word 401 is read from the macro after scan_en
 
-# Sign-off's mutant of the two-macro read side without the reset of word_valid_q survives the
-# top-level runs, as the banked one does (unit-ring-mutant). The bench's compare of the bus at every
-# edge must reject it.
+# Sign-off's mutants of rtl/twomacro/ that survive the top-level runs, each of which the bench must
+# reject. The read side's word_valid_q without its reset puts a stale pair on the bus after rst_n,
+# as on the banks (unit-ring-mutant). An odd edge taken at every edge before the stream starts
+# (eq_started stuck at 1) moves only the bus data of invalid pairs, but breaks the two-cycle read's
+# rule that the read side takes from the macro at odd edges only.
 RING_TM_FILE_valid-unreset    := rtl/twomacro/ring_read.sv
 RING_TM_SED_valid-unreset     := s/word_valid_q       <= 1'b0;/word_valid_q       <= word_valid_q;/
 RING_TM_EXPECT1_valid-unreset := ^edge [0-9]+: pair 1 .* reference 0 
 
+RING_TM_FILE_odd-unstarted    := rtl/twomacro/sample_ring.sv
+RING_TM_SED_odd-unstarted     := s/assign odd_edge   = eq_started && !pair_phase_q;/assign odd_edge   = !pair_phase_q;/
+RING_TM_EXPECT1_odd-unstarted := read path violation: the read side takes from the macro output at an edge that is not odd
+
 .PHONY: unit-ring-twomacro-mutant
-unit-ring-twomacro-mutant: unit-ring-twomacro-fault-valid-unreset
+unit-ring-twomacro-mutant: unit-ring-twomacro-fault-valid-unreset unit-ring-twomacro-fault-odd-unstarted
 
 # a write-through read at a pair write while a word is in flight, and rp one word ahead
 RING_TM_EXPECT1_read-path := read path violation: macro read \(A_MEN and A_REN high\) at an edge that is not odd
