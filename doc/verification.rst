@@ -130,10 +130,14 @@ ring_tb            replay rules edge by edge against a reference of the rules;
                    two-cycle read: pairs and tags on the read bus at t+2 and
                    t+3, reads and captures at odd edges only, the selected bank
                    output unchanged from t+1 to t+2, rp equal to the last word
-                   read plus one (G7, G10, G15)
+                   read plus one (G7, G10, G15); D_min 2 and 33, rst_n alone
+                   after a read of row 0, scan_en pulses
 eq_tb              equalizer bit-exact for TAPS 7, 9, 11 and 13
 asc_tb, slicer_tb  compensator, run corrector, NRZI and packer
-fifo_tb            full, empty, each reset alone (R6, C3)
+fifo_tb            full from location 0 and from 700 across the wrap, empty at
+                   every location from 0 to 1,099, each reset alone, dec_rst_n
+                   alone when full (R6, C3); each Gray pointer holds, moves one
+                   word on or returns to 0 at every edge
 regring_tb         packets, retry, R7, R8, R9, ring reset during a handover (C4)
 fifo_regs_tb       station 5 registers: a write or a read and a new peak on one
                    edge, 400,000 random edges against its reference (E5, P1, P2)
@@ -141,6 +145,158 @@ servo_lock_tb      servo outputs against a reference of the masking rule after
                    every edge, directed cases and 300,000 random edges (Servo
                    lock qualifier, below)
 =================  ===============================================================
+
+
+Two-macro memory set
+--------------------
+
+The two-macro derivative has the block's function bit for bit and changes
+only how the sample ring and the bit FIFO use their memories. The ring
+lives in one 1024x64 single-port macro, row r holding ring words 2r and
+2r+1, and a read of the row read last takes the macro's held output
+without an access. The FIFO lives in one 1024x32 two-port macro. The
+variant files are in rtl/twomacro/, and the ring and FIFO unit benches run
+on both memory sets from the same sources:
+
+====================================  ==========  ==============================================
+target                                memory set  runs
+====================================  ==========  ==============================================
+``make unit-ring``                    banks       ring_tb
+``make unit-ring-fault``              banks       ring_tb with a bank read at an even edge
+``make unit-ring-mutant``             banks       ring_tb on the read side without its reset
+``make unit-ring-twomacro``           one macro   ring_tb built with TWOMACRO
+``make unit-ring-twomacro-fault``     one macro   ring_tb on eight faulty rings (below)
+``make unit-ring-twomacro-mutant``    one macro   ring_tb on two of sign-off's mutants
+``make unit-fifo``                    banks       fifo_tb
+``make unit-fifo-twomacro``           one macro   fifo_tb
+``make unit-fifo-twomacro-fault``     one macro   fifo_tb on a write address without its top bit
+``make unit-fifo-twomacro-mutant``    one macro   fifo_tb on one of sign-off's mutants
+====================================  ==========  ==============================================
+
+Ring
+~~~~
+
+Built with TWOMACRO, ring_tb keeps its stimulus, its reference of the
+replay rules and every check that does not name a bank, and checks the
+macro instead of the banks:
+
+- The bench keeps a shadow copy of the ring, the word that the write side
+  offers at each write edge, as the banked ring would store it. The write
+  edge of word 2r+1 must write row r with both words and full mask, and the
+  write edge of word 2r must leave the macro idle. At every capture, the
+  half of the macro output that the word's address selects must equal the
+  shadow copy, for a held read as for a macro read.
+- The bench keeps its own record of the row that the macro output holds,
+  valid after a read access and cleared by rst_n and by every edge with
+  scan_en high. A read must skip the access exactly when its row is the
+  valid record.
+- The read-path rules of the banked build hold on the macro, and the output
+  at each capture must also equal the output left by the last read access,
+  so a held read sees the row its record names.
+- Each scenario prints its held and macro reads, the held reads by D, and
+  the held reads among the first three reads after a jump or a rewind.
+
+The simulator stops on the RTL's own assertions (a read at least four words
+behind wp, a held read from a valid record of its own row not rewritten
+since). Four scenarios were added for the derivative and run on both sets:
+
+===========================  ===============================================================
+scenario                     runs
+===========================  ===============================================================
+D_min 2                      D_min = 2 acts as 4: the first read comes at edge 13, at wp = 4
+D_min 33                     D_min = 33 and D_max = 161: a 30-word blank replayed from word
+                             330 (pass 2 at D = 161), jumps to an even end (1020, D = 142)
+                             and an odd end (1603, D = 140), a 200-word defect left at D_min
+                             and replayed, a lock loss reacquired in place
+reset after a read of row 0  rst_n alone right after the reads of words 0 and 1 (edges 69
+                             and 71), and again after words 2048 and 2049 of the second lap;
+                             each new stream has other samples, and the first pair on the
+                             bus at edge 71 must be its own word 0
+scan_en pulses               scan_en high for the edge after the read of word 400, and for
+                             five edges from the read of word 600; the reads after each
+                             access the macro
+===========================  ===============================================================
+
+The second lap matters for a record reset without its valid bit. Such a
+record points at row 0 after every reset, so the first stream takes row 0
+from the held output as well and never reads it from the macro. Only on
+the second lap, after row 1023, is row 0 read from the macro just before
+the reset.
+
+On the two-macro set the bench passes 242 checks (217 on the banks) with
+these counts:
+
+=============================================  ========================================
+figure                                         value
+=============================================  ========================================
+held reads                                     16,249
+macro reads                                    16,296
+held reads at odd D                            1,448
+held reads at D = 33                           309
+values of D with held reads                    17, from 4 to 1,500
+held reads just after a jump                   15
+held reads just after a rewind                 16
+=============================================  ========================================
+
+The bench fails unless there are at least 100 held reads at D = 33, 1,000
+at odd D, six values of D, and five held reads each after jumps and after
+rewinds.
+
+``make unit-ring-twomacro-fault`` builds each faulty ring from a copy of one
+RTL file changed by sed, shows the change and stops if sed changed nothing.
+It raises the simulator's error limit so that the bench's own compares run
+past the RTL's assertions, and each run must fail with the lines given
+here:
+
+==============  ===========================================  ==========================================
+fault           change                                       lines that must appear
+==============  ===========================================  ==========================================
+skip-row        a held read without the row compare          held read of word 2 at edge 73 took
+                                                             another row's word; read of word 2 took
+                                                             the held output without an access
+record-reset    a held read without the valid bit, run on    FAIL ... the start read after the reset
+                the reset scenario alone (which the RTL      takes the old stream's word in row 0;
+                passes first)                                held read of word 0 at edge 69 took ...
+pair-low-lost   the row written as {word 2r+1, 0}            pair write of row 0; macro read of an
+                                                             even word took 00000000
+pair-swapped    the row written as {word 2r, word 2r+1}      pair write of row 0; held read of an odd
+                                                             word took the even word
+short-distance  ring_regs with D_min clamped at 2, met by    the RTL's ring read of word 0 within four
+                the D_min 2 scenario                         words of wp 2; FAIL D_min 2
+never-held      the record never valid                       read of word 1 accessed the macro, though
+                                                             row 0 was read last; FAIL held path
+scan-kept       scan_en leaves the record valid, run on the  read of word 401 took the held output
+                scan_en scenario alone                       with no row read since reset or scan
+                                                             shift; FAIL scan_en pulses
+read-path       A_REN high at the pair write after a read,   macro read at an even edge, macro output
+                and rp one word ahead (RING_READ_FAULT)      not that of the read access, rp not the
+                                                             last word read plus one; FAIL 30-word
+                                                             blank
+==============  ===========================================  ==========================================
+
+A D_min of 2 changes no data, because row r is complete at the write edge
+of word 2r+1, before either word can be read at D = 2. It is seen only by
+the RTL's assertion and by the reference, whose first read comes two words
+later.
+
+FIFO
+~~~~
+
+fifo_tb compares every word delivered with its sequence number, and every
+word carries its own check half. Three runs were added, on both sets:
+single words through an empty FIFO at every location from 0 to 1,099, the
+FIFO filled from location 700 (1,030 words offered, 6 dropped, 1,024 drained
+in order across 1023/0 and 511/512), and dec_rst_n alone with the FIFO full
+from 700 (no word from before the reset, then 600 words in order from
+location 0). At every edge of its own clock each Gray pointer that crosses
+to the other side must hold, move one word on or return to 0 for a flush,
+since any other step makes the other side misjudge the fill. The bench
+passes 53 checks on each set.
+``make unit-fifo-twomacro-fault`` ties the top bit of the macro's write
+address to 0 in a copy of bit_fifo.sv, so words 512 to 1023 of each lap
+overwrite words 0 to 511. It must fail with
+``FAIL at ...: one word at a time through 511/512 and 1023/0: word 512 of
+the run is seq ...``, and eight other checks fail with it.
 
 
 Protocol models
@@ -179,6 +335,49 @@ top-level run can catch them:
   counter), and the start pair's first instant has mu = 0, so the stale
   sample before it adds nothing. The ring unit testbench compares the bus
   at every edge and rejects this mutant (``make unit-ring-mutant``, in CI).
+
+The two-macro configuration (signoff/butterwort_tr_twomacro.toml) was run
+with lock, design, bench, coverage and mutants. Coverage reads 97.4% of
+lines and 95.8% of branches. The one point of rtl/twomacro/ that no
+top-level run reaches is the clear of the held-row record in scan shift,
+because the top-level bench holds scan_en low. The ring bench's scan_en
+scenario reaches it and fails without it (scan-kept, under Two-macro memory
+set). The mutants were drawn three times, the default draw and two review
+draws:
+
+=========  ===========  =============  ===========================  ====================
+draw       all modules  control logic  in rtl/twomacro/             verdict
+=========  ===========  =============  ===========================  ====================
+default    27 of 30     19 of 20       6 drawn, 1 survivor          pass
+seed 2     27 of 30     18 of 20       6 drawn, 1 survivor          pass
+seed 3     24 of 30     14 of 20       8 drawn, 1 survivor          fails the 26 of 30
+=========  ===========  =============  ===========================  ====================
+
+Each survivor in rtl/twomacro/ has a unit test, made with sed on a copy of
+the file, that fails on exactly that mutant:
+
+- The read side's word_valid_q never reset (default draw) is the banked
+  read side's survivor on the variant's read side, and the ring bench
+  rejects it on its compare of the bus after reset
+  (``make unit-ring-twomacro-mutant``).
+- eq_started stuck at 1 in the odd edge (seed 2) takes an odd edge at
+  every edge before the stream starts. It moves only the data of invalid
+  pairs on the bus, but the read side then takes from the macro at edges
+  that are not odd, which the ring bench's read-path rule rejects (same
+  target).
+- The FIFO read side's spare_valid never reset (seed 3) leaves the output
+  buffer's second entry counted after dec_rst_n when it was full, so the
+  read pointer that crosses to the write side steps back from 0 to 2,047
+  for one dec_clk cycle. The write side is still flushed then, so no port
+  shows it. The FIFO bench's pointer check rejects it
+  (``make unit-fifo-twomacro-mutant``).
+
+The other survivors lie in RTL that the two memory sets share. The default
+draw's three are the ones described above. The review draws left 4 (seed 2)
+and 11 (seed 3) more in the shared RTL, in the register ring, the loop,
+the interpolators, the equalizer and the ring's controller and registers,
+and these were not examined here. The seed 3 draw falls below the bar of
+26 of 30 on them.
 
 The check that catches a unit side re-taking a request while its
 acknowledge is high compares the FIFO level with the words-packed counter
@@ -250,9 +449,14 @@ the last line counts the steps that passed and failed:
 =========================================  ==================================================
 step                                       runs
 =========================================  ==================================================
-unit testbenches                           ``make -k unit``, the servo_lock bench among them
+unit testbenches                           ``make -k unit``, the servo_lock bench among them,
+                                           the ring and FIFO benches on both memory sets
 ring read assertions on a bad input        ``make unit-ring-fault``
 ring testbench mutant                      ``make unit-ring-mutant``
+two-macro ring testbench on eight faults   ``make unit-ring-twomacro-fault``
+two-macro ring testbench mutant            ``make unit-ring-twomacro-mutant``
+two-macro FIFO testbench on a bad address  ``make unit-fifo-twomacro-fault``
+two-macro FIFO testbench mutant            ``make unit-fifo-twomacro-mutant``
 reference model self-test                  ``make model-test``
 sign-off at 115 MHz                        lock, design, bench, coverage and mutants of
                                            signoff/butterwort_tr.toml

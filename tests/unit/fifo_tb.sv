@@ -123,7 +123,7 @@ module fifo_tb;
 
     // Pointer crossings. At every edge of its own clock a pointer that crosses
     // to the other side holds, moves one word on, or returns to 0 for a flush.
-    // A step back lets the other side count words that are not there.
+    // Any other step makes the other side misjudge the fill.
     function automatic logic [10:0] binary_of(input logic [10:0] gray);
         logic [10:0] binary;
         binary[10] = gray[10];
