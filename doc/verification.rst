@@ -256,7 +256,9 @@ skip-row        a held read without the row compare          held read of word 2
                                                              the held output without an access
 record-reset    a held read without the valid bit, run on    FAIL ... the start read after the reset
                 the reset scenario alone (which the RTL      takes the old stream's word in row 0;
-                passes first)                                held read of word 0 at edge 69 took ...
+                passes first)                                held read of word 0 at edge 69 took ...;
+                                                             the pair at edge 71 against the
+                                                             reference
 pair-low-lost   the row written as {word 2r+1, 0}            pair write of row 0; macro read of an
                                                              even word took 00000000
 pair-swapped    the row written as {word 2r, word 2r+1}      pair write of row 0; held read of an odd

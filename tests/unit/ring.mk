@@ -103,6 +103,7 @@ RING_TM_SED_record-reset     := /assign held_read /s/ held_valid_q &&//
 RING_TM_ARGS_record-reset    := +scenario=reset_after_a_read_of_row_0
 RING_TM_EXPECT1_record-reset := ^FAIL reset after a read of row 0: the start read after the reset takes the old stream.s word in row 0
 RING_TM_EXPECT2_record-reset := ^edge 71: held read of word 0 at edge 69 took [0-9a-f]+, ring word
+RING_TM_EXPECT3_record-reset := ^edge 71: pair 1 [0-9a-f]{2} [0-9a-f]{2} [01]{8}, reference 1 
 
 # the pair write loses word 2r
 RING_TM_FILE_pair-low-lost    := rtl/twomacro/sample_ring.sv
