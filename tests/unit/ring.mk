@@ -136,6 +136,12 @@ RING_TM_ARGS_scan-kept    := +scenario=scan_en_pulses
 RING_TM_EXPECT1_scan-kept := ^edge [0-9]+: read of word 401 took the held output with no row read since reset or scan shift
 RING_TM_EXPECT2_scan-kept := ^FAIL scan_en pulses: word 401 is read from the macro after scan_en
 
+# a write-through read at a pair write while a word is in flight, and rp one word ahead
+RING_TM_EXPECT1_read-path := read path violation: macro read \(A_MEN and A_REN high\) at an edge that is not odd
+RING_TM_EXPECT2_read-path := read path violation: macro output [0-9a-f]+, (held|macro) read at edge [0-9]+, is not the
+RING_TM_EXPECT3_read-path := read path violation: rp [0-9]+ is not the last word read
+RING_TM_EXPECT4_read-path := ^FAIL 30-word blank: [1-9][0-9]* read path violations
+
 # Sign-off's mutants of rtl/twomacro/ that survive the top-level runs, each of which the bench must
 # reject. The read side's word_valid_q without its reset puts a stale pair on the bus after rst_n,
 # as on the banks (unit-ring-mutant). An odd edge taken at every edge before the stream starts
@@ -152,11 +158,6 @@ RING_TM_EXPECT1_odd-unstarted := read path violation: the read side takes from t
 .PHONY: unit-ring-twomacro-mutant
 unit-ring-twomacro-mutant: unit-ring-twomacro-fault-valid-unreset unit-ring-twomacro-fault-odd-unstarted
 
-# a write-through read at a pair write while a word is in flight, and rp one word ahead
-RING_TM_EXPECT1_read-path := read path violation: macro read \(A_MEN and A_REN high\) at an edge that is not odd
-RING_TM_EXPECT2_read-path := read path violation: macro output [0-9a-f]+, (held|macro) read at edge [0-9]+, is not the
-RING_TM_EXPECT3_read-path := read path violation: rp [0-9]+ is not the last word read
-RING_TM_EXPECT4_read-path := ^FAIL 30-word blank: [1-9][0-9]* read path violations
 
 unit-ring-twomacro-fault: $(addprefix unit-ring-twomacro-fault-,$(RING_TM_FAULTS))
 
