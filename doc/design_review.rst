@@ -738,8 +738,8 @@ with its own digest were found sound.
      - serious
      - Placement density is an outline setting, derived from the
        outline's own rows: 0.480 uniform on the compact (408,799 um2 of
-       cells on 851,346 um2 of free rows), set to 0.62 with the standard's
-       13 points of headroom.
+       cells on 851,346 um2 of free rows), set to 0.62, 14 points above it
+       (the standard keeps 13 over its own 0.323).
      - Every compact trial and the chosen layout placed (run
        compact_trials); `make place LAYOUT=compact` in CI.
    * - C4

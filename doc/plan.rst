@@ -1033,8 +1033,8 @@ um from 13.6 um.
 The compact rows hold 408,799 um2 of cells (without the spares, which are
 placed after global placement) in 851,346 um2 of free rows, a uniform
 density of 0.480 against the standard's 0.323. The standard places at 0.45,
-13 points above its uniform density, and the compact keeps the same
-headroom at 0.62. A partial blockage over the corner west of FIFO bank 0
+13 points above its uniform density, and the compact at 0.62, 14 points
+above its own. A partial blockage over the corner west of FIFO bank 0
 (88 x 190 um, 40% of it for cells, during global placement only) keeps
 room for the corridor's wires into the north-east pocket and round the
 FIFO's west end.

@@ -1,6 +1,6 @@
 # Compact outline, arrangement "column" at 1.5:1, as chosen from the trials: the ring banks in a column
 # west of the corridor, in two pairs whose pins face a channel that holds the capture registers, the FIFO
-# banks stacked at the east edge. Each figure is derived in the design plan (Floorplan, compact outline).
+# banks stacked at the east edge. Each figure is derived in the design specification (Compact outline).
 
 set outline(name) compact
 
@@ -44,8 +44,8 @@ set power(metal5_pitch) 52.92
 set power(top_pitch) 75.6
 set power(top_offset) 13.6
 
-# The compact rows' uniform density is 0.480 (408,799 um2 of cells on 851,346 um2 of free rows); the
-# standard keeps 13 points over its own 0.323, and so does this.
+# The compact rows' uniform density is 0.480 (408,799 um2 of cells on 851,346 um2 of free rows). The
+# standard places 13 points over its own 0.323; this keeps 14.
 set place(density) 0.62
 # The corridor's wires into the north-east pocket and round the FIFO's west end crowd the corner west of
 # FIFO bank 0: cells may fill 40% of it at global placement.

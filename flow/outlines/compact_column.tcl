@@ -1,6 +1,6 @@
 # Compact outline, first trial of the arrangement "column" at 1.5:1: the ring banks in a column west of the corridor,
 # in two pairs whose pins face a channel that holds the capture registers, the FIFO banks stacked at the
-# east edge. Each figure is derived in the design plan (Floorplan, compact outline).
+# east edge. Each figure is derived in the design specification (Compact outline).
 
 set outline(name) compact_column
 

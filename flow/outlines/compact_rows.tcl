@@ -1,6 +1,6 @@
 # Compact outline, trial arrangement "rows" at 1.87:1: the standard's rows, lower. Ring banks 0 and 1
 # against the north edge and 2 and 3 against the south edge, pins facing the corridor, the FIFO banks
-# stacked at the east edge. Each figure is derived in the design plan (Floorplan, compact outline).
+# stacked at the east edge. Each figure is derived in the design specification (Compact outline).
 
 set outline(name) compact_rows
 

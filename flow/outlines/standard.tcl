@@ -1,6 +1,6 @@
 # Standard outline: release 1.3's outline, macro placement, pins, power grid and spare grid, with the
-# rules that the floorplan check holds the layout to. Each figure is derived in the design plan (Floorplan,
-# standard outline).
+# rules that the floorplan check holds the layout to. Each figure is derived in the design specification
+# (Floorplan).
 
 set outline(name) standard
 
