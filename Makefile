@@ -30,6 +30,7 @@ include scripts/checks.mk
 include tests/unit/servo_lock.mk
 include eco/eco.mk
 include tests/grade140.mk
+include tests/perf/perf.mk
 
 .PHONY: ci unit cases model-test signoff-ci signoff
 
