@@ -9,6 +9,7 @@
 #   make handoff   the views, read back, with the routed hold cells by class
 #   make path-classes  worst paths by class, after a sign-off run
 #   make spare-report  the spare cells of the routed layout, by type and cluster, and their connections
+#   make read-time CONFIG=name  each ring macro's read against the configuration's adc_clk period
 #   make signoff   both outlines from a clean checkout to GDS, the project's own checks on each, the spare
 #                  cells' report and the base-layer digest, and the four sign-off runs (outside CI)
 #   LAYOUT=compact any layout target on the compact outline, in folders of its own
@@ -27,6 +28,7 @@ include tests/unit/fifo_ring.mk
 include tests/unit/station5.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/read_time.mk
 include tests/unit/servo_lock.mk
 include eco/eco.mk
 include tests/grade140.mk
