@@ -30,7 +30,7 @@ read-time-all:
 	echo "read time: all $(words $(READ_TIME_CONFIGS)) configurations passed"
 
 # A layout judged against a period that its ring macros' read does not fit in
-READ_TIME_FAULT = signoff/butterwort_tr.toml --period 6.5
+READ_TIME_FAULT = signoff/butterwort_tr_twomacro.toml --period 7.142
 READ_TIME_FAULT_DIR = $(READ_TIME_DIR)/fault
 
 read-time-fault:
