@@ -241,6 +241,83 @@ does not, for hold on the crossings between the domains' trees. It runs
 after every sign-off run with that run's parasitics.
 
 
+Read time of the ring macros
+----------------------------
+
+The sample ring's macros are read in two cycles: a read starts at an odd
+adc_clk edge and the read side takes the word at the next odd edge, so the
+functional constraints give the macro's output two periods. The macro can
+take its next access (a write) at the even edge in between, though, and
+that access must not meet a read still in flight. So the read itself has
+to end within one period. Static timing does not see this and the
+simulation model of the macros has no cycle time, so we check it on each
+routed layout.
+
+The ring macros are the instances of the configuration's single-port
+master: the four 512x32 banks (u_ring.u_bank0.u_sram to u_bank3) on the
+standard and compact layouts, and the one 1024x64 macro
+(u_ring.u_bank.u_sram) on the two-macro layout. scripts/read_time.tcl
+reads the routed netlist in OpenSTA with the slow-corner parasitics of the
+views, the cells' slow view and each macro's own slow view
+(slow_1p08V_125C), and the configuration's functional constraints with the
+clock trees propagated. Each A_CLK to A_DOUT arc, rise and fall, is then
+timed at the real slew at A_CLK and the real load of its output net. The
+worst bit gives the macro's read time, and scripts/read_time.py judges it:
+
+.. code-block:: text
+
+   read   = 1.05 x delay + uncertainty
+   margin = period - read
+
+1.05 is the late OCV derate, and the period and setup uncertainty (the
+larger of the pair) are adc_clk's from the configuration's limits. Every
+ring macro must have a margin of zero or more.
+
+``make read-time CONFIG=butterwort_tr_140`` checks one configuration on the
+layout folders named in its ``[files]``. FLOW_DIR, VIEWS_DIR or LAYOUT on
+the command line take their place, and READ_TIME_ROOT reads every layout
+folder from another folder than build/ (a reference build, for example).
+``make read-time-all`` checks all five configurations. Each run prints a
+line per macro and a verdict line, and writes its table to build/read_time.
+The check fails, rather than passes, when it cannot judge: a missing
+netlist, parasitics or configuration, parasitics that read with warnings, a
+clock at A_CLK other than the propagated adc_clk, an output without its arc
+or its parasitics, or no instance of the ring master. It runs outside CI,
+which does not route.
+
+``make read-time-fault`` judges the two-macro layout against 7.142 ns, the
+140 MHz grade's period, which its macro can't meet (7.27 to 7.58 ns over
+its slow table), and expects the macro's FAIL line with a negative margin.
+Until that layout is built the case can't run, and fails as such. It was
+first run on the standard layout at 6.5 ns, where every bank failed:
+
+.. code-block:: text
+
+   FAIL  u_ring.u_bank2.u_sram  delay 6.474 ns (A_DOUT[29] rise, worst of 32 bits)  A_CLK slew 0.048 ns  load 33.9 fF  read 7.047 ns  margin -0.547 ns
+   read time butterwort_tr: FAIL, 4 ring macros, worst margin -0.547 ns at u_ring.u_bank2.u_sram against 6.500 ns
+
+On release 2.0's standard and compact layouts, rebuilt and each matching its
+base-layer digest, the worst macro of each configuration gives:
+
+=========================  ======  ==============  =====  =======  =====  =====  ======
+configuration              period  worst macro     delay  A_CLK    load   read   margin
+                           (ns)                    (ns)   slew     (fF)   (ns)   (ns)
+                                                          (ns)
+=========================  ======  ==============  =====  =======  =====  =====  ======
+butterwort_tr              8.695   u_bank2.u_sram  6.474  0.048    33.9   7.047  +1.648
+butterwort_tr_140          7.142   u_bank2.u_sram  6.474  0.048    33.9   7.047  +0.095
+butterwort_tr_compact      8.695   u_bank0.u_sram  6.472  0.036    35.4   7.046  +1.649
+butterwort_tr_compact_140  7.142   u_bank0.u_sram  6.472  0.036    35.4   7.046  +0.096
+=========================  ======  ==============  =====  =======  =====  =====  ======
+
+Every bank of both layouts reads in 6.46 to 6.47 ns, near the low end of
+its table (6.38 to 6.69 ns), because the clock slews are 0.04 to 0.06 ns
+and the worst outputs load 23 to 35 fF. So both 140 MHz configurations pass,
+by less than 0.1 ns. At the table's top end the read would take
+7.27 ns. About 50 fF more on one output, or a slew of about 0.4 ns at
+A_CLK, would use the margin up.
+
+
 Continuous integration
 ----------------------
 
@@ -552,8 +629,9 @@ reads too; the kit's later revision is not used.
 
 The sample ring's banks have no minimum cycle time in their timing views or
 data, only a minimum clock pulse width, which sign-off checks. At 140 MHz a
-bank's slow read settles about 0.25 ns before the next edge, which may write
-the same bank (G11). No check covers the bank's own cycle time. Synchronizer MTBF at 140 MHz is
+bank's slow read, with OCV and uncertainty, ends 0.1 ns before the next edge
+(Read time of the ring macros), and that edge may write the same bank (G11).
+No check covers the bank's own cycle time. Synchronizer MTBF at 140 MHz is
 not computed.
 
 The top-level bench does not report lock for any case but the workload, so

@@ -289,10 +289,12 @@ Other targets: `make bench`, `make unit`, `make place`, `make gds`, `make
 handoff`, `make trial-route` (a global route of the placed layout with its
 congestion report and picture), `make path-classes`, `make spare-report`,
 `make spare-image`, `make base-layers` (writes the digest of the routed
-layout's base layers) and `make base-layers-check`, `make doc-tables` (the
-generated pin and scan chain tables in doc/), `make cases` (regenerates
-tests/cases from the reference model) and `make model` (the two Murphi
-models).
+layout's base layers) and `make base-layers-check`, `make read-time
+CONFIG=name` and `make read-time-all` (each ring macro's read against one
+adc_clk period, Butterwort-TR verification, Read time of the ring macros),
+`make doc-tables` (the generated pin and scan chain tables in doc/), `make
+cases` (regenerates tests/cases from the reference model) and `make model`
+(the two Murphi models).
 
 eco/eco.mk holds the steps that any ECO on a frozen routed block shares:
 `make eco-src` applies the patch named by ECO_PATCH to a copy of rtl/,
