@@ -18,14 +18,14 @@ set netlist [need READ_NETLIST]
 set spef [need READ_SPEF]
 set sdc [need READ_SDC]
 set masters [need READ_MACROS]
-set ring_macro [need READ_RING_MASTER]
+set ring_master [need READ_RING_MASTER]
 
 # libraries of the slow corner, each macro with its own slow view
 set libraries [list $cell_lib_dir/sg13g2_stdcell_$corner.lib]
 foreach master $masters {
     lappend libraries $kit_ref/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
 }
-foreach file [list $netlist $spef $sdc {*}$libraries] {
+foreach file [list $netlist $spef {*}$sdc {*}$libraries] {
     if {![file readable $file]} {
         fail "missing input $file"
     }
@@ -49,10 +49,12 @@ if {[regexp -line {^.*(Warning|Error).*$} $messages line]} {
     fail "$spef reads with messages: $line"
 }
 
-# The functional constraints propagate the routed clock tree, so A_CLK sees its real slew.
+# With the tree marked as built, the constraints propagate the clocks, so A_CLK sees the tree's own slew.
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
-    fail "cannot read $sdc: $message"
+foreach file $sdc {
+    if {[catch {read_sdc $file} message]} {
+        fail "cannot read $file: $message"
+    }
 }
 
 with_output_to_variable report { report_parasitic_annotation -report_unannotated }
@@ -64,9 +66,9 @@ foreach line [split $report \n] {
 }
 
 set scene [sta::cmd_scene]
-set ring [get_cells -quiet -hierarchical -filter "ref_name == $ring_macro" *]
+set ring [get_cells -quiet -hierarchical -filter "ref_name == $ring_master" *]
 if {[llength $ring] == 0} {
-    fail "no instance of the ring master $ring_macro in $netlist"
+    fail "no instance of the ring master $ring_master in $netlist"
 }
 
 foreach cell $ring {
@@ -101,6 +103,7 @@ foreach cell $ring {
         if {[llength $edges] == 0} {
             fail "$pin_name: no arc from A_CLK"
         }
+        # pins and wire, in fF
         set load [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e15}]
         foreach edge $edges {
             foreach transition {rise fall} {
@@ -118,4 +121,4 @@ foreach cell $ring {
     puts [format "macro %s delay %.4f pin %s edge %s slew %.4f load %.2f bits %d" \
         $name $delay $pin $transition $slew $load [llength $outputs]]
 }
-puts "measured [llength $ring] macros of $ring_macro"
+puts "measured [llength $ring] macros of $ring_master"
