@@ -33,7 +33,7 @@ include tests/grade140.mk
 
 .PHONY: ci unit cases model-test signoff-ci signoff
 
-unit: unit-front unit-loop unit-ring unit-fiforing unit-station5 unit-servo-lock
+unit: unit-front unit-loop unit-ring unit-ring-queue unit-fiforing unit-station5 unit-servo-lock
 
 cases:
 	$(PYTHON) tests/gen/make_cases.py

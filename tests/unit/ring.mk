@@ -60,3 +60,38 @@ $(RING_MUTANT_BUILD)/Vring_tb: $(RING_SOURCES)
 	@! cmp -s rtl/ring_read.sv $(@D)/ring_read.sv || { echo "no reset of word_valid_q to remove"; exit 1; }
 	$(RING_VERILATOR) $(RING_FLAGS) --top-module ring_tb -Mdir $(@D) -o Vring_tb \
 	    $(subst rtl/ring_read.sv,$(@D)/ring_read.sv,$(RING_SOURCES))
+
+# defect queue on its own, every output compared at every edge and across resets between edges
+QUEUE_BUILD   := build/unit/queue
+QUEUE_SOURCES := rtl/defect_queue.sv tests/unit/defect_queue_tb.sv
+
+.PHONY: unit-ring-queue unit-ring-queue-mutant
+
+unit-ring-queue: $(QUEUE_BUILD)/Vdefect_queue_tb
+	$(QUEUE_BUILD)/Vdefect_queue_tb
+
+$(QUEUE_BUILD)/Vdefect_queue_tb: $(QUEUE_SOURCES)
+	@mkdir -p $(@D)
+	$(RING_VERILATOR) $(RING_FLAGS) --top-module defect_queue_tb -Mdir $(@D) -o Vdefect_queue_tb $(QUEUE_SOURCES)
+
+# Sign-off's mutant that leaves start_q without a reset survives the top-level runs, since a start is
+# read only with its valid flag and every valid entry's start was written by its push. At the queue's
+# own ports the stale start shows after a reset, and the queue bench must reject it.
+QUEUE_MUTANT_BUILD := build/unit/queue_mutant
+
+unit-ring-queue-mutant: $(QUEUE_MUTANT_BUILD)/Vdefect_queue_tb
+	@if $(QUEUE_MUTANT_BUILD)/Vdefect_queue_tb > $(QUEUE_MUTANT_BUILD)/run.log 2>&1; then \
+	    cat $(QUEUE_MUTANT_BUILD)/run.log; echo "the queue bench passed the queue without its start reset"; exit 1; \
+	fi
+	@grep -m 1 '^FAIL' $(QUEUE_MUTANT_BUILD)/run.log | grep -E ' at reset: entry [0-3] start ' || \
+	    { tail -20 $(QUEUE_MUTANT_BUILD)/run.log; echo "the queue bench failed, but not on a start after reset"; \
+	      exit 1; }
+	@echo "the queue bench rejects the queue without its start reset, as it must"
+
+$(QUEUE_MUTANT_BUILD)/Vdefect_queue_tb: $(QUEUE_SOURCES)
+	@mkdir -p $(@D)
+	sed "s/start_q  <= '0;/start_q  <= start_q;/" rtl/defect_queue.sv > $(@D)/defect_queue.sv
+	@[ "$$(diff rtl/defect_queue.sv $(@D)/defect_queue.sv | grep -c '^>')" = 1 ] || \
+	    { echo "no single reset of start_q to remove"; exit 1; }
+	$(RING_VERILATOR) $(RING_FLAGS) --top-module defect_queue_tb -Mdir $(@D) -o Vdefect_queue_tb \
+	    $(subst rtl/defect_queue.sv,$(@D)/defect_queue.sv,$(QUEUE_SOURCES))
