@@ -252,6 +252,26 @@ module eq_tb;
       end
     end
 
+    // A reset that falls between two edges must empty the pipeline as a long
+    // one does. Inside the block the reset is synchronized and always spans
+    // edges, so only this bench can see a stage that misses it.
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      for (int i = 0; i < 20; i++) begin
+        afe_valid = 1'b1;
+        afe_data0 = 8'($urandom);
+        afe_data1 = 8'($urandom);
+        @(negedge clk);
+      end
+      afe_valid = 1'b0;
+      #10 rst_n = 1'b0;
+      #20 rst_n = 1'b1;
+      for (int i = 1; i <= 2 * LATENCY; i++) begin
+        @(negedge clk);
+        check(eq_e0 == 8'h00 && eq_e1 == 8'h00 && !eq_pair_valid && !eq_started,
+              $sformatf("equalizer %0d edges after a short reset: %0d %0d", i, $signed(eq_e0), $signed(eq_e1)));
+      end
+    end
+
     // reset clears the stream state
     rst_n = 1'b0;
     @(negedge clk);
