@@ -32,6 +32,7 @@ step "ring read assertions fail on a bad input" make unit-ring-fault
 step "ring testbench rejects the read side without its valid reset" make unit-ring-mutant
 step "defect queue testbench rejects the queue without its start reset" make unit-ring-queue-mutant
 step "equalizer testbench rejects the pre-add register without its reset" make unit-front-eq-mutant
+step "NCO testbench rejects the estimator's multiply with a stuck step count" make unit-loop-nco-mutant
 step "reference model self-test" make model-test
 step "sign-off lock, design, bench, coverage, mutants" signoff_only butterwort_tr lock,design,bench,coverage,mutants function
 step "140 MHz grade: sign-off lock, design, bench" signoff_only butterwort_tr_140 lock,design,bench function_140

@@ -40,3 +40,31 @@ unit-loop-delay: $(LOOP_BUILD)/delay/Vloop_delay_tb
 $(LOOP_BUILD)/delay/Vloop_delay_tb: $(LOOP_DELAY_SOURCES)
 	@mkdir -p $(@D)
 	$(LOOP_VERILATOR) $(LOOP_FLAGS) --top-module loop_delay_tb -Mdir $(@D) -o Vloop_delay_tb $(LOOP_DELAY_SOURCES)
+
+# Sign-off's mutant that holds bit 2 of the multiply's step count at 0 survives the top-level runs: the
+# multiply then takes 7 steps instead of 11, the product is short by a whole number of periods, which the
+# modulo removes, and p_E lands at the 54th edge after mark2 instead of the 58th, still ahead of the load
+# pair. The NCO bench times the estimate to the edge and must reject it.
+LOOP_NCO_MUTANT_BUILD := $(LOOP_BUILD)/nco_mutant
+
+.PHONY: unit-loop-nco-mutant
+
+unit-loop-nco-mutant: $(LOOP_NCO_MUTANT_BUILD)/Vnco_tb
+	@if $(LOOP_NCO_MUTANT_BUILD)/Vnco_tb > $(LOOP_NCO_MUTANT_BUILD)/run.log 2>&1; then \
+	    cat $(LOOP_NCO_MUTANT_BUILD)/run.log; echo "the NCO bench passed the multiply with a stuck step count"; exit 1; \
+	fi
+	@grep -m 1 '^FAIL' $(LOOP_NCO_MUTANT_BUILD)/run.log | grep -E '^FAIL p_est [0-9]+ edges after mark2 ' || \
+	    { tail -20 $(LOOP_NCO_MUTANT_BUILD)/run.log; echo "the NCO bench failed, but not on the estimate's edge"; exit 1; }
+	@if grep -E '^FAIL (w_est|p_est|estimate missing) at load' $(LOOP_NCO_MUTANT_BUILD)/run.log; then \
+	    echo "the stuck step count changed the estimate itself"; exit 1; \
+	fi
+	@echo "the NCO bench rejects the multiply with a stuck step count, as it must"
+
+$(LOOP_NCO_MUTANT_BUILD)/Vnco_tb: $(LOOP_NCO_SOURCES)
+	@mkdir -p $(@D)
+	sed -e "/^ *MULTIPLY: begin/,/^ *PHASE: begin/ s/bit_index <= bit_index - 5'd1;/bit_index <= (bit_index - 5'd1) \& 5'b11011;/" \
+	    rtl/phase_estimator.sv > $(@D)/phase_estimator.sv
+	@[ "$$(diff rtl/phase_estimator.sv $(@D)/phase_estimator.sv | grep -c '^>')" = 1 ] || \
+	    { echo "no multiply step count to change"; exit 1; }
+	$(LOOP_VERILATOR) $(LOOP_FLAGS) --top-module nco_tb -Mdir $(@D) -o Vnco_tb \
+	    $(subst rtl/phase_estimator.sv,$(@D)/phase_estimator.sv,$(LOOP_NCO_SOURCES))

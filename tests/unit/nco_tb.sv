@@ -360,6 +360,43 @@ module nco_tb;
     end
   endtask
 
+  // Estimate schedule. The serial datapath writes W_est at the 29th edge after
+  // mark2 and p_E at the 58th. A step counter that skips steps of the
+  // multiply still gives the right p_E, since the modulo removes the whole
+  // periods it loses, so the edges are checked as well as the values.
+  localparam int W_EST_EDGE = 29;
+  localparam int P_EST_EDGE = 58;
+
+  int estimates_timed = 0;
+
+  initial begin
+    int          edges;
+    logic        mark;
+    logic [19:0] w_held;
+    logic [19:0] p_held;
+    edges = -1;
+    forever begin
+      @(posedge clk);
+      mark = rst_n && pair_valid && pair_tags[TAG_MARK2];
+      #1;
+      if (mark) begin
+        edges  = model_missing ? -1 : 0;
+        w_held = w_est;
+        p_held = p_est;
+        estimates_timed += int'(!model_missing && p_held != 20'(model_p_est));
+      end else if (edges >= 0) begin
+        edges++;
+        check($sformatf("w_est %0d edges after mark2", edges), longint'(w_est),
+              edges < W_EST_EDGE ? longint'(w_held) : model_w_est);
+        check($sformatf("p_est %0d edges after mark2", edges), longint'(p_est),
+              edges < P_EST_EDGE ? longint'(p_held) : model_p_est);
+        if (edges == P_EST_EDGE) begin
+          edges = -1;
+        end
+      end
+    end
+  end
+
   // loop filter reference, one pair a cycle
   initial begin
     logic [4:0] disc_history;
@@ -518,7 +555,8 @@ module nco_tb;
 
     $display("pairs %0d, pairs without an instant %0d, negative corrections near p = 0: %0d, loads %0d",
              pair_index, pairs_with_none, negative_near_zero, loads);
-    if (pairs_with_none == 0 || negative_near_zero == 0 || loads != 30) begin
+    $display("estimates whose p_E changed, timed to the edge: %0d", estimates_timed);
+    if (pairs_with_none == 0 || negative_near_zero == 0 || loads != 30 || estimates_timed < 20) begin
       failed++;
       $display("FAIL the stimulus missed its corner cases");
     end
