@@ -122,7 +122,8 @@ bench              checks
 interp_tb          Horner pipeline bit-exact with mu changing every cycle in the
                    W = 1.099 pattern (R1)
 nco_tb             NCO against an integer reference with negative corrections
-                   forced near p = 0 and at W = 8.79 (R2, C2)
+                   forced near p = 0 and at W = 8.79 (R2, C2); W_est and p_E
+                   land at the 29th and 58th edge after mark2
 loop_delay_tb      loop delay, printed as a figure (7 cycles), error and frequency
                    detectors, lock detector, drop rule
 ring_tb            replay rules edge by edge against a reference of the rules;
@@ -131,7 +132,11 @@ ring_tb            replay rules edge by edge against a reference of the rules;
                    t+3, reads and captures at odd edges only, the selected bank
                    output unchanged from t+1 to t+2, rp equal to the last word
                    read plus one (G7, G10, G15)
-eq_tb              equalizer bit-exact for TAPS 7, 9, 11 and 13
+defect_queue_tb    defect queue outputs against a reference of its registers
+                   at every edge, with about 400 resets between edges or held
+                   over up to three edges
+eq_tb              equalizer bit-exact for TAPS 7, 9, 11 and 13; outputs 0
+                   after resets that fall between two edges
 asc_tb, slicer_tb  compensator, run corrector, NRZI and packer
 fifo_tb            full, empty, each reset alone (R6, C3)
 regring_tb         packets, retry, R7, R8, R9, ring reset during a handover (C4)
@@ -155,30 +160,89 @@ Mutants and coverage
 --------------------
 
 Coverage of the RTL's lines and branches by all runs passes the 90% bars
-(97.5% and 95.8% on the RTL of the 140 MHz grade). The sign-off mutant
-check caught 27 of 30 mutants over all modules, with one proved equivalent,
-and 19 of 20 in control logic. Four survivors cannot change any port, so no
-top-level run can catch them:
+(97.5% and 95.8% on the RTL of the 140 MHz grade).
 
-- start of a defect queue entry never reset: an entry's start is read only
-  with its valid flag, and every valid entry's start was written at the
-  push that made it valid;
-- the equalizer's pre-add register never reset: it reloads at every edge
-  from registers held at zero in reset, and the reset synchronizer releases
-  two edges later, so it is zero before its first use;
-- a stuck bit in the phase estimator's multiply counter: the product then
-  changes by a whole number of periods, which the modulo step removes, so
-  p_E and W_est come out the same and only the finishing cycle moves (54
-  instead of 58 cycles after the mark, with 64 available);
-- the read side's word valid flag never reset (drawn once the two-cycle
-  read was in): after an adc_rst_n in traffic it puts one stale pair on the
-  read bus before the first read. The pair carries no tags, so it is never
-  delivered, its error and frequency events are dropped because the start
-  pair follows within seven pairs, the lock window and the compensator's
-  window restart at the start pair (two symbols cannot move the polarity
-  counter), and the start pair's first instant has mu = 0, so the stale
-  sample before it adds nothing. The ring unit testbench compares the bus
-  at every edge and rejects this mutant (``make unit-ring-mutant``, in CI).
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. The draw comes from the RTL's text, so every run of one
+commit draws the same ones, and the bench runs catch the same ones every
+time (only the run named as catching one may differ). A mutant that no run
+catches is put to a proof that it changes no output outside the set-aside
+cases, and if that succeeds, to a strict one that decides between
+equivalent and set aside. Either way it is replaced by the next one drawn.
+Each proof may use 13 s of processor time, and a mutant whose first proof
+runs out of time counts as a survivor.
+
+Run release_2_0 gave 28 of 30 (93%) over all modules and 19 of 20 (95%) in
+control logic on all four configurations. A later clean rebuild of the same
+commit gave 27 of 30 (90%), again on all four, with the same 19 of 20. Both
+pass the bars of 26 and 14, but the figure over all modules is not fixed
+from run to run.
+
+The one mutant that changes its verdict is number 4, the defect queue's
+start_q never reset. No run can catch it (see below), and both its proofs
+succeed in every run that we have, so it is replaced by number 31, which
+the runs catch. Each proof does exactly the same work in every run (its log
+is the same step for step), but the processor time that work takes moves
+with the state of the machine:
+
+======================================  ============  ============  ===========
+run                                     first proof   strict proof  all modules
+======================================  ============  ============  ===========
+release_2_0, all four configurations    7.1 to 7.5 s  6.4 to 6.9 s  28 of 30
+release 2.0's RTL at 1daf69c, alone     8.4 s         6.7 s         28 of 30
+the same, two runs side by side         8.5, 8.7 s    8.5, 9.6 s    28 of 30
+the same, beside the RTL comparison     9.5 s         7.8 s         28 of 30
+later clean rebuild of 3b29996          not kept      not kept      27 of 30
+======================================  ============  ============  ===========
+
+Our own runs were of the 115 MHz standard configuration, and release_2_0's
+include both make signoff and --release.
+
+If the first proof runs out of time, mutant 4 stays in the draw as a third
+survivor and mutant 31 drops out, which gives exactly the rebuild's 27 with
+survivors 4, 7 and 12. We take this to be what happened there, but its
+proof logs were not kept, so it is not confirmed. In our own runs, with at
+most two side by side, the first proof took at most 9.5 s of its 13. The
+figure to quote is therefore 28 of 30 with the run that gave it, noting
+that a busy machine can give 27.
+
+The survivors cannot change any port of the block, so no top-level run can
+catch them. Each can change a port of its own unit, though, and a unit
+bench rejects each one on a copy of the RTL that make builds with sed:
+
+- start of a defect queue entry never reset (mutant 4, when its first
+  proof runs out of time): an entry's start is read only with its valid flag, and
+  every valid entry's start was written at the push that made it valid.
+  The queue's own ports show the stale start after a reset, and the defect
+  queue bench compares every output at every edge and across resets
+  between edges (``make unit-ring-queue-mutant``).
+- the equalizer's pre-add register (folded) never reset (mutant 12): it
+  reloads at every edge from registers held at zero in reset, and the
+  reset synchronizer releases two edges later, so it is zero before its
+  first use. A reset that falls between
+  two edges leaves it stale, and the equalizer bench gives six such resets
+  and expects the outputs to read 0 after each, as after a long reset
+  (``make unit-front-eq-mutant``).
+- a stuck bit in the phase estimator's multiply counter (mutant 101, in
+  control logic): the multiply takes 7 steps instead of 11, so the product
+  is short by a whole number of periods, which the modulo step removes.
+  p_E and W_est come out the same and only the finishing edge moves (54
+  instead of 58 after mark2, with 64 available before the load pair). The
+  NCO bench checks that W_est lands at the 29th edge after mark2 and p_E
+  at the 58th (``make unit-loop-nco-mutant``).
+- the read side's word valid flag never reset (mutant 7, drawn once the
+  two-cycle read was in): after an adc_rst_n in traffic it puts one stale
+  pair on the read bus before the first read. The pair carries no tags, so
+  it is never delivered, its error and frequency events are dropped
+  because the start pair follows within seven pairs, the lock window and
+  the compensator's window restart at the start pair (two symbols cannot
+  move the polarity counter), and the start pair's first instant has
+  mu = 0, so the stale sample before it adds nothing. The ring unit
+  testbench compares the bus at every edge and rejects this mutant
+  (``make unit-ring-mutant``).
+
+All four targets run in CI, and each fails if its bench passes the mutant
+or fails on anything else.
 
 The check that catches a unit side re-taking a request while its
 acknowledge is high compares the FIFO level with the words-packed counter
@@ -199,6 +263,32 @@ release 1.3 (run release_1_3), whose chains hold the 97 spare flops, on
 release 1.4's metal-only ECO (run release_1_4), and on both layouts of the
 head's RTL at d316c4b (standard: 98 spare flops in the chains; compact:
 94).
+
+Sign-off also compares the final netlist with the RTL. It proves what it
+can and leaves the other compare points to 64 random runs of 20,000
+cycles. In run release_2_0, 327 of 10,648 compare points of the standard
+layout and 323 of the compact rested on the random cycles, the first of
+them Farrow coefficient registers. This count varies from run to run. A
+later clean rebuild of the same commit gave 461 and 456.
+
+What decides it is a SAT sweep inside the comparison, with a fixed limit
+of conflicts for each point. Where the sweep finishes, which took 76 to
+115 s in every such run that we have, the list is the same point for
+point: the four runs of release_2_0 and our two at 1daf69c on the standard
+layout, and the four of release_2_0 on the compact one. Where it ends
+without a result, the points that it would have proved go to the random
+cycles as well. Run release_1_4 shows both on one netlist. In its make
+signoff the sweep left an empty log in both base configurations, and 467
+of 10,645 points rested on random cycles. Its release runs gave 329, every
+one of them among the 467. Sign-off's reports do not say why the sweep
+ended there, and the rebuild's folders were not kept, so its 461 and 456
+are not confirmed to be such a run. Since the sweep's work is fixed, a time
+limit that a busy machine overruns is the likely cause, but we have not
+seen it happen.
+
+The equivalence check of the placed netlist (``make equiv``, in CI) gives
+no such figure. It is a complete proof with no random cycles, and two runs
+on release 2.0's placed netlist gave the same report, each in about 6 s.
 
 
 Layout and hand-off views
@@ -253,6 +343,9 @@ step                                       runs
 unit testbenches                           ``make -k unit``, the servo_lock bench among them
 ring read assertions on a bad input        ``make unit-ring-fault``
 ring testbench mutant                      ``make unit-ring-mutant``
+defect queue testbench mutant              ``make unit-ring-queue-mutant``
+equalizer testbench mutant                 ``make unit-front-eq-mutant``
+NCO testbench mutant                       ``make unit-loop-nco-mutant``
 reference model self-test                  ``make model-test``
 sign-off at 115 MHz                        lock, design, bench, coverage and mutants of
                                            signoff/butterwort_tr.toml
@@ -338,8 +431,9 @@ netlist.
 With the change folded, the base configurations run the same bench on the
 same RTL, and CI's sign-off steps give the same figures: 209.3 and
 254.81 Mb/s with no bit error, 97.5% of lines and 95.8% of branches, and
-28 of 30 mutants (19 of 20 in control logic), whose three survivors are
-among those described under Mutants and coverage. The DVD 1x case at
+in run release_2_0 28 of 30 mutants (19 of 20 in control logic), whose
+three survivors are among those described under Mutants and coverage. A
+busy machine can give 27 of 30, as explained there. The DVD 1x case at
 140 MHz (`make grade140-slow`) runs the folded RTL as well, with the
 figures given under Top-level runs.
 
