@@ -30,8 +30,11 @@ signoff_only() {
 step "unit testbenches" make -k unit
 step "ring read assertions fail on a bad input" make unit-ring-fault
 step "ring testbench rejects the read side without its valid reset" make unit-ring-mutant
+step "defect queue testbench rejects the queue without its start reset" make unit-ring-queue-mutant
+step "equalizer testbench rejects the pre-add register without its reset" make unit-front-eq-mutant
+step "NCO testbench rejects the estimator's multiply with a stuck step count" make unit-loop-nco-mutant
 step "two-macro ring testbench fails on eight faulty rings" make unit-ring-twomacro-fault
-step "two-macro ring testbench rejects the read side without its valid reset" make unit-ring-twomacro-mutant
+step "two-macro ring testbench rejects two of sign-off's mutants" make unit-ring-twomacro-mutant
 step "two-macro FIFO testbench fails on a write address without its top bit" make unit-fifo-twomacro-fault
 step "two-macro FIFO testbench rejects the read side without the reset of spare_valid" make unit-fifo-twomacro-mutant
 step "reference model self-test" make model-test
