@@ -291,8 +291,12 @@ one cycle longer. Only the lock and word edges moved, by one cycle.
        minimum cycle time, only a 0.4 ns minimum clock pulse width.
      - moderate
      - Open. Sign-off checks the pulse width (passed); a cycle time needs
-       data from the memory's supplier.
-     - listed in the verification plan and the integration notes.
+       data from the memory's supplier. From release 2.1 the read-time
+       check times each bank's read on the routed layout with OCV and
+       uncertainty: at 140 MHz it ends 0.095 ns (standard) and 0.096 ns
+       (compact) before the next edge.
+     - listed in the verification plan and the integration notes; the
+       read-time check in ``make signoff``.
    * - G12
      - Throughput, FIFO and decoder side at 140 MHz: 1.820 bits per cycle
        give 254.8 Mb/s, words at least 17 cycles apart, FIFO full after
@@ -766,3 +770,90 @@ with its own digest were found sound.
        die is 1,586,051 um2, 20.4% below the standard's, so it meets both.
      - Sign-off's goals check of butterwort_tr_compact and
        butterwort_tr_compact_140 (die_area_um2 1,586,051).
+
+
+Two-macro derivative, release 2.1
+---------------------------------
+
+The plan of the two-macro derivative was reviewed against the requirements,
+the whole plan, release 2.0's specification, the RTL of the sample ring and
+the bit FIFO, the outline settings, and the two macros' datasheets, LEF and
+Liberty views. Each finding was checked against the Liberty tables and the
+specification's edge numbering. D1 and D2 are serious. The macro area, the
+outline and die estimate against the 1,900,000 um2 goal, the pin edges, the
+paired write and held read at 115 MHz for every D from 4 to 2,047 and
+across jumps and rewinds, the read bus and the 7-cycle loop, the FIFO's
+addressing, crossing, flags and resets, the throughput, and the macros'
+clock and hold figures were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The 1024x64 macro's slow clock-to-output is 7.27 to 7.58 ns over
+       its table, 7.63 to 7.96 ns with 5% OCV, longer than a 7.142 ns
+       cycle. With D odd (D_min = 33, or the first word of pass 2 after a
+       replay whose E is odd, for example E = 101 read at edge 527 and row
+       130 written at edge 528), every row read at an edge t = 3 (mod 4)
+       is followed by the pair write of edge t+1. The two-cycle read passes
+       static timing and the simulation model has no cycle time.
+     - serious
+     - The derivative is offered at 115 MHz only, with one configuration,
+       where the read ends before the next edge. The specification derives
+       this (Two-macro derivative, Why 115 MHz only).
+     - The read-time check on all five configurations in ``make
+       signoff``, and its fault case, the twomacro layout against
+       7.142 ns, which must fail (``make read-time-fault``).
+   * - D2
+     - Edge 69 reads row 0, edge 71 takes word 1 from the held output, and
+       adc_rst_n alone is asserted at edge 72. The macro keeps its output,
+       the new stream rewrites row 0, and the start read of word 0 after
+       release would take the old row as the row read last. A row register
+       reset to 0 without a valid bit does the same after every reset, and
+       feeds X after power-up; scan shift leaves it holding shifted data.
+     - serious
+     - The held-row record has a valid bit, cleared by adc_rst_n and while
+       scan_en is high and set only by a macro read, and kept out of the
+       scan chains. The first read after a reset or a shift always
+       accesses the macro.
+     - The ring unit testbench on the variant (``make
+       unit-ring-twomacro``) runs this case against its reference, and its
+       fault set has a variant whose record resets without the valid bit
+       (``make unit-ring-twomacro-fault``).
+   * - D3
+     - The datasheets' total typical power (118.1 and 47.6 uW/MHz) is the
+       Liberty's figure for a cycle with A_MEN, A_WEN and A_REN all high,
+       which the wrappers never drive.
+     - moderate
+     - The specification gives the per-operation figures (110.9 write and
+       91.8 read uW/MHz for the 1024x64, 42.3 and 36.0 for the 512x32),
+       marked as typical-view estimates, and the record compares them with
+       the measured accesses per cycle and the workload power.
+     - ``make ring-accesses`` on both memory sets, and the power figures of
+       run release_2_1.
+   * - D4
+     - 7.27, 7.41, 6.38 and 6.56 ns are the slow tables' values at the
+       smallest slew and load, while release 2.0's specification budgets
+       against the table's edge. On that basis the FIFO read into the
+       output buffer has about 1.5 ns, not 1.8.
+     - minor
+     - The specification quotes the table ranges (7.58 ns for the 1024x64,
+       7.71 ns for the two-port 1024x32's B port) and the 1.5 ns margin.
+     - The read-time check's delays at the actual slew and load, and the
+       FIFO read path's slack in sign-off's timing of
+       butterwort_tr_twomacro.
+   * - D5
+     - The west half of a 1,640 um core is 820 um wide and the ring macro
+       784 um, which leaves 18 um on each side, too little for the
+       equalizer strip, and the AFE pins would face the macro's short end
+       18 um away.
+     - moderate
+     - Both arrangements tried put the macro east of a full-height
+       equalizer strip by the AFE pins.
+     - Run twomacro_trials, and ``make check-floorplan LAYOUT=twomacro``.

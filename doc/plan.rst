@@ -1051,6 +1051,209 @@ Two clusters are moved off gcells that global routing had filled: r3c3 by
 um from beside ring bank 2 into the equalizer strip.
 
 
+Two-macro derivative
+--------------------
+
+Release 2.1 adds a derivative of the same block for chips that want fewer
+and larger macros. The sample ring sits on one single-port 1024x64 macro
+(RM_IHPSG13_1P_1024x64_c2_bm_bist) and the bit FIFO on one two-port
+1024x32 macro (RM_IHPSG13_2P_1024x32_c2_bm_bist), so two macros replace six
+and the macro area falls from 620,180 to 528,113 um2. The function is the
+same bit for bit: the same ports, registers, reference model and top-level
+testbench, the same ring of 2,048 words of four samples and the same FIFO
+of 1,024 words. Only the memory structure of the two units that hold the
+macros differs. Their variants stand in rtl/twomacro/ (sample_ring,
+ring_macro, ring_read, bit_fifo, fifo_macro, fifo_read), design_twomacro.json
+lists them in place of the banked files, and every other unit is shared
+with the six-macro layouts. The derivative has one layout, twomacro, and
+one configuration, butterwort_tr_twomacro, at 115 MHz only.
+
+Sample ring on one macro
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Row r of the macro holds ring words 2r (bits 31:0) and 2r+1 (bits 63:32),
+so the row address is the word address's bits [10:1] and bit 0 selects the
+half. The write side keeps word 2r in a 32-bit register (pair_low_q) at its
+write edge and writes row r with word 2r+1 in the high half and the kept
+word in the low half, full mask, at word 2r+1's write edge. Writes stay on
+even edges and reads on odd edges, and the two-cycle read stays as in the
+banked ring (Read side and replay).
+
+A write keeps A_REN low, which leaves the macro's output as it was. So a
+read of a word in the row that was read last needs no access: the read side
+takes that half of the held output at the next odd edge, as it would after
+an access. In tracking, words 2r and 2r+1 are read at consecutive odd
+edges, so the macro sees one pair write and one read every four cycles. On
+the sustained DVD 8x workload the top-level bench measured 0.2500 pair
+writes and 0.2496 macro reads per cycle, with another 0.2496 reads per
+cycle taken from the held output (``make ring-accesses``). The four banks
+of the six-macro layouts see 0.5000 writes and 0.4993 reads per cycle.
+
+Word 2r reaches the macro two edges later than it reaches a bank: word w
+is written to a bank at edge 2w+6, but row r is written at edge 4r+8, with
+word 2r+1. That is never seen, because a read stays at least 4 words behind
+wp (D_min values below 4 act as 4, Read side and replay). With D = 4, word
+2r is first read at edge 4r+13, five edges after its row was written; a
+read of word 2r at edge 4r+7 would need D = 1.
+
+The held-output read rests on a held-row record, the row of the last macro
+read (held_row_q) and a valid bit (held_valid_q). A read takes the held
+output only when the record is valid and holds the read word's row. Within
+one stream the held row is never rewritten before its next read, because
+the next lap reaches row r only when wp reaches 2r+2,050, while every read
+stays within D_max (at most 1,984 words) of wp. Across a reset it is rewritten. wp restarts at 0 while the macro
+keeps its output, so with adc_rst_n asserted alone just after a read of
+row 0, the new stream's start read of word 0 would find row 0 as the row
+read last and take the old stream's data. Scan shift loads the record with
+chain data as well. So the valid bit is cleared by adc_rst_n and while
+scan_en is high, and set only by a macro read, and the first read after a
+reset or a shift always accesses the macro. The valid flop is kept out of
+the scan chains, because a scan flop would load chain data in shift instead
+of clearing.
+
+Simulation assertions in the variant check both rules at every read: the
+read is at least 4 words behind wp, and a read without a macro access comes
+from a valid record of its own row that no pair write has touched since.
+
+Why 115 MHz only
+~~~~~~~~~~~~~~~~
+
+The 1024x64 macro's clock-to-output at the slow corner is 7.27 to 7.58 ns
+over its Liberty table, 7.63 to 7.96 ns with 5% OCV. The 512x32 bank's is
+6.38 to 6.69 ns. At 115 MHz (8.695 ns) a row read has ended before the next
+edge. At 140 MHz (7.142 ns) it has not, and the macro would see a new access
+while a read is in flight: with D odd, every row read at an edge t = 3
+(mod 4) is followed by the pair write of edge t+1. D is odd at D_min = 33,
+and after any jump or rewind that leaves it odd, for example the first word
+of pass 2 after a replay whose E is odd at the default registers (E = 101
+read at edge 527, row 130 written at edge 528). The two-cycle read hides
+this from static timing and the macro's simulation model has no cycle
+time, so nothing else would catch it. A chip that needs 140 MHz takes a
+six-macro layout.
+
+The read-time check (``make read-time``, Butterwort-TR verification, Read
+time of the ring macros) takes each ring macro's slow clock-to-output as
+timed on its routed layout, at the actual clock slew and output load,
+times 1.05 for OCV, plus the 0.25 ns setup uncertainty, against the
+period of every configuration that lays it out.
+
+Bit FIFO on one macro
+~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO keeps words 0..1023 in the one macro, addressed by the pointers'
+low 10 bits. The pointers, Gray crossing, flags, flush handshake and
+two-entry output buffer are those of the banked FIFO (Bit FIFO). The write
+side is shared unchanged, and its two bank enables together form the one
+enable, the upper one giving the address's top bit. The read side captures
+the B port's output in one 32-bit register at the macro's pins
+(capture_data), where the banked FIFO had one register for each bank and a
+multiplexer behind them.
+
+The B port's clock-to-output at the slow corner is up to 7.71 ns (6.86 ns
+for the 512x32), so the read into the capture register has
+10 - 0.25 - 7.71 x 1.05 - 0.15 = 1.5 ns of dec_clk's period for wire and
+clock skew, after the uncertainty, OCV and the flop's setup. No multiplexer
+is left in that path, and the capture flops are placed at the macro's pins.
+
+Two-macro layout
+~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+        north: servo_* (west end)                     ring_* (east part)
+    +------+-----------------------------------+--------------------+
+    |      | ring macro (R0), pins south       |  stations, FIFO    |
+    |  e   +-----------------------------------+  write side        |
+    |  q   |                                   |                    |
+    |  u   |  write holding, ring read,        |                    |
+    afe_*  |  Farrow, interpolators, loop      |  packer, FIFO      dec_*
+    |  a   |                                   |  read side         |
+    |  l   |                                   +--------------------+
+    |  i   |                                   | FIFO macro (MX),   |
+    |  z   |                                   | pins north         |
+    +------+-----------------------------------+--------------------+
+                     south: scan_*
+
+The outline rule is the standard's: 1.5:1, long side east-west, 53% at the
+first placement of the scan netlist with spares. A first placement gave
+414,382 um2 of standard cells with a first spare grid (402,243 um2
+without the spares), and the macros take 528,113 um2. At 53% that asks for
+1,778,292 um2 of core, which at 1.5:1 is 1633.44 x 1088.64 um on the site
+and row grid (3,403 sites by 288 rows, aspect 1.500). With the margins the
+die is 1656.48 x 1111.32 um, 1,840,880 um2, 59,120 um2 under the goal of
+1,900,000 um2. With the chosen spare grid the cells take 416,535 um2, and
+cells and macros fill 53.12% of the core at the first placement. The
+floorplan check holds the outline to an aspect of 1.50 within 0.01 and a
+utilization of 53% within 1.5 points.
+
+The west half of the core is 817 um wide and the ring macro 784 um, so the
+macro cannot be centred there with an equalizer strip beside it. It
+stands against the north edge east of a 144 um equalizer strip (the
+compact's width), its pins facing south into a corridor 748 um tall that
+holds the write holding, read capture, Farrow filter, interpolators and
+loop. The FIFO macro stands in the south-east corner, flipped so that its
+pins face north into the east pocket, where its read and write sides, the
+packer and the stations sit beside the decoder pins. The two macros are
+19.04 um apart in x and 363.07 um in y, so the corridor opens onto the east
+pocket over the whole height between them. Each pin edge faces at least
+100 um free of macros.
+
+==========  =========  =========  ===========
+macro       x (um)     y (um)     orientation
+==========  =========  =========  ===========
+ring        144.00     748.44     R0
+FIFO        947.52     0.00       MX
+==========  =========  =========  ===========
+
+A second arrangement, with the ring macro across the middle of the core
+and channels on both long sides, overflowed global routing by 45 tracks in
+the column between the ring's east end and the FIFO, through which every
+wire between the south channel and the FIFO's pins had to turn. The
+arrangement above routed without overflow, with 3.5% less wire and about
+50 ps more slack on adc_clk (run twomacro_trials).
+
+The pin order follows the standard's, centred for this outline: the AFE
+pins at the middle of the west edge (555.66 um), the decoder pins on the
+east edge in the 100 um above the FIFO's pin edge (centre 446.71 um, within
+396.71 to 496.71 um), the ring pins centred at 1298.24 um on the north edge
+between the ring macro's east end and the east edge, the servo pins at
+77.76 um west of the ring macro, and the scan pins centred under the
+corridor at 557.28 um on the south edge.
+
+The power grid keeps the standard's pitches and offsets, with Metal5
+stripes every 14 rows crossing the macros' Metal4 supply pins. The rows
+hold 402,243 um2 of cells on 1,230,432 um2 of free rows, a uniform density
+of 0.327, and placement runs at 0.46, 13 points above it as on the
+standard outline.
+
+The spare grid is the compact's: points 270 um apart in rows 190 um apart,
+every other row shifted by half a pitch, from 135 um east and 20 um north
+of the core's corner. That gives 38 clusters with 985 cells and 95 flops in
+14,292 um2, 3.17% of the standard-cell area, and the farthest site
+170.3 um from a cluster. The standard's grid left a site 201.0 um away in
+the rows in front of the ring macro's pin edge, where the 24 um keep-out
+holds no cluster.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The macros' typical views give the energy of each operation: a 1024x64
+write costs 110.9 uW/MHz and a read 91.8, a 512x32 write 42.3 and a read
+36.0. The datasheets' total typical figures (118.1 and 47.6 uW/MHz) are for
+a cycle with A_MEN, A_WEN and A_REN all high, which the wrappers never
+drive. With the accesses measured on the workload (Sample ring on one
+macro), the ring takes an estimated
+
+.. code-block:: text
+
+   one 1024x64:    (0.2500 x 110.9 + 0.2496 x 91.8) uW/MHz x 115 MHz = 5.82 mW
+   four 512x32:    (0.5000 x 42.3  + 0.4993 x 36.0) uW/MHz x 115 MHz = 4.50 mW
+
+so the derivative's ring costs about 1.3 mW more at the typical corner.
+These are typical-view estimates. Sign-off's workload power, computed at
+the slow corner, is given with the release's figures.
+
+
 Metal-only fix of release 1.4
 -----------------------------
 
@@ -1112,8 +1315,10 @@ SRAM read into a register, adc_clk
    7.142 - 0.25 - 6.56 x 1.05 - 0.15 = -0.15 ns, which no placement or tree
    can meet; at 115 MHz one cycle left 1.3 to 1.4 ns. The banks' timing
    views and data give no minimum cycle time, only a 0.4 ns minimum pulse
-   width on the clock. At 140 MHz a read settles about 0.25 ns before the
-   next edge, which may write the same bank.
+   width on the clock. At 140 MHz the banks' reads, timed on the routed
+   layouts at their actual slew and load with OCV and uncertainty, end
+   0.095 ns (standard) and 0.096 ns (compact) before the next edge, which
+   may write the same bank (read-time check, run release_2_1).
 AFE input to the first register
    8.695 - 3.5 - 0.25 = 4.9 ns, and 7.142 - 3.5 - 0.25 = 3.4 ns at 140 MHz.
    The input registers sit at the west edge.
