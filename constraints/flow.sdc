@@ -1,8 +1,9 @@
 # Butterwort-TR implementation constraints, both modes at once with scan_mode and scan_en left free,
 # so that placement and repair see the functional and the shift paths together
 
-# The one layout is closed at the 140 MHz speed grade, the faster of the two that it is signed off at.
-set speed_grade_adc_period 7.142
+# The six-macro layouts are closed at the 140 MHz speed grade, the faster of the two that they are signed
+# off at. The two-macro layout is offered at 115 MHz alone, and its flow gives that period instead.
+set speed_grade_adc_period [expr {[info exists ::env(LAYOUT_ADC_PERIOD)] ? $::env(LAYOUT_ADC_PERIOD) : 7.142}]
 set test_controls_free 1
 source [file join [file dirname [info script]] func.sdc]
 

@@ -79,28 +79,41 @@ if {[read_cleanly $spef [list read_spef $spef]]} {
 }
 
 # constraints of each mode, read back on the netlist
+set view_modes [expr {[info exists ::env(VIEW_MODES)] ? $::env(VIEW_MODES) : {func func_140 shift}}]
+
+proc adc_period {} {
+    set clock [get_clocks -quiet adc_clk]
+    expr {[llength $clock] ? [get_property $clock period] : ""}
+}
+
 set clocks {}
-if {[read_cleanly "functional SDC" [list read_sdc $views_dir/${design_top}_func.sdc]]} {
+set func_sdc [expr {[info exists ::env(VIEW_SDC_FUNC)] ? $::env(VIEW_SDC_FUNC) : "$views_dir/${design_top}_func.sdc"}]
+set func_period ""
+if {[read_cleanly "functional SDC" [list read_sdc $func_sdc]]} {
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
             lappend clocks [get_full_name $source]
         }
     }
+    set func_period [adc_period]
 }
 verdict [expr {[llength $clocks] > 0}] "clock ports of the functional mode: $clocks"
+verdict [expr {$func_period ne "" && abs($func_period - 8.695) < 0.0005}] \
+    "adc_clk period in the functional SDC: $func_period ns, 8.695 expected"
 read_cleanly "shift SDC" [list read_sdc $views_dir/${design_top}_shift.sdc]
 
-# the 140 MHz grade's functional constraints
-set grade_sdc [expr {[info exists ::env(VIEW_SDC_140)] ? $::env(VIEW_SDC_140) : "$views_dir/${design_top}_func_140.sdc"}]
-set grade_period ""
-if {[read_cleanly "140 MHz functional SDC" [list read_sdc $grade_sdc]]} {
-    set grade_clock [get_clocks -quiet adc_clk]
-    if {[llength $grade_clock]} {
-        set grade_period [get_property $grade_clock period]
+# the 140 MHz grade's functional constraints, where the layout has that mode
+if {"func_140" in $view_modes} {
+    set grade_sdc [expr {[info exists ::env(VIEW_SDC_140)] ? $::env(VIEW_SDC_140) : "$views_dir/${design_top}_func_140.sdc"}]
+    set grade_period ""
+    if {[read_cleanly "140 MHz functional SDC" [list read_sdc $grade_sdc]]} {
+        set grade_period [adc_period]
     }
+    verdict [expr {$grade_period ne "" && abs($grade_period - 7.142) < 0.0005}] \
+        "adc_clk period in the 140 MHz functional SDC: $grade_period ns, 7.142 expected"
+} else {
+    puts "--    no 140 MHz mode in this layout's views ($view_modes)"
 }
-verdict [expr {$grade_period ne "" && abs($grade_period - 7.142) < 0.0005}] \
-    "adc_clk period in the 140 MHz functional SDC: $grade_period ns, 7.142 expected"
 
 # timing model
 if {[read_cleanly $model [list read_liberty $model]]} {

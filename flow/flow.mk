@@ -1,20 +1,23 @@
 # Synthesis and layout to GDS, and the checks that CI runs on them
 
-DESIGN_JSON ?= design.json
-TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
-
-THREADS ?= 4
-SYNTH_DIR ?= build/synth
-SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
-
-# Both outlines are laid out from one netlist by the same scripts, each from its own settings file and in
-# folders of its own: LAYOUT=standard (the default) or LAYOUT=compact.
+# Three layouts are built by the same scripts, each from its own settings file and in folders of its own:
+# LAYOUT=standard (the default), LAYOUT=compact and LAYOUT=twomacro. The two six-macro outlines share one
+# netlist; the two-macro layout has its own design file, netlist and closing period.
 LAYOUT ?= standard
 LAYOUT_SUFFIX := $(if $(filter standard,$(LAYOUT)),,_$(LAYOUT))
-# The folders follow LAYOUT unless given on the command line: a make called with another LAYOUT must not
-# take them from the calling make's environment.
+NETLIST_SUFFIX := $(if $(filter twomacro,$(LAYOUT)),_twomacro,)
+# The folders and files follow LAYOUT unless given on the command line: a make called with another LAYOUT
+# must not take them from the calling make's environment.
 given = $(filter command line,$(origin $(1)))
+DESIGN_JSON := $(if $(call given,DESIGN_JSON),$(DESIGN_JSON),design$(NETLIST_SUFFIX).json)
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+SRAM_MASTERS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))' 2>/dev/null)
+
+THREADS ?= 4
+SYNTH_DIR := $(if $(call given,SYNTH_DIR),$(SYNTH_DIR),build/synth$(NETLIST_SUFFIX))
+SYNTH_NETLIST := $(if $(call given,SYNTH_NETLIST),$(SYNTH_NETLIST),$(SYNTH_DIR)/$(TOP).v)
+
 OUTLINE := $(if $(call given,OUTLINE),$(OUTLINE),flow/outlines/$(LAYOUT).tcl)
 FLOW_DIR := $(if $(call given,FLOW_DIR),$(FLOW_DIR),build/flow$(LAYOUT_SUFFIX))
 VIEWS_DIR := $(if $(call given,VIEWS_DIR),$(VIEWS_DIR),build/views$(LAYOUT_SUFFIX))
@@ -23,7 +26,11 @@ EQUIV_DIR := $(if $(call given,EQUIV_DIR),$(EQUIV_DIR),build/equiv$(LAYOUT_SUFFI
 SIGNOFF_CONFIG ?= signoff/$(TOP)$(LAYOUT_SUFFIX).toml
 PLACED_DEF := $(FLOW_DIR)/8_detail_place.def
 
-export THREADS FLOW_DIR SYNTH_NETLIST OUTLINE
+# The six-macro layouts are closed at the 140 MHz speed grade, the faster of the two that they are signed
+# off at. The two-macro layout is offered at 115 MHz alone and closed there.
+LAYOUT_ADC_PERIOD := $(if $(filter twomacro,$(LAYOUT)),8.695,7.142)
+
+export THREADS FLOW_DIR SYNTH_NETLIST OUTLINE SRAM_MASTERS LAYOUT_ADC_PERIOD
 
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl $(OUTLINE)
 CONSTRAINTS := constraints/flow.sdc constraints/func.sdc
@@ -82,8 +89,11 @@ check-floorplan: $(PLACED_DEF)
 
 # The check must reject settings that the layout breaks. On the standard outline: channels wider than
 # were built. On the compact outline: the standard's starting utilization, and ring bank 0 turned by 90
-# degrees in a copy of the placed layout.
+# degrees in a copy of the placed layout. On the two-macro layout, whose utilization is the standard's:
+# the compact's starting utilization, and the ring macro turned.
 FLOORPLAN_FAULT_DIR = $(FLOW_DIR)/check_floorplan_fault
+# the first ring macro by name, which the turned copy turns
+TURNED_MACRO := $(if $(filter twomacro,$(LAYOUT)),u_ring.u_bank.u_sram,u_ring.u_bank0.u_sram)
 # $(call floorplan_reject,name,environment,FAIL line,what the fault is)
 define floorplan_reject
 	@mkdir -p $(FLOORPLAN_FAULT_DIR)
@@ -95,11 +105,15 @@ define floorplan_reject
 endef
 
 check-floorplan-fault: $(PLACED_DEF)
+ifneq ($(filter compact twomacro,$(LAYOUT)),)
 ifeq ($(LAYOUT),compact)
 	$(call floorplan_reject,standard_utilization,FLOORPLAN_SETTINGS=tests/cases/floorplan_standard_utilization.tcl,^FAIL  utilization,the standard outline's utilization)
+else
+	$(call floorplan_reject,compact_utilization,FLOORPLAN_SETTINGS=tests/cases/floorplan_compact_utilization.tcl,^FAIL  utilization,the compact outline's utilization)
+endif
 	@mkdir -p $(FLOORPLAN_FAULT_DIR)
-	@python3 tests/cases/macro_turned.py $(PLACED_DEF) $(FLOORPLAN_FAULT_DIR)/turned.def
-	$(call floorplan_reject,turned,FLOORPLAN_DEF=$(FLOORPLAN_FAULT_DIR)/turned.def,^FAIL  macro u_ring.u_bank0.u_sram is turned,a ring bank turned by 90 degrees)
+	@python3 tests/cases/macro_turned.py $(PLACED_DEF) $(FLOORPLAN_FAULT_DIR)/turned.def $(TURNED_MACRO)
+	$(call floorplan_reject,turned,FLOORPLAN_DEF=$(FLOORPLAN_FAULT_DIR)/turned.def,^FAIL  macro $(TURNED_MACRO) is turned,a ring macro turned by 90 degrees)
 else
 	$(call floorplan_reject,wider_channel,FLOORPLAN_SETTINGS=tests/cases/floorplan_wider_channel.tcl,^FAIL  narrowest channel,channels wider than were built)
 endif
@@ -119,7 +133,8 @@ trial-route: $(FLOW_DIR)/reports/trial_route.txt
 
 $(FLOW_DIR)/reports/trial_route.txt: flow/trial_route.tcl $(FLOW_DIR)/8_detail_place.odb scripts/congestion_image.py
 	@$(PNR) flow/trial_route.tcl > $(FLOW_DIR)/trial_route.log 2>&1 || { tail -20 $(FLOW_DIR)/trial_route.log; exit 1; }
-	@python3 scripts/congestion_image.py $(FLOW_DIR)/reports/trial_gcells.csv $(PLACED_DEF) $(FLOW_DIR)/trial_congestion.png
+	@python3 scripts/congestion_image.py $(FLOW_DIR)/reports/trial_gcells.csv $(PLACED_DEF) $(FLOW_DIR)/trial_congestion.png \
+	    $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
 
 flow-ci: place check-floorplan check-floorplan-fault equiv early
 
@@ -147,7 +162,6 @@ finish: $(FLOW_DIR)/12_finish.odb
 PYTHON_EXE ?= python3
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_MASTERS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 FINAL_DEF := $(FLOW_DIR)/12_finish.def
 FINAL_GDS := $(FLOW_DIR)/$(TOP).gds
 
@@ -171,7 +185,8 @@ final-image: $(FINAL_DEF)
 # Views for the level above: GDS, abstract, netlist, the constraints of each mode, and a timing model
 # and parasitics at each corner, each corner in a session of its own
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_MODES := func func_140 shift
+# The two-macro layout has no 140 MHz mode.
+VIEW_MODES := func $(if $(filter twomacro,$(LAYOUT)),,func_140) shift
 FINAL_ODB := $(FLOW_DIR)/12_finish.odb
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
@@ -208,7 +223,7 @@ define check_views
 	grep -q '^views abstract: all passed' $(1)/check_abstract.log || failed=1; \
 	for corner in $(CHECK_CORNERS); do \
 	    log=$(1)/check_timing_$$corner.log; \
-	    $(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner sta -no_splash -exit flow/check_views_timing.tcl > $$log 2>&1; \
+	    $(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODES="$(strip $(VIEW_MODES))" VIEW_CORNER=$$corner sta -no_splash -exit flow/check_views_timing.tcl > $$log 2>&1; \
 	    grep -E '^(ok|FAIL|views)' $$log || tail -5 $$log; \
 	    grep -q "^views timing $$corner: all passed" $$log || failed=1; \
 	done; \
@@ -249,22 +264,25 @@ handoff: views hold-buffers
 doc-tables: $(VIEWS_DIR)/$(TOP).lef
 	python3 scripts/integration_tables.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/reports/scan_chains.txt doc $(LAYOUT_SUFFIX)
 
-# An abstract without adc_clk, a model whose dec_clk arcs hang on dec_ready, and parasitics that lack
-# one loaded net must each fail.
+# An abstract without adc_clk, a model whose dec_clk arcs hang on dec_ready, parasitics that lack one
+# loaded net, and a wrong adc_clk period must each fail. The period is the 140 MHz mode's where the layout
+# has one, else the functional mode's.
 VIEWS_FAULT_DIR := $(VIEWS_DIR)/fault
+PERIOD_FAULT_MODE := $(if $(filter func_140,$(VIEW_MODES)),func_140,func)
+PERIOD_FAULT_LINE := $(if $(filter func_140,$(VIEW_MODES)),adc_clk period in the 140 MHz functional SDC,adc_clk period in the functional SDC)
 views-fault: CHECK_CORNERS = slow_1p08V_125C
 views-fault: $(VIEW_FILES)
-	@bash tests/cases/views_faults.sh $(VIEWS_DIR) $(VIEWS_FAULT_DIR) $(TOP)
+	@bash tests/cases/views_faults.sh $(VIEWS_DIR) $(VIEWS_FAULT_DIR) $(TOP) $(PERIOD_FAULT_MODE)
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-fault-run; then \
 	    echo "view checks passed faulty views"; exit 1; \
 	fi
 	@grep -q '^FAIL  113 pins, 114 in the layout; missing {adc_clk}' $(VIEWS_FAULT_DIR)/check_abstract.log && \
 	 grep -q '^FAIL  dec_clk arcs' $(VIEWS_FAULT_DIR)/check_timing_slow_1p08V_125C.log && \
 	 grep -q '^FAIL  every loaded net annotated' $(VIEWS_FAULT_DIR)/check_timing_slow_1p08V_125C.log && \
-	 grep -q '^FAIL  adc_clk period in the 140 MHz functional SDC' $(VIEWS_FAULT_DIR)/check_timing_slow_1p08V_125C.log || \
+	 grep -q '^FAIL  $(PERIOD_FAULT_LINE):' $(VIEWS_FAULT_DIR)/check_timing_slow_1p08V_125C.log || \
 	    { echo "view checks failed, but not on each fault"; exit 1; }
-	@echo "view checks reject the missing pin, the missing clock arcs, the missing net and the wrong grade period, as they must"
+	@echo "view checks reject the missing pin, the missing clock arcs, the missing net and the wrong $(PERIOD_FAULT_MODE) period, as they must"
 
 views-fault-run: CHECK_CORNERS = slow_1p08V_125C
 views-fault-run:
-	$(call check_views,$(VIEWS_FAULT_DIR),VIEW_LEF=$(VIEWS_FAULT_DIR)/$(TOP).lef VIEW_LIB=$(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.lib VIEW_SPEF=$(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.spef VIEW_SDC_140=$(VIEWS_FAULT_DIR)/$(TOP)_func_140.sdc)
+	$(call check_views,$(VIEWS_FAULT_DIR),VIEW_LEF=$(VIEWS_FAULT_DIR)/$(TOP).lef VIEW_LIB=$(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.lib VIEW_SPEF=$(VIEWS_FAULT_DIR)/$(TOP)_slow_1p08V_125C.spef $(if $(filter func_140,$(PERIOD_FAULT_MODE)),VIEW_SDC_140,VIEW_SDC_FUNC)=$(VIEWS_FAULT_DIR)/$(TOP)_$(PERIOD_FAULT_MODE).sdc)

@@ -19,10 +19,26 @@ proc macros_of {master} {
     lsort $found
 }
 
+# Roles come from the outline's placement: ring0, ring1 and so on for the ring master's instances in name
+# order, fifo0 and on for the FIFO master's.
 set ring_banks [macros_of $ring_master]
 set fifo_banks [macros_of $fifo_master]
-if {[llength $ring_banks] != 4 || [llength $fifo_banks] != 2} {
-    fail "expected 4 ring banks and 2 FIFO banks, found $ring_banks and $fifo_banks"
+set roles [dict create]
+foreach {kind banks} [list ring $ring_banks fifo $fifo_banks] {
+    set wanted 0
+    foreach {role x y orient} $macros(placement) {
+        if {[regexp "^$kind\\d+\$" $role]} {
+            incr wanted
+        }
+    }
+    if {[llength $banks] != $wanted} {
+        fail "the outline places $wanted $kind macros, the netlist has [llength $banks]: $banks"
+    }
+    set index 0
+    foreach bank $banks {
+        dict set roles $kind$index $bank
+        incr index
+    }
 }
 
 # The settings derive the placement from these sizes.
@@ -36,19 +52,14 @@ foreach {master key} [list $ring_master ring_size $fifo_master fifo_size] {
     }
 }
 
-# Banks are flipped, never turned by 90 degrees: their supply pins run upright on Metal4 under the
+# Macros are flipped, never turned by 90 degrees: their supply pins run upright on Metal4 under the
 # horizontal Metal5 stripes.
-set roles [dict create ring0 [lindex $ring_banks 0] ring1 [lindex $ring_banks 1] ring2 [lindex $ring_banks 2] \
-    ring3 [lindex $ring_banks 3] fifo0 [lindex $fifo_banks 0] fifo1 [lindex $fifo_banks 1]]
-if {[llength $macros(placement)] != 24} {
-    fail "the outline's macro placement must give six banks"
-}
 foreach {role x y orient} $macros(placement) {
     if {![dict exists $roles $role]} {
-        fail "the outline's macro placement names $role, which is no bank"
+        fail "the outline's macro placement names $role, which is no macro"
     }
     if {$orient ni {R0 MX MY R180}} {
-        fail "bank $role is set to $orient: banks are flipped, never turned"
+        fail "macro $role is set to $orient: macros are flipped, never turned"
     }
     set name [dict get $roles $role]
     dict unset roles $role
@@ -58,7 +69,7 @@ foreach {role x y orient} $macros(placement) {
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     if {abs([$box xMin] - round(($core_llx + $x) * $dbu)) > 0 || abs([$box yMin] - round(($core_lly + $y) * $dbu)) > 0} {
-        fail "bank $role did not land at its corner ($x, $y) um"
+        fail "macro $role did not land at its corner ($x, $y) um"
     }
 }
 if {[dict size $roles]} {

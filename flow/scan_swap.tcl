@@ -28,17 +28,38 @@ proc make_scan_twin {inst master} {
     return $scan_flop
 }
 
+# Registers that the settings keep out of scan stay plain flops. Each must be found.
+proc plain_register {name} {
+    global scan
+    foreach register $scan(plain_flops) {
+        if {$name eq $register || [string match "$register\\\$*" $name] || [string match "$register\\\[*" $name]} {
+            return $register
+        }
+    }
+    return ""
+}
+
 set swapped 0
+set kept [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[dict exists $twin $name]} {
+    set register [plain_register [$inst getName]]
+    if {$register ne "" && [dict exists $twin $name]} {
+        dict lappend kept $register [$inst getName]
+    } elseif {[dict exists $twin $name]} {
         set scan_flop [make_scan_twin $inst [$db findMaster [dict get $twin $name]]]
         [$scan_flop findITerm SCE] connect $scan_enable
         incr swapped
     } elseif {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_sdf* $name] && $name ne "sg13g2_slgcp_1"} {
         fail "[$inst getName] is a $name, which has no scan twin"
     }
+}
+foreach register $scan(plain_flops) {
+    if {![dict exists $kept $register]} {
+        fail "register $register, which the settings keep out of scan, is no flop of the netlist"
+    }
+    puts "kept out of scan: [dict get $kept $register]"
 }
 global_connect
 

@@ -17,25 +17,26 @@ set corner slow_1p08V_125C
 # against the delays that sign-off judges. The kit ships a later revision of the same views.
 set cell_lib_dir $platform_dir/lib
 set cell_lib $cell_lib_dir/sg13g2_stdcell_$corner.lib
+# the six-macro outlines' masters; an outline may name others
 set ring_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
-set sram_masters [list $ring_master $fifo_master]
 
 set flow_sdc constraints/layout.sdc
 
-# floorplan, common to both outlines
+# floorplan, common to every outline
 set floorplan(site) CoreSite
 set floorplan(site_width) 0.48
 set floorplan(row_height) 3.78
 set floorplan(margin_x) 11.52
 set floorplan(margin_y) 11.34
 
-# macros, common to both outlines
+# macros, common to every outline
 # Channels between macros are at least this wide.
 set macros(channel) 40.0
 # Rows stop this far from a macro, so that its pins keep room for their first vias.
 set macros(row_halo) 4.8
-# sizes in um, which each outline's macro placement is derived from (checked against the LEFs in flow/macros.tcl)
+# sizes in um of the masters above, which each outline's macro placement is derived from (checked against
+# the LEFs in flow/macros.tcl)
 set macros(ring_size) {416.64 191.34}
 set macros(fifo_size) {685.49 219.77}
 
@@ -106,6 +107,8 @@ set spares(extra_adc) {
 }
 # scan
 set scan(chains) 8
+# Registers named here stay plain flops and join no chain.
+set scan(plain_flops) {}
 set scan(band_width) 60.0
 # Heads and tails stay this close to their scan pins, so that the port paths are short.
 set scan(end_reach) 300.0
@@ -158,6 +161,8 @@ set route(antenna_margin) 10
 set finish(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # the outline's own settings: outline, macro placement and the floorplan check's rules for it, pin order,
-# power-grid offsets, spare grid and placement density
+# power-grid offsets, spare grid and placement density, and where it differs, the macro masters and the
+# registers kept out of scan
 set outline_file [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "flow/outlines/standard.tcl"}]
 source $outline_file
+set sram_masters [list $ring_master $fifo_master]

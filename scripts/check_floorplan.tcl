@@ -82,20 +82,46 @@ verdict [expr {abs($utilization - $floorplan(utilization)) <= $floorplan(utiliza
     [format "utilization %.2f%% before repair, outline %s: %.1f%% within %.1f points" [expr {100 * $utilization}] \
         $outline(name) [expr {100 * $floorplan(utilization)}] [expr {100 * $floorplan(utilization_tolerance)}]]
 
+# A register that the settings keep out of scan is a plain flop; every other flop is a scan flop.
+proc plain_register {name} {
+    global scan
+    foreach register $scan(plain_flops) {
+        if {$name eq $register || [string match "$register\\\$*" $name] || [string match "$register\\\[*" $name]} {
+            return $register
+        }
+    }
+    return ""
+}
+
 set macro_list {}
 set flops {}
+set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macro_list $inst
     } elseif {[string match sg13g2_sdf* [$master getName]]} {
+        if {[plain_register [$inst getName]] ne ""} {
+            verdict 0 "[$inst getName] is a scan flop, but the settings keep it out of scan"
+        }
         lappend flops $inst
     } elseif {[$master isSequential] && [$master getName] ne "sg13g2_slgcp_1"} {
-        verdict 0 "[$inst getName] is a [$master getName], not a scan flop"
+        set register [plain_register [$inst getName]]
+        if {$register eq ""} {
+            verdict 0 "[$inst getName] is a [$master getName], not a scan flop"
+        } else {
+            dict lappend plain $register [$inst getName]
+        }
     }
+}
+foreach register $scan(plain_flops) {
+    verdict [dict exists $plain $register] "register $register kept out of scan as a plain flop\
+        [expr {[dict exists $plain $register] ? "([dict get $plain $register])" : "is not in the layout"}]"
 }
 
 # macros
+# Roles come from the outline's placement: ring0, ring1 and so on for the ring master's instances in name
+# order, fifo0 and on for the FIFO master's.
 set ring_banks {}
 set fifo_banks {}
 foreach inst $macro_list {
@@ -108,19 +134,29 @@ foreach inst $macro_list {
         verdict 0 "macro [$inst getName] is a $name, which the plan does not hold"
     }
 }
-verdict [expr {[llength $ring_banks] == 4 && [llength $fifo_banks] == 2}] \
-    "[llength $ring_banks] ring banks and [llength $fifo_banks] FIFO banks"
+set wanted [dict create ring 0 fifo 0]
+foreach {role x y orient} $macros(placement) {
+    if {[regexp {^(ring|fifo)\d+$} $role -> kind]} {
+        dict incr wanted $kind
+    } else {
+        verdict 0 "the outline's macro placement names $role, which is no ring or FIFO macro"
+    }
+}
+verdict [expr {[llength $ring_banks] == [dict get $wanted ring] && [llength $fifo_banks] == [dict get $wanted fifo]}] \
+    "[llength $ring_banks] ring macros ($ring_master) and [llength $fifo_banks] FIFO macros ($fifo_master),\
+    outline $outline(name): [dict get $wanted ring] and [dict get $wanted fifo]"
 
 # Each bank where the outline's settings place it, flipped but never turned, its pin edge facing a
 # channel free of macros.
 set ring_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ring_banks]
 set fifo_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $fifo_banks]
 set roles [dict create]
-foreach inst $ring_banks role {ring0 ring1 ring2 ring3} {
-    dict set roles $role $inst
-}
-foreach inst $fifo_banks role {fifo0 fifo1} {
-    dict set roles $role $inst
+foreach {kind banks} [list ring $ring_banks fifo $fifo_banks] {
+    set index 0
+    foreach inst $banks {
+        dict set roles $kind$index $inst
+        incr index
+    }
 }
 foreach {role x y orient} $macros(placement) {
     if {![dict exists $roles $role] || [dict get $roles $role] eq ""} {

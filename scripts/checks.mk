@@ -15,9 +15,9 @@ FLOW_DIR ?= build/flow
 CHECKS_DIR ?= build/checks
 OPENROAD_CHECK = openroad -exit -no_splash -no_init
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CHECK_SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+# the design's SRAM masters, with the cores that their models share
+CHECK_SRAM_MODELS = $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/verilog/$(master).v) \
                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
@@ -33,6 +33,8 @@ HOLD_SPARE_TABLE ?=
 LAYOUT_NETLIST ?= $(lastword $(wildcard $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/12_finish.v))
 SCAN_NETLIST ?= $(LAYOUT_NETLIST)
 SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
+# registers that the layout's settings keep out of scan
+PLAIN_FLOPS = $(shell echo 'source flow/settings.tcl; puts $$scan(plain_flops)' | OUTLINE=$(OUTLINE) tclsh)
 RESET_X_NETLISTS ?= $(SYNTH_NETLIST) $(LAYOUT_NETLIST)
 RESET_X_PLUSARGS ?=
 SPARE_DEF ?= $(FLOW_DIR)/12_finish.def
@@ -67,7 +69,7 @@ endef
 clock-report:
 	$(call clock_report,$(CLOCK_DEF),$(CHECKS_DIR)/clock_report)
 
-# One ring bank's clock arrives four delay cells late, which both limits must catch.
+# One ring macro's clock arrives four delay cells late, which both limits must catch.
 clock-report-fault:
 	@mkdir -p $(CHECKS_DIR)/clock_fault
 	@CLOCK_FAULT_DEF=$(CHECKS_DIR)/clock_fault/late_sram.def $(PNR) tests/cases/clock_late_sram.tcl \
@@ -120,13 +122,13 @@ hold-buffers-spare-fault:
 
 # scan shift
 scan-shift:
-	@THREADS=$(THREADS) scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS_DIR)/scan
+	@THREADS=$(THREADS) PLAIN_FLOPS="$(PLAIN_FLOPS)" scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS_DIR)/scan
 
 # A netlist whose chain skips one flop must show that chain one flop short.
 scan-shift-fault:
 	@mkdir -p $(CHECKS_DIR)/scan_fault
 	@python3 tests/cases/scan_skip_flop.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan_fault/skipped.v
-	@if THREADS=$(THREADS) scripts/scan_shift.sh $(CHECKS_DIR)/scan_fault/skipped.v $(SCAN_REPORT) \
+	@if THREADS=$(THREADS) PLAIN_FLOPS="$(PLAIN_FLOPS)" scripts/scan_shift.sh $(CHECKS_DIR)/scan_fault/skipped.v $(SCAN_REPORT) \
 	        $(CHECKS_DIR)/scan_fault > $(CHECKS_DIR)/scan_fault/check.log 2>&1; then \
 	    cat $(CHECKS_DIR)/scan_fault/check.log; echo "scan shift passed a chain that skips a flop"; exit 1; \
 	fi
@@ -236,4 +238,5 @@ base-layers-check-fault:
 SIGNOFF_PARASITICS ?= build/signoff/$(TOP)$(LAYOUT_SUFFIX)/parasitics
 .PHONY: path-classes
 path-classes:
-	@bash scripts/path_classes.sh $(lastword $(wildcard $(FLOW_DIR)/12_finish.def)) $(SIGNOFF_PARASITICS) $(CHECKS_DIR)/paths
+	@bash scripts/path_classes.sh $(lastword $(wildcard $(FLOW_DIR)/12_finish.def)) $(SIGNOFF_PARASITICS) $(CHECKS_DIR)/paths \
+	    $(if $(filter func_140,$(VIEW_MODES)),func_140,func)

@@ -2,7 +2,7 @@
 """Picture of a trial global route's congestion: each gcell coloured by the highest use of its signal
 layers (Metal2 to Metal5), macros in grey, gcells over capacity in red.
 
-usage: congestion_image.py GCELLS_CSV PLACED_DEF OUT_PNG
+usage: congestion_image.py GCELLS_CSV PLACED_DEF OUT_PNG MACRO_LEF...
 """
 import csv
 import re
@@ -37,10 +37,26 @@ def colour(use):
     return stops[-1][1]
 
 
+def macro_sizes(lef_paths):
+    """{master: (width, height)} in um from the macros' LEF files"""
+    sizes = {}
+    for path in lef_paths:
+        master = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[master] = (float(words[1]), float(words[3]))
+                master = None
+    return sizes
+
+
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) < 5:
         sys.exit(__doc__)
-    gcells_path, def_path, out_path = sys.argv[1:]
+    gcells_path, def_path, out_path = sys.argv[1:4]
+    sizes = macro_sizes(sys.argv[4:])
     text = open(def_path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
@@ -68,17 +84,17 @@ def main():
     if not cells:
         sys.exit(f"{gcells_path}: no gcells")
 
-    # macros from the DEF's components, with their masters' sizes from the names in the LEF-less DEF:
-    # the sizes are those of the two SRAM masters
-    sizes = {"RM_IHPSG13_1P_512x32_c2_bm_bist": (416.64, 191.34), "RM_IHPSG13_2P_512x32_c2_bm_bist": (685.49, 219.77)}
+    # macros from the DEF's components, each drawn at its master's size; they are flipped, never turned
     macros = 0
     for name, master, x, y in re.findall(r"- (\S+) (RM_IHPSG13_\w+) \+ (?:FIXED|PLACED|FIRM) \( (\d+) (\d+) \)", text):
+        if master not in sizes:
+            sys.exit(f"{def_path}: macro {name} is a {master}, which no LEF given describes")
         w, h = sizes[master]
         x0, y0 = int(x) / units, int(y) / units
         fill(x0, y0, x0 + w, y0 + h, (120, 120, 120))
         macros += 1
-    if macros != 6:
-        sys.exit(f"{def_path}: {macros} macros, expected 6")
+    if not macros:
+        sys.exit(f"{def_path}: no macro")
     write_png(out_path, width, height, [[c for rgb in row for c in rgb] for row in pixels])
     print(f"congestion image: {cells} gcells, {macros} macros, {width} x {height} pixels, written to {out_path}")
 

@@ -1,21 +1,23 @@
 #!/usr/bin/env bash
 # Worst paths by class, with the parasitics of the last sign-off run
-# usage: path_classes.sh DEF SPEF_FOLDER OUT_FOLDER
+# usage: path_classes.sh DEF SPEF_FOLDER OUT_FOLDER [CLOSING_MODE]
 set -uo pipefail
-def=$1 spefs=$2 out=$3
+def=$1 spefs=$2 out=$3 closing=${4:-func_140}
 mkdir -p "$out"
 rm -rf "$out"/*
 
-# The 140 MHz grade's functional setup paths twice: the ten worst of each clock, and every endpoint
-# below +0.3 ns (in a folder of their own).
+# The setup paths of the mode that the layout is closed in twice: the ten worst of each clock, and every
+# endpoint below +0.3 ns (in a folder of their own). That mode is the 140 MHz grade's on the six-macro
+# layouts and the functional mode on the two-macro layout, which has no other grade.
 runs="func:slow_1p08V_125C:max func:fast_1p32V_m40C:min shift:slow_1p08V_125C:max shift:fast_1p32V_m40C:min
-func_140:slow_1p08V_125C:max grade:slow_1p08V_125C:max
+grade:slow_1p08V_125C:max
 capture:slow_1p08V_125C:min capture:typ_1p20V_25C:min capture:fast_1p32V_m40C:min"
+[ "$closing" = func ] || runs="$runs $closing:slow_1p08V_125C:max"
 for run in $runs; do
     IFS=: read -r mode corner delay <<< "$run"
     count=10 sdc=$mode slack_max=
     [ "$mode" = capture ] && count=2000
-    [ "$mode" = grade ] && count=20000 sdc=func_140 slack_max=0.3
+    [ "$mode" = grade ] && count=20000 sdc=$closing slack_max=0.3
     mkdir -p "$out/$mode"
     PATHS_DEF=$def PATHS_SPEF=$spefs/$corner.spef PATHS_CORNER=$corner PATHS_MODE=$sdc PATHS_DELAY=$delay \
         PATHS_COUNT=$count PATHS_SLACK_MAX=$slack_max PATHS_OUT=$out/$mode \
@@ -35,10 +37,15 @@ done
 [ $failed -eq 0 ] || exit 1
 
 mkdir -p "$out/modes"
-mv "$out"/func/*.json "$out"/shift/*.json "$out"/func_140/*.json "$out/modes/"
+mv "$out"/func/*.json "$out"/shift/*.json "$out/modes/"
+[ "$closing" = func ] || mv "$out/$closing"/*.json "$out/modes/"
 {
     python3 scripts/path_classes.py "$out/modes" --count 10 || exit 1
-    echo "== 140 MHz grade: every functional setup endpoint below +0.3 ns"
+    if [ "$closing" = func ]; then
+        echo "== 115 MHz: every functional setup endpoint below +0.3 ns"
+    else
+        echo "== 140 MHz grade: every functional setup endpoint below +0.3 ns"
+    fi
     python3 scripts/path_classes.py "$out/grade" --count 20000 || exit 1
     python3 scripts/path_classes.py "$out/capture" --count 2000 --crossings || exit 1
 } > "$out/path_classes.txt"

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a netlist, every chain against the stitch report
 # usage: scan_shift.sh NETLIST STITCH_REPORT WORK_DIR
+# SRAM_MASTERS names the netlist's macros (the six-macro masters if unset), PLAIN_FLOPS the registers
+# that the layout keeps out of scan.
 set -uo pipefail
 
 netlist=$1
@@ -10,10 +12,13 @@ chains=8
 threads=${THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-sram_models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
-             $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-             $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
-             $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+masters=${SRAM_MASTERS-RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+sram_models=
+for master in $masters; do
+    sram_models+=" $kit/sg13g2_sram/verilog/$master.v"
+done
+sram_models+=" $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+              $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 # The clock gate's Liberty is a state table, so it has a model written by hand.
 hand_models=sim/cells/sg13g2_slgcp_1.v
 
@@ -49,6 +54,24 @@ if [ "$scan_flops" -ne "$total" ]; then
     fail "$netlist holds $scan_flops scan flops, the chains $total"
 fi
 echo "PASS $scan_flops scan flops in $netlist, all $count chains of the stitch report hold them"
+
+# Any other flop or latch must be a register that the layout keeps out of scan, and each such register
+# must be there.
+plain=$(grep -o -E '^\s*sg13g2_(dfrbp|dfrbpq|dlhq|dlhr|dlhrq|dllr|dllrq)_[0-9]+\s+\S+' "$netlist" | awk '{print $2}')
+found=()
+for flop in $plain; do
+    flop=${flop#\\}
+    listed=
+    for register in ${PLAIN_FLOPS:-}; do
+        case $flop in "$register" | "$register\$"* | "$register["*) listed=$register ;; esac
+    done
+    [ -n "$listed" ] || fail "$flop is on no chain and kept out of scan by no setting"
+    found+=("$listed")
+done
+for register in ${PLAIN_FLOPS:-}; do
+    [[ " ${found[*]} " == *" $register "* ]] || fail "$netlist has no plain flop $register, which the layout keeps out of scan"
+done
+echo "PASS ${#found[@]} plain flops, the registers kept out of scan: ${PLAIN_FLOPS:-none}"
 
 # cell models from Liberty functions
 cells=$(grep -o -E '^\s*sg13g2_\w+' "$netlist" | sort -u | tr -d ' ')

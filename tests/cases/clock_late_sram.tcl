@@ -1,4 +1,4 @@
-# Bad input for the clock report: a tree with one ring bank's clock four delay cells late
+# Bad input for the clock report: a tree with the first ring macro's clock four delay cells late
 
 source flow/common.tcl
 load_stage 8_detail_place
@@ -7,7 +7,16 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1
 
 set block [ord::get_db_block]
-set sram [$block findInst u_ring.u_bank0.u_sram]
+set rings {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $ring_master} {
+        lappend rings [$inst getName]
+    }
+}
+if {![llength $rings]} {
+    fail "no ring macro in the layout"
+}
+set sram [$block findInst [lindex [lsort $rings] 0]]
 set clock_pin [$sram findITerm A_CLK]
 set feed [$clock_pin getNet]
 $clock_pin disconnect
