@@ -4,7 +4,9 @@ lassign $argv top netlist synth_dir work_dir threads
 set rtl_files [lrange $argv 5 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+set sram_masters [expr {[info exists ::env(SRAM_MASTERS)] ? $::env(SRAM_MASTERS) :
+    {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}}]
+foreach master $sram_masters {
     lappend libraries $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 set clocks {adc_clk dec_clk ring_clk scan_clk}
