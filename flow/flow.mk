@@ -90,7 +90,8 @@ check-floorplan: $(PLACED_DEF)
 # The check must reject settings that the layout breaks. On the standard outline: channels wider than
 # were built. On the compact outline: the standard's starting utilization, and ring bank 0 turned by 90
 # degrees in a copy of the placed layout. On the two-macro layout, whose utilization is the standard's:
-# the compact's starting utilization, and the ring macro turned.
+# the compact's starting utilization, settings that keep no register out of scan, and the ring macro
+# turned.
 FLOORPLAN_FAULT_DIR = $(FLOW_DIR)/check_floorplan_fault
 # the first ring macro by name, which the turned copy turns
 TURNED_MACRO := $(if $(filter twomacro,$(LAYOUT)),u_ring.u_bank.u_sram,u_ring.u_bank0.u_sram)
@@ -110,6 +111,7 @@ ifeq ($(LAYOUT),compact)
 	$(call floorplan_reject,standard_utilization,FLOORPLAN_SETTINGS=tests/cases/floorplan_standard_utilization.tcl,^FAIL  utilization,the standard outline's utilization)
 else
 	$(call floorplan_reject,compact_utilization,FLOORPLAN_SETTINGS=tests/cases/floorplan_compact_utilization.tcl,^FAIL  utilization,the compact outline's utilization)
+	$(call floorplan_reject,no_plain_flops,FLOORPLAN_SETTINGS=tests/cases/floorplan_no_plain_flops.tcl,^FAIL  u_ring.held_valid_q.* not a scan flop,a plain flop that no setting keeps out of scan)
 endif
 	@mkdir -p $(FLOORPLAN_FAULT_DIR)
 	@python3 tests/cases/macro_turned.py $(PLACED_DEF) $(FLOORPLAN_FAULT_DIR)/turned.def $(TURNED_MACRO)

@@ -82,7 +82,8 @@ verdict [expr {abs($utilization - $floorplan(utilization)) <= $floorplan(utiliza
     [format "utilization %.2f%% before repair, outline %s: %.1f%% within %.1f points" [expr {100 * $utilization}] \
         $outline(name) [expr {100 * $floorplan(utilization)}] [expr {100 * $floorplan(utilization_tolerance)}]]
 
-# A register that the settings keep out of scan is a plain flop; every other flop is a scan flop.
+# A register that the settings keep out of scan is a plain flop; every other flop or latch is a scan flop.
+# Flops and latches are told by their masters' names, since the LEFs alone do not mark them sequential.
 proc plain_register {name} {
     global scan
     foreach register $scan(plain_flops) {
@@ -105,7 +106,7 @@ foreach inst [$block getInsts] {
             verdict 0 "[$inst getName] is a scan flop, but the settings keep it out of scan"
         }
         lappend flops $inst
-    } elseif {[$master isSequential] && [$master getName] ne "sg13g2_slgcp_1"} {
+    } elseif {[regexp {^sg13g2_(df|dl[hl])} [$master getName]]} {
         set register [plain_register [$inst getName]]
         if {$register eq ""} {
             verdict 0 "[$inst getName] is a [$master getName], not a scan flop"

@@ -1,0 +1,58 @@
+# Two-macro layout, trial arrangement "middle": the ring macro across the middle of the core east of a
+# 120 um equalizer strip, its pins facing north, with channels on both long sides, and the FIFO macro in
+# the south-east corner, its pins facing north into the east pocket beside the decoder pins.
+
+set outline(name) twomacro_middle
+
+set ring_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+set fifo_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set macros(ring_size) {784.48 336.46}
+set macros(fifo_size) {685.49 385.37}
+
+set scan(plain_flops) {u_ring.held_valid_q}
+
+# Core 1633.44 x 1088.64 um (3403 sites, 288 rows), die 1656.48 x 1111.32 um = 1,840,880 um2.
+set outline(core_width) 1633.44
+set outline(core_height) 1088.64
+
+set floorplan(aspect) 1.5
+set floorplan(aspect_tolerance) 0.01
+set floorplan(utilization) 0.53
+set floorplan(utilization_tolerance) 0.015
+
+# The ring's east end keeps 43.04 um from the FIFO, whose height it overlaps, so the strip is 120 um.
+set macros(placement) {
+    ring0 120.00 378.00 MX
+    fifo0 947.52 0.00 MX
+}
+set macros(pin_channel) 100.0
+
+set pins(rows) {
+    afe left 555.66
+    decoder right 446.71
+    ring top 1286.24
+    servo top 65.76
+    test bottom 523.76
+}
+set pins(decoder_span) {396.71 496.71}
+
+set power(metal5_pitch) 52.92
+set power(top_pitch) 75.6
+set power(top_offset) 13.6
+
+set place(density) 0.46
+
+set spares(pitch_x) 280.0
+set spares(pitch_y) 190.0
+set spares(origin_x) 100.0
+set spares(origin_y) 0.0
+set spares(moves) {}
+
+set trial(spots) {
+    ring_pins {120.00 714.46 904.48 814.46}
+    north_channel {120.00 814.46 904.48 1088.64}
+    south_channel {120.00 0.00 904.48 378.00}
+    ring_gap {904.48 0.00 947.52 1088.64}
+    fifo_channel {947.52 385.37 1633.01 485.37}
+    east_pocket {947.52 485.37 1633.01 1088.64}
+}
