@@ -1,7 +1,7 @@
 # Two-macro layout, arrangement "north" as chosen from the trials: the ring macro against the north edge
 # east of the equalizer strip, its pins facing south into the corridor, and the FIFO macro in the
 # south-east corner, its pins facing north into the east pocket beside the decoder pins. Each figure is
-# derived in the design specification (Floorplan, two-macro layout).
+# derived in the design specification (Two-macro layout).
 
 set outline(name) twomacro
 
