@@ -38,7 +38,7 @@ PLAIN_FLOPS = $(shell echo 'source flow/settings.tcl; puts $$scan(plain_flops)' 
 RESET_X_NETLISTS ?= $(SYNTH_NETLIST) $(LAYOUT_NETLIST)
 RESET_X_PLUSARGS ?=
 SPARE_DEF ?= $(FLOW_DIR)/12_finish.def
-SPARE_CLOSE_CLUSTER ?= $(if $(LAYOUT_SUFFIX),r2c3,r2c4)
+SPARE_CLOSE_CLUSTER ?= $(if $(filter standard,$(LAYOUT)),r2c4,$(if $(filter compact,$(LAYOUT)),r2c3,r3c2))
 BASE_LAYERS_DEF ?= $(FLOW_DIR)/12_finish.def
 BASE_LAYERS_DIGEST ?= doc/base_layers$(LAYOUT_SUFFIX).txt
 

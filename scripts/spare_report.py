@@ -668,12 +668,16 @@ def check(def_path, report, tables=(), rows=()):
             if any(end_kind == "port" for end_kind, _ in ends):
                 faults["flop neither head nor tail"].append(f"{name} ends a chain at "
                                                             f"{[text for kind_, text in ends if kind_ == 'port'][0]}")
+        # Timing repair may split a flop's Q net behind a pair of inverters, which the chain passes through.
         if pin_net["SCD"]:
-            _, end, _ = netlist.trace_back(pin_net["SCD"], buffers(netlist, with_inverters=False))
+            _, end, inverted = netlist.trace_back(pin_net["SCD"], buffers(netlist))
             if end[0] == "PIN" and end[1].startswith("scan_in"):
                 faults["flop neither head nor tail"].append(f"{name} heads a chain from port {end[1]}")
             elif end[0] is None or end[0] == "PIN" or end[1] != "Q" or not SCAN_FLOP.match(netlist.master(end[0])):
                 faults["flop SCD from the previous scan flop"].append(f"{name} SCD traced to {netlist.name(end)}")
+            elif inverted:
+                faults["flop SCD from the previous scan flop"].append(
+                    f"{name} SCD traced to {netlist.name(end)} through an odd number of inverters")
 
     for rule in ("flop pins connected", "flop D on a tie net", "flop SCE on scan_en", "flop CLK on a leaf",
                  "flop RESET_B on its domain's synchronized reset", "flop Q to the next scan input only",
