@@ -9,9 +9,10 @@
 #   make handoff   the views, read back, with the routed hold cells by class
 #   make path-classes  worst paths by class, after a sign-off run
 #   make spare-report  the spare cells of the routed layout, by type and cluster, and their connections
-#   make signoff   both outlines from a clean checkout to GDS, the project's own checks on each, the spare
-#                  cells' report and the base-layer digest, and the four sign-off runs (outside CI)
+#   make signoff   the three layouts from a clean checkout to GDS, the project's own checks on each, the spare
+#                  cells' report and the base-layer digest, and the five sign-off runs (outside CI)
 #   LAYOUT=compact any layout target on the compact outline, in folders of its own
+#   LAYOUT=twomacro  any layout target on the two-macro layout, from its own netlist and in folders of its own
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
@@ -49,10 +50,11 @@ signoff-ci:
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of the whole block. Both outlines are laid out from the one netlist when their inputs changed,
-# each in its own folders, and the project's own checks, each with its run on a bad input, cover on each
-# what sign-off does not measure, the spare cells and the committed digest of the base layers among them.
-# Each layout is then signed off at both speed grades, 115 MHz and 140 MHz. Each run's figures go to
+# Sign-off of the whole block. The two six-macro outlines are laid out from one netlist and the two-macro
+# layout from its own, when their inputs changed, each in its own folders, and the project's own checks,
+# each with its run on a bad input, cover on each what sign-off does not measure, the spare cells and the
+# committed digest of the base layers among them. Each six-macro layout is then signed off at both speed
+# grades, 115 MHz and 140 MHz, and the two-macro layout at 115 MHz alone. Each run's figures go to
 # runs/signoff.csv; the runs of a pair start a minute apart, so that their records are never written at
 # once.
 SIGNOFF_CORES ?= 7
@@ -68,15 +70,27 @@ define signoff_pair
 	@grep -q '^$(1),' runs/signoff.csv && grep -q '^$(2),' runs/signoff.csv
 endef
 
+define signoff_alone
+	@mkdir -p build/signoff
+	@$(call SIGNOFF_PAIR,$(1))
+	@tail -3 build/signoff/$(1).log
+	@[ "$$(cat build/signoff/$(1).status)" = 0 ]
+	@grep -q '^$(1),' runs/signoff.csv
+endef
+
 LAYOUT_PRODUCTS = place check-floorplan check-floorplan-fault gds final-image spare-image handoff
 LAYOUT_CHECKS = checks checks-fault views-fault gds-check-fault
 
 signoff: unit bench
 	$(MAKE) $(LAYOUT_PRODUCTS) LAYOUT=standard
 	$(MAKE) $(LAYOUT_PRODUCTS) LAYOUT=compact
+	$(MAKE) $(LAYOUT_PRODUCTS) LAYOUT=twomacro
 	$(MAKE) -k $(LAYOUT_CHECKS) LAYOUT=standard
 	$(MAKE) -k $(LAYOUT_CHECKS) LAYOUT=compact
+	$(MAKE) -k $(LAYOUT_CHECKS) LAYOUT=twomacro
 	$(call signoff_pair,butterwort_tr,butterwort_tr_140)
 	$(call signoff_pair,butterwort_tr_compact,butterwort_tr_compact_140)
+	$(call signoff_alone,butterwort_tr_twomacro)
 	$(MAKE) path-classes LAYOUT=standard
 	$(MAKE) path-classes LAYOUT=compact
+	$(MAKE) path-classes LAYOUT=twomacro

@@ -48,6 +48,10 @@ step "compact outline: floorplan and scan targets" make check-floorplan LAYOUT=c
 step "compact outline: floorplan check fails on bad inputs" make check-floorplan-fault LAYOUT=compact
 step "compact outline: sign-off early checks" make early LAYOUT=compact
 step "compact outline, 140 MHz grade: sign-off early checks" make early LAYOUT=compact SIGNOFF_CONFIG=signoff/butterwort_tr_compact_140.toml
+step "two-macro layout: synthesis through placement" make place LAYOUT=twomacro
+step "two-macro layout: floorplan and scan targets" make check-floorplan LAYOUT=twomacro
+step "two-macro layout: floorplan check fails on bad inputs" make check-floorplan-fault LAYOUT=twomacro
+step "two-macro layout: sign-off early checks" make early LAYOUT=twomacro
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
