@@ -54,12 +54,12 @@ set power(top_offset) 13.6
 # keeps 13 points over its own 0.323, and so does this.
 set place(density) 0.46
 
-# Staggered spare grid: rows 190 um apart, points 260 um apart, from 135 um east and 10 um north of the
-# core's corner. 39 clusters, the farthest site 175.6 um from one.
-set spares(pitch_x) 260.0
+# The compact's staggered spare grid: rows 190 um apart, points 270 um apart, from 135 um east and 20 um
+# north of the core's corner. 38 clusters, the farthest site 170.3 um from one.
+set spares(pitch_x) 270.0
 set spares(pitch_y) 190.0
 set spares(origin_x) 135.0
-set spares(origin_y) 10.0
+set spares(origin_y) 20.0
 set spares(moves) {}
 
 set trial(spots) {
