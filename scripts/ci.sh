@@ -51,6 +51,7 @@ step "compact outline, 140 MHz grade: sign-off early checks" make early LAYOUT=c
 step "two-macro layout: synthesis through placement" make place LAYOUT=twomacro
 step "two-macro layout: floorplan and scan targets" make check-floorplan LAYOUT=twomacro
 step "two-macro layout: floorplan check fails on bad inputs" make check-floorplan-fault LAYOUT=twomacro
+step "two-macro layout: equivalence of the placed netlist" make equiv LAYOUT=twomacro
 step "two-macro layout: sign-off early checks" make early LAYOUT=twomacro
 
 for name in "${failures[@]}"; do
