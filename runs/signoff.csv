@@ -127,3 +127,19 @@ butterwort_tr_metal_140,setup_slack_ns,0.397988
 butterwort_tr_metal_140,synth_cells,24664
 butterwort_tr_metal_140,timed_endpoints,19141
 butterwort_tr_metal_140,wire_length_um,1.43012e+06
+butterwort_tr_twomacro,bench_bit_errors,0
+butterwort_tr_twomacro,bench_channel_mbps,209.3
+butterwort_tr_twomacro,cell_area_um2,450559
+butterwort_tr_twomacro,core_area_um2,1.77823e+06
+butterwort_tr_twomacro,die_area_um2,1.84088e+06
+butterwort_tr_twomacro,excepted_endpoints,7148
+butterwort_tr_twomacro,exceptions,20
+butterwort_tr_twomacro,hold_slack_ns,0.108111
+butterwort_tr_twomacro,max_delays_ns,68.695
+butterwort_tr_twomacro,multicycles,3
+butterwort_tr_twomacro,period_ns,8.695
+butterwort_tr_twomacro,power_mw,25.136
+butterwort_tr_twomacro,setup_slack_ns,1.34448
+butterwort_tr_twomacro,synth_cells,24244
+butterwort_tr_twomacro,timed_endpoints,18880
+butterwort_tr_twomacro,wire_length_um,1.21566e+06

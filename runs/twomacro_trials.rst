@@ -133,6 +133,35 @@ estimator, which the placer put otherwise once the spare clusters moved. Both cl
 .. image:: ../doc/images/trial_twomacro_congestion.png
    :alt: Trial global route of the chosen layout
 
+Chosen layout at sign-off
+-------------------------
+
+The chosen layout ran the full flow and ``signoff run signoff/butterwort_tr_twomacro.toml --record``
+to SIGNOFF PASS (29 checks passed). The project's own checks and their faulty inputs passed as well
+(``make checks checks-fault LAYOUT=twomacro``).
+
+==================================  ==========================================
+figure                              value
+==================================  ==========================================
+setup slack, func, slow / fast      +1.344 / +3.854 ns
+hold slack, func, slow / fast       +0.335 / +0.134 ns
+setup slack, shift, slow / fast     +16.146 / +18.459 ns
+hold slack, shift, slow / fast      +0.335 / +0.108 ns
+FIFO read into the capture          +1.620 ns at the slow corner (B_DOUT[17],
+register, dec_clk                   7.815 ns clock to output, 0.3 ps of wire)
+insertion delay, slow               adc_clk 1.528 ns, dec_clk 1.116 ns
+skew, slow                          adc_clk 0.134, dec_clk 0.080, ring_clk
+                                    0.024 ns
+hold buffers                        382 cells, 0.94% of the standard-cell area
+static IR drop                      0.08%
+workload power                      25.14 mW, 3.42 mW of it in the macros
+wire length (routed)                1,215,656 um
+==================================  ==========================================
+
+The worst setup path at the slow corner runs from the defect queue's end register into the ring
+controller's next read address. The capture flops of the FIFO's B port stand in a row along its pin
+edge, so the read keeps the 1.5 ns that its budget leaves for wire and logic.
+
 Spare grid
 ----------
 
