@@ -76,6 +76,15 @@ tightest area                 69%             91%, at the     69%
 wire length (global route)    1,694,439 um    1,755,331 um    1,719,085 um
 ============================  ==============  ==============  ===============
 
+The router's own table for the middle trial::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    Metal2          139749         31680           22.67%             0 /  4 / 33
+    Metal3          202853         49366           24.34%             0 /  0 /  0
+    Metal4          281946         45854           16.26%             0 /  2 / 12
+    Metal5          453846         41491            9.14%             0 /  0 /  0
+    Total          1078394        168391           15.61%             0 /  6 / 45
+
 The middle overflowed where its geometry said it would: every wire between the logic south of the
 ring and the FIFO's pin channel turns in the column between the ring's east end and the FIFO, and the
 tightest area (936.0, 374.4) to (964.8, 403.2) um is the column's mouth above the FIFO's top. The
@@ -125,6 +134,13 @@ spare clusters' routing check   passed             passed             failed on 
 detailed route                  0 violations       0 violations       not run
 adc_clk worst slack, finish     +1.546 ns          +1.377 ns          not reached
 ==============================  =================  =================  ==========================
+
+After the tree the middle's spare check found cluster r2c3, in the column's mouth, with Metal2 and
+Metal4 used up in all 15 of its gcells and every signal layer in one of them::
+
+    cluster gcells Metal2_free Metal3_free Metal4_free Metal5_free Metal2_full Metal3_full Metal4_full Metal5_full gcells_full worst_use_pct
+    r2c3 15 -4 0 -2 0 15 4 15 1 1 127
+    FLOW ERROR: spare clusters without spare routing capacity: r2c3
 
 The chosen layout's slack at the finish is 0.17 ns below the north trial's. Its worst adc_clk paths run
 from the error detector into the asymmetry compensator's offset register and through the replay phase
