@@ -122,7 +122,7 @@ chosen        east pocket      71%       64%       38%       34%
 
 The south channel's overflow lies in the gcells that it shares with the ring gap.
 
-Both were also run on through the clock trees and global routing:
+Each was also run on through the flow:
 
 ==============================  =================  =================  ==========================
 full flow at 8.695 ns           north              north, chosen      middle
