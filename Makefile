@@ -9,6 +9,7 @@
 #   make handoff   the views, read back, with the routed hold cells by class
 #   make path-classes  worst paths by class, after a sign-off run
 #   make spare-report  the spare cells of the routed layout, by type and cluster, and their connections
+#   make read-time CONFIG=name  each ring macro's read against the configuration's adc_clk period
 #   make signoff   the three layouts from a clean checkout to GDS, the project's own checks on each, the spare
 #                  cells' report and the base-layer digest, and the five sign-off runs (outside CI)
 #   LAYOUT=compact any layout target on the compact outline, in folders of its own
@@ -28,6 +29,7 @@ include tests/unit/fifo_ring.mk
 include tests/unit/station5.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/read_time.mk
 include tests/unit/servo_lock.mk
 include eco/eco.mk
 include tests/grade140.mk
@@ -35,7 +37,8 @@ include tests/perf/perf.mk
 
 .PHONY: ci unit cases model-test signoff-ci signoff
 
-unit: unit-front unit-loop unit-ring unit-fiforing unit-station5 unit-servo-lock
+unit: unit-front unit-loop unit-ring unit-ring-queue unit-fiforing unit-station5 unit-servo-lock unit-ring-twomacro \
+      unit-fifo-twomacro
 
 cases:
 	$(PYTHON) tests/gen/make_cases.py

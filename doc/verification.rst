@@ -122,7 +122,8 @@ bench              checks
 interp_tb          Horner pipeline bit-exact with mu changing every cycle in the
                    W = 1.099 pattern (R1)
 nco_tb             NCO against an integer reference with negative corrections
-                   forced near p = 0 and at W = 8.79 (R2, C2)
+                   forced near p = 0 and at W = 8.79 (R2, C2); W_est and p_E
+                   land at the 29th and 58th edge after mark2
 loop_delay_tb      loop delay, printed as a figure (7 cycles), error and frequency
                    detectors, lock detector, drop rule
 ring_tb            replay rules edge by edge against a reference of the rules;
@@ -130,10 +131,18 @@ ring_tb            replay rules edge by edge against a reference of the rules;
                    two-cycle read: pairs and tags on the read bus at t+2 and
                    t+3, reads and captures at odd edges only, the selected bank
                    output unchanged from t+1 to t+2, rp equal to the last word
-                   read plus one (G7, G10, G15)
-eq_tb              equalizer bit-exact for TAPS 7, 9, 11 and 13
+                   read plus one (G7, G10, G15); D_min 2 and 33, rst_n alone
+                   after a read of row 0, scan_en pulses
+defect_queue_tb    defect queue outputs against a reference of its registers
+                   at every edge, with about 400 resets between edges or held
+                   over up to three edges
+eq_tb              equalizer bit-exact for TAPS 7, 9, 11 and 13; outputs 0
+                   after resets that fall between two edges
 asc_tb, slicer_tb  compensator, run corrector, NRZI and packer
-fifo_tb            full, empty, each reset alone (R6, C3)
+fifo_tb            full from location 0 and from 700 across the wrap, empty at
+                   every location from 0 to 1,099, each reset alone, dec_rst_n
+                   alone when full (R6, C3); each Gray pointer holds, moves one
+                   word on or returns to 0 at every edge
 regring_tb         packets, retry, R7, R8, R9, ring reset during a handover (C4)
 fifo_regs_tb       station 5 registers: a write or a read and a new peak on one
                    edge, 400,000 random edges against its reference (E5, P1, P2)
@@ -141,6 +150,160 @@ servo_lock_tb      servo outputs against a reference of the masking rule after
                    every edge, directed cases and 300,000 random edges (Servo
                    lock qualifier, below)
 =================  ===============================================================
+
+
+Two-macro memory set
+--------------------
+
+The two-macro derivative has the block's function bit for bit and changes
+only how the sample ring and the bit FIFO use their memories. The ring
+lives in one 1024x64 single-port macro, row r holding ring words 2r and
+2r+1, and a read of the row read last takes the macro's held output
+without an access. The FIFO lives in one 1024x32 two-port macro. The
+variant files are in rtl/twomacro/, and the ring and FIFO unit benches run
+on both memory sets from the same sources:
+
+====================================  ==========  ==============================================
+target                                memory set  runs
+====================================  ==========  ==============================================
+``make unit-ring``                    banks       ring_tb
+``make unit-ring-fault``              banks       ring_tb with a bank read at an even edge
+``make unit-ring-mutant``             banks       ring_tb on the read side without its reset
+``make unit-ring-twomacro``           one macro   ring_tb built with TWOMACRO
+``make unit-ring-twomacro-fault``     one macro   ring_tb on eight faulty rings (below)
+``make unit-ring-twomacro-mutant``    one macro   ring_tb on two of sign-off's mutants
+``make unit-fifo``                    banks       fifo_tb
+``make unit-fifo-twomacro``           one macro   fifo_tb
+``make unit-fifo-twomacro-fault``     one macro   fifo_tb on a write address without its top bit
+``make unit-fifo-twomacro-mutant``    one macro   fifo_tb on one of sign-off's mutants
+====================================  ==========  ==============================================
+
+Ring
+~~~~
+
+Built with TWOMACRO, ring_tb keeps its stimulus, its reference of the
+replay rules and every check that does not name a bank, and checks the
+macro instead of the banks:
+
+- The bench keeps a shadow copy of the ring, the word that the write side
+  offers at each write edge, as the banked ring would store it. The write
+  edge of word 2r+1 must write row r with both words and full mask, and the
+  write edge of word 2r must leave the macro idle. At every capture, the
+  half of the macro output that the word's address selects must equal the
+  shadow copy, for a held read as for a macro read.
+- The bench keeps its own record of the row that the macro output holds,
+  valid after a read access and cleared by rst_n and by every edge with
+  scan_en high. A read must skip the access exactly when its row is the
+  valid record.
+- The read-path rules of the banked build hold on the macro, and the output
+  at each capture must also equal the output left by the last read access,
+  so a held read sees the row its record names.
+- Each scenario prints its held and macro reads, the held reads by D, and
+  the held reads among the first three reads after a jump or a rewind.
+
+The simulator stops on the RTL's own assertions (a read at least four words
+behind wp, a held read from a valid record of its own row not rewritten
+since). Four scenarios were added for the derivative and run on both sets:
+
+===========================  ===============================================================
+scenario                     runs
+===========================  ===============================================================
+D_min 2                      D_min = 2 acts as 4: the first read comes at edge 13, at wp = 4
+D_min 33                     D_min = 33 and D_max = 161: a 30-word blank replayed from word
+                             330 (pass 2 at D = 161), jumps to an even end (1020, D = 142)
+                             and an odd end (1603, D = 140), a 200-word defect left at D_min
+                             and replayed, a lock loss reacquired in place
+reset after a read of row 0  rst_n alone right after the reads of words 0 and 1 (edges 69
+                             and 71), and again after words 2048 and 2049 of the second lap;
+                             each new stream has other samples, and the first pair on the
+                             bus at edge 71 must be its own word 0
+scan_en pulses               scan_en high for the edge after the read of word 400, and for
+                             five edges from the read of word 600; the reads after each
+                             access the macro
+===========================  ===============================================================
+
+The second lap matters for a record reset without its valid bit. Such a
+record points at row 0 after every reset, so the first stream takes row 0
+from the held output as well and never reads it from the macro. Only on
+the second lap, after row 1023, is row 0 read from the macro just before
+the reset.
+
+On the two-macro set the bench passes 242 checks (217 on the banks) with
+these counts:
+
+=============================================  ========================================
+figure                                         value
+=============================================  ========================================
+held reads                                     16,249
+macro reads                                    16,296
+held reads at odd D                            1,448
+held reads at D = 33                           309
+values of D with held reads                    17, from 4 to 1,500
+held reads just after a jump                   15
+held reads just after a rewind                 16
+=============================================  ========================================
+
+The bench fails unless there are at least 100 held reads at D = 33, 1,000
+at odd D, six values of D, and five held reads each after jumps and after
+rewinds.
+
+``make unit-ring-twomacro-fault`` builds each faulty ring from a copy of one
+RTL file changed by sed, shows the change and stops if sed changed nothing.
+It raises the simulator's error limit so that the bench's own compares run
+past the RTL's assertions, and each run must fail with the lines given
+here:
+
+==============  ===========================================  ==========================================
+fault           change                                       lines that must appear
+==============  ===========================================  ==========================================
+skip-row        a held read without the row compare          held read of word 2 at edge 73 took
+                                                             another row's word; read of word 2 took
+                                                             the held output without an access
+record-reset    a held read without the valid bit, run on    FAIL ... the start read after the reset
+                the reset scenario alone (which the RTL      takes the old stream's word in row 0;
+                passes first)                                held read of word 0 at edge 69 took ...;
+                                                             the pair at edge 71 against the
+                                                             reference
+pair-low-lost   the row written as {word 2r+1, 0}            pair write of row 0; macro read of an
+                                                             even word took 00000000
+pair-swapped    the row written as {word 2r, word 2r+1}      pair write of row 0; held read of an odd
+                                                             word took the even word
+short-distance  ring_regs with D_min clamped at 2, met by    the RTL's ring read of word 0 within four
+                the D_min 2 scenario                         words of wp 2; FAIL D_min 2
+never-held      the record never valid                       read of word 1 accessed the macro, though
+                                                             row 0 was read last; FAIL held path
+scan-kept       scan_en leaves the record valid, run on the  read of word 401 took the held output
+                scan_en scenario alone                       with no row read since reset or scan
+                                                             shift; FAIL scan_en pulses
+read-path       A_REN high at the pair write after a read,   macro read at an even edge, macro output
+                and rp one word ahead (RING_READ_FAULT)      not that of the read access, rp not the
+                                                             last word read plus one; FAIL 30-word
+                                                             blank
+==============  ===========================================  ==========================================
+
+A D_min of 2 changes no data, because row r is complete at the write edge
+of word 2r+1, before either word can be read at D = 2. It is seen only by
+the RTL's assertion and by the reference, whose first read comes two words
+later.
+
+FIFO
+~~~~
+
+fifo_tb compares every word delivered with its sequence number, and every
+word carries its own check half. Three runs were added, on both sets:
+single words through an empty FIFO at every location from 0 to 1,099, the
+FIFO filled from location 700 (1,030 words offered, 6 dropped, 1,024 drained
+in order across 1023/0 and 511/512), and dec_rst_n alone with the FIFO full
+from 700 (no word from before the reset, then 600 words in order from
+location 0). At every edge of its own clock each Gray pointer that crosses
+to the other side must hold, move one word on or return to 0 for a flush,
+since any other step makes the other side misjudge the fill. The bench
+passes 53 checks on each set.
+``make unit-fifo-twomacro-fault`` ties the top bit of the macro's write
+address to 0 in a copy of bit_fifo.sv, so words 512 to 1023 of each lap
+overwrite words 0 to 511. It must fail with
+``FAIL at ...: one word at a time through 511/512 and 1023/0: word 512 of
+the run is seq ...``, and eight other checks fail with it.
 
 
 Protocol models
@@ -155,30 +318,134 @@ Mutants and coverage
 --------------------
 
 Coverage of the RTL's lines and branches by all runs passes the 90% bars
-(97.5% and 95.8% on the RTL of the 140 MHz grade). The sign-off mutant
-check caught 27 of 30 mutants over all modules, with one proved equivalent,
-and 19 of 20 in control logic. Four survivors cannot change any port, so no
-top-level run can catch them:
+(97.5% and 95.8% on the RTL of the 140 MHz grade).
 
-- start of a defect queue entry never reset: an entry's start is read only
-  with its valid flag, and every valid entry's start was written at the
-  push that made it valid;
-- the equalizer's pre-add register never reset: it reloads at every edge
-  from registers held at zero in reset, and the reset synchronizer releases
-  two edges later, so it is zero before its first use;
-- a stuck bit in the phase estimator's multiply counter: the product then
-  changes by a whole number of periods, which the modulo step removes, so
-  p_E and W_est come out the same and only the finishing cycle moves (54
-  instead of 58 cycles after the mark, with 64 available);
-- the read side's word valid flag never reset (drawn once the two-cycle
-  read was in): after an adc_rst_n in traffic it puts one stale pair on the
-  read bus before the first read. The pair carries no tags, so it is never
-  delivered, its error and frequency events are dropped because the start
-  pair follows within seven pairs, the lock window and the compensator's
-  window restart at the start pair (two symbols cannot move the polarity
-  counter), and the start pair's first instant has mu = 0, so the stale
-  sample before it adds nothing. The ring unit testbench compares the bus
-  at every edge and rejects this mutant (``make unit-ring-mutant``, in CI).
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. The draw comes from the RTL's text, so every run of one
+commit draws the same ones, and the bench runs catch the same ones every
+time (only the run named as catching one may differ). A mutant that no run
+catches is put to a proof that it changes no output outside the set-aside
+cases, and if that succeeds, to a strict one that decides between
+equivalent and set aside. Either way it is replaced by the next one drawn.
+Each proof may use 13 s of processor time, and a mutant whose first proof
+runs out of time counts as a survivor.
+
+Run release_2_0 gave 28 of 30 (93%) over all modules and 19 of 20 (95%) in
+control logic on all four configurations. A later clean rebuild of the same
+commit gave 27 of 30 (90%), again on all four, with the same 19 of 20. Both
+pass the bars of 26 and 14, but the figure over all modules is not fixed
+from run to run.
+
+The one mutant that changes its verdict is number 4, the defect queue's
+start_q never reset. No run can catch it (see below), and both its proofs
+succeed in every run that we have, so it is replaced by number 31, which
+the runs catch. Each proof does exactly the same work in every run (its log
+is the same step for step), but the processor time that work takes moves
+with the state of the machine:
+
+======================================  ============  ============  ===========
+run                                     first proof   strict proof  all modules
+======================================  ============  ============  ===========
+release_2_0, all four configurations    7.1 to 7.5 s  6.4 to 6.9 s  28 of 30
+release 2.0's RTL at 1daf69c, alone     8.4 s         6.7 s         28 of 30
+the same, two runs side by side         8.5, 8.7 s    8.5, 9.6 s    28 of 30
+the same, beside the RTL comparison     9.5 s         7.8 s         28 of 30
+later clean rebuild of 3b29996          not kept      not kept      27 of 30
+======================================  ============  ============  ===========
+
+Our own runs were of the 115 MHz standard configuration, and release_2_0's
+include both make signoff and --release.
+
+If the first proof runs out of time, mutant 4 stays in the draw as a third
+survivor and mutant 31 drops out, which gives exactly the rebuild's 27 with
+survivors 4, 7 and 12. We take this to be what happened there, but its
+proof logs were not kept, so it is not confirmed. In our own runs, with at
+most two side by side, the first proof took at most 9.5 s of its 13. The
+figure to quote is therefore 28 of 30 with the run that gave it, noting
+that a busy machine can give 27.
+
+The survivors cannot change any port of the block, so no top-level run can
+catch them. Each can change a port of its own unit, though, and a unit
+bench rejects each one on a copy of the RTL that make builds with sed:
+
+- start of a defect queue entry never reset (mutant 4, when its first
+  proof runs out of time): an entry's start is read only with its valid flag, and
+  every valid entry's start was written at the push that made it valid.
+  The queue's own ports show the stale start after a reset, and the defect
+  queue bench compares every output at every edge and across resets
+  between edges (``make unit-ring-queue-mutant``).
+- the equalizer's pre-add register (folded) never reset (mutant 12): it
+  reloads at every edge from registers held at zero in reset, and the
+  reset synchronizer releases two edges later, so it is zero before its
+  first use. A reset that falls between
+  two edges leaves it stale, and the equalizer bench gives six such resets
+  and expects the outputs to read 0 after each, as after a long reset
+  (``make unit-front-eq-mutant``).
+- a stuck bit in the phase estimator's multiply counter (mutant 101, in
+  control logic): the multiply takes 7 steps instead of 11, so the product
+  is short by a whole number of periods, which the modulo step removes.
+  p_E and W_est come out the same and only the finishing edge moves (54
+  instead of 58 after mark2, with 64 available before the load pair). The
+  NCO bench checks that W_est lands at the 29th edge after mark2 and p_E
+  at the 58th (``make unit-loop-nco-mutant``).
+- the read side's word valid flag never reset (mutant 7, drawn once the
+  two-cycle read was in): after an adc_rst_n in traffic it puts one stale
+  pair on the read bus before the first read. The pair carries no tags, so
+  it is never delivered, its error and frequency events are dropped
+  because the start pair follows within seven pairs, the lock window and
+  the compensator's window restart at the start pair (two symbols cannot
+  move the polarity counter), and the start pair's first instant has
+  mu = 0, so the stale sample before it adds nothing. The ring unit
+  testbench compares the bus at every edge and rejects this mutant
+  (``make unit-ring-mutant``).
+
+All four targets run in CI, and each fails if its bench passes the mutant
+or fails on anything else.
+
+The two-macro configuration (signoff/butterwort_tr_twomacro.toml) was run
+with lock, design, bench, coverage and mutants. Coverage reads 97.4% of
+lines and 95.8% of branches. The one point of rtl/twomacro/ that no
+top-level run reaches is the clear of the held-row record in scan shift,
+because the top-level bench holds scan_en low. The ring bench's scan_en
+scenario reaches it and fails without it (scan-kept, under Two-macro memory
+set). The mutants were drawn three times, the default draw and two review
+draws:
+
+=========  ===========  =============  ===========================  ====================
+draw       all modules  control logic  in rtl/twomacro/             verdict
+=========  ===========  =============  ===========================  ====================
+default    27 of 30     19 of 20       6 drawn, 1 survivor          pass
+seed 2     27 of 30     18 of 20       6 drawn, 1 survivor          pass
+seed 3     24 of 30     14 of 20       8 drawn, 1 survivor          fails the 26 of 30
+=========  ===========  =============  ===========================  ====================
+
+Each survivor in rtl/twomacro/ has a unit test, made with sed on a copy of
+the file, that fails on exactly that mutant:
+
+- The read side's word_valid_q never reset (default draw) is the banked
+  read side's survivor on the variant's read side, and the ring bench
+  rejects it on its compare of the bus after reset
+  (``make unit-ring-twomacro-mutant``).
+- eq_started stuck at 1 in the odd edge (seed 2) takes an odd edge at
+  every edge before the stream starts. It moves only the data of invalid
+  pairs on the bus, but the read side then takes from the macro at edges
+  that are not odd, which the ring bench's read-path rule rejects (same
+  target).
+- The FIFO read side's spare_valid never reset (seed 3) leaves the output
+  buffer's second entry counted after dec_rst_n when it was full, so the
+  read pointer that crosses to the write side steps back from 0 to 2,047
+  for one dec_clk cycle. The write side is still flushed then, so no port
+  shows it. The FIFO bench's pointer check rejects it
+  (``make unit-fifo-twomacro-mutant``).
+
+The other survivors lie in RTL that the two memory sets share. Those of the
+default draw are the defect queue's start_q (number 4), the equalizer's
+folded (11) and the phase estimator's multiply counter (102), which the
+unit benches above reject. The review draws left 4 (seed 2)
+and 11 (seed 3) more in the shared RTL, in the register ring, the loop,
+the interpolators, the equalizer and the ring's controller and registers,
+and these were not examined here. The seed 3 draw falls below the bar of
+26 of 30 on them.
 
 The check that catches a unit side re-taking a request while its
 acknowledge is high compares the FIFO level with the words-packed counter
@@ -199,6 +466,32 @@ release 1.3 (run release_1_3), whose chains hold the 97 spare flops, on
 release 1.4's metal-only ECO (run release_1_4), and on both layouts of the
 head's RTL at d316c4b (standard: 98 spare flops in the chains; compact:
 94).
+
+Sign-off also compares the final netlist with the RTL. It proves what it
+can and leaves the other compare points to 64 random runs of 20,000
+cycles. In run release_2_0, 327 of 10,648 compare points of the standard
+layout and 323 of the compact rested on the random cycles, the first of
+them Farrow coefficient registers. This count varies from run to run. A
+later clean rebuild of the same commit gave 461 and 456.
+
+What decides it is a SAT sweep inside the comparison, with a fixed limit
+of conflicts for each point. Where the sweep finishes, which took 76 to
+115 s in every such run that we have, the list is the same point for
+point: the four runs of release_2_0 and our two at 1daf69c on the standard
+layout, and the four of release_2_0 on the compact one. Where it ends
+without a result, the points that it would have proved go to the random
+cycles as well. Run release_1_4 shows both on one netlist. In its make
+signoff the sweep left an empty log in both base configurations, and 467
+of 10,645 points rested on random cycles. Its release runs gave 329, every
+one of them among the 467. Sign-off's reports do not say why the sweep
+ended there, and the rebuild's folders were not kept, so its 461 and 456
+are not confirmed to be such a run. Since the sweep's work is fixed, a time
+limit that a busy machine overruns is the likely cause, but we have not
+seen it happen.
+
+The equivalence check of the placed netlist (``make equiv``, in CI) gives
+no such figure. It is a complete proof with no random cycles, and two runs
+on release 2.0's placed netlist gave the same report, each in about 6 s.
 
 
 Layout and hand-off views
@@ -241,6 +534,83 @@ does not, for hold on the crossings between the domains' trees. It runs
 after every sign-off run with that run's parasitics.
 
 
+Read time of the ring macros
+----------------------------
+
+The sample ring's macros are read in two cycles: a read starts at an odd
+adc_clk edge and the read side takes the word at the next odd edge, so the
+functional constraints give the macro's output two periods. The macro can
+take its next access (a write) at the even edge in between, though, and
+that access must not meet a read still in flight. So the read itself has
+to end within one period. Static timing does not see this and the
+simulation model of the macros has no cycle time, so we check it on each
+routed layout.
+
+The ring macros are the instances of the configuration's single-port
+master: the four 512x32 banks (u_ring.u_bank0.u_sram to u_bank3) on the
+standard and compact layouts, and the one 1024x64 macro
+(u_ring.u_bank.u_sram) on the two-macro layout. scripts/read_time.tcl
+reads the routed netlist in OpenSTA with the slow-corner parasitics of the
+views, the cells' slow view and each macro's own slow view
+(slow_1p08V_125C), and the configuration's functional constraints with the
+clock trees propagated. Each A_CLK to A_DOUT arc, rise and fall, is then
+timed at the real slew at A_CLK and the real load of its output net. The
+worst bit gives the macro's read time, and scripts/read_time.py judges it:
+
+.. code-block:: text
+
+   read   = 1.05 x delay + uncertainty
+   margin = period - read
+
+1.05 is the late OCV derate, and the period and setup uncertainty (the
+larger of the pair) are adc_clk's from the configuration's limits. Every
+ring macro must have a margin of zero or more.
+
+``make read-time CONFIG=butterwort_tr_140`` checks one configuration on the
+layout folders named in its ``[files]``. FLOW_DIR, VIEWS_DIR or LAYOUT on
+the command line take their place, and READ_TIME_ROOT reads every layout
+folder from another folder than build/ (a reference build, for example).
+``make read-time-all`` checks all five configurations. Each run prints a
+line per macro and a verdict line, and writes its table to build/read_time.
+The check fails, rather than passes, when it cannot judge: a missing
+netlist, parasitics or configuration, parasitics that read with warnings, a
+clock at A_CLK other than the propagated adc_clk, an output without its arc
+or its parasitics, or no instance of the ring master. It runs outside CI,
+which does not route.
+
+``make read-time-fault`` judges the two-macro layout against 7.142 ns, the
+140 MHz grade's period, which its macro can't meet (7.27 to 7.58 ns over
+its slow table), and expects the macro's FAIL line with a negative margin.
+Until that layout is built the case can't run, and fails as such. It was
+first run on the standard layout at 6.5 ns, where every bank failed:
+
+.. code-block:: text
+
+   FAIL  u_ring.u_bank2.u_sram  delay 6.474 ns (A_DOUT[29] rise, worst of 32 bits)  A_CLK slew 0.048 ns  load 33.9 fF  read 7.047 ns  margin -0.547 ns
+   read time butterwort_tr: FAIL, 4 ring macros, worst margin -0.547 ns at u_ring.u_bank2.u_sram against 6.500 ns
+
+On release 2.0's standard and compact layouts, rebuilt and each matching its
+base-layer digest, the worst macro of each configuration gives:
+
+=========================  ======  ==============  =====  =======  =====  =====  ======
+configuration              period  worst macro     delay  A_CLK    load   read   margin
+                           (ns)                    (ns)   slew     (fF)   (ns)   (ns)
+                                                          (ns)
+=========================  ======  ==============  =====  =======  =====  =====  ======
+butterwort_tr              8.695   u_bank2.u_sram  6.474  0.048    33.9   7.047  +1.648
+butterwort_tr_140          7.142   u_bank2.u_sram  6.474  0.048    33.9   7.047  +0.095
+butterwort_tr_compact      8.695   u_bank0.u_sram  6.472  0.036    35.4   7.046  +1.649
+butterwort_tr_compact_140  7.142   u_bank0.u_sram  6.472  0.036    35.4   7.046  +0.096
+=========================  ======  ==============  =====  =======  =====  =====  ======
+
+Every bank of both layouts reads in 6.46 to 6.47 ns, near the low end of
+its table (6.38 to 6.69 ns), because the clock slews are 0.04 to 0.06 ns
+and the worst outputs load 23 to 35 fF. So both 140 MHz configurations pass,
+by less than 0.1 ns. At the table's top end the read would take
+7.27 ns. About 50 fF more on one output, or a slew of about 0.4 ns at
+A_CLK, would use the margin up.
+
+
 Continuous integration
 ----------------------
 
@@ -250,9 +620,17 @@ the last line counts the steps that passed and failed:
 =========================================  ==================================================
 step                                       runs
 =========================================  ==================================================
-unit testbenches                           ``make -k unit``, the servo_lock bench among them
+unit testbenches                           ``make -k unit``, the servo_lock bench among them,
+                                           the ring and FIFO benches on both memory sets
 ring read assertions on a bad input        ``make unit-ring-fault``
 ring testbench mutant                      ``make unit-ring-mutant``
+defect queue testbench mutant              ``make unit-ring-queue-mutant``
+equalizer testbench mutant                 ``make unit-front-eq-mutant``
+NCO testbench mutant                       ``make unit-loop-nco-mutant``
+two-macro ring testbench on eight faults   ``make unit-ring-twomacro-fault``
+two-macro ring testbench mutant            ``make unit-ring-twomacro-mutant``
+two-macro FIFO testbench on a bad address  ``make unit-fifo-twomacro-fault``
+two-macro FIFO testbench mutant            ``make unit-fifo-twomacro-mutant``
 reference model self-test                  ``make model-test``
 sign-off at 115 MHz                        lock, design, bench, coverage and mutants of
                                            signoff/butterwort_tr.toml
@@ -338,8 +716,9 @@ netlist.
 With the change folded, the base configurations run the same bench on the
 same RTL, and CI's sign-off steps give the same figures: 209.3 and
 254.81 Mb/s with no bit error, 97.5% of lines and 95.8% of branches, and
-28 of 30 mutants (19 of 20 in control logic), whose three survivors are
-among those described under Mutants and coverage. The DVD 1x case at
+in run release_2_0 28 of 30 mutants (19 of 20 in control logic), whose
+three survivors are among those described under Mutants and coverage. A
+busy machine can give 27 of 30, as explained there. The DVD 1x case at
 140 MHz (`make grade140-slow`) runs the folded RTL as well, with the
 figures given under Top-level runs.
 
@@ -552,8 +931,9 @@ reads too; the kit's later revision is not used.
 
 The sample ring's banks have no minimum cycle time in their timing views or
 data, only a minimum clock pulse width, which sign-off checks. At 140 MHz a
-bank's slow read settles about 0.25 ns before the next edge, which may write
-the same bank (G11). No check covers the bank's own cycle time. Synchronizer MTBF at 140 MHz is
+bank's slow read, with OCV and uncertainty, ends 0.1 ns before the next edge
+(Read time of the ring macros), and that edge may write the same bank (G11).
+No check covers the bank's own cycle time. Synchronizer MTBF at 140 MHz is
 not computed.
 
 The top-level bench does not report lock for any case but the workload, so
