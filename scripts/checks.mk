@@ -43,13 +43,13 @@ BASE_LAYERS_DEF ?= $(FLOW_DIR)/12_finish.def
 BASE_LAYERS_DIGEST ?= doc/base_layers$(LAYOUT_SUFFIX).txt
 
 .PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault \
-        hold-buffers-spare-fault scan-shift scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault \
+        hold-buffers-spare-fault scan-shift scan-shift-fault scan-shift-plain-fault reset-x reset-x-fault spare-report spare-report-fault \
         spare-image base-layers base-layers-check base-layers-check-fault
 
 checks: clock-report hold-buffers scan-shift reset-x spare-report base-layers-check
 
-checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault reset-x-fault spare-report-fault \
-              base-layers-check-fault
+checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault scan-shift-plain-fault reset-x-fault \
+              spare-report-fault base-layers-check-fault
 
 # clock trees
 # $(call clock_report,def,log prefix)
@@ -135,6 +135,20 @@ scan-shift-fault:
 	@grep -E '^FAIL chain [0-9]+: [0-9]+ flops between' $(CHECKS_DIR)/scan_fault/check.log || \
 	    { cat $(CHECKS_DIR)/scan_fault/check.log; echo "scan shift failed, but not on the chain length"; exit 1; }
 	@echo "scan shift rejects the short chain, as it must"
+
+# The wrong list of registers kept out of scan: none where the layout keeps one (its plain flop must then
+# fail), and a register that the netlist lacks where it keeps none.
+scan-shift-plain-fault:
+	@mkdir -p $(CHECKS_DIR)/scan_plain_fault
+	@if [ -n "$(strip $(PLAIN_FLOPS))" ]; then wrong=; expect='is on no chain and kept out of scan by no setting'; \
+	 else wrong=u_ring.no_such_q; expect='has no plain flop u_ring.no_such_q'; fi; \
+	if THREADS=$(THREADS) PLAIN_FLOPS="$$wrong" scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) \
+	        $(CHECKS_DIR)/scan_plain_fault > $(CHECKS_DIR)/scan_plain_fault/check.log 2>&1; then \
+	    echo "scan shift passed a wrong list of plain flops"; exit 1; \
+	fi; \
+	grep "^FAIL .*$$expect" $(CHECKS_DIR)/scan_plain_fault/check.log || \
+	    { cat $(CHECKS_DIR)/scan_plain_fault/check.log; echo "scan shift failed, but not on the plain flops"; exit 1; }
+	@echo "scan shift rejects the wrong list of plain flops, as it must"
 
 # four-state reset
 # $(call reset_x,simulation command,files,log): runs the bench and judges its log
