@@ -20,7 +20,7 @@ set outline(core_height) 1088.64
 
 set floorplan(aspect) 1.5
 set floorplan(aspect_tolerance) 0.01
-# 416,535 um2 of placed scan netlist with spares and 528,113 um2 of macros on 1,778,208 um2 of core
+# 416,535 um2 of placed scan netlist with spares and 528,113 um2 of macros on 1,778,228 um2 of core
 set floorplan(utilization) 0.53
 set floorplan(utilization_tolerance) 0.015
 
