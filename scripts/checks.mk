@@ -15,9 +15,9 @@ FLOW_DIR ?= build/flow
 CHECKS_DIR ?= build/checks
 OPENROAD_CHECK = openroad -exit -no_splash -no_init
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CHECK_SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+# the design's SRAM masters, with the cores that their models share
+CHECK_SRAM_MODELS = $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/verilog/$(master).v) \
                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
@@ -33,21 +33,23 @@ HOLD_SPARE_TABLE ?=
 LAYOUT_NETLIST ?= $(lastword $(wildcard $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/12_finish.v))
 SCAN_NETLIST ?= $(LAYOUT_NETLIST)
 SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
+# registers that the layout's settings keep out of scan
+PLAIN_FLOPS = $(shell echo 'source flow/settings.tcl; puts $$scan(plain_flops)' | OUTLINE=$(OUTLINE) tclsh)
 RESET_X_NETLISTS ?= $(SYNTH_NETLIST) $(LAYOUT_NETLIST)
 RESET_X_PLUSARGS ?=
 SPARE_DEF ?= $(FLOW_DIR)/12_finish.def
-SPARE_CLOSE_CLUSTER ?= $(if $(LAYOUT_SUFFIX),r2c3,r2c4)
+SPARE_CLOSE_CLUSTER ?= $(if $(filter standard,$(LAYOUT)),r2c4,$(if $(filter compact,$(LAYOUT)),r2c3,r3c2))
 BASE_LAYERS_DEF ?= $(FLOW_DIR)/12_finish.def
 BASE_LAYERS_DIGEST ?= doc/base_layers$(LAYOUT_SUFFIX).txt
 
 .PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault \
-        hold-buffers-spare-fault scan-shift scan-shift-fault reset-x reset-x-fault spare-report spare-report-fault \
+        hold-buffers-spare-fault scan-shift scan-shift-fault scan-shift-plain-fault reset-x reset-x-fault spare-report spare-report-fault \
         spare-image base-layers base-layers-check base-layers-check-fault
 
 checks: clock-report hold-buffers scan-shift reset-x spare-report base-layers-check
 
-checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault reset-x-fault spare-report-fault \
-              base-layers-check-fault
+checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault scan-shift-plain-fault reset-x-fault \
+              spare-report-fault base-layers-check-fault
 
 # clock trees
 # $(call clock_report,def,log prefix)
@@ -67,7 +69,7 @@ endef
 clock-report:
 	$(call clock_report,$(CLOCK_DEF),$(CHECKS_DIR)/clock_report)
 
-# One ring bank's clock arrives four delay cells late, which both limits must catch.
+# One ring macro's clock arrives four delay cells late, which both limits must catch.
 clock-report-fault:
 	@mkdir -p $(CHECKS_DIR)/clock_fault
 	@CLOCK_FAULT_DEF=$(CHECKS_DIR)/clock_fault/late_sram.def $(PNR) tests/cases/clock_late_sram.tcl \
@@ -120,19 +122,33 @@ hold-buffers-spare-fault:
 
 # scan shift
 scan-shift:
-	@THREADS=$(THREADS) scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS_DIR)/scan
+	@THREADS=$(THREADS) PLAIN_FLOPS="$(PLAIN_FLOPS)" scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS_DIR)/scan
 
 # A netlist whose chain skips one flop must show that chain one flop short.
 scan-shift-fault:
 	@mkdir -p $(CHECKS_DIR)/scan_fault
 	@python3 tests/cases/scan_skip_flop.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan_fault/skipped.v
-	@if THREADS=$(THREADS) scripts/scan_shift.sh $(CHECKS_DIR)/scan_fault/skipped.v $(SCAN_REPORT) \
+	@if THREADS=$(THREADS) PLAIN_FLOPS="$(PLAIN_FLOPS)" scripts/scan_shift.sh $(CHECKS_DIR)/scan_fault/skipped.v $(SCAN_REPORT) \
 	        $(CHECKS_DIR)/scan_fault > $(CHECKS_DIR)/scan_fault/check.log 2>&1; then \
 	    cat $(CHECKS_DIR)/scan_fault/check.log; echo "scan shift passed a chain that skips a flop"; exit 1; \
 	fi
 	@grep -E '^FAIL chain [0-9]+: [0-9]+ flops between' $(CHECKS_DIR)/scan_fault/check.log || \
 	    { cat $(CHECKS_DIR)/scan_fault/check.log; echo "scan shift failed, but not on the chain length"; exit 1; }
 	@echo "scan shift rejects the short chain, as it must"
+
+# The wrong list of registers kept out of scan: none where the layout keeps one (its plain flop must then
+# fail), and a register that the netlist lacks where it keeps none.
+scan-shift-plain-fault:
+	@mkdir -p $(CHECKS_DIR)/scan_plain_fault
+	@if [ -n "$(strip $(PLAIN_FLOPS))" ]; then wrong=; expect='is on no chain and kept out of scan by no setting'; \
+	 else wrong=u_ring.no_such_q; expect='has no plain flop u_ring.no_such_q'; fi; \
+	if THREADS=$(THREADS) PLAIN_FLOPS="$$wrong" scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) \
+	        $(CHECKS_DIR)/scan_plain_fault > $(CHECKS_DIR)/scan_plain_fault/check.log 2>&1; then \
+	    echo "scan shift passed a wrong list of plain flops"; exit 1; \
+	fi; \
+	grep "^FAIL .*$$expect" $(CHECKS_DIR)/scan_plain_fault/check.log || \
+	    { cat $(CHECKS_DIR)/scan_plain_fault/check.log; echo "scan shift failed, but not on the plain flops"; exit 1; }
+	@echo "scan shift rejects the wrong list of plain flops, as it must"
 
 # four-state reset
 # $(call reset_x,simulation command,files,log): runs the bench and judges its log
@@ -186,13 +202,14 @@ endef
 
 # Without the cluster whose loss leaves a site farthest out, the reach limit must break; without every
 # other cluster, the spare area's share. A spare nand2 whose output drives its cluster's buf0 must break
-# the open-output rule.
+# the open-output rule, and a spare flop whose scan input passes its cluster's inverter the scan rule.
 spare-report-fault:
 	@mkdir -p $(CHECKS_DIR)/spare_fault
 	$(call spare_fault,tests/cases/spare_cluster_removed.py,cluster_removed,^FAIL  farthest site,the farthest site)
 	$(call spare_fault,tests/cases/spare_cluster_removed.py --half,clusters_halved,^FAIL  spare area [0-9.]+% of the standard-cell area,the spare area)
 	$(call spare_fault,tests/cases/spare_gate_loaded.py,gate_loaded,^FAIL  gate output open: spare_r[0-9]+c[0-9]+_nand2 Y drives,the nand2 output)
-	@echo "spare report rejects the layout without a cluster, the one without half of them and the loaded nand2, as it must"
+	$(call spare_fault,tests/cases/spare_scan_inverted.py,scan_inverted,^FAIL  flop SCD from the previous scan flop: spare_r[0-9]+c[0-9]+_flop_adc0 SCD .* odd number of inverters,the inverted scan input)
+	@echo "spare report rejects the layout without a cluster, the one without half of them, the loaded nand2 and the inverted scan input, as it must"
 
 # Pictures of the spare cells, committed: the whole block and a close view of one cluster.
 SPARE_IMAGES = doc/images/spares_routed$(LAYOUT_SUFFIX).png doc/images/spares_close$(LAYOUT_SUFFIX).png
@@ -236,4 +253,5 @@ base-layers-check-fault:
 SIGNOFF_PARASITICS ?= build/signoff/$(TOP)$(LAYOUT_SUFFIX)/parasitics
 .PHONY: path-classes
 path-classes:
-	@bash scripts/path_classes.sh $(lastword $(wildcard $(FLOW_DIR)/12_finish.def)) $(SIGNOFF_PARASITICS) $(CHECKS_DIR)/paths
+	@bash scripts/path_classes.sh $(lastword $(wildcard $(FLOW_DIR)/12_finish.def)) $(SIGNOFF_PARASITICS) $(CHECKS_DIR)/paths \
+	    $(if $(filter func_140,$(VIEW_MODES)),func_140,func)
