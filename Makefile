@@ -56,7 +56,8 @@ ci:
 # Sign-off of the whole block. The two six-macro outlines are laid out from one netlist and the two-macro
 # layout from its own, when their inputs changed, each in its own folders, and the project's own checks,
 # each with its run on a bad input, cover on each what sign-off does not measure, the spare cells and the
-# committed digest of the base layers among them. Each six-macro layout is then signed off at both speed
+# committed digest of the base layers among them, and the ring macros' read time on every configuration.
+# Each six-macro layout is then signed off at both speed
 # grades, 115 MHz and 140 MHz, and the two-macro layout at 115 MHz alone. Each run's figures go to
 # runs/signoff.csv; the runs of a pair start a minute apart, so that their records are never written at
 # once.
@@ -91,6 +92,9 @@ signoff: unit bench
 	$(MAKE) -k $(LAYOUT_CHECKS) LAYOUT=standard
 	$(MAKE) -k $(LAYOUT_CHECKS) LAYOUT=compact
 	$(MAKE) -k $(LAYOUT_CHECKS) LAYOUT=twomacro
+	$(MAKE) read-time-all read-time-fault
+	$(MAKE) ring-accesses DESIGN_JSON=design.json
+	$(MAKE) ring-accesses DESIGN_JSON=design_twomacro.json
 	$(call signoff_pair,butterwort_tr,butterwort_tr_140)
 	$(call signoff_pair,butterwort_tr_compact,butterwort_tr_compact_140)
 	$(call signoff_alone,butterwort_tr_twomacro)
