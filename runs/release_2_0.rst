@@ -106,3 +106,10 @@ The SRAMs are black boxes to DRC. Scan capture is timed only by ``make path-clas
 equivalence check proves all but 327 (standard) and 323 (compact) of 10,648 compare points and
 rests those (the first named are Farrow coefficient registers) on 20,000 random cycles, as
 sign-off notes.
+
+Two figures of this run are this run's only. A later clean rebuild of the same commit gave 27 of
+30 mutants over all modules (90%, survivors 4, 7 and 12; 19 of 20 in control logic, the same), and
+461 (standard) and 456 (compact) compare points on random cycles. Both figures vary from run to
+run: mutant 4's first proof runs under a fixed processor-time limit, and the equivalence check's
+SAT sweep may end without a result (Butterwort-TR verification, Mutants and coverage, and
+Netlists).
