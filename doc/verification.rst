@@ -327,42 +327,68 @@ time (only the run named as catching one may differ). A mutant that no run
 catches is put to a proof that it changes no output outside the set-aside
 cases, and if that succeeds, to a strict one that decides between
 equivalent and set aside. Either way it is replaced by the next one drawn.
-Each proof may use 13 s of processor time, and a mutant whose first proof
+Each proof may use 13 s of processor time (14 s on the two-macro configuration), and a mutant whose first proof
 runs out of time counts as a survivor.
 
 Run release_2_0 gave 28 of 30 (93%) over all modules and 19 of 20 (95%) in
 control logic on all four configurations. A later clean rebuild of the same
-commit gave 27 of 30 (90%), again on all four, with the same 19 of 20. Both
-pass the bars of 26 and 14, but the figure over all modules is not fixed
-from run to run.
+commit gave 27 of 30 (90%), again on all four, with the same 19 of 20.
+Run release_2_1 gave 27 of 30 in all four six-macro runs of ``make
+signoff`` and 28 of 30 in all four of their ``--release`` runs. All pass
+the bars of 26 and 14, but the figure over all modules is not fixed from
+run to run.
 
 The one mutant that changes its verdict is number 4, the defect queue's
-start_q never reset. No run can catch it (see below), and both its proofs
-succeed in every run that we have, so it is replaced by number 31, which
-the runs catch. Each proof does exactly the same work in every run (its log
-is the same step for step), but the processor time that work takes moves
-with the state of the machine:
+start_q never reset. No run can catch it (see below). When both its
+proofs succeed it is replaced by number 31, which the runs catch. Each
+proof does exactly the same work in every run (its log is the same step
+for step), but the processor time that work takes moves with the state of
+the machine. The times below are the prover's own, from the last line of
+each proof's log (mutants/proofs/spread4.log and spread4_strict.log in the
+run's folder):
 
-======================================  ============  ============  ===========
-run                                     first proof   strict proof  all modules
-======================================  ============  ============  ===========
-release_2_0, all four configurations    7.1 to 7.5 s  6.4 to 6.9 s  28 of 30
-release 2.0's RTL at 1daf69c, alone     8.4 s         6.7 s         28 of 30
-the same, two runs side by side         8.5, 8.7 s    8.5, 9.6 s    28 of 30
-the same, beside the RTL comparison     9.5 s         7.8 s         28 of 30
-later clean rebuild of 3b29996          not kept      not kept      27 of 30
-======================================  ============  ============  ===========
+=============================================  ================  ==============  ===========
+run                                            first proof       strict proof    all modules
+=============================================  ================  ==============  ===========
+release_2_0, all four configurations           7.1 to 7.5 s      6.4 to 6.9 s    28 of 30
+release 2.0's RTL at 1daf69c, alone            8.4 s             6.7 s           28 of 30
+the same, two runs side by side                8.5, 8.7 s        8.5, 9.6 s      28 of 30
+the same, beside the RTL comparison            9.5 s             7.8 s           28 of 30
+later clean rebuild of 3b29996                 not kept          not kept        27 of 30
+release_2_1, make signoff, six-macro (four)    stopped at 10.8   not run         27 of 30
+                                               to 11.8 s
+release_2_1, --release, six-macro (four)       10.4 to 11.1 s    9.4 to 11.6 s   28 of 30
+two-macro, release_2_1, both runs             stopped at 13.1   not run         27 of 30
+                                               and 13.3 s
+=============================================  ================  ==============  ===========
 
-Our own runs were of the 115 MHz standard configuration, and release_2_0's
-include both make signoff and --release.
+Our own runs were of the 115 MHz standard configuration. release_2_0's
+include both make signoff and --release. In release_2_1's make signoff the
+six-macro configurations ran two side by side after the layouts, with the
+CI test on another clone finished by then; their --release runs ran in two
+pairs as well.
 
 If the first proof runs out of time, mutant 4 stays in the draw as a third
 survivor and mutant 31 drops out, which gives exactly the rebuild's 27 with
-survivors 4, 7 and 12. We take this to be what happened there, but its
-proof logs were not kept, so it is not confirmed. In our own runs, with at
-most two side by side, the first proof took at most 9.5 s of its 13. The
-figure to quote is therefore 28 of 30 with the run that gave it, noting
-that a busy machine can give 27.
+survivors 4, 7 and 12. The rebuild's proof logs were not kept, but run
+release_2_1 shows it happening: in each of the four six-macro sign-off runs
+of its make signoff, mutant 4's first proof log ends without a verdict when
+the prover's clock reads 10.8 to 11.8 s, no strict proof follows, and the
+survivors are 4, 7 and 12 with 27 of 30. The 13 s limit on processor time
+stopped it there; we take the rest of the 13 s to be the steps before the
+prover, which the log does not time. In the same release's --release runs
+the same proof ended with its result at 10.4 to 11.1 s, so the proof sits
+close to its limit on the machine of run release_2_1, and the figure over
+all modules is 28 or 27 of 30 by how loaded the machine is. Each figure is
+quoted with its run.
+
+On the two-macro configuration, whose draw numbers the variant's files, the
+same mutant is number 4 as well and its proof's limit is 14 s. The first
+proof was stopped at 13.1 and 13.3 s in both of run release_2_1's runs,
+and mutant 4 was a survivor in the configuration's first sign-off run too,
+whose logs were not kept. So it has stayed a survivor there in every run we
+have, and the figure is 27 of 30 with survivors 4, 6 and 11, and 102 in
+control logic.
 
 The survivors cannot change any port of the block, so no top-level run can
 catch them. Each can change a port of its own unit, though, and a unit
@@ -403,7 +429,8 @@ All four targets run in CI, and each fails if its bench passes the mutant
 or fails on anything else.
 
 The two-macro configuration (signoff/butterwort_tr_twomacro.toml) was run
-with lock, design, bench, coverage and mutants. Coverage reads 97.4% of
+with lock, design, bench, coverage and mutants before the release, and in
+full in run release_2_1, with the same figures. Coverage reads 97.4% of
 lines and 95.8% of branches. The one point of rtl/twomacro/ that no
 top-level run reaches is the clear of the held-row record in scan shift,
 because the top-level bench holds scan_en low. The ring bench's scan_en
@@ -472,7 +499,12 @@ can and leaves the other compare points to 64 random runs of 20,000
 cycles. In run release_2_0, 327 of 10,648 compare points of the standard
 layout and 323 of the compact rested on the random cycles, the first of
 them Farrow coefficient registers. This count varies from run to run. A
-later clean rebuild of the same commit gave 461 and 456.
+later clean rebuild of the same commit gave 461 and 456. Run release_2_1
+gave both on the same netlists: 461 and 456 at both grades in its make
+signoff, and 327 and 323 in its --release runs. On the two-macro netlist,
+461 of 10,026 points rested on the random cycles in its make signoff and
+320 in its --release run (328 in the configuration's first sign-off
+run).
 
 What decides it is a SAT sweep inside the comparison, with a fixed limit
 of conflicts for each point. Where the sweep finishes, which took 76 to
@@ -483,11 +515,13 @@ without a result, the points that it would have proved go to the random
 cycles as well. Run release_1_4 shows both on one netlist. In its make
 signoff the sweep left an empty log in both base configurations, and 467
 of 10,645 points rested on random cycles. Its release runs gave 329, every
-one of them among the 467. Sign-off's reports do not say why the sweep
-ended there, and the rebuild's folders were not kept, so its 461 and 456
-are not confirmed to be such a run. Since the sweep's work is fixed, a time
-limit that a busy machine overruns is the likely cause, but we have not
-seen it happen.
+one of them among the 467. Run release_2_1's make signoff is such a run: in each of its five sign-off
+runs the sweep's log (rtl/abc.log in the run's folder) is empty, and the
+461 and 456 points went to the random cycles, while in each of its
+--release runs the sweep wrote its log and finished. Sign-off's reports do not say why the sweep
+ended there. The rebuild's folders were not kept, but its counts are the
+same. Since the sweep's work is fixed, a limit that a busy machine overruns
+is the likely cause; we have not found which.
 
 The equivalence check of the placed netlist (``make equiv``, in CI) gives
 no such figure. It is a complete proof with no random cycles, and two runs
@@ -589,8 +623,8 @@ first run on the standard layout at 6.5 ns, where every bank failed:
    FAIL  u_ring.u_bank2.u_sram  delay 6.474 ns (A_DOUT[29] rise, worst of 32 bits)  A_CLK slew 0.048 ns  load 33.9 fF  read 7.047 ns  margin -0.547 ns
    read time butterwort_tr: FAIL, 4 ring macros, worst margin -0.547 ns at u_ring.u_bank2.u_sram against 6.500 ns
 
-On release 2.0's standard and compact layouts, rebuilt and each matching its
-base-layer digest, the worst macro of each configuration gives:
+In run release_2_1 (``make signoff`` on a clean clone, each layout matching
+its base-layer digest), the worst macro of each configuration gives:
 
 =========================  ======  ==============  =====  =======  =====  =====  ======
 configuration              period  worst macro     delay  A_CLK    load   read   margin
@@ -601,7 +635,14 @@ butterwort_tr              8.695   u_bank2.u_sram  6.474  0.048    33.9   7.047 
 butterwort_tr_140          7.142   u_bank2.u_sram  6.474  0.048    33.9   7.047  +0.095
 butterwort_tr_compact      8.695   u_bank0.u_sram  6.472  0.036    35.4   7.046  +1.649
 butterwort_tr_compact_140  7.142   u_bank0.u_sram  6.472  0.036    35.4   7.046  +0.096
+butterwort_tr_twomacro     8.695   u_bank.u_sram   7.387  0.044    40.6   8.006  +0.689
+fault case: twomacro       7.142   u_bank.u_sram   7.387  0.044    40.6   8.006  -0.864
 =========================  ======  ==============  =====  =======  =====  =====  ======
+
+The two-macro layout's ring macro reads in 7.387 ns (A_DOUT[3] rise, worst
+of 64 bits), inside its table's 7.27 to 7.58 ns, and with OCV and
+uncertainty ends 0.689 ns before the next edge at 115 MHz. Against
+7.142 ns it misses by 0.864 ns, and the fault case fails as it must.
 
 Every bank of both layouts reads in 6.46 to 6.47 ns, near the low end of
 its table (6.38 to 6.69 ns), because the clock slews are 0.04 to 0.06 ns
