@@ -27,6 +27,12 @@ their port budget is unchanged. A servo loop that qualified its tracking
 with servo_lock on release 1.3 now sees it drop at the first word of each
 defect and come back one whole 256-pair window after the loop has resumed.
 
+Release 2.1 adds a third block from the same function, the two-macro
+block, which holds the sample ring and the bit FIFO in two large macros
+instead of six and runs at 115 MHz only. Release 2.0's two blocks stand
+unchanged in release 2.1, with the same base layers. The two-macro block
+has a section of its own below (Two-macro block).
+
 Which release a chip takes depends on the base layers it is built on:
 
 ================================================  ================================================
@@ -34,6 +40,7 @@ chip                                              release and views
 ================================================  ================================================
 new chip with the standard block                  release 2.0, the standard views
 new chip with the compact block                   release 2.0, the compact views
+new chip with the two-macro block (115 MHz only)  release 2.1, the two-macro views
 built on release 1.3's base layers                release 1.4 (275a65a) for the servo fix and for
                                                   any later metal fix, release 1.3 (ac90f0d)
                                                   without a fix
@@ -42,7 +49,8 @@ built on an earlier layout                        its own release, rebuilt from 
 
 Each release is rebuilt and signed off from its own commit: release 1.1
 from 84da1b0, release 1.2 from 5ef8fdd, release 1.3 from ac90f0d, release
-1.4 from 275a65a and release 2.0 from 3b29996. What a chip on
+1.4 from 275a65a, release 2.0 from 3b29996 and release 2.1 from 401ea37;
+release 2.1 rebuilds release 2.0's two blocks with the same base layers. What a chip on
 release 1.3's base layers still needs from these notes is kept in the last
 section, marked as release 1.3's or 1.4's.
 
@@ -131,10 +139,12 @@ Limits of the views:
   platform's standard-cell Liberty, the one that sign-off reads.
 * The sample ring's banks have no minimum cycle time in their timing views
   or data sheet, only a 0.4 ns minimum clock pulse width, which sign-off
-  checks. At 140 MHz a bank's slow read settles about 0.25 ns before the
-  next edge, which may write the same bank. The chip team should confirm
-  the bank's cycle time at 7.142 ns with the memory's supplier before
-  using the 140 MHz grade on either outline.
+  checks. At 140 MHz a bank's slow read, as the project's read-time check
+  times it on each routed layout with OCV and uncertainty, ends 0.095 ns (standard) and 0.096 ns (compact)
+  before the next edge, which may write the same bank (Butterwort-TR
+  verification, Read time of the ring macros; run release_2_1). The chip
+  team should confirm the bank's cycle time at 7.142 ns with the memory's
+  supplier before using the 140 MHz grade on either outline.
 
 
 Outline, supplies and pins
@@ -468,6 +478,198 @@ fix made for release 2.0's standard block therefore can't go on a chip
 built on release 1.3's base layers, and release 1.4's fix can't go on a
 release 2.0 chip. A fix for one of release 2.0's outlines applies to that
 outline only.
+
+
+Two-macro block (release 2.1)
+-----------------------------
+
+Release 2.1 adds a third block for chips that want fewer and larger
+macros: the sample ring in one RM_IHPSG13_1P_1024x64_c2_bm_bist and the bit
+FIFO in one RM_IHPSG13_2P_1024x32_c2_bm_bist, two macros in place of six
+(design specification, Two-macro derivative). Its ports, registers,
+function and port budgets are those of the six-macro blocks, edge for edge
+at the ports, and so are its resets, scan procedure and the ATPG rules of
+Test above, with two SRAMs in place of six. It is signed off at 115 MHz
+only, as butterwort_tr_twomacro: its ring macro's slow read, 7.27 to
+7.58 ns over its Liberty table and 7.63 to 7.96 ns with OCV, does not fit a
+7.142 ns cycle (design review D1), so a chip that needs 140 MHz takes a
+six-macro block. Its figures are those of run release_2_1 unless a line
+names another. On a checkout of release 2.1's commit, every make target
+named in these notes takes ``LAYOUT=twomacro`` for this block, which
+synthesizes it from design_twomacro.json and writes build/flow_twomacro,
+build/views_twomacro and build/checks_twomacro. The views are those of the
+Views table above, less the 140 MHz constraints, under the same names.
+
+The held-row record's valid flop (u_ring.held_valid_q) is the one flop that
+is not scanned: it is cleared while scan_en is high, so the first ring
+read after a shift always reads the macro.
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+==========================  ====================================================
+figure                      two-macro block (abstract, build/views_twomacro)
+==========================  ====================================================
+die                         1656.48 x 1111.32 um, 1,840,880 um2 (goal 1,900,000)
+core                        1633.44 x 1088.64 um (1.5:1)
+signal pins                 112: west 19, north 38, east 36, south 19
+signal pin layers           Metal3 west and east, Metal2 north and south
+supply pins                 VDD 22 and VSS 21 full-height TopMetal1 stripes,
+                            75.6 um apart
+obstructions                Metal1 to TopMetal1 over the whole die
+settings                    flow/outlines/twomacro.tcl
+==========================  ====================================================
+
+The interfaces are on the same edges and in the same order along each
+edge as on the six-macro blocks; Butterwort-TR pins for the 1656.48 x
+1111.32 um outline (doc/pins_twomacro.rst, ``make doc-tables
+LAYOUT=twomacro``) gives every pin's place.
+
+======================  ================================  ==================  ===========  ===============================
+instance                master                            lower left (um,     orientation  pin edge faces
+                                                          die)
+======================  ================================  ==================  ===========  ===============================
+u_ring.u_bank.u_sram    RM_IHPSG13_1P_1024x64_c2_bm_bist  155.52, 759.78      R0 (N)       south: ring write holding, read
+                        (784.48 x 336.46 um)                                               capture, Farrow filter
+u_fifo.u_bank.u_sram    RM_IHPSG13_2P_1024x32_c2_bm_bist  959.04, 11.34       MX (FS)      north: packer, FIFO sides,
+                        (685.49 x 385.37 um)                                               decoder pins
+======================  ================================  ==================  ===========  ===============================
+
+Both macros are flipped, never turned, and stand east of the 144 um
+equalizer strip along the west edge. The ring macro's A port and the
+FIFO's A port (write) are on adc_clk; the FIFO's B port (read) is on
+dec_clk. The FIFO read from the B port into its capture register closes in
+one dec_clk cycle with +1.620 ns at the slow corner, so dec_word, dec_valid
+and dec_ready behave as on the six-macro blocks (interface specification,
+Decoder).
+
+Supplies, clocks and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Static IR drop at the slow corner on the DVD 8x workload (sign-off run of
+butterwort_tr_twomacro, run release_2_1):
+
+=========================  ========  ========  ========  ==========
+configuration              power     VDD       VSS       worst rail
+=========================  ========  ========  ========  ==========
+butterwort_tr_twomacro     25.14 mW  0.815 mV  0.828 mV  0.077%
+=========================  ========  ========  ========  ==========
+
+Of the power, 3.42 mW is in the two macros, against 3.09 mW in the six
+macros of the standard block at 115 MHz (design specification, Power
+estimate).
+
+Clock trees (project clock report, ``make clock-report LAYOUT=twomacro``,
+build/checks_twomacro). The FIFO's two ports make the SRAM clock pins two
+on adc_clk and one on dec_clk:
+
+==========  ==================  ===============  =======================
+clock       period              SRAM clock pins  sinks
+==========  ==================  ===============  =======================
+adc_clk     8.695 ns (115 MHz)  2                2,603 (80 spare flops)
+dec_clk     10 ns               1                178 (3 spare flops)
+ring_clk    40 ns               0                417 (12 spare flops)
+==========  ==================  ===============  =======================
+
+==========  =======  =============================
+clock       corner   latest / mean, skew
+==========  =======  =============================
+adc_clk     slow     1.528 / 1.458 ns, 0.134 ns
+adc_clk     typical  0.989 / 0.941 ns, 0.089 ns
+adc_clk     fast     0.676 / 0.647 ns, 0.055 ns
+dec_clk     slow     1.116 / 1.106 ns, 0.080 ns
+dec_clk     typical  0.718 / 0.707 ns, 0.056 ns
+dec_clk     fast     0.488 / 0.482 ns, 0.033 ns
+ring_clk    slow     1.177 / 1.163 ns, 0.024 ns
+ring_clk    typical  0.764 / 0.754 ns, 0.018 ns
+ring_clk    fast     0.527 / 0.520 ns, 0.015 ns
+==========  =======  =============================
+
+Ahead of this block the chip can add up to about 1.17 ns on adc_clk and
+1.58 ns on dec_clk within the 2.7 ns cap. Both arrive earlier than in the
+standard block at the slow corner, adc_clk by about 0.3 ns and dec_clk by
+about 0.46 ns. In shift mode scan_clk reaches the port
+registers at 1.752 ns mean at the slow corner, and sign-off finds every
+port register within 0.030 ns of its clock's mean in both modes (sign-off
+run of butterwort_tr_twomacro, run release_2_1).
+
+The worst slack over the functional and shift modes at every corner, with
+the port budgets above (sign-off run, run release_2_1):
+
+=========================  ========  ===========  ==========
+configuration              adc_clk   setup slack  hold slack
+=========================  ========  ===========  ==========
+butterwort_tr_twomacro     8.695 ns  +1.344 ns      +0.108 ns
+=========================  ========  ===========  ==========
+
+Hold cells by class (build/views_twomacro/butterwort_tr_hold_buffers.txt):
+
+=========================  ==========================
+class                      cells and area
+=========================  ==========================
+macro_pin (SRAM pins)      287, 3,538.1 um2
+input_port                 13, 94.3 um2
+domain_crossing            39, 283.0 um2
+scan_chain                 21, 152.4 um2
+other                      22, 161.5 um2
+total                      382, 4,229.4 um2
+share of cell area         0.94%, 0.97% without the spare cells
+=========================  ==========================
+
+Test
+~~~~
+
+The block has 3,194 scan flops on eight chains of 399 or 400 flops, its
+95 spare flops among them, none at a chain's head or tail (Butterwort-TR
+scan chains of the 1656.48 x 1111.32 um outline,
+doc/scan_chains_twomacro.rst). The chains cross the clock domains in the
+same order as on the six-macro blocks. ATPG masks the registers that
+capture the two SRAMs' read data (the sample ring's read capture and the
+FIFO's capture register), as under Test above. Capture
+timing (``make path-classes LAYOUT=twomacro``, build/checks_twomacro/paths)
+gives these worst crossings:
+
+==============================================  =================================
+crossing in capture, hold slack                 fast / typical / slow
+==============================================  =================================
+ring port to station (adc to ring)              +0.176 / +0.303 / +0.535 ns
+FIFO read side to write side (dec to adc)       +0.177 / +0.311 / +0.546 ns
+FIFO write side to read side (adc to dec)       +0.173 / +0.294 / +0.493 ns
+station to ring port or register (ring to adc)  +0.163 / +0.278 / +0.483 ns
+==============================================  =================================
+
+No capture path misses hold at any corner, so a single scan_clk pulse at
+the 40 ns period serves for capture on this block as well.
+
+Spare cells and base layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells follow the rules of Spare cells and metal-only fixes
+above, on a grid of 270 x 190 um from (135, 20) um (design specification,
+Two-macro layout). The spare report passed (build/checks_twomacro/spares.txt):
+
+====================================  ==============================
+spare cells                           two-macro block
+====================================  ==============================
+clusters                              38
+cells                                 985
+flops (adc_clk, dec_clk, ring_clk)    95 (80, 3, 12)
+area                                  14,292.0 um2
+share of the standard-cell area       3.17%
+farthest site from a cluster          170.070 um
+====================================  ==============================
+
+Its base layers have a digest of their own, which the rebuild of run
+release_2_1 matched (``make base-layers-check LAYOUT=twomacro``):
+
+==============================  ================================  ==========  ================================================================
+base layers                     digest                            components  sha256
+==============================  ================================  ==========  ================================================================
+release 2.1, two-macro          doc/base_layers_twomacro.txt      99,908      1531a33356c862c5ae459496e718d2533661e424c36a84fa0857b3805891f4e3
+==============================  ================================  ==========  ================================================================
+
+A metal-only fix made for one of the three blocks applies to that block
+alone.
 
 
 Release 1.3 and 1.4, for chips on release 1.3's base layers

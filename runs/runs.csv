@@ -30,3 +30,7 @@ trial_compact_rows,d316c4b,global route of the placed rows arrangement (1.87:1):
 trial_compact_column,d316c4b,global route of the placed column arrangement (1.5:1): 18 tracks overflow,13,23967,28986,68.28,-2.257,-49.699,2.475,3.246,1.519,not run,18,not run,,compact_trials.rst
 trial_compact,d316c4b,global route of the chosen column arrangement (strip 144 um; blockage; two clusters moved): 2 tracks overflow,13,23967,29050,68.26,-2.037,-62.692,0.230,1.129,0.230,not run,2,not run,,compact_trials.rst
 release_2_0,3b29996,signoff PASS (release; standard and compact outlines at 115 and 140 MHz),13,23967,29488 standard / 29050 compact,54.12 standard / 68.26 compact,0.465 standard / 0.116 compact (140 MHz),0.000,not recorded,not recorded,not recorded,0.115 standard / 0.106 compact,1 (compact after the tree),0,463463 standard / 459998 compact,release_2_0.rst
+trial_twomacro_north,4927efd,global route of the placed north arrangement (1.5:1) at 8.695 ns: 0 tracks overflow; placed adc_clk slack +1.021 ns; wire 1694439 um,13,23474,not recorded,53.15,1.082,0.000,1.618 (placed),not recorded,not recorded,not run,0,not run,,twomacro_trials.rst
+trial_twomacro_middle,4927efd,global route of the placed middle arrangement (1.5:1) at 8.695 ns: 45 tracks overflow (ring gap); placed adc_clk slack +0.976 ns; wire 1755331 um,13,23474,not recorded,53.15,1.029,0.000,1.617 (placed),not recorded,not recorded,not run,45,not run,,twomacro_trials.rst
+trial_twomacro,3f02e35,global route of the chosen north arrangement with the compact's spare grid at 8.695 ns: 0 tracks overflow; placed adc_clk slack +1.020 ns; wire 1719085 um,13,23474,28180,53.12,1.074,0.000,1.618 (placed),not recorded,not recorded,not run,0,not run,,twomacro_trials.rst
+release_2_1,401ea37,signoff PASS (release; standard and compact outlines at 115 and 140 MHz; two-macro layout at 115 MHz),13,23967 six-macro / 23474 two-macro,29488 standard / 29050 compact / 28180 two-macro,54.12 standard / 68.26 compact / 53.12 two-macro,0.465 standard / 0.116 compact (140 MHz); 1.344 two-macro (115 MHz),0.000,not recorded,not recorded,not recorded,0.115 standard / 0.106 compact / 0.108 two-macro,1 (compact after the tree) / 0 two-macro,0,463463 standard / 459998 compact / 450559 two-macro,release_2_1.rst

@@ -6,7 +6,8 @@ samples in a sample ring for replay after defects, interpolates the stream at
 the symbol instants of a Mueller-Muller timing loop, slices RLL(2,10)
 channel bits and hands them to the decoder in 32-bit words through an
 asynchronous FIFO. It is one flat level, `butterwort_tr`, in IHP SG13G2 with
-six SRAM macros; a register ring on ring_clk configures it.
+six SRAM macros (two in the two-macro derivative); a register ring on
+ring_clk configures it.
 
 One RTL is laid out in two outlines, the standard one (1,993,746 um2) and a
 compact one for chips with less room (1,586,051 um2), and each layout comes
@@ -14,6 +15,26 @@ in two speed grades: adc_clk at the specification's 115 MHz (8.695 ns,
 230 MS/s) and at 140 MHz (7.142 ns, 280 MS/s). Each layout is closed at
 7.142 ns and signed off at both periods with the same limits; only adc_clk's
 period and the workload's throughput differ between the grades.
+
+A derivative for chips that want fewer and larger macros holds the sample
+ring in one 1024x64 macro and the bit FIFO in one two-port 1024x32 macro
+(two macros instead of six) with the same function bit for bit, laid out as
+the two-macro layout (1,840,880 um2) and signed off at 115 MHz only
+(design specification, Two-macro derivative).
+
+Which layout a chip takes:
+
+| the chip needs | layout | configurations |
+|---|---|---|
+| 140 MHz (280 MS/s) | a six-macro layout: standard, or compact where room is short | butterwort_tr_140, butterwort_tr_compact_140 |
+| 115 MHz, six macros | standard (1,993,746 um2) or compact (1,586,051 um2) | butterwort_tr, butterwort_tr_compact |
+| 115 MHz, fewer and larger macros | two-macro (1,840,880 um2) | butterwort_tr_twomacro |
+
+The two-macro layout cannot run at 140 MHz: its ring macro's slow read
+time, 7.63 to 7.96 ns with OCV, is longer than a 7.142 ns cycle (design
+review D1, and the read-time check's fault case). Of the three at 115 MHz,
+the compact layout is the smallest and the two-macro layout draws the
+least power on the workload (table under Status).
 
 ![Routed layout, standard outline](doc/images/routed.png)
 
@@ -28,7 +49,62 @@ The compact outline (`make final-image LAYOUT=compact`): the ring banks in a col
 whose pins face the capture registers' channels, the corridor east of them,
 the FIFO banks stacked at the east edge between two pockets.
 
+![Routed layout, two-macro layout](doc/images/routed_twomacro.png)
+
+The two-macro layout (`make final-image LAYOUT=twomacro`): the ring macro
+against the north edge with its pins facing south into the corridor of the
+write holding, read capture, Farrow filter, interpolators and loop, the
+FIFO macro in the south-east corner with its pins facing north to the
+packer and the decoder pins, both east of the equalizer strip along the
+west edge.
+
 ## Status
+
+**Release 2.1 is commit 401ea37.** It adds the two-macro derivative to
+release 2.0's two layouts, which stand unchanged (design specification,
+Two-macro derivative; design review D1 to D5):
+
+* The RTL: the locked rtl/ files are as they were, and release 2.0's two
+  layouts keep their committed base-layer digests, which `make signoff`
+  checks. The derivative's sample ring and bit FIFO, with their macro
+  wrappers, are variants in rtl/twomacro/, chosen by design_twomacro.json;
+  every other unit is shared. A ring row holds words 2r and 2r+1, written
+  together at word 2r+1's edge, and a read of a word in the row read last
+  takes the macro's held output without an access, on a held-row record
+  whose valid bit adc_rst_n and scan shift clear. The FIFO read into its
+  capture register closes in one dec_clk cycle (+1.620 ns at the slow
+  corner), so the decoder port is unchanged.
+* The tests: the ring unit bench on the variant compares every held read
+  with a shadow copy of the ring and fails on eight faulty rings, the four
+  of the specification among them; the FIFO unit bench on the variant runs
+  across word 511/512, the wrap, full, empty and dec_rst_n alone and fails
+  on a faulty write address; the ring and FIFO benches keep running on the
+  six-macro memory set; the derivative's placed netlist is proved
+  equivalent to its RTL; coverage and mutants run on its files in its
+  sign-off run, and each survivor has a unit bench that rejects it. The
+  locked testbench passes on the derivative at 209.30 Mb/s with no bit
+  errors.
+* The read-time check (Butterwort-TR verification, Read time of the ring
+  macros): each ring macro's slow clock-to-output as timed on its routed
+  layout, with 5% OCV and the 0.25 ns uncertainty, against adc_clk's period,
+  on all five configurations in `make signoff`, and failing, as it must, on
+  the two-macro layout at 7.142 ns. It also gives the six-macro layouts'
+  140 MHz margin, which the specification lacked: 0.095 ns (standard)
+  and 0.096 ns (compact).
+* The layout: its own settings (flow/outlines/twomacro.tcl), a 1.5:1 die of
+  1656.48 x 1111.32 um, 1,840,880 um2 against the goal of 1,900,000 um2,
+  53.12% at the first placement, chosen from two arrangements tried at
+  placement and global route (run record twomacro_trials). Every target of
+  the specification at 115 MHz holds (table below).
+
+On a clean checkout of 401ea37 with an empty build folder, `make signoff`
+(85 min, with the CI test on another clone beside it for its first
+23 min) built the three layouts, ran every one of the project's own checks
+and its fault case on each, and ended in SIGNOFF PASS for all five
+configurations, each recorded in runs/signoff.csv. Release 2.0's two
+layouts matched their committed digests, and the two-macro layout its own.
+`signoff run --release` then passed for all five. This is run release_2_1
+(run record release_2_1).
 
 **Release 2.0 is commit 3b29996.** It folds release 1.4's servo fix into
 the RTL and lays the block out twice from it (design specification, Servo
@@ -94,6 +170,7 @@ commit:
 | 1.3 | ac90f0d | 115 and 140 MHz, a new layout with spare cells | release_1_3 |
 | 1.4 | 275a65a | 115 and 140 MHz, release 1.3's layout with the servo lock qualifier in metal | release_1_4 |
 | 2.0 | 3b29996 | 115 and 140 MHz on each of two layouts, standard and compact, with the servo fix in the RTL | release_2_0 |
+| 2.1 | 401ea37 | release 2.0's two layouts, and the two-macro layout at 115 MHz | release_2_1 |
 
 Each release is rebuilt from its own commit, against the locked files of
 its time, which are that commit's own rtl/, tb/ and limits: take a clean
@@ -115,7 +192,12 @@ fold of the servo fix with its unit bench and the DVD 1x run at 140 MHz on
 the folded RTL, one flow for two outlines with a settings file each, the
 compact's two trial arrangements and the choice, both layouts to GDS with
 their own checks, pictures, digests and views, the design review rows C1
-to C5, and sign-off of all four configurations (run release_2_0). Open:
+to C5, and sign-off of all four configurations (run release_2_0), and the
+two-macro derivative with release 2.1: the ring and FIFO variants with
+their assertions, unit benches and faults, the read-time check on all five
+configurations, the two trial arrangements and the choice, the layout to
+GDS with its own checks, pictures, digest and views, the design review rows
+D1 to D5, and sign-off of all five configurations (run release_2_1). Open:
 nothing. No item is pending (there is no signoff/pending file). The known limits are listed below and in the verification plan.
 
 ![Spare cells, standard outline](doc/images/spares_routed.png)
@@ -139,38 +221,55 @@ trial_standard_congestion.png. Pictures of earlier releases stay beside
 them (eco_spares.png and eco_spares_close.png of release 1.4,
 eco_routed.png and eco_close.png of release 1.2, placed_trial.png).
 
-Release 2.0 beside release 1.3. Release 1.3's figures are those of its
-release run (release_1_3, commit ac90f0d). Release 2.0's are those of its
-release run (release_2_0, commit 3b29996), each layout signed off at both
-grades, which gave again every figure of the head's runs at d316c4b;
-where a figure does not depend on the grade, it is given once.
+The three layouts at 115 MHz. The two six-macro layouts are release 2.0's,
+rebuilt in run release_2_1 with the same base layers and the same figures as
+run release_2_0 but for the two that vary from run to run (mutants and the
+equivalence check's random points, given with each run). The two-macro
+layout's figures are those of run release_2_1 (commit 401ea37). Release 1.3's
+figures and the older comparison are in the run records release_1_3 and
+release_2_0.
 
-| target | limit | release 1.3, standard | release 2.0, standard | release 2.0, compact | run |
+| target | limit | standard (release 2.0) | compact (release 2.0) | two-macro (release 2.1) | run |
 |---|---|---|---|---|---|
-| die area (goal) | 1,993,750 / 1,600,000 um2 | 1,993,746 um2 | 1,993,746 um2 | 1,586,051 um2 (1536.96 x 1031.94 um, 1.5:1) | sign-off |
-| utilization at first placement | 53% / 68.3% (each within 1.5 points) | 54.09% | 54.12% | 68.26% | make check-floorplan |
-| setup, func and shift, every corner, 115 / 140 MHz | met | +1.951 / +0.398 ns | +2.018 / +0.465 ns | +1.669 / +0.116 ns | sign-off |
-| hold, func and shift, every corner | met | +0.110 ns (fast) | +0.115 ns (fast) | +0.106 ns (fast) | sign-off |
-| worst setup class at 140 MHz | - | timing error detector into the asymmetry compensator, +0.398 ns | sample ring into the defect queue, +0.465 ns; error detector into the compensator, +0.481 ns | sample ring into its read control, +0.116 ns; compensator into its registers, +0.283 ns | make path-classes |
-| worst hold class | - | not recorded | packer into FIFO bank 1's A_DIN, +0.128 ns | lock detector into the loop registers' scan input, +0.136 ns | make path-classes |
-| wire length, routed | - | 1,425,530 um | 1,427,881 um | 1,364,579 um | sign-off |
-| power, workload, 115 / 140 MHz | - | 26.01 / 30.86 mW | 26.64 / 31.59 mW | 26.04 / 30.89 mW | sign-off |
-| static IR drop per rail, 115 / 140 MHz | 3% | 0.07 / 0.09% | 0.08 / 0.10% | 0.10 / 0.12% | sign-off |
-| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.86 / 1.58 ns | 1.82 / 1.58 ns | 1.71 / 1.05 ns | make clock-report |
-| skew within a domain, SRAM pins and spare flops included, slow | 0.6 ns | 0.144 ns (adc_clk) | 0.191 ns (adc_clk) | 0.154 ns (dec_clk), 0.141 (adc_clk) | make clock-report |
-| port registers about their mean | 300 ps | 0.11 ns (scan_clk) | 0.14 ns | 0.13 ns | sign-off |
-| hold buffers, share of cell area | below 8% | 0.83% (391 cells) | 0.78% (377 cells) | 0.72% (365 cells) | make hold-buffers |
-| spare cells: share of cell area, farthest site | 2.5 to 3.5%, 200 um | 3.20%, 193.1 um | 3.20% (1,019 cells), 193.1 um | 3.06% (965 cells in 37 clusters), 185.2 um | make spare-report |
-| throughput, DVD 8x workload, 115 / 140 MHz | 209 / 254 Mb/s | 209.30 / 254.81 Mb/s | 209.30 / 254.81 Mb/s | 209.30 / 254.81 Mb/s | sign-off |
+| die area (goal) | 1,993,750 / 1,600,000 / 1,900,000 um2 | 1,993,746 um2 | 1,586,051 um2 (1536.96 x 1031.94 um) | 1,840,880 um2 (1656.48 x 1111.32 um, 1.5:1) | sign-off |
+| SRAM macros, area | - | six 512x32 (four 1P, two 2P), 620,180 um2 | the same | one 1P 1024x64 and one 2P 1024x32, 528,113 um2 | sign-off |
+| utilization at first placement | 53% / 68.3% / 53% (each within 1.5 points) | 54.12% | 68.26% | 53.12% | make check-floorplan |
+| setup, func and shift, every corner | met | +2.018 ns (+0.465 at 140 MHz) | +1.669 ns (+0.116 at 140 MHz) | +1.344 ns (115 MHz only) | sign-off |
+| hold, func and shift, every corner | met | +0.115 ns (fast) | +0.106 ns (fast) | +0.108 ns (fast, shift) | sign-off |
+| worst setup class at 115 MHz | - | sample ring into the defect queue, +2.018 ns | sample ring into its read control, +1.669 ns | defect queue into the ring controller, +1.344 ns; error detector into the compensator, +1.358 ns | make path-classes |
+| FIFO read into its capture register, dec_clk, slow | met | +2.447 ns (bank 0) | +2.539 ns (bank 0) | +1.620 ns | make path-classes |
+| ring macro read against one adc_clk period (read-time check) | margin 0 or more | +1.648 ns (+0.095 at 140 MHz) | +1.649 ns (+0.096 at 140 MHz) | +0.689 ns (-0.864 at 140 MHz, so 115 MHz only) | make read-time-all |
+| ring macro accesses per cycle, workload | - | 0.5000 writes, 0.4993 reads (over four banks) | the same | 0.2500 pair writes, 0.2496 reads, 0.2496 held reads | make ring-accesses |
+| wire length, routed | - | 1,427,881 um | 1,364,579 um | 1,215,656 um | sign-off |
+| power, workload | - | 26.64 mW, 3.09 in the macros | 26.04 mW, 3.09 in the macros | 25.14 mW, 3.42 in the macros | sign-off |
+| static IR drop, worst rail | 3% | 0.08% | 0.10% | 0.08% | sign-off |
+| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.82 / 1.58 ns | 1.71 / 1.05 ns | 1.53 / 1.12 ns | make clock-report |
+| skew within a domain, SRAM pins and spare flops included, slow | 0.6 ns | 0.191 ns (adc_clk) | 0.154 ns (dec_clk) | 0.134 ns (adc_clk) | make clock-report |
+| port registers about their mean | 300 ps | 0.14 ns | 0.13 ns | 0.03 ns | sign-off |
+| hold buffers, share of cell area | below 8% | 0.78% (377 cells) | 0.72% (365 cells) | 0.94% (382 cells) | make hold-buffers |
+| spare cells: share of cell area, farthest site | 2.5 to 3.5%, 200 um | 3.20% (1,019 cells), 193.1 um | 3.06% (965 cells), 185.2 um | 3.17% (985 cells in 38 clusters), 170.1 um | make spare-report |
+| throughput, DVD 8x workload | 209 Mb/s | 209.30 Mb/s | 209.30 Mb/s | 209.30 Mb/s | sign-off |
 | bit errors after lock, workload | 0 | 0 | 0 | 0 | sign-off |
-| DVD 1x at 140 MHz, W = 10.70, RTL | lock, 0 bit errors | lock acquired, 0 | flag set at line 335, 0 (same RTL for both layouts) | the same | make grade140-slow |
-| loop delay | 9 cycles | 7 cycles | 7 cycles (loop unchanged) | the same | unit loop_delay_tb |
-| scan shift, eight chains | every chain intact | 8 of 8 | 8 of 8, 398 or 399 flops each | 8 of 8, 398 or 399 flops each | make scan-shift |
-| no control output X after each reset | none | none | none (RTL, synthesized, routed) | none | make reset-x |
-| synthesized cells | 93,000 at most | 24,606 (23,943 logic) | 24,664 (23,967 logic) | the same netlist | sign-off |
-| placed cells | about 31,000 | 29,385 placed, 30,284 final | 29,488 placed, 30,156 final | 29,050 placed, 30,090 final | make place, sign-off |
-| coverage, lines / branches | 90% | 97.5% / 95.8% | 97.5% / 95.8% | the same RTL | sign-off |
-| mutants, all / control | 85% / 70% | 93% / 95% | 93% / 95% | the same RTL | sign-off |
+| loop delay | 9 cycles | 7 cycles | the same | 7 cycles (loop shared) | unit loop_delay_tb |
+| scan shift, eight chains | every chain intact | 8 of 8, 398 or 399 flops each | 8 of 8, 398 or 399 flops each | 8 of 8, 399 or 400 flops each | make scan-shift |
+| no control output X after each reset | none | none | none | none (RTL, synthesized, routed) | make reset-x |
+| synthesized cells | 93,000 at most | 24,664 (23,967 logic) | the same netlist | 24,244 (23,474 logic) | sign-off |
+| placed cells | about 31,000 | 29,488 placed, 30,156 final | 29,050 placed, 30,090 final | 28,180 placed, 28,963 final | make place, sign-off |
+| coverage, lines / branches | 90% | 97.5% / 95.8% | the same RTL | 97.4% / 95.8% | sign-off |
+| mutants, all / control | 85% / 70% | 93% / 95% (run release_2_0); 90% / 95% in make signoff and 93% / 95% in --release (run release_2_1) | the same RTL | 90% / 95% (27 of 30, 19 of 20) | sign-off |
+
+The two-macro layout's die is 7.7% smaller than the standard's and 16%
+larger than the compact's. It draws the least power of the three on the
+workload, 25.14 mW: its routed wire is 15% shorter than the standard's and
+its clock trees take 5.49 mW against 6.75 mW. Its two macros take 3.42 mW
+against 3.09 mW for the six; the design specification's typical-view
+estimate put the ring alone 1.3 mW above the four banks (Power estimate).
+That estimate is from the typical views at 1.20 V; sign-off's figures are
+at the slow corner (1.08 V) with the workload run's activity, and are lower
+for both memory sets (for the six banks, 3.09 mW against an estimated
+4.50 mW for the four ring banks alone), so only the direction agrees. Its setup
+margin at 115 MHz, +1.344 ns, is the least of the three layouts, and its
+ring macro's read leaves 0.689 ns of the 8.695 ns cycle.
 
 The compact outline costs little: its wires are 4% shorter, so power is
 0.6 mW lower than the standard's at both grades, but its worst setup path
@@ -199,13 +298,25 @@ Known limits: scan capture is timed only by the project's own analysis
 (`make path-classes`), not signed off; the three SPEF views carry the
 platform's one set of extraction rules; the reset synchronizers' scan
 bypass is built of gates, so resets must be held while scan_mode changes;
-three mutants survive that cannot change any port (Butterwort-TR
-verification, Mutants and coverage); 327 (standard) and 323 (compact) of
-10,648 RTL compare points rest on 20,000 random cycles rather than a proof,
-as in earlier releases; release runs leave out the kit's extra DRC rules
-(they run in `make signoff`) and metal density is not judged. At 140 MHz: the sample ring banks'
-own cycle time is not given by their views or data, so it is unchecked
-(design review G11); the lowest channel rate rises to 17.5 Mb/s, so CD 4x
+in each sign-off run a few mutants survive that cannot change any port of
+the block, each rejected by a unit bench, and the figure over all modules
+moves between runs of one commit, since mutant 4's proof runs close to a
+fixed processor-time limit: on the six-macro RTL 28 of 30 in run
+release_2_0, 27 in a later clean rebuild of it, and in run release_2_1 27
+in make signoff and 28 in the --release runs; on the two-macro RTL 27 of
+30 in every run (Butterwort-TR verification, Mutants and coverage); a
+review draw of the two-macro configuration with another seed (seed 3) gave
+24 of 30, below the bar of 26, and its 11 survivors in RTL shared with the
+six-macro layouts were not examined; some RTL compare points of the final
+netlist rest on 20,000 random cycles rather than a proof, as in earlier
+releases, and their number varies from run to run (in run release_2_1 461
+and 456 of 10,648 on the six-macro layouts in make signoff and 327 and 323
+in the --release runs, 461 and 320 of 10,026 on the two-macro layout;
+Butterwort-TR verification, Netlists); release runs leave out the kit's extra DRC rules
+(they run in `make signoff`) and metal density is not judged. At 140 MHz: a ring bank's read ends
+0.095 ns (standard) and 0.096 ns (compact) before the next edge, as the read-time check times it, but the
+banks' own cycle time is not given by their views or data, so it is
+unchecked (design review G11); the lowest channel rate rises to 17.5 Mb/s, so CD 4x
 needs the 115 MHz grade; the testbench's stall run fails at 7.0 ns and
 below, so it cannot judge a faster grade. Peak-fill register: a peak
 between a read of 0x04 and the write that clears it is seen by neither,
@@ -228,7 +339,13 @@ value is the one judged, and the layout is 20.4% below. Its slack before
 the clock tree moved by more than a nanosecond between small changes of
 the floorplan (run record compact_trials), so the placed slack did not
 decide between arrangements, and the chosen layout closes with the least
-setup margin of the four configurations (+0.116 ns at 140 MHz).
+setup margin of the four configurations (+0.116 ns at 140 MHz). Two-macro
+layout: 115 MHz only (design review D1); a held read relies on the ring
+macro keeping its output while it is not read, as its simulation model
+does, which no timing view can state; the ring unit bench checks every
+held read against a shadow copy of the ring in simulation; the ring
+macros' power estimate (design specification, Power estimate) is a
+typical-view estimate, beside sign-off's slow-corner workload figure.
 
 ## RTL freeze
 
@@ -244,15 +361,22 @@ writer, byte for byte the patched files that release 1.4 signed off, and
 the RTL is declared frozen again at that commit. A later RTL change needs a
 reason from a run record, a design review finding or a failing test.
 
-Release 2.0's sizes (run release_2_0):
+Sizes of the three layouts (runs release_2_0 and release_2_1; the
+six-macro layouts' figures are the same in both):
 
-| figure | standard outline | compact outline |
-|---|---|---|
-| die | 1723.68 x 1156.68 um, 1.994 mm2, frozen since release 1.0 | 1536.96 x 1031.94 um, 1.586 mm2 |
-| core | 1700.64 x 1134.00 um, 1.929 mm2, 54.12% filled at first placement with the spares | 1513.92 x 1009.26 um, 1.528 mm2, 68.26% filled at first placement with the spares |
-| synthesized cells | 24,664 (23,967 logic) | the same netlist |
-| placed cells (after placement repair) | 29,488, of which 1,019 spares | 29,050, of which 965 spares |
-| final cells (after clock trees, hold repair, routing and the hold ECO, no fill) | 30,156 | 30,090 |
+| figure | standard outline | compact outline | two-macro layout |
+|---|---|---|---|
+| die | 1723.68 x 1156.68 um, 1.994 mm2, frozen since release 1.0 | 1536.96 x 1031.94 um, 1.586 mm2 | 1656.48 x 1111.32 um, 1.841 mm2 |
+| core | 1700.64 x 1134.00 um, 1.929 mm2, 54.12% filled at first placement with the spares | 1513.92 x 1009.26 um, 1.528 mm2, 68.26% filled at first placement with the spares | 1633.44 x 1088.64 um, 1.778 mm2, 53.12% filled at first placement with the spares |
+| SRAM macros | four 1P 512x32, two 2P 512x32, 620,180 um2 | the same | one 1P 1024x64, one 2P 1024x32, 528,113 um2 |
+| synthesized cells | 24,664 (23,967 logic) | the same netlist | 24,244 (23,474 logic) |
+| placed cells (after placement repair) | 29,488, of which 1,019 spares | 29,050, of which 965 spares | 28,180, of which 985 spares |
+| final cells (after clock trees, hold repair, routing and the hold ECO, no fill) | 30,156 | 30,090 | 28,963 |
+
+Release 2.1 leaves the locked RTL files as they were (`signoff lock`
+passes): the two-macro layout's memory structure is a variant of the sample
+ring and the bit FIFO in rtl/twomacro/, chosen by design_twomacro.json
+(design specification, Two-macro derivative).
 
 ## Use
 
@@ -260,9 +384,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the unit benches, the station 5 registers' bench and the servo_lock
-bench among them, with the ring read assertions' fault case and the ring
-testbench's mutant, the reference model's self-test, `signoff run
+It runs the unit benches, the station 5 registers' bench, the servo_lock
+bench and the two-macro ring and FIFO benches among them, with the ring
+read assertions' fault case, the unit benches that reject sign-off's
+surviving mutants (ring read side, defect queue, equalizer, NCO, and the
+two-macro ring and FIFO), the two-macro ring bench on its eight faulty
+rings and the FIFO bench on its faulty write address, the reference
+model's self-test, `signoff run
 signoff/butterwort_tr.toml --only lock,design,bench,coverage,mutants`, the
 same with signoff/butterwort_tr_140.toml for lock, design and bench, the
 station 5 bench on its two faulty register files, the servo_lock bench on
@@ -270,21 +398,33 @@ its three faulty masks, the RTL run of DVD 1x at 140 MHz (W = 10.70) with
 its fault runs, synthesis through detailed placement, the floorplan and
 scan check with its failure on a bad input, the equivalence proof of the
 placed netlist, the early sign-off run on the placed DEF for both grades,
-and then the compact outline's placement, floorplan check, its failures on
+then the compact outline's placement, floorplan check, its failures on
 two bad inputs (the standard's utilization, a ring bank turned by 90
-degrees) and early sign-off runs at both grades.
+degrees) and early sign-off runs at both grades, and then the two-macro
+layout's synthesis through placement, floorplan check with its failures
+on bad inputs, equivalence proof of its placed netlist and early sign-off
+run.
 
 `make signoff` (outside CI) runs the unit benches and the top-level runs,
-lays out both outlines to GDS with their hand-off views, draws each routed
-block and its spare cells, runs the floorplan check and the project's own
-checks on each, each with its fault case (the spare-cell report and the
-base layers against each outline's digest among them), signs off
-signoff/butterwort_tr.toml and signoff/butterwort_tr_140.toml side by side
-and then signoff/butterwort_tr_compact.toml and
-signoff/butterwort_tr_compact_140.toml, each recorded in runs/signoff.csv,
-and ends with the worst paths by class at both periods for both layouts.
+lays out the three layouts to GDS with their hand-off views, draws each
+routed block and its spare cells, runs the floorplan check and the
+project's own checks on each, each with its fault case (the spare-cell
+report and the base layers against each layout's digest among them), runs
+the read-time check on all five configurations with its fault case and
+counts the ring's macro accesses on the workload for both memory sets
+(`make ring-accesses`), signs off signoff/butterwort_tr.toml and
+signoff/butterwort_tr_140.toml side by side, then
+signoff/butterwort_tr_compact.toml and
+signoff/butterwort_tr_compact_140.toml, then
+signoff/butterwort_tr_twomacro.toml, each recorded in runs/signoff.csv,
+and ends with the worst paths by class of each layout at its periods.
 Every layout target takes `LAYOUT=compact` for the compact outline, which
-builds in build/flow_compact, build/views_compact and build/checks_compact.
+builds in build/flow_compact, build/views_compact and build/checks_compact,
+and `LAYOUT=twomacro` for the two-macro layout, which is synthesized from
+design_twomacro.json's file list and builds in build/flow_twomacro,
+build/views_twomacro and build/checks_twomacro. The unit benches of the
+derivative's memory set are `make unit-ring-twomacro` and `make
+unit-fifo-twomacro`, each with `-fault` and `-mutant` targets.
 Other targets: `make bench`, `make unit`, `make place`, `make gds`, `make
 handoff`, `make trial-route` (a global route of the placed layout with its
 congestion report and picture), `make path-classes`, `make spare-report`,
@@ -318,14 +458,14 @@ notes in [tools/](tools/), which also say which tool runs each step.
 | folder | contents |
 |---|---|
 | doc/ | design specification, interface specification, integration notes with the generated pin and scan chain tables, design review table, verification plan, protocol models |
-| rtl/ | SystemVerilog, one module per file |
+| rtl/ | SystemVerilog, one module per file; rtl/twomacro/ holds the two-macro layout's sample ring and bit FIFO with their macro wrappers |
 | tb/ | top-level testbench and its runs |
-| tests/ | unit benches, gate-level benches, the case generator, the generated cases and the checks' faulty inputs |
+| tests/ | unit benches, gate-level benches, the case generator, the generated cases, the checks' faulty inputs, and the ring access count (tests/perf) |
 | model/ | bit-exact reference model, channel stimulus, Murphi models |
 | constraints/ | SDC for the func mode at each grade and the shift mode, the implementation and layout SDC, and scan capture for analysis |
-| flow/ | layout stages and settings, each outline's settings file (flow/outlines/, with the compact trials' arrangements), the hand-off views |
+| flow/ | layout stages and settings, each layout's settings file (flow/outlines/, with the compact and two-macro trials' arrangements), the hand-off views |
 | eco/ | make include of the steps that an ECO shares |
 | scripts/ | CI steps, own checks, GDS stream and read-back, path reports, pictures, table generator |
 | tools/ | everything that names the tools |
-| signoff/ | sign-off configurations of both outlines at both grades, and their locked limits |
+| signoff/ | sign-off configurations of the six-macro outlines at both grades and of the two-macro layout at 115 MHz, and their locked limits |
 | runs/ | table of runs, run records, sign-off record |
