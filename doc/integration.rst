@@ -50,11 +50,11 @@ built on an earlier layout                        its own release, rebuilt from 
 Each release is rebuilt and signed off from its own commit: release 1.1
 from 84da1b0, release 1.2 from 5ef8fdd, release 1.3 from ac90f0d, release
 1.4 from 275a65a, release 2.0 from 3b29996 and release 2.1 from 401ea37;
-release 2.1 rebuilds release 2.0's two blocks with the same base layers. What a chip on
-release 1.3's base layers still needs from these notes is kept in the last
+release 2.1 rebuilds release 2.0's two blocks with the same base layers.
+What a chip on release 1.3's base layers still needs from these notes is kept in the last
 section, marked as release 1.3's or 1.4's.
 
-Each outline comes in two speed grades from one layout, with adc_clk at the
+Each six-macro outline comes in two speed grades from one layout, with adc_clk at the
 specification's 115 MHz (8.695 ns) and at 140 MHz (7.142 ns). Each layout
 is closed at 7.142 ns and signed off at both periods, as the configurations
 butterwort_tr and butterwort_tr_140 (standard) and butterwort_tr_compact
@@ -69,7 +69,9 @@ configurations and from the project's own checks on the same two layouts,
 as each line names. They were made on the head before the release commit
 and given again, every one, by release 2.0's release run on a clean
 checkout of 3b29996 (run release_2_0), in which all four configurations
-passed sign-off and its release bars.
+passed sign-off and its release bars. Run release_2_1 rebuilt both layouts
+from a clean checkout of 401ea37, matched both digests and gave every one of
+these figures again.
 
 Every make target of release 2.0 named below works on the compact block
 when ``LAYOUT=compact`` is added, and then reads and writes folders of its

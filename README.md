@@ -176,12 +176,13 @@ Each release is rebuilt from its own commit, against the locked files of
 its time, which are that commit's own rtl/, tb/ and limits: take a clean
 checkout of the commit, start from an empty build folder and run `make
 signoff`. The head's lock holds the folded RTL and testbench and the
-compact outline's limits, so no earlier release is rebuilt or signed off
+compact and two-macro layouts' limits, so no earlier release is rebuilt or signed off
 from the head. A chip built on release 1.3's base layers takes metal fixes
 from release 1.4's commit; release 2.0's two layouts each replace every
 earlier view, and a later metal-only fix applies only to chips built on
 the base layers whose digest it names (doc/base_layers.txt,
-doc/base_layers_compact.txt).
+doc/base_layers_compact.txt, and doc/base_layers_twomacro.txt for the
+two-macro layout of release 2.1).
 
 Closed: the trial netlist, the first full pass, the plan reviews, timing
 closure with the die-area goal, the hand-off views with release 1.0, the
@@ -286,9 +287,9 @@ view. The design is one flat level, so flat timing across a hierarchy does
 not arise. Hold does not depend on the period, so both grades have the
 same hold figures.
 
-The placed cell count without spares, 28,469 on the standard outline and
-28,085 on the compact one after placement repair, stays below the planned
-31,000. The units around the equalizer came out smaller than the first
+The placed cell count without spares, 28,469 on the standard outline,
+28,085 on the compact one and 27,195 on the two-macro layout after
+placement repair, stays below the planned 31,000. The units around the equalizer came out smaller than the first
 estimate, each pair of taps adds about 1,250 placed cells, and 13 taps is
 the most the specification allows, so 13 comes nearest. The design is
 neither padded nor cut to reach the estimate, and the spare cells are
