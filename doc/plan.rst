@@ -1250,8 +1250,13 @@ macro), the ring takes an estimated
    four 512x32:    (0.5000 x 42.3  + 0.4993 x 36.0) uW/MHz x 115 MHz = 4.50 mW
 
 so the derivative's ring costs about 1.3 mW more at the typical corner.
-These are typical-view estimates. Sign-off's workload power, computed at
-the slow corner, is given with the release's figures.
+These are typical-view estimates. Sign-off's workload power is computed at
+the slow corner (1.08 V) from the workload run's activity. In run
+release_2_1 it gave 3.42 mW in the two macros of the two-macro layout and
+3.09 mW in the six of the standard layout, lower than the estimates for
+both memory sets, with the two-macro layout 0.33 mW above. The block as a
+whole draws 25.14 mW against 26.64 mW, because its wire and clock trees
+are smaller.
 
 
 Metal-only fix of release 1.4
