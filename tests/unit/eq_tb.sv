@@ -8,6 +8,10 @@ module eq_tb;
   localparam int PAIRS   = 6000;
   localparam int LATENCY = 4;
 
+  localparam int IMPULSE_EVEN  = TAPS + 1;
+  localparam int IMPULSE_ODD   = 3 * TAPS + 2;
+  localparam int IMPULSE_PAIRS = 2 * TAPS + 2;
+
   logic        clk;
   logic        rst_n;
   logic [7:0]  afe_data0;
@@ -106,6 +110,22 @@ module eq_tb;
     return rounded;
   endfunction
 
+  // +100 at an even sample and -100 at an odd one, far enough apart that
+  // their responses never overlap
+  function automatic int impulse_sample(input int m);
+    return (m == IMPULSE_EVEN) ? 100 : (m == IMPULSE_ODD) ? -100 : 0;
+  endfunction
+
+  // e[m] with h[tap] = 256 and every other coefficient 0
+  function automatic int impulse_expected(input int tap, input int m);
+    int acc;
+    acc = (m - tap >= 0) ? 256 * impulse_sample(m - tap) : 0;
+    if (tap != CENTER && m - (TAPS - 1 - tap) >= 0) begin
+      acc += 256 * impulse_sample(m - (TAPS - 1 - tap));
+    end
+    return (acc + 128) >>> 8;
+  endfunction
+
   function automatic int random_coeff(input int limit);
     return int'($urandom_range(2 * limit)) - limit;
   endfunction
@@ -173,7 +193,7 @@ module eq_tb;
     read_register(8'h10, 16'(TAPS), "tap count after write");
     read_register(8'(CENTER), 16'd320, "h[c] after unlisted write");
 
-    // write and read back, then restore the defaults for the first stretch
+    // write and read back
     for (int k = 0; k <= CENTER; k++) begin
       value = random_coeff(511);
       reg_we    = 1'b1;
@@ -183,6 +203,64 @@ module eq_tb;
       reg_we = 1'b0;
       read_register(8'(k), 16'(value), "coefficient read back");
     end
+
+    // each tap alone, with an impulse on either lane
+    // The default coefficients leave the outer taps at 0, and the top-level
+    // runs never write them, so only this stretch and the random sets below
+    // see those products. Each tap and lane gets a FAIL line of its own.
+    for (int tap = 0; tap <= CENTER; tap++) begin
+      int wrong [2];
+      int first_sample [2];
+      int first_got [2];
+      int got;
+      int m;
+
+      reg_we = 1'b1;
+      for (int k = 0; k <= CENTER; k++) begin
+        reg_addr  = 8'(k);
+        reg_wdata = (k == tap) ? 16'd256 : 16'd0;
+        @(negedge clk);
+      end
+      reg_we = 1'b0;
+
+      wrong = '{0, 0};
+      for (int p = 0; p < IMPULSE_PAIRS + LATENCY; p++) begin
+        afe_valid = 1'b1;
+        afe_data0 = 8'(impulse_sample(2 * p));
+        afe_data1 = 8'(impulse_sample(2 * p + 1));
+        @(negedge clk);
+        if (p >= LATENCY) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            m   = 2 * (p - LATENCY) + lane;
+            got = (lane == 0) ? int'($signed(eq_e0)) : int'($signed(eq_e1));
+            if (got != impulse_expected(tap, m)) begin
+              if (wrong[lane] == 0) begin
+                first_sample[lane] = m;
+                first_got[lane]    = got;
+              end
+              wrong[lane]++;
+            end
+          end
+        end
+      end
+
+      for (int lane = 0; lane < 2; lane++) begin
+        check(wrong[lane] == 0,
+              $sformatf("tap %0d alone on lane %0d: %0d of %0d samples wrong, first sample %0d gave %0d, expected %0d",
+                        tap, lane, wrong[lane], IMPULSE_PAIRS, first_sample[lane], first_got[lane],
+                        impulse_expected(tap, first_sample[lane])));
+      end
+    end
+
+    // reset, so that the stream below starts at cycle 0
+    afe_valid = 1'b0;
+    afe_data0 = '0;
+    afe_data1 = '0;
+    rst_n     = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+
+    // defaults for the first stretch
     for (int k = 0; k <= CENTER; k++) begin
       coeff_now[k] = (k == CENTER) ? 320 : (k == CENTER - 1) ? -32 : 0;
       reg_we    = 1'b1;
