@@ -95,6 +95,7 @@ module nco_tb;
   int     pairs_with_none = 0;
   int     loads = 0;
   int     negative_near_zero = 0;
+  int     estimates_far = 0;
 
   // loop filter beside it, on its own random stimulus
   logic        filter_pair_valid;
@@ -231,6 +232,7 @@ module nco_tb;
         end
         phase_at_e = 2 * j1 * ONE + mark1_p - mark1_instants * model_w_est;
         model_p_est = floor_mod(phase_at_e, model_w_est);
+        estimates_far += int'(phase_at_e >= 2 * model_w_est);
       end
     end
 
@@ -409,11 +411,13 @@ module nco_tb;
     int         ki;
     int         floor_hits;
     int         ceiling_hits;
+    int         step_floor_hits;
     logic       dropped;
 
     disc_history      = '0;
     floor_hits        = 0;
     ceiling_hits      = 0;
+    step_floor_hits   = 0;
     filter_pair_valid = 1'b0;
     filter_tags       = '0;
     filter_e_sum      = '0;
@@ -462,6 +466,7 @@ module nco_tb;
       w_want = longint'(filter_w_base) + (error <<< ki) + fd;
       w_want = w_want < W_FLOOR ? W_FLOOR : (w_want > W_CEILING ? W_CEILING : w_want);
       step_want = (w_want >>> 8) + v_want;
+      step_floor_hits += int'(w_want > W_FLOOR && w_want < W_CEILING && step_want < ONE);
       step_want = step_want < ONE ? ONE : step_want;
       floor_hits += int'(w_want == W_FLOOR);
       ceiling_hits += int'(w_want == W_CEILING);
@@ -476,6 +481,11 @@ module nco_tb;
     if (floor_hits == 0 || ceiling_hits == 0) begin
       failed++;
       $display("FAIL the loop filter stimulus missed a limit of W");
+    end
+    $display("filter steps held at 1.0 with W inside its limits: %0d", step_floor_hits);
+    if (step_floor_hits < 100) begin
+      failed++;
+      $display("FAIL the loop filter stimulus missed the floor of the step");
     end
     filter_done = 1'b1;
   end
@@ -550,13 +560,28 @@ module nco_tb;
     end
 
     wait (filter_done);
+
+    // Replays entered from a 16-sample period. The resume pair keeps that
+    // period, so the phase at E lies several W_est out and the modulo takes
+    // more than one step.
+    for (int entry = 0; entry < 8; entry++) begin
+      for (int j = 0; j <= 2 * entry; j++) begin
+        tags = 8'd0;
+        tags[TAG_DELIVER] = 1'b1;
+        run_pair(tags, pick_v(3000), W_CEILING);
+      end
+      run_replay(2, 64'h133_3333, 1'b1);
+    end
+
     run_replay(2, 64'h133_3333, 1'b0);
     run_replay(8, W_SLOW, 1'b0);
 
     $display("pairs %0d, pairs without an instant %0d, negative corrections near p = 0: %0d, loads %0d",
              pair_index, pairs_with_none, negative_near_zero, loads);
     $display("estimates whose p_E changed, timed to the edge: %0d", estimates_timed);
-    if (pairs_with_none == 0 || negative_near_zero == 0 || loads != 30 || estimates_timed < 20) begin
+    $display("estimates with the phase at E two or more periods out: %0d", estimates_far);
+    if (pairs_with_none == 0 || negative_near_zero == 0 || loads != 38 || estimates_timed < 20
+        || estimates_far < 6) begin
       failed++;
       $display("FAIL the stimulus missed its corner cases");
     end
