@@ -28,6 +28,7 @@ include tests/unit/ring.mk
 include tests/unit/fifo_ring.mk
 include tests/unit/station5.mk
 include tests/unit/mutants_front.mk
+include tests/unit/mutants_loop.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/read_time.mk
