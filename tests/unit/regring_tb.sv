@@ -111,6 +111,70 @@ module regring_tb;
         assign reg_rdata[k] = unit_regs[k][reg_addr[k]];
     end
 
+    // accesses against handed-over requests
+    // A port may access its registers once for each rise of its request as sampled on adc_clk.
+    // The sample resets high, because a request still high when the unit leaves its reset is
+    // not handed over until it has been seen low. Nothing is checked before the first reset.
+    logic [5:0] req_sampled_q = '1;
+    logic [5:0] handed_over = '0;
+    logic [5:0] unit_reset_seen = '0;
+    int         access_errors = 0;
+
+    for (genvar k = 0; k < 6; k++) begin : g_access
+        always @(posedge adc_clk or negedge adc_rst_n) begin
+            if (!adc_rst_n) begin
+                req_sampled_q[k] <= 1'b1;
+                handed_over[k] <= 1'b0;
+                unit_reset_seen[k] <= 1'b1;
+            end else begin
+                if ((reg_we[k] || reg_re[k]) && !handed_over[k] && unit_reset_seen[k]) begin
+                    access_errors++;
+                    if (access_errors <= 6) begin
+                        $display("FAIL at %0t: port %0d %s register 0x%02h with no request handed over", $time, k,
+                                 reg_we[k] ? "writes" : "reads", reg_addr[k]);
+                    end
+                end
+                handed_over[k] <= (handed_over[k] && !reg_we[k] && !reg_re[k]) ||
+                                  (dut.req[k] && !req_sampled_q[k]);
+                req_sampled_q[k] <= dut.req[k];
+            end
+        end
+    end
+
+    // request held by its station
+    // The write flag and register must not change while req is high, nor the value of a write.
+    logic [5:0]       req_ring_q = '0;
+    logic [5:0]       held_write;
+    logic [5:0][7:0]  held_addr;
+    logic [5:0][15:0] held_data;
+    int               hold_errors = 0;
+
+    function automatic string describe_request(input logic write, input logic [7:0] address,
+                                               input logic [15:0] data);
+        return write ? $sformatf("write 0x%04h to 0x%02h", data, address) : $sformatf("read of 0x%02h", address);
+    endfunction
+
+    always @(negedge ring_clk) begin
+        for (int k = 0; k < 6; k++) begin
+            if (dut.req[k] && req_ring_q[k] &&
+                (dut.req_write[k] != held_write[k] || dut.req_addr[k] != held_addr[k] ||
+                 (held_write[k] && dut.req_wdata[k] != held_data[k]))) begin
+                hold_errors++;
+                if (hold_errors <= 6) begin
+                    $display("FAIL at %0t: station %0d request changed while req is high: %s became %s", $time, k,
+                             describe_request(held_write[k], held_addr[k], held_data[k]),
+                             describe_request(dut.req_write[k], dut.req_addr[k], dut.req_wdata[k]));
+                end
+            end
+            if (dut.req[k] && !req_ring_q[k]) begin
+                held_write[k] = dut.req_write[k];
+                held_addr[k] = dut.req_addr[k];
+                held_data[k] = dut.req_wdata[k];
+            end
+            req_ring_q[k] = dut.req[k];
+        end
+    end
+
     // ring_out collector
     typedef struct {
         logic [15:0] header;
@@ -393,6 +457,8 @@ module regring_tb;
         $display("handover sweep: %0d applied, %0d kept", applied, kept);
 
         check(pulse_errors == 0, "reg_we and reg_re are single-cycle pulses");
+        check(access_errors == 0, $sformatf("%0d register accesses with no request handed over", access_errors));
+        check(hold_errors == 0, $sformatf("%0d request changes while req is high", hold_errors));
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
