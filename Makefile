@@ -29,6 +29,7 @@ include tests/unit/fifo_ring.mk
 include tests/unit/station5.mk
 include tests/unit/mutants_front.mk
 include tests/unit/mutants_loop.mk
+include tests/unit/mutants_regring.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/read_time.mk
