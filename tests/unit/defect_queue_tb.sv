@@ -87,7 +87,8 @@ module defect_queue_tb;
   // Every output, valid or not, is compared, since a stale start or end
   // would only show on an entry that is not in use.
   task automatic compare(input string when);
-    logic bad;
+    logic  bad;
+    string note;
     bad = 1'b0;
     if (full !== (count == ENTRIES)) begin
       bad = 1'b1;
@@ -104,9 +105,10 @@ module defect_queue_tb;
                  entry_start[k], start[k]);
       end
       if (entry_end[k] !== 11'(stop[k])) begin
-        bad = 1'b1;
-        $display("FAIL edge %0d %s: entry %0d end %0d, reference %0d", edge_index, when, k,
-                 entry_end[k], stop[k]);
+        bad  = 1'b1;
+        note = count > k && closed[k] ? ", queued and closed" : "";
+        $display("FAIL edge %0d %s: entry %0d end %0d, reference %0d%s", edge_index, when, k,
+                 entry_end[k], stop[k], note);
       end
       if (entry_closed[k] !== closed[k]) begin
         bad = 1'b1;

@@ -1616,6 +1616,40 @@ module ring_tb;
     end_scenario();
   endtask
 
+  // D_max = 1,985 acts as 1,984 at 512-word passes. A loss at D = 1473 is
+  // reacquired in place, and a blank's end met at D = 1472 is replayed, which
+  // takes D up to exactly 1,984. The register reads back 1,985, so only the
+  // decisions show the limit.
+  task automatic test_dmax_limit();
+    int k;
+    begin_scenario("D_max 1985");
+    reg_write(8'h00, 16'd1473);
+    reg_write(8'h01, 16'd1985);
+    reg_write(8'h02, 16'd8);
+    blank_words(1300, 2);
+    lock_at[4200] = 1'b1;
+    run_to(4300);
+    k = find_edge(4201);
+    check(k >= 0 && reads[k].distance == 1473 && reads[k].first[T_RESUME] && reads[k].second[T_DELIVER],
+          "a loss at D = 1473 is not replayed with D_max = 1985 and 512-word passes");
+    expect_register(8'h01, 1985, "D_max");
+    expect_register(8'h05, 0, "replay counter");
+    expect_register(8'h06, 1, "not-replayed counter");
+
+    // D_min lowered by one, so that the blank's end is met at D = 1472
+    reg_write(8'h00, 16'd1472);
+    run_to(6700);
+    k = find_read(0, 1302, T_RESUME);
+    check(k > 0 && reads[k - 1].word == 1300 && reads[k].distance == 1472,
+          "the read jumps from word 1300 to the end 1302 at D = 1472");
+    check_replay(1302, 512);
+    k = find_read(0, 1302, T_LOAD);
+    check(k >= 0 && reads[k].distance == 1984, "pass 2 from word 1302 starts at D = 1984");
+    expect_register(8'h05, 1, "replay counter");
+    expect_register(8'h06, 1, "not-replayed counter");
+    end_scenario();
+  endtask
+
   // D_min = 2 acts as 4
   task automatic test_two_words();
     begin_scenario("D_min 2");
@@ -1795,6 +1829,7 @@ module ring_tb;
     if (selected("registers")) test_registers();
     if (selected("D_min clamp")) test_short_distance();
     if (selected("D_max clamp")) test_far_distance();
+    if (selected("D_max 1985")) test_dmax_limit();
     if (selected("30-word blank")) test_blank();
     if (selected("blank at pass_len 3")) test_blank_long_pass();
     if (selected("twenty afe_valid drops")) test_drops();
