@@ -27,6 +27,7 @@ include tests/unit/loop.mk
 include tests/unit/ring.mk
 include tests/unit/fifo_ring.mk
 include tests/unit/station5.mk
+include tests/unit/mutants_ring.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/read_time.mk
