@@ -30,6 +30,7 @@ include tests/unit/station5.mk
 include tests/unit/mutants_front.mk
 include tests/unit/mutants_loop.mk
 include tests/unit/mutants_regring.mk
+include tests/unit/mutants_ring.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/read_time.mk
