@@ -37,6 +37,13 @@ step "two-macro ring testbench fails on eight faulty rings" make unit-ring-twoma
 step "two-macro ring testbench rejects two of sign-off's mutants" make unit-ring-twomacro-mutant
 step "two-macro FIFO testbench fails on a write address without its top bit" make unit-fifo-twomacro-fault
 step "two-macro FIFO testbench rejects the read side without the reset of spare_valid" make unit-fifo-twomacro-mutant
+step "equalizer testbench rejects a pre-add sum with a stuck bit" make unit-front-eq-mutant-sum-bit
+step "NCO testbench rejects the loop filter's step without its floor" make unit-loop-mutant-step-floor
+step "NCO testbench rejects the estimator's modulo step with an inverted bit" make unit-loop-mutant-modulo-bit
+step "ring testbench rejects D_max limited at 2,000 instead of 1,984" make unit-ring-mutant-dmax-limit
+step "defect queue testbench rejects a mis-selected end bit at a close" make unit-ring-mutant-queue-end
+step "register ring testbench rejects port 0 writing without a take" make unit-regring-mutant-port0-we
+step "register ring testbench rejects station 4 reloading its data while req is high" make unit-regring-mutant-station4-load
 step "reference model self-test" make model-test
 step "sign-off lock, design, bench, coverage, mutants" signoff_only butterwort_tr lock,design,bench,coverage,mutants function
 step "140 MHz grade: sign-off lock, design, bench" signoff_only butterwort_tr_140 lock,design,bench function_140
