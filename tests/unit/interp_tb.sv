@@ -250,6 +250,65 @@ module interp_tb;
       offset_during[edge_count] = int'($signed(asc_offset));
     end
 
+    // A reset that falls between two edges must clear every output as soon
+    // as it is asserted. Inside the block the reset is synchronized and always
+    // spans an edge, so only this bench can see a register that misses it.
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      int start;
+      int width;
+      start = 1 + pulse % 3;
+      width = 2 + pulse / 3;
+
+      // both lanes busy
+      repeat (8) begin
+        @(posedge clk);
+        #1;
+        rd_x0         = 8'($urandom);
+        rd_x1         = 8'($urandom);
+        rd_tags       = 8'($urandom) | 8'h01;
+        rd_pair_valid = 1'b1;
+        lane0_valid   = 1'b1;
+        lane0_base    = 1'($urandom);
+        lane0_mu      = 8'($urandom);
+        lane1_valid   = 1'b1;
+        lane1_base    = 1'($urandom);
+        lane1_mu      = 8'($urandom);
+        lane_tags     = 8'($urandom) | 8'h01;
+      end
+      @(posedge clk);
+      #1;
+      check($sformatf("y_valid before short reset %0d", pulse), int'(y_valid), 3);
+
+      // pulse inside one cycle, inputs idle from here on
+      #(start);
+      rd_tags       = '0;
+      rd_pair_valid = 1'b0;
+      lane0_valid   = 1'b0;
+      lane1_valid   = 1'b0;
+      lane_tags     = '0;
+      rst_n         = 1'b0;
+      #1;
+      check($sformatf("y_valid during short reset %0d", pulse), int'(y_valid), 0);
+      check($sformatf("y0 during short reset %0d", pulse), int'(y0), 0);
+      check($sformatf("y1 during short reset %0d", pulse), int'(y1), 0);
+      check($sformatf("y_tags during short reset %0d", pulse), int'(y_tags), 0);
+      check($sformatf("nco_tags during short reset %0d", pulse), int'(nco_tags), 0);
+      check($sformatf("nco_pair_valid during short reset %0d", pulse), int'(nco_pair_valid), 0);
+      #(width - 1);
+      rst_n = 1'b1;
+      #1;
+      check($sformatf("y_valid after short reset %0d", pulse), int'(y_valid), 0);
+
+      // pipeline stays empty
+      for (int i = 1; i <= 6; i++) begin
+        @(posedge clk);
+        #1;
+        check($sformatf("y_valid %0d edges after short reset %0d", i, pulse), int'(y_valid), 0);
+        check($sformatf("y_tags %0d edges after short reset %0d", i, pulse), int'(y_tags), 0);
+        check($sformatf("nco_pair_valid %0d edges after short reset %0d", i, pulse), int'(nco_pair_valid), 0);
+      end
+    end
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "interpolator mismatches");
