@@ -175,6 +175,33 @@ module regring_tb;
         end
     end
 
+    // idle cycles forwarded unchanged
+    // A station rewrites only the status of a header and the data beat of a done read, so a cycle with
+    // ring_in_valid low leaves the ring six cycles later exactly as it went in. Cycles that a ring reset
+    // may have cleared on the way are not checked.
+    logic [15:0] idle_data [8];
+    logic        idle_in [8];
+    longint      idle_cycle = 0;
+    int          quiet_cycles = 0;
+    int          idle_errors = 0;
+
+    always @(posedge ring_clk) begin
+        quiet_cycles = ring_rst_n ? quiet_cycles + 1 : 0;
+        if (quiet_cycles > 8 && idle_cycle >= 6 && idle_in[(idle_cycle - 6) % 8] &&
+            (ring_out_valid || ring_out_data != idle_data[(idle_cycle - 6) % 8])) begin
+            idle_errors++;
+            if (idle_errors <= 6 && ring_out_valid) begin
+                $display("FAIL at %0t: idle cycle came out of the ring as a valid beat 0x%04h", $time, ring_out_data);
+            end else if (idle_errors <= 6) begin
+                $display("FAIL at %0t: idle cycle changed on the ring: 0x%04h went in and 0x%04h came out", $time,
+                         idle_data[(idle_cycle - 6) % 8], ring_out_data);
+            end
+        end
+        idle_in[idle_cycle % 8] = !ring_in_valid;
+        idle_data[idle_cycle % 8] = ring_in_data;
+        idle_cycle++;
+    end
+
     // ring_out collector
     typedef struct {
         logic [15:0] header;
@@ -409,6 +436,21 @@ module regring_tb;
         check(reply.data == default_value(4, 5), "R9 A gets its own data");
         expect_read(4, 6, default_value(4, 6), "R9 read C afterwards");
 
+        // a header without its data beat
+        for (int k = 0; k < 6; k++) begin
+            lone_header_case(k);
+        end
+
+        // ring_rst_n with a finished read not yet collected
+        for (int k = 0; k < 6; k++) begin
+            send(make_header(1'b0, k, 8'h21), 16'h0000, reply);
+            check(reply.header[14:12] == STATUS_BUSY, $sformatf("station %0d read before a ring reset taken", k));
+            ring_idle(10);
+            ring_reset();
+            expect_read(k, 8'h22, default_value(k, 8'h22),
+                        $sformatf("station %0d read after a ring reset with a result waiting", k));
+        end
+
         // R8, ring_rst_n port released between the beats
         r8_case(1'b0);
         // R8, stations released between the beats
@@ -457,6 +499,7 @@ module regring_tb;
         $display("handover sweep: %0d applied, %0d kept", applied, kept);
 
         check(pulse_errors == 0, "reg_we and reg_re are single-cycle pulses");
+        check(idle_errors == 0, $sformatf("%0d idle cycles changed on the ring", idle_errors));
         check(access_errors == 0, $sformatf("%0d register accesses with no request handed over", access_errors));
         check(hold_errors == 0, $sformatf("%0d request changes while req is high", hold_errors));
 
@@ -466,6 +509,39 @@ module regring_tb;
         end
         $finish;
     end
+
+    // The station answers the header of the retry and frees itself, and with no data beat behind it
+    // the result goes nowhere.
+    task automatic lone_header_case(input int station);
+        reply_t reply;
+        send(make_header(1'b0, station, 8'h0D), 16'h0000, reply);
+        check(reply.header[14:12] == STATUS_BUSY, $sformatf("station %0d read before a lone header taken", station));
+        ring_idle(10);
+        orphans.delete();
+        @(posedge ring_clk);
+        #1;
+        ring_in_valid = 1'b1;
+        ring_in_data = make_header(1'b0, station, 8'h0D);
+        @(posedge ring_clk);
+        #1;
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+        ring_idle(10);
+        check(orphans.size() == 1 && orphans[0][14:12] == STATUS_DONE,
+              $sformatf("station %0d answers a lone header of the retry done", station));
+        orphans.delete();
+        expect_read(station, 8'h0E, default_value(station, 8'h0E), $sformatf("station %0d free after a lone header",
+                                                                              station));
+    endtask
+
+    task automatic ring_reset();
+        ring_rst_port_n = 1'b0;
+        ring_idle(3);
+        ring_rst_port_n = 1'b1;
+        ring_idle(6);
+        replies.delete();
+        orphans.delete();
+    endtask
 
     // The data beat looks like a write header for station 2, register 0x35
     task automatic r8_case(input bit stations_see_data);
