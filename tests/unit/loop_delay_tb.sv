@@ -139,6 +139,20 @@ module loop_delay_tb;
     check($sformatf("register 0x%02h", address), int'(reg_rdata[0]), want);
   endtask
 
+  task automatic read_defaults();
+    read_register(8'h00, 5);
+    read_register(8'h01, 4);
+    read_register(8'h02, 5);
+    read_register(8'h03, 2);
+    read_register(8'h04, 8);
+    read_register(8'h05, 14);
+    read_register(8'h06, 4502);
+    read_register(8'h08, 2);
+    read_register(8'h09, 12);
+    read_register(8'h0A, 0);
+    read_register(8'h0B, 0);
+  endtask
+
   // lane registers at the coefficient select stage
   function automatic logic [46:0] lane_select(input int k, input int lane);
     if (k == 0 && lane == 0) begin
@@ -398,18 +412,20 @@ module loop_delay_tb;
     #1 rst_n = 1'b1;
 
     // register defaults, then writes and read-only addresses
-    read_register(8'h00, 5);
-    read_register(8'h01, 4);
-    read_register(8'h02, 5);
-    read_register(8'h03, 2);
-    read_register(8'h04, 8);
-    read_register(8'h05, 14);
-    read_register(8'h06, 4502);
-    read_register(8'h08, 2);
-    read_register(8'h09, 12);
-    read_register(8'h0A, 0);
-    read_register(8'h0B, 0);
-    read_register(8'h0C, 0);
+    read_defaults();
+
+    // unlisted addresses read 0 and ignore writes
+    for (int address = 'h0C; address <= 'hFF; address++) begin
+      read_register(8'(address), 0);
+    end
+    for (int address = 'h0C; address <= 'hFF; address++) begin
+      write_register(8'(address), 16'hFFFF);
+    end
+    for (int address = 'h0C; address <= 'hFF; address++) begin
+      read_register(8'(address), 0);
+    end
+    read_defaults();
+
     write_register(8'h05, 16'hFFFF);
     read_register(8'h05, 31);
     write_register(8'h0A, 16'h0001);
