@@ -120,30 +120,41 @@ Unit benches
 bench              checks
 =================  ===============================================================
 interp_tb          Horner pipeline bit-exact with mu changing every cycle in the
-                   W = 1.099 pattern (R1)
+                   W = 1.099 pattern (R1); six resets between two edges with
+                   both lanes busy
 nco_tb             NCO against an integer reference with negative corrections
                    forced near p = 0 and at W = 8.79 (R2, C2); W_est and p_E
-                   land at the 29th and 58th edge after mark2
+                   land at the 29th and 58th edge after mark2; the loop
+                   filter's step held at its floor of 1.0 on at least 100
+                   pairs; eight replays entered from a 16-sample period, so
+                   the phase at E lies 2 to 12 W_est out
 loop_delay_tb      loop delay, printed as a figure (7 cycles), error and frequency
-                   detectors, lock detector, drop rule
+                   detectors, lock detector, drop rule; station 2's unlisted
+                   addresses read 0 before and after a write
 ring_tb            replay rules edge by edge against a reference of the rules;
                    D_min <= D <= D_max at every read (R3 to R5, M1, M2); the
                    two-cycle read: pairs and tags on the read bus at t+2 and
                    t+3, reads and captures at odd edges only, the selected bank
                    output unchanged from t+1 to t+2, rp equal to the last word
                    read plus one (G7, G10, G15); D_min 2 and 33, rst_n alone
-                   after a read of row 0, scan_en pulses
+                   after a read of row 0, scan_en pulses; D_max 1,985, where
+                   a loss at D = 1,473 must be reacquired in place
 defect_queue_tb    defect queue outputs against a reference of its registers
                    at every edge, with about 400 resets between edges or held
                    over up to three edges
 eq_tb              equalizer bit-exact for TAPS 7, 9, 11 and 13; outputs 0
-                   after resets that fall between two edges
+                   after resets that fall between two edges; each tap alone
+                   at a gain of 1 with an impulse on each lane
 asc_tb, slicer_tb  compensator, run corrector, NRZI and packer
 fifo_tb            full from location 0 and from 700 across the wrap, empty at
                    every location from 0 to 1,099, each reset alone, dec_rst_n
                    alone when full (R6, C3); each Gray pointer holds, moves one
                    word on or returns to 0 at every edge
-regring_tb         packets, retry, R7, R8, R9, ring reset during a handover (C4)
+regring_tb         packets, retry, R7, R8, R9, ring reset during a handover (C4);
+                   one register access per rise of a station's request, and
+                   the request held unchanged while req is high; idle
+                   cycles forwarded unchanged, a retry header alone, a ring
+                   reset while a finished read waits
 fifo_regs_tb       station 5 registers: a write or a read and a new peak on one
                    edge, 400,000 random edges against its reference (E5, P1, P2)
 servo_lock_tb      servo outputs against a reference of the masking rule after
@@ -347,20 +358,18 @@ the machine. The times below are the prover's own, from the last line of
 each proof's log (mutants/proofs/spread4.log and spread4_strict.log in the
 run's folder):
 
-=============================================  ================  ==============  ===========
-run                                            first proof       strict proof    all modules
-=============================================  ================  ==============  ===========
-release_2_0, all four configurations           7.1 to 7.5 s      6.4 to 6.9 s    28 of 30
-release 2.0's RTL at 1daf69c, alone            8.4 s             6.7 s           28 of 30
-the same, two runs side by side                8.5, 8.7 s        8.5, 9.6 s      28 of 30
-the same, beside the RTL comparison            9.5 s             7.8 s           28 of 30
-later clean rebuild of 3b29996                 not kept          not kept        27 of 30
-release_2_1, make signoff, six-macro (four)    stopped at 10.8   not run         27 of 30
-                                               to 11.8 s
-release_2_1, --release, six-macro (four)       10.4 to 11.1 s    9.4 to 11.6 s   28 of 30
-two-macro, release_2_1, both runs             stopped at 13.1   not run         27 of 30
-                                               and 13.3 s
-=============================================  ================  ==============  ===========
+===========================================  ========================  =============  ===========
+run                                          first proof               strict proof   all modules
+===========================================  ========================  =============  ===========
+release_2_0, all four configurations         7.1 to 7.5 s              6.4 to 6.9 s   28 of 30
+release 2.0's RTL at 1daf69c, alone          8.4 s                     6.7 s          28 of 30
+the same, two runs side by side              8.5, 8.7 s                8.5, 9.6 s     28 of 30
+the same, beside the RTL comparison          9.5 s                     7.8 s          28 of 30
+later clean rebuild of 3b29996               not kept                  not kept       27 of 30
+release_2_1, make signoff, six-macro (four)  stopped, 10.8 to 11.8 s   not run        27 of 30
+release_2_1, --release, six-macro (four)     10.4 to 11.1 s            9.4 to 11.6 s  28 of 30
+release_2_1, two-macro (both runs)           stopped, 13.1 and 13.3 s  not run        27 of 30
+===========================================  ========================  =============  ===========
 
 Our own runs were of the 115 MHz standard configuration. release_2_0's
 include both make signoff and --release. In release_2_1's make signoff the
@@ -468,11 +477,120 @@ the file, that fails on exactly that mutant:
 The other survivors lie in RTL that the two memory sets share. Those of the
 default draw are the defect queue's start_q (number 4), the equalizer's
 folded (11) and the phase estimator's multiply counter (102), which the
-unit benches above reject. The review draws left 4 (seed 2)
-and 11 (seed 3) more in the shared RTL, in the register ring, the loop,
-the interpolators, the equalizer and the ring's controller and registers,
-and these were not examined here. The seed 3 draw falls below the bar of
-26 of 30 on them.
+unit benches above reject. The seed 3 draw left eleven more in the shared
+RTL, and the seed 3 draw falls below the bar of 26 of 30 on them. We
+examined each. Seven can change a port of their own unit, and a unit bench
+now rejects each on a sed copy of the RTL, in CI:
+
+- Pre-add sum bit 3 stuck at 1 (mutant 10). At 13 taps it hits lane 1's
+  sum for tap pair 4, x[2n-3] + x[2n-7]. Its coefficient h[4] is 0 by
+  default and no top-level case writes it, so the product stays 0. The
+  equalizer bench gives each tap alone a gain of 1, sends an impulse
+  through each lane and fails on tap 4 of lane 1 alone
+  (``make unit-front-eq-mutant-sum-bit``).
+- The loop filter's step without its floor (mutant 5, 'w16_v < ONE' stuck
+  at 0) hands the NCO W16 + v even below 1.0. That differs only with W
+  inside its limits and a correction beyond 1.0 - W16, which no kept pair
+  of the top-level runs reaches. The NCO bench's filter reference holds
+  the step at max(W16 + v, 1.0) on 60,000 random pairs, 4,153 of them at
+  the floor (``make unit-loop-mutant-step-floor``).
+- An inverted bit in the estimator's modulo step (mutant 9) leaves p_E
+  right while the phase at E lies within two W_est of zero, which holds in
+  every top-level replay (within 1.15 W_est). The NCO bench now enters
+  eight replays from a 16-sample period, with the phase at E 2 to 12 W_est
+  out, and checks p_E at the 58th edge after mark2
+  (``make unit-loop-mutant-modulo-bit``).
+- D_max's limit compared with 2,000 instead of 1,984 (mutant 18). A D_max
+  of 1,985 to 2,000 is then used as written. The top-level cases replay at
+  D_max = 288 at most, and the ring bench's clamp scenario writes 2,047,
+  which the mutant also limits. A new ring bench scenario sets D_max =
+  1,985 with D_min = 1,473, where a lock loss must be reacquired in place
+  (``make unit-ring-mutant-dmax-limit``).
+- Bit 1 of the fourth queue entry's end mis-selected at a close (mutant
+  96). A close of entries 0 to 2 also writes that bit of entry 3's end, so
+  only a fourth entry's own close can show it, and in the top-level queue
+  case all four ends have bit 1 set. The defect queue bench compares every
+  output at every edge and fails on it (``make unit-ring-mutant-queue-end``).
+- Port 0 with take inverted in its write enable (mutant 95) writes the
+  buffered register at every adc_clk edge but the take. As we read the
+  top-level cases, the last write that station 0 buffers always holds a
+  value its register already has. The register ring bench allows one access per rise
+  of a station's request, sampled on adc_clk since the unit's reset
+  (``make unit-regring-mutant-port0-we``).
+- Station 4 loading its data buffer at every ring_clk edge (mutant 99) lets
+  the next beat into req_wdata while req is high. The port writes at the
+  third adc_clk edge after req rises, at most 26.1 ns later at 115 MHz,
+  before the next ring_clk edge, so no register changes at the specified
+  clocks. The register ring bench requires a station to hold its request
+  while req is high (``make unit-regring-mutant-station4-load``). Below
+  about 75 MHz on adc_clk the slicer's register would take the wrong value.
+
+Four can change no port of their unit in any reachable state, or only in
+cycles whose value the specification leaves open, and have no test:
+
+- Interpolator lane 0's h1_mu_low never reset (mutant 16). A reset that
+  spans an edge reloads it from the mu select register, which is held at
+  0. After a reset between two edges it is stale for one edge and then for
+  one more as h2_mu_low, and in both it multiplies h1 and h2, which are
+  still 0 from the reset. A lock-step run against the unmutated lane, made
+  for this and not kept, found no difference in 2.1 million compares with
+  about 50,000 resets between edges.
+- Lane 1's base stuck at 1 in the NCO (mutant 25). Lane 1 holds an instant
+  only when its position after the first step lies in [-1.0, 0), whose bit
+  16 is always 1. So the mutant changes lane1_base only while lane1_valid
+  is low, when the interpolator flags lane 1 invalid and no later unit
+  takes it. The specification gives no base for an empty lane.
+- The estimator's instant count running outside pass 1 (mutant 105). The
+  count is read only at mark1 and mark2, which the replay controller tags
+  within pass 1 at words 64 to 224, and it restarts at the first pass-1
+  pair, so what it counts outside pass 1 is cleared before a mark reads it.
+- Bit 9 of the replay controller's word count inverted at its output
+  (mutant 109). The count is used only at odd edges, and at the even edge
+  between two reads the register reloads its own inverted output, which
+  flips the bit back. Odd and even edges alternate from the stream's start
+  to the next adc reset. A lock-step run against the unmutated controller,
+  made for this and not kept, found no difference in 2,000,000 edges with
+  the edges alternating, and 1,279,014 differing edges when about one edge
+  in 1,000 broke the alternation, which no reachable state does.
+
+The bench changes and targets leave sign-off's own figure as it was, since
+sign-off's mutant check runs the top-level bench alone: the seed 3 draw is
+a review draw, and it still gives 24 of 30.
+
+The seed 2 draw left four survivors in the shared RTL, and each can change
+a port of its own unit. A unit bench now rejects each on a sed copy of the
+RTL, in CI:
+
+- Lane 1's y_valid never reset (mutant 18; its first proof ran out of
+  time). The flop still loads h2_valid at every edge, and h2_valid is 0 in
+  reset, so y_valid is stale only from the reset's fall to the next edge.
+  Inside the block the reset is synchronized and spans that edge, and the
+  loop's registers that read y_valid are in reset with it. The interpolator
+  bench drops the reset between two edges with both lanes busy and expects
+  every output to read 0 while it is low
+  (``make unit-loop-interp-mutant-lane1-valid``).
+- The loop registers' fd_shift read with address bit 4 held at 0 (mutant
+  1). A read of the unlisted 0x14 at station 2 returns fd_shift instead of
+  0, and the top-level runs read 0x0C and 0x10 but never 0x14. The loop
+  delay bench reads every unlisted address of station 2 before and after a
+  write of 0xFFFF (``make unit-regring-mutant-loop-fd-shift-read``).
+- Station 2 replacing a beat that is not a data beat (mutant 10,
+  in_payload held at 1). A done read's result lands on the cycle after a
+  retry's header even when no data beat follows, so on an idle cycle. The
+  top-level master always sends both beats. A header without its data beat
+  breaks the interface specification's two-beat packet, so this is a case
+  the specification leaves open; we take its rule that every station
+  forwards every beat to cover idle cycles too, as the RTL does. The
+  register ring bench checks that every idle cycle leaves the ring six
+  cycles later as it went in, and retries a read with a header alone at
+  every station (``make unit-regring-mutant-station2-replace``).
+- Station 3's done_q never reset (mutant 99). After ring_rst_n the station
+  still holds a finished transaction, takes no new request and answers
+  busy to all but the old packet. The top-level master collects every
+  result before it resets the ring. The register ring bench resets the ring
+  at every station while a finished read waits for its retry, and then
+  expects a read of another register to be taken and answered done
+  (``make unit-regring-mutant-station3-done-reset``).
 
 The check that catches a unit side re-taking a request while its
 acknowledge is high compares the FIFO level with the words-packed counter
@@ -672,6 +790,17 @@ two-macro ring testbench on eight faults   ``make unit-ring-twomacro-fault``
 two-macro ring testbench mutant            ``make unit-ring-twomacro-mutant``
 two-macro FIFO testbench on a bad address  ``make unit-fifo-twomacro-fault``
 two-macro FIFO testbench mutant            ``make unit-fifo-twomacro-mutant``
+survivors of the seed 2 and 3 draws        ``make unit-front-eq-mutant-sum-bit``,
+                                           ``unit-loop-mutant-step-floor``,
+                                           ``unit-loop-mutant-modulo-bit``,
+                                           ``unit-ring-mutant-dmax-limit``,
+                                           ``unit-ring-mutant-queue-end``,
+                                           ``unit-regring-mutant-port0-we``,
+                                           ``unit-regring-mutant-station4-load``,
+                                           ``unit-loop-interp-mutant-lane1-valid``,
+                                           ``unit-regring-mutant-station2-replace``,
+                                           ``unit-regring-mutant-station3-done-reset``,
+                                           ``unit-regring-mutant-loop-fd-shift-read``
 reference model self-test                  ``make model-test``
 sign-off at 115 MHz                        lock, design, bench, coverage and mutants of
                                            signoff/butterwort_tr.toml
@@ -693,6 +822,14 @@ compact outline: floorplan check on two    ``make check-floorplan-fault LAYOUT=c
 bad inputs
 compact outline: early checks, both        ``make early LAYOUT=compact``, and with
 grades                                     signoff/butterwort_tr_compact_140.toml
+two-macro layout: synthesis through        ``make place LAYOUT=twomacro``
+placement
+two-macro layout: floorplan targets        ``make check-floorplan LAYOUT=twomacro``
+two-macro layout: floorplan check on bad   ``make check-floorplan-fault LAYOUT=twomacro``
+inputs
+two-macro layout: equivalence of the       ``make equiv LAYOUT=twomacro``
+placed netlist
+two-macro layout: early checks             ``make early LAYOUT=twomacro``
 =========================================  ==================================================
 
 Release 1.4's steps for its patch and its metal configurations left CI

@@ -75,21 +75,21 @@ Each fault case failed as it must on both outlines, the compact floorplan's two 
 Figures
 -------
 
-==============================================  ==================  ==================  ==================  ==================
-figure                                          standard, 115 MHz   standard, 140 MHz   compact, 115 MHz    compact, 140 MHz
-==============================================  ==================  ==================  ==================  ==================
-die area                                        1,993,746 um2       the same            1,586,051 um2       the same
-setup slack, worst of every mode and corner     +2.018 ns           +0.465 ns           +1.669 ns           +0.116 ns
-hold slack, worst of every mode and corner      +0.115 ns           +0.115 ns           +0.106 ns           +0.106 ns
-throughput, DVD 8x workload                     209.30 Mb/s         254.81 Mb/s         209.30 Mb/s         254.81 Mb/s
-bit errors after lock                           0                   0                   0                   0
-power, DVD 8x workload                          26.64 mW            31.59 mW            26.04 mW            30.89 mW
-static IR drop, worst rail                      0.081%              0.096%              0.100%              0.120%
-wire length, routed                             1,427,881 um        the same            1,364,579 um        the same
-cells, placed / final                           29,488 / 30,156     the same            29,050 / 30,090     the same
-coverage, lines / branches                      97.5% / 95.8%       the same RTL        the same RTL        the same RTL
-mutants, all / control                          28 of 30 / 19 of 20 the same RTL        the same RTL        the same RTL
-==============================================  ==================  ==================  ==================  ==================
+===========================================  ===================  =================  ================  ================
+figure                                       standard, 115 MHz    standard, 140 MHz  compact, 115 MHz  compact, 140 MHz
+===========================================  ===================  =================  ================  ================
+die area                                     1,993,746 um2        the same           1,586,051 um2     the same
+setup slack, worst of every mode and corner  +2.018 ns            +0.465 ns          +1.669 ns         +0.116 ns
+hold slack, worst of every mode and corner   +0.115 ns            +0.115 ns          +0.106 ns         +0.106 ns
+throughput, DVD 8x workload                  209.30 Mb/s          254.81 Mb/s        209.30 Mb/s       254.81 Mb/s
+bit errors after lock                        0                    0                  0                 0
+power, DVD 8x workload                       26.64 mW             31.59 mW           26.04 mW          30.89 mW
+static IR drop, worst rail                   0.081%               0.096%             0.100%            0.120%
+wire length, routed                          1,427,881 um         the same           1,364,579 um      the same
+cells, placed / final                        29,488 / 30,156      the same           29,050 / 30,090   the same
+coverage, lines / branches                   97.5% / 95.8%        the same RTL       the same RTL      the same RTL
+mutants, all / control                       28 of 30 / 19 of 20  the same RTL       the same RTL      the same RTL
+===========================================  ===================  =================  ================  ================
 
 One netlist serves both layouts: 24,664 synthesized cells (23,967 logic). Every figure above equals
 that of the head's sign-off runs at d316c4b, from which the README and the integration notes took

@@ -44,6 +44,10 @@ step "ring testbench rejects D_max limited at 2,000 instead of 1,984" make unit-
 step "defect queue testbench rejects a mis-selected end bit at a close" make unit-ring-mutant-queue-end
 step "register ring testbench rejects port 0 writing without a take" make unit-regring-mutant-port0-we
 step "register ring testbench rejects station 4 reloading its data while req is high" make unit-regring-mutant-station4-load
+step "interpolator testbench rejects lane 1's y_valid without its reset" make unit-loop-interp-mutant-lane1-valid
+step "register ring testbench rejects station 2 replacing an idle cycle" make unit-regring-mutant-station2-replace
+step "register ring testbench rejects station 3 keeping done_q through a ring reset" make unit-regring-mutant-station3-done-reset
+step "loop delay testbench rejects 0x14 read as fd_shift" make unit-regring-mutant-loop-fd-shift-read
 step "reference model self-test" make model-test
 step "sign-off lock, design, bench, coverage, mutants" signoff_only butterwort_tr lock,design,bench,coverage,mutants function
 step "140 MHz grade: sign-off lock, design, bench" signoff_only butterwort_tr_140 lock,design,bench function_140

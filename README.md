@@ -307,8 +307,15 @@ release_2_0, 27 in a later clean rebuild of it, and in run release_2_1 27
 in make signoff and 28 in the --release runs; on the two-macro RTL 27 of
 30 in every run (Butterwort-TR verification, Mutants and coverage); a
 review draw of the two-macro configuration with another seed (seed 3) gave
-24 of 30, below the bar of 26, and its 11 survivors in RTL shared with the
-six-macro layouts were not examined; some RTL compare points of the final
+24 of 30, below the bar of 26, since sign-off's check runs the top-level
+bench alone: of its 11 survivors in RTL shared with the six-macro layouts,
+seven now have a unit bench target in CI that rejects each, and four can
+change no port of their unit in a reachable state, or only in cycles whose
+value the specification leaves open, and the seed 2 draw's four (27 of 30,
+a pass) each have one too (Butterwort-TR verification, Mutants and
+coverage); one of those targets, station 2's, judges a case the interface
+specification leaves open (an idle cycle after a retry header without its
+data beat); some RTL compare points of the final
 netlist rest on 20,000 random cycles rather than a proof, as in earlier
 releases, and their number varies from run to run (in run release_2_1 461
 and 456 of 10,648 on the six-macro layouts in make signoff and 327 and 323
@@ -387,9 +394,10 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the unit benches, the station 5 registers' bench, the servo_lock
 bench and the two-macro ring and FIFO benches among them, with the ring
-read assertions' fault case, the unit benches that reject sign-off's
-surviving mutants (ring read side, defect queue, equalizer, NCO, and the
-two-macro ring and FIFO), the two-macro ring bench on its eight faulty
+read assertions' fault case, the unit bench targets that reject sign-off's
+surviving mutants (ring read side, defect queue, equalizer, NCO, the
+two-macro ring and FIFO, and the eleven of the seed 2 and 3 review draws
+that can change a port of their unit), the two-macro ring bench on its eight faulty
 rings and the FIFO bench on its faulty write address, the reference
 model's self-test, `signoff run
 signoff/butterwort_tr.toml --only lock,design,bench,coverage,mutants`, the
