@@ -104,7 +104,13 @@ and its fault case on each, and ended in SIGNOFF PASS for all five
 configurations, each recorded in runs/signoff.csv. Release 2.0's two
 layouts matched their committed digests, and the two-macro layout its own.
 `signoff run --release` then passed for all five. This is run release_2_1
-(run record release_2_1).
+(run record release_2_1), and every figure in this README is from it unless
+a line names another run.
+
+After 401ea37 the head changes documents, run records, unit bench checks
+and CI targets only. The new checks and targets answer the survivors of two
+review draws of mutants (Butterwort-TR verification, Mutants and
+coverage). rtl/, the layouts and their results are those of release 2.1.
 
 **Release 2.0 is commit 3b29996.** It folds release 1.4's servo fix into
 the RTL and lays the block out twice from it (design specification, Servo
