@@ -189,5 +189,6 @@ As in earlier releases, the release runs leave out the kit's extra DRC rules, wh
 on a release of over 10,000 cells (they ran in ``make signoff``), and metal density is not judged.
 The SRAMs are black boxes to DRC. Scan capture is timed only by ``make path-classes``. The review
 draw of mutants with seed 3 on the two-macro configuration (24 of 30, below the bar of 26) is not
-part of sign-off and was not run again; its 11 survivors in the shared RTL remain unexamined
-(Butterwort-TR verification, Mutants and coverage).
+part of sign-off. Its 11 survivors in the shared RTL, and the seed 2 draw's four, were examined
+after this run, and unit bench targets were added for those that can change a port of their unit
+(Butterwort-TR verification, Mutants and coverage); release 2.1's commit does not hold them.
