@@ -6,7 +6,7 @@
 # rewrites the frozen start.
 ECO_PATCH ?=
 ECO_START ?= build/flow/12_finish.odb
-ECO_START_NETLIST ?= build/synth/$(TOP).v
+ECO_START_NETLIST ?= $(SYNTH_NETLIST)
 ECO_THREADS ?= 8
 
 ECO_DIR := build/eco

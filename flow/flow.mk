@@ -1,11 +1,13 @@
 # Synthesis and layout to GDS, and the checks that CI runs on them
 
 # Three layouts are built by the same scripts, each from its own settings file and in folders of its own:
-# LAYOUT=standard (the default), LAYOUT=compact and LAYOUT=twomacro. The two six-macro outlines share one
-# netlist; the two-macro layout has its own design file, netlist and closing period.
+# LAYOUT=standard (the default), LAYOUT=compact and LAYOUT=twomacro. Each has its own netlist. The
+# standard's is synthesized with the clock-gating settings of its outline file, the compact's as released,
+# and the two-macro layout has its own design file and closing period.
 LAYOUT ?= standard
 LAYOUT_SUFFIX := $(if $(filter standard,$(LAYOUT)),,_$(LAYOUT))
 NETLIST_SUFFIX := $(if $(filter twomacro,$(LAYOUT)),_twomacro,)
+SYNTH_SUFFIX := $(if $(filter compact,$(LAYOUT)),,_$(LAYOUT))
 # The folders and files follow LAYOUT unless given on the command line: a make called with another LAYOUT
 # must not take them from the calling make's environment.
 given = $(filter command line,$(origin $(1)))
@@ -15,7 +17,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SRAM_MASTERS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))' 2>/dev/null)
 
 THREADS ?= 4
-SYNTH_DIR := $(if $(call given,SYNTH_DIR),$(SYNTH_DIR),build/synth$(NETLIST_SUFFIX))
+SYNTH_DIR := $(if $(call given,SYNTH_DIR),$(SYNTH_DIR),build/synth$(SYNTH_SUFFIX))
 SYNTH_NETLIST := $(if $(call given,SYNTH_NETLIST),$(SYNTH_NETLIST),$(SYNTH_DIR)/$(TOP).v)
 
 OUTLINE := $(if $(call given,OUTLINE),$(OUTLINE),flow/outlines/$(LAYOUT).tcl)

@@ -3,10 +3,15 @@
 include = "signoff/butterwort_tr_140.limits.toml"
 design = "design_140.json"
 
+# the standard layout's own netlist and layout folders; a trial gives others with -D
+[vars]
+synth_dir = "build/synth_standard"
+flow_dir = "build/flow"
+
 [files]
-synth = "build/synth/butterwort_tr.v"
-def = "build/flow/12_finish.def"
-gds = "build/flow/butterwort_tr.gds"
+synth = "$synth_dir/butterwort_tr.v"
+def = "$flow_dir/12_finish.def"
+gds = "$flow_dir/butterwort_tr.gds"
 
 # modes
 [[mode]]
