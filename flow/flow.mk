@@ -21,6 +21,13 @@ SYNTH_DIR := $(if $(call given,SYNTH_DIR),$(SYNTH_DIR),build/synth$(SYNTH_SUFFIX
 SYNTH_NETLIST := $(if $(call given,SYNTH_NETLIST),$(SYNTH_NETLIST),$(SYNTH_DIR)/$(TOP).v)
 
 OUTLINE := $(if $(call given,OUTLINE),$(OUTLINE),flow/outlines/$(LAYOUT).tcl)
+
+# Clock gating at synthesis, where the outline file asks for it: the netlist is synthesized from the
+# gating views that it names in place of the RTL files of the same name, with its gating settings, and the
+# test-mode logic is put back afterwards (design specification, Clock gating).
+GATING_VIEWS := $(shell echo 'source $(OUTLINE); if {[info exists gating(views)]} {puts $$gating(views)}' | tclsh 2>/dev/null)
+SYNTH_SETTINGS := $(if $(GATING_VIEWS),$(OUTLINE))
+SYNTH_RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(GATING_VIEWS)),$(file)))
 FLOW_DIR := $(if $(call given,FLOW_DIR),$(FLOW_DIR),build/flow$(LAYOUT_SUFFIX))
 VIEWS_DIR := $(if $(call given,VIEWS_DIR),$(VIEWS_DIR),build/views$(LAYOUT_SUFFIX))
 CHECKS_DIR := $(if $(call given,CHECKS_DIR),$(CHECKS_DIR),build/checks$(LAYOUT_SUFFIX))
@@ -68,7 +75,8 @@ $(PLACED_DEF) $(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detail_place.odb
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_SCRIPT) $(RTL_FILES) $(DESIGN_JSON) $(CONSTRAINTS)
+$(SYNTH_NETLIST): $(SYNTH_SCRIPT) $(SYNTH_RTL_FILES) $(DESIGN_JSON) $(CONSTRAINTS) $(SYNTH_SETTINGS) \
+    $(if $(GATING_VIEWS),scripts/restore_test_logic.py)
 	$(SYNTHESIZE)
 
 # The last netlist of the flow against the RTL.

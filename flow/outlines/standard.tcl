@@ -4,6 +4,15 @@
 
 set outline(name) standard
 
+# Clock gating at synthesis on enable registers that share an enable over at least 11 bits, each gate the
+# kit's integrated gate with its test enable on scan_en, none behind the RTL's own gates (design
+# specification, Clock gating). Synthesis reads the two views in place of the RTL files of the same name.
+set gating(views) {flow/gating/clock_mux.sv flow/gating/reset_sync.sv}
+set gating(cell) sg13g2_slgcp_1
+set gating(min_bits) 11
+set gating(not_behind_gates) 1
+set gating(except) {}
+
 # Core 1700.64 x 1134.00 um, 1.5:1, sized by flow/size_outline.tcl for 53% at the first placement and
 # frozen at the RTL freeze of release 1.0.
 set outline(core_width) 1700.64
