@@ -34,7 +34,25 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set_clock_gating -cells sg13g2_slgcp_1
+# Clock gating as the outline's settings give it, else as released. The standard outline's netlist is read
+# from the gating views of the clock muxes and reset synchronizers, because gates are inferred only behind
+# a clock that reaches its registers from a port through buffers, and only behind a reset without the
+# scan_mode bypass (SEQ-011, "no enable can be taken", on the RTL as written).
+if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} {
+    source $::env(SYNTH_SETTINGS)
+}
+if {[info exists gating(cell)]} {
+    set gating_options [list -cells $gating(cell) -min_bits $gating(min_bits)]
+    if {$gating(not_behind_gates)} {
+        lappend gating_options -not_behind_gates
+    }
+    if {[llength $gating(except)]} {
+        lappend gating_options -except $gating(except)
+    }
+    set_clock_gating {*}$gating_options
+} else {
+    set_clock_gating -cells sg13g2_slgcp_1
+}
 
 # implementation constraints
 read_sdc -read_dir /opt/signoff constraints/flow.sdc

@@ -10,10 +10,20 @@ EQUIV_FILES := tools/eqcheck/run.tcl tools/eqcheck/job.yaml.in
 define SYNTHESIZE
 @mkdir -p $(SYNTH_DIR)
 @echo "synthesis: $(TOP)"
-@SRAM_MASTERS="$(SRAM_MASTERS)" gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(SYNTH_DIR) $(TOP) $(THREADS) $(RTL_FILES) \
-    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+@SRAM_MASTERS="$(SRAM_MASTERS)" SYNTH_SETTINGS="$(SYNTH_SETTINGS)" gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
+    $(SYNTH_DIR) $(TOP) $(THREADS) $(SYNTH_RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 @if grep "SDC-002" $(SYNTH_DIR)/synth.log; then rm -f $@; echo "synthesis: a constraint failed"; exit 1; fi
+@grep "SEQ-011" $(SYNTH_DIR)/synth.log | sed 's/^Note: \[SEQ-011\] /synthesis: /'
+$(if $(GATING_VIEWS),$(RESTORE_TEST_LOGIC))
 @cat $(SYNTH_DIR)/size.txt
+endef
+
+# A netlist synthesized from the gating views gets its test-mode logic back under the RTL's names.
+define RESTORE_TEST_LOGIC
+@mv $@ $(SYNTH_DIR)/$(TOP)_views.v
+@python3 scripts/restore_test_logic.py $(SYNTH_DIR)/$(TOP)_views.v $@ > $(SYNTH_DIR)/restore.log 2>&1 || \
+    { cat $(SYNTH_DIR)/restore.log; rm -f $@; exit 1; }
+@cat $(SYNTH_DIR)/restore.log
 endef
 
 # Equivalence of a netlist with the RTL in functional mode, scan_en held low and the scan outputs left out.
