@@ -38,6 +38,7 @@ include tests/unit/servo_lock.mk
 include eco/eco.mk
 include tests/grade140.mk
 include tests/perf/perf.mk
+include scripts/power.mk
 
 .PHONY: ci unit cases model-test signoff-ci signoff
 
