@@ -50,13 +50,16 @@ def place(point):
         return "port", re.sub(r"\[\d+\]$", "", pin)
     top = instance.split(".")[0]
     unit = UNITS.get(top, top)
+    if top.startswith("clockgate$"):
+        unit = "inferred clock gates"
     sub = instance.split(".")[1] if "." in instance else ""
     if sub.startswith("u_") and not sub.startswith("u_cell"):
         unit = f"{unit}/{sub[2:]}"
     terminal = pin.rsplit("/", 1)[-1]
     if cell.startswith("RM_IHPSG13"):
         return unit, "SRAM " + re.sub(r"_?\d+$", "", re.sub(r"\[\d+\]$", "", terminal))
-    kind = {"D": "D", "SCD": "scan in", "RESET_B": "reset", "SCE": "scan enable", "Q": "Q"}.get(terminal, terminal)
+    kind = {"D": "D", "SCD": "scan in", "RESET_B": "reset", "SCE": "scan enable", "Q": "Q",
+            "GATE": "clock-gate enable"}.get(terminal, terminal)
     return unit, kind
 
 
