@@ -6,7 +6,13 @@ without their scan_mode bypass (design specification, Clock gating). This script
 and the three bypass muxes back under their RTL names, and ties the test enable of every inferred clock
 gate to scan_en, so that the result matches the RTL as written.
 
+For the equivalence proof, --functional writes a copy of any later netlist of the layout with those six
+muxes replaced by their functional arm (A0), so that it can be proved against the gating views with the
+synthesis hints while scan_mode is held at 0. A second proof shows the copy equal to the netlist itself
+under the same constants.
+
 usage: restore_test_logic.py NETLIST_IN NETLIST_OUT
+       restore_test_logic.py --functional NETLIST_IN NETLIST_OUT
 """
 
 import re
@@ -40,9 +46,33 @@ def connection(net):
     return re.compile(r"\.(\w+)\(" + re.escape(net) + r"\)")
 
 
+def functional_copy(source, target):
+    text = open(source).read()
+    names = [f"{instance}.u_cell" for _, instance in CLOCK_MUXES] + \
+            [f"{instance}.u_bypass" for _, instance in RESET_SYNCS]
+    assigns = []
+    for name in names:
+        block = re.compile(r"^\s*\w+\s+" + re.escape(escaped(name)) + r"\s*\((.*?)\);\n", re.S | re.M)
+        found = block.findall(text)
+        if len(found) != 1:
+            fail(f"{name} is not in {source} exactly once")
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", found[0]))
+        if not {"A0", "X"} <= pins.keys():
+            fail(f"{name} has no A0 or X pin")
+        text = block.sub("", text)
+        assigns.append(f"  assign {pins['X']} = {pins['A0']} ;\n")
+        print(f"{name}: X = A0 ({pins['A0']})")
+    end = text.rindex("endmodule")
+    with open(target, "w") as out:
+        out.write(text[:end] + "".join(assigns) + text[end:])
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--functional":
+        functional_copy(sys.argv[2], sys.argv[3])
+        return
     if len(sys.argv) != 3:
-        fail("usage: restore_test_logic.py NETLIST_IN NETLIST_OUT")
+        fail("usage: restore_test_logic.py [--functional] NETLIST_IN NETLIST_OUT")
     text = open(sys.argv[1]).read()
 
     header_end = text.index(");") + 2
