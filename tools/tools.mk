@@ -28,5 +28,5 @@ endef
 
 # Equivalence of a netlist with the RTL in functional mode, scan_en held low and the scan outputs left out.
 define PROVE_EQUIVALENCE
-@SRAM_MASTERS="$(SRAM_MASTERS)" tclsh tools/eqcheck/run.tcl $(TOP) $< $(SYNTH_DIR) $(EQUIV_DIR) $(THREADS) $(RTL_FILES)
+@SRAM_MASTERS="$(SRAM_MASTERS)" GATING_VIEWS="$(GATING_VIEWS)" tclsh tools/eqcheck/run.tcl $(TOP) $< $(SYNTH_DIR) $(EQUIV_DIR) $(THREADS) $(RTL_FILES)
 endef
