@@ -88,7 +88,7 @@ define signoff_alone
 endef
 
 LAYOUT_PRODUCTS = place check-floorplan check-floorplan-fault gds final-image spare-image handoff
-LAYOUT_CHECKS = checks checks-fault views-fault gds-check-fault
+LAYOUT_CHECKS = checks checks-fault views-fault gds-check-fault equiv-routed equiv-fault
 
 signoff: unit bench
 	$(MAKE) $(LAYOUT_PRODUCTS) LAYOUT=standard

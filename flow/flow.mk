@@ -71,7 +71,7 @@ endif
 
 $(PLACED_DEF) $(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detail_place.odb
 
-.PHONY: synth outline floorplan place equiv check-floorplan check-floorplan-fault flow-ci early layout-image
+.PHONY: synth outline floorplan place equiv equiv-routed equiv-fault equiv-fault-run check-floorplan check-floorplan-fault flow-ci early layout-image
 
 synth: $(SYNTH_NETLIST)
 
@@ -79,9 +79,31 @@ $(SYNTH_NETLIST): $(SYNTH_SCRIPT) $(SYNTH_RTL_FILES) $(DESIGN_JSON) $(CONSTRAINT
     $(if $(GATING_VIEWS),scripts/restore_test_logic.py)
 	$(SYNTHESIZE)
 
-# The last netlist of the flow against the RTL.
+# The placed netlist against the RTL, and the routed one in make signoff.
 equiv: $(FLOW_DIR)/8_detail_place.v $(EQUIV_FILES)
-	$(PROVE_EQUIVALENCE)
+	$(call PROVE_EQUIVALENCE,$<,$(EQUIV_DIR))
+
+equiv-routed: $(FLOW_DIR)/12_finish.v $(EQUIV_FILES)
+	$(call PROVE_EQUIVALENCE,$<,$(EQUIV_DIR)_routed)
+
+# Where the netlist comes from gating views, a placed netlist whose adc_rst_n bypass mux has its arms
+# swapped must fail the proof.
+equiv-fault: $(FLOW_DIR)/8_detail_place.v $(EQUIV_FILES)
+ifneq ($(GATING_VIEWS),)
+	@mkdir -p $(EQUIV_DIR)_fault
+	@python3 tests/cases/bypass_swapped.py $< $(EQUIV_DIR)_fault/swapped.v
+	@if $(MAKE) --no-print-directory equiv-fault-run > $(EQUIV_DIR)_fault/check.log 2>&1; then \
+	    echo "equivalence proved a netlist with a swapped bypass mux"; exit 1; \
+	fi
+	@grep "^equivalence: of the functional copy with the gating views not proved" $(EQUIV_DIR)_fault/check.log || \
+	    { tail -5 $(EQUIV_DIR)_fault/check.log; echo "equivalence failed, but not on the functional copy"; exit 1; }
+	@echo "equivalence rejects the swapped bypass mux, as it must"
+else
+	@echo "equivalence: $(LAYOUT) has no gating views, so its one-step proof has no netlist step to fault"
+endif
+
+equiv-fault-run:
+	$(call PROVE_EQUIVALENCE,$(EQUIV_DIR)_fault/swapped.v,$(EQUIV_DIR)_fault/work)
 
 # Sizes the core from the current netlist. The result is committed, and frozen at RTL freeze.
 outline: $(SYNTH_NETLIST)
