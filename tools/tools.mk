@@ -26,7 +26,8 @@ define RESTORE_TEST_LOGIC
 @cat $(SYNTH_DIR)/restore.log
 endef
 
-# Equivalence of a netlist with the RTL in functional mode, scan_en held low and the scan outputs left out.
+# Equivalence of a netlist with the RTL in functional mode, scan_en held low and the scan outputs left out:
+# $(call PROVE_EQUIVALENCE,netlist,work folder)
 define PROVE_EQUIVALENCE
-@SRAM_MASTERS="$(SRAM_MASTERS)" GATING_VIEWS="$(GATING_VIEWS)" tclsh tools/eqcheck/run.tcl $(TOP) $< $(SYNTH_DIR) $(EQUIV_DIR) $(THREADS) $(RTL_FILES)
+@SRAM_MASTERS="$(SRAM_MASTERS)" GATING_VIEWS="$(GATING_VIEWS)" tclsh tools/eqcheck/run.tcl $(TOP) $(1) $(SYNTH_DIR) $(2) $(THREADS) $(RTL_FILES)
 endef
