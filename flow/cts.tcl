@@ -49,11 +49,20 @@ foreach mux $muxes {
 detailed_placement
 
 # trees
+# Leaf cells and a slew aim of their own are set by the standard outline alone; without them the
+# command is the one every other layout was released with.
+set tree_options {}
+if {[info exists cts(leaf_buffers)]} {
+    lappend tree_options -sink_clustering_buffer $cts(leaf_buffers)
+}
+if {[info exists cts(max_slew)]} {
+    lappend tree_options -max_slew $cts(max_slew)
+}
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts(cluster_size) \
     -distance_between_buffers $cts(buffer_distance) \
     -max_skew $cts(max_skew) \
-    -buf_list $cts(buffers) -root_buf $cts(root_buffer) -no_inverters
+    -buf_list $cts(buffers) -root_buf $cts(root_buffer) -no_inverters {*}$tree_options
 report_cts
 
 # Port budgets count from the trees' mean arrival once they stand, so the constraints are read again.

@@ -76,3 +76,14 @@ set trial(spots) {
     mouth_south {958.56 0.00 1014.72 294.84}
     fifo_channel {1014.72 514.61 1700.21 616.14}
 }
+
+# clock trees
+# A leaf of eight flops loads its buffer with about 47 fF at the slow corner. There a buf_2 keeps the
+# clock slew under 150 ps at the typical corner for a quarter of a buf_8's energy, and buf_4 takes the
+# heavier clusters. The trunk drives leaf inputs of 2.5 fF, so buf_4 serves it, with buf_8 for the long
+# runs. The slew aim is the slow corner's: 0.2 ns there is about 130 ps typical on a leaf, but a long
+# trunk wire keeps more of its slew, and dec_clk's mux drives the wire to a distant root (Standard
+# layout: clock tree sized for its load, trial tree_1).
+set cts(leaf_buffers) {sg13g2_buf_2 sg13g2_buf_4}
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
+set cts(max_slew) 0.2
