@@ -42,13 +42,13 @@ SPARE_CLOSE_CLUSTER ?= $(if $(filter standard,$(LAYOUT)),r2c4,$(if $(filter comp
 BASE_LAYERS_DEF ?= $(FLOW_DIR)/12_finish.def
 BASE_LAYERS_DIGEST ?= doc/base_layers$(LAYOUT_SUFFIX).txt
 
-.PHONY: checks checks-fault clock-report clock-report-fault hold-buffers hold-buffers-fault \
+.PHONY: checks checks-fault clock-report clock-report-fault clock-report-slew-fault hold-buffers hold-buffers-fault \
         hold-buffers-spare-fault scan-shift scan-shift-fault scan-shift-plain-fault reset-x reset-x-fault spare-report spare-report-fault \
         spare-image base-layers base-layers-check base-layers-check-fault
 
 checks: clock-report hold-buffers scan-shift reset-x spare-report base-layers-check
 
-checks-fault: clock-report-fault hold-buffers-fault scan-shift-fault scan-shift-plain-fault reset-x-fault \
+checks-fault: clock-report-fault clock-report-slew-fault hold-buffers-fault scan-shift-fault scan-shift-plain-fault reset-x-fault \
               spare-report-fault base-layers-check-fault
 
 # clock trees
@@ -82,6 +82,26 @@ clock-report-fault:
 	 grep -q '^FAIL  adc_clk slow skew' $(CHECKS_DIR)/clock_fault/clock_report_slow.log || \
 	    { echo "clock report failed, but not on the late SRAM clock"; exit 1; }
 	@echo "clock report rejects the late SRAM clock, as it must"
+
+# Where the outline sets a clock slew limit, one leaf buffer of the built tree turned into a buf_1 must
+# break it at the typical corner.
+SLEW_LIMITED := $(shell echo 'source flow/settings.tcl; puts [info exists cts(slew_limit_typ)]' | OUTLINE=$(OUTLINE) tclsh 2>/dev/null)
+clock-report-slew-fault:
+ifeq ($(SLEW_LIMITED),1)
+	@mkdir -p $(CHECKS_DIR)/clock_slew_fault
+	@CLOCK_FAULT_DEF=$(CHECKS_DIR)/clock_slew_fault/weak_leaf.def $(PNR) tests/cases/clock_weak_leaf.tcl \
+	    > $(CHECKS_DIR)/clock_slew_fault/build.log 2>&1 || { tail -20 $(CHECKS_DIR)/clock_slew_fault/build.log; exit 1; }
+	@grep "^weak leaf" $(CHECKS_DIR)/clock_slew_fault/build.log
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_DEF=$(CHECKS_DIR)/clock_slew_fault/weak_leaf.def \
+	        CLOCK_CORNERS=typ CHECKS_DIR=$(CHECKS_DIR)/clock_slew_fault; then \
+	    echo "clock report passed a layout that it must reject"; exit 1; \
+	fi
+	@grep '^FAIL  clock-net slew typ' $(CHECKS_DIR)/clock_slew_fault/clock_report_typ.log || \
+	    { echo "clock report failed, but not on the clock-net slew"; exit 1; }
+	@echo "clock report rejects the weak leaf buffer, as it must"
+else
+	@echo "clock report: outline $(LAYOUT) sets no clock slew limit"
+endif
 
 # hold buffers
 hold-buffers:

@@ -227,4 +227,46 @@ foreach clock $limits(insertion_clocks) {
         verdict 0 "$clock reaches no register"
     }
 }
+
+# clock-net slew, judged where the outline's settings give a limit at this corner
+set slew_key slew_limit_$corner_name
+if {$tree_cells && [info exists cts($slew_key)]} {
+    set nets {}
+    set pending {}
+    foreach clock $clock_names {
+        lappend pending {*}$sinks($clock)
+    }
+    while {[llength $pending]} {
+        set pin [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [dict exists $nets [get_full_name $net]]} {
+            continue
+        }
+        dict set nets [get_full_name $net] $net
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+                if {[llength [get_property $input clocks]]} {
+                    lappend pending $input
+                }
+            }
+        }
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach net [dict values $nets] {
+        foreach pin [get_pins -of_objects $net] {
+            foreach property {slew_max_rise slew_max_fall} {
+                set slew [get_property $pin $property]
+                if {[string is double -strict $slew] && $slew > $worst} {
+                    set worst $slew
+                    set worst_pin [get_full_name $pin]
+                }
+            }
+        }
+    }
+    verdict [expr {$worst <= $cts($slew_key)}] \
+        [format "clock-net slew %s %.3f ns at %s over %d clock nets, at most %.3f" $corner_name $worst \
+            $worst_pin [dict size $nets] $cts($slew_key)]
+}
 finish

@@ -50,7 +50,12 @@ def main():
         uncertainty = max(float(value) for value in clock["uncertainty_ns"])
         sdc = next(m["sdc"] for m in config["mode"] if m["name"] == "func")
         masters = [m["name"] for m in config["macro"]]
-        layout_def = Path(config["files"]["def"])
+        layout_def = config["files"]["def"]
+        for key, value in config.get("vars", {}).items():
+            layout_def = layout_def.replace(f"${key}", value)
+        if "$" in layout_def:
+            raise ValueError(f"layout path {layout_def} names a variable that the configuration lacks")
+        layout_def = Path(layout_def)
     except (OSError, KeyError, StopIteration, ValueError, tomllib.TOMLDecodeError) as error:
         fail(name, f"cannot read {args.config} and its limits: {error!r}")
     period = args.period if args.period is not None else limits_period

@@ -94,5 +94,10 @@ set trial(spots) {
 # trunk wire keeps more of its slew, and dec_clk's mux drives the wire to a distant root (Standard
 # layout: clock tree sized for its load, trial tree_1).
 set cts(leaf_buffers) {sg13g2_buf_2 sg13g2_buf_4}
-set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
-set cts(max_slew) 0.2
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(max_slew) 0.18
+# Trial tree_1 left a 152 fF trunk wire on a buf_8 and dec_clk's mux driving 82 fF to a root 274 um
+# away, both above the typical limit. buf_16 stays in the trunk list for such wires, and the aim allows
+# for a long wire's typical slew of 0.77 of the slow one.
+# Every clock net's slew in ns at the typical corner, which the clock report holds the layout to.
+set cts(slew_limit_typ) 0.150
