@@ -29,6 +29,7 @@ CLASSES = [
     ("flop_plain", "flops on full clocks, no enable"),
     ("flop_enable", "flops on full clocks, with enable"),
     ("flop_gated", "flops behind the RTL clock gates"),
+    ("flop_inferred", "flops behind inferred clock gates"),
     ("flop_ring", "register ring stations (ring_clk)"),
     ("spare_flop", "spare flops"),
     ("spare_other", "spare gates and ties"),
@@ -630,8 +631,10 @@ def main():
                 cls[inst] = "flop_gated"
             elif root in mux_domain:
                 cls[inst] = "flop_enable" if inst in enables else "flop_plain"
+            elif kinds.get(root) == "gate":
+                cls[inst] = "flop_inferred"
             else:
-                cls[inst] = "flop_gated"
+                fail(f"flop {inst} is clocked from {root}, neither a clock mux nor a clock gate")
         elif inst.startswith(HOLD_PREFIX) and kind == "buffer":
             cls[inst] = "hold"
         else:
