@@ -33,6 +33,7 @@ include tests/unit/mutants_regring.mk
 include tests/unit/mutants_ring.mk
 include model/model.mk
 include scripts/checks.mk
+include tests/gates/gates.mk
 include scripts/read_time.mk
 include tests/unit/servo_lock.mk
 include eco/eco.mk

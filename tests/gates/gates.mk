@@ -11,6 +11,9 @@ GATES_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # scan shift through a gate without its test enable
 scan-shift-gate-fault:
+ifeq ($(GATING_VIEWS),)
+	@echo "scan shift: $(LAYOUT) has no inferred clock gate to take the test enable from"
+else
 	@mkdir -p $(CHECKS_DIR)/scan_gate_fault
 	@$(PYTHON) tests/cases/scan_gate_test_enable.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan_gate_fault/no_test_enable.v
 	@if THREADS=$(THREADS) PLAIN_FLOPS="$(PLAIN_FLOPS)" scripts/scan_shift.sh $(CHECKS_DIR)/scan_gate_fault/no_test_enable.v \
@@ -20,6 +23,7 @@ scan-shift-gate-fault:
 	@grep -E '^FAIL chain [0-9]+: the pattern never reaches' $(CHECKS_DIR)/scan_gate_fault/check.log || \
 	    { cat $(CHECKS_DIR)/scan_gate_fault/check.log; echo "scan shift failed, but not on a broken chain"; exit 1; }
 	@echo "scan shift rejects the clock gate without its test enable, as it must"
+endif
 
 # two-state reset with every gate as synthesized
 # $(call reset_gates,netlist,work folder)
@@ -56,6 +60,9 @@ reset-gates:
 # keep their start values and each flop that started at 1 must fail. Other gates' failures on the same
 # netlist are the good run's own and are left to it.
 reset-gates-fault:
+ifeq ($(GATING_VIEWS),)
+	@echo "reset gates: $(LAYOUT) has no inferred clock gate to shut"
+else
 	@mkdir -p $(CHECKS_DIR)/reset_gates_fault
 	@$(PYTHON) tests/cases/reset_gate_shut.py $(RESET_GATES_NETLIST) $(CHECKS_DIR)/reset_gates_fault/shut.v \
 	    > $(CHECKS_DIR)/reset_gates_fault/shut.log || { cat $(CHECKS_DIR)/reset_gates_fault/shut.log; exit 1; }
@@ -74,3 +81,4 @@ reset-gates-fault:
 	fi; \
 	echo "$$failed"; \
 	echo "reset gate check rejects $$gate shut in reset, as it must"
+endif
