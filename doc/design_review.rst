@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan added cases C1 to C5. Each finding below has its failing case, its
-severity, what the design does about it, and the test or run that covers it.
+plan added cases C1 to C5, the two-macro derivative D1 to D5, and the power
+recovery of the standard layout L1 to L5. Each finding below has its failing
+case, its severity, what the design does about it, and the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -857,3 +859,68 @@ clock and hold figures were found sound.
      - Both arrangements tried put the macro east of a full-height
        equalizer strip by the AFE pins.
      - Run twomacro_trials, and ``make check-floorplan LAYOUT=twomacro``.
+   * - L1
+     - Synthesis asks for clock gates with sg13g2_slgcp_1 and takes none: its
+       log reports that no enable can be taken. Trials on the RTL as written
+       showed two causes. A register whose clock comes through the port clock
+       mux, and one whose asynchronous reset comes through the reset
+       synchronizer's scan_mode bypass, gets no gate. Neither the test
+       controls held at 0 in the constraints nor a free register policy
+       changed that.
+     - serious
+     - The standard layout's netlist is synthesized from two gating views, the
+       clock mux as its functional clock and the reset synchronizer without
+       its bypass, and a netlist step puts the three clock muxes and three
+       bypass muxes back under their RTL names. The proof runs in three steps
+       (specification, Power recovery on the standard layout).
+     - Run power_trials, with the gates group by group; ``make equiv`` in CI
+       and ``make equiv-routed`` in ``make signoff``, and ``make
+       equiv-fault``, a swapped bypass mux that the proof must reject.
+   * - L2
+     - The testbench holds the resets low from time zero. In a two-state
+       gate-level run a reset synchronizer can start at 0, so the domain's
+       reset is low with no falling edge, and a flop behind a gate that stays
+       shut in reset keeps its random start value. The four-state reset check
+       does not see it, since X to 0 counts as an edge there.
+     - serious
+     - Registers behind the RTL's seven gates get no second gate. Every
+       inferred gate must leave its flops at their reset values after a reset
+       held from time zero, or its registers keep their multiplexer.
+     - ``make reset-gates``, a two-state gate-level run with the
+       synchronizers started at 0, on the synthesized and the layout
+       netlists, and ``make reset-gates-fault``, one gate shut in reset.
+       Sign-off's gate-level simulation on every trial netlist with gates.
+   * - L3
+     - The compact layout is laid out from the standard's netlist and all
+       three layouts take their tree buffers from the shared settings, so a
+       gating option or a new buffer list would change the compact and
+       two-macro layouts and fail their base-layer digests.
+     - serious
+     - The standard layout has its own netlist folder, and its gating and
+       tree settings stand in its outline settings. Without them the
+       synthesis script and the tree step run as released.
+     - ``make base-layers-check`` on the compact and two-macro layouts in
+       ``make signoff`` (run release_2_2).
+   * - L4
+     - A gate sits above its flops in the tree, so its enable must arrive
+       about the gate's setup and two buffer levels earlier than their data,
+       0.3 to 0.4 ns at the slow corner. The router's tree builder may also
+       leave a gated clock of ten registers or fewer without a tree.
+     - moderate
+     - The gap table gives every enable group's slack at 7.142 ns (all
+       positive after 0.4 ns, none of the gate candidates on the tightest
+       classes). The path classes have a class for clock-gate enables. Every
+       gate drives a buffer that the tree builder puts in.
+     - Run power_gap's enable slacks; ``make path-classes`` at both grades;
+       sign-off's clocks check on the gated layout (runs power_trials and
+       release_2_2).
+   * - L5
+     - By the slow and typical tables, buf_2 leaves in place of buf_8 and
+       buf_16 save about 3.1 mW at 115 MHz and 3.6 mW at 140 MHz, which met
+       the first goals of 24.0 and 28.5 mW from a settings change alone. Those
+       goals were also 9.9% and 9.8% below release 2.0, not 10%.
+     - moderate
+     - The goals are 22.6 and 26.8 mW, 15.2% below release 2.0's 26.64 and
+       31.59 mW, which need the sized tree and the gates together.
+     - Sign-off's power check at both grades (runs power_trials and
+       release_2_2).
