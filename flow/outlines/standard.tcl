@@ -74,7 +74,9 @@ set power(top_pitch) 75.6
 set power(top_offset) 13.6
 
 # placement density
-set place(density) 0.45
+# Packed closer than the 0.45 of earlier releases, which shortens the clock and signal wires: 0.60
+# took 0.20 mW off the workload at 115 MHz in the power trials (run power_trials, trial t3f).
+set place(density) 0.60
 
 # Spare clusters sit on a staggered grid: rows 215 um apart, points 270 um apart, every other row shifted
 # by half a pitch. Around the macros this keeps every site within 200 um of a cluster with the fewest
@@ -109,6 +111,9 @@ set trial(spots) {
 set cts(leaf_buffers) {sg13g2_buf_2 sg13g2_buf_4}
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(max_slew) 0.18
+# Each tree's root, and the root below every clock gate, drives at most eight trunk buffers or flops, for
+# which a buf_8 is enough; it took 0.17 mW off the workload at 115 MHz against the buf_16 (trial t3c).
+set cts(root_buffer) sg13g2_buf_8
 # Trial tree_1 left a 152 fF trunk wire on a buf_8 and dec_clk's mux driving 82 fF to a root 274 um
 # away, both above the typical limit. buf_16 stays in the trunk list for such wires, and the aim allows
 # for a long wire's typical slew of 0.77 of the slow one.
