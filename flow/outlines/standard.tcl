@@ -74,9 +74,7 @@ set power(top_pitch) 75.6
 set power(top_offset) 13.6
 
 # placement density
-# Packed closer than the 0.45 of earlier releases, which shortens the clock and signal wires: 0.60
-# took 0.20 mW off the workload at 115 MHz in the power trials (run power_trials, trial t3f).
-set place(density) 0.60
+set place(density) 0.45
 
 # Spare clusters sit on a staggered grid: rows 215 um apart, points 270 um apart, every other row shifted
 # by half a pitch. Around the macros this keeps every site within 200 um of a cluster with the fewest
