@@ -84,22 +84,24 @@ clock-report-fault:
 	    { echo "clock report failed, but not on the late SRAM clock"; exit 1; }
 	@echo "clock report rejects the late SRAM clock, as it must"
 
-# Where the outline sets a clock slew limit, the built tree with the buffer of its widest-spread net
-# turned into a delay cell must break it at the typical corner.
+# Where the outline sets a clock slew limit, the routed layout with every clock-tree net's capacitance
+# multiplied by eight, as if the tree were routed far longer, must break it at the typical corner.
 SLEW_LIMITED := $(shell echo 'source flow/settings.tcl; puts [info exists cts(slew_limit_typ)]' | OUTLINE=$(OUTLINE) tclsh 2>/dev/null)
+SLEW_FAULT_DIR = $(CHECKS_DIR)/clock_slew_fault
 clock-report-slew-fault:
 ifeq ($(SLEW_LIMITED),1)
-	@mkdir -p $(CHECKS_DIR)/clock_slew_fault
-	@CLOCK_FAULT_DEF=$(CHECKS_DIR)/clock_slew_fault/weak_buffer.def $(PNR) tests/cases/clock_weak_buffer.tcl \
-	    > $(CHECKS_DIR)/clock_slew_fault/build.log 2>&1 || { tail -20 $(CHECKS_DIR)/clock_slew_fault/build.log; exit 1; }
-	@grep "^weak buffer" $(CHECKS_DIR)/clock_slew_fault/build.log
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_DEF=$(CHECKS_DIR)/clock_slew_fault/weak_buffer.def \
-	        CLOCK_CORNERS=typ CHECKS_DIR=$(CHECKS_DIR)/clock_slew_fault; then \
+	@mkdir -p $(SLEW_FAULT_DIR)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_CORNERS=typ \
+	    CHECKS_DIR=$(SLEW_FAULT_DIR)/good > $(SLEW_FAULT_DIR)/good.log 2>&1 || { tail -5 $(SLEW_FAULT_DIR)/good.log; exit 1; }
+	@$(PYTHON) tests/cases/spef_heavy_clock.py $(SLEW_FAULT_DIR)/good/clock_typ/clock_report.spef \
+	    $(SLEW_FAULT_DIR)/heavy.spef 8
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_SPEF=$(SLEW_FAULT_DIR)/heavy.spef \
+	        CLOCK_CORNERS=typ CHECKS_DIR=$(SLEW_FAULT_DIR); then \
 	    echo "clock report passed a layout that it must reject"; exit 1; \
 	fi
-	@grep '^FAIL  clock-net slew typ' $(CHECKS_DIR)/clock_slew_fault/clock_report_typ.log || \
+	@grep '^FAIL  clock-net slew typ' $(SLEW_FAULT_DIR)/clock_report_typ.log || \
 	    { echo "clock report failed, but not on the clock-net slew"; exit 1; }
-	@echo "clock report rejects the delay cell in the clock tree, as it must"
+	@echo "clock report rejects the heavy clock nets, as it must"
 else
 	@echo "clock report: outline $(LAYOUT) sets no clock slew limit"
 endif
