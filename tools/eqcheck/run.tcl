@@ -112,7 +112,7 @@ foreach view $views {
     set module [file rootname [file tail $view]]
     set rtl [lsearch -inline -glob $rtl_files */$module.sv]
     exec gatesyn ref --top $module {*}$lib_words -o $work/in/$module.rtl.v $rtl 2> $work/$module.ref.log
-    exec gatesyn --top $module {*}$lib_words -o $work/in/$module.view.v $view > $work/$module.view.log 2>&1
+    exec gatesyn --top $module {*}$lib_words -o $work/in/$module.view.v $view > $work/$module.view.log 2>@1
     set ports [exec gatesyn ports --top $module $rtl 2> /dev/null]
     set module_clocks [lmap {match name} [regexp -all -inline {"(clk\w*)": \{ "direction": "input"} $ports] {
         set name
