@@ -1259,6 +1259,148 @@ whole draws 25.14 mW against 26.64 mW, because its wire and clock trees
 are smaller.
 
 
+Power recovery on the standard layout
+-------------------------------------
+
+Release 2.2 lowers the standard layout's power on the DVD 8x workload with the
+same RTL, function, outline, pins and macro places. The goals are 22.6 mW at
+115 MHz and 26.8 mW at 140 MHz, each 15.2% below release 2.0's 26.64 and
+31.59 mW. Every saving comes from synthesis and the clock trees. Only the
+standard layout changes: it has its own netlist (build/synth_standard), and
+its gating and tree settings stand in its outline settings, so the compact
+and two-macro layouts are built as released and keep their base-layer
+digests.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off prices every instance at the slow corner with the extracted
+parasitics and the workload's activity. In run release_2_1 (run record Power
+gap of the standard layout) the clock network took more than half of the
+block:
+
+==========================================  ======  ==========  ==========
+class                                       cells   115 MHz     140 MHz
+                                                    (mW)        (mW)
+==========================================  ======  ==========  ==========
+clock-tree buffers (buf_8 and buf_16)       544     6.69        7.98
+flops on full clocks, no enable             1,676   8.72        10.39
+flops on full clocks, with enable           741     3.16        3.82
+flops behind the RTL's seven gates          270     0.05        0.06
+register ring stations on ring_clk          405     0.34        0.34
+spare flops                                 98      0.37        0.45
+combinational                               25,098  4.01        4.68
+hold buffers                                377     0.09        0.10
+macros                                      6       3.09        3.67
+==========================================  ======  ==========  ==========
+
+A scan flop takes 17.3 fJ per clock transition whether its data moves or
+not, 3.97 uW at 115 MHz. Of the 741 enable flops, 468 never change on the
+workload. The two levers are the tree's buffer sizes and clock gates on the
+enable registers. The data-path flops of the equalizer and interpolators
+load every cycle and stay as they are, and the spare flops keep the spare
+cell rules.
+
+Clock tree sized for its load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A leaf drives at most eight sinks, the kit's fanout limit. Eight scan-flop
+clock pins are 22 fF, and the routed leaf wire adds about 21 fF at the 90th
+percentile, so a leaf is sized for 47 fF. At that load and a 100 ps input
+slew the candidates give:
+
+=============  ===========  ==========  ============
+cell           slow slew    typ slew    energy/edge
+               (ps)         (ps)        (fJ, slow)
+=============  ===========  ==========  ============
+sg13g2_buf_1   307          199         4.7
+sg13g2_buf_2   161          105         8.1
+sg13g2_buf_4   99           65          14.5
+sg13g2_buf_8   59           40          28.6
+sg13g2_buf_16  42           29          56.1
+=============  ===========  ==========  ============
+
+Every clock net must keep its slew at or below 150 ps at the typical corner.
+buf_1 misses that and buf_2 is the smallest buffer that meets it, for 28%
+of a buf_8's energy per edge, so the leaves are buf_2, with buf_4 for
+clusters above about 59 fF. The trunk now drives leaf inputs of 2.5 fF
+instead of 8 to 16 fF, so buf_4 serves most of it, and each tree's root
+and the root below each gate is a buf_8. buf_8 and buf_16 stay in
+the trunk list for long runs: trial tree_1, without buf_16, left a trunk
+net with 152 fF of wire at 185 ps typical. The tree builder aims at 0.18 ns
+at the slow corner, because a long trunk wire's typical slew is about 0.77
+of its slow one (0.18 x 0.77 = 139 ps). The clock report checks the slew of
+every clock net at the typical corner, and the insertion delay (2.7 ns) and
+skew (0.6 ns) limits as before.
+
+The ring macros' clock-to-output grows by about 0.035 ns between 0.06 and
+0.19 ns of clock slew, which the read-time check measures on the routed
+layout at both grades.
+
+Clock gates at synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis infers a gate for every set of at least 11 register bits that
+share an enable, with the kit's integrated gate (sg13g2_slgcp_1) and at most
+eight flops behind each gate. In release 2.2 that is 32 gates over 224
+flops: the FIFO pointers, the NCO's phase and step, the loop filter's
+frequency word, the estimator's mark registers, the ring read side's tags
+and the run-length window. The rules:
+
+* Test enable. Every inferred gate has its test enable (SCE) on scan_en like
+  the RTL's seven, so shift clocks every flop, and capture follows the
+  functional enables. The scan shift run covers the gated flops, and it
+  must break a chain when one gate's test enable is tied low.
+* Reset. The testbench holds the resets low from time zero, and a two-state
+  run can start a reset synchronizer at 0, so a domain's reset is low with
+  no falling edge. A flop behind a gate that stays shut in reset then never
+  sees a clock edge and keeps its start value. Registers whose enable is
+  low in reset therefore keep their multiplexer (63 such sets, over the
+  phase estimator, lock detector, ring control, write pointer, defect
+  queue, packer history and asymmetry compensator), and every remaining
+  gate's enable is high while its registers are in reset. Registers behind
+  an RTL gate get no second gate. A term that holds a gate open in reset
+  cannot be added after synthesis, since the equivalence proof then finds
+  the gate's enable changed (run record Power trials of the standard
+  layout). The reset check runs the netlist in two states from
+  random start values, with the synchronizers started at 0, and every flop
+  in reset must hold its reset value.
+* Timing. A gate sits above its flops, so its enable has about 0.4 ns less
+  than their data at the slow corner. Every enable group had positive slack
+  at 7.142 ns after that allowance in release 2.1's layout, and none of the
+  gated sets lies on the tightest 140 MHz classes (the defect queue's, whose
+  sets are left ungated for reset in any case). The path classes report
+  clock-gate enables as a class of their own at both grades.
+* Trees. The tree builder puts a root buffer (buf_8) below every gate, so
+  every gated clock has a built tree.
+
+Synthesis takes no gate behind a clock that reaches its registers through
+the port clock mux, nor behind a reset that comes through the reset
+synchronizer's scan_mode bypass: on the RTL as written it reports that no
+enable can be taken, with the test controls free or held, and with either
+register policy. The standard netlist is therefore synthesized from two
+gating views (flow/gating), the clock mux as its functional clock and the
+synchronizer without its bypass, and a netlist step puts the three kit
+clock muxes and three bypass muxes back under their RTL names
+(u_*_clk_mux.u_cell, u_*_rst_sync.u_bypass) and ties each inferred gate's
+test enable to scan_en. The proof of a standard netlist is then three
+proofs: each view against its RTL module with scan_mode held at 0, a copy
+of the netlist with the six muxes as wires against the views with the
+synthesis hints, and the netlist against that copy with scan_en and
+scan_mode held at 0. The third proof and the scan shift run cover the test
+mode logic.
+
+Result
+~~~~~~
+
+The goals are not met. With the sized tree and the 32 gates the standard
+layout drew 22.99 mW at 115 MHz and 27.24 mW at 140 MHz in the trials,
+0.39 and 0.44 mW above the goals. The 63 sets kept on their multiplexers
+for reset cost about 1.1 mW, and the same layout with every set gated
+drew 22.02 and 26.02 mW. The release's own figures, class by class
+against release 2.0, are in run release_2_2.
+
+
 Metal-only fix of release 1.4
 -----------------------------
 
