@@ -644,6 +644,37 @@ is the likely cause; we have not found which.
 The equivalence check of the placed netlist (``make equiv``, in CI) gives
 no such figure. It is a complete proof with no random cycles, and two runs
 on release 2.0's placed netlist gave the same report, each in about 6 s.
+``make signoff`` proves the routed netlist the same way (``make
+equiv-routed``).
+
+The standard layout's netlist is synthesized from gating views of the clock
+muxes and reset synchronizers, with the test-mode muxes put back afterwards
+(design specification, Power recovery on the standard layout), and its proof
+has three steps. Each view equals its RTL module with scan_mode held at 0. A
+functional copy of the netlist, with the six test-mode muxes as wires,
+equals the views with the synthesis hints. The netlist equals its copy with
+scan_en and scan_mode held at 0. Together they prove the netlist against
+the RTL in functional mode, in 10 s on the placed netlist. The scan arms of
+the restored muxes are covered by the scan shift run and by sign-off's RTL
+check, which compares with scan_en held at 0 only. ``make equiv-fault``
+swaps the arms of the adc_rst_n bypass mux in a copy of the placed netlist,
+and the functional copy's proof must then fail.
+
+Two of the project's checks concern the 32 clock gates inferred on the
+standard layout. Scan shift must break a chain when one inferred gate's
+test enable is tied low (``make scan-shift-gate-fault``). The reset check
+(``make reset-gates``) runs the netlist in two states from random start
+values, with the three resets low from time zero and the reset
+synchronizers' flops started at 0, so that no reset edge occurs, and after
+16 ring_clk cycles every flop whose reset is asserted must hold its reset
+value. A flop behind a gate that stays shut in reset keeps its start value
+there. The check reports, without judging them, the 27 flops behind the
+RTL's spare and word gates, which the RTL shuts in reset and reads only
+behind a valid flag. Its fault case ANDs one inferred gate's enable with
+its domain's reset, and the check must then name that gate's flops. On the
+netlist with all 95 gates that synthesis first made, it failed on 219 flops
+behind 63 gates, which is why those sets keep their multiplexers (run
+record Power trials of the standard layout).
 
 
 Layout and hand-off views
@@ -662,10 +693,21 @@ two-cycle ring read    ring unit testbench assertions behind the   a bank read a
 floorplan              the outline's aspect and utilization, each  standard: channels wider than built;
                        bank's place and orientation, pin edges     compact: the standard's utilization,
                        facing free channels, scan chain targets    ring bank 0 turned by 90 degrees
-clock report           insertion delay and skew, three corners     one ring bank's clock four cells late
+clock report           insertion delay and skew, three corners,    one ring bank's clock four cells late;
+                       and on the standard layout every clock      the standard's routed tree with every
+                       net's slew at the typical corner (150 ps)   clock net's capacitance times eight
 hold buffers           hold cells by class, share of cell area     a layout repaired with a 1.5 ns margin
-scan shift             a pattern through all eight chains          a chain that skips one flop
+scan shift             a pattern through all eight chains          a chain that skips one flop; on the
+                                                                   standard layout, one inferred clock
+                                                                   gate with its test enable tied low
 four-state reset       control outputs known after each reset      a run that never asserts adc_rst_n
+reset of gated flops   on the standard layout, every flop in       one inferred gate whose enable is ANDed
+(two-state)            reset holds its reset value, from random    with its domain's reset
+                       starts, with the reset synchronizers
+                       started at 0 and no reset edge
+equivalence            the placed and routed netlists against the  on the standard layout, the adc_rst_n
+                       RTL; on the standard layout in three        bypass mux with its arms swapped
+                       proofs (Netlists, above)
 abstract               pins and obstructions against the layout    an abstract without adc_clk
 timing views           models, parasitics, the SDCs of both modes  arcs on the wrong pin, one net missing,
                        and both grades, per corner                 the 140 MHz SDC at 115 MHz
@@ -814,6 +856,11 @@ synthesis through placement                ``make place``
 floorplan and scan targets                 ``make check-floorplan``
 floorplan check on a bad input             ``make check-floorplan-fault``
 equivalence of the placed netlist          ``make equiv``
+equivalence on a swapped bypass mux        ``make equiv-fault``
+reset of the gated flops                   ``make reset-gates`` on the placed netlist
+reset check on a gate shut in reset        ``make reset-gates-fault``
+scan shift on a gate without its test      ``make scan-shift-gate-fault``
+enable
 sign-off early checks at 115 MHz           ``make early``
 sign-off early checks at 140 MHz           ``make early`` with signoff/butterwort_tr_140.toml
 compact outline: placement                 ``make place LAYOUT=compact``

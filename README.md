@@ -301,65 +301,116 @@ the most the specification allows, so 13 comes nearest. The design is
 neither padded nor cut to reach the estimate, and the spare cells are
 counted apart from it.
 
-Known limits: scan capture is timed only by the project's own analysis
-(`make path-classes`), not signed off; the three SPEF views carry the
-platform's one set of extraction rules; the reset synchronizers' scan
-bypass is built of gates, so resets must be held while scan_mode changes;
-in each sign-off run a few mutants survive that cannot change any port of
-the block, each rejected by a unit bench, and the figure over all modules
-moves between runs of one commit, since mutant 4's proof runs close to a
-fixed processor-time limit: on the six-macro RTL 28 of 30 in run
-release_2_0, 27 in a later clean rebuild of it, and in run release_2_1 27
-in make signoff and 28 in the --release runs; on the two-macro RTL 27 of
-30 in every run (Butterwort-TR verification, Mutants and coverage); a
-review draw of the two-macro configuration with another seed (seed 3) gave
-24 of 30, below the bar of 26, since sign-off's check runs the top-level
-bench alone: of its 11 survivors in RTL shared with the six-macro layouts,
-seven now have a unit bench target in CI that rejects each, and four can
-change no port of their unit in a reachable state, or only in cycles whose
-value the specification leaves open, and the seed 2 draw's four (27 of 30,
-a pass) each have one too (Butterwort-TR verification, Mutants and
-coverage); one of those targets, station 2's, judges a case the interface
-specification leaves open (an idle cycle after a retry header without its
-data beat); some RTL compare points of the final
-netlist rest on 20,000 random cycles rather than a proof, as in earlier
-releases, and their number varies from run to run (in run release_2_1 461
-and 456 of 10,648 on the six-macro layouts in make signoff and 327 and 323
-in the --release runs, 461 and 320 of 10,026 on the two-macro layout;
-Butterwort-TR verification, Netlists); release runs leave out the kit's extra DRC rules
-(they run in `make signoff`) and metal density is not judged. At 140 MHz: a ring bank's read ends
-0.095 ns (standard) and 0.096 ns (compact) before the next edge, as the read-time check times it, but the
-banks' own cycle time is not given by their views or data, so it is
-unchecked (design review G11); the lowest channel rate rises to 17.5 Mb/s, so CD 4x
-needs the 115 MHz grade; the testbench's stall run fails at 7.0 ns and
-below, so it cannot judge a faster grade. Peak-fill register: a peak
-between a read of 0x04 and the write that clears it is seen by neither,
-since there is no read-and-clear (design review P3); the one-edge meetings
-of a write or a read with a new peak are checked by the unit testbench
-only (design review E5). Spare cells: the spare-cell report reads the
-routed DEF, which carries no dont_touch, so the finish stage checks that on
-the database instead; no simulation drives a spare, which stays tied until
-a fix uses it. Servo lock qualifier: the DVD 1x run at 140 MHz reads the
-lock flag inside the design, so it runs on the RTL only; the top-level
-bench meets the short hold that only the mask with the queue empty and the
-flag at 0 gets wrong in one run only, the adc reset run's second case,
-which is timed for it, while the unit bench covers it with random stimulus
-as well; the model check of each run stops at an adc reset and starts again
-with the second case, so the edges around the reset itself are judged by
-the ports check and the four-state reset check alone. Compact outline: the
-locked limits files call the die-area goal 20% below the standard's die in
-a comment, while 1,600,000 um2 is 19.7% below it (design review C5); the
-value is the one judged, and the layout is 20.4% below. Its slack before
-the clock tree moved by more than a nanosecond between small changes of
-the floorplan (run record compact_trials), so the placed slack did not
-decide between arrangements, and the chosen layout closes with the least
-setup margin of the four configurations (+0.116 ns at 140 MHz). Two-macro
-layout: 115 MHz only (design review D1); a held read relies on the ring
-macro keeping its output while it is not read, as its simulation model
-does, which no timing view can state; the ring unit bench checks every
-held read against a shadow copy of the ring in simulation; the ring
-macros' power estimate (design specification, Power estimate) is a
-typical-view estimate, beside sign-off's slow-corner workload figure.
+## Known limits
+
+Verification and sign-off:
+
+* Scan capture is timed only by the project's own analysis (`make
+  path-classes`), not signed off.
+* The three SPEF views carry the platform's one set of extraction rules.
+* In each sign-off run a few mutants survive that cannot change any port of
+  the block, each rejected by a unit bench. The figure over all modules
+  moves between runs of one commit, since mutant 4's proof runs close to a
+  fixed processor-time limit: on the six-macro RTL 28 of 30 in run
+  release_2_0, 27 in a later clean rebuild of it, and in run release_2_1 27
+  in make signoff and 28 in the --release runs; on the two-macro RTL 27 of
+  30 in every run (Butterwort-TR verification, Mutants and coverage).
+* A review draw of the two-macro configuration with another seed (seed 3)
+  gave 24 of 30, below the bar of 26, since sign-off's check runs the
+  top-level bench alone. Of its 11 survivors in RTL shared with the
+  six-macro layouts, seven have a unit bench target in CI that rejects each,
+  and four can change no port of their unit in a reachable state, or only
+  in cycles whose value the specification leaves open. The seed 2 draw's
+  four (27 of 30, a pass) each have one too. One of those targets, station
+  2's, judges a case the interface specification leaves open (an idle cycle
+  after a retry header without its data beat).
+* Some RTL compare points of the final netlist rest on 20,000 random cycles
+  rather than a proof, and their number varies from run to run (in run
+  release_2_1 461 and 456 of 10,648 on the six-macro layouts in make signoff
+  and 327 and 323 in the --release runs, 461 and 320 of 10,026 on the
+  two-macro layout; Butterwort-TR verification, Netlists).
+* Release runs leave out the kit's extra DRC rules (they run in `make
+  signoff`), and metal density is not judged.
+
+Resets and clock gates:
+
+* The reset synchronizers' scan bypass is built of gates, so resets must be
+  held while scan_mode changes.
+* Two of the RTL's own gates, the FIFO read side's spare word and the
+  packer's word, stay shut in reset. In a two-state run with a reset
+  synchronizer started at 0, their 27 flops leave reset with their start
+  values. Both registers are read only behind a valid flag on a free clock
+  (spare_valid, pack_valid), as the RTL shows, so the reset check reports
+  them without judging them. The RTL is locked.
+* The standard layout's equivalence proof holds scan_mode at 0 where it
+  compares the netlist with its functional copy, so the restored test-mode
+  muxes' scan arms are covered by the scan shift run and by sign-off's RTL
+  check, not by that proof (design specification, Power recovery on the
+  standard layout).
+* On the standard layout, 63 register sets whose enable is low in reset
+  keep their multiplexer, and the power goals are missed by about 0.4 mW
+  at both grades (run record Power trials of the standard layout).
+
+140 MHz grade:
+
+* A ring bank's read ends 0.095 ns (standard) and 0.096 ns (compact)
+  before the next edge in run release_2_1, as the read-time check times
+  it, but the banks' own cycle time is not given by their views or data,
+  so it is unchecked (design review G11).
+* The lowest channel rate rises to 17.5 Mb/s, so CD 4x needs the 115 MHz
+  grade.
+* The testbench's stall run fails at 7.0 ns and below, so it cannot judge a
+  faster grade.
+
+Peak-fill register:
+
+* A peak between a read of 0x04 and the write that clears it is seen by
+  neither, since there is no read-and-clear (design review P3).
+* The one-edge meetings of a write or a read with a new peak are checked by
+  the unit testbench only (design review E5).
+
+Spare cells:
+
+* The spare-cell report reads the routed DEF, which carries no dont_touch,
+  so the finish stage checks that on the database instead.
+* No simulation drives a spare, which stays tied until a fix uses it.
+
+Servo lock qualifier:
+
+* The DVD 1x run at 140 MHz reads the lock flag inside the design, so it
+  runs on the RTL only.
+* The top-level bench meets the short hold that only the mask with the
+  queue empty and the flag at 0 gets wrong in one run only, the adc reset
+  run's second case, which is timed for it, while the unit bench covers it
+  with random stimulus as well.
+* The model check of each run stops at an adc reset and starts again with
+  the second case, so the edges around the reset itself are judged by the
+  ports check and the four-state reset check alone.
+
+Compact outline:
+
+* The locked limits files call the die-area goal 20% below the standard's
+  die in a comment, while 1,600,000 um2 is 19.7% below it (design review
+  C5). The value is the one judged, and the layout is 20.4% below.
+* Its slack before the clock tree moved by more than a nanosecond between
+  small changes of the floorplan (run record compact_trials), so the placed
+  slack did not decide between arrangements, and the chosen layout closes
+  with the least setup margin of the six-macro configurations (+0.116 ns
+  at 140 MHz).
+
+Two-macro layout:
+
+* 115 MHz only (design review D1).
+* A held read takes the ring macro's output as it stood after the row's
+  last access. Between that access and the held read the ring writes a
+  pair with A_REN low. The macro's truth table calls that
+  cycle a write and neither its table nor its waveform shows A_DOUT during
+  it, so the held read relies on the macro keeping its output through a
+  write, as its simulation model does, which no timing view can state. The
+  ring unit bench checks every held read against a shadow copy of the ring
+  in simulation.
+* The ring macros' power estimate (design specification, Power estimate)
+  is a typical-view estimate, beside sign-off's slow-corner workload figure.
 
 ## RTL freeze
 
