@@ -44,7 +44,7 @@ BASE_LAYERS_DIGEST ?= doc/base_layers$(LAYOUT_SUFFIX).txt
 
 .PHONY: checks checks-fault clock-report clock-report-fault clock-report-slew-fault hold-buffers hold-buffers-fault \
         hold-buffers-spare-fault scan-shift scan-shift-fault scan-shift-plain-fault reset-x reset-x-fault spare-report spare-report-fault \
-        spare-image base-layers base-layers-check base-layers-check-fault
+        spare-image clock-image base-layers base-layers-check base-layers-check-fault
 
 checks: clock-report hold-buffers scan-shift reset-x $(if $(GATING_VIEWS),reset-gates) spare-report base-layers-check
 
@@ -236,6 +236,14 @@ spare-report-fault:
 
 # Pictures of the spare cells, committed: the whole block and a close view of one cluster.
 SPARE_IMAGES = doc/images/spares_routed$(LAYOUT_SUFFIX).png doc/images/spares_close$(LAYOUT_SUFFIX).png
+
+# The routed standard layout's clock trees and gates (doc/images/clock_tree.png)
+clock-image:
+	@mkdir -p $(CHECKS_DIR) doc/images
+	@CLOCK_IMAGE_DEF=$(FLOW_DIR)/12_finish.def CLOCK_IMAGE=doc/images/clock_tree$(LAYOUT_SUFFIX).png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD_CHECK) scripts/clock_image.tcl > $(CHECKS_DIR)/clock_image.log 2>&1 || \
+	    { tail -20 $(CHECKS_DIR)/clock_image.log; exit 1; }
+	@grep '^clock image' $(CHECKS_DIR)/clock_image.log
 
 spare-image:
 	@mkdir -p $(CHECKS_DIR) doc/images
