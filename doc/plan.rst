@@ -1344,8 +1344,8 @@ Synthesis infers a gate for every set of at least 11 register bits that
 share an enable, with the kit's integrated gate (sg13g2_slgcp_1) and at most
 eight flops behind each gate. In release 2.2 that is 32 gates over 224
 flops: the FIFO pointers, the NCO's phase and step, the loop filter's
-frequency word, the estimator's mark registers, the ring read side's tags
-and the run-length window. The rules:
+frequency word, the Farrow filter's input pairs, the estimator's mark
+registers, the ring read side's tags and the run-length window. The rules:
 
 * Test enable. Every inferred gate has its test enable (SCE) on scan_en like
   the RTL's seven, so shift clocks every flop, and capture follows the
