@@ -463,19 +463,25 @@ station 5 bench on its two faulty register files, the servo_lock bench on
 its three faulty masks, the RTL run of DVD 1x at 140 MHz (W = 10.70) with
 its fault runs, synthesis through detailed placement, the floorplan and
 scan check with its failure on a bad input, the equivalence proof of the
-placed netlist, the early sign-off run on the placed DEF for both grades,
+placed netlist with its failure on a swapped bypass mux, the reset check of
+the gated flops with its failure on a gate shut in reset, scan shift with
+its failure on a gate without its test enable, the early sign-off run on
+the placed DEF for both grades,
 then the compact outline's placement, floorplan check, its failures on
 two bad inputs (the standard's utilization, a ring bank turned by 90
 degrees) and early sign-off runs at both grades, and then the two-macro
 layout's synthesis through placement, floorplan check with its failures
 on bad inputs, equivalence proof of its placed netlist and early sign-off
-run.
+run. That is 48 steps, about 24 minutes on this machine (1,414 s on a
+clean clone of 63c93b6 beside the release run).
 
 `make signoff` (outside CI) runs the unit benches and the top-level runs,
 lays out the three layouts to GDS with their hand-off views, draws each
 routed block and its spare cells, runs the floorplan check and the
 project's own checks on each, each with its fault case (the spare-cell
-report and the base layers against each layout's digest among them), runs
+report, the base layers against each layout's digest, the equivalence
+proof of the routed netlist, and on the standard layout the clock-net slew
+and the reset check of the gated flops among them), runs
 the read-time check on all five configurations with its fault case and
 counts the ring's macro accesses on the workload for both memory sets
 (`make ring-accesses`), signs off signoff/butterwort_tr.toml and
@@ -488,7 +494,11 @@ Every layout target takes `LAYOUT=compact` for the compact outline, which
 builds in build/flow_compact, build/views_compact and build/checks_compact,
 and `LAYOUT=twomacro` for the two-macro layout, which is synthesized from
 design_twomacro.json's file list and builds in build/flow_twomacro,
-build/views_twomacro and build/checks_twomacro. The unit benches of the
+build/views_twomacro and build/checks_twomacro. The standard layout is
+synthesized into build/synth_standard with clock gating, the compact one
+into build/synth as released. `make power-classes` splits a sign-off run's
+power by class, unit and enable group, and `make clock-image` draws the
+standard layout's clock trees and gates. The unit benches of the
 derivative's memory set are `make unit-ring-twomacro` and `make
 unit-fifo-twomacro`, each with `-fault` and `-mutant` targets.
 Other targets: `make bench`, `make unit`, `make place`, `make gds`, `make
@@ -529,9 +539,9 @@ notes in [tools/](tools/), which also say which tool runs each step.
 | tests/ | unit benches, gate-level benches, the case generator, the generated cases, the checks' faulty inputs, and the ring access count (tests/perf) |
 | model/ | bit-exact reference model, channel stimulus, Murphi models |
 | constraints/ | SDC for the func mode at each grade and the shift mode, the implementation and layout SDC, and scan capture for analysis |
-| flow/ | layout stages and settings, each layout's settings file (flow/outlines/, with the compact and two-macro trials' arrangements), the hand-off views |
+| flow/ | layout stages and settings, each layout's settings file (flow/outlines/, with the compact and two-macro trials' arrangements), the gating views that the standard netlist is synthesized from (flow/gating/), the hand-off views |
 | eco/ | make include of the steps that an ECO shares |
-| scripts/ | CI steps, own checks, GDS stream and read-back, path reports, pictures, table generator |
+| scripts/ | CI steps, own checks, the netlist step that restores the test-mode logic, GDS stream and read-back, path reports, power classes, pictures, table generators |
 | tools/ | everything that names the tools |
-| signoff/ | sign-off configurations of the six-macro outlines at both grades and of the two-macro layout at 115 MHz, and their locked limits |
+| signoff/ | sign-off configurations of the six-macro outlines at both grades and of the two-macro layout at 115 MHz, their locked limits, and the pending rows |
 | runs/ | table of runs, run records, sign-off record |
