@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Worst paths of scripts/path_report.tcl, grouped by where they start and end.
 
-usage: path_classes.py FOLDER [--count N] [--crossings]
+usage: path_classes.py FOLDER [--count N] [--crossings] [--only FILE]
 """
 
 import json
@@ -129,6 +129,8 @@ def main():
     count = int(sys.argv[sys.argv.index("--count") + 1]) if "--count" in sys.argv else 10
     crossings = "--crossings" in sys.argv
     files = sorted(folder.glob("*.json"))
+    if "--only" in sys.argv:
+        files = [path for path in files if path.name == sys.argv[sys.argv.index("--only") + 1]]
     if not files:
         fail(f"no path files in {folder}")
     for path in files:

@@ -62,6 +62,24 @@ set slack_limit {}
 if {[info exists ::env(PATHS_SLACK_MAX)] && $::env(PATHS_SLACK_MAX) ne ""} {
     set slack_limit [list -slack_max $::env(PATHS_SLACK_MAX)]
 }
+# With PATHS_TO_GATES, the worst paths into the enables of the clock gates instead, all clocks together.
+if {[info exists ::env(PATHS_TO_GATES)] && $::env(PATHS_TO_GATES) ne ""} {
+    set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"] -filter "name == GATE"]
+    if {[llength $gate_pins] == 0} {
+        puts "path report: no clock gate in $def"
+        exit 1
+    }
+    suppress_message STA 1010
+    set file $out/${mode}_${path_corner}_${delay}_gates.json
+    sta::redirect_file_begin $file
+    report_checks -path_delay $delay -to $gate_pins -group_path_count $count -endpoint_path_count 1 \
+        -unique_paths_to_endpoint -format json -fields {capacitance slew fanout}
+    sta::redirect_file_end
+    puts "paths $mode $path_corner $delay gates: $file"
+    puts "path report: done"
+    exit 0
+}
+
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set file $out/${mode}_${path_corner}_${delay}_$name.json
