@@ -724,8 +724,12 @@ base layers            every component's master, place and         one fill cell
 setup and hold paths of each clock in both modes by where they start and
 end, and at the 140 MHz grade also every functional setup endpoint below
 +0.3 ns, and times scan capture (scan_mode = 1, scan_en = 0), which sign-off
-does not, for hold on the crossings between the domains' trees. It runs
-after every sign-off run with that run's parasitics.
+does not, for hold on the crossings between the domains' trees. Where the
+netlist has clock gates, it also lists the worst paths into the gates'
+enables, setup at both grades and hold. It runs after every sign-off run
+with that run's parasitics. On run release_2_2's standard layout the
+gate enables had +1.482 ns of setup at 140 MHz (an RTL configuration gate;
++2.121 ns for the inferred ones) and +0.369 ns of hold at the fast corner.
 
 
 Read time of the ring macros
