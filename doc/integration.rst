@@ -33,12 +33,17 @@ instead of six and runs at 115 MHz only. Release 2.0's two blocks stand
 unchanged in release 2.1, with the same base layers. The two-macro block
 has a section of its own below (Two-macro block).
 
+Release 2.2 lays the standard block out again for less power, with the same
+pins and outline and new base layers. The compact and two-macro blocks stand
+unchanged. The new standard block has a section of its own below (Standard
+block of release 2.2).
+
 Which release a chip takes depends on the base layers it is built on:
 
 ================================================  ================================================
 chip                                              release and views
 ================================================  ================================================
-new chip with the standard block                  release 2.0, the standard views
+new chip with the standard block                  release 2.2, the standard views
 new chip with the compact block                   release 2.0, the compact views
 new chip with the two-macro block (115 MHz only)  release 2.1, the two-macro views
 built on release 1.3's base layers                release 1.4 (275a65a) for the servo fix and for
@@ -49,8 +54,9 @@ built on an earlier layout                        its own release, rebuilt from 
 
 Each release is rebuilt and signed off from its own commit: release 1.1
 from 84da1b0, release 1.2 from 5ef8fdd, release 1.3 from ac90f0d, release
-1.4 from 275a65a, release 2.0 from 3b29996 and release 2.1 from 401ea37;
-release 2.1 rebuilds release 2.0's two blocks with the same base layers.
+1.4 from 275a65a, release 2.0 from 3b29996, release 2.1 from 401ea37 and
+release 2.2 from 63c93b6; release 2.1 rebuilds release 2.0's two blocks,
+and release 2.2 the compact and two-macro blocks, with the same base layers.
 What a chip on release 1.3's base layers still needs from these notes is kept in the last
 section, marked as release 1.3's or 1.4's.
 
@@ -480,6 +486,69 @@ fix made for release 2.0's standard block therefore can't go on a chip
 built on release 1.3's base layers, and release 1.4's fix can't go on a
 release 2.0 chip. A fix for one of release 2.0's outlines applies to that
 outline only.
+
+
+Standard block of release 2.2
+-----------------------------
+
+Release 2.2 lays the standard block out again from the same RTL for less
+power on the workload. Its abstract, pins, outline, supply stripes, macro
+places and spare grid are release 2.0's, so the pin table and the
+placement on the chip carry over. Its base layers are new (digest in
+doc/base_layers.txt), and its netlist, timing models and parasitics
+replace release 2.0's standard views. The changes inside the block are
+sized clock trees and 32 clock gates inferred at synthesis, each with its
+test enable on scan_en, so scan shift, the scan chains (eight, 398 or 399
+flops each) and the test sequence are unchanged. The compact and two-macro
+blocks are not affected.
+
+The figures below are those of run release_2_2 (commit 63c93b6) and of
+the project's own checks on that layout. Every other figure of the
+standard block in these notes is release 2.0's.
+
+=========================  ========  ========  ========  ==========
+configuration              power     VDD       VSS       worst rail
+=========================  ========  ========  ========  ==========
+butterwort_tr              22.99 mW  0.567 mV  0.703 mV  0.065%
+butterwort_tr_140          27.24 mW  0.678 mV  0.85 mV   0.079%
+=========================  ========  ========  ========  ==========
+
+Insertion delay and skew over all sinks of each domain (``make
+clock-report``):
+
+==========  =======  ===================  =========  =====================
+clock       corner   latest / mean        skew       sinks
+==========  =======  ===================  =========  =====================
+adc_clk     slow     1.768 / 1.695 ns     0.197 ns   2,567 (82 spare flops)
+adc_clk     typical  1.136 / 1.092 ns     0.132 ns
+adc_clk     fast     0.767 / 0.738 ns     0.096 ns
+dec_clk     slow     1.049 / 1.019 ns     0.092 ns   217 (7 spare flops)
+dec_clk     typical  0.686 / 0.661 ns     0.075 ns
+dec_clk     fast     0.480 / 0.456 ns     0.061 ns
+ring_clk    slow     1.036 / 1.019 ns     0.033 ns   414 (9 spare flops)
+ring_clk    typical  0.664 / 0.653 ns     0.024 ns
+ring_clk    fast     0.451 / 0.444 ns     0.017 ns
+==========  =======  ===================  =========  =====================
+
+dec_clk now arrives about 0.5 ns earlier than in release 2.0's standard
+block at the slow corner (1.05 against 1.58 ns), so a chip that balanced
+its decoder clock against release 2.0 must balance it again: ahead of this
+block it can add up to about 0.93 ns on adc_clk and 1.65 ns on dec_clk. In
+shift mode scan_clk reaches the port registers at 2.002 ns mean at the
+slow corner, every port register within 0.101 ns of that mean, and every
+functional port register within 0.059 ns of its clock's mean.
+
+=========================  ========  ===========  ===========
+configuration              adc_clk   setup slack  hold slack
+=========================  ========  ===========  ===========
+butterwort_tr              8.695 ns  +1.639 ns    +0.097 ns
+butterwort_tr_140          7.142 ns  +0.086 ns    +0.097 ns
+=========================  ========  ===========  ===========
+
+At 140 MHz the worst setup path runs inside the asymmetry compensator,
+from its offset register into itself, and touches no port. The hold cells
+are 377 (0.81% of the standard-cell area): 271 at SRAM pins, 15 at input
+ports, 36 at domain crossings, 15 on scan chains and 40 elsewhere.
 
 
 Two-macro block (release 2.1)
