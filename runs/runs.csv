@@ -34,3 +34,9 @@ trial_twomacro_north,4927efd,global route of the placed north arrangement (1.5:1
 trial_twomacro_middle,4927efd,global route of the placed middle arrangement (1.5:1) at 8.695 ns: 45 tracks overflow (ring gap); placed adc_clk slack +0.976 ns; wire 1755331 um,13,23474,not recorded,53.15,1.029,0.000,1.617 (placed),not recorded,not recorded,not run,45,not run,,twomacro_trials.rst
 trial_twomacro,3f02e35,global route of the chosen north arrangement with the compact's spare grid at 8.695 ns: 0 tracks overflow; placed adc_clk slack +1.020 ns; wire 1719085 um,13,23474,28180,53.12,1.074,0.000,1.618 (placed),not recorded,not recorded,not run,0,not run,,twomacro_trials.rst
 release_2_1,401ea37,signoff PASS (release; standard and compact outlines at 115 and 140 MHz; two-macro layout at 115 MHz),13,23967 six-macro / 23474 two-macro,29488 standard / 29050 compact / 28180 two-macro,54.12 standard / 68.26 compact / 53.12 two-macro,0.465 standard / 0.116 compact (140 MHz); 1.344 two-macro (115 MHz),0.000,not recorded,not recorded,not recorded,0.115 standard / 0.106 compact / 0.108 two-macro,1 (compact after the tree) / 0 two-macro,0,463463 standard / 459998 compact / 450559 two-macro,release_2_1.rst
+power_gap,401ea37,power by class of run release_2_1's standard layout: 26.636 mW at 115 MHz and 31.591 mW at 140 MHz,13,23967,29488,54.12,0.465 (140 MHz),0.000,not recorded,not recorded,not recorded,0.115,not recorded,0,463463,power_gap.rst
+power_trial_tree,1dbf131,routed trial of the sized clock tree (final tree settings without gates): 23.373 mW at 115 MHz and 27.717 mW at 140 MHz (power check alone),13,23967,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,,power_trials.rst
+power_trial_gates,f38a4f1,routed trial of 95 inferred clock gates on the released tree: 24.082 mW at 115 MHz and 28.453 mW at 140 MHz; full sign-off passed but the power goal,13,22971,not recorded,not recorded,0.762 (140 MHz; flow report),0.000,not recorded,not recorded,not recorded,0.098,not recorded,0,457488,power_trials.rst
+power_trial_both,43faf9b,routed trial of the sized tree and 95 gates: 22.016 mW at 115 MHz and 26.022 mW at 140 MHz; 219 flops behind 63 gates fail the reset check,13,22971,not recorded,not recorded,0.518 (140 MHz; flow report),0.000,not recorded,not recorded,not recorded,0.111,not recorded,not recorded,,power_trials.rst
+power_trial_t3c,1886320,routed trial of the sized tree with buf_8 roots and the 32 gates that pass the reset check: 22.986 mW at 115 MHz and 27.235 mW at 140 MHz (power check alone),13,23340,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,,power_trials.rst
+release_2_2,63c93b6,signoff OPEN on the standard layout's power goal at 115 and 140 MHz (every other check passed; --release fails on that goal alone); compact and two-macro layouts signed off as in release 2.1,13,23346 standard / 23967 compact / 23474 two-macro,28682 standard / 29050 compact / 28180 two-macro,53.79 standard / 68.26 compact / 53.12 two-macro,0.086 standard / 0.116 compact (140 MHz); 1.344 two-macro (115 MHz),0.000,not recorded,not recorded,not recorded,0.097 standard / 0.106 compact / 0.108 two-macro,not recorded,0,448659 standard / 459998 compact / 450559 two-macro,release_2_2.rst

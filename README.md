@@ -26,19 +26,22 @@ Which layout a chip takes:
 
 | the chip needs | layout | configurations |
 |---|---|---|
-| 140 MHz (280 MS/s) | a six-macro layout: standard, or compact where room is short | butterwort_tr_140, butterwort_tr_compact_140 |
-| 115 MHz, six macros | standard (1,993,746 um2) or compact (1,586,051 um2) | butterwort_tr, butterwort_tr_compact |
-| 115 MHz, fewer and larger macros | two-macro (1,840,880 um2) | butterwort_tr_twomacro |
+| 140 MHz (280 MS/s) | a six-macro layout: standard (27.24 mW), or compact where room is short (30.89 mW) | butterwort_tr_140, butterwort_tr_compact_140 |
+| 115 MHz, the least power | standard of release 2.2 (1,993,746 um2, 22.99 mW) | butterwort_tr |
+| 115 MHz, the least area | compact (1,586,051 um2, 26.04 mW) | butterwort_tr_compact |
+| 115 MHz, fewer and larger macros | two-macro (1,840,880 um2, 25.14 mW) | butterwort_tr_twomacro |
 
 The two-macro layout cannot run at 140 MHz: its ring macro's slow read
 time, 7.63 to 7.96 ns with OCV, is longer than a 7.142 ns cycle (design
 review D1, and the read-time check's fault case). Of the three at 115 MHz,
-the compact layout is the smallest and the two-macro layout draws the
-least power on the workload (table under Status).
+the compact layout is the smallest and the standard layout of release 2.2
+draws the least power on the workload (table under Status). Power is on
+the DVD 8x workload at the slow corner; the standard's figures are run
+release_2_2's, the compact's and two-macro's run release_2_1's.
 
 ![Routed layout, standard outline](doc/images/routed.png)
 
-The standard outline of release 2.0, drawn by `make final-image`: the four
+The standard outline of release 2.2, drawn by `make final-image`: the four
 sample-ring banks north and south of the central corridor that holds the
 ring controller, Farrow filter, interpolators and loop, the two FIFO banks
 stacked at the east edge, the equalizer along the west edge.
@@ -59,6 +62,66 @@ packer and the decoder pins, both east of the equalizer strip along the
 west edge.
 
 ## Status
+
+**Release 2.2 is commit 63c93b6.** It lowers the standard layout's power
+on the DVD 8x workload with the same RTL, function, outline, pins, macro
+places, power grid and spare grid (design specification, Power recovery on
+the standard layout; design review L1 to L5). The compact and two-macro
+layouts stand unchanged, with their committed base-layer digests:
+
+* The clock tree sized for its load: buf_2 and buf_4 leaves, a buf_4,
+  buf_8 and buf_16 trunk and buf_8 roots in place of buf_8 and buf_16
+  throughout, with every clock net within 150 ps of slew at the typical
+  corner, which the clock report now checks.
+* Clock gates at synthesis: 32 of the kit's integrated gates over 224
+  flops, each with its test enable on scan_en. Synthesis takes no gate
+  behind the port clock mux or the reset synchronizer's scan_mode bypass,
+  so the standard netlist is synthesized from gating views of those two
+  cells and a netlist step puts the muxes back. Its equivalence proof has
+  three steps, run in CI on the placed netlist and in `make signoff` on the
+  routed one. A reset check of the gated flops in a two-state run, with the
+  reset synchronizers started at 0, keeps 63 register sets whose enable is
+  low in reset on their multiplexers.
+* The standard layout has its own netlist (build/synth_standard), and its
+  gating and tree settings stand in flow/outlines/standard.tcl. Its base
+  layers are new, with a new digest in doc/base_layers.txt.
+
+The power goals are not met. The standard layout draws 22.99 mW at
+115 MHz and 27.24 mW at 140 MHz against 22.6 and 26.8 mW, 13.7% and 13.8%
+below release 2.0's 26.64 and 31.59 mW, and both stand in signoff/pending with
+that figure. With every enable set gated the layout drew 22.02 and
+26.02 mW, but 63 of the sets' gates stay shut in reset, and a term that
+holds them open cannot be proved equal to the RTL by the equivalence check
+(run record Power trials of the standard layout, in which every attempt is
+listed). Every other target of the specification holds at both grades.
+
+| class, standard layout | release 2.0, 115 / 140 MHz | release 2.2, 115 / 140 MHz |
+|---|---|---|
+| clock-tree buffers | 6.69 / 7.98 mW (544) | 3.74 / 4.46 mW (581) |
+| clock ports, muxes and gates | 0.10 / 0.11 mW (25) | 0.16 / 0.18 mW (53) |
+| flops on full clocks, no enable | 8.72 / 10.39 mW (1,676) | 8.39 / 9.98 mW (1,629) |
+| flops on full clocks, with enable | 3.16 / 3.82 mW (741) | 2.32 / 2.81 mW (564) |
+| flops behind inferred gates | - | 0.62 / 0.74 mW (224) |
+| flops behind the RTL's gates, ring stations, spare flops | 0.77 / 0.85 mW | 0.75 / 0.82 mW |
+| combinational and hold buffers | 4.10 / 4.78 mW | 3.93 / 4.58 mW |
+| macros | 3.09 / 3.67 mW | 3.09 / 3.67 mW |
+| total | 26.64 / 31.59 mW | 22.99 / 27.24 mW |
+
+Release 2.0's column is run release_2_1's rebuild of it (run record Power
+gap of the standard layout), release 2.2's is run release_2_2
+(runs/release_2_2/, written by `make power-classes`).
+
+On a clean checkout of 63c93b6 with an empty build folder, `make signoff`
+(74 min) built the three layouts, proved each routed netlist against the
+RTL, ran every one of the project's own checks and its fault case on each,
+and signed off all five configurations with `--record`. The compact and
+two-macro layouts matched their committed digests and ended in SIGNOFF
+PASS. The standard layout matched its new digest and passed every check
+but the power goal, so butterwort_tr and butterwort_tr_140 end in SIGNOFF
+OPEN, and their `--release` runs fail on that goal alone (29 checks
+passed, record 18 of 18). This is run release_2_2 (run record
+release_2_2), and every figure of the standard layout in this README is
+from it unless a line names another run.
 
 **Release 2.1 is commit 401ea37.** It adds the two-macro derivative to
 release 2.0's two layouts, which stand unchanged (design specification,
@@ -104,13 +167,10 @@ and its fault case on each, and ended in SIGNOFF PASS for all five
 configurations, each recorded in runs/signoff.csv. Release 2.0's two
 layouts matched their committed digests, and the two-macro layout its own.
 `signoff run --release` then passed for all five. This is run release_2_1
-(run record release_2_1), and every figure in this README is from it unless
-a line names another run.
-
-After 401ea37 the head changes documents, run records, unit bench checks
-and CI targets only. The new checks and targets answer the survivors of two
-review draws of mutants (Butterwort-TR verification, Mutants and
-coverage). rtl/, the layouts and their results are those of release 2.1.
+(run record release_2_1), and the compact and two-macro layouts' figures in
+this README are from it unless a line names another run. After 401ea37 the
+head added unit bench checks and CI targets that answer the survivors of two
+review draws of mutants (Butterwort-TR verification, Mutants and coverage).
 
 **Release 2.0 is commit 3b29996.** It folds release 1.4's servo fix into
 the RTL and lays the block out twice from it (design specification, Servo
@@ -177,18 +237,21 @@ commit:
 | 1.4 | 275a65a | 115 and 140 MHz, release 1.3's layout with the servo lock qualifier in metal | release_1_4 |
 | 2.0 | 3b29996 | 115 and 140 MHz on each of two layouts, standard and compact, with the servo fix in the RTL | release_2_0 |
 | 2.1 | 401ea37 | release 2.0's two layouts, and the two-macro layout at 115 MHz | release_2_1 |
+| 2.2 | 63c93b6 | the standard layout laid out again for power, the compact and two-macro layouts of 2.1 | release_2_2 |
 
 Each release is rebuilt from its own commit, against the locked files of
 its time, which are that commit's own rtl/, tb/ and limits: take a clean
 checkout of the commit, start from an empty build folder and run `make
-signoff`. The head's lock holds the folded RTL and testbench and the
-compact and two-macro layouts' limits, so no earlier release is rebuilt or signed off
-from the head. A chip built on release 1.3's base layers takes metal fixes
+signoff`. The head's lock holds the folded RTL and testbench, the
+compact and two-macro layouts' limits and the standard's limits with their
+power goals, so no earlier release is rebuilt or signed off from the head. A chip built on release 1.3's base layers takes metal fixes
 from release 1.4's commit; release 2.0's two layouts each replace every
 earlier view, and a later metal-only fix applies only to chips built on
-the base layers whose digest it names (doc/base_layers.txt,
-doc/base_layers_compact.txt, and doc/base_layers_twomacro.txt for the
-two-macro layout of release 2.1).
+the base layers whose digest it names (doc/base_layers.txt for release
+2.2's standard layout, doc/base_layers_compact.txt, and
+doc/base_layers_twomacro.txt for the two-macro layout of release 2.1).
+Release 2.0's standard base layers are named by the digest of its own
+commit.
 
 Closed: the trial netlist, the first full pass, the plan reviews, timing
 closure with the die-area goal, the hand-off views with release 1.0, the
@@ -204,8 +267,19 @@ two-macro derivative with release 2.1: the ring and FIFO variants with
 their assertions, unit benches and faults, the read-time check on all five
 configurations, the two trial arrangements and the choice, the layout to
 GDS with its own checks, pictures, digest and views, the design review rows
-D1 to D5, and sign-off of all five configurations (run release_2_1). Open:
-nothing. No item is pending (there is no signoff/pending file). The known limits are listed below and in the verification plan.
+D1 to D5, and sign-off of all five configurations (run release_2_1), and
+the power recovery of the standard layout with release 2.2: the gap table
+(run record Power gap of the standard layout), the clock tree sized for its
+load, clock gates at synthesis with their views, netlist step, three-step
+proof, reset check, scan fault case and path classes, the trials (run
+records Standard layout: clock tree sized for its load, and Power trials
+of the standard layout), the design review rows L1 to L5, the pictures, and
+sign-off of all five configurations (run release_2_2). Open: the power
+goals of the standard layout, 22.99 mW against 22.6 mW at 115 MHz and
+27.24 mW against 26.8 mW at 140 MHz, which stand in signoff/pending; every
+attempt and what limits them is in the run record Power trials of the
+standard layout. The known limits are listed below and in the
+verification plan.
 
 ![Spare cells, standard outline](doc/images/spares_routed.png)
 
@@ -228,47 +302,52 @@ trial_standard_congestion.png. Pictures of earlier releases stay beside
 them (eco_spares.png and eco_spares_close.png of release 1.4,
 eco_routed.png and eco_close.png of release 1.2, placed_trial.png).
 
-The three layouts at 115 MHz. The two six-macro layouts are release 2.0's,
-rebuilt in run release_2_1 with the same base layers and the same figures as
-run release_2_0 but for the two that vary from run to run (mutants and the
-equivalence check's random points, given with each run). The two-macro
-layout's figures are those of run release_2_1 (commit 401ea37). Release 1.3's
+The three layouts at 115 MHz. The standard layout's figures are those of
+release 2.2 (run release_2_2, commit 63c93b6). The compact layout is
+release 2.0's, rebuilt in runs release_2_1 and release_2_2 with the same
+base layers and the same figures as run release_2_0 but for the two that
+vary from run to run (mutants and the equivalence check's random points,
+given with each run). The two-macro layout's figures are those of run
+release_2_1 (commit 401ea37), whose base layers run release_2_2 matched. Release 1.3's
 figures and the older comparison are in the run records release_1_3 and
 release_2_0.
 
-| target | limit | standard (release 2.0) | compact (release 2.0) | two-macro (release 2.1) | run |
+| target | limit | standard (release 2.2) | compact (release 2.0) | two-macro (release 2.1) | run |
 |---|---|---|---|---|---|
 | die area (goal) | 1,993,750 / 1,600,000 / 1,900,000 um2 | 1,993,746 um2 | 1,586,051 um2 (1536.96 x 1031.94 um) | 1,840,880 um2 (1656.48 x 1111.32 um, 1.5:1) | sign-off |
 | SRAM macros, area | - | six 512x32 (four 1P, two 2P), 620,180 um2 | the same | one 1P 1024x64 and one 2P 1024x32, 528,113 um2 | sign-off |
-| utilization at first placement | 53% / 68.3% / 53% (each within 1.5 points) | 54.12% | 68.26% | 53.12% | make check-floorplan |
-| setup, func and shift, every corner | met | +2.018 ns (+0.465 at 140 MHz) | +1.669 ns (+0.116 at 140 MHz) | +1.344 ns (115 MHz only) | sign-off |
-| hold, func and shift, every corner | met | +0.115 ns (fast) | +0.106 ns (fast) | +0.108 ns (fast, shift) | sign-off |
-| worst setup class at 115 MHz | - | sample ring into the defect queue, +2.018 ns | sample ring into its read control, +1.669 ns | defect queue into the ring controller, +1.344 ns; error detector into the compensator, +1.358 ns | make path-classes |
-| FIFO read into its capture register, dec_clk, slow | met | +2.447 ns (bank 0) | +2.539 ns (bank 0) | +1.620 ns | make path-classes |
-| ring macro read against one adc_clk period (read-time check) | margin 0 or more | +1.648 ns (+0.095 at 140 MHz) | +1.649 ns (+0.096 at 140 MHz) | +0.689 ns (-0.864 at 140 MHz, so 115 MHz only) | make read-time-all |
+| utilization at first placement | 53% / 68.3% / 53% (each within 1.5 points) | 53.79% | 68.26% | 53.12% | make check-floorplan |
+| setup, func and shift, every corner | met | +1.639 ns (+0.086 at 140 MHz) | +1.669 ns (+0.116 at 140 MHz) | +1.344 ns (115 MHz only) | sign-off |
+| hold, func and shift, every corner | met | +0.097 ns (fast, shift) | +0.106 ns (fast) | +0.108 ns (fast, shift) | sign-off |
+| worst setup class at 115 MHz | - | asymmetry compensator's offset into itself, +1.639 ns; interpolator into the loop filter, +1.683 ns | sample ring into its read control, +1.669 ns | defect queue into the ring controller, +1.344 ns; error detector into the compensator, +1.358 ns | make path-classes |
+| FIFO read into its capture register, dec_clk, slow | met | +2.491 ns (bank 1) | +2.539 ns (bank 0) | +1.620 ns | make path-classes |
+| ring macro read against one adc_clk period (read-time check) | margin 0 or more | +1.652 ns (+0.099 at 140 MHz) | +1.649 ns (+0.096 at 140 MHz) | +0.689 ns (-0.864 at 140 MHz, so 115 MHz only) | make read-time-all |
 | ring macro accesses per cycle, workload | - | 0.5000 writes, 0.4993 reads (over four banks) | the same | 0.2500 pair writes, 0.2496 reads, 0.2496 held reads | make ring-accesses |
-| wire length, routed | - | 1,427,881 um | 1,364,579 um | 1,215,656 um | sign-off |
-| power, workload | - | 26.64 mW, 3.09 in the macros | 26.04 mW, 3.09 in the macros | 25.14 mW, 3.42 in the macros | sign-off |
-| static IR drop, worst rail | 3% | 0.08% | 0.10% | 0.08% | sign-off |
-| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.82 / 1.58 ns | 1.71 / 1.05 ns | 1.53 / 1.12 ns | make clock-report |
-| skew within a domain, SRAM pins and spare flops included, slow | 0.6 ns | 0.191 ns (adc_clk) | 0.154 ns (dec_clk) | 0.134 ns (adc_clk) | make clock-report |
-| port registers about their mean | 300 ps | 0.14 ns | 0.13 ns | 0.03 ns | sign-off |
-| hold buffers, share of cell area | below 8% | 0.78% (377 cells) | 0.72% (365 cells) | 0.94% (382 cells) | make hold-buffers |
-| spare cells: share of cell area, farthest site | 2.5 to 3.5%, 200 um | 3.20% (1,019 cells), 193.1 um | 3.06% (965 cells), 185.2 um | 3.17% (985 cells in 38 clusters), 170.1 um | make spare-report |
+| wire length, routed | - | 1,391,583 um | 1,364,579 um | 1,215,656 um | sign-off |
+| power, workload (goal 22.6 mW on the standard layout, pending) | - | 22.99 mW, 3.09 in the macros (27.24 mW at 140 MHz) | 26.04 mW, 3.09 in the macros | 25.14 mW, 3.42 in the macros | sign-off |
+| static IR drop, worst rail | 3% | 0.07% | 0.10% | 0.08% | sign-off |
+| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.77 / 1.05 ns | 1.71 / 1.05 ns | 1.53 / 1.12 ns | make clock-report |
+| skew within a domain, SRAM pins and spare flops included, slow | 0.6 ns | 0.197 ns (adc_clk) | 0.154 ns (dec_clk) | 0.134 ns (adc_clk) | make clock-report |
+| clock-net slew, typical corner | 150 ps (standard layout) | 0.106 ns | not judged | not judged | make clock-report |
+| port registers about their mean | 300 ps | 0.10 ns | 0.13 ns | 0.03 ns | sign-off |
+| hold buffers, share of cell area | below 8% | 0.81% (377 cells) | 0.72% (365 cells) | 0.94% (382 cells) | make hold-buffers |
+| spare cells: share of cell area, farthest site | 2.5 to 3.5%, 200 um | 3.30% (1,019 cells), 193.1 um | 3.06% (965 cells), 185.2 um | 3.17% (985 cells in 38 clusters), 170.1 um | make spare-report |
 | throughput, DVD 8x workload | 209 Mb/s | 209.30 Mb/s | 209.30 Mb/s | 209.30 Mb/s | sign-off |
 | bit errors after lock, workload | 0 | 0 | 0 | 0 | sign-off |
 | loop delay | 9 cycles | 7 cycles | the same | 7 cycles (loop shared) | unit loop_delay_tb |
 | scan shift, eight chains | every chain intact | 8 of 8, 398 or 399 flops each | 8 of 8, 398 or 399 flops each | 8 of 8, 399 or 400 flops each | make scan-shift |
 | no control output X after each reset | none | none | none | none (RTL, synthesized, routed) | make reset-x |
-| synthesized cells | 93,000 at most | 24,664 (23,967 logic) | the same netlist | 24,244 (23,474 logic) | sign-off |
-| placed cells | about 31,000 | 29,488 placed, 30,156 final | 29,050 placed, 30,090 final | 28,180 placed, 28,963 final | make place, sign-off |
+| synthesized cells | 93,000 at most | 23,853 (23,346 logic), 32 inferred clock gates | 24,664 (23,967 logic) | 24,244 (23,474 logic) | sign-off |
+| placed cells | about 31,000 | 28,682 placed, 29,525 final | 29,050 placed, 30,090 final | 28,180 placed, 28,963 final | make place, sign-off |
 | coverage, lines / branches | 90% | 97.5% / 95.8% | the same RTL | 97.4% / 95.8% | sign-off |
-| mutants, all / control | 85% / 70% | 93% / 95% (run release_2_0); 90% / 95% in make signoff and 93% / 95% in --release (run release_2_1) | the same RTL | 90% / 95% (27 of 30, 19 of 20) | sign-off |
+| mutants, all / control | 85% / 70% | 90% / 95% at 115 MHz and 93% / 95% at 140 MHz in make signoff (run release_2_2); 93% / 95% (run release_2_0) | the same RTL | 90% / 95% (27 of 30, 19 of 20) | sign-off |
 
 The two-macro layout's die is 7.7% smaller than the standard's and 16%
-larger than the compact's. It draws the least power of the three on the
-workload, 25.14 mW: its routed wire is 15% shorter than the standard's and
-its clock trees take 5.49 mW against 6.75 mW. Its two macros take 3.42 mW
+larger than the compact's. It draws 25.14 mW on the workload, less than
+release 2.0's standard layout (26.64 mW) because its routed wire is 15%
+shorter and its clock trees take 5.49 mW against 6.75 mW, but more than
+release 2.2's standard layout (22.99 mW), whose trees and gates were sized
+for power. Its two macros take 3.42 mW
 against 3.09 mW for the six; the design specification's typical-view
 estimate put the ring alone 1.3 mW above the four banks (Power estimate).
 That estimate is from the typical views at 1.20 V; sign-off's figures are
@@ -278,10 +357,13 @@ for both memory sets (for the six banks, 3.09 mW against an estimated
 margin at 115 MHz, +1.344 ns, is the least of the three layouts, and its
 ring macro's read leaves 0.689 ns of the 8.695 ns cycle.
 
-The compact outline costs little: its wires are 4% shorter, so power is
-0.6 mW lower than the standard's at both grades, but its worst setup path
-at 140 MHz has 0.116 ns left against the standard's 0.465 ns, and IR drop
-rises to 0.12%. Its routing is tighter too: two overflowing tracks at the
+The compact outline costs little against release 2.0's standard layout:
+its wires are 4% shorter, so power was 0.6 mW lower at both grades, but
+IR drop rises to 0.12%. Release 2.2's standard layout draws 3.05 mW less
+than the compact at 115 MHz and 3.65 mW less at 140 MHz. Its worst setup
+path at 140 MHz, from the asymmetry compensator's offset register into
+itself, has 0.086 ns left (release 2.0: 0.465 ns), now the least of the
+six-macro configurations, against the compact's 0.116 ns. Its routing is tighter too: two overflowing tracks at the
 trial global route and one after the tree, against none on the standard
 outline, and detailed routing ends clean on both.
 
@@ -395,8 +477,7 @@ Compact outline:
 * Its slack before the clock tree moved by more than a nanosecond between
   small changes of the floorplan (run record compact_trials), so the placed
   slack did not decide between arrangements, and the chosen layout closes
-  with the least setup margin of the six-macro configurations (+0.116 ns
-  at 140 MHz).
+  with +0.116 ns at 140 MHz.
 
 Two-macro layout:
 
