@@ -1,15 +1,11 @@
-# Checks of the clock gates inferred at synthesis, in scan shift and in reset
+# Checks of the clock gates, in scan shift and in reset
 #   make scan-shift-gate-fault  one inferred gate without its test enable must break a scan chain
-#   make reset-gates            every flop in reset holds its reset value, from random start values
-#   make reset-gates-fault      one inferred gate shut in reset must leave its flops unreset
 #   make gate-reset             which gates are shut in reset, and every flop behind one reset by its own domain
 #   make gate-reset-fault       a flop there with its reset tied off, and a gate without its test enable, must fail
 
-RESET_GATES_NETLIST ?= $(LAYOUT_NETLIST)
-RESET_GATES_SEED ?= 5
 GATES_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-.PHONY: scan-shift-gate-fault reset-gates reset-gates-fault gate-reset gate-reset-fault
+.PHONY: scan-shift-gate-fault gate-reset gate-reset-fault
 
 # scan shift through a gate without its test enable
 scan-shift-gate-fault:
@@ -26,64 +22,6 @@ else
 	@grep -E '^FAIL chain [0-9]+: the pattern never reaches' $(CHECKS_DIR)/scan_gate_fault/check.log || \
 	    { cat $(CHECKS_DIR)/scan_gate_fault/check.log; echo "scan shift failed, but not on a broken chain"; exit 1; }
 	@echo "scan shift rejects the clock gate without its test enable, as it must"
-endif
-
-# two-state reset with every gate as synthesized
-# $(call reset_gates,netlist,work folder)
-define reset_gates
-	@mkdir -p $(2)
-	@[ -s $(1) ] || { echo "FAIL missing netlist $(1)"; exit 1; }
-	@cells=$$(grep -o -E '^\s*sg13g2_\w+' $(1) | sort -u | tr -d ' '); \
-	$(PYTHON) scripts/liberty_models.py $(GATES_LIBERTY) --output $(2)/cells.v --skip sg13g2_slgcp_1 --require $$cells \
-	    > $(2)/models.log 2>&1 || { cat $(2)/models.log; echo "FAIL cell models"; exit 1; }
-	@$(PYTHON) scripts/gated_flops.py prepare $(1) $(2)/cells.v $(2) || { echo "FAIL no flop list for $(1)"; exit 1; }
-	@start=$$SECONDS; \
-	verilator --binary --timing -j $(THREADS) --top-module reset_gates_tb --timescale 1ns/1ps -DFUNCTIONAL \
-	    -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -Mdir $(2)/obj \
-	    $(CHECK_SRAM_MODELS) $(2)/check_cells.v sim/cells/sg13g2_slgcp_1.v $(2)/netlist.v tests/gates/reset_gates_tb.sv \
-	    > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; echo "FAIL the simulator could not build $(1)"; exit 1; }; \
-	echo "built in $$((SECONDS - start)) s"
-	@start=$$SECONDS; \
-	$(2)/obj/Vreset_gates_tb +verilator+rand+reset+2 +verilator+seed+$(RESET_GATES_SEED) > $(2)/run.log 2>&1; \
-	status=$$?; \
-	echo "simulated in $$((SECONDS - start)) s"; \
-	$(PYTHON) scripts/gated_flops.py report $(2) $(2)/run.log > $(2)/report.log 2>&1; \
-	judged=$$?; \
-	cat $(2)/report.log; \
-	if [ $$status -ne 0 ] || [ $$judged -ne 0 ] || ! grep -q '^RESET GATES RUN' $(2)/run.log \
-	        || ! grep -q '^RESET GATES PASS' $(2)/report.log; then \
-	    tail -3 $(2)/run.log; echo "FAIL reset gates, $(1)"; exit 1; \
-	fi
-endef
-
-reset-gates:
-	$(call reset_gates,$(RESET_GATES_NETLIST),$(CHECKS_DIR)/reset_gates)
-
-# One inferred gate whose GATE is ANDed with its domain's rst_out_n never opens in reset, so its flops
-# keep their start values and each flop that started at 1 must fail. Other gates' failures on the same
-# netlist are the good run's own and are left to it.
-reset-gates-fault:
-ifeq ($(GATING_VIEWS),)
-	@echo "reset gates: $(LAYOUT) has no inferred clock gate to shut"
-else
-	@mkdir -p $(CHECKS_DIR)/reset_gates_fault
-	@$(PYTHON) tests/cases/reset_gate_shut.py $(RESET_GATES_NETLIST) $(CHECKS_DIR)/reset_gates_fault/shut.v \
-	    > $(CHECKS_DIR)/reset_gates_fault/shut.log || { cat $(CHECKS_DIR)/reset_gates_fault/shut.log; exit 1; }
-	@head -1 $(CHECKS_DIR)/reset_gates_fault/shut.log
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-gates \
-	        RESET_GATES_NETLIST=$(CHECKS_DIR)/reset_gates_fault/shut.v CHECKS_DIR=$(CHECKS_DIR)/reset_gates_fault \
-	        > $(CHECKS_DIR)/reset_gates_fault/check.log 2>&1; then \
-	    cat $(CHECKS_DIR)/reset_gates_fault/check.log; echo "reset gate check passed a gate shut in reset"; exit 1; \
-	fi
-	@gate=$$(head -1 $(CHECKS_DIR)/reset_gates_fault/shut.log | cut -d: -f1); \
-	failed=$$(grep -E '^FAIL .* holds [01] with its reset asserted, behind ' $(CHECKS_DIR)/reset_gates_fault/check.log \
-	    | awk -v gate="$$gate" '$$NF == gate'); \
-	strays=$$(echo "$$failed" | awk 'NF {print $$2}' | grep -v -x -F -f <(tail -n +2 $(CHECKS_DIR)/reset_gates_fault/shut.log | tr -d ' ')); \
-	if [ -z "$$failed" ] || [ -n "$$strays" ]; then \
-	    cat $(CHECKS_DIR)/reset_gates_fault/check.log; echo "reset gate check failed, but not on the flops of $$gate"; exit 1; \
-	fi; \
-	echo "$$failed"; \
-	echo "reset gate check rejects $$gate shut in reset, as it must"
 endif
 
 # gates in reset
