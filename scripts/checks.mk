@@ -46,10 +46,10 @@ BASE_LAYERS_DIGEST ?= doc/base_layers$(LAYOUT_SUFFIX).txt
         hold-buffers-spare-fault scan-shift scan-shift-fault scan-shift-plain-fault reset-x reset-x-fault spare-report spare-report-fault \
         spare-image clock-image base-layers base-layers-check base-layers-check-fault
 
-checks: clock-report hold-buffers scan-shift reset-x $(if $(GATING_VIEWS),reset-gates) spare-report base-layers-check
+checks: clock-report hold-buffers scan-shift reset-x gate-reset spare-report base-layers-check
 
 checks-fault: clock-report-fault clock-report-slew-fault hold-buffers-fault scan-shift-fault scan-shift-plain-fault \
-              scan-shift-gate-fault reset-x-fault reset-gates-fault \
+              scan-shift-gate-fault reset-x-fault gate-reset-fault \
               spare-report-fault base-layers-check-fault
 
 # clock trees

@@ -60,8 +60,8 @@ step "floorplan and scan targets" make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-fault
 step "equivalence of the placed netlist" make equiv
 step "equivalence fails on a swapped bypass mux" make equiv-fault
-step "inferred clock gates: every flop in reset holds its reset value" make reset-gates
-step "inferred clock gates: the reset check fails on a gate shut in reset" make reset-gates-fault
+step "clock gates in reset: every flop behind a gate shut in reset has its own domain's reset" make gate-reset
+step "clock gates in reset: the check fails on a flop with its reset tied off and on a gate without its test enable" make gate-reset-fault
 step "inferred clock gates: scan shift fails on a gate without its test enable" make scan-shift-gate-fault
 step "sign-off early checks" make early
 step "140 MHz grade: sign-off early checks" make early SIGNOFF_CONFIG=signoff/butterwort_tr_140.toml

@@ -11,20 +11,11 @@ set gating(views) {flow/gating/clock_mux.sv flow/gating/reset_sync.sv}
 set gating(cell) sg13g2_slgcp_1
 set gating(min_bits) 11
 set gating(not_behind_gates) 1
-# Registers whose enable is low while their reset is asserted keep their multiplexer: a gate there
-# would stay shut in reset, and a reset that is low from time zero would never clock them (design
-# review L2, make reset-gates).
-set gating(except) {
-    u_slicer.u_packer.history*
-    u_loop.u_estimator.w_est* u_loop.u_estimator.product* u_loop.u_estimator.quotient*
-    u_loop.u_estimator.remainder* u_loop.u_estimator.p_est* u_loop.u_estimator.phase*
-    u_loop.u_estimator.divisor* u_loop.u_estimator.instants*
-    u_loop.u_lock.pair_count* u_loop.u_lock.event_sum*
-    u_ring.u_control.current_d_q* u_ring.u_control.last_read_q* u_ring.u_control.next_read_q*
-    u_ring.u_control.count_q* u_ring.u_control.replay_end_q*
-    u_ring.wp_q* u_ring.u_queue.end_q* u_ring.u_queue.start_q*
-    u_asc.polarity* u_asc.newest* u_asc.middle* u_asc.oldest*
-}
+# No enable set is kept on its multiplexer. A gate whose enable is low in reset stays shut then, which is
+# sound because every flop behind it has its domain's asynchronous reset, given by the library as a level
+# that clears the flop whether its clock runs or not (design review, L2 revised; make gate-reset lists
+# which gates are shut in reset and judges the flops behind them).
+set gating(except) {}
 
 # Core 1700.64 x 1134.00 um, 1.5:1, sized by flow/size_outline.tcl for 53% at the first placement and
 # frozen at the RTL freeze of release 1.0.
