@@ -15,6 +15,7 @@ define SYNTHESIZE
 @if grep "SDC-002" $(SYNTH_DIR)/synth.log; then rm -f $@; echo "synthesis: a constraint failed"; exit 1; fi
 @grep "SEQ-011" $(SYNTH_DIR)/synth.log | sed 's/^Note: \[SEQ-011\] /synthesis: /'
 $(if $(GATING_VIEWS),$(RESTORE_TEST_LOGIC))
+$(if $(FLAT_ARRAY_NAMES),$(RENAME_ARRAY_FLOPS))
 @cat $(SYNTH_DIR)/size.txt
 endef
 
@@ -26,8 +27,21 @@ define RESTORE_TEST_LOGIC
 @cat $(SYNTH_DIR)/restore.log
 endef
 
+# The flip-flops of the RTL's unpacked register arrays take the names that a Yosys reading of the RTL
+# gives them in the netlist (scripts/flat_array_names.py); the synthesis hints keep the element names.
+define RENAME_ARRAY_FLOPS
+@mv $@ $(SYNTH_DIR)/$(TOP)_element_names.v
+@python3 scripts/flat_array_names.py $(SYNTH_DIR)/$(TOP)_element_names.v $@ \
+    > $(SYNTH_DIR)/flat_names.log 2>&1 || { cat $(SYNTH_DIR)/flat_names.log; rm -f $@; exit 1; }
+@cat $(SYNTH_DIR)/flat_names.log
+endef
+
 # Equivalence of a netlist with the RTL in functional mode, scan_en held low and the scan outputs left out:
-# $(call PROVE_EQUIVALENCE,netlist,work folder)
+# $(call PROVE_EQUIVALENCE,netlist,work folder). Where the register arrays' flip-flops carry vector names,
+# the proof reads a copy with their element names, as the synthesis hints give them: the renaming changes
+# no cell and no connection.
 define PROVE_EQUIVALENCE
-@SRAM_MASTERS="$(SRAM_MASTERS)" GATING_VIEWS="$(GATING_VIEWS)" tclsh tools/eqcheck/run.tcl $(TOP) $(1) $(SYNTH_DIR) $(2) $(THREADS) $(RTL_FILES)
+$(if $(FLAT_ARRAY_NAMES),@mkdir -p $(dir $(2)) && python3 scripts/flat_array_names.py --elements $(1) $(2)_element_names.v)
+@SRAM_MASTERS="$(SRAM_MASTERS)" GATING_VIEWS="$(GATING_VIEWS)" tclsh tools/eqcheck/run.tcl $(TOP) \
+    $(if $(FLAT_ARRAY_NAMES),$(2)_element_names.v,$(1)) $(SYNTH_DIR) $(2) $(THREADS) $(RTL_FILES)
 endef
