@@ -27,6 +27,10 @@ OUTLINE := $(if $(call given,OUTLINE),$(OUTLINE),flow/outlines/$(LAYOUT).tcl)
 # test-mode logic is put back afterwards (design specification, Clock gating).
 GATING_VIEWS := $(shell echo 'source $(OUTLINE); if {[info exists gating(views)]} {puts $$gating(views)}' | tclsh 2>/dev/null)
 SYNTH_SETTINGS := $(if $(GATING_VIEWS),$(OUTLINE))
+# The standard's netlist names the flip-flops of the RTL's unpacked register arrays as the sign-off RTL
+# check's reading of the RTL does, so that it pairs them by name (design review, K4). The compact and
+# two-macro netlists keep the names of their released layouts.
+FLAT_ARRAY_NAMES := $(filter standard,$(LAYOUT))
 SYNTH_RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(GATING_VIEWS)),$(file)))
 FLOW_DIR := $(if $(call given,FLOW_DIR),$(FLOW_DIR),build/flow$(LAYOUT_SUFFIX))
 VIEWS_DIR := $(if $(call given,VIEWS_DIR),$(VIEWS_DIR),build/views$(LAYOUT_SUFFIX))
@@ -76,7 +80,7 @@ $(PLACED_DEF) $(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detail_place.odb
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(SYNTH_SCRIPT) $(SYNTH_RTL_FILES) $(DESIGN_JSON) $(CONSTRAINTS) $(SYNTH_SETTINGS) \
-    $(if $(GATING_VIEWS),scripts/restore_test_logic.py)
+    $(if $(GATING_VIEWS),scripts/restore_test_logic.py) $(if $(FLAT_ARRAY_NAMES),scripts/flat_array_names.py)
 	$(SYNTHESIZE)
 
 # The placed netlist against the RTL, and the routed one in make signoff.
