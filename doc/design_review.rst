@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan added cases C1 to C5, the two-macro derivative D1 to D5, and the power
-recovery of the standard layout L1 to L5. Each finding below has its failing
+plan added cases C1 to C5, the two-macro derivative D1 to D5, the power
+recovery of the standard layout L1 to L5, and its completion in release 2.3,
+with L2 revised and K1 to K4. Each finding below has its failing
 case, its severity, what the design does about it, and the test or run that
 covers it.
 
@@ -890,6 +891,7 @@ clock and hold figures were found sound.
        synchronizers started at 0, on the synthesized and the layout
        netlists, and ``make reset-gates-fault``, one gate shut in reset.
        Sign-off's gate-level simulation on every trial netlist with gates.
+       Retired in release 2.3 (L2 revised and K2).
    * - L3
      - The compact layout is laid out from the standard's netlist and all
        three layouts take their tree buffers from the shared settings, so a
@@ -924,3 +926,99 @@ clock and hold figures were found sound.
        31.59 mW, which need the sized tree and the gates together.
      - Sign-off's power check at both grades (runs power_trials and
        release_2_2).
+   * - L2 revised
+     - L2 judged the simulation model, not the design. Every flop that the
+       two-state check judged is an sg13g2 flop with an asynchronous clear or
+       set, which the library gives as a level (clear : "!RESET_B"), so in
+       silicon a flop whose RESET_B is low is cleared and held whether its
+       clock runs or not. Only the check's own flop model, which clears on an
+       edge of RESET_B, kept its start value with the reset low from time
+       zero. Keeping the 63 sets on multiplexers cost about 1.1 mW at
+       115 MHz, more than release 2.2 missed its power goal by. The failing
+       case that remains is a two-state simulation whose models clear on an
+       edge and whose resets never rise and fall: the flops behind the gates
+       shut in reset keep their start values there.
+     - serious
+     - An inferred gate may stay shut in reset where each flop behind it has
+       its own domain's asynchronous reset or set. All 95 sets are gated.
+       The other gate rules hold: test enable on scan_en, no gate behind an
+       RTL gate, enable timing at both grades, a built tree on every gated
+       clock, and the three-step proof. The integration notes give the
+       two-state recipe (K3).
+     - ``make gate-reset`` on the placed netlist in CI and on the routed one
+       in ``make signoff``, which judges each flop behind a gate shut in
+       reset, and ``make gate-reset-fault``. The equivalence proof, which
+       compares each flop's reset, and the four-state reset check, one
+       domain at a time. Sign-off's gate-level simulation on trials
+       gates and all_gates (run record Power trials of the standard layout).
+   * - K1
+     - Release 2.2's split into 63 removed and 32 kept gates rested on random
+       start values. 30 of the 32 kept gates are shut in reset as well:
+       clockgate$_5 to $_7 (the NCO phase) take their enable from
+       u_interp.nco_pair_valid, and the run-length window's gates take
+       u_loop.u_ted.sym_valid, which both reset to 0. The two-state check
+       passed them at its seed because those flops started at 1. The
+       specification's statement that every remaining gate's enable is high
+       in reset was false.
+     - serious for the record
+     - Which gates are shut in reset is read from the netlist: each gate's
+       enable with every asynchronous reset applied, scan_mode and scan_en
+       at 0. In release 2.3, 93 of the 95 inferred gates and two of the
+       RTL's seven are shut in reset, and the specification lists them by
+       group.
+     - ``make gate-reset`` (its table of gates, given by group in the design
+       specification, Clock gates at synthesis).
+   * - K2
+     - The two-state reset check could not fail where it mattered. It tied
+       the three reset ports low together, so a flop moved to another
+       domain's reset was still in reset and passed. With a flop model that
+       clears on the level, as the library states, every gate passes, so
+       nothing was left for it to judge.
+     - moderate
+     - The two-state check and its fault case are retired. The static check
+       judges each flop behind a gate shut in reset by its asynchronous
+       control and which domain's synchronizer drives it. Each domain's
+       reset alone is covered by the four-state reset check.
+     - ``make gate-reset-fault``: a flop behind a shut gate with its
+       RESET_B on a tie-high cell, the same on 1'b1, and a gate with its
+       test enable tied low, each named as the only failure. ``make
+       reset-x`` and ``make reset-x-fault``.
+   * - K3
+     - An integrator who starts adc_rst_n at 1 and lowers it at 1 ns, before
+       the first adc_clk edge, gets no reset edge in a two-state netlist
+       run if u_adc_rst_sync's second flop starts at 0. The port's falling
+       edge clears synchronizer flops that are already 0, the domain's
+       reset never moves, and the flops behind the gates shut in reset,
+       the packer word and the FIFO spare word among them, keep their start
+       values in that simulation.
+     - moderate
+     - The integration notes tell an integrator to hold each reset port
+       inactive for at least two rising edges of its own running clock,
+       then assert it, or to use cell models that clear on the level.
+     - Integration notes, Standard block of release 2.3.
+   * - K4
+     - Sign-off's RTL check failed on trial both, a layout of the standard
+       netlist that differs from release 2.3's only in its clock-tree root
+       buffer: 22 registers (u_eq.eq_e0, u_eq.eq_e1 and u_interp.y_tags)
+       differed, and 594 registers on each side had no partner, exactly the
+       bits of the RTL's seven unpacked register arrays (u_eq.history_x0,
+       history_x1, folded, product, even_sum and odd_sum, and
+       u_interp.tags_pipe). Synthesis names such a bit by element
+       (u_eq.product[1][0][18]); the check's Yosys reading of the RTL lays the
+       array out as one vector with element 0 at the most significant end
+       and names the bit by its place in it (u_eq.product[132]). The check
+       then has to find the partners by search, which found them on trial
+       gates and on release 2.2 but not on trial both. The 22 registers
+       differ because they are fed from the unpaired ones.
+     - serious for sign-off
+     - The standard's netlist gives those 594 flip-flops and their nets the
+       vector names as synthesis writes it (scripts/flat_array_names.py,
+       which fails on an array or index that its table does not hold). The
+       project's own proof reads a copy with the element names, which the
+       synthesis hints use. The compact and two-macro layouts keep their
+       released netlists, on which the check passes.
+     - Sign-off's RTL check on the standard layout of commit 4b5dc16, with no
+       register without a partner (run record Power trials of the standard
+       layout)
+       and CI's self-test of the renaming, which fails on an index outside
+       its array, an unknown array and a missing one.

@@ -33,17 +33,22 @@ instead of six and runs at 115 MHz only. Release 2.0's two blocks stand
 unchanged in release 2.1, with the same base layers. The two-macro block
 has a section of its own below (Two-macro block).
 
-Release 2.2 lays the standard block out again for less power, with the same
-pins and outline and new base layers. The compact and two-macro blocks stand
-unchanged. The new standard block has a section of its own below (Standard
-block of release 2.2).
+Release 2.2 laid the standard block out again for less power, with the same
+pins and outline and new base layers, but missed its power goals and was
+not signed off. Release 2.3 completes that work with clock gates on every
+enable set, again with new base layers, and meets both power goals on
+trial all_gates, but its release run is still open, so it is not signed
+off yet. The compact and two-macro blocks stand unchanged. The
+new standard block has a section of its own below (Standard block of
+release 2.3).
 
 Which release a chip takes depends on the base layers it is built on:
 
 ================================================  ================================================
 chip                                              release and views
 ================================================  ================================================
-new chip with the standard block                  release 2.2, the standard views
+new chip with the standard block                  none signed off yet: release 2.3 once its
+                                                  release run passes (release 2.2's is open)
 new chip with the compact block                   release 2.0, the compact views
 new chip with the two-macro block (115 MHz only)  release 2.1, the two-macro views
 built on release 1.3's base layers                release 1.4 (275a65a) for the servo fix and for
@@ -54,9 +59,14 @@ built on an earlier layout                        its own release, rebuilt from 
 
 Each release is rebuilt and signed off from its own commit: release 1.1
 from 84da1b0, release 1.2 from 5ef8fdd, release 1.3 from ac90f0d, release
-1.4 from 275a65a, release 2.0 from 3b29996, release 2.1 from 401ea37 and
-release 2.2 from 63c93b6; release 2.1 rebuilds release 2.0's two blocks,
-and release 2.2 the compact and two-macro blocks, with the same base layers.
+1.4 from 275a65a, release 2.0 from 3b29996, release 2.1 from 401ea37,
+and release 2.2 from 63c93b6; release 2.1 rebuilds release 2.0's two
+blocks, and release 2.2 the compact and two-macro blocks, with the same
+base layers. Release 2.2's standard block is open on its power goals, so no
+chip takes it. Release 2.3, which gates every enable set of the standard
+block, is not yet signed off from a clean clone: its standard block is
+described below from trial all_gates and main's layout, and no chip takes
+it before its release run passes.
 What a chip on release 1.3's base layers still needs from these notes is kept in the last
 section, marked as release 1.3's or 1.4's.
 
@@ -488,30 +498,36 @@ release 2.0 chip. A fix for one of release 2.0's outlines applies to that
 outline only.
 
 
-Standard block of release 2.2
+Standard block of release 2.3
 -----------------------------
 
-Release 2.2 lays the standard block out again from the same RTL for less
+Release 2.3 lays the standard block out again from the same RTL for less
 power on the workload. Its abstract, pins, outline, supply stripes, macro
 places and spare grid are release 2.0's, so the pin table and the
 placement on the chip carry over. Its base layers are new (digest in
 doc/base_layers.txt), and its netlist, timing models and parasitics
 replace release 2.0's standard views. The changes inside the block are
-sized clock trees and 32 clock gates inferred at synthesis, each with its
-test enable on scan_en, so scan shift, the scan chains (eight, 398 or 399
-flops each) and the test sequence are unchanged. The compact and two-macro
-blocks are not affected.
+sized clock trees and 95 clock gates inferred at synthesis over 629 flops,
+each with its test enable on scan_en, so scan shift, the scan chains
+(eight, 398 or 399 flops each) and the test sequence are unchanged. The
+compact and two-macro blocks are not affected. Release 2.2's standard
+block, with 32 of those gates, is superseded.
 
-The figures below are those of run release_2_2 (commit 63c93b6) and of
-the project's own checks on that layout. Every other figure of the
-standard block in these notes is release 2.0's.
+The figures below are those of trial all_gates (run record Power trials of
+the standard layout), the gated netlist before its register arrays'
+flip-flops were renamed, and of the project's own checks on that layout.
+The renamed netlist is laid out with other tie-breaks (555 hold cells, adc_clk
+1.727 / 1.650 ns and 0.157 ns of skew at the slow corner in make
+clock-report on main's layout), and release 2.3's own figures replace these
+once it is signed off. Every other figure of the standard block in these
+notes is release 2.0's.
 
-=========================  ========  ========  ========  ==========
-configuration              power     VDD       VSS       worst rail
-=========================  ========  ========  ========  ==========
-butterwort_tr              22.99 mW  0.567 mV  0.703 mV  0.065%
-butterwort_tr_140          27.24 mW  0.678 mV  0.85 mV   0.079%
-=========================  ========  ========  ========  ==========
+=========================  =========  ====================
+configuration              power      worst static IR drop
+=========================  =========  ====================
+butterwort_tr              21.950 mW  0.078%
+butterwort_tr_140          25.949 mW  0.094%
+=========================  =========  ====================
 
 Insertion delay and skew over all sinks of each domain (``make
 clock-report``):
@@ -519,36 +535,62 @@ clock-report``):
 ==========  =======  ===================  =========  =====================
 clock       corner   latest / mean        skew       sinks
 ==========  =======  ===================  =========  =====================
-adc_clk     slow     1.768 / 1.695 ns     0.197 ns   2,567 (82 spare flops)
-adc_clk     typical  1.136 / 1.092 ns     0.132 ns
-adc_clk     fast     0.767 / 0.738 ns     0.096 ns
-dec_clk     slow     1.049 / 1.019 ns     0.092 ns   217 (7 spare flops)
-dec_clk     typical  0.686 / 0.661 ns     0.075 ns
-dec_clk     fast     0.480 / 0.456 ns     0.061 ns
-ring_clk    slow     1.036 / 1.019 ns     0.033 ns   414 (9 spare flops)
-ring_clk    typical  0.664 / 0.653 ns     0.024 ns
-ring_clk    fast     0.451 / 0.444 ns     0.017 ns
+adc_clk     slow     1.674 / 1.630 ns     0.131 ns   2,567 (82 spare flops)
+adc_clk     typical  1.079 / 1.044 ns     0.095 ns
+adc_clk     fast     0.743 / 0.712 ns     0.072 ns
+dec_clk     slow     1.079 / 1.041 ns     0.070 ns   217 (7 spare flops)
+dec_clk     typical  0.688 / 0.668 ns     0.048 ns
+dec_clk     fast     0.466 / 0.453 ns     0.038 ns
+ring_clk    slow     1.172 / 1.155 ns     0.036 ns   414 (9 spare flops)
+ring_clk    typical  0.752 / 0.740 ns     0.026 ns
+ring_clk    fast     0.514 / 0.505 ns     0.021 ns
 ==========  =======  ===================  =========  =====================
 
-dec_clk now arrives about 0.5 ns earlier than in release 2.0's standard
-block at the slow corner (1.05 against 1.58 ns), so a chip that balanced
-its decoder clock against release 2.0 must balance it again: ahead of this
-block it can add up to about 0.93 ns on adc_clk and 1.65 ns on dec_clk. In
-shift mode scan_clk reaches the port registers at 2.002 ns mean at the
-slow corner, every port register within 0.101 ns of that mean, and every
-functional port register within 0.059 ns of its clock's mean.
+dec_clk arrives about 0.5 ns earlier than in release 2.0's standard block
+at the slow corner (1.08 against 1.58 ns), as in release 2.2, so a chip
+that balanced its decoder clock against release 2.0 must balance it
+again: ahead of this block it can add up to about 1.03 ns on adc_clk and
+1.62 ns on dec_clk. In shift mode scan_clk reaches the port registers at
+1.987 ns mean at the slow corner, every port register within 0.082 ns of
+that mean, and every functional port register within 0.028 ns of its
+clock's mean.
 
 =========================  ========  ===========  ===========
 configuration              adc_clk   setup slack  hold slack
 =========================  ========  ===========  ===========
-butterwort_tr              8.695 ns  +1.639 ns    +0.097 ns
-butterwort_tr_140          7.142 ns  +0.086 ns    +0.097 ns
+butterwort_tr              8.695 ns  +2.330 ns    +0.101 ns
+butterwort_tr_140          7.142 ns  +0.777 ns    +0.101 ns
 =========================  ========  ===========  ===========
 
-At 140 MHz the worst setup path runs inside the asymmetry compensator,
-from its offset register into itself, and touches no port. The hold cells
-are 377 (0.81% of the standard-cell area): 271 at SRAM pins, 15 at input
-ports, 36 at domain crossings, 15 on scan chains and 40 elsewhere.
+At 140 MHz the worst setup path runs from the timing error detector into
+the asymmetry compensator's offset register, as in release 2.0, and
+touches no port. The hold cells are 372 (0.82% of the standard-cell area):
+273 at SRAM pins, 5 at input ports, 42 at domain crossings, 19 on scan
+chains and 33 elsewhere.
+
+Clock gates and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+Of the 95 inferred gates, 93 are shut while their domain is in reset,
+because their enables come from flops that reset to 0, and so are two of
+the RTL's seven gates, the FIFO read side's spare word and the packer's
+word (design specification, Clock gates at synthesis, lists them by
+group). Every flop behind them has its own domain's asynchronous reset,
+which the library gives as a level, so in silicon each is cleared in reset
+whether its clock runs or not.
+
+A two-state simulation of the netlist can miss that. The kit's flop models
+clear on the falling edge of RESET_B, and a reset synchronizer whose second
+flop starts at 0 never moves when its reset port falls, so no RESET_B in
+its domain sees an edge. The flops behind the gates that are shut in reset
+then keep their start values in the simulation, although silicon clears
+them. A testbench that simulates the netlist in two states must therefore
+hold each reset port inactive for at least two rising edges of its own
+running clock, so that its synchronizer's output is high, and only then
+assert it. A reset port that falls at time zero, or before its clock's
+first edges, is not enough. The alternative is cell models that clear on
+the level of RESET_B. Four-state simulation is not affected, since the
+synchronizer's X to 0 is an edge there.
 
 
 Two-macro block (release 2.1)

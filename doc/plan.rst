@@ -1262,8 +1262,8 @@ are smaller.
 Power recovery on the standard layout
 -------------------------------------
 
-Release 2.2 lowers the standard layout's power on the DVD 8x workload with the
-same RTL, function, outline, pins and macro places. The goals are 22.6 mW at
+Releases 2.2 and 2.3 lower the standard layout's power on the DVD 8x workload
+with the same RTL, function, outline, pins and macro places. The goals are 22.6 mW at
 115 MHz and 26.8 mW at 140 MHz, each 15.2% below release 2.0's 26.64 and
 31.59 mW. Every saving comes from synthesis and the clock trees. Only the
 standard layout changes: it has its own netlist (build/synth_standard), and
@@ -1342,37 +1342,68 @@ Clock gates at synthesis
 
 Synthesis infers a gate for every set of at least 11 register bits that
 share an enable, with the kit's integrated gate (sg13g2_slgcp_1) and at most
-eight flops behind each gate. In release 2.2 that is 32 gates over 224
-flops: the FIFO pointers, the NCO's phase and step, the loop filter's
-frequency word, the Farrow filter's input pairs, the estimator's mark
-registers, the ring read side's tags and the run-length window. The rules:
+eight flops behind each gate. From release 2.3 no set is held back, which
+gives 95 gates over 629 flops. Release 2.2 kept 32 of them (224 flops) and
+left the other 63 sets on their multiplexers. The rules:
 
 * Test enable. Every inferred gate has its test enable (SCE) on scan_en like
   the RTL's seven, so shift clocks every flop, and capture follows the
   functional enables. The scan shift run covers the gated flops, and it
   must break a chain when one gate's test enable is tied low.
-* Reset. The testbench holds the resets low from time zero, and a two-state
-  run can start a reset synchronizer at 0, so a domain's reset is low with
-  no falling edge. A flop behind a gate that stays shut in reset then never
-  sees a clock edge and keeps its start value. Registers whose enable is
-  low in reset therefore keep their multiplexer (63 such sets, over the
-  phase estimator, lock detector, ring control, write pointer, defect
-  queue, packer history and asymmetry compensator), and every remaining
-  gate's enable is high while its registers are in reset. Registers behind
-  an RTL gate get no second gate. A term that holds a gate open in reset
-  cannot be added after synthesis, since the equivalence proof then finds
-  the gate's enable changed (run record Power trials of the standard
-  layout). The reset check runs the netlist in two states from
-  random start values, with the synchronizers started at 0, and every flop
-  in reset must hold its reset value.
+* Reset. A gate may stay shut while its domain is in reset, provided every
+  flop behind it has its own domain's asynchronous reset or set. The
+  library gives that control as a level (clear : "!RESET_B"), so the flop
+  is cleared and held in reset whether its clock runs or not, and the
+  first edge after release samples an enable computed from cleared flops,
+  as the multiplexer's select would have. A flop without a reset behind a
+  shut gate would hold its value as the RTL's enable register does. The
+  design has none: every gated flop has its domain's reset. Registers
+  behind an RTL gate get no second gate.
 * Timing. A gate sits above its flops, so its enable has about 0.4 ns less
-  than their data at the slow corner. Every enable group had positive slack
-  at 7.142 ns after that allowance in release 2.1's layout, and none of the
-  gated sets lies on the tightest 140 MHz classes (the defect queue's, whose
-  sets are left ungated for reset in any case). The path classes report
-  clock-gate enables as a class of their own at both grades.
+  than their data at the slow corner. The path classes report clock-gate
+  enables as a class of their own, setup at both grades and hold at the
+  fast corner, and a group whose gate does not close at 140 MHz would keep
+  its multiplexer. In release 2.3 every group closes (Butterwort-TR
+  verification, Layout and hand-off views).
 * Trees. The tree builder puts a root buffer (buf_8) below every gate, so
   every gated clock has a built tree.
+
+Which gates are shut in reset is read from the netlist, not from a
+simulation's start values. ``make gate-reset`` applies every asynchronous
+reset with scan_mode and scan_en at 0, evaluates each gate's enable through
+the logic, and judges every flop behind a gate that is shut or unknown in
+reset by its reset pin and the synchronizer that drives it. In release 2.3
+it finds 93 of the 95 inferred gates shut in reset and none unknown:
+
+=================  ======  =====  =====  =====  ===============================================
+unit               domain  gates  shut   flops  registers (enable source in reset)
+=================  ======  =====  =====  =====  ===============================================
+phase estimator    adc     34     34     237    marks, phase, products, quotient, remainder,
+                                                divisor, estimates (state, nco_tags)
+ring queue         adc     16     16     88     defect start and end (count_q, started_delay)
+ring control       adc     8      8      54     current and next D, last read, count, replay
+                                                end (state_q, started_delay)
+NCO                adc     6      6      41     phase, previous step (nco_pair_valid)
+asymmetry comp.    adc     5      5      34     polarity, sample history (sym_valid)
+packer             adc     4      4      31     history (out_deliver)
+loop filter        adc     4      4      27     frequency word (nco_pair_valid and others)
+ring read          adc     3      3      21     tags (started_delay)
+Farrow filter      adc     3      3      24     input pairs (bus_valid_q)
+ring write         adc     3      3      19     write pointer, read word (pair_phase_q,
+                                                started_delay)
+lock detector      adc     3      3      18     pair count, event sum (sym_pair_valid)
+run-length window  adc     2      2      13     window (sym_valid)
+FIFO write side    adc     2      2      11     wr_ptr (flush flag, pack_valid)
+FIFO read side     dec     2      0      11     rd_ptr (open: flush_request_q at 0)
+=================  ======  =====  =====  =====  ===============================================
+
+Of the RTL's seven gates, the FIFO read side's spare word (capture_valid)
+and the packer's word (fill) are shut in reset, with 32 flops each, and
+the five configuration and head gates are open. Release 2.2's statement
+that every remaining gate's enable was high in reset was wrong: 30 of its
+32 gates were shut in reset too, and the two-state check passed them only
+because their enables' source flops happened to start at 1 (design review,
+K1). That check is retired (design review, K2).
 
 Synthesis takes no gate behind a clock that reaches its registers through
 the port clock mux, nor behind a reset that comes through the reset
@@ -1393,12 +1424,12 @@ mode logic.
 Result
 ~~~~~~
 
-The goals are not met. With the sized tree and the 32 gates the standard
-layout drew 22.99 mW at 115 MHz and 27.24 mW at 140 MHz in the trials,
-0.39 and 0.44 mW above the goals. The 63 sets kept on their multiplexers
-for reset cost about 1.1 mW, and the same layout with every set gated
-drew 22.02 and 26.02 mW. The release's own figures, class by class
-against release 2.0, are in run release_2_2.
+Release 2.2, with the sized tree and 32 gates, drew 22.99 mW at 115 MHz and
+27.24 mW at 140 MHz and missed both goals. Release 2.3 gates every set. On
+trial all_gates it draws 21.950 mW and 25.949 mW in sign-off's power check,
+within 22.6 and 26.8 mW (run record Power trials of the standard layout).
+The release's own figures, class by class against releases 2.0 and 2.2, are
+to be recorded from its sign-off run on a clean clone, which is still open.
 
 
 Metal-only fix of release 1.4

@@ -660,21 +660,38 @@ check, which compares with scan_en held at 0 only. ``make equiv-fault``
 swaps the arms of the adc_rst_n bypass mux in a copy of the placed netlist,
 and the functional copy's proof must then fail.
 
-Two of the project's checks concern the 32 clock gates inferred on the
+The standard's netlist names the flip-flops of the RTL's seven unpacked
+register arrays (in u_eq and u_interp) as sign-off's RTL check reads them
+from the RTL: one vector per array, element 0 at the most significant end,
+so that the check pairs them by name (design review, K4). The synthesis
+hints keep synthesis's element names, so ``make equiv`` and ``make
+equiv-routed`` prove a copy of the netlist with the element names put back,
+a renaming that changes no cell and no connection. CI runs the renaming's
+self-test, which must fail on an index outside its array, an array that its
+table does not hold and one that the netlist lacks.
+
+Two of the project's checks concern the 95 clock gates inferred on the
 standard layout. Scan shift must break a chain when one inferred gate's
-test enable is tied low (``make scan-shift-gate-fault``). The reset check
-(``make reset-gates``) runs the netlist in two states from random start
-values, with the three resets low from time zero and the reset
-synchronizers' flops started at 0, so that no reset edge occurs, and after
-16 ring_clk cycles every flop whose reset is asserted must hold its reset
-value. A flop behind a gate that stays shut in reset keeps its start value
-there. The check reports, without judging them, the 27 flops behind the
-RTL's spare and word gates, which the RTL shuts in reset and reads only
-behind a valid flag. Its fault case ANDs one inferred gate's enable with
-its domain's reset, and the check must then name that gate's flops. On the
-netlist with all 95 gates that synthesis first made, it failed on 219 flops
-behind 63 gates, which is why those sets keep their multiplexers (run
-record Power trials of the standard layout).
+test enable is tied low (``make scan-shift-gate-fault``). The static reset
+check of the gates (``make gate-reset``) reads each gate's enable from the
+netlist with every asynchronous reset applied and scan_mode and scan_en at
+0, so that each gate is shut, open or unknown in reset, and judges every
+flop behind a gate that is shut or unknown: it must have an asynchronous
+reset or set from its own domain's reset synchronizer. Each gate's test
+enable must be on scan_en, and no gate may sit behind another. On release
+2.3's routed layout it finds 93 of the 95 inferred gates and two of the
+RTL's seven shut in reset, and 682 flops behind them, each with its
+domain's reset. Its fault cases (``make gate-reset-fault``) put one such
+flop's RESET_B on a tie-high cell and on 1'b1, and tie one gate's test
+enable low, and each must be named as the only failure.
+
+The two-state reset check of releases 2.1 and 2.2 (``make reset-gates``)
+is retired (design review, L2 revised and K2). It tied the three reset
+ports low together, so a flop on another domain's reset still passed, and
+with a flop model that clears on the level of RESET_B, as the library gives
+it, it passes every gate. Which reset each flop has is covered by the
+equivalence proof, and each domain's reset alone by the four-state reset
+check (``make reset-x``).
 
 
 Layout and hand-off views
@@ -861,8 +878,11 @@ floorplan and scan targets                 ``make check-floorplan``
 floorplan check on a bad input             ``make check-floorplan-fault``
 equivalence of the placed netlist          ``make equiv``
 equivalence on a swapped bypass mux        ``make equiv-fault``
-reset of the gated flops                   ``make reset-gates`` on the placed netlist
-reset check on a gate shut in reset        ``make reset-gates-fault``
+register array names: the renaming's      ``python3 scripts/flat_array_names.py --self-test``
+self-test
+clock gates in reset                       ``make gate-reset`` on the placed netlist
+gate reset check on a tied-off reset and   ``make gate-reset-fault``
+a gate without its test enable
 scan shift on a gate without its test      ``make scan-shift-gate-fault``
 enable
 sign-off early checks at 115 MHz           ``make early``

@@ -146,12 +146,56 @@ macros                                 3.09         6
 total                                  22.99
 =====================================  ===========  ===========
 
+All gates under the corrected reset rule (trial all_gates)
+----------------------------------------------------------
+
+The reset rule that kept the 63 sets on multiplexers judged the check's flop model, which clears only on
+an edge of RESET_B, not the library's flops, which clear on its level (design review, L2 revised). With
+the rule corrected, the standard outline keeps no set on its multiplexer (``gating(except)`` empty):
+synthesis makes 95 gates over 629 bits, 0 with a multiplexer, and the static reset check (``make
+gate-reset``) finds 93 of them shut in reset and every one of the 682 flops behind a shut gate with its
+own domain's asynchronous reset. Trial all_gates is that netlist with t3c's tree settings (tree roots of
+buf_8), routed from synthesis in the main build folder at commit c154381.
+
+=========================================  ======  ======  ===========  ========
+class, 115 MHz (mW)                        t3c     both    all_gates    cells
+=========================================  ======  ======  ===========  ========
+clock-tree buffers, all levels             3.74    3.73    3.78         580
+clock gate cells                           0.10    0.268   0.238        102
+flops on full clocks, no enable            8.39    8.17    8.20         1,592
+flops on full clocks, with enable          2.32    0.79    0.79         196
+flops behind inferred gates                0.62    1.19    1.19         629
+combinational                              3.85    3.86    3.79         23,764
+macros                                     3.09    3.10    3.09         6
+total                                      22.99   22.02   21.95
+=========================================  ======  ======  ===========  ========
+
+all_gates draws 21.950 mW at 115 MHz and 25.949 mW at 140 MHz in sign-off's power check, within the
+goals of 22.6 and 26.8 mW by 0.65 and 0.85 mW (runs/power_trials/all_gates, written by make
+power-classes). Full sign-off ran on it at both grades: every check passed, goals included, but the
+record, whose figures had changed. Its setup slack at 140 MHz is +0.777 ns, back from release 2.2's
++0.086 ns. The release 2.2 path ran inside the asymmetry compensator's offset logic, whose cells that
+netlist placed in two clusters about 260 um apart, and crossed between them five times with repair's
+inverter pairs (depth 45 against 37); the clock arrivals at launch and capture (1.781 and 1.595 ns,
+0.120 ns of CRPR) were those of release 2.0. With all 95 gates the placement keeps that logic together
+and the worst path is again release 2.0's, from the timing error detector into the offset register.
+
+On trial both, sign-off's RTL check failed on 22 registers fed from the RTL's unpacked register
+arrays, whose 594 flip-flops it paired by search (design review, K4). Since commit 4b5dc16 the
+standard's netlist names those flip-flops as the check reads them. The renaming changes no cell and no
+connection, but the layout's tie-breaks follow the names, so the routed layout differs from all_gates:
+1,019 spare cells as before, 555 hold cells against 372, adc_clk insertion delay 1.727 ns against
+1.674 ns at the slow corner (make clock-report). Sign-off's RTL check passed on it with no register
+unpaired (329 of 10,576 points rest on random cycles, in the equalizer's multiplier cone), and the
+three-step proof passed on its placed and routed netlists.
+
 What was not run
 ----------------
 
-The trials ran sign-off's power check alone. Full sign-off ran on the ``gates`` and ``both`` layouts
-(every check passed on ``gates`` but the power goal, and on ``both`` the RTL check failed on 22
-equalizer registers whose partners it did not find, which sign-off's RTL check on the ``tree`` and
-``t3c`` layouts did not show) and runs on the release. The trials' tree figures other than power were
+The trials ran sign-off's power check alone. Full sign-off ran on the ``gates``, ``both`` and
+``all_gates`` layouts (every check passed on ``gates`` but the power goal, on ``both`` the RTL check
+failed on 22 registers whose partners it did not find, for the cause given above, and on
+``all_gates`` every check passed but the record) and runs on the release. Trial both's folders were
+not kept. The trials' tree figures other than power were
 read from the flow's reports, not from the clock report, except for ``both`` and ``t3c``. The
 release's own figures are in run release_2_2.

@@ -40,3 +40,5 @@ power_trial_gates,f38a4f1,routed trial of 95 inferred clock gates on the release
 power_trial_both,43faf9b,routed trial of the sized tree and 95 gates: 22.016 mW at 115 MHz and 26.022 mW at 140 MHz; 219 flops behind 63 gates fail the reset check,13,22971,not recorded,not recorded,0.518 (140 MHz; flow report),0.000,not recorded,not recorded,not recorded,0.111,not recorded,not recorded,,power_trials.rst
 power_trial_t3c,1886320,routed trial of the sized tree with buf_8 roots and the 32 gates that pass the reset check: 22.986 mW at 115 MHz and 27.235 mW at 140 MHz (power check alone),13,23340,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,,power_trials.rst
 release_2_2,63c93b6,signoff OPEN on the standard layout's power goal at 115 and 140 MHz (every other check passed; --release fails on that goal alone); compact and two-macro layouts signed off as in release 2.1,13,23346 standard / 23967 compact / 23474 two-macro,28682 standard / 29050 compact / 28180 two-macro,53.79 standard / 68.26 compact / 53.12 two-macro,0.086 standard / 0.116 compact (140 MHz); 1.344 two-macro (115 MHz),0.000,not recorded,not recorded,not recorded,0.097 standard / 0.106 compact / 0.108 two-macro,not recorded,0,448659 standard / 459998 compact / 450559 two-macro,release_2_2.rst
+power_trial_all_gates,c154381,routed trial of the sized tree with buf_8 roots and all 95 gates under the corrected reset rule: 21.950 mW at 115 MHz and 25.949 mW at 140 MHz; full sign-off passed every check but the record,13,22977,28943,55.36 (final),0.777 (140 MHz; sign-off),0.000,not recorded,not recorded,not recorded,0.101,not recorded,not recorded,,power_trials.rst
+main_flat_names,4b5dc16,routed standard layout with the register arrays' flip-flops renamed: sign-off's RTL check passed with no register unpaired; own checks and fault cases and the three-step proof passed; release run not completed,13,22971,28207,55.54 (final),0.620 (flow report at 7.142 ns),0.000,2.484 (flow report),5.019 (flow report),3.052 (flow report),0.105 (flow report),not recorded,not recorded,450998,power_trials.rst

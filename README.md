@@ -26,18 +26,19 @@ Which layout a chip takes:
 
 | the chip needs | layout | configurations |
 |---|---|---|
-| 140 MHz (280 MS/s) | a six-macro layout: standard (27.24 mW), or compact where room is short (30.89 mW) | butterwort_tr_140, butterwort_tr_compact_140 |
-| 115 MHz, the least power | standard of release 2.2 (1,993,746 um2, 22.99 mW) | butterwort_tr |
-| 115 MHz, the least area | compact (1,586,051 um2, 26.04 mW) | butterwort_tr_compact |
-| 115 MHz, fewer and larger macros | two-macro (1,840,880 um2, 25.14 mW) | butterwort_tr_twomacro |
+| 140 MHz (280 MS/s) | compact (30.89 mW), signed off in release 2.2 | butterwort_tr_compact_140 |
+| 115 MHz, the least area | compact (1,586,051 um2, 26.04 mW), signed off in release 2.2 | butterwort_tr_compact |
+| 115 MHz, fewer and larger macros, and the least power signed off | two-macro (1,840,880 um2, 25.14 mW), signed off in release 2.2 | butterwort_tr_twomacro |
+| 115 or 140 MHz, the least power | standard: **open**. Release 2.2's standard block ends in SIGNOFF OPEN on its power goals (22.99 and 27.24 mW); release 2.3's (21.95 and 25.95 mW on trial all_gates) is not yet signed off from a clean clone (Status) | butterwort_tr, butterwort_tr_140 |
 
 The two-macro layout cannot run at 140 MHz: its ring macro's slow read
 time, 7.63 to 7.96 ns with OCV, is longer than a 7.142 ns cycle (design
 review D1, and the read-time check's fault case). Of the three at 115 MHz,
-the compact layout is the smallest and the standard layout of release 2.2
-draws the least power on the workload (table under Status). Power is on
-the DVD 8x workload at the slow corner; the standard's figures are run
-release_2_2's, the compact's and two-macro's run release_2_1's.
+the compact layout is the smallest, and the standard layout draws the least
+power on the workload but is not signed off in any release yet (table under
+Status). Power is on the DVD 8x workload at the slow corner; the standard's
+figures are run release_2_2's and trial all_gates' (run record Power trials
+of the standard layout), the compact's and two-macro's run release_2_1's.
 
 ![Routed layout, standard outline](doc/images/routed.png)
 
@@ -62,6 +63,41 @@ packer and the decoder pins, both east of the equalizer strip along the
 west edge.
 
 ## Status
+
+**Release 2.3 is in preparation and not signed off.** Main (from commit
+4b5dc16) gates every enable set of the standard layout, with the reset rule
+corrected (design specification, Power recovery on the standard layout;
+design review L2 revised and K1 to K4):
+
+* No enable set keeps its multiplexer: synthesis makes 95 gates over 629
+  flops, each with its test enable on scan_en and none behind an RTL gate.
+  A gate may stay shut in reset, because every flop behind one has its own
+  domain's asynchronous reset, which the library gives as a level that
+  clears the flop whether its clock runs or not. The static check `make
+  gate-reset` finds 93 of the 95 inferred gates and two of the RTL's seven
+  shut in reset, and the 682 flops behind them each with its domain's
+  reset; its fault cases fail as they must. The two-state reset check
+  (`make reset-gates`) is retired, for the reasons in design review K2.
+* The standard's netlist names the 594 flip-flops of the RTL's unpacked
+  register arrays as sign-off's RTL check reads them, so that the check
+  pairs them by name; on trial both it had paired them by search and
+  failed (design review K4).
+* On trial all_gates, the gated netlist before that renaming, sign-off's
+  power check gives 21.950 mW at 115 MHz and 25.949 mW at 140 MHz, within
+  the goals of 22.6 and 26.8 mW, every other check of full sign-off passed
+  at both grades, and the 140 MHz setup slack is back to +0.777 ns (run
+  record Power trials of the standard layout). signoff/pending is empty.
+* On main's routed standard layout (commit 4b5dc16, main build folder), the
+  project's own checks and their fault cases pass, the three-step proof
+  passes on the placed and routed netlists, and sign-off's RTL check
+  passes with no register unpaired.
+
+Open: the release run. `make signoff` with `--release` on a clean clone of
+4b5dc16 with an empty build folder did not finish in the session that
+started it, so no configuration of release 2.3 is signed off yet, its
+figures are not recorded, and the routed and clock-tree pictures of the
+standard layout are still release 2.2's. Until that run, release 2.2 below
+is the current release.
 
 **Release 2.2 is commit 63c93b6.** It lowers the standard layout's power
 on the DVD 8x workload with the same RTL, function, outline, pins, macro
@@ -429,9 +465,17 @@ Resets and clock gates:
   muxes' scan arms are covered by the scan shift run and by sign-off's RTL
   check, not by that proof (design specification, Power recovery on the
   standard layout).
-* On the standard layout, 63 register sets whose enable is low in reset
-  keep their multiplexer, and the power goals are missed by about 0.4 mW
-  at both grades (run record Power trials of the standard layout).
+* In release 2.2, 63 register sets of the standard layout whose enable is
+  low in reset keep their multiplexer, and the power goals are missed by
+  about 0.4 mW at both grades. Main gates all 95 sets and meets both goals
+  on trial all_gates, but release 2.3 is not signed off yet (Status).
+* A two-state simulation of the standard netlist whose cell models clear
+  only on an edge of RESET_B, with resets that never rise and fall, leaves
+  the flops behind the gates shut in reset at their start values; silicon
+  clears them. The integration notes give the recipe (design review K3).
+* The renaming of the register arrays' flip-flops follows a table of the
+  seven arrays at 13 equalizer taps; a change of the tap count or a new
+  unpacked register array makes synthesis stop until the table is updated.
 
 140 MHz grade:
 
