@@ -92,9 +92,17 @@ design review L2 revised and K1 to K4):
   passes on the placed and routed netlists, and sign-off's RTL check
   passes with no register unpaired.
 
-Open: the release run. `make signoff` with `--release` on a clean clone of
-4b5dc16 with an empty build folder did not finish in the session that
-started it, so no configuration of release 2.3 is signed off yet, its
+Open: the release run. On a clean clone of 4b5dc16 with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release` built the three layouts in
+22 minutes, proved each routed netlist against the RTL, and passed every
+one of the project's own checks and their fault cases on each, the static
+gate reset check and the read time among them; the compact and two-macro
+layouts matched their committed digests and the standard its new one. Its
+sign-off stage then stopped at once, since sign-off refuses `--record`
+together with `--release` (a release compares figures with the record, which
+a run of its own writes). The release therefore still needs `make signoff`
+as it stands and then `--release` for each of the five configurations, as
+for release 2.2. No configuration of release 2.3 is signed off yet, its
 figures are not recorded, and the routed and clock-tree pictures of the
 standard layout are still release 2.2's. Until that run, release 2.2 below
 is the current release.
