@@ -42,3 +42,4 @@ power_trial_t3c,1886320,routed trial of the sized tree with buf_8 roots and the 
 release_2_2,63c93b6,signoff OPEN on the standard layout's power goal at 115 and 140 MHz (every other check passed; --release fails on that goal alone); compact and two-macro layouts signed off as in release 2.1,13,23346 standard / 23967 compact / 23474 two-macro,28682 standard / 29050 compact / 28180 two-macro,53.79 standard / 68.26 compact / 53.12 two-macro,0.086 standard / 0.116 compact (140 MHz); 1.344 two-macro (115 MHz),0.000,not recorded,not recorded,not recorded,0.097 standard / 0.106 compact / 0.108 two-macro,not recorded,0,448659 standard / 459998 compact / 450559 two-macro,release_2_2.rst
 power_trial_all_gates,c154381,routed trial of the sized tree with buf_8 roots and all 95 gates under the corrected reset rule: 21.950 mW at 115 MHz and 25.949 mW at 140 MHz; full sign-off passed every check but the record,13,22977,28943,55.36 (final),0.777 (140 MHz; sign-off),0.000,not recorded,not recorded,not recorded,0.101,not recorded,not recorded,,power_trials.rst
 main_flat_names,4b5dc16,routed standard layout with the register arrays' flip-flops renamed: sign-off's RTL check passed with no register unpaired; own checks and fault cases and the three-step proof passed; release run not completed,13,22971,28207,55.54 (final),0.620 (flow report at 7.142 ns),0.000,2.484 (flow report),5.019 (flow report),3.052 (flow report),0.105 (flow report),not recorded,not recorded,450998,power_trials.rst
+release_2_3,01f125a,signoff PASS on all five configurations with --record and --release; the standard layout meets its power goals (22.125 mW at 115 MHz and 26.161 mW at 140 MHz); compact and two-macro layouts as in release 2.1,13,22977 standard / 23967 compact / 23474 two-macro,28167 standard / 29050 compact / 28180 two-macro,53.64 standard / 68.26 compact / 53.12 two-macro,0.575 standard / 0.116 compact (140 MHz); 1.344 two-macro (115 MHz),0.000,not recorded,not recorded,not recorded,0.092 standard / 0.106 compact / 0.108 two-macro,not recorded,0,450998 standard / 459998 compact / 450559 two-macro,release_2_3.rst

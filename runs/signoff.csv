@@ -1,36 +1,36 @@
 name,figure,value
 butterwort_tr,bench_bit_errors,0
 butterwort_tr,bench_channel_mbps,209.3
-butterwort_tr,cell_area_um2,448659
+butterwort_tr,cell_area_um2,450998
 butterwort_tr,core_area_um2,1.92853e+06
 butterwort_tr,die_area_um2,1.99375e+06
-butterwort_tr,excepted_endpoints,7142
+butterwort_tr,excepted_endpoints,7140
 butterwort_tr,exceptions,20
-butterwort_tr,hold_slack_ns,0.097396
+butterwort_tr,hold_slack_ns,0.092151
 butterwort_tr,max_delays_ns,68.695
 butterwort_tr,multicycles,3
 butterwort_tr,period_ns,8.695
-butterwort_tr,power_mw,22.9862
-butterwort_tr,setup_slack_ns,1.63875
-butterwort_tr,synth_cells,23853
-butterwort_tr,timed_endpoints,19202
-butterwort_tr,wire_length_um,1.39158e+06
+butterwort_tr,power_mw,22.125
+butterwort_tr,setup_slack_ns,2.12801
+butterwort_tr,synth_cells,23427
+butterwort_tr,timed_endpoints,19328
+butterwort_tr,wire_length_um,1.39123e+06
 butterwort_tr_140,bench_bit_errors,0
 butterwort_tr_140,bench_channel_mbps,254.81
-butterwort_tr_140,cell_area_um2,448659
+butterwort_tr_140,cell_area_um2,450998
 butterwort_tr_140,core_area_um2,1.92853e+06
 butterwort_tr_140,die_area_um2,1.99375e+06
-butterwort_tr_140,excepted_endpoints,7142
+butterwort_tr_140,excepted_endpoints,7140
 butterwort_tr_140,exceptions,20
-butterwort_tr_140,hold_slack_ns,0.097396
+butterwort_tr_140,hold_slack_ns,0.092151
 butterwort_tr_140,max_delays_ns,67.142
 butterwort_tr_140,multicycles,3
 butterwort_tr_140,period_ns,7.142
-butterwort_tr_140,power_mw,27.2351
-butterwort_tr_140,setup_slack_ns,0.085753
-butterwort_tr_140,synth_cells,23853
-butterwort_tr_140,timed_endpoints,19202
-butterwort_tr_140,wire_length_um,1.39158e+06
+butterwort_tr_140,power_mw,26.1612
+butterwort_tr_140,setup_slack_ns,0.575007
+butterwort_tr_140,synth_cells,23427
+butterwort_tr_140,timed_endpoints,19328
+butterwort_tr_140,wire_length_um,1.39123e+06
 butterwort_tr_compact,bench_bit_errors,0
 butterwort_tr_compact,bench_channel_mbps,209.3
 butterwort_tr_compact,cell_area_um2,459998
