@@ -902,7 +902,7 @@ clock and hold figures were found sound.
        tree settings stand in its outline settings. Without them the
        synthesis script and the tree step run as released.
      - ``make base-layers-check`` on the compact and two-macro layouts in
-       ``make signoff`` (run release_2_2).
+       ``make signoff`` (runs release_2_2 and release_2_3).
    * - L4
      - A gate sits above its flops in the tree, so its enable must arrive
        about the gate's setup and two buffer levels earlier than their data,
@@ -914,8 +914,8 @@ clock and hold figures were found sound.
        classes). The path classes have a class for clock-gate enables. Every
        gate drives a buffer that the tree builder puts in.
      - Run power_gap's enable slacks; ``make path-classes`` at both grades;
-       sign-off's clocks check on the gated layout (runs power_trials and
-       release_2_2).
+       sign-off's clocks check on the gated layout (runs power_trials,
+       release_2_2 and release_2_3).
    * - L5
      - By the slow and typical tables, buf_2 leaves in place of buf_8 and
        buf_16 save about 3.1 mW at 115 MHz and 3.6 mW at 140 MHz, which met
@@ -924,8 +924,8 @@ clock and hold figures were found sound.
      - moderate
      - The goals are 22.6 and 26.8 mW, 15.2% below release 2.0's 26.64 and
        31.59 mW, which need the sized tree and the gates together.
-     - Sign-off's power check at both grades (runs power_trials and
-       release_2_2).
+     - Sign-off's power check at both grades (runs power_trials,
+       release_2_2 and release_2_3, where both goals are met).
    * - L2 revised
      - L2 judged the simulation model, not the design. Every flop that the
        two-state check judged is an sg13g2 flop with an asynchronous clear or
@@ -950,7 +950,8 @@ clock and hold figures were found sound.
        reset, and ``make gate-reset-fault``. The equivalence proof, which
        compares each flop's reset, and the four-state reset check, one
        domain at a time. Sign-off's gate-level simulation on trials
-       gates and all_gates (run record Power trials of the standard layout).
+       gates and all_gates (run record Power trials of the standard layout)
+       and on release 2.3 at both grades (run release_2_3).
    * - K1
      - Release 2.2's split into 63 removed and 32 kept gates rested on random
        start values. 30 of the 32 kept gates are shut in reset as well:
@@ -1019,6 +1020,6 @@ clock and hold figures were found sound.
        released netlists, on which the check passes.
      - Sign-off's RTL check on the standard layout of commit 4b5dc16, with no
        register without a partner (run record Power trials of the standard
-       layout)
-       and CI's self-test of the renaming, which fails on an index outside
+       layout), and in each of release 2.3's four runs of the standard
+       layout (run release_2_3), and CI's self-test of the renaming, which fails on an index outside
        its array, an unknown array and a missing one.

@@ -36,9 +36,9 @@ has a section of its own below (Two-macro block).
 Release 2.2 laid the standard block out again for less power, with the same
 pins and outline and new base layers, but missed its power goals and was
 not signed off. Release 2.3 completes that work with clock gates on every
-enable set, again with new base layers, and meets both power goals on
-trial all_gates, but its release run is still open, so it is not signed
-off yet. The compact and two-macro blocks stand unchanged. The
+enable set, again with new base layers, meets both power goals and is
+signed off (run release_2_3). The compact and two-macro blocks stand
+unchanged. The
 new standard block has a section of its own below (Standard block of
 release 2.3).
 
@@ -47,10 +47,11 @@ Which release a chip takes depends on the base layers it is built on:
 ================================================  ================================================
 chip                                              release and views
 ================================================  ================================================
-new chip with the standard block                  none signed off yet: release 2.3 once its
-                                                  release run passes (release 2.2's is open)
-new chip with the compact block                   release 2.0, the compact views
-new chip with the two-macro block (115 MHz only)  release 2.1, the two-macro views
+new chip with the standard block                  release 2.3 (01f125a), the standard views
+new chip with the compact block                   release 2.0, the compact views, rebuilt
+                                                  with the same base layers in release 2.3
+new chip with the two-macro block (115 MHz only)  release 2.1, the two-macro views, rebuilt
+                                                  with the same base layers in release 2.3
 built on release 1.3's base layers                release 1.4 (275a65a) for the servo fix and for
                                                   any later metal fix, release 1.3 (ac90f0d)
                                                   without a fix
@@ -60,13 +61,11 @@ built on an earlier layout                        its own release, rebuilt from 
 Each release is rebuilt and signed off from its own commit: release 1.1
 from 84da1b0, release 1.2 from 5ef8fdd, release 1.3 from ac90f0d, release
 1.4 from 275a65a, release 2.0 from 3b29996, release 2.1 from 401ea37,
-and release 2.2 from 63c93b6; release 2.1 rebuilds release 2.0's two
-blocks, and release 2.2 the compact and two-macro blocks, with the same
-base layers. Release 2.2's standard block is open on its power goals, so no
-chip takes it. Release 2.3, which gates every enable set of the standard
-block, is not yet signed off from a clean clone: its standard block is
-described below from trial all_gates and main's layout, and no chip takes
-it before its release run passes.
+release 2.2 from 63c93b6 and release 2.3 from 01f125a; release 2.1
+rebuilds release 2.0's two blocks, and releases 2.2 and 2.3 the compact and
+two-macro blocks, with the same base layers. Release 2.2's standard block
+was open on its power goals, so no chip takes it; release 2.3's standard
+block replaces it.
 What a chip on release 1.3's base layers still needs from these notes is kept in the last
 section, marked as release 1.3's or 1.4's.
 
@@ -513,20 +512,15 @@ each with its test enable on scan_en, so scan shift, the scan chains
 compact and two-macro blocks are not affected. Release 2.2's standard
 block, with 32 of those gates, is superseded.
 
-The figures below are those of trial all_gates (run record Power trials of
-the standard layout), the gated netlist before its register arrays'
-flip-flops were renamed, and of the project's own checks on that layout.
-The renamed netlist is laid out with other tie-breaks (555 hold cells, adc_clk
-1.727 / 1.650 ns and 0.157 ns of skew at the slow corner in make
-clock-report on main's layout), and release 2.3's own figures replace these
-once it is signed off. Every other figure of the standard block in these
-notes is release 2.0's.
+The figures below are those of run release_2_3 (run record release_2_3),
+from sign-off and from the project's own checks on that layout. Every other
+figure of the standard block in these notes is release 2.0's.
 
 =========================  =========  ====================
 configuration              power      worst static IR drop
 =========================  =========  ====================
-butterwort_tr              21.950 mW  0.078%
-butterwort_tr_140          25.949 mW  0.094%
+butterwort_tr              22.125 mW  0.062%
+butterwort_tr_140          26.161 mW  0.075%
 =========================  =========  ====================
 
 Insertion delay and skew over all sinks of each domain (``make
@@ -535,38 +529,39 @@ clock-report``):
 ==========  =======  ===================  =========  =====================
 clock       corner   latest / mean        skew       sinks
 ==========  =======  ===================  =========  =====================
-adc_clk     slow     1.674 / 1.630 ns     0.131 ns   2,567 (82 spare flops)
-adc_clk     typical  1.079 / 1.044 ns     0.095 ns
-adc_clk     fast     0.743 / 0.712 ns     0.072 ns
-dec_clk     slow     1.079 / 1.041 ns     0.070 ns   217 (7 spare flops)
-dec_clk     typical  0.688 / 0.668 ns     0.048 ns
-dec_clk     fast     0.466 / 0.453 ns     0.038 ns
-ring_clk    slow     1.172 / 1.155 ns     0.036 ns   414 (9 spare flops)
-ring_clk    typical  0.752 / 0.740 ns     0.026 ns
-ring_clk    fast     0.514 / 0.505 ns     0.021 ns
+adc_clk     slow     1.727 / 1.650 ns     0.157 ns   2,567 (82 spare flops)
+adc_clk     typical  1.113 / 1.058 ns     0.101 ns
+adc_clk     fast     0.769 / 0.721 ns     0.084 ns
+dec_clk     slow     1.069 / 1.029 ns     0.084 ns   217 (7 spare flops)
+dec_clk     typical  0.701 / 0.661 ns     0.078 ns
+dec_clk     fast     0.490 / 0.450 ns     0.074 ns
+ring_clk    slow     1.029 / 1.013 ns     0.034 ns   414 (9 spare flops)
+ring_clk    typical  0.660 / 0.649 ns     0.025 ns
+ring_clk    fast     0.448 / 0.440 ns     0.020 ns
 ==========  =======  ===================  =========  =====================
 
 dec_clk arrives about 0.5 ns earlier than in release 2.0's standard block
-at the slow corner (1.08 against 1.58 ns), as in release 2.2, so a chip
+at the slow corner (1.07 against 1.58 ns), as in release 2.2, so a chip
 that balanced its decoder clock against release 2.0 must balance it
-again: ahead of this block it can add up to about 1.03 ns on adc_clk and
-1.62 ns on dec_clk. In shift mode scan_clk reaches the port registers at
-1.987 ns mean at the slow corner, every port register within 0.082 ns of
-that mean, and every functional port register within 0.028 ns of its
-clock's mean.
+again: ahead of this block it can add up to about 0.97 ns on adc_clk and
+1.63 ns on dec_clk. In shift mode scan_clk reaches the port registers at
+1.959 ns mean at the slow corner, every port register within 0.055 ns of
+that mean, and every functional port register within 0.033 ns of its
+clock's mean (sign-off's port skew).
 
 =========================  ========  ===========  ===========
 configuration              adc_clk   setup slack  hold slack
 =========================  ========  ===========  ===========
-butterwort_tr              8.695 ns  +2.330 ns    +0.101 ns
-butterwort_tr_140          7.142 ns  +0.777 ns    +0.101 ns
+butterwort_tr              8.695 ns  +2.128 ns    +0.092 ns
+butterwort_tr_140          7.142 ns  +0.575 ns    +0.092 ns
 =========================  ========  ===========  ===========
 
 At 140 MHz the worst setup path runs from the timing error detector into
 the asymmetry compensator's offset register, as in release 2.0, and
-touches no port. The hold cells are 372 (0.82% of the standard-cell area):
-273 at SRAM pins, 5 at input ports, 42 at domain crossings, 19 on scan
-chains and 33 elsewhere.
+touches no port. The worst hold slack is in shift mode at the fast corner;
+in functional mode it is +0.134 ns. The hold cells are 555 (1.24% of the
+standard-cell area): 361 at SRAM pins, 8 at input ports, 41 at domain
+crossings, 65 on scan chains and 80 elsewhere (make hold-buffers).
 
 Clock gates and reset
 ~~~~~~~~~~~~~~~~~~~~~

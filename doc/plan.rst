@@ -1426,10 +1426,13 @@ Result
 
 Release 2.2, with the sized tree and 32 gates, drew 22.99 mW at 115 MHz and
 27.24 mW at 140 MHz and missed both goals. Release 2.3 gates every set. On
-trial all_gates it draws 21.950 mW and 25.949 mW in sign-off's power check,
-within 22.6 and 26.8 mW (run record Power trials of the standard layout).
-The release's own figures, class by class against releases 2.0 and 2.2, are
-to be recorded from its sign-off run on a clean clone, which is still open.
+its sign-off run on a clean clone it draws 22.125 mW at 115 MHz and
+26.161 mW at 140 MHz, within 22.6 and 26.8 mW and 16.9% and 17.2% below
+release 2.0, with every other target held at both grades (run record
+release_2_3, which gives every class against releases 2.0 and 2.2; trial
+all_gates, with the same gates before the register arrays were renamed,
+drew 21.950 and 25.949 mW, run record Power trials of the standard
+layout).
 
 
 Metal-only fix of release 1.4

@@ -747,6 +747,9 @@ enables, setup at both grades and hold. It runs after every sign-off run
 with that run's parasitics. On run release_2_2's standard layout the
 gate enables had +1.482 ns of setup at 140 MHz (an RTL configuration gate;
 +2.121 ns for the inferred ones) and +0.369 ns of hold at the fast corner.
+On run release_2_3's, with all 95 gates, they have +2.705 ns of setup at
+115 MHz and +1.152 ns at 140 MHz (the phase estimator's gates, from its
+phase register) and +0.311 ns of hold at the fast corner.
 
 
 Read time of the ring macros
@@ -878,7 +881,7 @@ floorplan and scan targets                 ``make check-floorplan``
 floorplan check on a bad input             ``make check-floorplan-fault``
 equivalence of the placed netlist          ``make equiv``
 equivalence on a swapped bypass mux        ``make equiv-fault``
-register array names: the renaming's      ``python3 scripts/flat_array_names.py --self-test``
+register array names: the renaming's       ``python3 scripts/flat_array_names.py --self-test``
 self-test
 clock gates in reset                       ``make gate-reset`` on the placed netlist
 gate reset check on a tied-off reset and   ``make gate-reset-fault``

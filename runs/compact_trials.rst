@@ -52,10 +52,11 @@ adc_clk worst slack, placed   -0.419 ns         -2.014 ns         -2.257 ns
 adc_clk worst slack, global   +0.008 ns         -1.855 ns         -1.117 ns
 route
 overflow (Metal2/3/4/5)       0                 386 (340/3/43/0)  18 (1/12/0/5)
-overflow at the spots         none              north-east pocket ring gap 17
-                                                mouth 65, ring    (Metal3 12,
-                                                pins north 4,     Metal5 5),
-                                                FIFO channel 10   corridor 3
+overflow at the spots         none              north-east        ring gap 17
+                                                pocket's mouth    (Metal3 12,
+                                                65, ring pins     Metal5 5),
+                                                north 4, FIFO     corridor 3
+                                                channel 10
 tightest gcell                82%               107%              96%
 wire length (global route)    1,961,105 um      1,788,623 um      1,816,488 um
 ============================  ================  ================  ================

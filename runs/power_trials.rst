@@ -198,4 +198,4 @@ failed on 22 registers whose partners it did not find, for the cause given above
 ``all_gates`` every check passed but the record) and runs on the release. Trial both's folders were
 not kept. The trials' tree figures other than power were
 read from the flow's reports, not from the clock report, except for ``both`` and ``t3c``. The
-release's own figures are in run release_2_2.
+releases' own figures are in runs release_2_2 (32 gates) and release_2_3 (all 95 gates).

@@ -26,23 +26,25 @@ Which layout a chip takes:
 
 | the chip needs | layout | configurations |
 |---|---|---|
-| 140 MHz (280 MS/s) | compact (30.89 mW), signed off in release 2.2 | butterwort_tr_compact_140 |
-| 115 MHz, the least area | compact (1,586,051 um2, 26.04 mW), signed off in release 2.2 | butterwort_tr_compact |
-| 115 MHz, fewer and larger macros, and the least power signed off | two-macro (1,840,880 um2, 25.14 mW), signed off in release 2.2 | butterwort_tr_twomacro |
-| 115 or 140 MHz, the least power | standard: **open**. Release 2.2's standard block ends in SIGNOFF OPEN on its power goals (22.99 and 27.24 mW); release 2.3's (21.95 and 25.95 mW on trial all_gates) is not yet signed off from a clean clone (Status) | butterwort_tr, butterwort_tr_140 |
+| 115 or 140 MHz, the least power | standard (1,993,746 um2, 22.13 mW; 26.16 mW at 140 MHz), signed off in release 2.3 | butterwort_tr, butterwort_tr_140 |
+| 140 MHz in less area | compact (30.89 mW), signed off in release 2.3 | butterwort_tr_compact_140 |
+| 115 MHz, the least area | compact (1,586,051 um2, 26.04 mW), signed off in release 2.3 | butterwort_tr_compact |
+| 115 MHz, fewer and larger macros | two-macro (1,840,880 um2, 25.14 mW), signed off in release 2.3 | butterwort_tr_twomacro |
 
 The two-macro layout cannot run at 140 MHz: its ring macro's slow read
 time, 7.63 to 7.96 ns with OCV, is longer than a 7.142 ns cycle (design
 review D1, and the read-time check's fault case). Of the three at 115 MHz,
-the compact layout is the smallest, and the standard layout draws the least
-power on the workload but is not signed off in any release yet (table under
-Status). Power is on the DVD 8x workload at the slow corner; the standard's
-figures are run release_2_2's and trial all_gates' (run record Power trials
-of the standard layout), the compact's and two-macro's run release_2_1's.
+the compact layout is the smallest and the standard layout draws the least
+power on the workload, 3.92 mW less than the compact and 3.01 mW less than
+the two-macro layout. Power is on the DVD 8x workload at the slow corner;
+the standard's figures are run release_2_3's, the compact's and two-macro's
+run release_2_1's, which runs release_2_2 and release_2_3 repeated on the
+same base layers.
 
 ![Routed layout, standard outline](doc/images/routed.png)
 
-The standard outline of release 2.2, drawn by `make final-image`: the four
+The standard outline of release 2.3, drawn by `make final-image` in run
+release_2_3: the four
 sample-ring banks north and south of the central corridor that holds the
 ring controller, Farrow filter, interpolators and loop, the two FIFO banks
 stacked at the east edge, the equalizer along the west edge.
@@ -64,48 +66,69 @@ west edge.
 
 ## Status
 
-**Release 2.3 is in preparation and not signed off.** Main (from commit
-4b5dc16) gates every enable set of the standard layout, with the reset rule
-corrected (design specification, Power recovery on the standard layout;
-design review L2 revised and K1 to K4):
+**Release 2.3 is commit 01f125a.** It completes the power recovery of the
+standard layout, which now meets both power goals, with the same RTL,
+function, outline, pins, macro places, power grid and spare grid (design
+specification, Power recovery on the standard layout; design review L2
+revised and K1 to K4). The compact and two-macro layouts stand unchanged,
+with their committed base-layer digests:
 
 * No enable set keeps its multiplexer: synthesis makes 95 gates over 629
   flops, each with its test enable on scan_en and none behind an RTL gate.
   A gate may stay shut in reset, because every flop behind one has its own
   domain's asynchronous reset, which the library gives as a level that
-  clears the flop whether its clock runs or not. The static check `make
-  gate-reset` finds 93 of the 95 inferred gates and two of the RTL's seven
-  shut in reset, and the 682 flops behind them each with its domain's
-  reset; its fault cases fail as they must. The two-state reset check
-  (`make reset-gates`) is retired, for the reasons in design review K2.
+  clears the flop whether its clock runs or not (design review L2
+  revised). The static check `make gate-reset` reads from the netlist
+  which gates are shut in reset, 93 of the 95 inferred gates and two of
+  the RTL's seven, and finds the 682 flops behind them each with its
+  domain's reset; its fault cases fail as they must. The two-state reset
+  check (`make reset-gates`) is retired, for the reasons in design review
+  K2, and was not run.
 * The standard's netlist names the 594 flip-flops of the RTL's unpacked
   register arrays as sign-off's RTL check reads them, so that the check
-  pairs them by name; on trial both it had paired them by search and
-  failed (design review K4).
-* On trial all_gates, the gated netlist before that renaming, sign-off's
-  power check gives 21.950 mW at 115 MHz and 25.949 mW at 140 MHz, within
-  the goals of 22.6 and 26.8 mW, every other check of full sign-off passed
-  at both grades, and the 140 MHz setup slack is back to +0.777 ns (run
-  record Power trials of the standard layout). signoff/pending is empty.
-* On main's routed standard layout (commit 4b5dc16, main build folder), the
-  project's own checks and their fault cases pass, the three-step proof
-  passes on the placed and routed netlists, and sign-off's RTL check
-  passes with no register unpaired.
+  pairs them by name; on a trial layout it had paired them by search and
+  failed (design review K4). The project's own proof reads a copy with the
+  element names that the synthesis hints use.
+* The clock-gate enables close at both grades (+2.705 ns at 115 MHz and
+  +1.152 ns at 140 MHz at the slow corner, +0.311 ns of hold at the fast
+  one), so every group keeps its gate. The worst 140 MHz setup path is
+  again release 2.0's class, from the timing error detector into the
+  asymmetry compensator's offset register, at +0.575 ns (release 2.2:
+  +0.086 ns, inside that register's own logic, which its netlist had
+  placed in two clusters; run record Power trials of the standard layout).
 
-Open: the release run. On a clean clone of 4b5dc16 with an empty build
-folder, `make signoff SIGNOFF_FLAGS=--release` built the three layouts in
-22 minutes, proved each routed netlist against the RTL, and passed every
-one of the project's own checks and their fault cases on each, the static
-gate reset check and the read time among them; the compact and two-macro
-layouts matched their committed digests and the standard its new one. Its
-sign-off stage then stopped at once, since sign-off refuses `--record`
-together with `--release` (a release compares figures with the record, which
-a run of its own writes). The release therefore still needs `make signoff`
-as it stands and then `--release` for each of the five configurations, as
-for release 2.2. No configuration of release 2.3 is signed off yet, its
-figures are not recorded, and the routed and clock-tree pictures of the
-standard layout are still release 2.2's. Until that run, release 2.2 below
-is the current release.
+The standard layout draws 22.125 mW at 115 MHz and 26.161 mW at 140 MHz,
+within the goals of 22.6 and 26.8 mW, 16.9% and 17.2% below release 2.0.
+signoff/pending is empty. Every other target of the specification holds
+at both grades (table below).
+
+| class, standard layout | release 2.0, 115 / 140 MHz | release 2.2, 115 / 140 MHz | release 2.3, 115 / 140 MHz |
+|---|---|---|---|
+| clock-tree buffers | 6.69 / 7.98 mW (544) | 3.74 / 4.46 mW (581) | 3.84 / 4.58 mW (589) |
+| clock ports, muxes and gates | 0.10 / 0.11 mW (25) | 0.16 / 0.18 mW (53) | 0.29 / 0.34 mW (116) |
+| flops on full clocks, no enable | 8.72 / 10.39 mW (1,676) | 8.39 / 9.98 mW (1,629) | 8.20 / 9.76 mW (1,590) |
+| flops on full clocks, with enable | 3.16 / 3.82 mW (741) | 2.32 / 2.81 mW (564) | 0.80 / 0.97 mW (198) |
+| flops behind inferred gates | - | 0.62 / 0.74 mW (224) | 1.20 / 1.41 mW (629) |
+| flops behind the RTL's gates, ring stations, spare flops | 0.77 / 0.85 mW | 0.75 / 0.82 mW | 0.74 / 0.82 mW |
+| combinational and hold buffers | 4.10 / 4.78 mW | 3.93 / 4.58 mW | 3.96 / 4.61 mW |
+| macros | 3.09 / 3.67 mW | 3.09 / 3.67 mW | 3.09 / 3.67 mW |
+| total | 26.64 / 31.59 mW | 22.99 / 27.24 mW | 22.13 / 26.16 mW |
+
+Release 2.0's column is run release_2_1's rebuild of it (run record Power
+gap of the standard layout), release 2.2's is run release_2_2
+(runs/release_2_2/) and release 2.3's run release_2_3 (runs/release_2_3/),
+each written by `make power-classes`; run record release_2_3 gives every
+class.
+
+On a clean clone of 01f125a with an empty build folder, `make signoff`
+(68 min) built the three layouts, proved each routed netlist against the
+RTL, ran every one of the project's own checks and its fault case on each,
+and signed off all five configurations with `--record`: each ended in
+SIGNOFF PASS (29 checks). The compact and two-macro layouts matched their
+committed digests and the standard its new one (doc/base_layers.txt).
+`signoff run --release` then passed for all five (30 checks each). This is
+run release_2_3 (run record release_2_3), and every figure of the standard
+layout in this README is from it unless a line names another run.
 
 **Release 2.2 is commit 63c93b6.** It lowers the standard layout's power
 on the DVD 8x workload with the same RTL, function, outline, pins, macro
@@ -124,36 +147,19 @@ layouts stand unchanged, with their committed base-layer digests:
   cells and a netlist step puts the muxes back. Its equivalence proof has
   three steps, run in CI on the placed netlist and in `make signoff` on the
   routed one. A reset check of the gated flops in a two-state run, with the
-  reset synchronizers started at 0, keeps 63 register sets whose enable is
-  low in reset on their multiplexers.
+  reset synchronizers started at 0, kept 63 register sets whose enable is
+  low in reset on their multiplexers (a rule that release 2.3 corrects).
 * The standard layout has its own netlist (build/synth_standard), and its
-  gating and tree settings stand in flow/outlines/standard.tcl. Its base
-  layers are new, with a new digest in doc/base_layers.txt.
+  gating and tree settings stand in flow/outlines/standard.tcl.
 
-The power goals are not met. The standard layout draws 22.99 mW at
-115 MHz and 27.24 mW at 140 MHz against 22.6 and 26.8 mW, 13.7% and 13.8%
-below release 2.0's 26.64 and 31.59 mW, and both stand in signoff/pending with
-that figure. With every enable set gated the layout drew 22.02 and
-26.02 mW, but 63 of the sets' gates stay shut in reset, and a term that
-holds them open cannot be proved equal to the RTL by the equivalence check
-(run record Power trials of the standard layout, in which every attempt is
-listed). Every other target of the specification holds at both grades.
+Release 2.2 did not meet the power goals: its standard layout drew
+22.99 mW at 115 MHz and 27.24 mW at 140 MHz against 22.6 and 26.8 mW,
+13.7% and 13.8% below release 2.0's 26.64 and 31.59 mW, and both stood in
+signoff/pending with that figure (run record Power trials of the standard
+layout, in which every attempt is listed). Every other target of the
+specification held at both grades.
 
-| class, standard layout | release 2.0, 115 / 140 MHz | release 2.2, 115 / 140 MHz |
-|---|---|---|
-| clock-tree buffers | 6.69 / 7.98 mW (544) | 3.74 / 4.46 mW (581) |
-| clock ports, muxes and gates | 0.10 / 0.11 mW (25) | 0.16 / 0.18 mW (53) |
-| flops on full clocks, no enable | 8.72 / 10.39 mW (1,676) | 8.39 / 9.98 mW (1,629) |
-| flops on full clocks, with enable | 3.16 / 3.82 mW (741) | 2.32 / 2.81 mW (564) |
-| flops behind inferred gates | - | 0.62 / 0.74 mW (224) |
-| flops behind the RTL's gates, ring stations, spare flops | 0.77 / 0.85 mW | 0.75 / 0.82 mW |
-| combinational and hold buffers | 4.10 / 4.78 mW | 3.93 / 4.58 mW |
-| macros | 3.09 / 3.67 mW | 3.09 / 3.67 mW |
-| total | 26.64 / 31.59 mW | 22.99 / 27.24 mW |
-
-Release 2.0's column is run release_2_1's rebuild of it (run record Power
-gap of the standard layout), release 2.2's is run release_2_2
-(runs/release_2_2/, written by `make power-classes`).
+Release 2.2's power by class stands beside release 2.3's in the table above.
 
 On a clean checkout of 63c93b6 with an empty build folder, `make signoff`
 (74 min) built the three layouts, proved each routed netlist against the
@@ -164,8 +170,7 @@ PASS. The standard layout matched its new digest and passed every check
 but the power goal, so butterwort_tr and butterwort_tr_140 end in SIGNOFF
 OPEN, and their `--release` runs fail on that goal alone (29 checks
 passed, record 18 of 18). This is run release_2_2 (run record
-release_2_2), and every figure of the standard layout in this README is
-from it unless a line names another run.
+release_2_2).
 
 **Release 2.1 is commit 401ea37.** It adds the two-macro derivative to
 release 2.0's two layouts, which stand unchanged (design specification,
@@ -281,7 +286,8 @@ commit:
 | 1.4 | 275a65a | 115 and 140 MHz, release 1.3's layout with the servo lock qualifier in metal | release_1_4 |
 | 2.0 | 3b29996 | 115 and 140 MHz on each of two layouts, standard and compact, with the servo fix in the RTL | release_2_0 |
 | 2.1 | 401ea37 | release 2.0's two layouts, and the two-macro layout at 115 MHz | release_2_1 |
-| 2.2 | 63c93b6 | the standard layout laid out again for power, the compact and two-macro layouts of 2.1 | release_2_2 |
+| 2.2 | 63c93b6 | the standard layout laid out again for power (signed off but its power goals), the compact and two-macro layouts of 2.1 | release_2_2 |
+| 2.3 | 01f125a | the standard layout with every enable set gated, meeting its power goals; the compact and two-macro layouts of 2.1 | release_2_3 |
 
 Each release is rebuilt from its own commit, against the locked files of
 its time, which are that commit's own rtl/, tb/ and limits: take a clean
@@ -292,10 +298,10 @@ power goals, so no earlier release is rebuilt or signed off from the head. A chi
 from release 1.4's commit; release 2.0's two layouts each replace every
 earlier view, and a later metal-only fix applies only to chips built on
 the base layers whose digest it names (doc/base_layers.txt for release
-2.2's standard layout, doc/base_layers_compact.txt, and
+2.3's standard layout, doc/base_layers_compact.txt, and
 doc/base_layers_twomacro.txt for the two-macro layout of release 2.1).
-Release 2.0's standard base layers are named by the digest of its own
-commit.
+The standard base layers of releases 2.0 and 2.2 are named by the digests
+of their own commits.
 
 Closed: the trial netlist, the first full pass, the plan reviews, timing
 closure with the die-area goal, the hand-off views with release 1.0, the
@@ -318,12 +324,15 @@ load, clock gates at synthesis with their views, netlist step, three-step
 proof, reset check, scan fault case and path classes, the trials (run
 records Standard layout: clock tree sized for its load, and Power trials
 of the standard layout), the design review rows L1 to L5, the pictures, and
-sign-off of all five configurations (run release_2_2). Open: the power
-goals of the standard layout, 22.99 mW against 22.6 mW at 115 MHz and
-27.24 mW against 26.8 mW at 140 MHz, which stand in signoff/pending; every
-attempt and what limits them is in the run record Power trials of the
-standard layout. The known limits are listed below and in the
-verification plan.
+sign-off of all five configurations (run release_2_2), and its completion
+with release 2.3: every enable set gated under the corrected reset rule,
+the static gate reset check with its fault cases in place of the retired
+two-state check, the register arrays' names fixed for sign-off's RTL check,
+the trial all_gates, the design review rows L2 revised and K1 to K4, the
+specification's gating rules, the integration notes for two-state netlist
+runs, the pictures, and sign-off of all five configurations with both power
+goals met (run release_2_3). Nothing is open; signoff/pending is empty. The
+known limits are listed below and in the verification plan.
 
 ![Spare cells, standard outline](doc/images/spares_routed.png)
 
@@ -347,50 +356,51 @@ them (eco_spares.png and eco_spares_close.png of release 1.4,
 eco_routed.png and eco_close.png of release 1.2, placed_trial.png).
 
 The three layouts at 115 MHz. The standard layout's figures are those of
-release 2.2 (run release_2_2, commit 63c93b6). The compact layout is
-release 2.0's, rebuilt in runs release_2_1 and release_2_2 with the same
+release 2.3 (run release_2_3, commit 01f125a). The compact layout is
+release 2.0's, rebuilt in runs release_2_1 to release_2_3 with the same
 base layers and the same figures as run release_2_0 but for the two that
 vary from run to run (mutants and the equivalence check's random points,
 given with each run). The two-macro layout's figures are those of run
-release_2_1 (commit 401ea37), whose base layers run release_2_2 matched. Release 1.3's
+release_2_1 (commit 401ea37), whose base layers runs release_2_2 and
+release_2_3 matched. Release 1.3's
 figures and the older comparison are in the run records release_1_3 and
 release_2_0.
 
-| target | limit | standard (release 2.2) | compact (release 2.0) | two-macro (release 2.1) | run |
+| target | limit | standard (release 2.3) | compact (release 2.0) | two-macro (release 2.1) | run |
 |---|---|---|---|---|---|
 | die area (goal) | 1,993,750 / 1,600,000 / 1,900,000 um2 | 1,993,746 um2 | 1,586,051 um2 (1536.96 x 1031.94 um) | 1,840,880 um2 (1656.48 x 1111.32 um, 1.5:1) | sign-off |
 | SRAM macros, area | - | six 512x32 (four 1P, two 2P), 620,180 um2 | the same | one 1P 1024x64 and one 2P 1024x32, 528,113 um2 | sign-off |
-| utilization at first placement | 53% / 68.3% / 53% (each within 1.5 points) | 53.79% | 68.26% | 53.12% | make check-floorplan |
-| setup, func and shift, every corner | met | +1.639 ns (+0.086 at 140 MHz) | +1.669 ns (+0.116 at 140 MHz) | +1.344 ns (115 MHz only) | sign-off |
-| hold, func and shift, every corner | met | +0.097 ns (fast, shift) | +0.106 ns (fast) | +0.108 ns (fast, shift) | sign-off |
-| worst setup class at 115 MHz | - | asymmetry compensator's offset into itself, +1.639 ns; interpolator into the loop filter, +1.683 ns | sample ring into its read control, +1.669 ns | defect queue into the ring controller, +1.344 ns; error detector into the compensator, +1.358 ns | make path-classes |
-| FIFO read into its capture register, dec_clk, slow | met | +2.491 ns (bank 1) | +2.539 ns (bank 0) | +1.620 ns | make path-classes |
-| ring macro read against one adc_clk period (read-time check) | margin 0 or more | +1.652 ns (+0.099 at 140 MHz) | +1.649 ns (+0.096 at 140 MHz) | +0.689 ns (-0.864 at 140 MHz, so 115 MHz only) | make read-time-all |
+| utilization at first placement | 53% / 68.3% / 53% (each within 1.5 points) | 53.64% | 68.26% | 53.12% | make check-floorplan |
+| setup, func and shift, every corner | met | +2.128 ns (+0.575 at 140 MHz) | +1.669 ns (+0.116 at 140 MHz) | +1.344 ns (115 MHz only) | sign-off |
+| hold, func and shift, every corner | met | +0.092 ns (fast, shift) | +0.106 ns (fast) | +0.108 ns (fast, shift) | sign-off |
+| worst setup class at 115 MHz | - | error detector into the compensator's offset, +2.128 ns; loop registers into the loop filter, +2.151 ns | sample ring into its read control, +1.669 ns | defect queue into the ring controller, +1.344 ns; error detector into the compensator, +1.358 ns | make path-classes |
+| FIFO read into its capture register, dec_clk, slow | met | +2.483 ns (bank 0) | +2.539 ns (bank 0) | +1.620 ns | make path-classes |
+| ring macro read against one adc_clk period (read-time check) | margin 0 or more | +1.641 ns (+0.088 at 140 MHz) | +1.649 ns (+0.096 at 140 MHz) | +0.689 ns (-0.864 at 140 MHz, so 115 MHz only) | make read-time-all |
 | ring macro accesses per cycle, workload | - | 0.5000 writes, 0.4993 reads (over four banks) | the same | 0.2500 pair writes, 0.2496 reads, 0.2496 held reads | make ring-accesses |
-| wire length, routed | - | 1,391,583 um | 1,364,579 um | 1,215,656 um | sign-off |
-| power, workload (goal 22.6 mW on the standard layout, pending) | - | 22.99 mW, 3.09 in the macros (27.24 mW at 140 MHz) | 26.04 mW, 3.09 in the macros | 25.14 mW, 3.42 in the macros | sign-off |
-| static IR drop, worst rail | 3% | 0.07% | 0.10% | 0.08% | sign-off |
-| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.77 / 1.05 ns | 1.71 / 1.05 ns | 1.53 / 1.12 ns | make clock-report |
-| skew within a domain, SRAM pins and spare flops included, slow | 0.6 ns | 0.197 ns (adc_clk) | 0.154 ns (dec_clk) | 0.134 ns (adc_clk) | make clock-report |
-| clock-net slew, typical corner | 150 ps (standard layout) | 0.106 ns | not judged | not judged | make clock-report |
-| port registers about their mean | 300 ps | 0.10 ns | 0.13 ns | 0.03 ns | sign-off |
-| hold buffers, share of cell area | below 8% | 0.81% (377 cells) | 0.72% (365 cells) | 0.94% (382 cells) | make hold-buffers |
-| spare cells: share of cell area, farthest site | 2.5 to 3.5%, 200 um | 3.30% (1,019 cells), 193.1 um | 3.06% (965 cells), 185.2 um | 3.17% (985 cells in 38 clusters), 170.1 um | make spare-report |
+| wire length, routed | - | 1,391,231 um | 1,364,579 um | 1,215,656 um | sign-off |
+| power, workload | 22.6 mW (26.8 at 140 MHz) on the standard layout | 22.13 mW, 3.09 in the macros (26.16 mW at 140 MHz) | 26.04 mW, 3.09 in the macros | 25.14 mW, 3.42 in the macros | sign-off |
+| static IR drop, worst rail | 3% | 0.06% (0.07% at 140 MHz) | 0.10% | 0.08% | sign-off |
+| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.73 / 1.07 ns | 1.71 / 1.05 ns | 1.53 / 1.12 ns | make clock-report |
+| skew within a domain, SRAM pins and spare flops included, slow | 0.6 ns | 0.157 ns (adc_clk) | 0.154 ns (dec_clk) | 0.134 ns (adc_clk) | make clock-report |
+| clock-net slew, typical corner | 150 ps (standard layout) | 0.124 ns | not judged | not judged | make clock-report |
+| port registers about their mean | 300 ps | 0.06 ns | 0.13 ns | 0.03 ns | sign-off |
+| hold buffers, share of cell area | below 8% | 1.24% (555 cells) | 0.72% (365 cells) | 0.94% (382 cells) | make hold-buffers |
+| spare cells: share of cell area, farthest site | 2.5 to 3.5%, 200 um | 3.29% (1,019 cells), 193.1 um | 3.06% (965 cells), 185.2 um | 3.17% (985 cells in 38 clusters), 170.1 um | make spare-report |
 | throughput, DVD 8x workload | 209 Mb/s | 209.30 Mb/s | 209.30 Mb/s | 209.30 Mb/s | sign-off |
 | bit errors after lock, workload | 0 | 0 | 0 | 0 | sign-off |
 | loop delay | 9 cycles | 7 cycles | the same | 7 cycles (loop shared) | unit loop_delay_tb |
 | scan shift, eight chains | every chain intact | 8 of 8, 398 or 399 flops each | 8 of 8, 398 or 399 flops each | 8 of 8, 399 or 400 flops each | make scan-shift |
 | no control output X after each reset | none | none | none | none (RTL, synthesized, routed) | make reset-x |
-| synthesized cells | 93,000 at most | 23,853 (23,346 logic), 32 inferred clock gates | 24,664 (23,967 logic) | 24,244 (23,474 logic) | sign-off |
-| placed cells | about 31,000 | 28,682 placed, 29,525 final | 29,050 placed, 30,090 final | 28,180 placed, 28,963 final | make place, sign-off |
+| synthesized cells | 93,000 at most | 23,427 (22,977 logic), 95 inferred clock gates | 24,664 (23,967 logic) | 24,244 (23,474 logic) | sign-off |
+| placed cells | about 31,000 | 28,167 placed, 29,298 final | 29,050 placed, 30,090 final | 28,180 placed, 28,963 final | make place, sign-off |
 | coverage, lines / branches | 90% | 97.5% / 95.8% | the same RTL | 97.4% / 95.8% | sign-off |
-| mutants, all / control | 85% / 70% | 90% / 95% at 115 MHz and 93% / 95% at 140 MHz in make signoff (run release_2_2); 93% / 95% (run release_2_0) | the same RTL | 90% / 95% (27 of 30, 19 of 20) | sign-off |
+| mutants, all / control | 85% / 70% | 93% / 95% (28 of 30, 19 of 20) at both grades in make signoff, 90% / 95% (27 of 30) in the --release runs (run release_2_3) | the same RTL | 90% / 95% (27 of 30, 19 of 20) | sign-off |
 
 The two-macro layout's die is 7.7% smaller than the standard's and 16%
 larger than the compact's. It draws 25.14 mW on the workload, less than
 release 2.0's standard layout (26.64 mW) because its routed wire is 15%
 shorter and its clock trees take 5.49 mW against 6.75 mW, but more than
-release 2.2's standard layout (22.99 mW), whose trees and gates were sized
+release 2.3's standard layout (22.13 mW), whose trees and gates were sized
 for power. Its two macros take 3.42 mW
 against 3.09 mW for the six; the design specification's typical-view
 estimate put the ring alone 1.3 mW above the four banks (Power estimate).
@@ -403,11 +413,12 @@ ring macro's read leaves 0.689 ns of the 8.695 ns cycle.
 
 The compact outline costs little against release 2.0's standard layout:
 its wires are 4% shorter, so power was 0.6 mW lower at both grades, but
-IR drop rises to 0.12%. Release 2.2's standard layout draws 3.05 mW less
-than the compact at 115 MHz and 3.65 mW less at 140 MHz. Its worst setup
-path at 140 MHz, from the asymmetry compensator's offset register into
-itself, has 0.086 ns left (release 2.0: 0.465 ns), now the least of the
-six-macro configurations, against the compact's 0.116 ns. Its routing is tighter too: two overflowing tracks at the
+IR drop rises to 0.12%. Release 2.3's standard layout draws 3.92 mW less
+than the compact at 115 MHz and 4.73 mW less at 140 MHz. Its worst setup
+path at 140 MHz, from the timing error detector into the asymmetry
+compensator's offset register, has 0.575 ns left (release 2.0: 0.465 ns;
+release 2.2: 0.086 ns), against the compact's 0.116 ns. The compact's
+routing is tighter too: two overflowing tracks at the
 trial global route and one after the tree, against none on the standard
 outline, and detailed routing ends clean on both.
 
@@ -419,7 +430,7 @@ view. The design is one flat level, so flat timing across a hierarchy does
 not arise. Hold does not depend on the period, so both grades have the
 same hold figures.
 
-The placed cell count without spares, 28,469 on the standard outline,
+The placed cell count without spares, 27,148 on the standard outline,
 28,085 on the compact one and 27,195 on the two-macro layout after
 placement repair, stays below the planned 31,000. The units around the equalizer came out smaller than the first
 estimate, each pair of taps adds about 1,250 placed cells, and 13 taps is
@@ -439,8 +450,10 @@ Verification and sign-off:
   moves between runs of one commit, since mutant 4's proof runs close to a
   fixed processor-time limit: on the six-macro RTL 28 of 30 in run
   release_2_0, 27 in a later clean rebuild of it, and in run release_2_1 27
-  in make signoff and 28 in the --release runs; on the two-macro RTL 27 of
-  30 in every run (Butterwort-TR verification, Mutants and coverage).
+  in make signoff and 28 in the --release runs, and in run release_2_3 28
+  at both grades in make signoff and 27 in the standard's --release runs;
+  on the two-macro RTL 27 of 30 in every run (Butterwort-TR verification,
+  Mutants and coverage).
 * A review draw of the two-macro configuration with another seed (seed 3)
   gave 24 of 30, below the bar of 26, since sign-off's check runs the
   top-level bench alone. Of its 11 survivors in RTL shared with the
@@ -454,7 +467,8 @@ Verification and sign-off:
   rather than a proof, and their number varies from run to run (in run
   release_2_1 461 and 456 of 10,648 on the six-macro layouts in make signoff
   and 327 and 323 in the --release runs, 461 and 320 of 10,026 on the
-  two-macro layout; Butterwort-TR verification, Netlists).
+  two-macro layout; in run release_2_3 453 of 10,576 on the standard layout
+  in every run; Butterwort-TR verification, Netlists).
 * Release runs leave out the kit's extra DRC rules (they run in `make
   signoff`), and metal density is not judged.
 
@@ -473,10 +487,13 @@ Resets and clock gates:
   muxes' scan arms are covered by the scan shift run and by sign-off's RTL
   check, not by that proof (design specification, Power recovery on the
   standard layout).
-* In release 2.2, 63 register sets of the standard layout whose enable is
-  low in reset keep their multiplexer, and the power goals are missed by
-  about 0.4 mW at both grades. Main gates all 95 sets and meets both goals
-  on trial all_gates, but release 2.3 is not signed off yet (Status).
+* In the standard layout 93 of the 95 inferred gates and two of the RTL's
+  seven are shut while their domain is in reset. Each of the 682 flops
+  behind them has its domain's asynchronous reset, which clears it in
+  silicon whether its clock runs or not (`make gate-reset`), and the
+  equivalence proof compares each flop's reset. No simulation of the
+  netlist in two states is part of the checks; the four-state reset check
+  runs each domain's reset alone (design review L2 revised and K2).
 * A two-state simulation of the standard netlist whose cell models clear
   only on an edge of RESET_B, with resets that never rise and fall, leaves
   the flops behind the gates shut in reset at their start values; silicon
@@ -487,8 +504,9 @@ Resets and clock gates:
 
 140 MHz grade:
 
-* A ring bank's read ends 0.095 ns (standard) and 0.096 ns (compact)
-  before the next edge in run release_2_1, as the read-time check times
+* A ring bank's read ends 0.088 ns (standard, run release_2_3) and
+  0.096 ns (compact, run release_2_1) before the next edge, as the
+  read-time check times
   it, but the banks' own cycle time is not given by their views or data,
   so it is unchecked (design review G11).
 * The lowest channel rate rises to 17.5 Mb/s, so CD 4x needs the 115 MHz
@@ -559,17 +577,18 @@ writer, byte for byte the patched files that release 1.4 signed off, and
 the RTL is declared frozen again at that commit. A later RTL change needs a
 reason from a run record, a design review finding or a failing test.
 
-Sizes of the three layouts (runs release_2_0 and release_2_1; the
-six-macro layouts' figures are the same in both):
+Sizes of the three layouts (run release_2_3 for the standard layout, runs
+release_2_0 and release_2_1 for the compact and two-macro layouts, whose
+figures runs release_2_2 and release_2_3 repeated):
 
 | figure | standard outline | compact outline | two-macro layout |
 |---|---|---|---|
 | die | 1723.68 x 1156.68 um, 1.994 mm2, frozen since release 1.0 | 1536.96 x 1031.94 um, 1.586 mm2 | 1656.48 x 1111.32 um, 1.841 mm2 |
-| core | 1700.64 x 1134.00 um, 1.929 mm2, 54.12% filled at first placement with the spares | 1513.92 x 1009.26 um, 1.528 mm2, 68.26% filled at first placement with the spares | 1633.44 x 1088.64 um, 1.778 mm2, 53.12% filled at first placement with the spares |
+| core | 1700.64 x 1134.00 um, 1.929 mm2, 53.64% filled at first placement (make check-floorplan), 54.89% with the spares | 1513.92 x 1009.26 um, 1.528 mm2, 68.26% filled at first placement with the spares | 1633.44 x 1088.64 um, 1.778 mm2, 53.12% filled at first placement with the spares |
 | SRAM macros | four 1P 512x32, two 2P 512x32, 620,180 um2 | the same | one 1P 1024x64, one 2P 1024x32, 528,113 um2 |
-| synthesized cells | 24,664 (23,967 logic) | the same netlist | 24,244 (23,474 logic) |
-| placed cells (after placement repair) | 29,488, of which 1,019 spares | 29,050, of which 965 spares | 28,180, of which 985 spares |
-| final cells (after clock trees, hold repair, routing and the hold ECO, no fill) | 30,156 | 30,090 | 28,963 |
+| synthesized cells | 23,427 (22,977 logic), its own netlist with 95 inferred clock gates | 24,664 (23,967 logic) | 24,244 (23,474 logic) |
+| placed cells (after placement repair) | 28,167, of which 1,019 spares | 29,050, of which 965 spares | 28,180, of which 985 spares |
+| final cells (after clock trees, hold repair, routing and the hold ECO, no fill) | 29,298 | 30,090 | 28,963 |
 
 Release 2.1 leaves the locked RTL files as they were (`signoff lock`
 passes): the two-macro layout's memory structure is a variant of the sample
