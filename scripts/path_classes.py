@@ -11,6 +11,7 @@ from pathlib import Path
 
 UNITS = {
     "u_afe": "AFE capture",
+    "u_eq": "equalizer",
     "u_ring": "sample ring",
     "u_interp": "interpolator",
     "u_loop": "timing loop",
