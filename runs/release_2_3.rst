@@ -181,7 +181,7 @@ the compact layout and 320 of 10,026 (make signoff) and 461 (``--release``) on t
 
 What was not run: the retired two-state reset check (design review, K2). The ``--release`` runs
 leave out the kit's extra DRC rules, which ran in make signoff. The CI test ran on the head that
-records this run, not beside it (README, Status).
+records this run, not beside it: on a clean clone of c8f8d12 it passed its 49 steps in 1,229 s.
 
 The path classes of this run named the equalizer by its instance name (u_eq), which the unit table
 of scripts/path_classes.py lacked; the table gained it after this run, and the same layout's classes

@@ -129,6 +129,9 @@ committed digests and the standard its new one (doc/base_layers.txt).
 `signoff run --release` then passed for all five (30 checks each). This is
 run release_2_3 (run record release_2_3), and every figure of the standard
 layout in this README is from it unless a line names another run.
+The commits after 01f125a add only this run's records, the documents and a
+unit label of the path classes; the CI test (`.ci/run` on a clean clone of
+c8f8d12) passed its 49 steps in 1,229 s.
 
 **Release 2.2 is commit 63c93b6.** It lowers the standard layout's power
 on the DVD 8x workload with the same RTL, function, outline, pins, macro
