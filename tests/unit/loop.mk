@@ -81,12 +81,13 @@ LOOP_DELAY_MUTANTS := frame-limit frame-error frame-restart frame-first sync-run
                       frame-len-reset sync-runs-width signoff-mirror-inverted signoff-smaller-bit \
                       signoff-early-inverted
 
+# a frame whose error is exactly the limit falls out of the window
 LOOP_DELAY_MUTANT_FILE_frame-limit := run_length_fd
-LOOP_DELAY_MUTANT_SED_frame-limit  := s/magnitude\[s\] <= {5'd0, error_limit}/magnitude[s] < {5'd0, error_limit}/
+LOOP_DELAY_MUTANT_SED_frame-limit  := s/^\( *at_limit *= \)folded == error_limit;/\11'b0;/
 LOOP_DELAY_MUTANT_FAIL_frame-limit := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
 
 LOOP_DELAY_MUTANT_FILE_frame-error := run_length_fd
-LOOP_DELAY_MUTANT_SED_frame-error  := s/^\( *ended_error *= \)9'(difference\[second\]);/\19'(difference[second] + 13'sd1);/
+LOOP_DELAY_MUTANT_SED_frame-error  := s/^\( *ended_error *= \)error_of\[second\];/\1error_of[second] + 9'sd1;/
 LOOP_DELAY_MUTANT_FAIL_frame-error := ^FAIL frame error at edge [0-9]+: got 1, expected 0$$
 
 LOOP_DELAY_MUTANT_FILE_frame-restart := run_length_fd
@@ -106,27 +107,29 @@ LOOP_DELAY_MUTANT_FILE_sync-reset := run_length_fd
 LOOP_DELAY_MUTANT_SED_sync-reset  := s/^\( *mark = 1'b1;\)/\1 next_long_runs = '0;/
 LOOP_DELAY_MUTANT_FAIL_sync-reset := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
 
-# the held early mark ends its frame at frame_len instead of its mirror image
-# sign-off's surviving mutants of the frame detector: the mirror's compare inverted, bit 1 of the
-# error stuck at 1 where its magnitude is formed for the smaller of two errors, and the early flag of an
-# untrusted mark inverted
+# Sign-off's surviving mutants of the frame detector as first written, carried to its present form: the
+# first symbol's mirror compare inverted, bit 1 of a negative error stuck at 1 where the smaller of two
+# errors is chosen, and the early flag of an untrusted mark inverted
 LOOP_DELAY_MUTANT_FILE_signoff-mirror-inverted := run_length_fd
-LOOP_DELAY_MUTANT_SED_signoff-mirror-inverted  := s/^\( *mirror\[s\] *= held && difference\[s\] \)==/\1!=/
+LOOP_DELAY_MUTANT_SED_signoff-mirror-inverted  := s/^\( *mirror\[0\] *= held && !negative && near && difference\[7:0\] \)==/\1!=/
 LOOP_DELAY_MUTANT_FAIL_signoff-mirror-inverted := ^FAIL frame taken at edge [0-9]+: got 1, expected 0$$
 LOOP_DELAY_MUTANT_FILE_signoff-smaller-bit := run_length_fd
-LOOP_DELAY_MUTANT_SED_signoff-smaller-bit  := s/(error\[8\] ? -error : error) <=/(error[8] ? -(error | 9'sd2) : error) <=/
+LOOP_DELAY_MUTANT_SED_signoff-smaller-bit  := s/error\[8\] ? error >= last_error/error[8] ? (error | 9'sd2) >= last_error/
 LOOP_DELAY_MUTANT_FILE_signoff-early-inverted := run_length_fd
-LOOP_DELAY_MUTANT_SED_signoff-early-inverted  := s/^\( *next_early *= \)difference\[second\]\[12\];/\1!difference[second][12];/
+LOOP_DELAY_MUTANT_SED_signoff-early-inverted  := s/^\( *next_early *= \)under\[second\];/\1!under[second];/
 LOOP_DELAY_MUTANT_FAIL_signoff-early-inverted := ^FAIL frame move at edge [0-9]+: got 0, expected 1$$
 LOOP_DELAY_MUTANT_FAIL_signoff-smaller-bit := ^FAIL frame error at edge [0-9]+: got -3, expected -2$$
 
+# the held early mark ends its frame at frame_len instead of its mirror image
 LOOP_DELAY_MUTANT_FILE_held-mirror := run_length_fd
-LOOP_DELAY_MUTANT_SED_held-mirror  := s/^\( *mirror\[s\] *= held && difference\[s\] == \).*;/\113'sd0;/
+LOOP_DELAY_MUTANT_SED_held-mirror  := s/^\( *mirror\[0\] *= held && \).*;/\1difference == 13'sd0;/; \
+                                      s/^\( *mirror\[1\] *= held && \).*;/\1minus_one;/
+LOOP_DELAY_MUTANT_LINES_held-mirror := 2
 LOOP_DELAY_MUTANT_FAIL_held-mirror := ^FAIL frame taken at edge [0-9]+: got 1, expected 0$$
 
 # the first mark in the window ends the frame, early or not
 LOOP_DELAY_MUTANT_FILE_nearest-first := run_length_fd
-LOOP_DELAY_MUTANT_SED_nearest-first  := s/(mark && running && in_window\[second\] && difference\[second\]\[12\])/(mark \&\& running \&\& 1'b0)/
+LOOP_DELAY_MUTANT_SED_nearest-first  := s/(mark && running && in_window\[second\] && under\[second\])/(mark \&\& running \&\& 1'b0)/
 LOOP_DELAY_MUTANT_FAIL_nearest-first := ^FAIL frame taken at edge [0-9]+: got 1, expected 0$$
 
 LOOP_DELAY_MUTANT_FILE_early-trusted := run_length_fd
@@ -169,7 +172,7 @@ LOOP_DELAY_MUTANT_FAIL_lone-second := ^FAIL frame move at edge [0-9]+: got 1, ex
 
 # a late mark counts as early, so the frame after it never moves W alone
 LOOP_DELAY_MUTANT_FILE_lone-late := run_length_fd
-LOOP_DELAY_MUTANT_SED_lone-late  := s/^\( *next_early *= \)difference\[second\]\[12\];/\11'b1;/
+LOOP_DELAY_MUTANT_SED_lone-late  := s/^\( *next_early *= \)under\[second\];/\11'b1;/
 LOOP_DELAY_MUTANT_FAIL_lone-late := ^FAIL frame move at edge [0-9]+: got 0, expected 1$$
 
 # every frame moves the flag, lone and disagreeing ones too
