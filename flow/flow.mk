@@ -86,7 +86,10 @@ ifneq ($(ECO_INNER),1)
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 endif
 
+# The stage writes these beside its database. The recipe makes make read their new dates, without which a
+# later target (the GDS, the views) built from the previous run's files looks up to date.
 $(PLACED_DEF) $(FLOW_DIR)/8_detail_place.v: $(FLOW_DIR)/8_detail_place.odb
+	@test -f $@ || { echo "$@: not written by its stage"; exit 1; }
 
 .PHONY: synth outline floorplan place equiv equiv-routed equiv-fault equiv-fault-run check-floorplan check-floorplan-fault flow-ci early layout-image
 
@@ -234,6 +237,7 @@ FINAL_DEF := $(FLOW_DIR)/12_finish.def
 FINAL_GDS := $(FLOW_DIR)/$(TOP).gds
 
 $(FINAL_DEF) $(FLOW_DIR)/12_finish.v: $(FLOW_DIR)/12_finish.odb
+	@test -f $@ || { echo "$@: not written by its stage"; exit 1; }
 
 $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL_DEF) --out $@ \
