@@ -79,7 +79,7 @@ LOOP_DELAY_MUTANTS := frame-limit frame-error frame-restart frame-first sync-run
                       lone-flag lone-early lone-second lone-late flag-alone flag-resume flag-last-pair flag-check-off flag-loss term-early term-octave \
                       start-floor octave-live octave-floor gain-octave gain-refresh gain-refresh-inverted \
                       frame-len-reset sync-runs-width signoff-mirror-inverted signoff-smaller-bit \
-                      signoff-early-inverted
+                      signoff-early-inverted signoff-early-branch signoff-early-late
 
 # a frame whose error is exactly the limit falls out of the window
 LOOP_DELAY_MUTANT_FILE_frame-limit := run_length_fd
@@ -119,6 +119,21 @@ LOOP_DELAY_MUTANT_FILE_signoff-early-inverted := run_length_fd
 LOOP_DELAY_MUTANT_SED_signoff-early-inverted  := s/^\( *next_early *= \)under\[second\];/\1!under[second];/
 LOOP_DELAY_MUTANT_FAIL_signoff-early-inverted := ^FAIL frame move at edge [0-9]+: got 0, expected 1$$
 LOOP_DELAY_MUTANT_FAIL_signoff-smaller-bit := ^FAIL frame error at edge [0-9]+: got -3, expected -2$$
+
+# Sign-off's surviving mutants of the detector in its present form, each confined to the logic of the
+# early flag: the untrusted mark's condition inverted, so that the flag follows every plain symbol and
+# an untrusted mark leaves it; and its late term inverted, so that a trusted mark before the window sets
+# the flag and a trusted late mark keeps it
+LOOP_DELAY_MUTANT_FILE_signoff-early-branch := run_length_fd
+LOOP_DELAY_MUTANT_SED_signoff-early-branch  := s/^\( *next_early *= \)under\[second\];/\1next_early;/; \
+                                               s/^\( *next_frame_count = next_frame_count + 12'd1;\)$$/\1 next_early = under[second];/
+LOOP_DELAY_MUTANT_LINES_signoff-early-branch := 2
+LOOP_DELAY_MUTANT_FAIL_signoff-early-branch := ^FAIL frame move at edge [0-9]+: got 0, expected 1$$
+LOOP_DELAY_MUTANT_FILE_signoff-early-late := run_length_fd
+LOOP_DELAY_MUTANT_SED_signoff-early-late  := s/^\( *next_early *= \)under\[second\];/\1next_trusted ? next_early : under[second];/; \
+                                             s/^\( *next_frame_count = next_frame_count + 12'd1;\)$$/\1 if (mark \&\& running \&\& !late[second] \&\& next_trusted) next_early = under[second];/
+LOOP_DELAY_MUTANT_LINES_signoff-early-late := 2
+LOOP_DELAY_MUTANT_FAIL_signoff-early-late := ^FAIL frame move at edge [0-9]+: got 0, expected 1$$
 
 # the held early mark ends its frame at frame_len instead of its mirror image
 LOOP_DELAY_MUTANT_FILE_held-mirror := run_length_fd
