@@ -670,6 +670,25 @@ RTL, in CI:
   expects a read of another register to be taken and answered done
   (``make unit-regring-mutant-station3-done-reset``).
 
+Run release_2_5, on the frame detector in its smaller form, drew 27 of 30
+over all modules and 15 of 20 in control logic in the standard
+configurations (bars 26 and 14). The survivors over all modules are the
+defect queue's start_q (number 5), the read side's word valid flag (8) and
+the equalizer's folded (13), each never reset, which the unit benches above
+reject. Those in control logic, each rejected by a unit bench or a
+top-level run on a sed copy of the RTL:
+
+- the gain refresh inverted (91): the loop delay bench's fault copy
+  gain-refresh-inverted (``make unit-loop-delay-mutants``);
+- the capture of the pass length inverted (96): ``make
+  pullin-mutant-pass-length``;
+- the early flag's untrusted-mark condition inverted (100) and its late
+  term inverted (97), each in the flag's logic alone: the loop delay
+  bench's fault copies signoff-early-branch and signoff-early-late, which
+  fail on a lone frame after a late untrusted mark that no longer moves W;
+- the phase estimator's multiply counter with bit 2 stuck at 0 (108):
+  ``make unit-loop-nco-mutant``.
+
 The check that catches a unit side re-taking a request while its
 acknowledge is high compares the FIFO level with the words-packed counter
 through both stations' handshakes. It relies on both stations having the

@@ -765,7 +765,7 @@ build/views_twomacro and build/checks_twomacro. The standard layout is
 synthesized into build/synth_standard with clock gating, the compact one
 into build/synth. `make pullin-ranges` finds the loop's pull-in range at
 each speed in the model, and `make unit-loop-delay-mutants` runs the loop
-testbench on its 22 fault copies of the RTL (both outside CI). `make
+testbench on its 38 fault copies of the RTL (both outside CI). `make
 power-classes` splits a sign-off run's
 power by class, unit and enable group, and `make clock-image` draws the
 standard layout's clock trees and gates. The unit benches of the
