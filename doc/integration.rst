@@ -68,14 +68,28 @@ Firmware sees three changes:
   (station 2, 0x05, 0x0D and 0x0E), as well as defect_level 0. The DVD
   defaults need no write.
 
+Release 2.5 completes the timing loop's frame rules and lays all three
+blocks out anew from that RTL, each with new base layers, on the same
+outlines, pins and macro places. An unflagged disturbance that read as a
+sync (AFE data held at one level for a few cycles) could end a false frame
+and throw W off, and CD data with two long runs in a row could keep the
+loop from locking. The mark nearest frame_len now ends a frame, and a frame
+moves W and the frame flag only with an agreeing frame before it (design
+specification, Frequency detector and Lock detector). Release 2.5's views
+replace every earlier view for a new chip. Firmware sees no change: the
+registers, their defaults and the CD settings are release 2.4's, and lock
+still comes about 3.5 frames after a start.
+
 Which release a chip takes depends on the base layers it is built on:
 
 ================================================  ================================================
 chip                                              release and views
 ================================================  ================================================
-new chip with the standard block                  release 2.4, the standard views
-new chip with the compact block                   release 2.4, the compact views
-new chip with the two-macro block (115 MHz only)  release 2.4, the two-macro views
+new chip with the standard block                  release 2.5, the standard views
+new chip with the compact block                   release 2.5, the compact views
+new chip with the two-macro block (115 MHz only)  release 2.5, the two-macro views
+built on release 2.4's base layers                release 2.4 (7d3066e); the frame rules need new
+                                                  base layers
 built on release 2.3's base layers                release 2.3 (01f125a), or release 2.0 and 2.1
                                                   for the compact and two-macro blocks; the loop
                                                   mend needs new base layers
@@ -88,8 +102,8 @@ built on an earlier layout                        its own release, rebuilt from 
 Each release is rebuilt and signed off from its own commit: release 1.1
 from 84da1b0, release 1.2 from 5ef8fdd, release 1.3 from ac90f0d, release
 1.4 from 275a65a, release 2.0 from 3b29996, release 2.1 from 401ea37,
-release 2.2 from 63c93b6, release 2.3 from 01f125a and release 2.4 from
-7d3066e; release 2.1
+release 2.2 from 63c93b6, release 2.3 from 01f125a, release 2.4 from
+7d3066e and release 2.5 from bf9096f; release 2.1
 rebuilds release 2.0's two blocks, and releases 2.2 and 2.3 the compact and
 two-macro blocks, with the same base layers. Release 2.2's standard block
 was open on its power goals, so no chip takes it; release 2.3's standard
@@ -537,6 +551,43 @@ built on release 1.3's base layers, and release 1.4's fix can't go on a
 release 2.0 chip. A fix for one of release 2.0's outlines applies to that
 outline only.
 
+
+Blocks of release 2.5
+---------------------
+
+Release 2.5 lays all three blocks out again from the RTL with the frame
+rules. Each keeps release 2.4's abstract outline, pins, supply stripes,
+macro places and spare grid, so the pin tables and the placement on the
+chip carry over. The base layers are new (doc/base_layers.txt,
+doc/base_layers_compact.txt and doc/base_layers_twomacro.txt), and the
+netlists, timing models and parasitics replace every earlier view. The
+scan chains stay eight, with 412 to 415 flops each, and the test sequence
+is unchanged. The figures below are those of run release_2_5 (run record
+release_2_5), from sign-off and from ``make clock-report`` at the slow
+corner:
+
+=========  =========================  =========  ====================  ===========  ==========
+block      configuration              power      worst static IR drop  setup slack  hold slack
+=========  =========================  =========  ====================  ===========  ==========
+standard   butterwort_tr              22.406 mW  0.061%                +2.205 ns    +0.116 ns
+           butterwort_tr_140          26.501 mW  0.073%                +0.652 ns    +0.116 ns
+compact    butterwort_tr_compact      26.583 mW  0.150%                +2.051 ns    +0.108 ns
+           butterwort_tr_compact_140  31.566 mW  0.181%                +0.498 ns    +0.108 ns
+two-macro  butterwort_tr_twomacro     25.666 mW  0.081%                +1.384 ns    +0.103 ns
+=========  =========================  =========  ====================  ===========  ==========
+
+=========  =====================  ============  =====================  ============  =============
+block      adc_clk latest / mean  adc_clk skew  dec_clk latest / mean  dec_clk skew  ring_clk skew
+=========  =====================  ============  =====================  ============  =============
+standard   1.901 / 1.841 ns       0.149 ns      1.027 / 0.989 ns       0.081 ns      0.048 ns
+compact    1.697 / 1.651 ns       0.144 ns      1.150 / 1.130 ns       0.173 ns      0.028 ns
+two-macro  1.526 / 1.445 ns       0.138 ns      1.002 / 0.972 ns       0.078 ns      0.038 ns
+=========  =====================  ============  =====================  ============  =============
+
+A chip that balanced its clocks against release 2.4's blocks must balance
+them again: adc_clk arrives 0.24 ns later on the standard block, and on the
+compact and two-macro blocks adc_clk arrives about 0.07 and 0.04 ns
+earlier. The section below describes release 2.4's blocks.
 
 Blocks of release 2.4
 ---------------------

@@ -1606,7 +1606,10 @@ release_2_3, which gives every class against releases 2.0 and 2.2; trial
 all_gates, with the same gates before the register arrays were renamed,
 drew 21.950 and 25.949 mW, run record Power trials of the standard
 layout). Release 2.4 adds the timing loop's frame check and draws 22.256
-and 26.322 mW, still within the goals (run record release_2_4).
+and 26.322 mW, still within the goals (run record release_2_4). Release 2.5
+adds the frame rules and draws 22.406 and 26.501 mW, 0.194 and 0.299 mW
+inside the goals, most of the rise in a deeper clock tree (run record
+release_2_5).
 
 
 Metal-only fix of release 1.4

@@ -26,23 +26,23 @@ Which layout a chip takes:
 
 | the chip needs | layout | configurations |
 |---|---|---|
-| 115 or 140 MHz, the least power | standard (1,993,746 um2, 22.26 mW; 26.32 mW at 140 MHz), signed off in release 2.4 | butterwort_tr, butterwort_tr_140 |
-| 140 MHz in less area | compact (31.03 mW), signed off in release 2.4 | butterwort_tr_compact_140 |
-| 115 MHz, the least area | compact (1,586,051 um2, 26.13 mW), signed off in release 2.4 | butterwort_tr_compact |
-| 115 MHz, fewer and larger macros | two-macro (1,840,880 um2, 25.56 mW), signed off in release 2.4 | butterwort_tr_twomacro |
+| 115 or 140 MHz, the least power | standard (1,993,746 um2, 22.41 mW; 26.50 mW at 140 MHz), signed off in release 2.5 | butterwort_tr, butterwort_tr_140 |
+| 140 MHz in less area | compact (31.57 mW), signed off in release 2.5 | butterwort_tr_compact_140 |
+| 115 MHz, the least area | compact (1,586,051 um2, 26.58 mW), signed off in release 2.5 | butterwort_tr_compact |
+| 115 MHz, fewer and larger macros | two-macro (1,840,880 um2, 25.67 mW), signed off in release 2.5 | butterwort_tr_twomacro |
 
 The two-macro layout cannot run at 140 MHz: its ring macro's slow read
 time, 7.63 to 7.96 ns with OCV, is longer than a 7.142 ns cycle (design
 review D1, and the read-time check's fault case). Of the three at 115 MHz,
 the compact layout is the smallest and the standard layout draws the least
-power on the workload, 3.88 mW less than the compact and 3.30 mW less than
+power on the workload, 4.18 mW less than the compact and 3.26 mW less than
 the two-macro layout. Power is on the DVD 8x workload at the slow corner,
-from run release_2_4.
+from run release_2_5.
 
 ![Routed layout, standard outline](doc/images/routed.png)
 
-The standard outline of release 2.4, drawn by `make final-image` in run
-release_2_4: the four
+The standard outline of release 2.5, drawn by `make final-image` in run
+release_2_5: the four
 sample-ring banks north and south of the central corridor that holds the
 ring controller, Farrow filter, interpolators and loop, the two FIFO banks
 stacked at the east edge, the equalizer along the west edge.
@@ -64,9 +64,9 @@ west edge.
 
 ## Status
 
-**Work after release 2.4 (not signed off).** The timing loop's frame rules
-are mended, and the layouts are laid out from them as trials. Release 2.4
-below stays the signed-off release, and the tables above are its figures.
+**Release 2.5 is commit bf9096f.** It completes the timing loop's frame
+rules and lays all three layouts out anew from that RTL, on the same
+outlines, pins, macro places, power grid and spare grids:
 
 * An unflagged disturbance that read as a sync (AFE data held at one level
   for a few cycles) ended a false frame that moved W by up to 8% and cost
@@ -75,26 +75,36 @@ below stays the signed-off release, and the tables above are its figures.
   frame_len ends a frame, marks before the window after a trusted mark are
   passed over, and a frame moves W and the flag only with an agreeing frame
   before it (design specification, Frequency detector and Lock detector;
-  design review T10 to T15). In model trials such disturbances cost 2 to 8
+  design review T10 to T18). In model trials such disturbances cost 2 to 8
   bits each and no lock. The pull-in ranges stay those of release 2.4 at
   DVD, and CD 4x is -5.7% to +12.3%.
+* The frame detector is built in less area than in the first trials of
+  these rules, with the same behaviour (a k-induction proof against the
+  trial detector, made outside the repository), so the standard outline's
+  starting utilization is 54.47%, inside 53.0% within 1.5 points (run
+  record release_2_5). signoff/pending is empty.
 * `make pullin` has six new top-level cases (held levels after and over
   syncs, locked and while acquiring, CD data with long-run pairs and 10T
   runs beside the sync), five of which fail on release 2.4. The loop
-  testbench follows the new rules (run record Frame rules of the timing
-  loop).
-* All three layouts were laid out again from this RTL as trials, closing
-  setup and hold in the flow's own reports. The standard outline's starting
-  utilization is 54.58%, past its 53.0% within 1.5 points. It stands in
-  signoff/pending as utilization_standard, and `make check-floorplan`
-  leaves only that miss open under its row. `signoff run` on each of the
-  five configurations from these trials passed every check but `record`,
-  whose figures are release 2.4's until a release run records them. The
-  standard layout draws 22.539 and 26.659 mW against 22.6 and 26.8 mW (run
-  record Frame rules of the timing loop). No configuration is signed off
-  from this RTL. The next work is a smaller frame detector, then `make
-  signoff` on a clean clone of all five configurations. The CI test passed
-  its 52 steps on a clean clone of 5239f68.
+  testbench follows the new rules, and its 38 fault copies each fail on
+  their own check, among them copies of sign-off's surviving mutants (run
+  records Frame rules of the timing loop and release_2_5).
+* The flow's final and placed DEF now have a recipe, so that a layout run
+  again streams its GDS again; clean builds were not affected.
+
+On a clean clone of bf9096f with an empty build folder, `make signoff`
+(64 min) built the three layouts, proved each routed netlist against the
+RTL, ran every one of the project's own checks and its fault case on each,
+and signed off all five configurations with `--record`: each ended in
+SIGNOFF PASS (29 checks). Each layout matched its new committed base-layer
+digest. `signoff run --release` then passed for all five (30 checks each,
+record 18 of 18, 27 min). This is run release_2_5 (run record
+release_2_5), and every figure in this README is from it unless a line
+names another run. The standard layout draws 22.406 mW at 115 MHz and
+26.501 mW at 140 MHz, within the goals of 22.6 and 26.8 mW. The commits
+after bf9096f add the run's records, documents, the flow's DEF recipe and
+the loop testbench's two new fault copies, which change no RTL or result
+of a clean build.
 
 **Release 2.4 is commit 7d3066e.** It mends two faults of the RTL and lays
 all three layouts out anew from it, on the same outlines, pins, macro
@@ -135,8 +145,7 @@ case on each, and signed off all five configurations with `--record`:
 each ended in SIGNOFF PASS (29 checks). Each layout matched its new
 committed base-layer digest. `signoff run --release` then passed for all
 five (30 checks each, record 18 of 18, 21 min). This is run release_2_4 (run record
-release_2_4), and every figure in this README is from it unless a line
-names another run. The standard layout draws 22.256 mW at 115 MHz and
+release_2_4). The standard layout draws 22.256 mW at 115 MHz and
 26.322 mW at 140 MHz, within the goals of 22.6 and 26.8 mW. signoff/pending
 was empty then. The commits after 7d3066e add the run's records, documents and
 the model's self-test brought to the final frame rules, which changes no
@@ -178,23 +187,24 @@ within the goals of 22.6 and 26.8 mW, 16.9% and 17.2% below release 2.0.
 Every other target of the specification held at both grades (table
 below).
 
-| class, standard layout | release 2.0, 115 / 140 MHz | release 2.2, 115 / 140 MHz | release 2.3, 115 / 140 MHz | release 2.4, 115 / 140 MHz |
-|---|---|---|---|---|
-| clock-tree buffers | 6.69 / 7.98 mW (544) | 3.74 / 4.46 mW (581) | 3.84 / 4.58 mW (589) | 3.77 / 4.50 mW (589) |
-| clock ports, muxes and gates | 0.10 / 0.11 mW (25) | 0.16 / 0.18 mW (53) | 0.29 / 0.34 mW (116) | 0.30 / 0.35 mW (120) |
-| flops on full clocks, no enable | 8.72 / 10.39 mW (1,676) | 8.39 / 9.98 mW (1,629) | 8.20 / 9.76 mW (1,590) | 8.31 / 9.89 mW (1,612) |
-| flops on full clocks, with enable | 3.16 / 3.82 mW (741) | 2.32 / 2.81 mW (564) | 0.80 / 0.97 mW (198) | 0.92 / 1.11 mW (228) |
-| flops behind inferred gates | - | 0.62 / 0.74 mW (224) | 1.20 / 1.41 mW (629) | 1.20 / 1.41 mW (659) |
-| flops behind the RTL's gates, ring stations, spare flops | 0.77 / 0.85 mW | 0.75 / 0.82 mW | 0.74 / 0.82 mW | 0.74 / 0.81 mW |
-| combinational and hold buffers | 4.10 / 4.78 mW | 3.93 / 4.58 mW | 3.96 / 4.61 mW | 3.94 / 4.59 mW |
-| macros | 3.09 / 3.67 mW | 3.09 / 3.67 mW | 3.09 / 3.67 mW | 3.09 / 3.67 mW |
-| total | 26.64 / 31.59 mW | 22.99 / 27.24 mW | 22.13 / 26.16 mW | 22.26 / 26.32 mW |
+| class, standard layout | release 2.0, 115 / 140 MHz | release 2.2, 115 / 140 MHz | release 2.3, 115 / 140 MHz | release 2.4, 115 / 140 MHz | release 2.5, 115 / 140 MHz |
+|---|---|---|---|---|---|
+| clock-tree buffers | 6.69 / 7.98 mW (544) | 3.74 / 4.46 mW (581) | 3.84 / 4.58 mW (589) | 3.77 / 4.50 mW (589) | 3.88 / 4.62 mW (602) |
+| clock ports, muxes and gates | 0.10 / 0.11 mW (25) | 0.16 / 0.18 mW (53) | 0.29 / 0.34 mW (116) | 0.30 / 0.35 mW (120) | 0.30 / 0.35 mW (123) |
+| flops on full clocks, no enable | 8.72 / 10.39 mW (1,676) | 8.39 / 9.98 mW (1,629) | 8.20 / 9.76 mW (1,590) | 8.31 / 9.89 mW (1,612) | 8.33 / 9.91 mW (1,617) |
+| flops on full clocks, with enable | 3.16 / 3.82 mW (741) | 2.32 / 2.81 mW (564) | 0.80 / 0.97 mW (198) | 0.92 / 1.11 mW (228) | 0.98 / 1.19 mW (243) |
+| flops behind inferred gates | - | 0.62 / 0.74 mW (224) | 1.20 / 1.41 mW (629) | 1.20 / 1.41 mW (659) | 1.18 / 1.39 mW (659) |
+| flops behind the RTL's gates, ring stations, spare flops | 0.77 / 0.85 mW | 0.75 / 0.82 mW | 0.74 / 0.82 mW | 0.74 / 0.81 mW | 0.74 / 0.82 mW |
+| combinational and hold buffers | 4.10 / 4.78 mW | 3.93 / 4.58 mW | 3.96 / 4.61 mW | 3.94 / 4.59 mW | 3.91 / 4.55 mW |
+| macros | 3.09 / 3.67 mW | 3.09 / 3.67 mW | 3.09 / 3.67 mW | 3.09 / 3.67 mW | 3.09 / 3.67 mW |
+| total | 26.64 / 31.59 mW | 22.99 / 27.24 mW | 22.13 / 26.16 mW | 22.26 / 26.32 mW | 22.41 / 26.50 mW |
 
 Release 2.0's column is run release_2_1's rebuild of it (run record Power
 gap of the standard layout), release 2.2's is run release_2_2
-(runs/release_2_2/), release 2.3's run release_2_3 (runs/release_2_3/) and
-release 2.4's run release_2_4 (runs/release_2_4/), each written by `make
-power-classes`; run records release_2_3 and release_2_4 give every class.
+(runs/release_2_2/), release 2.3's run release_2_3 (runs/release_2_3/),
+release 2.4's run release_2_4 (runs/release_2_4/) and release 2.5's run
+release_2_5 (runs/release_2_5/), each written by `make power-classes`; run
+records release_2_3, release_2_4 and release_2_5 give every class.
 
 On a clean clone of 01f125a with an empty build folder, `make signoff`
 (68 min) built the three layouts, proved each routed netlist against the
@@ -364,6 +374,7 @@ commit:
 | 2.2 | 63c93b6 | the standard layout laid out again for power (signed off but its power goals), the compact and two-macro layouts of 2.1 | release_2_2 |
 | 2.3 | 01f125a | the standard layout with every enable set gated, meeting its power goals; the compact and two-macro layouts of 2.1 | release_2_3 |
 | 2.4 | 7d3066e | the timing loop's frame check and the pass length kept per pass, all three layouts laid out anew | release_2_4 |
+| 2.5 | bf9096f | the timing loop's frame rules with the frame detector in less area, all three layouts laid out anew | release_2_5 |
 
 Each release is rebuilt from its own commit, against the locked files of
 its time, which are that commit's own rtl/, tb/ and limits: take a clean
@@ -375,9 +386,9 @@ from release 1.4's commit; release 2.0's two layouts each replace every
 earlier view, and a later metal-only fix applies only to chips built on
 the base layers whose digest it names (doc/base_layers.txt,
 doc/base_layers_compact.txt and doc/base_layers_twomacro.txt for release
-2.4's three layouts). The base layers of releases 2.0 to 2.3 are named by
-the digests of their own commits; a chip built on them has none of release
-2.4's mends, which need new base layers. The head holds no metal-only fix
+2.5's three layouts). The base layers of releases 2.0 to 2.4 are named by
+the digests of their own commits; a chip built on them has none of the
+later releases' mends, which need new base layers. The head holds no metal-only fix
 or ECO patch: release 1.4's metal fix runs from its own commit, 275a65a.
 
 Closed: the trial netlist, the first full pass, the plan reviews, timing
@@ -414,12 +425,14 @@ the pass length kept per pass, the pull-in runs and ranges, the ring and
 loop testbench cases with their fault copies, the design review rows T1 to
 T9, the three layouts laid out anew with their digests, the compact's
 spare moves, the scan head rule, the SRAM view copies for antenna repair,
-and sign-off of all five configurations (run release_2_4). After it, the
-frame rules' mend is done and laid out as trials, and open are a smaller
-frame detector for the standard outline's utilization (the one row in
-signoff/pending) and the sign-off of all five configurations from it. The
-known limits are listed below and in the
-verification plan.
+and sign-off of all five configurations (run release_2_4), and the frame
+rules with release 2.5: the nearest mark in the window, agreeing frames and
+lone frames, the frame detector in less area with its proof against the
+trials' detector, the six new pull-in cases, the loop testbench's cases and
+fault copies, the design review rows T10 to T18, the three layouts laid out
+anew with their digests, and sign-off of all five configurations (run
+release_2_5). Nothing is open: signoff/pending is empty. The known limits
+are listed below and in the verification plan.
 
 ![Spare cells, standard outline](doc/images/spares_routed.png)
 
@@ -442,54 +455,54 @@ trial_standard_congestion.png. Pictures of earlier releases stay beside
 them (eco_spares.png and eco_spares_close.png of release 1.4,
 eco_routed.png and eco_close.png of release 1.2, placed_trial.png).
 
-The three layouts at 115 MHz, all from run release_2_4 (commit 7d3066e).
-Release 1.3's and 2.3's figures and the older comparisons are in the run
-records release_1_3, release_2_0, release_2_3 and release_2_4.
+The three layouts at 115 MHz, all from run release_2_5 (commit bf9096f).
+Release 1.3's to 2.4's figures and the older comparisons are in the run
+records release_1_3, release_2_0, release_2_3, release_2_4 and release_2_5.
 
 | target | limit | standard | compact | two-macro | run |
 |---|---|---|---|---|---|
 | die area (goal) | 1,993,750 / 1,600,000 / 1,900,000 um2 | 1,993,746 um2 | 1,586,051 um2 (1536.96 x 1031.94 um) | 1,840,880 um2 (1656.48 x 1111.32 um, 1.5:1) | sign-off |
 | SRAM macros, area | - | six 512x32 (four 1P, two 2P), 620,180 um2 | the same | one 1P 1024x64 and one 2P 1024x32, 528,113 um2 | sign-off |
-| utilization at first placement | 53% / 68.3% / 53% (each within 1.5 points) | 54.35% | 69.18% | 53.87% | make check-floorplan |
-| setup, func and shift, every corner | met | +2.191 ns (+0.638 at 140 MHz) | +2.129 ns (+0.576 at 140 MHz) | +1.218 ns (115 MHz only) | sign-off |
-| hold, func and shift, every corner | met | +0.108 ns (fast, shift) | +0.122 ns (fast) | +0.110 ns (fast, shift) | sign-off |
-| worst setup class at 115 MHz | - | error detector into the compensator's offset, +2.191 ns; loop registers into the loop filter, +2.259 ns | defect queue into the ring's read control, +2.129 ns | phase estimator into itself, +1.218 ns; compensator into its offset, +1.265 ns | make path-classes |
-| FIFO read into its capture register, dec_clk, slow | met | +2.479 ns (bank 0) | +2.535 ns (bank 0) | +1.701 ns | make path-classes |
-| ring macro read against one adc_clk period (read-time check) | margin 0 or more | +1.637 ns (+0.084 at 140 MHz) | +1.637 ns (+0.084 at 140 MHz) | +0.697 ns (-0.856 at 140 MHz, so 115 MHz only) | make read-time-all |
+| utilization at first placement | 53% / 68.3% / 53% (each within 1.5 points) | 54.47% | 69.33% | 54.13% | make check-floorplan |
+| setup, func and shift, every corner | met | +2.205 ns (+0.652 at 140 MHz) | +2.051 ns (+0.498 at 140 MHz) | +1.384 ns (115 MHz only) | sign-off |
+| hold, func and shift, every corner | met | +0.116 ns (fast) | +0.108 ns (fast) | +0.103 ns (fast) | sign-off |
+| worst setup class at 115 MHz | - | error detector into the compensator's offset, +2.205 ns; frame_len into the loop's frame error register, +2.227 ns | ring write pointer into the read side's word tags, +2.051 ns; error detector into the compensator's offset, +2.071 ns | compensator into its offset, +1.384 ns | make path-classes |
+| FIFO read into its capture register, dec_clk, slow | met | +2.462 ns (bank 1) | +2.606 ns (bank 1) | +1.598 ns | make path-classes |
+| ring macro read against one adc_clk period (read-time check) | margin 0 or more | +1.637 ns (+0.084 at 140 MHz) | +1.621 ns (+0.068 at 140 MHz) | +0.696 ns (-0.857 at 140 MHz, so 115 MHz only) | make read-time-all |
 | ring macro accesses per cycle, workload | - | 0.5000 writes, 0.4993 reads (over four banks) | the same | 0.2500 pair writes, 0.2496 reads, 0.2496 held reads | make ring-accesses |
-| wire length, routed | - | 1,434,480 um | 1,390,409 um | 1,249,445 um | sign-off |
-| power, workload | 22.6 mW (26.8 at 140 MHz) on the standard layout | 22.26 mW, 3.09 in the macros (26.32 mW at 140 MHz) | 26.13 mW (31.03 mW at 140 MHz) | 25.56 mW | sign-off |
-| static IR drop, worst rail | 3% | 0.07% (0.09% at 140 MHz) | 0.09% (0.11% at 140 MHz) | 0.09% | sign-off |
-| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.66 / 1.06 ns | 1.77 / 1.19 ns | 1.56 / 1.07 ns | make clock-report |
-| skew within a domain, SRAM pins and spare flops included, slow | 0.6 ns | 0.188 ns (adc_clk) | 0.183 ns (adc_clk) | 0.153 ns (dec_clk) | make clock-report |
-| clock-net slew, typical corner | 150 ps (standard layout) | 0.106 ns | not judged | not judged | make clock-report |
-| port registers about their mean | 300 ps | 0.07 ns | 0.13 ns | 0.16 ns | sign-off |
-| hold buffers, share of cell area | below 8% | 0.75% (365 cells) | 0.73% (341 cells) | 0.86% (352 cells) | make hold-buffers |
-| spare cells: share of cell area, farthest site | 2.5 to 3.5%, 200 um | 3.20%, 193.1 um | 2.97%, 197.0 um | 3.15%, 170.1 um | make spare-report |
+| wire length, routed | - | 1,431,863 um | 1,384,413 um | 1,254,971 um | sign-off |
+| power, workload | 22.6 mW (26.8 at 140 MHz) on the standard layout | 22.41 mW, 3.09 in the macros (26.50 mW at 140 MHz) | 26.58 mW (31.57 mW at 140 MHz) | 25.67 mW | sign-off |
+| static IR drop, worst rail | 3% | 0.06% (0.07% at 140 MHz) | 0.15% (0.18% at 140 MHz) | 0.08% | sign-off |
+| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.90 / 1.03 ns | 1.70 / 1.15 ns | 1.53 / 1.00 ns | make clock-report |
+| skew within a domain, SRAM pins and spare flops included, slow | 0.6 ns | 0.149 ns (adc_clk) | 0.173 ns (dec_clk) | 0.138 ns (adc_clk) | make clock-report |
+| clock-net slew, typical corner | 150 ps (standard layout) | 0.138 ns | not judged | not judged | make clock-report |
+| port registers about their mean | 300 ps | 0.05 ns | 0.15 ns | 0.13 ns | sign-off |
+| hold buffers, share of cell area | below 8% | 0.98% (515 cells) | 0.69% (319 cells) | 0.92% (399 cells) | make hold-buffers |
+| spare cells: share of cell area, farthest site | 2.5 to 3.5%, 200 um | 3.22%, 193.1 um | 2.94%, 197.0 um | 3.10%, 170.1 um | make spare-report |
 | throughput, DVD 8x workload | 209 Mb/s | 209.30 Mb/s | 209.30 Mb/s | 209.30 Mb/s | sign-off |
 | bit errors after lock, workload | 0 | 0 | 0 | 0 | sign-off |
 | pull-in from W_init, DVD 8x / DVD 1x | the speeds listed in the specification | -9.0% to +14.6% / -8.4% to +10.5% (140 MHz grade: -10.0% to +12.0%) | the same RTL | the same loop | make pullin-ranges (model), make pullin (RTL) |
 | loop delay | 9 cycles | 7 cycles | the same | 7 cycles (loop shared) | unit loop_delay_tb |
-| scan shift, eight chains | every chain intact | 8 of 8, 410 or 411 flops each | 8 of 8, 410 flops each | 8 of 8, 411 or 412 flops each | make scan-shift |
+| scan shift, eight chains | every chain intact | 8 of 8, 413 or 414 flops each | 8 of 8, 412 or 413 flops each | 8 of 8, 414 or 415 flops each | make scan-shift |
 | no control output X after each reset | none | none | none | none (RTL, synthesized, routed) | make reset-x |
-| synthesized cells | 93,000 at most | 24,417 (23,933 logic), 99 inferred clock gates | 25,635 (24,901 logic) | 25,241 (24,448 logic) | sign-off |
-| placed cells | about 31,000 | 29,202 placed, 30,025 final | 30,163 placed, 30,912 final | 29,164 placed, 29,853 final | make place, sign-off |
-| coverage, lines / branches | 90% | 97.2% / 94.8% | the same RTL | 97.1% / 94.8% | sign-off |
-| mutants, all / control | 85% / 70% | 90% / 85% (27 of 30, 17 of 20) at both grades | the same | 90% / 85% (27 of 30, 17 of 20) | sign-off |
+| synthesized cells | 93,000 at most | 24,493 (24,008 logic), 99 inferred clock gates | 25,712 (25,013 logic) | 25,630 (24,832 logic) | sign-off |
+| placed cells | about 31,000 | 29,285 placed, 30,192 final | 30,223 placed, 31,237 final | 29,590 placed, 30,397 final | make place, sign-off |
+| coverage, lines / branches | 90% | 96.6% / 94.8% | the same RTL | 96.5% / 94.7% | sign-off |
+| mutants, all / control | 85% / 70% | 90% / 75% (27 of 30, 15 of 20) at both grades | the same | 90% / 75% (27 of 30, 15 of 20) | sign-off |
 
 The two-macro layout's die is 7.7% smaller than the standard's and 16%
-larger than the compact's. It draws 25.56 mW on the workload, more than the
-standard layout (22.26 mW), whose trees and gates were sized for power, but
-its routed wire is 13% shorter. Its setup margin at 115 MHz, +1.218 ns, is
-the least of the three layouts, and its ring macro's read leaves 0.697 ns
+larger than the compact's. It draws 25.67 mW on the workload, more than the
+standard layout (22.41 mW), whose trees and gates were sized for power, but
+its routed wire is 12% shorter. Its setup margin at 115 MHz, +1.384 ns, is
+the least of the three layouts, and its ring macro's read leaves 0.696 ns
 of the 8.695 ns cycle.
 
-The compact layout draws 3.88 mW more than the standard at 115 MHz and
-4.70 mW more at 140 MHz. With the frame check's cells its routing is
+The compact layout draws 4.18 mW more than the standard at 115 MHz and
+5.07 mW more at 140 MHz. With the frame check's cells its routing is
 tighter than before: two of its spare clusters were moved off crowded
-gcells (run record Frame check of the timing loop), and its worst setup
-path at 140 MHz, from the defect queue into the ring's read control, has
-0.576 ns left, against the standard's 0.638 ns.
+gcells in release 2.4 (run record Frame check of the timing loop), and its
+worst setup path at 140 MHz, from the ring's write pointer into the read
+side's word tags, has 0.498 ns left, against the standard's 0.652 ns.
 
 Timing is signed off at the slow (1.08 V, 125 C), typical and fast
 (1.32 V, -40 C) corners with extracted parasitics, OCV 5% and the
@@ -499,8 +512,8 @@ view. The design is one flat level, so flat timing across a hierarchy does
 not arise. Hold does not depend on the period, so both grades have the
 same hold figures.
 
-The placed cell count without spares, 28,184 on the standard outline,
-29,199 on the compact one and 28,175 on the two-macro layout after
+The placed cell count without spares, 28,264 on the standard outline,
+29,259 on the compact one and 28,601 on the two-macro layout after
 placement repair, stays below the planned 31,000. The units around the
 equalizer came out smaller than the first estimate, each pair of taps adds
 about 1,250 placed cells, and 13 taps is the most the specification
@@ -521,8 +534,9 @@ Verification and sign-off:
   release_2_0, 27 in a later clean rebuild of it, and in run release_2_1 27
   in make signoff and 28 in the --release runs, and in run release_2_3 28
   at both grades in make signoff and 27 in the standard's --release runs;
-  on the two-macro RTL 27 of 30 in every run (Butterwort-TR verification,
-  Mutants and coverage).
+  on the two-macro RTL 27 of 30 in every run. Run release_2_5 drew 27 of 30
+  and 15 of 20 in control logic in every configuration (Butterwort-TR
+  verification, Mutants and coverage).
 * A review draw of the two-macro configuration with another seed (seed 3)
   gave 24 of 30, below the bar of 26, since sign-off's check runs the
   top-level bench alone. Of its 11 survivors in RTL shared with the
@@ -537,7 +551,11 @@ Verification and sign-off:
   release_2_1 461 and 456 of 10,648 on the six-macro layouts in make signoff
   and 327 and 323 in the --release runs, 461 and 320 of 10,026 on the
   two-macro layout; in run release_2_3 453 of 10,576 on the standard layout
-  in every run; Butterwort-TR verification, Netlists).
+  in every run; Butterwort-TR verification, Netlists). In run release_2_5
+  the check proved the next state of 2,874 of the standard's 3,207
+  registers in make signoff and 2,729 in the --release runs, 2,878 and
+  2,723 on the compact layout and 2,919 of 3,206 on the two-macro layout,
+  and found no difference in 64 random runs of 20,000 cycles on each.
 * Release runs leave out the kit's extra DRC rules (they run in `make
   signoff`), and metal density is not judged.
 
@@ -576,8 +594,8 @@ Timing loop:
 * The pull-in ranges come from the model on three streams a speed (design
   specification, Frequency detector); the RTL matches the model bit for bit
   on the seventeen pull-in runs of `make pullin`.
-* CD 4x pulls in from -5.7% to +12.3% in the model on the work after
-  release 2.4 (-4.9% in release 2.4). Beyond it, at -5.8% to -6.0%, two
+* CD 4x pulls in from -5.7% to +12.3% in the model in release 2.5 (-4.9%
+  in release 2.4). Beyond it, at -5.8% to -6.0%, two
   streams of three had 4 or 8 bits wrong in one word after the flag rose.
   The CD streams come from the project's own generator; no stream was made
   from real EFM data. EFM keeps only the sync pattern of two 11T runs out of
