@@ -118,3 +118,6 @@ flag's value in that branch, which approximates sign-off's two forms.
 
 Not done: ``make signoff`` on a clean clone, the release runs, and a
 smaller frame detector for the standard outline's utilization.
+
+These were done afterwards: run record release_2_5 gives the smaller frame detector, with the same
+behaviour, and the sign-off of all five configurations from it.
