@@ -104,7 +104,8 @@ names another run. The standard layout draws 22.406 mW at 115 MHz and
 26.501 mW at 140 MHz, within the goals of 22.6 and 26.8 mW. The commits
 after bf9096f add the run's records, documents, the flow's DEF recipe and
 the loop testbench's two new fault copies, which change no RTL or result
-of a clean build.
+of a clean build. The CI test passed its 52 steps on a clean clone of
+5405e3c (23 min).
 
 **Release 2.4 is commit 7d3066e.** It mends two faults of the RTL and lays
 all three layouts out anew from it, on the same outlines, pins, macro
