@@ -12,7 +12,10 @@ changed plan before its layout, and T8 and T9 from the sweep of its pull-in
 ranges. The frame rules after release 2.4 added T10 to T18: T10 to T12 are
 the faults that they mend, T13 to T15 came from working cases through the
 changed rules in the model before the RTL, and T16 to T18 from a review of
-the changed plan, which worked cases through the model. Each finding below has its failing
+the changed plan, which worked cases through the model. The mark lengths
+after release 2.5 added T19 to T22: T19 and T20 are the faults that they
+mend, and T21 and T22 came from working cases through the changed rules in
+the model before the RTL. Each finding below has its failing
 case, its severity, what the design does about it, and the test or run that
 covers it.
 
@@ -1218,10 +1221,10 @@ clock and hold figures were found sound.
      - serious
      - A frame after an untrusted mark that came before the window (the
        second mark after a restart included) never moves W alone. At -8%,
-       where data 11T runs read long enough to make marks, one such case
-       still fails, and it is listed as a limit.
+       where data 11T runs read long enough to make marks, one case of 48
+       still failed until the mark lengths of T20.
      - held_acq_1x, held_acq_8x; loop_delay_tb's lone frames after an early
-       mark; README, Known limits.
+       mark.
    * - T18
      - Two held levels at two syncs in a row, each moving its sync the same
        way (DVD 8x, locked): frames of -4 and -10 agree, the flag is cleared
@@ -1230,3 +1233,60 @@ clock and hold figures were found sound.
      - None. Two frames off the same way are what a slipping loop gives,
        and the smaller error bounds the move of W. Listed as a limit.
      - Design specification, Frequency detector; README, Known limits.
+   * - T19
+     - DVD 1x on the 140 MHz grade, W_init 9.63 (10.0% low, the end of the
+       stated range), data with 10T and 11T runs about one run in ten
+       (every run length 0.72 times as likely as the one below it, the
+       lengths past 10T given to 11T), a sharp read signal and 3 LSB of
+       noise: an 11T data run read as 12 or 13 symbols, and 13 is a long
+       run, so data runs made marks several times a frame. Every mark
+       before the window after an untrusted mark opened a new count, so no
+       frame ran from sync to sync. Two false marks a window apart ended
+       frames whose errors were random, agreeing pairs of them moved W,
+       and in 5 of 14 model streams the flag never rose in 400,000 cycles.
+     - serious
+     - Every mark has a length, and the count keeps the length of the mark
+       that opened it. In the window a mark more than one symbol shorter is
+       passed over, and after an untrusted mark a mark before the window
+       opens the next count only if it is at least as long. The 14T sync
+       reads 15 or 16 symbols there, so a count that a data run opened
+       gives way to the next sync, and from then on the data runs' marks
+       are passed over. All 32 streams lock, by edge 80,000, with no bit
+       wrong after lock.
+     - pullin_140_long in make pullin; loop_delay_tb's marks of several
+       lengths and their fault copies.
+   * - T20
+     - The same streams at W_init 9.7% low, with AFE data held at -57 LSB
+       for 102 cycles (19 channel bits) from bit 81 of the third frame,
+       unflagged: 4 of 32 model streams never locked. At DVD 1x on the
+       115 MHz grade, W_init 8% low, a held level after the first sync kept
+       one model stream of 48 from locking (T17).
+     - serious
+     - The mark lengths of T19. A held level longer than the sync opens a
+       count only after an untrusted mark, and the syncs after it are then
+       passed over until the count runs past its window, where the next
+       mark opens a new one. All 32 streams with the held level, and all
+       48 at DVD 1x and 8% low, lock with no bit wrong after lock.
+     - held_acq_140 in make pullin.
+   * - T21
+     - A mark up to two symbols shorter than the one that opened the count
+       taken as a frame's end: at W 10% low a sync that reads 15 symbols
+       lets the 13-symbol marks of 11T data runs into the window, and 3 of
+       the 32 streams of T19 failed.
+     - moderate
+     - One symbol shorter is the most. With none, the 32 streams also lock,
+       but at lock a sync read one symbol short by noise would be passed
+       over and cost a frame.
+     - Model trials of T19; loop_delay_tb's mark one shorter in the window.
+   * - T22
+     - A count that a data run opened, whose window holds the next sync:
+       with the nearest mark taken, the sync or a data mark near frame_len
+       ends a frame with a random error, which moves W alone while the
+       flag is clear.
+     - minor
+     - A mark in the window that is at least two symbols longer than the
+       one that opened the count opens the next count, untrusted and not
+       early, and drops a waiting early mark. In the model trials of T19
+       and T20, and with held levels in the window or just before it, the
+       rule changed no outcome, so it rests on the case alone.
+     - loop_delay_tb's longer mark in the window.

@@ -428,18 +428,36 @@ at or after a start, resume or load pair, which also drops a waiting early
 mark (below) and the trust. The first mark after that opens a count. The
 second mark, wherever it falls, opens the next count untrusted, so the first
 frame after a restart is not taken, because decisions just after a defect
-can form a long run that passes for a sync. After that, a mark ends a frame
-only inside the window \|dN\| <= ``frame_len`` >> 3, and within the window
-the mark nearest ``frame_len`` ends it. A mark with dN >= 0 ends the frame at
-once. A mark with dN < 0 waits until the count reaches ``frame_len`` +
-\|dN\|, where a mark would be as far off, and a later mark in the window
-that is nearer takes its place (a mark at exactly ``frame_len`` + \|dN\|
-does not). A mark that ends a frame is trusted. After a trusted mark, a mark
-before the window is no frame's end and the count goes on, so a false mark
-anywhere in the frame is passed over. Any other mark outside the window
-(after an untrusted mark, or after the window) opens the next count
-untrusted, as a missed or false sync, and it is early if it came before the
-window.
+can form a long run that passes for a sync.
+
+Every mark has a length: the symbols of the long run that makes it (the
+last of the ``sync_runs`` long runs, as the run counter holds it, so at most
+31). The count keeps the length of the mark that opened it. The sync is the
+longest run of a DVD frame, and a mark's length tells the sync from a data
+run that W far off makes long: at W 10% low the 14T sync reads as 15 or 16
+symbols and an 11T data run as 12 or 13, which is a long run, so that data
+runs make marks several times a frame.
+
+After that, a mark ends a frame only inside the window \|dN\| <=
+``frame_len`` >> 3, and only if it is at most one symbol shorter than the
+mark that opened the count. Within the window the nearest such mark to
+``frame_len`` ends it. A mark with dN >= 0 ends the frame at once. A mark
+with dN < 0 waits until the count reaches ``frame_len`` + \|dN\|, where a
+mark would be as far off, and a later mark in the window that is nearer
+takes its place (a mark at exactly ``frame_len`` + \|dN\| does not). The
+count that a mark ending a frame opens keeps that mark's length. A mark
+that ends a frame is trusted. A mark in the window that is more than one
+symbol shorter than the mark that opened the count is passed over. One that
+is at least two symbols longer opens the next count untrusted and not early,
+and drops a waiting early mark, because the mark that opened the count was
+then no sync. After a trusted mark, a mark before the window is no frame's
+end and the count goes on, so a false mark anywhere in the frame is passed
+over. After an untrusted mark, a mark before the window opens the next count
+untrusted and early if it is at least as long as the mark that opened the
+count, and is passed over if it is shorter. A mark after the window opens
+the next count untrusted, as a missed or false sync. So a count that a data
+run opened gives way to the first sync after it, and a count that a sync
+opened passes over the shorter data runs in its window.
 
 A frame then counts with the frame just before it, when that one ended at
 the trusted mark that opened it. The two agree when both have dN = 0 or both
@@ -471,10 +489,9 @@ frame rules above do not rely on their absence.
 Two limits remain. Two disturbances in two frames in a row that move both
 syncs the same way give two frames off the same way, which clear the flag
 and move W by the smaller error (at most a few symbols). And while the flag
-is clear, a false mark nearer ``frame_len`` than the sync ends the frame. At
-DVD 1x with W_init 8% low, where data 11T runs already read long enough to
-make marks, one disturbance after the first sync then kept the model from
-locking.
+is clear, a false mark in the window that is about as long as the sync (one
+symbol shorter up to one longer) and nearer ``frame_len`` than the sync
+still ends the frame, and can move W once by that frame's error.
 
 The events of pair j act at edge N(j)+6, and a frame taken in pair j acts
 one pair later, with pair j+1:
@@ -506,19 +523,30 @@ and CD 4x). Within them the model locks with no bit wrong after lock on each
 of three streams (``make pullin-ranges``, seeds 61 to 63, 1 LSB of noise at
 DVD 8x and CD 4x, 3 LSB at DVD 1x):
 
-=====================  ======  ================  ===================
-speed                  W       W_init error      edges to lock at 1%
-=====================  ======  ================  ===================
-DVD 8x                 1.099   -9.0% to +14.6%   3,920 to 4,944
-DVD 1x                 8.792   -8.4% to +10.5%   29,774 to 37,966
-DVD 1x, 140 MHz grade  10.70   -10.0% to +12.0%  41,294 to 46,670
-CD 4x                  13.305  -5.7% to +12.3%   16,462 to 19,534
-=====================  ======  ================  ===================
+=====================  ======  ================  ===================  =================
+speed                  W       W_init error      edges to lock at 1%  long-run data
+=====================  ======  ================  ===================  =================
+DVD 8x                 1.099   -9.0% to +14.6%   3,920 to 4,944       -9.0% to +14.6%
+DVD 1x                 8.792   -11.1% to +10.5%  29,774 to 37,966     -11.0% to +10.5%
+DVD 1x, 140 MHz grade  10.70   -11.1% to +12.0%  41,294 to 46,670     -11.1% to +12.0%
+CD 4x                  13.305  -5.7% to +12.3%   16,462 to 19,534     -5.7% to +12.3%
+=====================  ======  ================  ===================  =================
 
 At -9.0% at DVD 8x W reaches its floor of 1.0. Beyond the DVD ranges the
 flag never rose with a bit wrong, up to errors of 16%. Beyond the CD range,
 at -5.8% to -6.0%, two streams of three had 4 or 8 bits wrong in one word
 after the flag rose, while the phase still settled.
+
+The last column holds the ends at which 32 streams of data richer in long
+runs all lock with no bit wrong after lock. Every run length there is 0.72
+times as likely as the one below it and 11T takes the weight of every
+length past 10T, so 10T and 11T together make about one run in ten. Each
+transition is a Gaussian step with a standard deviation of 0.45 channel
+bits, long runs reach 90 LSB and the noise is 3 LSB. CD frames there let
+two long runs follow each other except two 11T runs. DVD 1x streams run
+400,000 cycles, CD 4x 200,000 and DVD 8x 60,000. At DVD 1x at 115 MHz and
+-11.1%, three of the 32 streams did not lock, because the frame error there
+is at the edge of the window (``frame_len`` >> 3).
 
 Loop filter
 ~~~~~~~~~~~
