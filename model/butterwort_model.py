@@ -287,6 +287,7 @@ class Model:
         self.frame_good = False
         self.last_step = None
         self.marks = 0
+        self.open_length = 0
         self.candidate = None
         self.opened_early = False
         self.frames = []
@@ -561,6 +562,7 @@ class Model:
             self.long_runs_seen = 0
             self.last_step = None
             self.marks = 0
+            self.open_length = 0
             self.candidate = None
             self.opened_early = False
             if pair.start:
@@ -610,7 +612,11 @@ class Model:
         return error
 
     def detect_frame(self, d, frame_error):
-        """Symbols from one frame mark to the next, the mark being the symbol that ends a sync."""
+        """Symbols from one frame mark to the next, the mark being the symbol that ends a sync.
+
+        A mark's length is that of the long run that makes it, and the count keeps the length of the mark
+        that opened it.
+        """
         if not self.frame_len:
             return frame_error
         limit = self.frame_len >> 3
@@ -619,9 +625,10 @@ class Model:
 
             # An early mark in the window ends the frame once no later mark can be nearer frame_len.
             if self.candidate is not None and self.frame_count - 1 - self.frame_len == -self.candidate[0]:
-                error, count = self.candidate
+                error, count, length = self.candidate
                 self.candidate = None
                 self.frame_count -= count - 1
+                self.open_length = length
                 frame_error = self.take_frame(error, frame_error)
         if not self.fd_valid or d == self.fd_d:
             return frame_error
@@ -631,6 +638,7 @@ class Model:
             self.long_runs_seen = 0
         if self.long_runs_seen < self.sync_runs:
             return frame_error
+        length = self.run_length
 
         # The first frame after a restart is not taken: decisions just after a defect can form a
         # long run that passes for a sync.
@@ -638,25 +646,37 @@ class Model:
             self.opened_early = self.marks == 1 and self.frame_count - 1 - self.frame_len < -limit
             self.marks += 1
             self.frame_count = 1
+            self.open_length = length
             return frame_error
 
-        # Within the window the mark nearest frame_len ends the frame, a late one at once and an early
-        # one when the count passes its mirror image. A mark that ended a frame is trusted, and a mark
-        # before the window after it is no frame's end. Any other mark out of the window opens the next
-        # frame untrusted.
+        # In the window a mark two or more symbols longer than the one that opened the count shows that
+        # the count began at no sync, and one two or more shorter is passed over. Of the rest the nearest
+        # to frame_len ends the frame, a late one at once and an early one when the count passes its
+        # mirror image.
         error = self.frame_count - 1 - self.frame_len
         if abs(error) <= limit:
-            if error < 0:
-                self.candidate = (error, self.frame_count)
-            else:
+            if length >= self.open_length + 2:
+                self.open_untrusted(False, length)
+            elif length + 1 >= self.open_length and error < 0:
+                self.candidate = (error, self.frame_count, length)
+            elif length + 1 >= self.open_length:
                 self.candidate = None
                 self.frame_count = 1
+                self.open_length = length
                 frame_error = self.take_frame(error, frame_error)
-        elif error > limit or self.last_step is None:
-            self.opened_early = error < -limit
-            self.last_step = None
-            self.frame_count = 1
+
+        # Before the window, a mark after a trusted one is no frame's end, and one after an untrusted
+        # mark opens the next count if it is at least as long.
+        elif error > limit or (self.last_step is None and length >= self.open_length):
+            self.open_untrusted(error < -limit, length)
         return frame_error
+
+    def open_untrusted(self, early, length):
+        self.opened_early = early
+        self.last_step = None
+        self.candidate = None
+        self.frame_count = 1
+        self.open_length = length
 
     def take_frame(self, error, frame_error):
         """A frame in the window counts with the frame before it, or alone while the flag is clear.

@@ -21,18 +21,22 @@ class Frame:
     long_pairs lets the data hold two runs of 10T or 11T in a row, as EFM data can, except an 11T after
     an 11T (EFM's merging bits keep the sync pattern of two 11T runs out of the data), across the sync
     too. long_share, if given, is the share of the weight of 10T and 11T among the run lengths (some 4.5%
-    by default). beside maps a sync's number, counted from the first sync the generator writes, to the
+    by default). decay, if given, is the ratio of each run length's weight to the one below it (exp(-0.35),
+    about 0.70, by default), and then 11T takes the weight of every length past 10T as well, as if longer
+    runs were cut to the longest legal one. beside maps a sync's number, counted from the first sync the generator writes, to the
     lengths of the data runs just before and just after it (None leaves a side free).
     """
 
-    def __init__(self, length, sync, long_pairs=False, long_share=None, beside=None):
+    def __init__(self, length, sync, long_pairs=False, long_share=None, beside=None, decay=None):
         self.length = length
         self.sync = list(sync)
         self.long_pairs = long_pairs
         self.long_share = long_share
         self.beside = dict(beside or {})
+        self.decay = decay
         assert sum(self.sync) + SHORTEST <= length
         assert long_share is None or 0 < long_share < 1
+        assert decay is None or (0 < decay < 1 and long_share is None)
         for before, after in self.beside.values():
             assert sum(self.sync) + sum(run or SHORTEST for run in (before, after)) + SHORTEST <= length
 
@@ -83,6 +87,9 @@ def frame_data(frame, rng, index=0):
     """
     lengths = np.arange(SHORTEST, LONGEST + 1)
     weights = np.exp(-0.35 * (lengths - SHORTEST))
+    if frame.decay is not None:
+        weights = frame.decay ** (lengths - SHORTEST)
+        weights[-1] /= 1 - frame.decay
     long_run = lengths >= LONGEST - 1
     if frame.long_share is not None:
         scale = frame.long_share / (1 - frame.long_share) * weights[~long_run].sum() / weights[long_run].sum()

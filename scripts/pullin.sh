@@ -29,6 +29,7 @@ pullin_1x_high    design.json      lock   none
 pullin_1x_low     design.json      lock   none
 pullin_140_high   design_140.json  lock   none
 pullin_140_low    design_140.json  lock   none
+pullin_140_long   design_140.json  lock   none
 pullin_cd4x_high  design.json      lock   none
 replay_pass8      design.json      lock   seams
 pullin_8x_beyond  design.json      never  none
@@ -38,6 +39,7 @@ pullin_cd4x_pairs design.json      steady none
 held_acq_1x       design.json      steady held
 held_acq_8x       design.json      steady held
 pullin_cd4x_sides design.json      steady none
+held_acq_140      design_140.json  steady held
 "
 selected=${PULLIN_CASES:-$(echo "$table" | awk 'NF { print $1 }')}
 

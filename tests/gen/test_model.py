@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Self-test of the reference model: interpolator, NCO, start, pass 1, segments, defect level, workload, servo
-outputs and station 5, and of the channel generator's frames."""
+"""Self-test of the reference model: interpolator, NCO, start, pass 1, segments, defect level, workload, frame
+rules, servo outputs and station 5, and of the channel generator's frames."""
 
 import copy
 import os
@@ -300,6 +300,41 @@ def sync_when_passed(symbols, rng, frame=channel.DVD):
         runs.append(run)
         total += run
     return runs
+
+
+# frame rules
+
+def filler_runs(symbols):
+    """Runs of 4 to 7 symbols, too short to make a mark, that fill a gap."""
+    count, rest = divmod(symbols, 4)
+    assert count
+    return [4] * (count - 1) + [4 + rest]
+
+
+def frames_over(marks):
+    """Frames ended and W steps of the frame detector at DVD settings, from symbol 0 after a restart.
+
+    marks are (symbol, length): a long run of that length whose end is decided at that symbol, which is
+    the mark. Every other run is filler.
+    """
+    detector = model.Model(model.Registers(make_cases.TAPS))
+    runs = []
+    end = 0
+    for symbol, length in marks:
+        runs += filler_runs(symbol - length - end) + [length]
+        end = symbol
+    runs += filler_runs(8)
+
+    steps = []
+    d = 1
+    for run in runs:
+        for _ in range(run):
+            step = detector.detect_frame(d, None)
+            detector.detect_run(d, [0, 0])
+            if step is not None:
+                steps.append(step)
+        d = -d
+    return detector.frames, steps
 
 
 # servo outputs
@@ -638,6 +673,57 @@ class ChannelTest(unittest.TestCase):
         self.assertIsNotNone(evaluation["lock_edge"])
         self.assertEqual(set(result.frames), {0})
         self.assertEqual(evaluation["errors"], 0)
+
+
+class FrameRuleTest(unittest.TestCase):
+
+    # Frames of 1,488 symbols. A mark's length is that of its long run (13 or more), and each case
+    # opens with the first two marks after the restart, at symbols 100 and 1,588 unless said otherwise.
+
+    def test_second_mark_keeps_its_length(self):
+        # A 13 opens, a 16 before the window opens the next count, and its window holds a 13 at -5 and a
+        # 16 at +15. The 13 is three shorter than the 16, so the frame ends at +15.
+        frames, steps = frames_over([(100, 13), (800, 16), (800 + 1483, 13), (800 + 1503, 16)])
+        self.assertEqual(frames, [15])
+        self.assertEqual(steps, [])
+
+    def test_shorter_mark_in_window_passed_over(self):
+        # After two 16s a 14 at -5 is two shorter and passed over, and the 16 at +15 ends the frame. In
+        # the next window a 15 at -5 is only one shorter, so it ends the frame ahead of the 16 at +15.
+        sync = 3076 + 15
+        frames, steps = frames_over([(100, 16), (1588, 16), (3076 - 5, 14), (sync, 16),
+                                     (sync + 1483, 15), (sync + 1503, 16)])
+        self.assertEqual(frames, [15, -5])
+        self.assertEqual(steps, [15])
+
+    def test_longer_mark_in_window_opens_untrusted(self):
+        # After two 14s a 14 at -15 waits, and a 16 at +8 is two longer. It drops the waiting mark and
+        # opens the next count untrusted and not early, so the frame it opens, +20 to the next 16, moves
+        # W alone. Had the waiting mark stayed, it would end that count at -15.
+        late = 3076 + 8
+        frames, steps = frames_over([(100, 14), (1588, 14), (3076 - 15, 14), (late, 16), (late + 1508, 16)])
+        self.assertEqual(frames, [20])
+        self.assertEqual(steps, [20])
+
+    def test_early_mark_keeps_its_length(self):
+        # After two 14s a 13 at -3 ends the frame once the count passes +3, and the count it opens keeps
+        # 13. A 15 at +1 from it is then two longer, no frame's end.
+        early = 3076 - 3
+        frames, steps = frames_over([(100, 14), (1588, 14), (early, 13), (early + 1489, 15)])
+        self.assertEqual(frames, [-3])
+        self.assertEqual(steps, [-3])
+
+    def test_mark_before_window_after_untrusted(self):
+        # A 16 opens and a 16 before the window opens the next count untrusted and early. A 15 before
+        # its window is shorter and passed over, so the 16 at +2 ends the frame, and a 15 before the next
+        # window is passed over as after any trusted mark. A 16 after that window opens an untrusted
+        # count, a 16 before its window is as long and opens the next, and the 16 a frame later ends it.
+        sync = 500 + 1490
+        missed = sync + 1788
+        frames, steps = frames_over([(100, 16), (500, 16), (1700, 15), (sync, 16), (sync + 1000, 15),
+                                     (missed, 16), (missed + 500, 16), (missed + 1988, 16)])
+        self.assertEqual(frames, [2, 0])
+        self.assertEqual(steps, [])
 
 
 class ServoTest(unittest.TestCase):
