@@ -79,7 +79,11 @@ LOOP_DELAY_MUTANTS := frame-limit frame-error frame-restart frame-first sync-run
                       lone-flag lone-early lone-second lone-late flag-alone flag-resume flag-last-pair flag-check-off flag-loss term-early term-octave \
                       start-floor octave-live octave-floor gain-octave gain-refresh gain-refresh-inverted \
                       frame-len-reset sync-runs-width signoff-mirror-inverted signoff-smaller-bit \
-                      signoff-early-inverted signoff-early-branch signoff-early-late
+                      signoff-early-inverted signoff-early-branch signoff-early-late \
+                      length-shorter length-shorter-second length-longer length-longer-second length-as-long \
+                      length-as-long-second length-untrusted length-held length-ending \
+                      length-mirror length-held-stored length-second-lane length-saturation length-restart \
+                      length-reopen-early signoff-held-length
 
 # a frame whose error is exactly the limit falls out of the window
 LOOP_DELAY_MUTANT_FILE_frame-limit := run_length_fd
@@ -135,6 +139,76 @@ LOOP_DELAY_MUTANT_SED_signoff-early-late  := s/^\( *next_early *= \)under\[secon
 LOOP_DELAY_MUTANT_LINES_signoff-early-late := 2
 LOOP_DELAY_MUTANT_FAIL_signoff-early-late := ^FAIL frame move at edge [0-9]+: got 0, expected 1$$
 
+# Mark lengths. The window's margins of one symbol and the untrusted count's test before the window are
+# changed on each lane, then the length that a held mark, the first two marks after a restart and a mark
+# on the second lane hand to the count, and the early flag that a longer mark in the window clears.
+LOOP_DELAY_MUTANT_FILE_length-shorter := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-shorter  := s/^\( *shorter\[0\] *= gap < \)-6'sd1;/\16'sd0;/
+LOOP_DELAY_MUTANT_FAIL_length-shorter := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
+
+LOOP_DELAY_MUTANT_FILE_length-shorter-second := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-shorter-second  := s/^\( *shorter\[1\] *= top ? shorter\[0\] : gap < \)-6'sd2;/\1-6'sd1;/
+LOOP_DELAY_MUTANT_FAIL_length-shorter-second := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
+
+LOOP_DELAY_MUTANT_FILE_length-longer := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-longer  := s/^\( *longer\[0\] *= gap >= \)6'sd2;/\16'sd1;/
+LOOP_DELAY_MUTANT_FAIL_length-longer := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
+
+LOOP_DELAY_MUTANT_FILE_length-longer-second := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-longer-second  := s/^\( *longer\[1\] *= top ? longer\[0\] : gap >= \)6'sd1;/\16'sd0;/
+LOOP_DELAY_MUTANT_FAIL_length-longer-second := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
+
+LOOP_DELAY_MUTANT_FILE_length-as-long := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-as-long  := s/^\( *as_long\[0\] *= gap \)>= 6'sd0;/\1> 6'sd0;/
+LOOP_DELAY_MUTANT_FAIL_length-as-long := ^FAIL frame move at edge [0-9]+: got 0, expected 1$$
+
+LOOP_DELAY_MUTANT_FILE_length-as-long-second := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-as-long-second  := s/^\( *as_long\[1\] *= top ? as_long\[0\] : gap \)>= -6'sd1;/\1> -6'sd1;/
+LOOP_DELAY_MUTANT_FAIL_length-as-long-second := ^FAIL frame taken at edge [0-9]+: got 1, expected 0$$
+
+LOOP_DELAY_MUTANT_FILE_length-untrusted := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-untrusted  := s/ && as_long\[second\])))/)))/
+LOOP_DELAY_MUTANT_FAIL_length-untrusted := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
+
+LOOP_DELAY_MUTANT_FILE_length-held := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-held  := s/(mark && running && in_window\[second\] && !shorter\[second\] && under\[second\])/(mark \&\& running \&\& in_window[second] \&\& under[second])/
+LOOP_DELAY_MUTANT_FAIL_length-held := ^FAIL frame taken at edge [0-9]+: got 1, expected 0$$
+
+LOOP_DELAY_MUTANT_FILE_length-ending := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-ending  := s/(mark && running && in_window\[second\] && !shorter\[second\]) begin/(mark \&\& running \&\& in_window[second]) begin/
+LOOP_DELAY_MUTANT_FAIL_length-ending := ^FAIL frame taken at edge [0-9]+: got 1, expected 0$$
+
+LOOP_DELAY_MUTANT_FILE_length-mirror := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-mirror  := s/^\( *next_open_length = \)held_length;/\1next_open_length;/
+LOOP_DELAY_MUTANT_FAIL_length-mirror := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
+
+# the held mark's length never stored, so the count it opens at its mirror keeps the reset length of 0
+LOOP_DELAY_MUTANT_FILE_length-held-stored := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-held-stored  := s/^\( *held_length   <= \)next_held_length;/\1held_length;/
+LOOP_DELAY_MUTANT_FAIL_length-held-stored := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
+
+LOOP_DELAY_MUTANT_FILE_length-second-lane := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-second-lane  := s/^\( *length_of\[1\] = top ? RUN_LIMIT : \)run + 5'd1;/\1run;/
+LOOP_DELAY_MUTANT_FAIL_length-second-lane := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
+
+LOOP_DELAY_MUTANT_FILE_length-saturation := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-saturation  := s/^\( *length_of\[1\] = \)top ? RUN_LIMIT : /\1/
+LOOP_DELAY_MUTANT_FAIL_length-saturation := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
+
+LOOP_DELAY_MUTANT_FILE_length-restart := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-restart  := /(mark && next_marks != 2'd2)/,/^ *running *= 1'b0;/ s/^\( *next_open_length = \)length_of\[second\];/\1next_open_length;/
+LOOP_DELAY_MUTANT_FAIL_length-restart := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
+
+LOOP_DELAY_MUTANT_FILE_length-reopen-early := run_length_fd
+LOOP_DELAY_MUTANT_SED_length-reopen-early  := /the mark that opened the count was no sync/,/^ *running *= 1'b0;/ s/^\( *next_early *= \)1'b0;/\1next_early;/
+LOOP_DELAY_MUTANT_FAIL_length-reopen-early := ^FAIL frame move at edge [0-9]+: got 0, expected 1$$
+
+# Sign-off's surviving mutant of the held branch, stuck at 0 in the logic of the opening length alone: a
+# held mark hands its length to the count at once, and later marks in the window are weighed against it.
+LOOP_DELAY_MUTANT_FILE_signoff-held-length := run_length_fd
+LOOP_DELAY_MUTANT_SED_signoff-held-length  := s/^\( *next_held_length   = length_of\[second\];\)$$/\1 next_open_length = length_of[second];/
+LOOP_DELAY_MUTANT_FAIL_signoff-held-length := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
+
 # the held early mark ends its frame at frame_len instead of its mirror image
 LOOP_DELAY_MUTANT_FILE_held-mirror := run_length_fd
 LOOP_DELAY_MUTANT_SED_held-mirror  := s/^\( *mirror\[0\] *= held && \).*;/\1difference == 13'sd0;/; \
@@ -144,15 +218,15 @@ LOOP_DELAY_MUTANT_FAIL_held-mirror := ^FAIL frame taken at edge [0-9]+: got 1, e
 
 # the first mark in the window ends the frame, early or not
 LOOP_DELAY_MUTANT_FILE_nearest-first := run_length_fd
-LOOP_DELAY_MUTANT_SED_nearest-first  := s/(mark && running && in_window\[second\] && under\[second\])/(mark \&\& running \&\& 1'b0)/
+LOOP_DELAY_MUTANT_SED_nearest-first  := s/(mark && running && in_window\[second\] && !shorter\[second\] && under\[second\])/(mark \&\& running \&\& 1'b0)/
 LOOP_DELAY_MUTANT_FAIL_nearest-first := ^FAIL frame taken at edge [0-9]+: got 1, expected 0$$
 
 LOOP_DELAY_MUTANT_FILE_early-trusted := run_length_fd
-LOOP_DELAY_MUTANT_SED_early-trusted  := s/(mark && ((running && late\[second\]) || !next_trusted))/(mark)/
+LOOP_DELAY_MUTANT_SED_early-trusted  := s/(late\[second\] || (!next_trusted && under/(late[second] || (under/
 LOOP_DELAY_MUTANT_FAIL_early-trusted := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
 
 LOOP_DELAY_MUTANT_FILE_late-open := run_length_fd
-LOOP_DELAY_MUTANT_SED_late-open  := s/((running && late\[second\]) || !next_trusted)/(!next_trusted)/
+LOOP_DELAY_MUTANT_SED_late-open  := s/(late\[second\] || (!next_trusted/((late[second] \&\& !next_trusted) || (!next_trusted/
 LOOP_DELAY_MUTANT_FAIL_late-open := ^FAIL frame taken at edge [0-9]+: got 0, expected 1$$
 
 LOOP_DELAY_MUTANT_FILE_held-restart := run_length_fd

@@ -8,7 +8,7 @@ module loop_delay_tb;
   localparam int SPIKE        = 127;
   localparam int RANDOM_PAIRS = 20000;
   localparam int FRAME_FIRST  = PAIRS + RANDOM_PAIRS;
-  localparam int MAX_PAIRS    = FRAME_FIRST + 36000;
+  localparam int MAX_PAIRS    = FRAME_FIRST + 38000;
   localparam int FILLER_PAIRS = 40;
   localparam int LEVEL        = 64;
   localparam logic [15:0] LOCK_ON_TEST  = 16'd40;
@@ -385,11 +385,14 @@ module loop_delay_tb;
   int  long_runs = 0;
   int  trusted = 0;
   int  opened_early = 0;
+  int  opened_longer = 0;
+  int  open_length = 0;
   int  last_error = 0;
   int  early = 0;
   int  early_error = 0;
   int  early_count = 0;
   int  early_end = 0;
+  int  early_length = 0;
   int  frame_flag = 0;
   int  frames_exact = 0;
   int  frames_off = 0;
@@ -405,6 +408,16 @@ module loop_delay_tb;
   int  held_replaced = 0;
   int  held_beaten = 0;
   int  held_dropped = 0;
+  int  held_dropped_by_longer = 0;
+  int  held_other_length = 0;
+  int  held_beaten_off_length = 0;
+  int  marks_saturated = 0;
+  int  marks_shorter_in_window = 0;
+  int  marks_longer_in_window = 0;
+  int  marks_shorter_untrusted = 0;
+  int  marks_reopening_longer = 0;
+  int  frames_by_shorter = 0;
+  int  frames_by_longer = 0;
   int  flag_set_by_two = 0;
   int  flag_withheld_by_one = 0;
   int  flag_cleared_by_two = 0;
@@ -416,6 +429,7 @@ module loop_delay_tb;
   int  lone_moves = 0;
   int  lone_kept = 0;
   int  lone_after_early = 0;
+  int  lone_after_longer = 0;
   int  lock_withheld = 0;
   int  lock_cleared_by_frame = 0;
   int  lock_sets_unframed = 0;
@@ -468,8 +482,9 @@ module loop_delay_tb;
   endtask
 
   // A frame counts with the one before it when the mark that opened it is trusted, and
-  // alone otherwise, where an untrusted mark before the window keeps it from W.
-  task automatic end_frame(input int error, output logic move, output int move_error);
+  // alone otherwise, where an untrusted mark before the window keeps it from W. The count
+  // that the ending mark opens keeps its length.
+  task automatic end_frame(input int error, input int length, output logic move, output int move_error);
     int size;
     int last_size;
     size = error < 0 ? -error : error;
@@ -479,6 +494,8 @@ module loop_delay_tb;
     frames_exact += int'(error == 0);
     frames_off += int'(error != 0);
     frames_two_runs += int'(sync_runs_fd >= 2);
+    frames_by_shorter += int'(length == open_length - 1);
+    frames_by_longer += int'(length == open_length + 1);
     if (trusted != 0 && (error == 0) == (last_error == 0) && (error < 0) == (last_error < 0)) begin
       move = 1'b1;
       move_error = size <= last_size ? error : last_error;
@@ -494,6 +511,7 @@ module loop_delay_tb;
       move = 1'b1;
       move_error = error;
       lone_moves++;
+      lone_after_longer += opened_longer;
       flag_withheld_by_one += int'(error == 0);
     end else begin
       lone_kept += int'(frame_flag != 0);
@@ -501,6 +519,7 @@ module loop_delay_tb;
     end
     trusted = 1;
     last_error = error;
+    open_length = length;
   endtask
 
   // events and frame of the pair in the symbol registers, and the lock state after the next edge
@@ -513,7 +532,9 @@ module loop_delay_tb;
     int sync_length;
     int limit;
     int error;
+    int length;
     logic mark;
+    logic in_window;
     logic framed;
     int was_locked;
     valid = int'(g_copy[0].u_loop.sym_pair_valid);
@@ -545,6 +566,7 @@ module loop_delay_tb;
             early = 0;
             trusted = 0;
             opened_early = 0;
+            opened_longer = 0;
           end else begin
 
             // A mark ends every long run that completes a sync, so long runs in a row beyond
@@ -558,7 +580,8 @@ module loop_delay_tb;
             // A held early mark ends its frame where a later mark would be as far off, and
             // the next count runs from it.
             if (early != 0 && frame_symbols == early_end) begin
-              end_frame(early_error, frame_move, move_error);
+              held_other_length += int'(early_length != open_length);
+              end_frame(early_error, early_length, frame_move, move_error);
               frame_taken = frame_len_fd != 0;
               early = 0;
               held_at_mirror++;
@@ -566,34 +589,59 @@ module loop_delay_tb;
               frame_symbols -= early_count;
             end
 
-            // The frame from the first mark after a restart to the second is not taken.
+            // The frame from the first mark after a restart to the second is not taken. A
+            // mark's length is the run it ends, as the run counter holds it.
             if (mark) begin
               error = frame_symbols - frame_len_fd;
+              in_window = error <= limit && -error <= limit;
+              length = fd_run;
+              marks_saturated += int'(length == 31);
               if (marks < 2) begin
                 marks_unframed += int'(marks == 0);
                 frames_skipped += int'(marks == 1);
                 opened_early = int'(marks == 1 && error < -limit);
+                opened_longer = 0;
+                open_length = length;
                 marks++;
                 frame_symbols = 0;
-              end else if (error <= limit && -error <= limit && error < 0) begin
+              end else if (in_window && length < open_length - 1) begin
+                marks_shorter_in_window++;
+              end else if (in_window && length >= open_length + 2) begin
+                // the count was opened by no sync
+                marks_longer_in_window++;
+                held_dropped_by_longer += early;
+                early = 0;
+                opened_early = 0;
+                opened_longer = 1;
+                trusted = 0;
+                open_length = length;
+                frame_symbols = 0;
+              end else if (in_window && error < 0) begin
                 held_marks++;
                 held_replaced += early;
                 early = 1;
                 early_error = error;
                 early_count = frame_symbols;
                 early_end = frame_symbols - 2 * error;
-              end else if (error <= limit && -error <= limit) begin
+                early_length = length;
+              end else if (in_window) begin
                 held_beaten += early;
+                held_beaten_off_length += int'(early != 0 && (length < early_length - 1 || length >= early_length + 2));
                 early = 0;
-                end_frame(error, frame_move, move_error);
+                end_frame(error, length, frame_move, move_error);
                 frame_taken = frame_len_fd != 0;
                 frame_symbols = 0;
-              end else if (error > limit || trusted == 0) begin
+              end else if (error > limit || (trusted == 0 && length >= open_length)) begin
                 marks_late += int'(error > limit && frame_len_fd != 0);
                 marks_reopening += int'(error < -limit);
+                marks_reopening_longer += int'(error < -limit && length > open_length);
                 opened_early = int'(error < -limit);
+                opened_longer = 0;
                 trusted = 0;
+                open_length = length;
                 frame_symbols = 0;
+              end else if (trusted == 0) begin
+                marks_shorter_untrusted++;
               end else begin
                 marks_passed_over++;
               end
@@ -719,6 +767,12 @@ module loop_delay_tb;
     sync();
   endtask
 
+  // the same, with the mark at the end of one run of the given length
+  task automatic sized_frame(input int symbols, input int length);
+    gen_sync = '{length};
+    frame(symbols);
+  endtask
+
   function automatic int gen_pair();
     if (gen_sample % 2 != 0) begin
       $fatal(1, "frame stimulus off the pair grid at sample %0d", gen_sample);
@@ -799,6 +853,82 @@ module loop_delay_tb;
     end
     data(200 - sync_length() - 50 - events);
     sync();
+  endtask
+
+  // Marks of several lengths at frame_len 200, in a segment whose first mark comes the given
+  // number of symbols late. Syncs read 15 or 16 here, as at W 10% low, and false marks 13 or 14.
+  task automatic length_frames(input int offset);
+    open_segment(1);
+    data(40 + offset);
+
+    // The first two marks after the start give their length to the count they open, so a 14
+    // in the window is passed over and a 16 ends the frame.
+    gen_sync = '{16};
+    sync();
+    frame(200);
+    sized_frame(180, 14);
+    sized_frame(20, 16);
+    sized_frame(200, 16);
+
+    // An untrusted count opened by a late 13 gives way to a 15 before the window, and the
+    // count of the 15 passes over a 13 before the window.
+    sized_frame(230, 13);
+    sized_frame(100, 15);
+    sized_frame(100, 13);
+    sized_frame(100, 15);
+    sized_frame(200, 15);
+
+    // Against a 15, a 13 in the window is passed over and a 14 held 1 early ends the frame at
+    // its mirror image. A 15, one longer than the 14, then ends the next frame 1 long.
+    sized_frame(182, 13);
+    sized_frame(17, 14);
+    sized_frame(201, 15);
+    sized_frame(200, 15);
+    sized_frame(200, 15);
+
+    // 13s 8 either side of frame_len neither wait nor end the frame, and a late 15 opens the count
+    sized_frame(192, 13);
+    sized_frame(16, 13);
+    sized_frame(22, 15);
+    sized_frame(200, 15);
+    sized_frame(200, 15);
+
+    // runs of 40 and 35 read as 31, against which a 29 is passed over
+    sized_frame(200, 40);
+    sized_frame(200, 35);
+    sized_frame(200, 29);
+    sized_frame(30, 15);
+    sized_frame(200, 15);
+    sized_frame(200, 15);
+
+    // Two short frames clear the flag. After an early untrusted 14 and a 14 held 10 early, a 16
+    // 9 late opens the count untrusted and not early and drops the held mark, so the frame after
+    // it moves W alone.
+    sized_frame(198, 14);
+    sized_frame(197, 14);
+    sized_frame(230, 14);
+    sized_frame(100, 14);
+    sized_frame(190, 14);
+    sized_frame(19, 16);
+    sized_frame(200, 16);
+    sized_frame(200, 16);
+
+    // A 15 held 5 early against a 16 ends its frame at the mirror image, and the count it opens
+    // takes a 14 as one shorter.
+    sized_frame(195, 15);
+    sized_frame(200, 14);
+    sized_frame(200, 14);
+
+    // A held mark leaves the count its opening length. Against a 15, a 16 7 late ends the frame
+    // over a 14 held 12 early, and a 14 7 late over a held 16.
+    sized_frame(200, 15);
+    sized_frame(188, 14);
+    sized_frame(19, 16);
+    sized_frame(200, 15);
+    sized_frame(188, 16);
+    sized_frame(19, 14);
+    sized_frame(200, 14);
+    close_segment();
   endtask
 
   task automatic build_frame_section();
@@ -1125,6 +1255,11 @@ module loop_delay_tb;
     frame(2302);
     close_segment();
 
+    // Mark lengths, twice, the second time with every mark on the other lane of its pair
+    configure(8'h0D, 16'd200);
+    length_frames(0);
+    length_frames(1);
+
     // DVD frames at the reset length, with W_init below 1.0 taken as 1.0
     configure(8'h06, 16'd2048);
     configure(8'h0D, 16'd1488);
@@ -1410,6 +1545,10 @@ module loop_delay_tb;
     $display("copy A marks: %0d late, %0d early opening a count, %0d early passed over; %0d held, %0d ended at the mirror (%0d with a mark there), %0d replaced by a nearer early mark and %0d by a later one, %0d dropped by a restart",
              marks_late, marks_reopening, marks_passed_over, held_marks, held_at_mirror, held_tied, held_replaced,
              held_beaten, held_dropped);
+    $display("copy A mark lengths: %0d at 31, %0d shorter passed over and %0d longer opening a count in the window (%0d dropping a held mark), %0d untrusted shorter passed over and %0d longer opening a count before the window, %0d frames ended one shorter and %0d one longer, %0d held marks of another length ended at the mirror and %0d beaten by a mark more than one off their own, %0d lone frames moved W after a longer mark",
+             marks_saturated, marks_shorter_in_window, marks_longer_in_window, held_dropped_by_longer,
+             marks_shorter_untrusted, marks_reopening_longer, frames_by_shorter, frames_by_longer, held_other_length,
+             held_beaten_off_length, lone_after_longer);
     $display("copy A frame flag: set %0d times by two frames of dN = 0 and withheld %0d times after a lone one, cleared %0d times by two off the same way and %0d times by a lock loss",
              flag_set_by_two, flag_withheld_by_one, flag_cleared_by_two, flag_cleared_by_loss);
     $display("copy A agreement: W moved %0d times by the frame's own smaller error and %0d times by the one before, %0d frames against a 0 and %0d the other way moved nothing, %0d lone frames moved W with the flag clear, %0d left it with the flag set and %0d after an early mark",
@@ -1424,7 +1563,10 @@ module loop_delay_tb;
         || flag_set_by_two == 0 || flag_withheld_by_one == 0 || flag_cleared_by_two == 0 || flag_cleared_by_loss == 0
         || moves_by_own == 0 || moves_by_previous == 0 || against_zero == 0 || against_way == 0 || lone_moves == 0
         || lone_kept == 0 || lone_after_early == 0 || octaves_seen != 'b11111 || frame_terms_kept == 0
-        || frame_terms_dropped == 0 || lock_withheld == 0 || lock_cleared_by_frame == 0 || lock_sets_unframed == 0 || last_pair_frames == 0) begin
+        || frame_terms_dropped == 0 || lock_withheld == 0 || lock_cleared_by_frame == 0 || lock_sets_unframed == 0 || last_pair_frames == 0
+        || marks_saturated == 0 || marks_shorter_in_window == 0 || marks_longer_in_window == 0 || held_dropped_by_longer == 0
+        || marks_shorter_untrusted == 0 || marks_reopening_longer == 0 || frames_by_shorter == 0 || frames_by_longer == 0
+        || held_other_length == 0 || held_beaten_off_length == 0 || lone_after_longer == 0) begin
       failed++;
       $display("FAIL the frame streams missed a case");
     end
