@@ -113,9 +113,9 @@ row.
 Pull-in runs
 ------------
 
-`make pullin` (CI) runs seventeen more cases through the same two builds of
-the bench, four at a time. Eleven start from a W_init off the channel's
-period as a driver's firmware may write it from the nominal speed, and six
+`make pullin` (CI) runs nineteen more cases through the same two builds of
+the bench, four at a time. Twelve start from a W_init off the channel's
+period as a driver's firmware may write it from the nominal speed, and seven
 hold the AFE data at one level for a few cycles (a held level, above
 defect_level, so that it is never a defect) where it reads as a sync:
 
@@ -138,6 +138,9 @@ held_acq_1x               DVD 1x, W_init 6% low, held levels after the       80,
 held_acq_8x               DVD 8x, held levels after the first two syncs      20,000
 pullin_cd4x_pairs         CD 4x, 1% high, data with long-run pairs           60,000
 pullin_cd4x_sides         CD 4x, 1% high, 10T runs before and after syncs    60,000
+pullin_140_long           DVD 1x at 7.142 ns, W_init 10.0% low, 10T and 11T  70,000
+                          about one run in ten, a sharp read signal
+held_acq_140              the same, a held level in the third frame          70,000
 ========================  =================================================  ======
 
 A run passes when both builds end in BENCH PASS, the flag rises and reads 1
@@ -151,14 +154,19 @@ step failing on a flipped expected bit, a flipped channel bit, a missing
 case, a flag that rises where it must not and one that never rises, and a
 time-out.
 
-The six held-level and CD cases need the flag to rise once and never fall,
-servo_lock to stay 1 from its first rise to the closing blank, W within
-0.05% of the channel's period at the end, and the bits wrong after lock to
-lie within 24 bits of a held level and number at most the channel bits the
-held levels cover plus 4 a level. `make pullin-fault` also shows a falling
-flag and a falling servo_lock rejected. Five of the six fail on the RTL and
-model of release 2.4. held_acq_8x does not, as its false frame only
-delays lock there (run record Frame rules of the timing loop).
+The seven held-level and CD cases need the flag to rise once and never
+fall, servo_lock to stay 1 from its first rise to the closing blank, and the
+bits wrong after lock to lie within 24 bits of a held level and number at
+most the channel bits the held levels cover plus 4 a level. Every case but
+pullin_8x_beyond and replay_pass8 also needs the model's W within 0.05% of
+the channel's period at the end, and the bench compares the RTL's W
+register with the model's. `make pullin-fault` also shows a falling flag
+and a falling servo_lock rejected. Five of the first six held-level and CD
+cases fail on the RTL and model of release 2.4. held_acq_8x does not, as
+its false frame only delays lock there (run record Frame rules of the
+timing loop). pullin_140_long and held_acq_140 fail on the RTL and model of
+release 2.5, whose model never locks on them (run record Mark lengths of
+the frame detector).
 
 On the RTL before the frame check, ten of the eleven runs failed against
 the new model, and with that RTL's own words (the earlier model's, which it
@@ -204,7 +212,9 @@ loop_delay_tb      loop delay, printed as a figure (7 cycles), error and frequen
                    by the smaller error, lone frames only with the flag clear
                    and not after an early mark, the frame
                    term at octaves 0 to 4, the gains raised by the octave
-                   taken at the start pair (T1, T3 to T5)
+                   taken at the start pair (T1, T3 to T5); marks of 13 to 31
+                   symbols weighed against the opening mark on both lanes,
+                   and a held mark's length (T19 to T22)
 ring_tb            replay rules edge by edge against a reference of the rules;
                    D_min <= D <= D_max at every read (R3 to R5, M1, M2);
                    pass_len lowered to 2 and raised to 4 and 8 during pass 1

@@ -592,9 +592,12 @@ Resets and clock gates:
 
 Timing loop:
 
-* The pull-in ranges come from the model on three streams a speed (design
-  specification, Frequency detector); the RTL matches the model bit for bit
-  on the seventeen pull-in runs of `make pullin`.
+* The pull-in ranges come from the model on three streams a speed, and on
+  32 streams rich in long runs at each end (design specification, Frequency
+  detector); the RTL matches the model bit for bit on the nineteen pull-in
+  runs of `make pullin`. On the long-run data DVD 1x at 115 MHz holds to
+  -11.0%, not the -11.1% of the project's streams, since the frame error
+  there is at the edge of the window.
 * CD 4x pulls in from -5.7% to +12.3% in the model in release 2.5 (-4.9%
   in release 2.4). Beyond it, at -5.8% to -6.0%, two
   streams of three had 4 or 8 bits wrong in one word after the flag rose.
@@ -604,11 +607,10 @@ Timing loop:
   pairs.
 * Two disturbances in two frames in a row that move both syncs the same way
   give two frames off the same way, which clear the frame flag and move W
-  by the smaller error. While the flag is clear, a false mark nearer
-  frame_len than the sync ends the frame. At DVD 1x with W_init 8% low,
-  where data 11T runs already read long enough to make marks, one held level
-  after the first sync kept the model from locking (design specification,
-  Frequency detector).
+  by the smaller error. While the flag is clear, a false mark about as long
+  as the sync (one symbol shorter up to one longer) and nearer frame_len
+  than the sync still ends the frame, and can move W once by its error
+  (design specification, Frequency detector).
 * Lock comes about 3.5 frames after a start, so a stretch that restarts
   the loop every frame or so before the first lock delays it: in the drops
   case, with one-cycle drops 1,000 edges apart from edge 1,500 on, the flag
