@@ -225,14 +225,16 @@ endef
 
 # Without the cluster whose loss leaves a site farthest out, the reach limit must break; without every
 # other cluster, the spare area's share. A spare nand2 whose output drives its cluster's buf0 must break
-# the open-output rule, and a spare flop whose scan input passes its cluster's inverter the scan rule.
+# the open-output rule, a spare flop whose scan input passes its cluster's inverter the scan rule, and a
+# spare flop whose output also drives its cluster's buf0 the rule that the output only feeds the chain.
 spare-report-fault:
 	@mkdir -p $(CHECKS_DIR)/spare_fault
 	$(call spare_fault,tests/cases/spare_cluster_removed.py,cluster_removed,^FAIL  farthest site,the farthest site)
 	$(call spare_fault,tests/cases/spare_cluster_removed.py --half,clusters_halved,^FAIL  spare area [0-9.]+% of the standard-cell area,the spare area)
 	$(call spare_fault,tests/cases/spare_gate_loaded.py,gate_loaded,^FAIL  gate output open: spare_r[0-9]+c[0-9]+_nand2 Y drives,the nand2 output)
 	$(call spare_fault,tests/cases/spare_scan_inverted.py,scan_inverted,^FAIL  flop SCD from the previous scan flop: spare_r[0-9]+c[0-9]+_flop_adc0 SCD .* odd number of inverters,the inverted scan input)
-	@echo "spare report rejects the layout without a cluster, the one without half of them, the loaded nand2 and the inverted scan input, as it must"
+	$(call spare_fault,tests/cases/spare_flop_loaded.py,flop_loaded,^FAIL  flop Q to the next scan input only: spare_r[0-9]+c[0-9]+_flop_adc0 Q reaches .*_buf0 A,the loaded flop output)
+	@echo "spare report rejects the layout without a cluster, the one without half of them, the loaded nand2, the inverted scan input and the loaded flop output, as it must"
 
 # Pictures of the spare cells, committed: the whole block and a close view of one cluster.
 SPARE_IMAGES = doc/images/spares_routed$(LAYOUT_SUFFIX).png doc/images/spares_close$(LAYOUT_SUFFIX).png

@@ -26,6 +26,7 @@ INVERTER = re.compile(r"sg13g2_inv_\d+$")
 MUX = re.compile(r"sg13g2_mux2_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 HOLD_CELL = re.compile(r"hold\d+$")
+ANTENNA = re.compile(r"sg13g2_antennanp$")
 SPARE_NAME = re.compile(r"(r\d+c\d+)_(\w+)$")
 NOT_STANDARD = ("CORE SPACER", "CORE WELLTAP")
 LISTED = 20
@@ -277,6 +278,9 @@ def scan_ends(netlist, net, seen):
         return [("loop", net)]
     seen.add(net)
     for owner, pin in netlist.loads(net):
+        # The router's antenna repair can put a diode on a long chain link. It has no logic, so it is no load.
+        if owner != "PIN" and ANTENNA.match(netlist.master(owner)):
+            continue
         if owner == "PIN":
             ends.append(("port" if pin.startswith("scan_out") else "other", f"port {pin}"))
         elif HOLD_CELL.match(owner) and BUFFER.match(netlist.master(owner)):
