@@ -680,24 +680,28 @@ RTL, in CI:
   expects a read of another register to be taken and answered done
   (``make unit-regring-mutant-station3-done-reset``).
 
-Run release_2_5, on the frame detector in its smaller form, drew 27 of 30
-over all modules and 15 of 20 in control logic in the standard
-configurations (bars 26 and 14). The survivors over all modules are the
-defect queue's start_q (number 5), the read side's word valid flag (8) and
-the equalizer's folded (13), each never reset, which the unit benches above
-reject. Those in control logic, each rejected by a unit bench or a
-top-level run on a sed copy of the RTL:
+Run release_2_6, on the frame detector with mark lengths, drew 26 of 30
+over all modules and 16 of 20 in control logic in every configuration (bars
+26 and 14). The survivors over all modules are the defect queue's start_q
+(number 5), the read side's word valid flag (8) and the equalizer's folded
+(13), each never reset, which the unit benches above reject, and the second
+lane's mark length taken as the run register itself, bit 0 of the constant
+in ``run + 5'd1`` inverted (15): the loop delay bench's fault copy
+length-second-lane (``make unit-loop-delay-mutants``). On the two-macro
+configuration the same four are numbered 5, 7, 12 and 13. Those in control
+logic, each rejected by a unit bench or a top-level run on a sed copy of the
+RTL:
 
 - the gain refresh inverted (91): the loop delay bench's fault copy
-  gain-refresh-inverted (``make unit-loop-delay-mutants``);
-- the capture of the pass length inverted (96): ``make
+  gain-refresh-inverted;
+- the capture of the pass length inverted (97): ``make
   pullin-mutant-pass-length``;
-- the early flag's untrusted-mark condition inverted (100) and its late
-  term inverted (97), each in the flag's logic alone: the loop delay
-  bench's fault copies signoff-early-branch and signoff-early-late, which
-  fail on a lone frame after a late untrusted mark that no longer moves W;
-- the phase estimator's multiply counter with bit 2 stuck at 0 (108):
-  ``make unit-loop-nco-mutant``.
+- the frame detector's held branch stuck at 0 in the logic of the opening
+  length alone (100), so that a held mark hands its length to the count at
+  once: the loop delay bench's fault copy signoff-held-length, which fails
+  on a mark after a held mark of another length;
+- the phase estimator's multiply counter with bit 2 stuck at 0 (108, 109
+  on the two-macro configuration): ``make unit-loop-nco-mutant``.
 
 The check that catches a unit side re-taking a request while its
 acknowledge is high compares the FIFO level with the words-packed counter

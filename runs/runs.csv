@@ -47,3 +47,5 @@ frame_check_multiplier,5f936a3,placement and route of the first frame check (fra
 release_2_4,7d3066e,signoff PASS on all five configurations with --record; the timing loop's frame check and the pass length kept per pass; all three layouts laid out anew; the standard layout within its power goals (22.256 mW at 115 MHz and 26.322 mW at 140 MHz),13,23933 standard / 24901 compact / 24448 two-macro,29202 standard / 30163 compact / 29164 two-macro,54.35 standard / 69.18 compact / 53.87 two-macro,0.638 standard / 0.576 compact (140 MHz); 1.218 two-macro (115 MHz),0.000,not recorded,not recorded,not recorded,0.108 standard / 0.122 compact / 0.110 two-macro,not recorded,0,461340 standard / 472047 compact / 462295 two-macro,release_2_4.rst
 frame_rules_trial,39e84e3,routed trials of all three layouts from the frame rules (nearest mark in the window and agreeing frames); standard scan netlist 54.58% against 53% within 1.5 points (open under signoff/pending utilization_standard); not signed off,13,24806 standard (sign-off figure of an earlier trial),29508 standard / 30524 compact / 29682 two-macro,54.58 standard / 69.51 compact / 54.16 two-macro (scan netlist before repair),0.704 standard / 0.559 compact (flow report at 7.142 ns); 1.457 two-macro (flow report at 8.695 ns),not recorded,not recorded,not recorded,not recorded,0.144 standard / 0.147 compact / 0.145 two-macro (flow report fast corner),not recorded,not recorded,,frame_rules.rst
 release_2_5,bf9096f,signoff PASS on all five configurations with --record; the frame rules of the timing loop with the frame detector in less area; all three layouts laid out anew; the standard layout within its power goals (22.406 mW at 115 MHz and 26.501 mW at 140 MHz),13,24008 standard / 25013 compact / 24832 two-macro,29285 standard / 30223 compact / 29590 two-macro,54.47 standard / 69.33 compact / 54.13 two-macro,0.652 standard / 0.498 compact (140 MHz); 1.384 two-macro (115 MHz),0.000,not recorded,not recorded,not recorded,0.116 standard / 0.108 compact / 0.103 two-macro,not recorded,0,464693 standard / 477670 compact / 469389 two-macro,release_2_5.rst
+mark_lengths,8d3bcff,routed layouts of all three from the frame marks with lengths; a trial sign-off of butterwort_tr_140 on the standard layout (all checks but record passed) and a power run of butterwort_tr (22.59992 mW); standard scan netlist 54.58% against 53% within 1.5 points (open under signoff/pending utilization_standard),13,24184 standard,29567 standard / 30500 compact / 29716 two-macro,54.58 standard / 69.57 compact / 54.19 two-macro,0.585 standard (140 MHz),0.000,not recorded,not recorded,not recorded,0.121 standard,not recorded,not recorded,470185 standard,mark_lengths.rst
+release_2_6,3e5e91b,signoff PASS on all five configurations with --record; frame marks weighed by their length; all three layouts laid out anew; the standard layout within its power goals (22.59992 mW at 115 MHz and 26.735 mW at 140 MHz); standard utilization 54.58% open under signoff/pending utilization_standard,13,24184 standard / 25142 compact / 24877 two-macro,29567 standard / 30500 compact / 29716 two-macro,54.58 standard / 69.57 compact / 54.19 two-macro,0.585 standard / 0.432 compact (140 MHz); 1.280 two-macro (115 MHz),0.000,not recorded,not recorded,not recorded,0.121 standard / 0.107 compact / 0.106 two-macro,not recorded,0,470185 standard / 478947 compact / 469012 two-macro,release_2_6.rst
