@@ -80,14 +80,27 @@ replace every earlier view for a new chip. Firmware sees no change: the
 registers, their defaults and the CD settings are release 2.4's, and lock
 still comes about 3.5 frames after a start.
 
+Release 2.6 mends the frame rules while the loop acquires and lays all
+three blocks out anew from that RTL, each with new base layers, on the same
+outlines, pins and macro places. At W 9% to 10% low, data 11T runs read
+long enough to pass for syncs, and the loop could fail to lock inside the
+stated DVD 1x range on the 140 MHz grade. Every frame mark now has a length
+and is weighed against the mark that opened the count (design
+specification, Frequency detector). Release 2.6's views replace every
+earlier view for a new chip. Firmware sees no change in the registers,
+their defaults or the CD settings. W_init may now be up to 11.1% low at
+DVD 1x on either grade (8.4% and 10.0% in release 2.5).
+
 Which release a chip takes depends on the base layers it is built on:
 
 ================================================  ================================================
 chip                                              release and views
 ================================================  ================================================
-new chip with the standard block                  release 2.5, the standard views
-new chip with the compact block                   release 2.5, the compact views
-new chip with the two-macro block (115 MHz only)  release 2.5, the two-macro views
+new chip with the standard block                  release 2.6, the standard views
+new chip with the compact block                   release 2.6, the compact views
+new chip with the two-macro block (115 MHz only)  release 2.6, the two-macro views
+built on release 2.5's base layers                release 2.5 (bf9096f); the mark lengths need new
+                                                  base layers
 built on release 2.4's base layers                release 2.4 (7d3066e); the frame rules need new
                                                   base layers
 built on release 2.3's base layers                release 2.3 (01f125a), or release 2.0 and 2.1
@@ -103,7 +116,7 @@ Each release is rebuilt and signed off from its own commit: release 1.1
 from 84da1b0, release 1.2 from 5ef8fdd, release 1.3 from ac90f0d, release
 1.4 from 275a65a, release 2.0 from 3b29996, release 2.1 from 401ea37,
 release 2.2 from 63c93b6, release 2.3 from 01f125a, release 2.4 from
-7d3066e and release 2.5 from bf9096f; release 2.1
+7d3066e, release 2.5 from bf9096f and release 2.6 from 3e5e91b; release 2.1
 rebuilds release 2.0's two blocks, and releases 2.2 and 2.3 the compact and
 two-macro blocks, with the same base layers. Release 2.2's standard block
 was open on its power goals, so no chip takes it; release 2.3's standard
@@ -551,6 +564,45 @@ built on release 1.3's base layers, and release 1.4's fix can't go on a
 release 2.0 chip. A fix for one of release 2.0's outlines applies to that
 outline only.
 
+
+Blocks of release 2.6
+---------------------
+
+Release 2.6 lays all three blocks out again from the RTL with the mark
+lengths. Each keeps release 2.5's abstract outline, pins, supply stripes,
+macro places and spare grid, so the pin tables and the placement on the
+chip carry over. The base layers are new (doc/base_layers.txt,
+doc/base_layers_compact.txt and doc/base_layers_twomacro.txt), and the
+netlists, timing models and parasitics replace every earlier view. The
+scan chains stay eight, with 414 to 416 flops each, and the test sequence
+is unchanged. The figures below are those of run release_2_6 (run record
+release_2_6), from sign-off and from ``make clock-report`` at the slow
+corner:
+
+=========  =========================  =========  ====================  ===========  ==========
+block      configuration              power      worst static IR drop  setup slack  hold slack
+=========  =========================  =========  ====================  ===========  ==========
+standard   butterwort_tr              22.600 mW  0.091%                +2.138 ns    +0.121 ns
+           butterwort_tr_140          26.735 mW  0.110%                +0.585 ns    +0.121 ns
+compact    butterwort_tr_compact      26.656 mW  0.089%                +1.985 ns    +0.107 ns
+           butterwort_tr_compact_140  31.652 mW  0.106%                +0.432 ns    +0.107 ns
+two-macro  butterwort_tr_twomacro     25.691 mW  0.075%                +1.280 ns    +0.106 ns
+=========  =========================  =========  ====================  ===========  ==========
+
+=========  =====================  ============  =====================  ============  =============
+block      adc_clk latest / mean  adc_clk skew  dec_clk latest / mean  dec_clk skew  ring_clk skew
+=========  =====================  ============  =====================  ============  =============
+standard   1.736 / 1.668 ns       0.170 ns      1.056 / 1.024 ns       0.064 ns      0.026 ns
+compact    1.704 / 1.629 ns       0.130 ns      1.105 / 1.041 ns       0.104 ns      0.031 ns
+two-macro  1.538 / 1.490 ns       0.106 ns      1.085 / 1.073 ns       0.139 ns      0.016 ns
+=========  =====================  ============  =====================  ============  =============
+
+A chip that balanced its clocks against release 2.5's blocks must balance
+them again: on the mean, adc_clk arrives about 0.17 and 0.02 ns earlier on
+the standard and compact blocks and about 0.05 ns later on the two-macro
+block. The
+standard block's power at 115 MHz, 22.600 mW, leaves 0.00008 mW of its
+22.6 mW goal. The section below describes release 2.5's blocks.
 
 Blocks of release 2.5
 ---------------------

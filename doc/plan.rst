@@ -1637,7 +1637,11 @@ layout). Release 2.4 adds the timing loop's frame check and draws 22.256
 and 26.322 mW, still within the goals (run record release_2_4). Release 2.5
 adds the frame rules and draws 22.406 and 26.501 mW, 0.194 and 0.299 mW
 inside the goals, most of the rise in a deeper clock tree (run record
-release_2_5).
+release_2_5). Release 2.6 adds the frame marks' lengths and draws 22.59992
+and 26.735 mW, 0.00008 and 0.065 mW inside the goals. Most of that rise
+comes from the placement of the new netlist (4.3% more wire, more clock and
+slew buffers) rather than from the ten new registers (run record
+release_2_6).
 
 
 Metal-only fix of release 1.4

@@ -105,7 +105,7 @@ gave no clock gate and more area, and was dropped. The compact and
 two-macro outlines start at 69.57% and 54.19%, within their targets.
 
 The layouts changed more than the netlist: wire length rose 4%, and the
-standard layout at 115 MHz gained 24 clock buffers and 460 slew buffers.
+standard layout at 115 MHz gained 25 clock-tree buffers and 460 slew buffers.
 A sign-off power run on the routed standard layout gave 22.59992 mW against
 the goal of 22.6 mW, and a second build of the same commit in another folder
 gave the same figure, so the flow repeats it exactly. Run record

@@ -26,23 +26,23 @@ Which layout a chip takes:
 
 | the chip needs | layout | configurations |
 |---|---|---|
-| 115 or 140 MHz, the least power | standard (1,993,746 um2, 22.41 mW; 26.50 mW at 140 MHz), signed off in release 2.5 | butterwort_tr, butterwort_tr_140 |
-| 140 MHz in less area | compact (31.57 mW), signed off in release 2.5 | butterwort_tr_compact_140 |
-| 115 MHz, the least area | compact (1,586,051 um2, 26.58 mW), signed off in release 2.5 | butterwort_tr_compact |
-| 115 MHz, fewer and larger macros | two-macro (1,840,880 um2, 25.67 mW), signed off in release 2.5 | butterwort_tr_twomacro |
+| 115 or 140 MHz, the least power | standard (1,993,746 um2, 22.60 mW; 26.74 mW at 140 MHz), signed off in release 2.6 | butterwort_tr, butterwort_tr_140 |
+| 140 MHz in less area | compact (31.65 mW), signed off in release 2.6 | butterwort_tr_compact_140 |
+| 115 MHz, the least area | compact (1,586,051 um2, 26.66 mW), signed off in release 2.6 | butterwort_tr_compact |
+| 115 MHz, fewer and larger macros | two-macro (1,840,880 um2, 25.69 mW), signed off in release 2.6 | butterwort_tr_twomacro |
 
 The two-macro layout cannot run at 140 MHz: its ring macro's slow read
 time, 7.63 to 7.96 ns with OCV, is longer than a 7.142 ns cycle (design
 review D1, and the read-time check's fault case). Of the three at 115 MHz,
 the compact layout is the smallest and the standard layout draws the least
-power on the workload, 4.18 mW less than the compact and 3.26 mW less than
+power on the workload, 4.06 mW less than the compact and 3.09 mW less than
 the two-macro layout. Power is on the DVD 8x workload at the slow corner,
-from run release_2_5.
+from run release_2_6.
 
 ![Routed layout, standard outline](doc/images/routed.png)
 
-The standard outline of release 2.5, drawn by `make final-image` in run
-release_2_5: the four
+The standard outline of release 2.6, drawn by `make final-image` in run
+release_2_6: the four
 sample-ring banks north and south of the central corridor that holds the
 ring controller, Farrow filter, interpolators and loop, the two FIFO banks
 stacked at the east edge, the equalizer along the west edge.
@@ -64,6 +64,53 @@ west edge.
 
 ## Status
 
+**Release 2.6 is commit 3e5e91b.** It mends the frame rules while the
+loop acquires and lays all three layouts out anew from that RTL, on the
+same outlines, pins, macro places, power grid and spare grids:
+
+* At W 9% to 10% low, which the DVD 1x range on the 140 MHz grade reaches,
+  an 11T data run reads as a long run, so data runs made frame marks
+  several times a frame, and while the loop acquired each could open a new
+  count. On data with 10T and 11T about one run in ten, 8 of 32 model
+  streams at W_init 10.0% low never locked, and an unflagged held level in
+  the first frames made it worse. Every mark now has a length and is
+  weighed against the mark that opened the count, so the sync, two symbols
+  longer there, wins over the data runs (design specification, Frequency
+  detector; design review T19 to T22; run record Mark lengths of the frame
+  detector). All 32 streams lock, with and without the held level. DVD 1x
+  pulls in from -11.1% on both grades (release 2.5: -8.4% and -10.0%), and
+  on data rich in long runs 32 streams lock at each end of every range
+  (at DVD 1x on the 115 MHz grade down to -11.0%).
+* `make pullin` has two new cases on the 140 MHz grade at 10.0% low with
+  such data, one with a held level in the third frame; both fail on
+  release 2.5. Every clean or held case also needs W within 0.05% of the
+  channel's period. The loop testbench weighs the marks' lengths, and 16
+  new fault copies (54 in all) each fail on their own check, among them a
+  copy of sign-off's new surviving mutant in the control logic.
+* The mark lengths add 10 registers, and the standard outline's starting
+  utilization is 54.58%, past 53.0% within 1.5 points. Three forms of the
+  logic gave 54.61%, 54.58% and 54.60%, and the miss stands open in
+  signoff/pending as utilization_standard.
+* The spare report's rule that a spare flop feeds only the next scan input
+  now passes over the router's antenna diodes on that link, and has a
+  fault case.
+
+On a clean clone of 3e5e91b with an empty build folder, `make signoff`
+(86 min, beside the CI test) built the three layouts, proved each routed
+netlist against the RTL, ran every one of the project's own checks and its
+fault case on each, and signed off all five configurations with
+`--record`: each ended in SIGNOFF PASS (29 checks). Each layout matched its
+new committed base-layer digest, and the standard layout's utilization
+stood open under its row. `signoff run --release` then passed for all
+five (30 checks each, record 18 of 18, 33 min). This is run release_2_6 (run
+record release_2_6), and every figure in this README is from it unless a
+line names another run. The standard layout draws 22.59992 mW at 115 MHz
+and 26.735 mW at 140 MHz, within the goals of 22.6 and 26.8 mW by 0.00008
+and 0.065 mW. The commits after 3e5e91b add the run's records and
+documents, which change no RTL or result of a clean build. The CI test
+passed its 52 steps on a clean clone of 3e5e91b (34 min, beside the
+release runs).
+
 **Release 2.5 is commit bf9096f.** It completes the timing loop's frame
 rules and lays all three layouts out anew from that RTL, on the same
 outlines, pins, macro places, power grid and spare grids:
@@ -82,7 +129,7 @@ outlines, pins, macro places, power grid and spare grids:
   these rules, with the same behaviour (a k-induction proof against the
   trial detector, made outside the repository), so the standard outline's
   starting utilization is 54.47%, inside 53.0% within 1.5 points (run
-  record release_2_5). signoff/pending is empty.
+  record release_2_5). signoff/pending was then empty.
 * `make pullin` has six new top-level cases (held levels after and over
   syncs, locked and while acquiring, CD data with long-run pairs and 10T
   runs beside the sync), five of which fail on release 2.4. The loop
@@ -188,24 +235,25 @@ within the goals of 22.6 and 26.8 mW, 16.9% and 17.2% below release 2.0.
 Every other target of the specification held at both grades (table
 below).
 
-| class, standard layout | release 2.0, 115 / 140 MHz | release 2.2, 115 / 140 MHz | release 2.3, 115 / 140 MHz | release 2.4, 115 / 140 MHz | release 2.5, 115 / 140 MHz |
-|---|---|---|---|---|---|
-| clock-tree buffers | 6.69 / 7.98 mW (544) | 3.74 / 4.46 mW (581) | 3.84 / 4.58 mW (589) | 3.77 / 4.50 mW (589) | 3.88 / 4.62 mW (602) |
-| clock ports, muxes and gates | 0.10 / 0.11 mW (25) | 0.16 / 0.18 mW (53) | 0.29 / 0.34 mW (116) | 0.30 / 0.35 mW (120) | 0.30 / 0.35 mW (123) |
-| flops on full clocks, no enable | 8.72 / 10.39 mW (1,676) | 8.39 / 9.98 mW (1,629) | 8.20 / 9.76 mW (1,590) | 8.31 / 9.89 mW (1,612) | 8.33 / 9.91 mW (1,617) |
-| flops on full clocks, with enable | 3.16 / 3.82 mW (741) | 2.32 / 2.81 mW (564) | 0.80 / 0.97 mW (198) | 0.92 / 1.11 mW (228) | 0.98 / 1.19 mW (243) |
-| flops behind inferred gates | - | 0.62 / 0.74 mW (224) | 1.20 / 1.41 mW (629) | 1.20 / 1.41 mW (659) | 1.18 / 1.39 mW (659) |
-| flops behind the RTL's gates, ring stations, spare flops | 0.77 / 0.85 mW | 0.75 / 0.82 mW | 0.74 / 0.82 mW | 0.74 / 0.81 mW | 0.74 / 0.82 mW |
-| combinational and hold buffers | 4.10 / 4.78 mW | 3.93 / 4.58 mW | 3.96 / 4.61 mW | 3.94 / 4.59 mW | 3.91 / 4.55 mW |
-| macros | 3.09 / 3.67 mW | 3.09 / 3.67 mW | 3.09 / 3.67 mW | 3.09 / 3.67 mW | 3.09 / 3.67 mW |
-| total | 26.64 / 31.59 mW | 22.99 / 27.24 mW | 22.13 / 26.16 mW | 22.26 / 26.32 mW | 22.41 / 26.50 mW |
+| class, standard layout | release 2.0, 115 / 140 MHz | release 2.2, 115 / 140 MHz | release 2.3, 115 / 140 MHz | release 2.4, 115 / 140 MHz | release 2.5, 115 / 140 MHz | release 2.6, 115 / 140 MHz |
+|---|---|---|---|---|---|---|
+| clock-tree buffers | 6.69 / 7.98 mW (544) | 3.74 / 4.46 mW (581) | 3.84 / 4.58 mW (589) | 3.77 / 4.50 mW (589) | 3.88 / 4.62 mW (602) | 3.96 / 4.72 mW (627) |
+| clock ports, muxes and gates | 0.10 / 0.11 mW (25) | 0.16 / 0.18 mW (53) | 0.29 / 0.34 mW (116) | 0.30 / 0.35 mW (120) | 0.30 / 0.35 mW (123) | 0.30 / 0.35 mW (122) |
+| flops on full clocks, no enable | 8.72 / 10.39 mW (1,676) | 8.39 / 9.98 mW (1,629) | 8.20 / 9.76 mW (1,590) | 8.31 / 9.89 mW (1,612) | 8.33 / 9.91 mW (1,617) | 8.33 / 9.92 mW (1,619) |
+| flops on full clocks, with enable | 3.16 / 3.82 mW (741) | 2.32 / 2.81 mW (564) | 0.80 / 0.97 mW (198) | 0.92 / 1.11 mW (228) | 0.98 / 1.19 mW (243) | 1.02 / 1.23 mW (251) |
+| flops behind inferred gates | - | 0.62 / 0.74 mW (224) | 1.20 / 1.41 mW (629) | 1.20 / 1.41 mW (659) | 1.18 / 1.39 mW (659) | 1.18 / 1.39 mW (659) |
+| flops behind the RTL's gates, ring stations, spare flops | 0.77 / 0.85 mW | 0.75 / 0.82 mW | 0.74 / 0.82 mW | 0.74 / 0.81 mW | 0.74 / 0.82 mW | 0.75 / 0.82 mW |
+| combinational and hold buffers | 4.10 / 4.78 mW | 3.93 / 4.58 mW | 3.96 / 4.61 mW | 3.94 / 4.59 mW | 3.91 / 4.55 mW | 3.97 / 4.63 mW |
+| macros | 3.09 / 3.67 mW | 3.09 / 3.67 mW | 3.09 / 3.67 mW | 3.09 / 3.67 mW | 3.09 / 3.67 mW | 3.10 / 3.67 mW |
+| total | 26.64 / 31.59 mW | 22.99 / 27.24 mW | 22.13 / 26.16 mW | 22.26 / 26.32 mW | 22.41 / 26.50 mW | 22.60 / 26.74 mW |
 
 Release 2.0's column is run release_2_1's rebuild of it (run record Power
 gap of the standard layout), release 2.2's is run release_2_2
 (runs/release_2_2/), release 2.3's run release_2_3 (runs/release_2_3/),
-release 2.4's run release_2_4 (runs/release_2_4/) and release 2.5's run
-release_2_5 (runs/release_2_5/), each written by `make power-classes`; run
-records release_2_3, release_2_4 and release_2_5 give every class.
+release 2.4's run release_2_4 (runs/release_2_4/), release 2.5's run
+release_2_5 (runs/release_2_5/) and release 2.6's run release_2_6
+(runs/release_2_6/), each written by `make power-classes`; run records
+release_2_3, release_2_4, release_2_5 and release_2_6 give every class.
 
 On a clean clone of 01f125a with an empty build folder, `make signoff`
 (68 min) built the three layouts, proved each routed netlist against the
@@ -376,6 +424,7 @@ commit:
 | 2.3 | 01f125a | the standard layout with every enable set gated, meeting its power goals; the compact and two-macro layouts of 2.1 | release_2_3 |
 | 2.4 | 7d3066e | the timing loop's frame check and the pass length kept per pass, all three layouts laid out anew | release_2_4 |
 | 2.5 | bf9096f | the timing loop's frame rules with the frame detector in less area, all three layouts laid out anew | release_2_5 |
+| 2.6 | 3e5e91b | frame marks weighed by their length, all three layouts laid out anew | release_2_6 |
 
 Each release is rebuilt from its own commit, against the locked files of
 its time, which are that commit's own rtl/, tb/ and limits: take a clean
@@ -387,7 +436,7 @@ from release 1.4's commit; release 2.0's two layouts each replace every
 earlier view, and a later metal-only fix applies only to chips built on
 the base layers whose digest it names (doc/base_layers.txt,
 doc/base_layers_compact.txt and doc/base_layers_twomacro.txt for release
-2.5's three layouts). The base layers of releases 2.0 to 2.4 are named by
+2.6's three layouts). The base layers of releases 2.0 to 2.5 are named by
 the digests of their own commits; a chip built on them has none of the
 later releases' mends, which need new base layers. The head holds no metal-only fix
 or ECO patch: release 1.4's metal fix runs from its own commit, 275a65a.
@@ -432,8 +481,15 @@ lone frames, the frame detector in less area with its proof against the
 trials' detector, the six new pull-in cases, the loop testbench's cases and
 fault copies, the design review rows T10 to T18, the three layouts laid out
 anew with their digests, and sign-off of all five configurations (run
-release_2_5). Nothing is open: signoff/pending is empty. The known limits
-are listed below and in the verification plan.
+release_2_5), and the mark lengths with release 2.6: the frame rules while
+the loop acquires, the two new pull-in cases and the W check, the loop
+testbench's cases and fault copies, the design review rows T19 to T22, the
+spare report's rule on antenna diodes with its fault case, the three
+layouts laid out anew with their digests, and sign-off of all five
+configurations (run release_2_6). One item is open in signoff/pending: the
+standard outline's starting utilization, 54.58% against 53.0% within 1.5
+points (utilization_standard). The known limits are listed below and in
+the verification plan.
 
 ![Spare cells, standard outline](doc/images/spares_routed.png)
 
@@ -456,54 +512,62 @@ trial_standard_congestion.png. Pictures of earlier releases stay beside
 them (eco_spares.png and eco_spares_close.png of release 1.4,
 eco_routed.png and eco_close.png of release 1.2, placed_trial.png).
 
-The three layouts at 115 MHz, all from run release_2_5 (commit bf9096f).
-Release 1.3's to 2.4's figures and the older comparisons are in the run
-records release_1_3, release_2_0, release_2_3, release_2_4 and release_2_5.
+The three layouts at 115 MHz, all from run release_2_6 (commit 3e5e91b).
+Release 1.3's to 2.5's figures and the older comparisons are in the run
+records release_1_3, release_2_0, release_2_3, release_2_4, release_2_5 and
+release_2_6.
 
 | target | limit | standard | compact | two-macro | run |
 |---|---|---|---|---|---|
 | die area (goal) | 1,993,750 / 1,600,000 / 1,900,000 um2 | 1,993,746 um2 | 1,586,051 um2 (1536.96 x 1031.94 um) | 1,840,880 um2 (1656.48 x 1111.32 um, 1.5:1) | sign-off |
 | SRAM macros, area | - | six 512x32 (four 1P, two 2P), 620,180 um2 | the same | one 1P 1024x64 and one 2P 1024x32, 528,113 um2 | sign-off |
-| utilization at first placement | 53% / 68.3% / 53% (each within 1.5 points) | 54.47% | 69.33% | 54.13% | make check-floorplan |
-| setup, func and shift, every corner | met | +2.205 ns (+0.652 at 140 MHz) | +2.051 ns (+0.498 at 140 MHz) | +1.384 ns (115 MHz only) | sign-off |
-| hold, func and shift, every corner | met | +0.116 ns (fast) | +0.108 ns (fast) | +0.103 ns (fast) | sign-off |
-| worst setup class at 115 MHz | - | error detector into the compensator's offset, +2.205 ns; frame_len into the loop's frame error register, +2.227 ns | ring write pointer into the read side's word tags, +2.051 ns; error detector into the compensator's offset, +2.071 ns | compensator into its offset, +1.384 ns | make path-classes |
-| FIFO read into its capture register, dec_clk, slow | met | +2.462 ns (bank 1) | +2.606 ns (bank 1) | +1.598 ns | make path-classes |
-| ring macro read against one adc_clk period (read-time check) | margin 0 or more | +1.637 ns (+0.084 at 140 MHz) | +1.621 ns (+0.068 at 140 MHz) | +0.696 ns (-0.857 at 140 MHz, so 115 MHz only) | make read-time-all |
+| utilization at first placement | 53% / 68.3% / 53% (each within 1.5 points) | 54.58% (open, signoff/pending) | 69.57% | 54.19% | make check-floorplan |
+| setup, func and shift, every corner | met | +2.138 ns (+0.585 at 140 MHz) | +1.985 ns (+0.432 at 140 MHz) | +1.280 ns (115 MHz only) | sign-off |
+| hold, func and shift, every corner | met | +0.121 ns (fast) | +0.107 ns (fast) | +0.106 ns (fast) | sign-off |
+| worst setup class at 115 MHz | - | error detector into the compensator's offset, +2.138 ns; error detector into the loop filter, +2.159 ns | compensator into its offset, +1.985 ns | error detector into the compensator's offset, +1.280 ns | make path-classes |
+| FIFO read into its capture register, dec_clk, slow | met | +2.454 ns (bank 1) | +2.433 ns (bank 0) | +1.694 ns | make path-classes |
+| ring macro read against one adc_clk period (read-time check) | margin 0 or more | +1.618 ns (+0.065 at 140 MHz) | +1.636 ns (+0.083 at 140 MHz) | +0.692 ns (-0.861 at 140 MHz, so 115 MHz only) | make read-time-all |
 | ring macro accesses per cycle, workload | - | 0.5000 writes, 0.4993 reads (over four banks) | the same | 0.2500 pair writes, 0.2496 reads, 0.2496 held reads | make ring-accesses |
-| wire length, routed | - | 1,431,863 um | 1,384,413 um | 1,254,971 um | sign-off |
-| power, workload | 22.6 mW (26.8 at 140 MHz) on the standard layout | 22.41 mW, 3.09 in the macros (26.50 mW at 140 MHz) | 26.58 mW (31.57 mW at 140 MHz) | 25.67 mW | sign-off |
-| static IR drop, worst rail | 3% | 0.06% (0.07% at 140 MHz) | 0.15% (0.18% at 140 MHz) | 0.08% | sign-off |
-| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.90 / 1.03 ns | 1.70 / 1.15 ns | 1.53 / 1.00 ns | make clock-report |
-| skew within a domain, SRAM pins and spare flops included, slow | 0.6 ns | 0.149 ns (adc_clk) | 0.173 ns (dec_clk) | 0.138 ns (adc_clk) | make clock-report |
-| clock-net slew, typical corner | 150 ps (standard layout) | 0.138 ns | not judged | not judged | make clock-report |
-| port registers about their mean | 300 ps | 0.05 ns | 0.15 ns | 0.13 ns | sign-off |
-| hold buffers, share of cell area | below 8% | 0.98% (515 cells) | 0.69% (319 cells) | 0.92% (399 cells) | make hold-buffers |
-| spare cells: share of cell area, farthest site | 2.5 to 3.5%, 200 um | 3.22%, 193.1 um | 2.94%, 197.0 um | 3.10%, 170.1 um | make spare-report |
+| wire length, routed | - | 1,493,387 um | 1,399,151 um | 1,244,441 um | sign-off |
+| power, workload | 22.6 mW (26.8 at 140 MHz) on the standard layout | 22.60 mW, 3.10 in the macros (26.74 mW at 140 MHz) | 26.66 mW (31.65 mW at 140 MHz) | 25.69 mW | sign-off |
+| static IR drop, worst rail | 3% | 0.09% (0.11% at 140 MHz) | 0.09% (0.11% at 140 MHz) | 0.08% | sign-off |
+| insertion delay, adc_clk / dec_clk, slow | 2.7 ns | 1.74 / 1.06 ns | 1.70 / 1.11 ns | 1.54 / 1.09 ns | make clock-report |
+| skew within a domain, SRAM pins and spare flops included, slow | 0.6 ns | 0.170 ns (adc_clk) | 0.130 ns (adc_clk) | 0.139 ns (dec_clk) | make clock-report |
+| clock-net slew, typical corner | 150 ps (standard layout) | 0.116 ns | not judged | not judged | make clock-report |
+| port registers about their mean | 300 ps | 0.12 ns | 0.20 ns | 0.12 ns | sign-off |
+| hold buffers, share of cell area | below 8% | 0.76% (383 cells) | 0.68% (319 cells) | 0.94% (409 cells) | make hold-buffers |
+| spare cells: share of cell area, farthest site | 2.5 to 3.5%, 200 um | 3.17%, 193.1 um | 2.95%, 197.0 um | 3.09%, 170.1 um | make spare-report |
 | throughput, DVD 8x workload | 209 Mb/s | 209.30 Mb/s | 209.30 Mb/s | 209.30 Mb/s | sign-off |
 | bit errors after lock, workload | 0 | 0 | 0 | 0 | sign-off |
-| pull-in from W_init, DVD 8x / DVD 1x | the speeds listed in the specification | -9.0% to +14.6% / -8.4% to +10.5% (140 MHz grade: -10.0% to +12.0%) | the same RTL | the same loop | make pullin-ranges (model), make pullin (RTL) |
+| pull-in from W_init, DVD 8x / DVD 1x | the speeds listed in the specification | -9.0% to +14.6% / -11.1% to +10.5% (140 MHz grade: -11.1% to +12.0%) | the same RTL | the same loop | make pullin-ranges (model), make pullin (RTL) |
 | loop delay | 9 cycles | 7 cycles | the same | 7 cycles (loop shared) | unit loop_delay_tb |
-| scan shift, eight chains | every chain intact | 8 of 8, 413 or 414 flops each | 8 of 8, 412 or 413 flops each | 8 of 8, 414 or 415 flops each | make scan-shift |
+| scan shift, eight chains | every chain intact | 8 of 8, 414 or 415 flops each | 8 of 8, 414 flops each | 8 of 8, 415 or 416 flops each | make scan-shift |
 | no control output X after each reset | none | none | none | none (RTL, synthesized, routed) | make reset-x |
-| synthesized cells | 93,000 at most | 24,493 (24,008 logic), 99 inferred clock gates | 25,712 (25,013 logic) | 25,630 (24,832 logic) | sign-off |
-| placed cells | about 31,000 | 29,285 placed, 30,192 final | 30,223 placed, 31,237 final | 29,590 placed, 30,397 final | make place, sign-off |
-| coverage, lines / branches | 90% | 96.6% / 94.8% | the same RTL | 96.5% / 94.7% | sign-off |
-| mutants, all / control | 85% / 70% | 90% / 75% (27 of 30, 15 of 20) at both grades | the same | 90% / 75% (27 of 30, 15 of 20) | sign-off |
+| synthesized cells | 93,000 at most | 24,671 (24,184 logic), 99 inferred clock gates | 25,998 (25,142 logic) | 25,710 (24,877 logic) | sign-off |
+| placed cells | about 31,000 | 29,567 placed, 30,767 final | 30,500 placed, 31,394 final | 29,716 placed, 30,423 final | make place, sign-off |
+| coverage, lines / branches | 90% | 96.0% / 94.1% | the same RTL | 95.9% / 94.0% | sign-off |
+| mutants, all / control | 85% / 70% | 87% / 80% (26 of 30, 16 of 20) at both grades | the same | 87% / 80% (26 of 30, 16 of 20) | sign-off |
 
 The two-macro layout's die is 7.7% smaller than the standard's and 16%
-larger than the compact's. It draws 25.67 mW on the workload, more than the
-standard layout (22.41 mW), whose trees and gates were sized for power, but
-its routed wire is 12% shorter. Its setup margin at 115 MHz, +1.384 ns, is
-the least of the three layouts, and its ring macro's read leaves 0.696 ns
+larger than the compact's. It draws 25.69 mW on the workload, more than the
+standard layout (22.60 mW), whose trees and gates were sized for power, but
+its routed wire is 17% shorter. Its setup margin at 115 MHz, +1.280 ns, is
+the least of the three layouts, and its ring macro's read leaves 0.692 ns
 of the 8.695 ns cycle.
 
-The compact layout draws 4.18 mW more than the standard at 115 MHz and
-5.07 mW more at 140 MHz. With the frame check's cells its routing is
-tighter than before: two of its spare clusters were moved off crowded
+The compact layout draws 4.06 mW more than the standard at 115 MHz and
+4.92 mW more at 140 MHz. Two of its spare clusters were moved off crowded
 gcells in release 2.4 (run record Frame check of the timing loop), and its
-worst setup path at 140 MHz, from the ring's write pointer into the read
-side's word tags, has 0.498 ns left, against the standard's 0.652 ns.
+worst setup path at 140 MHz, from the compensator into its offset, has
+0.432 ns left, against the standard's 0.585 ns.
+
+The standard layout meets its power goals of 22.6 and 26.8 mW with 0.00008
+and 0.065 mW to spare (22.59992 and 26.735 mW). The frame detector's new
+registers add little; most of the 0.194 mW over release 2.5 comes from the
+placement that the new netlist gave, with 4.3% more wire, 25 more clock
+buffers and 460 more slew buffers (run record release_2_6). The flow
+repeats a layout exactly, so the figure holds for this commit, but any
+change of the netlist can move it either way by as much.
 
 Timing is signed off at the slow (1.08 V, 125 C), typical and fast
 (1.32 V, -40 C) corners with extracted parasitics, OCV 5% and the
@@ -513,8 +577,8 @@ view. The design is one flat level, so flat timing across a hierarchy does
 not arise. Hold does not depend on the period, so both grades have the
 same hold figures.
 
-The placed cell count without spares, 28,264 on the standard outline,
-29,259 on the compact one and 28,601 on the two-macro layout after
+The placed cell count without spares, 28,547 on the standard outline,
+29,534 on the compact one and 28,728 on the two-macro layout after
 placement repair, stays below the planned 31,000. The units around the
 equalizer came out smaller than the first estimate, each pair of taps adds
 about 1,250 placed cells, and 13 taps is the most the specification
@@ -536,8 +600,9 @@ Verification and sign-off:
   in make signoff and 28 in the --release runs, and in run release_2_3 28
   at both grades in make signoff and 27 in the standard's --release runs;
   on the two-macro RTL 27 of 30 in every run. Run release_2_5 drew 27 of 30
-  and 15 of 20 in control logic in every configuration (Butterwort-TR
-  verification, Mutants and coverage).
+  and 15 of 20 in control logic in every configuration, and run release_2_6
+  26 of 30, the bar itself, and 16 of 20 (Butterwort-TR verification,
+  Mutants and coverage).
 * A review draw of the two-macro configuration with another seed (seed 3)
   gave 24 of 30, below the bar of 26, since sign-off's check runs the
   top-level bench alone. Of its 11 survivors in RTL shared with the
@@ -556,7 +621,11 @@ Verification and sign-off:
   the check proved the next state of 2,874 of the standard's 3,207
   registers in make signoff and 2,729 in the --release runs, 2,878 and
   2,723 on the compact layout and 2,919 of 3,206 on the two-macro layout,
-  and found no difference in 64 random runs of 20,000 cycles on each.
+  and found no difference in 64 random runs of 20,000 cycles on each. In run
+  release_2_6, 481 of 10,951 compare points of the standard layout, 488 of
+  10,951 of the compact and 488 of 10,401 of the two-macro layout rested on
+  the random cycles, in make signoff and in the --release runs alike, with
+  no difference in the 64 random runs.
 * Release runs leave out the kit's extra DRC rules (they run in `make
   signoff`), and metal density is not judged.
 
@@ -786,7 +855,7 @@ build/views_twomacro and build/checks_twomacro. The standard layout is
 synthesized into build/synth_standard with clock gating, the compact one
 into build/synth. `make pullin-ranges` finds the loop's pull-in range at
 each speed in the model, and `make unit-loop-delay-mutants` runs the loop
-testbench on its 38 fault copies of the RTL (both outside CI). `make
+testbench on its 54 fault copies of the RTL (both outside CI). `make
 power-classes` splits a sign-off run's
 power by class, unit and enable group, and `make clock-image` draws the
 standard layout's clock trees and gates. The unit benches of the
