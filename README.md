@@ -71,9 +71,9 @@ same outlines, pins, macro places, power grid and spare grids:
 * At W 9% to 10% low, which the DVD 1x range on the 140 MHz grade reaches,
   an 11T data run reads as a long run, so data runs made frame marks
   several times a frame, and while the loop acquired each could open a new
-  count. On data with 10T and 11T about one run in ten, 8 of 32 model
-  streams at W_init 10.0% low never locked, and an unflagged held level in
-  the first frames made it worse. Every mark now has a length and is
+  count. On data with 10T and 11T about one run in ten, 8 of 32 streams
+  at W_init 10.0% low never locked in release 2.5's model, and an
+  unflagged held level in the first frames made it worse. Every mark now has a length and is
   weighed against the mark that opened the count, so the sync, two symbols
   longer there, wins over the data runs (design specification, Frequency
   detector; design review T19 to T22; run record Mark lengths of the frame
