@@ -1243,7 +1243,7 @@ clock and hold figures were found sound.
        before the window after an untrusted mark opened a new count, so no
        frame ran from sync to sync. Two false marks a window apart ended
        frames whose errors were random, agreeing pairs of them moved W,
-       and in 5 of 14 model streams the flag never rose in 400,000 cycles.
+       and in 8 of 32 model streams the flag never rose in 400,000 cycles.
      - serious
      - Every mark has a length, and the count keeps the length of the mark
        that opened it. In the window a mark more than one symbol shorter is
